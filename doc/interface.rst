@@ -1,0 +1,486 @@
+Afton-CRE interface
+===================
+
+Afton-CRE takes two streams of 512-bit contributions and returns one stream of
+reduced 512-bit results. Software configures groups and reads errors over
+AHB-Lite. This document gives what is seen at the ports and registers of the
+top level ``afton_cre``, and the outcome wherever two requests meet on one
+address or resource. The pipeline behind it is in the plan document.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - south
+     - core reset, active low, asynchronous assertion
+   * - ``contribN_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - stream N (N = 0, 1) offers a flit
+   * - ``contribN_ready``
+     - out
+     - 1
+     - clk
+     - south
+     - stream N accepts a flit; driven from a register
+   * - ``contribN_data``
+     - in
+     - 512
+     - clk
+     - south
+     - sixteen INT32 or Q16.16, or eight INT64 elements, element 0 in the
+       lowest bits; bits ``128L+127 : 128L`` go to lane L
+   * - ``contribN_group``
+     - in
+     - 5
+     - clk
+     - south
+     - group index
+   * - ``contribN_child``
+     - in
+     - 6
+     - clk
+     - south
+     - child port index
+   * - ``contribN_word``
+     - in
+     - 6
+     - clk
+     - south
+     - word offset in the group's buffer
+   * - ``result_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - one result flit
+   * - ``result_data``
+     - out
+     - 512
+     - clk
+     - north
+     - reduced word
+   * - ``result_group``, ``result_word``, ``result_last``
+     - out
+     - 5, 6, 1
+     - clk
+     - north
+     - flit header; ``result_last`` marks the group's last word
+   * - ``result_poison``, ``result_overflow``
+     - out
+     - 1, 1
+     - clk
+     - north
+     - the group's sticky flags
+   * - ``result_credit``
+     - in
+     - 1
+     - clk
+     - north
+     - one credit returned per cycle in which it is high
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - east
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - east
+     - AHB-Lite reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - east
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - east
+     - AHB-Lite slave outputs
+   * - ``irq_error``
+     - out
+     - 1
+     - hclk
+     - east
+     - level interrupt
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - west
+     - scan shift enable, test mode; both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - clk, hclk
+     - west
+     - scan chains
+
+Contribution streams
+--------------------
+
+A flit is transferred in a cycle in which ``contribN_valid`` and
+``contribN_ready`` are both high. ``contribN_ready`` comes from a register and
+may fall without a transfer. It is low while the core is in reset and during
+the scoreboard sweep that follows (256 cycles after the synchronized reset
+ends). Each stream accepts one flit per cycle while the engine keeps up.
+
+A flit adds its elements into slot word ``group * WORDS + word`` of the
+group's buffer, where ``WORDS = 512 / GROUPS``. Each of its operands is
+admitted or dropped on its own, in this order of checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Error bit and counter
+   * - ``group`` at or above ``GROUPS``, or ``word`` at or above ``WORDS``
+     - the flit is accepted and discarded before any slot is touched
+     - ``malformed``
+   * - the group is not OPEN (CLOSED, CLOSING or DRAINING)
+     - operand dropped
+     - ``drop_closed``
+   * - ``word`` at or above the group's length
+     - operand dropped
+     - ``drop_length``
+   * - ``child`` outside the group's child mask
+     - operand dropped
+     - ``drop_mask``
+   * - the child has already contributed to this word in this round
+     - operand dropped
+     - ``drop_duplicate``
+   * - both streams of an aligned pair carry the same child, neither yet
+       counted
+     - stream 0's operand is admitted, stream 1's is dropped
+     - ``drop_duplicate``
+
+A dropped operand adds nothing and sets no arrival bit. An admitted operand
+adds its elements into the word and sets the child's arrival bit. A word is
+complete when every child of the mask has arrived. Contributions to a complete
+word that has not yet been drained, such as a next round's traffic sent early
+or a retry of the same round, find the child's bit set and are dropped as
+duplicates.
+
+Pairing and overflow
+~~~~~~~~~~~~~~~~~~~~
+
+The engine pairs the heads of the two streams when they carry the same slot
+word, and adds the pair in one write-back. Otherwise the older flit goes
+alone (stream 0 first when both were accepted in the same cycle), and the
+other waits. The sum is the same for every pairing, since it wraps. The
+overflow flag is set when the exact sum of one write-back (the stored partial
+plus the operands added with it) lies outside the signed range of the element,
+so it can depend on the pairing. For example, with INT32 elements, a partial
+of 0, and contributions ``2^31-1``, ``1`` and ``-1``: adding the first two as a
+pair overflows, adding them one by one with ``-1`` in between does not.
+
+Result stream
+-------------
+
+The engine holds a credit count, zero after a core reset. It sends a flit only
+with a credit in hand and spends one credit for each. ``result_valid`` is high
+for one cycle per flit, with the header and data. A group's flits are sent in
+word order 0 to length-1 with nothing of another group between them, and
+``result_last`` marks the last.
+
+``result_overflow`` and ``result_poison`` give the group's sticky flags for
+this round. ``result_poison`` is set on every flit from the first one whose
+word, or any earlier write-back of the group in this round, failed a check,
+so the poison on the last flit covers the whole group. A poisoned group's data
+must not be used.
+
+The egress arbiter is reset with ``rst_n``, which also empties its result
+buffer. After the reset it pulses ``result_credit`` once for each free buffer
+entry, then once for each flit consumed. Pulses while ``rst_n`` is low are
+ignored; pulses during the sweep are counted. The count saturates at 255, and
+a pulse beyond it is ignored and sets ``credit_overflow``.
+
+A group is drained once it is OPEN, all words below its length are complete,
+and every update issued to it has been written. It is OPEN again once its
+last flit has been issued, with its flags cleared.
+
+AHB-Lite
+--------
+
+The slave decodes a 12-bit address and supports single 32-bit transfers
+(``HSIZE`` = 2, address aligned to 4). ``HBURST`` and ``HPROT`` are ignored, so
+a burst is taken as single transfers. An access is completed with an ERROR
+response (two cycles, ``HREADYOUT`` low then high) when:
+
+* the core is in reset or its scoreboard sweep is running;
+* ``HSIZE`` is not 2 or the address is not aligned;
+* the address maps to no register, or to a group at or above ``GROUPS``;
+* a write is refused by a group's state, as the group registers say.
+
+Every other access completes with OKAY after wait states, since each crosses
+into the core clock domain (about ten ``hclk`` cycles). Read data of an
+unused bit is 0. A write to a read-only register is refused with ERROR.
+
+During ``hresetn`` the slave drives ``HREADYOUT`` high and ``HRESP`` OKAY and
+takes no transfer. An access in the first cycle after ``hresetn`` is released
+is taken and completed. When ``hresetn`` is asserted during an access, the
+access is abandoned; if the core had already taken it, it completes there.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reset values apply after a core reset;
+``IRQ_ENABLE`` and the interrupt line are in the core domain except for the
+interrupt's last synchronizer, which ``hresetn`` also clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4352_4501
+     - engine identifier and version
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see content
+     - [5:0] ``GROUPS``, [14:8] ``WORDS``, [19:16] read-to-write distance (7)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ready (sweep done), [1] replay running, [15:8] credit count
+   * - 0x010
+     - ``ERR_STATUS``
+     - RW1C
+     - 0
+     - sticky error bits, below; writing 1 clears a bit
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0006
+     - one enable per ``ERR_STATUS`` bit
+   * - 0x018
+     - ``INJECT``
+     - RW
+     - 0
+     - error injection, below
+   * - 0x020 to 0x044
+     - counters
+     - RO, write clears
+     - 0
+     - 16-bit saturating event counters, below
+
+``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
+few ``hclk`` cycles after the bit is set or cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERR_STATUS`` bit
+     - Name
+     - Set when
+   * - 0
+     - ``corrected``
+     - a mismatch was replayed
+   * - 1
+     - ``uncorrectable``
+     - an update mismatched twice, or its retain entry was bad
+   * - 2
+     - ``poison``
+     - a stored word failed its check, at an update or a drain
+   * - 3
+     - ``drop_duplicate``
+     - an operand was dropped as a duplicate
+   * - 4
+     - ``drop_mask``
+     - an operand's child was outside the mask
+   * - 5
+     - ``drop_length``
+     - an operand's word was at or above the length
+   * - 6
+     - ``drop_closed``
+     - an operand's group was not OPEN
+   * - 7
+     - ``malformed``
+     - a flit's group or word index was out of range
+   * - 8
+     - ``refused``
+     - a group write was refused by the group's state or values
+   * - 9
+     - ``credit_overflow``
+     - a credit pulse arrived at a count of 255
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x020
+     - ``CNT_CORRECTED``
+     - replays
+   * - 0x024
+     - ``CNT_UNCORRECTABLE``
+     - updates that mismatched twice or had a bad retain entry
+   * - 0x028
+     - ``CNT_POISON``
+     - stored-word check failures (each lane counts)
+   * - 0x02C
+     - ``CNT_DUPLICATE``
+     - operands dropped as duplicates
+   * - 0x030
+     - ``CNT_MASK``
+     - operands dropped outside the mask
+   * - 0x034
+     - ``CNT_LENGTH``
+     - operands dropped at or above the length
+   * - 0x038
+     - ``CNT_CLOSED``
+     - operands dropped for a group that is not OPEN
+   * - 0x03C
+     - ``CNT_MALFORMED``
+     - flits discarded by the range check
+   * - 0x040
+     - ``CNT_RESULTS``
+     - result flits sent
+   * - 0x044
+     - ``CNT_UPDATES``
+     - updates issued
+
+``INJECT`` fields: [1:0] lane, [2] target (0: predicted residue, 1: stored
+residues), [3] persist, [7:4] count. Writing a count above 0 corrupts the
+next ``count`` updates issued to that lane (drains and clears are not
+counted); reads give the remaining count. A corrupted prediction makes the
+update mismatch once and be replayed, or, with persist, mismatch again on its
+replay and be written poisoned as uncorrectable. Corrupted stored residues make
+the word fail its next check, at a later update or at its drain, and poison
+the group.
+
+Group registers
+~~~~~~~~~~~~~~~
+
+Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0
+     - ``MASK_LO``
+     - RW
+     - 0
+     - children 31 to 0
+   * - 0x4
+     - ``MASK_HI``
+     - RW
+     - 0
+     - children 63 to 32
+   * - 0x8
+     - ``CTRL``
+     - RW
+     - 0
+     - [6:0] length in words, [9:8] element type, [12] open
+   * - 0xC
+     - ``GSTATUS``
+     - RO
+     - 0
+     - [1:0] state (0 CLOSED, 1 OPEN, 2 DRAINING, 3 CLOSING), [14:8] complete
+       words, [16] poison, [17] overflow
+
+* While the group is CLOSED, ``MASK_LO``, ``MASK_HI`` and ``CTRL`` can be
+  written. A ``CTRL`` write with open = 1 opens the group with its mask, length
+  and type; it is refused when the mask is zero, the length is 0 or above
+  ``WORDS``, or the type is 3.
+* While the group is OPEN, a ``CTRL`` write with open = 0 closes the group
+  (CLOSING); its other fields are ignored. Any other write is refused.
+* While the group is DRAINING or CLOSING, every write is refused.
+* A refused write changes nothing, sets ``refused`` and ends with ERROR.
+* Closing drops the group's traffic at once, waits until every update issued
+  to it has been written, clears its arrival bitmaps and then reads CLOSED. Any
+  partial results are discarded, and no flit is sent for them.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both streams on one word in the same cycle
+     - one aligned update; both operands are added in one write-back
+   * - both streams on different words
+     - the older flit goes first and the other waits; stream 0 first on a tie
+   * - one word back to back
+     - every update sees the previous update's sum (forwarded); no bubble
+   * - a duplicate child
+     - dropped, ``drop_duplicate``
+   * - the same child on both streams of a pair
+     - stream 0 admitted, stream 1 dropped as a duplicate
+   * - a child outside the mask
+     - dropped, ``drop_mask``
+   * - a word at or above the group's length
+     - dropped, ``drop_length``
+   * - a group index at or above ``GROUPS``, or a word offset at or above
+       ``WORDS``
+     - flit discarded, ``malformed``, nothing else touched
+   * - a group's next-round traffic before its drain
+     - dropped as duplicates while the word is complete; dropped as closed
+       while the group drains
+   * - a drain against updates in one bank
+     - the operation that would read the bank in the cycle of another's write
+       waits a cycle; drains go before updates
+   * - a drain during a replay
+     - no drain starts during a replay; one already past the lanes' first
+       stage completes and is not repeated
+   * - an update during a replay
+     - waits; updates are never reordered
+   * - an AHB write to an OPEN group
+     - refused, except the close write
+   * - an AHB access during the core reset or sweep
+     - ERROR
+   * - an AHB access during ``hresetn``
+     - not taken; the master is in reset too
+   * - the first AHB access after either reset
+     - completes normally (after the sweep, for the core reset)
+   * - credits exhausted
+     - complete groups wait; their traffic is dropped as duplicates;
+       other groups keep reducing
+   * - two groups complete together
+     - the lower group index drains first, unless one is already draining
+   * - the overflow flag, aligned and unaligned
+     - judged on each write-back's exact sum, so it follows the pairing

@@ -1,0 +1,683 @@
+Afton-CRE implementation plan
+=============================
+
+Afton-CRE is the collective reduction engine of a switch die. Two 512-bit
+contribution streams arrive from the crossbar. The top level aligns them by
+slot word and gives each of four lanes a 128-bit slice of both. A lane adds
+the two operands into the partial sum held in its slot SRAMs, checks the sum
+with mod-3 and mod-15 residues and writes it back only when the check passes.
+The slot controller keeps an arrival bitmap for every slot word. When every
+child of a group has contributed to every word, the group is drained as
+512-bit result flits to the egress arbiter under credit flow control.
+
+The engine serves up to 64 child ports and ``GROUPS`` concurrent groups. It is
+built in ASAP7 at 1.125 GHz as a top level with two hardened partitions. This
+document is the specification: it fixes the pipeline, the partition
+interfaces, the memories, the clocking and reset behaviour and the floorplan.
+The ports and registers seen from outside are specified in the interface
+document (``doc/interface.rst``).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+     - Routing layers
+   * - top
+     - ``afton_cre``
+     - 1
+     - 14,000 of its own
+     - none of its own
+     - M1 to M7, supply to M9
+   * - lane
+     - ``cre_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 21,000 each
+     - 9 each
+     - M1 to M5
+   * - slot controller
+     - ``cre_slot_ctrl``
+     - ``u_slot_ctrl``
+     - 18,000
+     - 2
+     - M1 to M5
+
+The shared sizes live in ``rtl/cre_pkg.sv``. ``GROUPS`` is 16 until the first
+synthesis sets it (8 to 32 are accepted). A group owns ``WORDS = 512 /
+GROUPS`` consecutive slot words. The slot address of a word is ``group *
+WORDS + word``, and its lowest bit selects the even or odd bank.
+
+Element types
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Type
+     - Elements in 128 bits
+     - Carry chains
+   * - 0
+     - INT32
+     - 4
+     - cut at every 32-bit boundary
+   * - 1
+     - INT64
+     - 2
+     - cut at bit 64
+   * - 2
+     - Q16.16
+     - 4
+     - as INT32
+   * - 3
+     - reserved
+     - refused by the group table
+     -
+
+All types are signed two's complement and wrap. Q16.16 adds exactly as INT32.
+A write-back overflows when the exact sum of the partial and the operands
+issued with it lies outside the signed range of its element. Overflow sets the
+group's sticky overflow flag. Because unaligned operands are added one at a
+time, the flag can depend on how the aligner paired the operands. The
+reference model follows the aligner's pairing rule below.
+
+Pipeline
+--------
+
+Edges are numbered from the edge ``t`` at which the top's issue register
+captures an operation. Every stage below is a register that captures at the
+given edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Slot controller
+     - Lane
+   * - t-1
+     - pin registers, skid buffers
+     -
+     -
+   * - t
+     - issue register, header copy driving ``hdr_``
+     -
+     -
+   * - t+1
+     - distribution register beside each lane
+     - scoreboard read (address straight from ``hdr_``), header stage
+     -
+   * - t+2
+     -
+     - forwarding, admission, first and drop flags
+     - P0 port registers
+   * - t+3
+     -
+     - flag register driving ``ctl_``
+     - P1 slot read, operand retain write, pre-add
+   * - t+4
+     - header FIFO captures ``out_``
+     - result header register driving ``out_`` (drains)
+     - P2 partial register, flags stored by sequence number, residue retain write
+   * - t+5
+     -
+     -
+     - P3 add with forwarding, stored-word check, drain output register ``res_``
+   * - t+6
+     - north result register (drains)
+     -
+     - P4 residues of the sum, predicted residues
+   * - t+7
+     -
+     -
+     - P5 compare, mismatch register ``sts_mismatch``
+   * - t+8
+     - mismatch OR register driving ``ctl_squash``
+     - scoreboard write
+     - P6
+   * - t+9
+     -
+     -
+     - P7 verdict register (captures ``ctl_squash``)
+   * - t+10
+     -
+     -
+     - P8 checked write of data and residues, or squash
+
+With the first architecture edge numbers (``t`` = 1) this is the edge table of
+the architecture. The south pins reach the lane ports in three cycles (pin
+register, issue register, distribution register). A lane port is captured at
+t+2 and its checked write is at t+10, 8 of the 9 cycles allowed. A drained
+word leaves the lane's ``res_`` register at t+5 and the north result register
+at t+6, one cycle later.
+
+Read-to-write distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slot SRAMs and the scoreboard SRAMs are single-ported. An operation reads
+its bank at t+3 in the lanes and at t+1 in the controller, and writes it
+``RW_DISTANCE`` = 7 edges later in both. The parameter is shared through the
+package, and an assertion in each user fails when it is even. A stage added
+inside the window at placement must come in pairs.
+
+The aligner keeps the banks of the last seven issue slots. It does not issue
+an operation in slot ``n`` whose bank equals that of the operation issued in
+slot ``n - 7``; it inserts a bubble instead, so the write wins. Every issued
+operation (update, drain or clear) counts as both a reader and a writer,
+because the controller writes the scoreboard for each of them. With words
+alternating between banks, the aligned workload never meets this rule.
+
+Aligner
+~~~~~~~
+
+The aligner looks at the oldest flit of each stream (skid buffer head, or the
+pin register when the skid buffer is empty).
+
+* A flit whose group index is at or above ``GROUPS``, or whose word offset is
+  at or above ``WORDS``, is taken from its stream and discarded before a slot
+  address is formed. It is reported to the controller (``hdr_malformed``) and
+  counted.
+* When both heads carry the same slot address, both are issued together as one
+  update (an aligned pair).
+* Otherwise the older head is issued alone, and the other waits. Age is the
+  cycle in which the flit was accepted at the pins. When both were accepted in
+  the same cycle, stream 0 goes first.
+* A drain or clear request from the controller takes priority over updates.
+  After issuing one, the aligner ignores the request input for one cycle, so
+  that the controller can advance it.
+* The bank rule above can insert a bubble in place of any of these.
+* Nothing is issued while the lanes hold P0 (``sts_hold``), or while the
+  controller is not ready (``ctl_ready`` low, during a core reset and the
+  scoreboard sweep).
+
+Each issued operation gets the next 6-bit sequence number. Sequence numbers
+are shared by all lanes and the controller and wrap at 64. The update carries
+the element type of its group, which the aligner takes from the controller's
+``ctl_type`` bus (static while a group is open).
+
+Slot controller pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller's pipeline never stalls: its timing is fixed relative to the
+issue edge. For each update it reads the word's 64-bit arrival bitmap at t+1,
+forwards the bitmap of the youngest of the six operations ahead of it to the
+same slot address, and forms at t+2, for each operand:
+
+* drop, when the operand is absent (use bit clear), the group is not open, the
+  word offset is at or above the group's length, the child is outside the
+  group's mask, the child's bit is already set, or (operand 1 only) both
+  operands carry the same child. Each drop kind has its own error bit and
+  counter.
+* first, once per update: the bitmap read (or forwarded) was zero.
+
+The new bitmap sets the bits of the admitted children. A word becomes complete
+when the new bitmap masked by the child mask equals the mask and the old one
+did not; the group's completed-word count then rises by one. The flags leave
+the controller at t+3 with the sequence number and are stored by the lanes.
+The bitmap is written at t+8. A drain or clear writes a zero bitmap.
+
+The controller records, for each group, the sequence number of the last update
+issued to it and a pending bit. The pending bit clears when lane 0 reports the
+checked write of that sequence number (``sts_wvalid``, ``sts_wseq``).
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+* P0 registers the update. P0 holds while ``sts_hold`` is set.
+* P1 reads the slot data and residue SRAMs of the word's bank, writes both
+  operands to four retain register files at the sequence number, forms ``A``,
+  ``B`` and ``A + B`` with one extra bit per element, and forms the operand
+  residues.
+* P2 registers the SRAM partial, stores the operand residues, slot address and
+  type in the fifth retain register file, and the flags arriving on ``ctl_``
+  are stored in flops at their sequence number.
+* P3 selects the operand sum ``X`` from zero, ``A``, ``B`` and ``A + B`` by the
+  use bits and drop flags, and the partial ``P`` from zero (first update), the
+  youngest in-flight sum of the same slot address, or the SRAM partial. It
+  forms ``S = P + X`` per element. The forwarding mux and the 64-bit
+  carry-propagate add form the one-cycle loop. The stored word is checked only
+  when the SRAM partial is selected.
+* P4 forms the residues of ``S`` and the prediction: the sum of the selected
+  operand and partial residues less the wrap count of both adds.
+* P5 compares them and registers a mismatch.
+* P7 registers the verdict from ``ctl_squash``. P8 writes data and residues,
+  or drops the write if squashed.
+
+Residues and parity
+~~~~~~~~~~~~~~~~~~~
+
+The residue SRAM word holds eight bits for each 32-bit chunk ``c`` of the
+data word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - ``8c+1 : 8c``
+     - chunk mod 3
+   * - ``8c+5 : 8c+2``
+     - chunk mod 15
+   * - ``8c+6``
+     - even parity of the 32 data bits
+   * - ``8c+7``
+     - even parity of the six residue bits
+
+A chunk is read as an unsigned 32-bit number. Because 2^32 is 1 modulo 3 and
+modulo 15, an INT64 element's residue is the sum of its two chunk residues,
+and a wrap of an add lowers the residue of the result by one. The stored word
+check recomputes the residues and the data parity of each chunk and compares
+them, with the residue parity, against the stored byte.
+
+Squash and replay
+~~~~~~~~~~~~~~~~~
+
+A first mismatch of an update in any lane is registered at P5 (t+7) and ORed
+over the four lanes in the top's mismatch register (t+8), which drives
+``ctl_squash`` to every lane and to the controller. At t+9 every lane
+registers the verdict. It then:
+
+* squashes the failing update and every younger operation from P1 to P7, so
+  no squashed update writes. Drain and clear operations are not squashed: they
+  do not write, and they complete at their fixed latency.
+* sets ``sts_hold`` from t+9, so that P0, the distribution registers and the
+  issue register hold from edge t+10.
+* replays the squashed updates in order from the retain buffer, with their
+  stored flags, entering at P1 one per cycle. At most seven are replayed, so
+  none of them reads a bank in the cycle in which another writes it.
+* keeps ``sts_hold`` until the last replayed update has written. The held
+  operations then move on together, and the aligner, whose bank history froze
+  with them, judges new issues against their actual read cycles.
+
+The lane keeps a bit per sequence number that records a first mismatch. A
+second mismatch of the same update raises no squash: the update is written,
+reported as poisoned and uncorrectable (``sts_poison``, ``sts_uncorrectable``),
+and the group is poisoned. A hard adder fault therefore cannot stall the
+engine. A mismatch during a replay of an update that had not mismatched
+before squashes again, and the replay restarts from that update. A retain
+entry whose operand residues fail their parity is reported as uncorrectable.
+
+Completion and drain
+~~~~~~~~~~~~~~~~~~~~
+
+A group is drained when it is open, every word up to its length is complete,
+its pending bit is clear and a credit is available. The controller drains one
+group at a time, its words in order. For each word it requests a drain slot
+from the aligner (``ctl_drain_valid``, ``ctl_drain_slot``), which issues a
+drain operation and returns it on ``hdr_``. Each drain takes one credit. While
+a group drains, updates to it are dropped as to a closed group. The drain
+clears the word's bitmap at t+8. After the last word has been issued the group
+is open again, its completed-word count and sticky flags cleared.
+
+The drain reads the word at P1 in every lane and checks it at P3 like a
+stored partial. The lane registers the 128-bit word with its check result on
+``res_`` at t+5. The controller registers the flit header (group, word, last,
+the group's sticky poison and overflow) on ``out_`` at t+4. The top queues
+headers in a four-entry FIFO and pairs each with the next ``res_valid``, since
+drains never pass each other. The north result register captures the pair at
+t+6. ``result_poison`` is the header's sticky poison, ORed with the four lanes'
+check results of this word and with every check result of the group's earlier
+flits, so the poison of the last flit covers the whole group.
+
+Closing a group
+~~~~~~~~~~~~~~~
+
+Software closes a group by writing ``open`` = 0. The group turns CLOSING,
+and updates to it are dropped. When its pending bit is clear, the controller
+issues one clear operation per word up to its length, through the aligner like
+drains but without credits, and each writes a zero bitmap. The group then
+turns CLOSED and its sticky flags and count clear. Mask, length and type can
+only be written, and the group only opened, while it is CLOSED; other writes
+end with an ERROR response and change nothing. This keeps arrival bits of an
+unfinished round from reaching the next one.
+
+Partition interfaces
+--------------------
+
+Every partition port is driven from a register, except where noted. Widths in
+brackets.
+
+Lane ``cre_lane``
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - core clock, synchronous reset from the top's lane reset register
+   * - ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, in, in, out
+     -
+     - three scan chains
+   * - ``upd_valid``, ``upd_drain``
+     - in
+     - t+1
+     - operation present; 1 for a drain read
+   * - ``upd_seq[5:0]``, ``upd_slot[8:0]``, ``upd_type[1:0]``, ``upd_use[1:0]``
+     - in
+     - t+1
+     - sequence number, slot address, element type, operands present
+   * - ``upd_a[127:0]``, ``upd_b[127:0]``
+     - in
+     - t+1
+     - this lane's slice of stream 0 and stream 1
+   * - ``ctl_valid``, ``ctl_seq[5:0]``, ``ctl_first``, ``ctl_drop[1:0]``
+     - in
+     - t+3
+     - flags of one update
+   * - ``ctl_inject_predict``, ``ctl_inject_store``, ``ctl_inject_persist``
+     - in
+     - t+3
+     - error injection for this update in this lane
+   * - ``ctl_squash``
+     - in
+     - t+8
+     - the top's mismatch OR register
+   * - ``sts_mismatch``
+     - out
+     - t+7
+     - first mismatch at P5
+   * - ``sts_hold``
+     - out
+     - t+9
+     - P0 holds at the next edge; the top holds its issue and distribution
+       registers with it, combinationally
+   * - ``sts_wvalid``, ``sts_wseq[5:0]``
+     - out
+     - t+10
+     - an update was written at P8, whatever its drop flags; drains and
+       squashed updates do not report
+   * - ``sts_overflow``, ``sts_poison``, ``sts_uncorrectable``
+     - out
+     - t+10
+     - the write overflowed, the stored word failed its check or the update
+       mismatched twice, the update mismatched twice or its retain entry was bad
+   * - ``res_valid``, ``res_data[127:0]``, ``res_poison``
+     - out
+     - t+5
+     - drained word and its check result
+
+``ctl_inject_predict`` corrupts the predicted residue of this update, so its
+check fails; ``ctl_inject_store`` corrupts the residues written with it, so
+the stored word fails its next check. Without ``ctl_inject_persist`` the
+predicted residue is corrupted on the first pass only; with it, on the replay
+too, which gives a second mismatch.
+
+Slot controller ``cre_slot_ctrl``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - core clock, synchronous reset from the top's controller reset register
+   * - ``hclk``, ``hresetn``
+     - in
+     -
+     - AHB clock, bus-side reset already synchronized in the top
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, in, out
+     -
+     - chain 0 on ``clk``, chain 1 on ``hclk``
+   * - ``hdr_valid``, ``hdr_drain``, ``hdr_clear``, ``hdr_seq[5:0]``,
+       ``hdr_slot[8:0]``, ``hdr_group[4:0]``, ``hdr_word[5:0]``,
+       ``hdr_use[1:0]``, ``hdr_child0[5:0]``, ``hdr_child1[5:0]``
+     - in
+     - t
+     - issued operation, from the top's header copy register. The scoreboard
+       address is formed from ``hdr_slot`` without a register
+   * - ``hdr_malformed[1:0]``
+     - in
+     - t
+     - a flit of stream N was discarded by the range check
+   * - ``ctl_valid``, ``ctl_seq[5:0]``, ``ctl_first``, ``ctl_drop[1:0]``,
+       ``ctl_inject_predict[3:0]``, ``ctl_inject_store[3:0]``,
+       ``ctl_inject_persist``
+     - out
+     - t+3
+     - flags to all lanes; injection bit N goes to lane N
+   * - ``ctl_ready``
+     - out
+     -
+     - out of reset and scoreboard sweep done
+   * - ``ctl_type[2*GROUPS-1:0]``
+     - out
+     -
+     - element type of each group, for the aligner
+   * - ``ctl_drain_valid``, ``ctl_drain_slot[8:0]``, ``ctl_drain_clear``
+     - out
+     -
+     - drain or clear request, held until it appears on ``hdr_``
+   * - ``ctl_squash``
+     - in
+     - t+8
+     - a replay starts (counted)
+   * - ``sts_wvalid[3:0]``, ``sts_wseq[23:0]``, ``sts_overflow[3:0]``,
+       ``sts_poison[3:0]``, ``sts_uncorrectable[3:0]``
+     - in
+     - t+10
+     - the lanes' write reports, lane N in bit N (``sts_wseq`` 6 bits a lane)
+   * - ``sts_drain_poison[3:0]``
+     - in
+     - t+5
+     - the lanes' ``res_poison`` when ``res_valid``
+   * - ``out_valid``, ``out_group[4:0]``, ``out_word[5:0]``, ``out_last``,
+       ``out_poison``, ``out_overflow``
+     - out
+     - t+4
+     - result flit header of a drain
+   * - ``credit_pulse``
+     - in
+     -
+     - ``result_credit`` after the top's pin register
+   * - ``ahb_*``, ``irq_error``
+     -
+     -
+     - as at the top (interface document)
+
+The lanes are identical and in lockstep, so the controller takes the checked
+write pointer from lane 0 and the flags from all four.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.8888 ns (1.125 GHz)
+     - 10 ns
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Both modes use 27 ps of setup and 8 ps of hold uncertainty and 5% OCV
+derates. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, mode
+``shift`` holds both at 1.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+``rst_n`` and ``hresetn`` are active low. The top synchronizes each in its
+own domain with a two-flop synchronizer behind ``cre_reset_sync``
+(asynchronous assertion, synchronous release), followed by two plain flops,
+so that assertion reaches the rest of the domain synchronized as well as
+release. In the core domain the result is registered once more next to each
+partition and enters it as ``rst_n``, so all lanes and the controller leave
+reset on the same edge. The bus-side reset enters the controller as
+``hresetn``. Apart from the synchronizer flops, every flop has a synchronous
+reset or none. In ``test_mode`` the synchronizer is bypassed by its reset pin.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Pipelines, the group table, the register bank, the error counters and the
+  credit count are cleared. Every group is CLOSED.
+* The controller sweeps both scoreboard banks to zero, one word of each bank
+  a cycle (256 cycles). ``ctl_ready`` rises when the sweep ends.
+* ``contrib0_ready`` and ``contrib1_ready`` stay low until then. No result
+  flit is sent, and ``result_credit`` pulses are ignored while ``rst_n`` is
+  asserted. They are counted from the first cycle after the synchronized
+  reset ends, sweep included.
+* AHB accesses during the core reset or the sweep complete with an ERROR
+  response.
+* The slot SRAMs are not cleared. A word is always written first by an update
+  flagged first, which ignores the stored partial.
+
+AHB reset alone
+~~~~~~~~~~~~~~~
+
+The bus side of the bridge and ``irq_error`` are reset, and the core keeps
+reducing. An access in flight is abandoned: if the core side has not yet
+taken it, it is never performed, and otherwise it completes in the core and
+its response is discarded.
+
+The bridge
+~~~~~~~~~~
+
+The bridge crosses between ``hclk`` and ``clk`` with a request and an
+acknowledge, each through a two-flop synchronizer, and holds address, write
+data and read data stable while they are sampled (a qualified crossing). Each
+domain's reset state is synchronized into the other. Both halves are held in
+reset while either domain is in reset, and the bus side answers ERROR while
+the synchronized core status is not ready. The address phase is captured by
+flops without reset: ``HTRANS`` is IDLE throughout a bus reset, which clears
+them. An access in the first cycle after ``hresetn`` is released is therefore
+captured, and wait states are inserted until the bridge has left reset. No
+access is lost, repeated or invented across a reset of either side.
+
+Result credits
+~~~~~~~~~~~~~~
+
+The engine starts with no credit. The egress arbiter is reset with
+``rst_n``, which also empties its result buffer, and after reset returns one
+pulse for each free buffer entry, then one for each flit it has consumed.
+The count saturates at 255; a pulse beyond that is ignored and sets the
+``credit_overflow`` error bit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Per lane
+     - In the controller
+     - Power (mW, for IR)
+   * - slot data, even and odd
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     -
+     - 3.0
+   * - slot residues and parity, even and odd
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2
+     -
+     - 1.2
+   * - retain buffer, 5 x 64 bits
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 5
+     -
+     - 1.0
+   * - scoreboard, even and odd
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     -
+     - 2
+     - 1.8
+
+There are 38 macros: nine in each lane and two in the controller. Each is
+instantiated behind a ``cre_sram_*`` wrapper. The shipped simulation models
+do not serve (the register file's has the wrong ports, and the others OR each
+write into the old contents), so the project has its own model of each type:
+a plain write, and read data defined on a write cycle. All macro timing views
+are typical only, so the flow and sign-off derate them by 10%, and every
+figure that rests on them is an estimate. Their pins sit on the left edge in
+M4.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as high, fixed at RTL freeze. The first
+estimate is 430 x 215 um.
+
+* A lane holds 4,682 um2 of macros and about 3,400 um2 of cells at 52%
+  utilization, about 15,500 um2, so we plan 86 x 180 um. The two data banks
+  face the central logic column across its width, with each residue SRAM
+  beside its data bank and the retain register files near the check stage.
+  Every macro's pin edge faces the logic. Channels are at most 12 um unless
+  they hold logic.
+* The controller holds 1,404 um2 of macros at 54%, about 7,600 um2.
+* A south band about 17 um high holds the pin registers, skid buffers and
+  distribution registers. Each lane's slice of both streams has its pins
+  directly under that lane.
+* The four lanes stand in a row in R0, so their pin patterns repeat at the lane
+  pitch, with ``upd_``, ``ctl_`` and ``sts_`` pins on the south edge and
+  ``res_`` pins on the north edge.
+* The process and thermal monitor takes 40 x 40 um (30 um plus a 5 um halo),
+  centred a third of the width from the west and a quarter up, free of cells
+  and of M1 to M7 routing, with M8 and M9 power passing over. With the first
+  estimate it spans x 123 to 163 and y 34 to 74, so lane 0 stands west of a
+  76 um column and lanes 1 to 3 east of it. The monitor sits at the foot of
+  the column with the aligner in the channel west of it, and the controller
+  fills the column above it.
+* A north band about 18 um high holds the result registers. Result pins lie
+  above their lanes, and the header and credit pins above the column.
+* AHB-Lite, ``hclk``, ``hresetn`` and ``irq_error`` are on the east edge, scan
+  pins on the west edge, and ``clk`` and ``rst_n`` on the south edge.
+
+Clock, scan and power
+---------------------
+
+* Each partition builds its own tree from one clock pin on its south edge, at
+  the same place in every lane. The top drives the partition pins and its own
+  flops from a trunk in the south band, balanced to the partitions' insertion
+  delays taken from their timing views.
+* Clock gates are ``ICGx*_ASAP7_75t_*`` behind ``cre_clock_gate``, with
+  ``scan_en`` on their test enable.
+* Every flop but the synchronizer flops is on a scan chain, within one clock
+  domain and one level, stitched by placement: three in each lane, one for
+  ``clk`` and one for ``hclk`` in the controller, two in the top, 16 in all.
+  ``scan_in[1:0]`` feed the top, ``scan_in[3L+4:3L+2]`` lane L, and
+  ``scan_in[15:14]`` the controller; ``scan_out`` alike.
+* Partitions have M1 and M2 rails and M5 straps, with supply pins on M5. The
+  top adds M6 and M7 straps, stopped at the monitor's keep-out, and an M8 and
+  M9 mesh over it.
+* The static IR limit of 2.5% per rail is shared as 1.5% at the top and 1.0%
+  in each partition, since their drops add. The top is fed at points on the
+  M9 straps, which stand for the die's bumps. A source at every strap would
+  hide the drop, so we place them at a pitch of 40 um or less: single points
+  at a 50 um pitch read about 2.2% in the review's estimate, and the drop of a
+  mesh fed at points grows with the square of the pitch, so 40 um gives about
+  2.2% x (40/50)^2 = 1.4%.
+* SLVT is at most 25% of the cells at every level.
