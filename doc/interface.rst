@@ -218,9 +218,11 @@ so the poison on the last flit covers the whole group. A poisoned group's data
 must not be used.
 
 The egress arbiter is reset with ``rst_n``, which also empties its result
-buffer. After the reset it pulses ``result_credit`` once for each free buffer
-entry, then once for each flit consumed. Pulses while ``rst_n`` is low are
-ignored; pulses during the sweep are counted. The count saturates at 255, and
+buffer. From the eighth cycle after ``rst_n`` is released it pulses
+``result_credit`` once for each free buffer entry, then once for each flit
+consumed. Pulses while the engine's synchronized reset is asserted (``rst_n``
+low and up to six cycles after its release) are ignored; pulses during the
+sweep are counted. The count saturates at 255, and
 a pulse beyond it is ignored and sets ``credit_overflow``.
 
 A group is drained once it is OPEN, all words below its length are complete,
@@ -242,7 +244,9 @@ response (two cycles, ``HREADYOUT`` low then high) when:
 
 Every other access completes with OKAY after wait states, since each crosses
 into the core clock domain (about ten ``hclk`` cycles). Read data of an
-unused bit is 0. A write to a read-only register is refused with ERROR.
+unused bit is 0. A write to a read-only register (``ID``, ``CONFIG``,
+``STATUS``, ``GSTATUS``) ends with ERROR and changes nothing; it does not set
+``refused``, which belongs to group writes.
 
 During ``hresetn`` the slave drives ``HREADYOUT`` high and ``HRESP`` OKAY and
 takes no transfer. An access in the first cycle after ``hresetn`` is released
@@ -317,7 +321,8 @@ few ``hclk`` cycles after the bit is set or cleared.
      - an update mismatched twice, or its retain entry was bad
    * - 2
      - ``poison``
-     - a stored word failed its check, at an update or a drain
+     - a stored word failed its check, at an update or a drain (a second
+       mismatch poisons the group but sets only ``uncorrectable``)
    * - 3
      - ``drop_duplicate``
      - an operand was dropped as a duplicate
@@ -348,7 +353,7 @@ few ``hclk`` cycles after the bit is set or cleared.
      - Counts
    * - 0x020
      - ``CNT_CORRECTED``
-     - replays
+     - replays started (one per squash)
    * - 0x024
      - ``CNT_UNCORRECTABLE``
      - updates that mismatched twice or had a bad retain entry
@@ -379,8 +384,10 @@ few ``hclk`` cycles after the bit is set or cleared.
 
 ``INJECT`` fields: [1:0] lane, [2] target (0: predicted residue, 1: stored
 residues), [3] persist, [7:4] count. Writing a count above 0 corrupts the
-next ``count`` updates issued to that lane (drains and clears are not
-counted); reads give the remaining count. A corrupted prediction makes the
+next ``count`` updates issued to that lane, whatever their drop flags or their
+group's state (drains, clears, replays and discarded flits are not counted);
+reads give the fields as written with the remaining count. Injection
+corrupts residues only, so the data of a poisoned flit is still the true sum. A corrupted prediction makes the
 update mismatch once and be replayed, or, with persist, mismatch again on its
 replay and be written poisoned as uncorrectable. Corrupted stored residues make
 the word fail its next check, at a later update or at its drain, and poison
@@ -422,16 +429,21 @@ Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
        words, [16] poison, [17] overflow
 
 * While the group is CLOSED, ``MASK_LO``, ``MASK_HI`` and ``CTRL`` can be
-  written. A ``CTRL`` write with open = 1 opens the group with its mask, length
-  and type; it is refused when the mask is zero, the length is 0 or above
-  ``WORDS``, or the type is 3.
+  written. A ``CTRL`` write with open = 0 stores length and type unchecked. A
+  ``CTRL`` write with open = 1 opens the group with its mask, length and type;
+  it is refused when the mask is zero, the length is 0 or above ``WORDS``, or
+  the type is 3.
 * While the group is OPEN, a ``CTRL`` write with open = 0 closes the group
   (CLOSING); its other fields are ignored. Any other write is refused.
 * While the group is DRAINING or CLOSING, every write is refused.
 * A refused write changes nothing, sets ``refused`` and ends with ERROR.
 * Closing drops the group's traffic at once, waits until every update issued
   to it has been written, clears its arrival bitmaps and then reads CLOSED. Any
-  partial results are discarded, and no flit is sent for them.
+  partial results are discarded, and no flit is sent for them. Clear
+  operations read and check nothing in the lanes. ``CTRL`` then reads its
+  length and type as last written, with open = 0.
+* While a group drains, ``GSTATUS`` keeps its complete-word count and flags
+  until the last flit has been issued; they then clear.
 
 Where requests meet
 -------------------

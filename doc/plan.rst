@@ -295,6 +295,11 @@ registers the verdict. It then:
   operations then move on together, and the aligner, whose bank history froze
   with them, judges new issues against their actual read cycles.
 
+The top's mismatch register raises no squash in the cycle right after a
+squash: the lane mismatch it would capture then belongs to an update that the
+first squash has already removed. Lanes register no mismatch for a squashed
+update.
+
 The lane keeps a bit per sequence number that records a first mismatch. A
 second mismatch of the same update raises no squash: the update is written,
 reported as poisoned and uncorrectable (``sts_poison``, ``sts_uncorrectable``),
