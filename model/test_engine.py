@@ -1,0 +1,187 @@
+import subprocess
+import sys
+import unittest
+from pathlib import Path
+
+from engine import (
+    CTRL, ERR_BITS, ERR_STATUS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, Ambiguous, Engine,
+    Flit, element_width, group_address, join, split,
+)
+
+TOP = (1 << 31) - 1
+BOTTOM = -(1 << 31)
+
+
+def first_element(value, element_type=INT32):
+    count = 512 // element_width(element_type)
+    return join([value] + [0] * (count - 1), element_type)
+
+
+def configure(engine, group, children, length, element_type=INT32):
+    mask = sum(1 << child for child in children)
+    engine.write(group_address(group, MASK_LO), mask & 0xFFFFFFFF)
+    engine.write(group_address(group, MASK_HI), mask >> 32)
+    return engine.write(group_address(group, CTRL), length | (element_type << 8) | (1 << 12))
+
+
+def alone(engine, flit0=None, flit1=None):
+    engine.sync()
+    engine.beat(flit0, flit1)
+
+
+class Overflow(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 0, [0, 1, 2], 1)
+
+    def test_pair_at_the_top_overflows(self):
+        alone(self.engine, Flit(0, 0, 0, first_element(TOP)), Flit(0, 1, 0, first_element(1)))
+        alone(self.engine, Flit(0, 2, 0, first_element(-1)))
+        result = self.engine.outputs[-1]
+        self.assertEqual(result["overflow"], 1)
+        self.assertEqual(split(result["data"], INT32)[0], TOP)
+
+    def test_same_values_one_by_one_do_not_overflow(self):
+        alone(self.engine, Flit(0, 0, 0, first_element(TOP)))
+        alone(self.engine, Flit(0, 2, 0, first_element(-1)))
+        alone(self.engine, Flit(0, 1, 0, first_element(1)))
+        result = self.engine.outputs[-1]
+        self.assertEqual(result["overflow"], 0)
+        self.assertEqual(split(result["data"], INT32)[0], TOP)
+
+    def test_pre_add_carry_with_a_negative_partial(self):
+        alone(self.engine, Flit(0, 0, 0, first_element(-10)))
+        alone(self.engine, Flit(0, 1, 0, first_element(TOP)), Flit(0, 2, 0, first_element(1)))
+        self.assertEqual(self.engine.outputs[-1]["overflow"], 0)
+
+    def test_two_minimum_values_wrap_to_zero(self):
+        configure(self.engine, 1, [0, 1], 1)
+        alone(self.engine, Flit(1, 0, 0, first_element(BOTTOM)), Flit(1, 1, 0, first_element(BOTTOM)))
+        result = self.engine.outputs[-1]
+        self.assertEqual((result["overflow"], split(result["data"], INT32)[0]), (1, 0))
+
+    def test_pairing_left_to_timing_is_refused(self):
+        alone(self.engine, Flit(0, 0, 0, first_element(5)))
+        with self.assertRaises(Ambiguous):
+            self.engine.beat(Flit(0, 1, 0, first_element(TOP)), Flit(0, 2, 0, first_element(1)))
+
+    def test_int64_carry_crosses_the_chunk(self):
+        configure(self.engine, 2, [0, 1], 1, INT64)
+        alone(self.engine, Flit(2, 0, 0, first_element(0xFFFFFFFF, INT64)), Flit(2, 1, 0, first_element(1, INT64)))
+        self.assertEqual(split(self.engine.outputs[-1]["data"], INT64)[0], 1 << 32)
+
+
+class Admission(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 1, [0, 1, 2, 3], 4)
+
+    def counters(self, *names):
+        return tuple(self.engine.counters[name][0] for name in names)
+
+    def test_checks_follow_the_interface_order(self):
+        alone(self.engine, Flit(3, 9, 31, 0))
+        alone(self.engine, Flit(1, 9, 6, 0))
+        alone(self.engine, Flit(1, 9, 3, 0))
+        alone(self.engine, Flit(1, 0, 0, 0))
+        alone(self.engine, Flit(1, 0, 0, 0))
+        self.assertEqual(self.counters("closed", "length", "mask", "duplicate"), (1, 1, 1, 1))
+
+    def test_same_child_on_both_streams_keeps_stream_zero(self):
+        alone(self.engine, Flit(1, 3, 2, first_element(7)), Flit(1, 3, 2, first_element(100)))
+        self.assertEqual(split(self.engine.slots[1 * 32 + 2], INT32)[0], 7)
+        self.assertEqual(self.counters("duplicate"), (1,))
+
+    def test_malformed_flit_touches_nothing(self):
+        alone(self.engine, Flit(17, 0, 0, first_element(3)), Flit(0, 0, 33, first_element(4)))
+        self.assertEqual(self.counters("malformed", "updates"), (2, 0))
+        self.assertEqual(self.engine.bitmaps[32], 0)
+
+    def test_update_count_allows_a_late_pair(self):
+        alone(self.engine, Flit(1, 0, 0, 0), Flit(1, 0, 1, 0))
+        self.engine.beat(Flit(1, 1, 1, 0))
+        self.engine.sync()
+        self.assertEqual(self.engine.counters["updates"], [2, 3])
+
+
+class Groups(unittest.TestCase):
+    def test_stale_arrival_bit_after_reopen(self):
+        engine = Engine()
+        configure(engine, 3, [0, 1], 1)
+        alone(engine, Flit(3, 0, 0, first_element(5)))
+        engine.sync()
+        self.assertEqual(engine.write(group_address(3, CTRL), 0), "okay")
+        configure(engine, 3, [0, 2], 1)
+        alone(engine, Flit(3, 0, 0, first_element(7)))
+        alone(engine, Flit(3, 2, 0, first_element(10)))
+        result = engine.outputs[-1]
+        self.assertEqual((split(result["data"], INT32)[0], result["poison"]), (17, 0))
+
+    def test_refused_open_sets_the_error_bit(self):
+        engine = Engine()
+        self.assertEqual(engine.write(group_address(2, CTRL), 4 | (1 << 12)), "error")
+        self.assertEqual(engine.read(ERR_STATUS).value, 1 << ERR_BITS["refused"])
+        configure(engine, 2, [0], 2)
+        self.assertEqual(engine.write(group_address(2, MASK_LO), 3), "error")
+        self.assertEqual(engine.read(group_address(2, GSTATUS)).value, 1)
+
+    def test_held_credits_release_the_lower_group_first(self):
+        engine = Engine(depth=2)
+        for group in (1, 3, 7):
+            configure(engine, group, [0], 2)
+        engine.hold()
+        for group in (1, 7, 3):
+            engine.beat(Flit(group, 0, 0, 0))
+            engine.beat(Flit(group, 0, 1, 0))
+            engine.sync()
+        self.assertEqual([entry["group"] for entry in engine.outputs], [1, 1])
+        engine.release()
+        self.assertEqual([entry["group"] for entry in engine.outputs[2:]], [3, 3, 7, 7])
+        self.assertEqual(engine.outputs[4]["after"], 3)
+
+
+class Injection(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 2, [0, 1], 4)
+
+    def test_stored_word_found_at_the_drain(self):
+        for word in range(4):
+            alone(self.engine, Flit(2, 0, word, 0))
+        for word in (0, 1, 3):
+            alone(self.engine, Flit(2, 1, word, 0))
+        self.engine.sync()
+        self.engine.write(INJECT, 2 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 1, 2, 0))
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs], [0, 0, 1, 1])
+        self.assertEqual(self.engine.counters["poison"], [1, 1])
+
+    def test_persistent_mismatch_poisons_the_group(self):
+        self.engine.write(INJECT, 1 | (1 << 3) | (1 << 4))
+        alone(self.engine, Flit(2, 0, 0, 0), Flit(2, 1, 0, 0))
+        for word in range(1, 4):
+            self.engine.beat(Flit(2, 0, word, 0), Flit(2, 1, word, 0))
+        self.engine.sync()
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs], [1, 1, 1, 1])
+        self.assertEqual(self.engine.counters["uncorrectable"], [1, 1])
+        self.assertEqual(self.engine.counters["corrected"], [1, 1])
+        self.assertEqual(self.engine.irq_level(), 1)
+
+    def test_stored_injection_outside_a_forced_beat_is_refused(self):
+        alone(self.engine, Flit(2, 0, 0, 0))
+        self.engine.sync()
+        self.engine.write(INJECT, 1 | (1 << 2) | (1 << 4))
+        self.engine.beat(Flit(2, 0, 1, 0))
+        with self.assertRaises(Ambiguous):
+            self.engine.beat(Flit(2, 1, 1, 0))
+
+
+class Cases(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        script = Path(__file__).resolve().parent / "cases.py"
+        done = subprocess.run([sys.executable, str(script), "--check"], capture_output=True, text=True)
+        self.assertEqual(done.returncode, 0, done.stdout + done.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main()
