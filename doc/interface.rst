@@ -248,8 +248,12 @@ unused bit is 0. A write to a read-only register (``ID``, ``CONFIG``,
 ``STATUS``, ``GSTATUS``) ends with ERROR and changes nothing; it does not set
 ``refused``, which belongs to group writes.
 
-During ``hresetn`` the slave drives ``HREADYOUT`` high and ``HRESP`` OKAY and
-takes no transfer. An access in the first cycle after ``hresetn`` is released
+``hresetn`` must be held low for at least four ``hclk`` cycles, and ``rst_n``
+for at least four ``clk`` cycles, since each reaches its domain through a
+synchronizer and two more flops. During ``hresetn`` the slave drives
+``HREADYOUT`` high and ``HRESP`` OKAY and takes no transfer; after a shorter
+pulse the wait states of an abandoned access can still show in the first cycle
+after the release. An access in the first cycle after ``hresetn`` is released
 is taken and completed. When ``hresetn`` is asserted during an access, the
 access is abandoned; if the core had already taken it, it completes there.
 

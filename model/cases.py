@@ -1017,7 +1017,7 @@ def bus_reset():
 
     case.label("short bus reset after a write")
     case.random_round(range(1, 8), align=0.6, gap_chance=0.05)
-    case.bus_reset(IRQ_ENABLE, 0x001, 1, 3, group_address(3, MASK_LO))
+    case.bus_reset(IRQ_ENABLE, 0x001, 1, 4, group_address(3, MASK_LO))
     case.sync()
     case.read(IRQ_ENABLE)
     case.write(IRQ_ENABLE, 0x006)

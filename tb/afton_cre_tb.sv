@@ -28,6 +28,7 @@ module afton_cre_tb;
   localparam int CREDIT_START = 16;                // the arbiter pulses only once the engine's reset has ended
   localparam int ACCESS_TIMEOUT = 600;
   localparam int IRQ_SETTLE = 40;
+  localparam real DRIVE_SKEW = 0.1;                // ns after the rising edge at which the bus master drives
   localparam int MAX_ERRORS = 10;
 
   // RESPONSES, CHECKS AND ARBITER MODES
@@ -556,14 +557,27 @@ module afton_cre_tb;
     ahb_hprot <= '0;
   endtask
 
-  task automatic perform(input access_t request);
+  task automatic perform(input access_t first_request);
     int cycles;
     logic abandoned;
     logic response;
     logic [31:0] data;
-    access_t follow;
+    logic more;
+    access_t request;
+
+    // An access right at a bus release follows in the same call, without a
+    // recursive call, which the simulator's coroutines do not take.
+    request = first_request;
+    more = 1'b1;
+    while (more) begin
+    more = 1'b0;
+
+    // Inputs change a little after the rising edge, and outputs are sampled
+    // at the falling edge before the rising edge that takes them, so that the
+    // order in which the simulator runs processes at an edge does not matter.
 
     // ADDRESS PHASE
+    #(DRIVE_SKEW);
     ahb_hsel <= !request.deselected;
     ahb_haddr <= request.address;
     ahb_htrans <= 2'b10;
@@ -571,12 +585,14 @@ module afton_cre_tb;
     ahb_hsize <= request.size;
     ahb_hburst <= request.burst;
     ahb_hprot <= request.prot;
-    @(posedge hclk);
+    @(negedge hclk);
     while (!ahb_hready) begin
-      @(posedge hclk);
+      @(negedge hclk);
     end
+    @(posedge hclk);
 
     // DATA PHASE
+    #(DRIVE_SKEW);
     drive_idle();
     ahb_hwdata <= request.wdata;
     cycles = 0;
@@ -584,15 +600,17 @@ module afton_cre_tb;
     response = 1'b0;
     data = '0;
     forever begin
-      @(posedge hclk);
+      @(negedge hclk);
       cycles = cycles + 1;
       if (request.reset_after != 0 && cycles >= int'(request.reset_after)) begin
+        @(posedge hclk);
         abandoned = 1'b1;
         break;
       end
       if (ahb_hready) begin
         response = request.deselected ? 1'b0 : ahb_hresp;
         data = ahb_hrdata;
+        @(posedge hclk);
         break;
       end
       if (cycles > ACCESS_TIMEOUT) begin
@@ -637,8 +655,9 @@ module afton_cre_tb;
 
     // ACCESS AT THE RELEASE
     if (request.reset_after != 0 && accesses.size() > 0 && accesses[0].at_release) begin
-      follow = accesses.pop_front();
-      perform(follow);
+      request = accesses.pop_front();
+      more = 1'b1;
+    end
     end
   endtask
 
