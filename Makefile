@@ -1,0 +1,105 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
+
+.DEFAULT_GOAL := help
+
+include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/tools/synthesis.mk
+include $(PROJECT_DIR)/tools/equivalence.mk
+
+# The protocol models bring their own target, and without them it fails.
+ifneq ($(wildcard $(PROJECT_DIR)/model/model.mk),)
+include $(PROJECT_DIR)/model/model.mk
+else
+model:
+	@echo "model/model.mk is missing, so the models cannot be checked"
+	@exit 1
+endif
+
+# LEVELS
+# Partitions come first, since the top takes their views.
+LEVELS := cre_lane cre_slot_ctrl afton_cre
+cre_lane_NICKNAME := lane
+cre_slot_ctrl_NICKNAME := ctrl
+afton_cre_NICKNAME := top
+
+.PHONY: help synth model bench mutants lint early equivalence check ci signoff
+
+help:
+	@echo "make synth     synthesize every level and compare cell counts with the plan"
+	@echo "make model     check the protocol and pipeline models"
+	@echo "make lint      lint the RTL"
+	@echo "make bench     run the testbench on the RTL at every level"
+	@echo "make mutants   judge the testbench by mutants of the RTL at every level"
+	@echo "make place     place every level"
+	@echo "make early     check constraints and taps of every level before routing"
+	@echo "make equivalence   prove the placed lane equal to its RTL"
+	@echo "make check     check the placed designs against the floorplan and scan targets"
+	@echo "make ci        what continuous integration runs"
+	@echo "make signoff   build every level and run the full sign-off"
+
+synth: synth-report
+
+lint: lint-rtl
+
+equivalence: equivalence-lane
+
+check: check-placed
+
+# BENCH
+# Each level's bench runs under sign-off with its own output folder, so that
+# the three runs can be read side by side.
+bench:
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench \
+	  --out $(SIGNOFF_DIR)/$(level).bench || status=1; ) \
+	exit $$status
+
+# EARLY CHECKS
+# Constraints and taps of each level on its placed design where one exists,
+# else on its synthesized netlist.
+early_database = $(firstword $(wildcard $(call pnr_results,$($(1)_NICKNAME))/3_place.def) $(SYN_DIR)/$($(1)_NICKNAME)/$(1).v)
+
+early: synth-lane synth-ctrl synth-top
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(call early_database,$(level)) \
+	  --out $(SIGNOFF_DIR)/$(level).early || status=1; ) \
+	exit $$status
+
+# MUTANTS
+mutants:
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only mutants \
+	  --out $(SIGNOFF_DIR)/$(level).mutants || status=1; ) \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The lane is the main partition: CI carries it through global placement and
+# proves that netlist equal to the RTL. The other levels are placed after it,
+# so that the early checks and the placed-design check see every level. Every
+# step runs, and CI fails if any of them failed.
+CI_STEPS := bench place-lane equivalence-lane place-ctrl place-top early check
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The layout builds every level to GDS first. Each level then gets a whole
+# sign-off run, partitions before the top.
+signoff: layout
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_DIR)/$(level) || status=1; ) \
+	exit $$status

@@ -1,0 +1,91 @@
+# MODE
+# The sign-off modes set constraint_mode to func or shift before this file.
+# Without it the file serves the layout flow: functional clocks with scan_en
+# and test_mode left free, so that shift paths are timed and repaired too.
+if {![info exists constraint_mode]} {
+    set constraint_mode flow
+}
+
+# CLOCKS
+set clk_period [expr {$constraint_mode eq "shift" ? 10000.0 : 888.8}]
+set hclk_period [expr {$constraint_mode eq "shift" ? 10000.0 : 2500.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# CASE ANALYSIS
+if {$constraint_mode ne "flow"} {
+    set test_value [expr {$constraint_mode eq "shift" ? 1 : 0}]
+    # Scan shift is off in functional mode and on in shift mode.
+    set_case_analysis $test_value [get_ports scan_en]
+    # Test mode, which bypasses the reset synchronizers, follows scan shift.
+    set_case_analysis $test_value [get_ports test_mode]
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at this level's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# Contribution streams
+set contribution_inputs [get_ports -filter "direction == input" contrib*]
+set_input_delay {*}$core -max 400 $contribution_inputs
+set_input_delay {*}$core -min 0 $contribution_inputs
+set_output_delay {*}$core -max 350 [get_ports contrib*_ready]
+set_output_delay {*}$core -min 0 [get_ports contrib*_ready]
+
+# Result stream towards the distant egress arbiter, and its credits
+set result_outputs [get_ports -filter "direction == output" result_*]
+set_output_delay {*}$core -max 445 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+set_input_delay {*}$core -max 400 [get_ports result_credit]
+set_input_delay {*}$core -min 0 [get_ports result_credit]
+
+# AHB-Lite and the interrupt
+set bus_inputs [get_ports -filter "direction == input" ahb_h*]
+set_input_delay {*}$bus -max 1000 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set bus_outputs [get_ports -filter "direction == output" {ahb_h* irq_error}]
+set_output_delay {*}$bus -max 1000 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
+
+# Scan chains: 1 and 15 shift on hclk, the others on clk
+for {set chain 0} {$chain < 16} {incr chain} {
+    set outside $core
+    if {$chain in {1 15}} {
+        set outside $bus
+    }
+    set_input_delay {*}$outside -max 200 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 200 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+if {$constraint_mode eq "flow"} {
+    set_input_delay {*}$core -max 200 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+}
+
+# ASYNCHRONOUS RESETS
+# Both resets assert asynchronously and are released through two-flop
+# synchronizers, so they carry no port budget. Each is bounded to the period
+# of its own domain instead of being cut.
+# rst_n reaches the core synchronizer and, in test mode, its bypass.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously, so it has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# hresetn reaches the bus synchronizer and, in test mode, its bypass.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+# hresetn asserts asynchronously, so it has no hold relation to hclk.
+set_false_path -hold -from [get_ports hresetn]

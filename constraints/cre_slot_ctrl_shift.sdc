@@ -1,0 +1,2 @@
+set constraint_mode shift
+source [file join [file dirname [info script]] cre_slot_ctrl.sdc]

@@ -1,0 +1,127 @@
+include = "signoff/cre_slot_ctrl.limits.toml"
+design = "designs/cre_slot_ctrl.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_slot_ctrl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_slot_ctrl_shift.sdc"]
+
+# PORT BUDGETS
+# Times outside the controller, from the mean clock arrival at its registers
+# of the port's clock. They match the top's and the lanes' side.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hdr_*"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "credit_pulse"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "sts_*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ctl_squash"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ctl_*"
+output_ns = [0.0, 0.662]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.662]
+
+[[timing.port]]
+name = "ahb_*"
+input_ns = [0.0, 1.300]
+output_ns = [0.0, 1.300]
+
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.300]
+
+[[timing.port]]
+name = "irq_error"
+output_ns = [0.0, 1.300]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.500]
+
+# LAYOUT
+[files]
+synth = "build/syn/ctrl/cre_slot_ctrl.v"
+def = "build/pnr/ctrl/results/asap7/ctrl/base/6_final.def"
+gds = "build/pnr/ctrl/results/asap7/ctrl/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The bench builds the whole engine, so it also needs the lanes' memory
+# models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# CLOCK DOMAIN CROSSINGS
+# The register bridge between hclk and clk. Its resets come from registers of
+# their own domains, so the resets cross nothing here.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_bus.request", "u_bridge_bus.alive"]
+reason = "the bus half's request and its reset state, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge", "u_bridge_core.link", "u_scoreboard.ready_for_bus", "u_regs.irq"]
+reason = "the core half's acknowledge, its reset state, the core's ready status and the error interrupt, each into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_bus.address", "u_bridge_bus.write", "u_bridge_bus.write_data"]
+reason = "address and write data stay still while the request is high, and the core half takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.read_data", "u_bridge_core.read_error"]
+reason = "read data and error stay still while the acknowledge is high, and the bus half takes them only after its synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into a clk and an hclk chain after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode acts only on the top's reset synchronizers; the controller keeps the port so that all partitions share one scan interface"
