@@ -4,8 +4,8 @@ import unittest
 from pathlib import Path
 
 from engine import (
-    CTRL, ERR_BITS, ERR_STATUS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, Ambiguous, Engine,
-    Flit, element_width, group_address, join, split,
+    CTRL, ERR_BITS, ERR_STATUS, GROUPS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, WORDS, Ambiguous,
+    Engine, Flit, element_width, group_address, join, split,
 )
 
 TOP = (1 << 31) - 1
@@ -80,7 +80,7 @@ class Admission(unittest.TestCase):
         return tuple(self.engine.counters[name][0] for name in names)
 
     def test_checks_follow_the_interface_order(self):
-        alone(self.engine, Flit(3, 9, 31, 0))
+        alone(self.engine, Flit(3, 9, WORDS - 1, 0))
         alone(self.engine, Flit(1, 9, 6, 0))
         alone(self.engine, Flit(1, 9, 3, 0))
         alone(self.engine, Flit(1, 0, 0, 0))
@@ -89,13 +89,13 @@ class Admission(unittest.TestCase):
 
     def test_same_child_on_both_streams_keeps_stream_zero(self):
         alone(self.engine, Flit(1, 3, 2, first_element(7)), Flit(1, 3, 2, first_element(100)))
-        self.assertEqual(split(self.engine.slots[1 * 32 + 2], INT32)[0], 7)
+        self.assertEqual(split(self.engine.slots[1 * WORDS + 2], INT32)[0], 7)
         self.assertEqual(self.counters("duplicate"), (1,))
 
     def test_malformed_flit_touches_nothing(self):
-        alone(self.engine, Flit(17, 0, 0, first_element(3)), Flit(0, 0, 33, first_element(4)))
+        alone(self.engine, Flit(GROUPS, 0, 0, first_element(3)), Flit(0, 0, WORDS, first_element(4)))
         self.assertEqual(self.counters("malformed", "updates"), (2, 0))
-        self.assertEqual(self.engine.bitmaps[32], 0)
+        self.assertEqual(self.engine.bitmaps[WORDS], 0)
 
     def test_update_count_allows_a_late_pair(self):
         alone(self.engine, Flit(1, 0, 0, 0), Flit(1, 0, 1, 0))

@@ -2,7 +2,7 @@
 package cre_pkg;
 
   // SIZES
-  localparam int GROUPS = 16;                      // concurrent groups, 8 to 32
+  localparam int GROUPS = 32;                      // concurrent groups, 8 to 32
   localparam int SLOTS = 512;                      // slot words in each lane
   localparam int WORDS = SLOTS / GROUPS;           // slot words owned by one group
   localparam int LANES = 4;
