@@ -3,3 +3,6 @@
 # OpenROAD's command line, so the flow only needs the executable.
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_EXE = $(OPENROAD_EXE)
+
+# Warnings of a constraint that matches nothing, which fail the floorplan
+UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\].*(not found|does nothing|names nothing)
