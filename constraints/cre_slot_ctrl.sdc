@@ -81,8 +81,15 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$bus -max 500 [get_ports {scan_out[1]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[1]}]
 if {$constraint_mode eq "flow"} {
-    set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+    set test_inputs [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -max 500 $test_inputs
+    set_input_delay {*}$core -min 0 $test_inputs
+    set_input_delay {*}$bus -max 500 -add_delay $test_inputs
+    set_input_delay {*}$bus -min 0 -add_delay $test_inputs
+    # Scan enable and test mode change only between shift and capture, at the
+    # 10 ns shift period, so the flow bounds them to that period and keeps
+    # their hold checks for repair. Sign-off times them in mode shift.
+    set_max_delay 10000 -from $test_inputs
 }
 
 # CLOCK DOMAIN CROSSINGS

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# FAULTS
+# Each fault edits one statement of a placed DEF, so that the placed-design
+# check must fail on exactly the rule that the fault breaks.
+
+
+def die_and_units(text):
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    return die, units
+
+
+def cell_into_keepout(text):
+    """Moves the first placed tap cell to the centre of the monitor keep-out."""
+    die, _ = die_and_units(text)
+    x = die[0] + (die[2] - die[0]) // 3
+    y = die[1] + (die[3] - die[1]) // 4
+    pattern = re.compile(r"(^\s*-\s+\S+\s+TAPCELL\S*\s+[^;]*?\+\s+(?:PLACED|FIXED)\s+\()\s*\d+\s+\d+\s*(\))", re.M)
+    return pattern.sub(lambda m: f"{m.group(1)} {x} {y} {m.group(2)}", text, count=1)
+
+
+def pin_to_south(text):
+    """Moves the first pin on the north edge to the same place on the south edge."""
+    die, _ = die_and_units(text)
+    pattern = re.compile(r"(\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+)(\d+)(\s*\))")
+    pins = re.search(r"^PINS\s.*?^END PINS", text, re.S | re.M)
+    for match in pattern.finditer(text, pins.start(), pins.end()):
+        depth = die[3] - int(match.group(2))
+        if 0 <= depth < 1000:
+            moved = f"{match.group(1)}{die[1] + depth}{match.group(3)}"
+            return text[:match.start()] + moved + text[match.end():]
+    return text
+
+
+def memory_turned_out(text):
+    """Flips the first memory placed with its pins facing east so that they face west."""
+    pattern = re.compile(r"(^\s*-\s+\S+\s+fake\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*\d+\s+\d+\s*\)\s+)FN\b", re.M)
+    return pattern.sub(lambda m: f"{m.group(1)}N", text, count=1)
+
+
+def chain_cut(text):
+    """Takes the scan input of the first stitched flop off its net."""
+    nets = text.index("\nNETS ")
+    match = re.search(r"\(\s*\S+\s+SI\s*\)", text[nets:])
+    if not match:
+        return text
+    return text[:nets + match.start()] + text[nets + match.end():]
+
+
+FAULTS = {
+    "keepout-cell": cell_into_keepout,
+    "pin-side": pin_to_south,
+    "memory-edge": memory_turned_out,
+    "chain-cut": chain_cut,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes a copy of a placed DEF with one fault.")
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    text = Path(args.source).read_text()
+    changed = FAULTS[args.fault](text)
+    if changed == text:
+        print(f"{args.fault}: nothing in {args.source} to change", file=sys.stderr)
+        return 1
+    Path(args.target).write_text(changed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,22 @@
+export DESIGN_NAME = cre_slot_ctrl
+export DESIGN_NICKNAME = ctrl
+MEMORIES = fakeram_256x64
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# FLOORPLAN
+# At 32 groups about 2,760 um2 of placed cells and taps beside 1,404 um2 of
+# scoreboard take 7,750 um2 at 54%. A width of 80.352 um leaves channels of
+# 4.8 um to the lanes in the column above the monitor, and 98.82 um of height
+# gives the area on the row grid.
+export DIE_AREA = 0 0 80.352 98.82
+export CORE_AREA = 0.54 0.54 79.812 98.28
+export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/ctrl_floorplan.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/partition_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# SCAN
+# Chain 0 shifts on clk and chain 1 on hclk. The bridge and interrupt
+# synchronizers stay off the chains.
+export SCAN_CHAINS = clk hclk
+export SCAN_EXCLUDE = *sync*.stage_*

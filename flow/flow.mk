@@ -1,0 +1,175 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/layout.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_DIR := $(PROJECT_DIR)/flow
+PNR_DIR ?= $(PROJECT_DIR)/build/pnr
+ABSTRACT_DIR ?= $(PNR_DIR)/abstracts
+PNR_THREADS ?= 8
+PYTHON ?= python3
+
+# INPUTS
+# Netlists from synthesis and the flow SDC of each level. The flow SDC leaves
+# scan_en and test_mode free, so shift paths are timed and repaired too.
+SYN_DIR ?= $(PROJECT_DIR)/build/syn
+lane_DESIGN = cre_lane
+ctrl_DESIGN = cre_slot_ctrl
+top_DESIGN = afton_cre
+lane_NETLIST ?= $(SYN_DIR)/lane/cre_lane.v
+ctrl_NETLIST ?= $(SYN_DIR)/ctrl/cre_slot_ctrl.v
+top_NETLIST ?= $(SYN_DIR)/top/afton_cre.v
+lane_SDC ?= $(PROJECT_DIR)/constraints/cre_lane.sdc
+ctrl_SDC ?= $(PROJECT_DIR)/constraints/cre_slot_ctrl.sdc
+top_SDC ?= $(PROJECT_DIR)/constraints/afton_cre.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. Scan flops stay free, so that repair can size them. DFFHQx4 has no
+# scan twin, and sizing must not pick it. Repair takes no SLVT cell, so the
+# share that synthesis left under 25% cannot grow.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+
+pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
+pnr_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/base
+pnr_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/base
+pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_DIR=$(ABSTRACT_DIR)
+pnr_stage = mkdir -p $(call pnr_logs,$(1)) && $(call pnr_flow,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
+  -o $(call pnr_results,$(1))/1_2_yosys.sdc $(2) > $(call pnr_logs,$(1))/$(2).log 2>&1 \
+  || { grep -E 'ERROR|Error' $(call pnr_logs,$(1))/$(2).log | tail -20; exit 1; }
+write_layout_def = ODB_FILE=$(1).odb DEF_FILE=$(1).def $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+
+floorplan_inputs = $(LAYOUT_DIR)/flow.mk $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/common.mk \
+  $(LAYOUT_DIR)/scripts/floorplan_util.tcl $(LAYOUT_DIR)/scripts/$(1)_floorplan.tcl \
+  $(LAYOUT_DIR)/scripts/scan_swap.tcl $(addprefix $(LAYOUT_DIR)/scripts/,$(2))
+placement_inputs = $(LAYOUT_DIR)/scripts/scan_stitch.tcl $(LAYOUT_DIR)/scripts/placed_repair.tcl $(LAYOUT_DIR)/scripts/placed_gate.tcl \
+  $(LAYOUT_DIR)/scripts/report_placed.tcl
+
+# STAGES
+# Each level runs the stock flow in build/pnr/LEVEL and keeps an .odb of every
+# step. A netlist or SDC that differs from the copy drops all saved steps, and
+# a changed script drops those of its stage and later, so the flow goes on
+# from the last good one. Each stage ends in a DEF, which the checks, the
+# pictures and sign-off read.
+define layout_level
+$(call pnr_results,$(1))/1_2_yosys.v: $$($(1)_NETLIST) FORCE
+	mkdir -p $$(@D)
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*; cp $$< $$@; }
+
+$(call pnr_results,$(1))/1_2_yosys.sdc: $$($(1)_SDC) FORCE
+	mkdir -p $$(@D)
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*; cp $$< $$@; }
+
+$(PNR_DIR)/$(1)/floorplan.stamp: $(call floorplan_inputs,$(1),$(2)) $(3)
+	mkdir -p $(call pnr_results,$(1))
+	rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
+	touch $$@
+
+$(PNR_DIR)/$(1)/placement.stamp: $(placement_inputs)
+	mkdir -p $(call pnr_results,$(1))
+	rm -f $(call pnr_results,$(1))/3_*
+	touch $$@
+
+$(call pnr_results,$(1))/2_floorplan.def: $(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc \
+    $(PNR_DIR)/$(1)/floorplan.stamp
+	$(call pnr_stage,$(1),floorplan)
+	! grep -E '$(UNMATCHED_CONSTRAINT)' $(call pnr_logs,$(1))/1_synth.log
+	$(call write_layout_def,$(call pnr_results,$(1))/2_floorplan)
+
+$(call pnr_results,$(1))/3_place.def: $(call pnr_results,$(1))/2_floorplan.def $(PNR_DIR)/$(1)/placement.stamp
+	$(call pnr_stage,$(1),place)
+	$(call write_layout_def,$(call pnr_results,$(1))/3_place)
+	rm -f $(call pnr_reports,$(1))/3_placed_timing.rpt
+	$(call pnr_flow,$(1)) CORNERS=slow RUN_SCRIPT=$(LAYOUT_DIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report run > /dev/null
+	test -s $(call pnr_reports,$(1))/3_placed_timing.rpt
+	sed -n '1,9p' $(call pnr_reports,$(1))/3_placed_timing.rpt
+
+.PHONY: floorplan-$(1) place-$(1) clean-pnr-$(1)
+floorplan-$(1): $(call pnr_results,$(1))/2_floorplan.def
+place-$(1): $(call pnr_results,$(1))/3_place.def
+clean-pnr-$(1):
+	rm -rf $(PNR_DIR)/$(1)
+endef
+
+# ABSTRACTS
+# The top takes each partition as a hard macro: a LEF of the placed block and
+# one Liberty view per corner, each written in a session of its own from the
+# placed SDC without its driving cells. The slow session writes the LEF.
+ABSTRACT_CORNERS = slow typical fast
+define partition_abstract
+$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/3_place.def $(LAYOUT_DIR)/scripts/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR)
+	grep -v '^set_driving_cell' $(call pnr_results,$(1))/3_place.sdc > $(call pnr_results,$(1))/3_abstract.sdc
+	rm -f $(ABSTRACT_DIR)/$(2).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib)
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call pnr_flow,$(1)) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=4_abstract_$(corner) run > /dev/null && test -s $(ABSTRACT_DIR)/$(2)_$(corner).lib && ) true
+	test -s $$@
+endef
+
+$(eval $(call layout_level,lane,partition_grid.tcl,))
+$(eval $(call layout_level,ctrl,partition_grid.tcl,))
+$(eval $(call partition_abstract,lane,cre_lane))
+$(eval $(call partition_abstract,ctrl,cre_slot_ctrl))
+$(eval $(call layout_level,top,top_grid.tcl top_grid_done.tcl,$(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef))
+
+.PHONY: abstracts place FORCE
+FORCE:
+abstracts: $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
+place: place-lane place-ctrl place-top
+
+# PLACED DESIGN CHECK
+# The check reads each level's placed DEF and flow settings. The fault run
+# breaks one rule at a time in a copy of a placed DEF, and passes only if the
+# check then fails on that rule.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_LEF)/$(memory).lef) \
+  $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
+placed_check = $(PYTHON) $(LAYOUT_DIR)/checks/placed_check.py --level $(1) --def $(2) --lef $(CHECK_LEFS) \
+  --config $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/common.mk \
+  --limits $(PROJECT_DIR)/signoff/$($(1)_DESIGN).limits.toml
+placed_layouts = $(foreach level,lane ctrl top,$(call pnr_results,$(level))/3_place.def)
+
+.PHONY: check-placed check-placed-faults
+check-placed: $(placed_layouts)
+	status=0; \
+	$(call placed_check,lane,$(call pnr_results,lane)/3_place.def) || status=1; \
+	$(call placed_check,ctrl,$(call pnr_results,ctrl)/3_place.def) || status=1; \
+	$(call placed_check,top,$(call pnr_results,top)/3_place.def) || status=1; \
+	exit $$status
+
+# Each fault must be rejected by the rule that it breaks.
+define placed_fault
+	$(PYTHON) $(LAYOUT_DIR)/checks/mutate_def.py $(2) $(call pnr_results,$(1))/3_place.def $(PNR_DIR)/check/$(1)-$(2).def
+	! $(call placed_check,$(1),$(PNR_DIR)/check/$(1)-$(2).def) > $(PNR_DIR)/check/$(1)-$(2).log
+	grep '^FAIL  $(3):' $(PNR_DIR)/check/$(1)-$(2).log
+
+endef
+
+check-placed-faults: $(placed_layouts)
+	mkdir -p $(PNR_DIR)/check
+	$(call placed_fault,top,keepout-cell,keep-out cells)
+	$(call placed_fault,lane,pin-side,pin sides)
+	$(call placed_fault,lane,memory-edge,memory pin edges)
+	$(call placed_fault,ctrl,chain-cut,chain 0)
+
+# PICTURES
+# The placed layout of each level, drawn from its DEF by the open tool.
+PICTURE_DIR ?= $(PNR_DIR)/pictures
+PICTURE_LEFS = $(CHECK_LEFS)
+
+define level_picture
+$(PICTURE_DIR)/$(1).png: $(call pnr_results,$(1))/3_place.def $(LAYOUT_DIR)/scripts/picture.tcl
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$(2) \
+	  openroad -exit -no_init $(LAYOUT_DIR)/scripts/picture.tcl > $(PICTURE_DIR)/$(1).log 2>&1
+	test -s $$@
+endef
+
+$(eval $(call level_picture,lane,800))
+$(eval $(call level_picture,ctrl,800))
+$(eval $(call level_picture,top,2400))
+
+.PHONY: picture
+picture: $(foreach level,lane ctrl top,$(PICTURE_DIR)/$(level).png)

@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] floorplan_util.tcl]
+
+lassign [core_box] core_llx core_lly core_urx core_ury
+
+set stack_gap 0.54 ;# between stacked macros, inside the rows' halo
+
+# DATA BANKS
+# The even bank stands on the west edge and the odd bank on the east edge, both
+# from the south edge up, so their pin edges face each other across the logic
+# column and the slot read at P1 sits next to the port registers.
+set data_banks [instances_of fakeram_256x128]
+expect_count $data_banks 2 "slot data banks"
+lassign $data_banks west_bank east_bank
+lassign [master_size $west_bank] bank_width bank_height
+place_fixed $west_bank $core_llx $core_lly MY
+place_fixed $east_bank [expr {$core_urx - $bank_width}] $core_lly R0
+
+# RESIDUE SRAMS
+# Each residue SRAM stands on its data bank against the outer edge, and is
+# paired with it by the address and enable nets that they share.
+set residue_srams [instances_of fakeram7_256x32]
+expect_count $residue_srams 2 "residue SRAMs"
+lassign $residue_srams west_residue east_residue
+if {[shared_nets $west_bank $east_residue] > [shared_nets $west_bank $west_residue]} {
+  lassign [list $east_residue $west_residue] west_residue east_residue
+}
+lassign [master_size $west_residue] residue_width residue_height
+set residue_y [expr {$core_lly + $bank_height + $stack_gap}]
+place_fixed $west_residue $core_llx $residue_y MY
+place_fixed $east_residue [expr {$core_urx - $residue_width}] $residue_y R0
+
+# RETAIN REGISTER FILES
+# The five retain files form a column down the middle of the logic, beside the
+# add and check stages, and stop short of the north edge so that the drained
+# word can pass over them to the res_ pins. In name order the files hold the
+# low and high halves of A, then of B, then the header, so alternating pin
+# edges give the low halves to the west half of the logic and the high halves
+# to the east half, as the operand pins are laid out.
+set retain_files [instances_of fakeregfile_64x64]
+expect_count $retain_files 5 "retain register files"
+lassign [master_size [lindex $retain_files 0]] file_width file_height
+set north_gap 8.0
+set file_x [expr {($core_llx + $core_urx - $file_width) / 2.0}]
+set file_y [expr {$core_ury - $north_gap}]
+set index 0
+foreach retain_file $retain_files {
+  set file_y [expr {$file_y - $file_height}]
+  place_fixed $retain_file $file_x $file_y [expr {$index % 2 ? "MY" : "R0"}]
+  set file_y [expr {$file_y - $stack_gap}]
+  incr index
+}
+
+# PINS
+# Ports enter between the two bank pin edges. The operand bits alternate
+# between streams, low half west and high half east, around the controls and
+# the clock, so each adder bit has both operands straight below it.
+set logic_west [expr {$core_llx + $bank_width + 1.0}]
+set logic_east [expr {$core_urx - $bank_width - 1.0}]
+
+set operand_a [ports_matching {upd_a*}]
+set operand_b [ports_matching {upd_b*}]
+set half [expr {[llength $operand_a] / 2}]
+set south_pins [interleave [lrange $operand_a 0 [expr {$half - 1}]] [lrange $operand_b 0 [expr {$half - 1}]]]
+lappend south_pins {*}[ports_matching {upd_valid upd_drain upd_seq* upd_slot* upd_type* upd_use* ctl_*}]
+lappend south_pins {*}[ports_matching {clk rst_n scan_en test_mode scan_in* scan_out*}]
+lappend south_pins {*}[ports_matching {sts_*}]
+lappend south_pins {*}[interleave [lrange $operand_a $half end] [lrange $operand_b $half end]]
+place_pin_row $south_pins bottom $logic_west $logic_east M5
+
+set result_data [ports_matching {res_data*}]
+set half [expr {[llength $result_data] / 2}]
+set north_pins [lrange $result_data 0 [expr {$half - 1}]]
+lappend north_pins {*}[ports_matching {res_valid res_poison}]
+lappend north_pins {*}[lrange $result_data $half end]
+place_pin_row $north_pins top $logic_west $logic_east M5
+
+expect_all_pins_placed

@@ -1,0 +1,4 @@
+# MONITOR KEEP-OUT
+foreach obstruction $::grid_margins {
+  odb::dbObstruction_destroy $obstruction
+}

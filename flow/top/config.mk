@@ -1,0 +1,36 @@
+export DESIGN_NAME = afton_cre
+export DESIGN_NICKNAME = top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# PARTITIONS
+export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
+SLOW_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_slow.lib
+FAST_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_fast.lib $(ABSTRACT_DIR)/cre_slot_ctrl_fast.lib
+TYPICAL_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_typical.lib $(ABSTRACT_DIR)/cre_slot_ctrl_typical.lib
+
+# FLOORPLAN
+# Twice as wide as high: a 25.38 um south band, the 165.24 um lanes and a
+# 17.82 um north band, in a core one row pair inside the die. The column
+# between lane 0 and lane 1 takes the controller with 4.3 um channels, and
+# its place keeps the channel east of the monitor under 12 um and leaves the
+# aligner 37 um west of it. The south band is the one made taller, since it
+# raises the lanes' top faster than the keep-out and so gives the controller
+# its 99 um of height.
+export DIE_AREA = 0 0 419.04 209.52
+export CORE_AREA = 0.54 0.54 418.5 208.98
+export SOUTH_BAND = 25.38
+export NORTH_BAND = 17.82
+export WEST_CHANNEL = 2.16
+export COLUMN_WIDTH = 88.992
+export MONITOR_KEEPOUT = 40.0
+export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/top_floorplan.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/top_grid.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/top_grid_done.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The top's own flops take scan_in[1:0]: chain 0 on clk and chain 1 on hclk.
+# The reset synchronizers stay off the chains.
+export SCAN_CHAINS = clk hclk
+export SCAN_EXCLUDE = *sync*.stage_*
