@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets. A
+second reading of the plan against the requirements added S1 to S5. Each row
+gives the failing case, its severity, the fix now in the specification and
+the test or run that covers it. Bench runs are the plusargs of the top
+testbench (``tb/afton_cre_tb.sv``); a run that comes later in the project
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Lane 3 mismatches at P5. A squash routed through the controller reaches
+       the lanes after lanes 0 to 2 have written the update and all lanes the
+       next one, so a replay adds both twice. Updates still upstream of the
+       retain write were never retained.
+     - high
+     - Mismatch registered at P5, ORed over the lanes in one top register,
+       verdict registered by P7, checked write at P8. Squash P1 to P7, hold
+       P0 and the issue, replay from the retain buffer.
+     - ``replay`` (each lane, full rate, back to back, during a drain); lane pipeline model
+   * - R2
+     - The first and drop flags reach the lane after the retain write and the
+       pre-add, so a replayed first update adds the previous round's sum.
+     - high
+     - Flags stored by sequence number in flops; ``A``, ``B`` and ``A + B``
+       kept to P3 and selected there.
+     - ``replay`` (injected mismatch on a first update and on a pair with one duplicate)
+   * - R3
+     - One drop flag per update either loses a new child paired with a
+       duplicate, or counts a child sent on both streams twice.
+     - high
+     - Drop per operand; the controller compares the two children of a pair.
+     - ``admission``, ``random``
+   * - R4
+     - A completed word written back as zero lets next-round traffic or a
+       retry be taken as a first update, overwriting the undrained sum.
+     - high
+     - A complete word keeps its bitmap until its drain clears it; late and
+       early traffic is dropped, counted and flagged.
+     - ``admission`` (retries), ``credits`` (next-round traffic while complete and while draining); protocol model
+   * - R5
+     - Without admission checks a child outside the mask blocks completion, a
+       word beyond the length completes a group early, and an index out of
+       range aliases another group's slots.
+     - medium
+     - The aligner rejects out-of-range indices before forming the slot
+       address; the controller drops the rest; completion uses the masked
+       bitmap.
+     - ``admission`` at ``GROUPS`` = 32; the same runs at 8 and 16 by ``tests/groups/run.sh``
+   * - R6
+     - A hard adder fault mismatches on every replay, so the engine livelocks
+       with ready low and no error.
+     - high
+     - A second mismatch of one update writes it poisoned, counts it as
+       uncorrectable and raises ``irq_error``.
+     - ``poison`` (persistent injection, also at full rate)
+   * - R7
+     - The pre-add wraps before the partial is added, so overflow is flagged
+       for sums that fit, and the prediction ignores the pre-add carry.
+     - medium
+     - ``A + B`` keeps one extra bit per element; overflow on the exact
+       three-term sum; the wrap count covers both adds; the model follows the
+       pairing.
+     - ``overflow`` (every type, aligned and unaligned)
+   * - R8
+     - The stored-word check fails on never-written words that are forwarded
+       or unused (false poison), and nothing checks the word on the drain read.
+     - high
+     - Check only a selected SRAM partial, check again on every drain read,
+       and let the last flit's poison cover the group.
+     - ``poison`` (found at update and at drain); every run without injection checks for false poison
+   * - R9
+     - The shipped SRAM models OR each write into the old data, so the sweep
+       leaves X and every second update to a word is wrong.
+     - medium
+     - Own simulation model of each SRAM type.
+     - ``tests/sram/run.sh``
+   * - R10
+     - A wire stage added inside the read-to-write window makes the distance
+       even, and the workload then takes 74 cycles against 64.
+     - medium
+     - One shared distance parameter with an odd assertion; stages inside the
+       window come in pairs.
+     - assertions in the lane and controller; workload run, ``accept_cycles``
+   * - R11
+     - An AHB reset alone in mid-handshake makes the core see a request nobody
+       issued; a core reset alone leaves the bus side waiting and performs the
+       old access afterwards.
+     - high
+     - Each side's reset synchronized into the other, both halves reset
+       together, ERROR while the core is not ready.
+     - ``core_reset``, ``bus_reset``
+   * - R12
+     - The stored-word check in the SRAM read cycle (240 ps clock-to-output
+       and a 32-bit mod-15 tree) misses 888.8 ps at SS.
+     - medium
+     - Check at P3 from the partial register; operand residues written one
+       cycle after the operands.
+     - placed timing of the lane at SS
+   * - R13
+     - The top's IR share of 1.5% holds only with feed points at 40 um or
+       less; single points at 50 um read about 2.2%.
+     - medium
+     - Feed points on the M9 straps at a pitch of 40 um or less, derived in
+       the plan.
+     - sign-off ir at the top; comes with the first routed top
+   * - S1
+     - Closing a group with an unfinished word leaves its arrival bits. After
+       reopening with another mask, a new child's operand is added to the old
+       partial and the word completes early without poison.
+     - high
+     - Closing drops the group's traffic, waits for its issued updates, then
+       clears its bitmaps through clear operations; mask, length and type can
+       change only while CLOSED.
+     - ``registers`` (the group 3 case reads 17 without poison)
+   * - S2
+     - After a replay, updates already past the aligner read their bank in a
+       cycle other than the aligner assumed, and can meet a replayed write in
+       one bank; the write wins and a wrong sum passes its check.
+     - high
+     - P0 and the issue hold until the last replayed update has written; the
+       aligner's bank history freezes with them.
+     - ``replay``; lane pipeline model
+   * - S3
+     - The initial credit count, and the credits after a core reset, are
+       undefined, so the first drain never starts or the arbiter overflows.
+     - medium
+     - The engine starts at zero; the arbiter resets with ``rst_n``, empties
+       its buffer and pulses once per free entry; pulses in reset are ignored.
+     - ``credits``, ``core_reset``
+   * - S4
+     - The synchronizer's asynchronous assertion reaches flops that use the
+       reset synchronously inside their setup window, so some take it an edge
+       late or go metastable.
+     - medium
+     - Two plain flops after each synchronizer, so assertion is synchronized
+       too.
+     - ``core_reset``; the crossings check comes with the first routed top
+   * - S5
+     - The first AHB access after ``hresetn`` is released is missed by bus-side
+       flops still in the synchronized reset, and completes OKAY without
+       effect.
+     - medium
+     - Address-phase flops without reset (``HTRANS`` is IDLE in bus reset),
+       wait states until the bridge has left reset.
+     - ``bus_reset`` (an access in the first cycle after the release)
