@@ -249,6 +249,24 @@ Lane pipeline
 * P7 registers the verdict from ``ctl_squash``. P8 writes data and residues,
   or drops the write if squashed.
 
+Some choices inside the lane follow from its timing:
+
+* The pre-add ``A + B`` is formed in the P1 cycle and registered at P2, and
+  the operand residues are registered at P1, so no adder follows the retain
+  register files on the replay path.
+* Only the sum of the update immediately ahead comes from the P3 register,
+  which is the one-cycle loop. The sums of updates two to six ahead, and the
+  SRAM word, are chosen a cycle earlier and registered at P2.
+* A forwarded sum brings its own residues into the prediction, and the SRAM
+  word brings the residues recomputed by the stored-word check. A bad stored
+  word therefore poisons the group and causes no mismatch or replay.
+* INT32 and Q16.16 compare the residues of each 32-bit chunk; INT64 compares
+  the sum of its two chunk residues. A wrap is an unsigned carry out of an
+  element, and each of the two adds can contribute one.
+* The flag table has 16 entries, indexed by the low four bits of the sequence
+  number; at most ten sequence numbers are live between the issue register
+  and P7.
+
 Residues and parity
 ~~~~~~~~~~~~~~~~~~~
 
@@ -291,14 +309,17 @@ registers the verdict. It then:
 * replays the squashed updates in order from the retain buffer, with their
   stored flags, entering at P1 one per cycle. At most seven are replayed, so
   none of them reads a bank in the cycle in which another writes it.
-* keeps ``sts_hold`` until the last replayed update has written. The held
+* keeps ``sts_hold`` until the last replayed update has written (9 to 15
+  cycles in all). The first replayed update enters P1 two cycles after the
+  verdict register, and the replayed updates keep their original spacing. The
+  held
   operations then move on together, and the aligner, whose bank history froze
   with them, judges new issues against their actual read cycles.
 
-The top's mismatch register raises no squash in the cycle right after a
-squash: the lane mismatch it would capture then belongs to an update that the
-first squash has already removed. Lanes register no mismatch for a squashed
-update.
+The top's mismatch register raises no squash in the two cycles after a
+squash: the lane mismatches it would capture then belong to updates that the
+first squash removes, whose compare ran before the verdict reached them. Lanes
+register no mismatch for an update already squashed.
 
 The lane keeps a bit per sequence number that records a first mismatch. A
 second mismatch of the same update raises no squash: the update is written,

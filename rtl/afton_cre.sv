@@ -264,13 +264,20 @@ module afton_cre
   );
 
   // MISMATCH OR REGISTER
+  // Mismatches registered in the two cycles after a squash belong to updates
+  // that the squash removes, so they raise none of their own.
   logic squash;
+  logic squash_before;
 
   always_ff @(posedge clk) begin
-    if (!top_reset_n)
+    if (!top_reset_n) begin
       squash <= 1'b0;
-    else
-      squash <= |sts_mismatch;
+      squash_before <= 1'b0;
+    end
+    else begin
+      squash <= |sts_mismatch && !squash && !squash_before;
+      squash_before <= squash;
+    end
   end
 
   // CREDIT PIN REGISTER

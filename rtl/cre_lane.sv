@@ -848,12 +848,15 @@ module cre_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p7_update <= 1'b0;
-      verdict <= 1'b0;
     end
     else begin
       p7_update <= p6_update & ~squash;
-      verdict <= ctl_squash;
     end
+  end
+
+  // The verdict needs no reset, since it counts only beside an update in P7.
+  always_ff @(posedge clk) begin
+    verdict <= ctl_squash;
   end
 
   always_ff @(posedge p7_clk) begin
