@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at SS with
+scan flops, clock gates, 5% OCV and 27 ps of uncertainty; placed figures use
+ideal clocks. Hold, overflow and DRC come with routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2, cells / core)
+   * - ``first_synthesis``
+     - lane
+     - synthesis
+     - -24.6 (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - ``first_synthesis``
+     - controller, ``GROUPS`` = 16
+     - synthesis
+     - -18.7 (estimate, crossing bound)
+     -
+     -
+     -
+     -
+     -
+   * - ``first_placement``
+     - lane
+     - detailed placement
+     - -8.4
+     - -21.0
+     -
+     -
+     -
+     - 12,871 core, 51.7%
+   * - ``first_placement``
+     - controller
+     - detailed placement
+     - +28.5
+     - 0
+     -
+     -
+     -
+     - 7,748 core, 53.7%
+   * - ``first_placement``
+     - top
+     - detailed placement
+     - -679.6
+     - -1,784.7
+     -
+     -
+     -
+     - 87,120 core
+   * - ``scan_bound_placement``
+     - lane
+     - detailed placement
+     - +43.6
+     - 0
+     -
+     -
+     -
+     - 1,911 / 12,872, 51.8%
+   * - ``scan_bound_placement``
+     - controller
+     - detailed placement
+     - +23.9
+     - 0
+     -
+     -
+     -
+     - 2,704 / 7,748, 53.4%
+   * - ``scan_bound_placement``
+     - top
+     - detailed placement
+     - +69.7
+     - 0
+     -
+     -
+     -
+     - 2,936 / 87,120
