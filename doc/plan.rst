@@ -522,6 +522,71 @@ Slot controller ``cre_slot_ctrl``
 The lanes are identical and in lockstep, so the controller takes the checked
 write pointer from lane 0 and the flags from all four.
 
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival. Of the 888.8 ps period, 861.8
+ps are left after the setup uncertainty, and two partitions agree on a path
+when the source's output delay plus the receiver's input delay reach 861.8 ps
+plus the 300 ps allowed for the top's wire. One lane set serves all four
+placements, sized for the lane farthest from the controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - From
+     - To
+     - Source
+     - Across the top
+     - Receiver
+     - SDC
+   * - lane ``upd_*``, ``rst_n``; controller ``hdr_*``, ``rst_n``,
+       ``credit_pulse``
+     - top register beside the partition
+     - partition register (``hdr_slot``: the scoreboard address)
+     - 250, register and wire
+     -
+     - 612
+     - input 250
+   * - lane ``ctl_*`` from the controller; controller ``sts_*`` from the lanes
+     - partition register
+     - the other partition's register
+     - 200
+     - 300
+     - 362
+     - output 662, input 500
+   * - ``ctl_squash``
+     - top mismatch register
+     - lanes, controller
+     - 500, register and wire
+     -
+     - 362
+     - input 500
+   * - lane ``sts_mismatch``, ``sts_hold``, ``res_*``; controller
+       ``ctl_ready``, ``ctl_type``, ``ctl_drain_*``, ``out_*``
+     - partition register
+     - top logic (mismatch register, hold fan-out, aligner, header FIFO,
+       result register)
+     - 200
+     - 662
+     -
+     - output 662
+   * - controller ``ahb_*``, ``hresetn``, ``irq_error``
+     - top pins
+     - controller bus half
+     - 1,000 outside the die
+     - 300
+     - 1,173
+     - input and output 1,300
+   * - partition ``scan_in``, ``scan_out``
+     - top pins
+     - chain ends
+     - 200
+     - 300
+     - 362
+     - 500 each way
+
 Clocks, modes and resets
 ------------------------
 
@@ -655,7 +720,33 @@ Floorplan
 ---------
 
 The die is a rectangle twice as wide as high, fixed at RTL freeze. The first
-estimate is 430 x 215 um.
+estimate was 430 x 215 um; after the first synthesis and placement the
+outlines are as below, and the bullets that follow give the first derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Utilization at placement
+   * - ``cre_lane``
+     - 79.488 x 165.24
+     - 51.8% (target 52%)
+   * - ``cre_slot_ctrl``
+     - 80.352 x 98.82
+     - 53.4% (target 54%)
+   * - ``afton_cre``
+     - 419.04 x 209.52
+     - 72.9%, partitions counted as macros
+
+The lane is 79.5 um wide so that the rows beside the retain register files
+stay 14 um wide, which the well taps need. At ``GROUPS`` = 32 the controller
+placed about 2,700 um2 of cells and no longer fitted the first column, so the
+south band was made taller (25.4 um), which lifts the lanes faster than the
+keep-out and gives the controller its 99 um. The north band is 17.8 um and the
+column 89 um wide. The monitor keep-out spans x 119.68 to 159.68 and y 32.38
+to 72.38, centred at a third of the width and a quarter of the height. The
+channel between the keep-out and lane 1 is 11.4 um.
 
 * A lane holds 4,682 um2 of macros and about 3,400 um2 of cells at 52%
   utilization, about 15,500 um2, so we plan 86 x 180 um. The two data banks
