@@ -80,7 +80,17 @@ mutants:
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks and the placed-design check see every level. Every
 # step runs, and CI fails if any of them failed.
-CI_STEPS := bench place-lane equivalence-lane place-ctrl place-top early check
+CI_STEPS := bench sram-test coverage place-lane equivalence-lane place-ctrl place-top early check
+
+# SRAM WRAPPERS AND COVERAGE
+# The wrapper test writes zero over non-zero data on the project's own SRAM
+# models. Coverage is judged over the top's bench, which tests every level.
+.PHONY: sram-test coverage
+sram-test:
+	BUILD_DIR=$(PROJECT_DIR)/build/sram sh $(PROJECT_DIR)/tests/sram/run.sh
+
+coverage:
+	$(SIGNOFF) run signoff/afton_cre.toml --only coverage --out $(SIGNOFF_DIR)/afton_cre.coverage
 
 ci:
 	passed=0; failed=0; \
