@@ -1,0 +1,95 @@
+# SIMULATION
+# Poppy runs the four-state reset bench on the top's RTL and the scan shift
+# bench on each level's placed netlist. Every run is pinned to one seed and
+# four threads, and a run that fails, crashes or passes its wall-clock limit
+# fails its target. Include this file after flow/flow.mk, tools/layout.mk and
+# tools/synthesis.mk.
+SIM_EXE ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_TIMEOUT_S ?= 900
+SIM_DIR ?= $(PROJECT_DIR)/build/own
+SIM_RUN = timeout $(SIM_TIMEOUT_S) $(SIM_EXE) sim --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS)
+
+# A run passes on exit code 0 together with its bench's own verdict line.
+# $(1) is the log and $(2) the verdict.
+sim_verdict = status=$$?; grep -v '^ ' $(1) | tail -n 24; test $$status -eq 0 && grep -qx '$(2)' $(1)
+
+sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_DIR)/designs/$(1).json)
+
+# FOUR-STATE RESET CHECK
+# The top's RTL as sign-off reads it, with the project's own memory and clock
+# gate models. Registers and memories start unknown.
+FOURSTATE_DIR = $(SIM_DIR)/fourstate
+FOURSTATE_SOURCES = $(addprefix $(PROJECT_DIR)/,$(call sim_design_files,afton_cre)) \
+  $(wildcard $(PROJECT_DIR)/tb/models/*.v) $(PROJECT_DIR)/tests/fourstate/fourstate_tb.sv
+
+.PHONY: fourstate
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	printf '%s\n' $(FOURSTATE_SOURCES) > $(FOURSTATE_DIR)/files.f
+	cd $(PROJECT_DIR) && $(SIM_RUN) -f $(FOURSTATE_DIR)/files.f --top fourstate_tb > $(FOURSTATE_DIR)/sim.log 2>&1; \
+	  $(call sim_verdict,$(FOURSTATE_DIR)/sim.log,FOURSTATE PASS)
+
+# SCAN SHIFT
+# The router writes each level's netlist from its database. Cell models come
+# from the slow corner's Liberty views, and the memories from the project's
+# own models. The top takes the partitions' netlists, so that all 16 chains
+# are flushed from its pins. SCAN_STAGE=6_final runs the routed netlists.
+SCAN_DIR = $(SIM_DIR)/scan
+SCAN_STAGE ?= 3_place
+SCAN_LEFS = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SCAN_MEMORIES = $(addprefix $(PROJECT_DIR)/tb/models/,fakeram_256x128.v fakeram7_256x32.v fakeregfile_64x64.v fakeram_256x64.v)
+scan_netlist = $(SCAN_DIR)/netlists/$(1)_$(SCAN_STAGE).v
+
+# Chains of each run as level:first scan port, in the order of the plan.
+lane_SCAN_PARTS = lane:0
+ctrl_SCAN_PARTS = ctrl:0
+top_SCAN_PARTS = top:0 lane:2 lane:5 lane:8 lane:11 ctrl:14
+lane_SCAN_DEFINES = +define+SCAN_DESIGN=cre_lane
+ctrl_SCAN_DEFINES = +define+SCAN_DESIGN=cre_slot_ctrl +define+SCAN_HCLK
+top_SCAN_DEFINES = +define+SCAN_DESIGN=afton_cre +define+SCAN_HCLK
+
+scan_part_level = $(word 1,$(subst :, ,$(1)))
+scan_part_port = $(word 2,$(subst :, ,$(1)))
+scan_levels = $(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part))))
+
+$(SCAN_DIR)/cells.v: $(PROJECT_DIR)/tests/scan/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) $< --lib $(CELL_LIBS) --lef $(SCAN_LEFS) -o $@
+
+define scan_netlist_rule
+$(call scan_netlist,$(1)): $(call pnr_results,$(1))/$(SCAN_STAGE).odb
+	mkdir -p $$(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ > $$(@D)/$(1)_$(SCAN_STAGE).tcl
+	$(LAYOUT_EXE) -exit -no_init $$(@D)/$(1)_$(SCAN_STAGE).tcl > $$(@D)/$(1)_$(SCAN_STAGE).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1)_$(SCAN_STAGE).log; exit 1; }
+	test -s $$@
+endef
+
+define scan_level
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): $(SCAN_DIR)/cells.v $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level)))
+	mkdir -p $(SCAN_DIR)/$(1)
+	$(PYTHON) $(PROJECT_DIR)/tests/scan/scan_chains.py -o $(SCAN_DIR)/$(1)/chains.svh \
+	  $(foreach part,$($(1)_SCAN_PARTS),--level $(call pnr_results,$(call scan_part_level,$(part)))/scan_chains.txt \
+	    $(call scan_netlist,$(call scan_part_level,$(part))) $(call scan_part_port,$(part)))
+	$(SIM_RUN) -nospecify --top scan_shift_tb +incdir+$(SCAN_DIR)/$(1) $($(1)_SCAN_DEFINES) $(SCAN_DIR)/cells.v \
+	  $(SCAN_MEMORIES) $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level))) \
+	  $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
+	  $$(call sim_verdict,$(SCAN_DIR)/$(1)/sim.log,SCAN SHIFT PASS)
+endef
+
+$(foreach level,lane ctrl top,$(eval $(call scan_netlist_rule,$(level))))
+$(foreach level,lane ctrl top,$(eval $(call scan_level,$(level))))
+
+# Every level runs, and the target fails if any of them failed.
+.PHONY: scan-shift
+scan-shift:
+	status=0; \
+	for level in lane ctrl top; do \
+	  echo "scan-shift: $$level"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-$$level || status=1; \
+	done; \
+	exit $$status
