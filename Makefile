@@ -8,6 +8,8 @@ SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
+include $(PROJECT_DIR)/tools/simulation.mk
+include $(PROJECT_DIR)/tests/checks/checks.mk
 
 # The protocol models bring their own target, and without them it fails.
 ifneq ($(wildcard $(PROJECT_DIR)/model/model.mk),)
@@ -80,7 +82,8 @@ mutants:
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks and the placed-design check see every level. Every
 # step runs, and CI fails if any of them failed.
-CI_STEPS := bench sram-test coverage place-lane equivalence-lane place-ctrl place-top early check
+CI_STEPS := bench sram-test coverage fourstate place-lane equivalence-lane place-ctrl place-top early check \
+  check-slvt scan-shift
 
 # SRAM WRAPPERS AND COVERAGE
 # The wrapper test writes zero over non-zero data on the project's own SRAM

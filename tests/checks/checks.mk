@@ -1,0 +1,32 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure, judged on each level's final DEF
+# where the layout has one and on its placed DEF before that. Include this
+# file after flow/flow.mk.
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_LEVELS = lane ctrl top
+check_layout = $(firstword $(wildcard $(call pnr_results,$(1))/6_final.def) $(call pnr_results,$(1))/3_place.def)
+
+# Cells and memories give every outline, and at the top the partitions'
+# abstracts too.
+CHANNEL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+top_CHANNEL_LEFS = $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
+
+.PHONY: check-slvt check-channels check-targets
+
+check-slvt:
+	$(PYTHON) $(CHECKS_DIR)/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_layout,$(level)))
+
+check-channels:
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECKS_DIR)/channels.py --level $(level) \
+	  --def $(call check_layout,$(level)) --lef $(CHANNEL_LEFS) $($(level)_CHANNEL_LEFS) || status=1; ) \
+	exit $$status
+
+# Both checks run, and the target fails if either failed.
+check-targets:
+	status=0; \
+	for target in check-slvt check-channels; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
