@@ -4,10 +4,11 @@ import sys
 import tempfile
 from pathlib import Path
 
+import engine
 from engine import (
     COUNTERS, CONFIG, CTRL, ERR_BITS, ERR_STATUS, GROUPS, GSTATUS, ID, INJECT, INT32, INT64,
     IRQ_ENABLE, MASK_HI, MASK_LO, Q16, ROOT, STATUS, WORDS, Ambiguous, Engine, Flit, element_width,
-    group_address, join,
+    OPEN, group_address, join, split,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -27,6 +28,7 @@ ARBITER = 0x08
 IRQ = 0x09
 FIGURES = 0x0A
 LABEL = 0x0B
+TEST_MODE = 0x0C
 HEADER = 0x7F
 
 RESPONSES = {"okay": 0, "error": 1, "either": 2}
@@ -35,6 +37,7 @@ MODES = {"consume": 0, "hold": 1, "slow": 2}
 
 # Core cycles that one AHB access is allowed in the estimate of a run's length.
 AHB_CYCLES = 60
+CNT_CORRECTED = 0x020
 
 
 def small_data(element_type, generator, bits=20):
@@ -93,6 +96,9 @@ class Case:
     def figures(self):
         self.record(FIGURES)
 
+    def test_mode(self, value):
+        self.record(TEST_MODE, value)
+
     # STREAMS
 
     def beat(self, flit0=None, flit1=None, gap=0, measured=False):
@@ -129,14 +135,14 @@ class Case:
 
     def ahb(self, address, write, value=0, size=2, response="okay", check="none",
             expected=0, mask=0xFFFFFFFF, alternative=0, nonblocking=False, at_release=False,
-            deselected=False, reset_after=0, reset_length=0, burst=None, prot=None):
+            deselected=False, reset_after=0, reset_length=0, burst=None, prot=None, pipelined=False):
         if burst is None:
             burst = self.random.choice([0, 0, 0, 1, 3])
         if prot is None:
             prot = self.random.randrange(16)
         fields = (address & 0xFFF) | (write << 12) | (size << 13) | (burst << 16) | (prot << 20)
         fields |= (RESPONSES[response] << 24) | (CHECKS[check] << 26) | (nonblocking << 28)
-        fields |= (at_release << 29) | (deselected << 30)
+        fields |= (at_release << 29) | (deselected << 30) | (pipelined << 31)
         data = (alternative & 0xFFFFFFFF) | (reset_after << 32) | (reset_length << 64)
         self.record(AHB, fields, value, expected, mask, data)
         self.cycles += AHB_CYCLES
@@ -532,7 +538,40 @@ def overflow():
             case.beat(case.flit(2, child, word), case.flit(2, child + 2, (word + 1) % 8))
     case.sync()
     case.registers()
+
+    case.label("overflow reports between two groups")
+    overflow_neighbours(case, 4, 5)
     return case
+
+
+def overflow_neighbours(case, group, neighbour):
+    # Every write-back of the even group overflows after the first to a word,
+    # and the odd group takes its update in the next cycle. Each sequence
+    # number meets both, so a write report given to the wrong group shows in
+    # the neighbour's flag.
+    for index in (group, neighbour):
+        if case.engine.groups[index].state == OPEN:
+            case.close(index)
+        case.configure(index, range(64), 2, INT32)
+    top = (1 << 31) - 1
+    for step in range(66):
+        word = step % 2
+        child = step // 2
+        if step == 33:
+            case.forced(None, case.flit(neighbour, 63, 0))
+        stored = case.engine.slots[group * WORDS + word] if case.engine.bitmaps[group * WORDS + word] else None
+        values = [0] * 16
+        if stored is None:
+            values[0] = 1 << 30
+        else:
+            values[0] = top if split(stored, INT32)[0] > 0 else -top - 1
+        case.forced(Flit(group, child, word, join(values, INT32)), case.flit(neighbour, child, word))
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    case.read(group_address(neighbour, GSTATUS))
+    case.close(group)
+    case.close(neighbour)
+    case.registers(groups=[group, neighbour])
 
 
 def replay():
@@ -621,6 +660,27 @@ def replay():
         case.random_round(case.random.sample(range(1, min(12, GROUPS)), 5), align=0.6, gap_chance=0.05)
     case.sync()
     case.registers()
+
+    # Three updates in consecutive cycles share one replay, since the two
+    # behind the first compare before its verdict. A fourth compares after it,
+    # so it mismatches on its replay and starts another. The model allows a
+    # range here, and these reads hold the engine to the exact count.
+    case.label("mismatches in consecutive updates")
+    case.close(4)
+    case.configure(4, range(4), 4, INT32)
+    for child, count, replays in ((0, 3, 1), (1, 4, 2)):
+        case.sync()
+        case.write(CNT_CORRECTED, 0)
+        case.write(INJECT, 1 | (count << 4))
+        for word in range(4):
+            case.beat(case.flit(4, child, word))
+        case.sync()
+        case.ahb(CNT_CORRECTED, 0, check="eq", expected=replays)
+    for child in (2, 3):
+        for word in range(4):
+            case.beat(case.flit(4, child, word))
+    case.sync()
+    case.registers(groups=[4])
     return case
 
 
@@ -706,6 +766,19 @@ def poison():
     case.write(ERR_STATUS, 0x3FF)
     case.irq()
     case.write(IRQ_ENABLE, 0x006)
+    case.registers()
+
+    case.label("injection with a zero count")
+    case.configure(5, range(2), 2, INT32)
+    for lane in range(4):
+        for target in (1 << 2, 1 << 3):
+            case.sync()
+            case.write(INJECT, lane | target)
+            for word in range(2):
+                case.beat(case.flit(5, 0, word))
+                case.beat(None, case.flit(5, 1, word))
+    case.sync()
+    case.read(INJECT)
     case.registers()
     return case
 
@@ -933,6 +1006,34 @@ def registers():
     case.write(ERR_STATUS, 0x3FF)
     case.read(ERR_STATUS)
     case.registers()
+
+    case.label("pipelined transfers")
+    case.write(group_address(2, MASK_LO), 0x5EC0_0C13)
+    chain = [("read", ID), ("read", CONFIG), ("write", IRQ_ENABLE, 0x2AA), ("read", IRQ_ENABLE),
+             ("read", group_address(2, MASK_LO)), ("read", 0x0FC), ("write", group_address(2, MASK_HI), 0x77),
+             ("read", group_address(2, MASK_HI)), ("write", IRQ_ENABLE, 0x006), ("read", IRQ_ENABLE),
+             ("read", ID)]
+    for index, access in enumerate(chain):
+        options = {"nonblocking": index < len(chain) - 1, "pipelined": index > 0}
+        if access[0] == "read":
+            case.read(access[1], **options)
+        else:
+            case.write(access[1], access[2], **options)
+    case.ahb_wait()
+
+    case.label("every group reduces, closes and reopens")
+    for group in range(GROUPS):
+        if case.engine.groups[group].state == OPEN:
+            case.close(group)
+        child = (5 * group) % 64
+        case.configure(group, [child], 1, INT32)
+        for _ in range(3):
+            case.beat(case.flit(group, child, 0))
+            case.sync()
+        case.close(group)
+        case.configure(group, [child], 1, INT32)
+        case.close(group)
+    case.registers()
     return case
 
 
@@ -981,6 +1082,18 @@ def core_reset():
         case.beat(flit)
     case.sync()
     case.registers()
+
+    case.label("test mode passes the resets straight through")
+    case.test_mode(1)
+    case.core_reset(20, 6, 4)
+    case.configure(2, range(3), 4, INT32)
+    for flit in case.round_flits(2):
+        case.beat(flit)
+    case.sync()
+    case.registers()
+    case.test_mode(0)
+    case.core_reset(20, 6, 8)
+    case.read(STATUS)
     return case
 
 
@@ -1056,6 +1169,18 @@ RUNS = {
 }
 
 
+def resize(groups):
+    # Builds cases for another value of GROUPS than the package's. The model
+    # and the builders above look the sizes up in their module globals.
+    global GROUPS, WORDS
+    if groups not in (8, 16, 32):
+        raise SystemExit(f"GROUPS must be 8, 16 or 32, not {groups}")
+    GROUPS = groups
+    WORDS = engine.SLOTS // groups
+    engine.GROUPS = GROUPS
+    engine.WORDS = WORDS
+
+
 def generate(names, folder):
     folder.mkdir(parents=True, exist_ok=True)
     for name in names:
@@ -1073,15 +1198,20 @@ def generate(names, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
-    parser.add_argument("--check", action="store_true", help="compare with the committed files")
+    parser.add_argument("--check", action="store_true", help="compare with the files in the output folder")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder (default tests/cases)")
+    parser.add_argument("--groups", type=int, default=GROUPS, help="GROUPS (default the package's)")
     arguments = parser.parse_args()
+    if arguments.groups != GROUPS:
+        resize(arguments.groups)
     if not arguments.check:
-        generate(arguments.runs, CASES)
+        generate(arguments.runs, arguments.out)
         return
     with tempfile.TemporaryDirectory() as folder:
         generate(arguments.runs, Path(folder))
         stale = [path.name for path in sorted(Path(folder).iterdir())
-                 if not (CASES / path.name).exists() or (CASES / path.name).read_text() != path.read_text()]
+                 if not (arguments.out / path.name).exists()
+                 or (arguments.out / path.name).read_text() != path.read_text()]
     if stale:
         print("stale: " + " ".join(stale))
         sys.exit(1)

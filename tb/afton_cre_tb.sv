@@ -20,6 +20,7 @@ module afton_cre_tb;
   localparam logic [7:0] CODE_IRQ = 8'h09;
   localparam logic [7:0] CODE_FIGURES = 8'h0A;
   localparam logic [7:0] CODE_LABEL = 8'h0B;
+  localparam logic [7:0] CODE_TEST_MODE = 8'h0C;
   localparam logic [7:0] CODE_HEADER = 8'h7F;
 
   // TIMING OF THE CHECKS
@@ -28,6 +29,7 @@ module afton_cre_tb;
   localparam int CREDIT_START = 16;                // the arbiter pulses only once the engine's reset has ended
   localparam int ACCESS_TIMEOUT = 600;
   localparam int IRQ_SETTLE = 40;
+  localparam int IRQ_RELEASE_LOW = 6;              // bus reset path of four flops, then the cleared synchronizer
   localparam real DRIVE_SKEW = 0.1;                // ns after the rising edge at which the bus master drives
   localparam int MAX_ERRORS = 10;
 
@@ -68,6 +70,7 @@ module afton_cre_tb;
     logic at_release;
     logic deselected;
     logic poll;
+    logic pipelined;
     logic [31:0] wdata;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -470,6 +473,7 @@ module afton_cre_tb;
   logic data_phase;
   logic error_first;
   int bus_reset_cycles;
+  int bus_release_cycles;
   logic bus_checking;
 
   assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
@@ -478,12 +482,14 @@ module afton_cre_tb;
     data_phase = 1'b0;
     error_first = 1'b0;
     bus_reset_cycles = 0;
+    bus_release_cycles = 0;
     bus_checking = 1'b0;
   end
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       bus_reset_cycles = bus_reset_cycles + 1;
+      bus_release_cycles = 0;
       if (bus_reset_cycles >= RESET_REACH) begin
         bus_checking = 1'b1;
         if (!ahb_hreadyout || ahb_hresp) begin
@@ -497,6 +503,15 @@ module afton_cre_tb;
       error_first <= 1'b0;
     end else begin
       bus_reset_cycles = 0;
+      bus_release_cycles = bus_release_cycles + 1;
+
+      // The bus reset clears the interrupt's synchronizer, so a pending error
+      // shows again only after the reset and the level have crossed it.
+      if (bus_checking && !test_mode && bus_release_cycles <= IRQ_RELEASE_LOW && irq_error) begin
+        fail($sformatf("irq_error is high %0d hclk cycles after a bus reset, before its synchronizer could pass it",
+                       bus_release_cycles));
+      end
+
       if (data_phase) begin
         if (ahb_hresp && !ahb_hreadyout) begin
           if (error_first) begin
@@ -547,6 +562,16 @@ module afton_cre_tb;
     return $sformatf("record %0d, %s of %03h", request.record, request.write ? "write" : "read", request.address);
   endfunction
 
+  task automatic drive_address(input access_t request);
+    ahb_hsel <= !request.deselected;
+    ahb_haddr <= request.address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+    ahb_hburst <= request.burst;
+    ahb_hprot <= request.prot;
+  endtask
+
   task automatic drive_idle();
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
@@ -563,12 +588,17 @@ module afton_cre_tb;
     logic response;
     logic [31:0] data;
     logic more;
+    logic address_taken;
+    logic chained;
     access_t request;
+    access_t next_request;
 
-    // An access right at a bus release follows in the same call, without a
-    // recursive call, which the simulator's coroutines do not take.
+    // An access right at a bus release, or one whose address phase overlaps
+    // this data phase, follows in the same call, without a recursive call,
+    // which the simulator's coroutines do not take.
     request = first_request;
     more = 1'b1;
+    address_taken = 1'b0;
     while (more) begin
     more = 1'b0;
 
@@ -577,23 +607,28 @@ module afton_cre_tb;
     // order in which the simulator runs processes at an edge does not matter.
 
     // ADDRESS PHASE
-    #(DRIVE_SKEW);
-    ahb_hsel <= !request.deselected;
-    ahb_haddr <= request.address;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= request.write;
-    ahb_hsize <= request.size;
-    ahb_hburst <= request.burst;
-    ahb_hprot <= request.prot;
-    @(negedge hclk);
-    while (!ahb_hready) begin
+    if (!address_taken) begin
+      #(DRIVE_SKEW);
+      drive_address(request);
       @(negedge hclk);
+      while (!ahb_hready) begin
+        @(negedge hclk);
+      end
+      @(posedge hclk);
     end
-    @(posedge hclk);
+    address_taken = 1'b0;
 
     // DATA PHASE
+    // A pipelined access puts its address phase on the bus at once, and the
+    // slave takes it at the edge that ends this data phase.
     #(DRIVE_SKEW);
-    drive_idle();
+    chained = request.reset_after == 0 && accesses.size() > 0 && accesses[0].pipelined;
+    if (chained) begin
+      next_request = accesses.pop_front();
+      drive_address(next_request);
+    end else begin
+      drive_idle();
+    end
     ahb_hwdata <= request.wdata;
     cycles = 0;
     abandoned = 1'b0;
@@ -653,8 +688,12 @@ module afton_cre_tb;
     end
     accesses_done = accesses_done + 1;
 
-    // ACCESS AT THE RELEASE
-    if (request.reset_after != 0 && accesses.size() > 0 && accesses[0].at_release) begin
+    // NEXT ACCESS OF THE SAME CALL
+    if (chained) begin
+      request = next_request;
+      more = 1'b1;
+      address_taken = 1'b1;
+    end else if (request.reset_after != 0 && accesses.size() > 0 && accesses[0].at_release) begin
       request = accesses.pop_front();
       more = 1'b1;
     end
@@ -689,6 +728,9 @@ module afton_cre_tb;
         if (request.at_release) begin
           fail({"an access waits for a bus reset that was not asked for, ", describe(request)});
         end
+        if (request.pipelined) begin
+          fail({"a pipelined access follows no access, ", describe(request)});
+        end
         perform(request);
       end
     end
@@ -707,6 +749,7 @@ module afton_cre_tb;
     request.at_release = record[637];
     request.deselected = record[638];
     request.poll = poll;
+    request.pipelined = record[639];
     request.wdata = record[607:576];
     request.expected = record[575:544];
     request.mask = record[543:512];
@@ -866,6 +909,7 @@ module afton_cre_tb;
             $display("FIGURE reduce_cycles %0d", last_result_cycle - first_accept + 1);
           end
           CODE_LABEL: $display("CASE %s (cycle %0d)", text_of(record[511:0]), cycle);
+          CODE_TEST_MODE: test_mode = record[608];
           default: fail($sformatf("record %0d has the unknown code %h", index, code));
         endcase
       end
