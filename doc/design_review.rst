@@ -56,7 +56,7 @@ says so.
      - The aligner rejects out-of-range indices before forming the slot
        address; the controller drops the rest; completion uses the masked
        bitmap.
-     - ``admission`` at ``GROUPS`` = 32; the same runs at 8 and 16 by ``tests/groups/run.sh``
+     - ``admission`` at ``GROUPS`` = 32 (group and word out of range at 8 and 16, word alone at 32); all ten runs at 8 and 16 by ``tests/groups/run.sh``
    * - R6
      - A hard adder fault mismatches on every replay, so the engine livelocks
        with ready low and no error.
@@ -91,7 +91,7 @@ says so.
      - medium
      - One shared distance parameter with an odd assertion; stages inside the
        window come in pairs.
-     - assertions in the lane and controller; workload run, ``accept_cycles``
+     - assertions in the lane and controller; workload run, ``accept_cycles`` 64; ``tests/latency/run.sh`` measures 8 cycles from the lane port to the checked write
    * - R11
      - An AHB reset alone in mid-handshake makes the core see a request nobody
        issued; a core reset alone leaves the bus side waiting and performs the

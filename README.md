@@ -37,8 +37,11 @@ parasitics, hold, IR drop, DRC and LVS have not been run.
 | Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 | 13,018, 9,779, 13,660, 65,794 at synthesis | `first_synthesis` |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
 | Die | twice as wide as high | 419.04 x 209.52 um | `scan_bound_placement` |
-| South pins to lane ports, lanes to north pins | at most 3 cycles | not yet measured | |
-| Lane port to checked write | at most 9 cycles | 8 by design, not yet measured | |
+| South pins to lane ports | at most 3 cycles | 3 cycles | `tests/latency/run.sh` |
+| Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `tests/latency/run.sh` |
+| Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `tests/latency/run.sh` |
+| Mutants caught (top, controller, lane) | 26 of 30 and 14 of 20 | 27/30 and 19/20, 26/30 and 18/20, 29/30 and 18/20 | `make mutants` |
+| Coverage of the RTL | 90% of lines and branches | 99.5% of lines, 98.9% of branches | `make coverage` |
 | Static IR drop | 1.5% top, 1.0% partitions | not yet run | |
 
 The cell estimates of the plan were larger than the RTL needs; the counts are
