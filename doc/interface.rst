@@ -165,7 +165,8 @@ admitted or dropped on its own, in this order of checks:
    * - ``group`` at or above ``GROUPS``, or ``word`` at or above ``WORDS``
      - the flit is accepted and discarded before any slot is touched
      - ``malformed``
-   * - the group is not OPEN (CLOSED, CLOSING or DRAINING)
+   * - the group is not OPEN (CLOSED, CLOSING or DRAINING), or it has
+       reopened since the flit was accepted
      - operand dropped
      - ``drop_closed``
    * - ``word`` at or above the group's length
@@ -176,10 +177,6 @@ admitted or dropped on its own, in this order of checks:
      - ``drop_mask``
    * - the child has already contributed to this word in this round
      - operand dropped
-     - ``drop_duplicate``
-   * - both streams of an aligned pair carry the same child, neither yet
-       counted
-     - stream 0's operand is admitted, stream 1's is dropped
      - ``drop_duplicate``
 
 A dropped operand adds nothing and sets no arrival bit. An admitted operand
@@ -227,7 +224,9 @@ a pulse beyond it is ignored and sets ``credit_overflow``.
 
 A group is drained once it is OPEN, all words below its length are complete,
 and every update issued to it has been written. It is OPEN again once its
-last flit has been issued, with its flags cleared.
+last flit is on the result pins, with its flags cleared. A flit accepted
+before that cycle belongs to the finished round: if it is issued later, it is
+dropped as closed.
 
 AHB-Lite
 --------
@@ -447,7 +446,7 @@ Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
   operations read and check nothing in the lanes. ``CTRL`` then reads its
   length and type as last written, with open = 0.
 * While a group drains, ``GSTATUS`` keeps its complete-word count and flags
-  until the last flit has been issued; they then clear.
+  until its last flit is on the result pins; they then clear.
 
 Where requests meet
 -------------------
@@ -465,8 +464,9 @@ Where requests meet
      - every update sees the previous update's sum (forwarded); no bubble
    * - a duplicate child
      - dropped, ``drop_duplicate``
-   * - the same child on both streams of a pair
-     - stream 0 admitted, stream 1 dropped as a duplicate
+   * - the same child on both streams
+     - never paired: the older flit is admitted (stream 0 on a tie), the
+       younger dropped as a duplicate
    * - a child outside the mask
      - dropped, ``drop_mask``
    * - a word at or above the group's length
@@ -477,6 +477,8 @@ Where requests meet
    * - a group's next-round traffic before its drain
      - dropped as duplicates while the word is complete; dropped as closed
        while the group drains
+   * - a retry accepted before the group's last flit is sent
+     - dropped as closed, even when it is issued after the group reopens
    * - a drain against updates in one bank
      - the operation that would read the bank in the cycle of another's write
        waits a cycle; drains go before updates

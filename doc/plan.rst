@@ -183,8 +183,12 @@ pin register when the skid buffer is empty).
   at or above ``WORDS``, is taken from its stream and discarded before a slot
   address is formed. It is reported to the controller (``hdr_malformed``) and
   counted.
-* When both heads carry the same slot address, both are issued together as one
-  update (an aligned pair).
+* When both heads carry the same slot address and different children, both
+  are issued together as one update (an aligned pair). Two flits of one child
+  are never paired: the older goes alone, and the younger then finds the
+  child's bit set and is dropped as a duplicate. Pairing them would let a
+  next-round flit on stream 0 be admitted in place of the current round's flit
+  on stream 1.
 * Otherwise the older head is issued alone, and the other waits. Age is the
   cycle in which the flit was accepted at the pins. When both were accepted in
   the same cycle, stream 0 goes first.
@@ -209,11 +213,11 @@ issue edge. For each update it reads the word's 64-bit arrival bitmap at t+1,
 forwards the bitmap of the youngest of the six operations ahead of it to the
 same slot address, and forms at t+2, for each operand:
 
-* drop, when the operand is absent (use bit clear), the group is not open, the
-  word offset is at or above the group's length, the child is outside the
-  group's mask, the child's bit is already set, or (operand 1 only) both
-  operands carry the same child. Each drop kind has its own error bit and
-  counter.
+* drop, when the operand is absent (use bit clear), the group is not open or
+  the operand's epoch differs from the group's, the word offset is at or above
+  the group's length, the child is outside the group's mask, or the child's
+  bit is already set. Each drop kind has its own error bit and counter. The
+  two operands of a pair always carry different children.
 * first, once per update: the bitmap read (or forwarded) was zero.
 
 The new bitmap sets the bits of the admitted children. A word becomes complete
@@ -266,6 +270,17 @@ Some choices inside the lane follow from its timing:
 * The flag table has 16 entries, indexed by the low four bits of the sequence
   number; at most ten sequence numbers are live between the issue register
   and P7.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+The latency bench counts clock edges. From the south pins to a lane port is
+from the edge that transfers a flit at the pins to the edge at which the
+lane's P0 register captures it, for flits that the aligner issues without a
+wait. From a lane port to the checked write is from that P0 capture to the
+edge at which both slot SRAMs of the bank take the write of that slot. From a
+lane to the north pins is from the edge that sets the lane's ``res_valid`` to
+the edge that sets ``result_valid``.
 
 Residues and parity
 ~~~~~~~~~~~~~~~~~~~
@@ -338,8 +353,21 @@ group at a time, its words in order. For each word it requests a drain slot
 from the aligner (``ctl_drain_valid``, ``ctl_drain_slot``), which issues a
 drain operation and returns it on ``hdr_``. Each drain takes one credit. While
 a group drains, updates to it are dropped as to a closed group. The drain
-clears the word's bitmap at t+8. After the last word has been issued the group
-is open again, its completed-word count and sticky flags cleared.
+clears the word's bitmap at t+8. The group stays DRAINING until its last
+result flit leaves the north register: the controller sees lane 0's
+``res_valid`` of the last word (``sts_drain_valid``, t+5) and registers the
+reopening at t+6, the edge that puts the flit on the pins. The group is then
+OPEN again, its completed-word count and sticky flags cleared.
+
+Each group also has an epoch bit, which toggles at that reopening and when
+software opens the group. The controller drives the epochs on ``ctl_epoch``.
+The top takes the epoch of a flit's group when it accepts the flit at the pins
+and carries it to the issue, where it leaves on ``hdr_epoch``, one bit for
+each operand. An operand whose epoch differs from its group's at admission is
+dropped as to a closed group. A retry of a finished round that waited at the
+aligner, behind drains or a replay, while the group reopened is therefore
+never counted in the next round. The protocol model found this case, in which
+the retry was admitted and the child's real next-round flit then dropped.
 
 The drain reads the word at P1 in every lane and checks it at P3 like a
 stored partial. The lane registers the 128-bit word with its check result on
@@ -474,6 +502,10 @@ Slot controller ``cre_slot_ctrl``
      - in
      - t
      - a flit of stream N was discarded by the range check
+   * - ``hdr_epoch[1:0]``
+     - in
+     - t
+     - the group epoch that each operand's flit took at the pins
    * - ``ctl_valid``, ``ctl_seq[5:0]``, ``ctl_first``, ``ctl_drop[1:0]``,
        ``ctl_inject_predict[3:0]``, ``ctl_inject_store[3:0]``,
        ``ctl_inject_persist``
@@ -488,6 +520,10 @@ Slot controller ``cre_slot_ctrl``
      - out
      -
      - element type of each group, for the aligner
+   * - ``ctl_epoch[GROUPS-1:0]``
+     - out
+     -
+     - epoch of each group, taken by the top at the pins
    * - ``ctl_drain_valid``, ``ctl_drain_slot[8:0]``, ``ctl_drain_clear``
      - out
      -
@@ -505,6 +541,10 @@ Slot controller ``cre_slot_ctrl``
      - in
      - t+5
      - the lanes' ``res_poison`` when ``res_valid``
+   * - ``sts_drain_valid``
+     - in
+     - t+5
+     - lane 0's ``res_valid``, which marks a drained word leaving
    * - ``out_valid``, ``out_group[4:0]``, ``out_word[5:0]``, ``out_last``,
        ``out_poison``, ``out_overflow``
      - out
@@ -564,7 +604,7 @@ placements, sized for the lane farthest from the controller.
      - 362
      - input 500
    * - lane ``sts_mismatch``, ``sts_hold``, ``res_*``; controller
-       ``ctl_ready``, ``ctl_type``, ``ctl_drain_*``, ``out_*``
+       ``ctl_ready``, ``ctl_type``, ``ctl_epoch``, ``ctl_drain_*``, ``out_*``
      - partition register
      - top logic (mismatch register, hold fan-out, aligner, header FIFO,
        result register)

@@ -83,6 +83,7 @@ module afton_cre
   logic                  ctl_inject_persist;
   logic                  ctl_ready;
   logic [2*GROUPS-1:0]   ctl_type;
+  logic [GROUPS-1:0]     ctl_epoch;
   logic                  ctl_drain_valid;
   logic [SLOT_BITS-1:0]  ctl_drain_slot;
   logic                  ctl_drain_clear;
@@ -123,16 +124,22 @@ module afton_cre
   logic                  head0_first;
   logic [FLIT_BITS-1:0]  head0_data;
   logic [CHILD_BITS-1:0] head0_child;
+  logic                  head0_epoch;
   logic [SLOT_BITS-1:0]  head0_slot;
   logic [SLOT_BITS-1:0]  head0_keep_slot;
+  logic [CHILD_BITS-1:0] head0_keep_child;
   logic [SLOT_BITS-1:0]  head0_second_slot;
+  logic [CHILD_BITS-1:0] head0_second_child;
   logic                  head1_valid;
   logic                  head1_bad;
   logic [FLIT_BITS-1:0]  head1_data;
   logic [CHILD_BITS-1:0] head1_child;
+  logic                  head1_epoch;
   logic [SLOT_BITS-1:0]  head1_slot;
   logic [SLOT_BITS-1:0]  head1_keep_slot;
+  logic [CHILD_BITS-1:0] head1_keep_child;
   logic [SLOT_BITS-1:0]  head1_second_slot;
+  logic [CHILD_BITS-1:0] head1_second_child;
 
   cre_top_input #(
     .LATE_ON_TIE (1'b0)
@@ -142,6 +149,7 @@ module afton_cre
     .ready_reset_n   (ready_reset_n),
     .scan_en         (scan_en),
     .allow           (ctl_ready),
+    .group_epoch     (ctl_epoch),
     .pin_valid       (contrib0_valid),
     .pin_ready       (contrib0_ready),
     .pin_data        (contrib0_data),
@@ -158,9 +166,12 @@ module afton_cre
     .head_first      (head0_first),
     .head_data       (head0_data),
     .head_child      (head0_child),
+    .head_epoch      (head0_epoch),
     .head_slot       (head0_slot),
     .keep_slot       (head0_keep_slot),
+    .keep_child      (head0_keep_child),
     .second_slot     (head0_second_slot),
+    .second_child    (head0_second_child),
     .pop             (pop0)
   );
 
@@ -172,6 +183,7 @@ module afton_cre
     .ready_reset_n   (ready_reset_n),
     .scan_en         (scan_en),
     .allow           (ctl_ready),
+    .group_epoch     (ctl_epoch),
     .pin_valid       (contrib1_valid),
     .pin_ready       (contrib1_ready),
     .pin_data        (contrib1_data),
@@ -188,9 +200,12 @@ module afton_cre
     .head_first      (),
     .head_data       (head1_data),
     .head_child      (head1_child),
+    .head_epoch      (head1_epoch),
     .head_slot       (head1_slot),
     .keep_slot       (head1_keep_slot),
+    .keep_child      (head1_keep_child),
     .second_slot     (head1_second_slot),
+    .second_child    (head1_second_child),
     .pop             (pop1)
   );
 
@@ -213,54 +228,62 @@ module afton_cre
   logic [1:0]            hdr_use;
   logic [CHILD_BITS-1:0] hdr_child0;
   logic [CHILD_BITS-1:0] hdr_child1;
+  logic [1:0]            hdr_epoch;
   logic [1:0]            hdr_malformed;
 
   cre_top_aligner u_aligner (
-    .clk               (clk),
-    .rst_n             (top_reset_n),
-    .scan_en           (scan_en),
-    .ready             (ctl_ready),
-    .hold              (hold),
-    .group_type        (ctl_type),
-    .drain_valid       (ctl_drain_valid),
-    .drain_slot        (ctl_drain_slot),
-    .drain_clear       (ctl_drain_clear),
-    .head0_valid       (head0_valid),
-    .head0_bad         (head0_bad),
-    .head0_first       (head0_first),
-    .head0_data        (head0_data),
-    .head0_child       (head0_child),
-    .head0_slot        (head0_slot),
-    .head0_keep_slot   (head0_keep_slot),
-    .head0_second_slot (head0_second_slot),
-    .pop0              (pop0),
-    .head1_valid       (head1_valid),
-    .head1_bad         (head1_bad),
-    .head1_data        (head1_data),
-    .head1_child       (head1_child),
-    .head1_slot        (head1_slot),
-    .head1_keep_slot   (head1_keep_slot),
-    .head1_second_slot (head1_second_slot),
-    .pop1              (pop1),
-    .issue_valid       (issue_valid),
-    .issue_drain       (issue_drain),
-    .issue_seq         (issue_seq),
-    .issue_slot        (issue_slot),
-    .issue_type        (issue_type),
-    .issue_use         (issue_use),
-    .issue_a           (issue_a),
-    .issue_b           (issue_b),
-    .hdr_valid         (hdr_valid),
-    .hdr_drain         (hdr_drain),
-    .hdr_clear         (hdr_clear),
-    .hdr_seq           (hdr_seq),
-    .hdr_slot          (hdr_slot),
-    .hdr_group         (hdr_group),
-    .hdr_word          (hdr_word),
-    .hdr_use           (hdr_use),
-    .hdr_child0        (hdr_child0),
-    .hdr_child1        (hdr_child1),
-    .hdr_malformed     (hdr_malformed)
+    .clk                (clk),
+    .rst_n              (top_reset_n),
+    .scan_en            (scan_en),
+    .ready              (ctl_ready),
+    .hold               (hold),
+    .group_type         (ctl_type),
+    .drain_valid        (ctl_drain_valid),
+    .drain_slot         (ctl_drain_slot),
+    .drain_clear        (ctl_drain_clear),
+    .head0_valid        (head0_valid),
+    .head0_bad          (head0_bad),
+    .head0_first        (head0_first),
+    .head0_data         (head0_data),
+    .head0_child        (head0_child),
+    .head0_epoch        (head0_epoch),
+    .head0_slot         (head0_slot),
+    .head0_keep_slot    (head0_keep_slot),
+    .head0_keep_child   (head0_keep_child),
+    .head0_second_slot  (head0_second_slot),
+    .head0_second_child (head0_second_child),
+    .pop0               (pop0),
+    .head1_valid        (head1_valid),
+    .head1_bad          (head1_bad),
+    .head1_data         (head1_data),
+    .head1_child        (head1_child),
+    .head1_epoch        (head1_epoch),
+    .head1_slot         (head1_slot),
+    .head1_keep_slot    (head1_keep_slot),
+    .head1_keep_child   (head1_keep_child),
+    .head1_second_slot  (head1_second_slot),
+    .head1_second_child (head1_second_child),
+    .pop1               (pop1),
+    .issue_valid        (issue_valid),
+    .issue_drain        (issue_drain),
+    .issue_seq          (issue_seq),
+    .issue_slot         (issue_slot),
+    .issue_type         (issue_type),
+    .issue_use          (issue_use),
+    .issue_a            (issue_a),
+    .issue_b            (issue_b),
+    .hdr_valid          (hdr_valid),
+    .hdr_drain          (hdr_drain),
+    .hdr_clear          (hdr_clear),
+    .hdr_seq            (hdr_seq),
+    .hdr_slot           (hdr_slot),
+    .hdr_group          (hdr_group),
+    .hdr_word           (hdr_word),
+    .hdr_use            (hdr_use),
+    .hdr_child0         (hdr_child0),
+    .hdr_child1         (hdr_child1),
+    .hdr_epoch          (hdr_epoch),
+    .hdr_malformed      (hdr_malformed)
   );
 
   // MISMATCH OR REGISTER
@@ -491,6 +514,7 @@ module afton_cre
     .hdr_child0         (hdr_child0),
     .hdr_child1         (hdr_child1),
     .hdr_malformed      (hdr_malformed),
+    .hdr_epoch          (hdr_epoch),
     .ctl_valid          (ctl_valid),
     .ctl_seq            (ctl_seq),
     .ctl_first          (ctl_first),
@@ -500,6 +524,7 @@ module afton_cre
     .ctl_inject_persist (ctl_inject_persist),
     .ctl_ready          (ctl_ready),
     .ctl_type           (ctl_type),
+    .ctl_epoch          (ctl_epoch),
     .ctl_drain_valid    (ctl_drain_valid),
     .ctl_drain_slot     (ctl_drain_slot),
     .ctl_drain_clear    (ctl_drain_clear),
@@ -510,6 +535,7 @@ module afton_cre
     .sts_poison         (sts_poison),
     .sts_uncorrectable  (sts_uncorrectable),
     .sts_drain_poison   (sts_drain_poison),
+    .sts_drain_valid    (res_valid[0]),
     .out_valid          (out_valid),
     .out_group          (out_group),
     .out_word           (out_word),

@@ -39,6 +39,11 @@ module cre_ctrl_drain
   output logic                   out_last,
   output logic                   out_poison,
   output logic                   out_overflow,
+
+  // DRAINED WORDS LEAVING THE LANES
+  input  logic                   sts_drain_valid,
+  output logic [GROUPS-1:0]      reopen,
+
   output logic [7:0]             credit_count,
   output logic                   event_credit_overflow
 );
@@ -223,5 +228,52 @@ module cre_ctrl_drain
       out_poison <= header_poison[HEADER_STAGES-1] & header_valid[HEADER_STAGES-1];
       out_overflow <= header_overflow[HEADER_STAGES-1] & header_valid[HEADER_STAGES-1];
     end
+
+  // OUTSTANDING HEADERS
+  // Drains never pass each other, so the next word that lane 0 drives belongs
+  // to the oldest header sent. A lane hold delays the words but not the
+  // headers, and at most four are outstanding, as in the top's result FIFO.
+  localparam int OUTSTANDING = 4;
+  localparam int POINTER_BITS = $clog2(OUTSTANDING);
+
+  logic [OUTSTANDING-1:0]                 outstanding_last;
+  logic [OUTSTANDING-1:0][INDEX_BITS-1:0] outstanding_group;
+  logic [POINTER_BITS-1:0]                write_pointer;
+  logic [POINTER_BITS-1:0]                read_pointer;
+  logic [POINTER_BITS:0]                  fill;
+  logic [GROUPS-1:0]                      reopen_armed;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end
+    else begin
+      write_pointer <= write_pointer + POINTER_BITS'(out_valid);
+      read_pointer <= read_pointer + POINTER_BITS'(sts_drain_valid);
+      fill <= fill + (POINTER_BITS + 1)'(out_valid) - (POINTER_BITS + 1)'(sts_drain_valid);
+    end
+
+  always_ff @(posedge clk)
+    if (out_valid) begin
+      outstanding_last[write_pointer] <= out_last;
+      outstanding_group[write_pointer] <= out_index;
+    end
+
+  // REOPENING
+  // The group is decoded from registers, so the late lane input only gates
+  // the result. The reopening lands with the flit on the result pins.
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      reopen_armed[g] = outstanding_last[read_pointer] && outstanding_group[read_pointer] == INDEX_BITS'(g);
+
+  assign reopen = reopen_armed & {GROUPS{sts_drain_valid}};
+
+  // CHECKS
+  a_outstanding_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(out_valid && !sts_drain_valid) || fill < (POINTER_BITS + 1)'(OUTSTANDING));
+  a_header_before_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !sts_drain_valid || fill != '0);
 
 endmodule

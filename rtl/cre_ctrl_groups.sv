@@ -16,6 +16,7 @@ module cre_ctrl_groups
 
   // LOOKUP FOR THE ISSUED OPERATION
   output logic                            lookup_open,
+  output logic                            lookup_epoch,
   output logic                            lookup_length_ok,
   output logic [63:0]                     lookup_mask,
 
@@ -52,6 +53,7 @@ module cre_ctrl_groups
   input  logic                            sequence_finish,
   input  logic [GROUP_BITS-1:0]           finish_group,
   input  logic                            finish_drain,
+  input  logic [GROUPS-1:0]               reopen,          // last flit of a drain leaves
 
   // REGISTER ACCESS
   input  logic                            access_valid,
@@ -62,7 +64,8 @@ module cre_ctrl_groups
   output logic [31:0]                     access_read_data,
   output logic                            access_refused,
 
-  output logic [2*GROUPS-1:0]             ctl_type
+  output logic [2*GROUPS-1:0]             ctl_type,
+  output logic [GROUPS-1:0]               ctl_epoch
 );
 
   localparam int INDEX_BITS = $clog2(GROUPS);
@@ -80,6 +83,7 @@ module cre_ctrl_groups
   logic [GROUPS-1:0][6:0]             complete_count;
   logic [GROUPS-1:0]                  poison;
   logic [GROUPS-1:0]                  overflow;
+  logic [GROUPS-1:0]                  epoch;           // toggles at every opening
   logic [GROUPS-1:0]                  pending;         // an issued update is not yet written
   logic [GROUPS-1:0][SEQ_BITS-1:0]    last_seq;
   logic [SEQUENCES-1:0][INDEX_BITS-1:0] seq_group;     // group of each sequence number
@@ -90,6 +94,7 @@ module cre_ctrl_groups
   assign lookup_index = hdr_group[INDEX_BITS-1:0];
   assign lookup_mask = mask[lookup_index];
   assign lookup_open = state[lookup_index] == STATE_OPEN;
+  assign lookup_epoch = epoch[lookup_index];
   assign lookup_length_ok = {1'b0, hdr_word} < length[lookup_index];
 
   // REGISTER ACCESS
@@ -327,11 +332,15 @@ module cre_ctrl_groups
     assign element_type[g] = group_type;
 
     // STATE
+    // A drained group stays DRAINING until lane 0 drives its last word, and
+    // opens as that flit reaches the result pins.
     always_ff @(posedge clk)
       if (!rst_n)
         state[g] <= STATE_CLOSED;
-      else if (finish)
-        state[g] <= finish_drain ? STATE_OPEN : STATE_CLOSED;
+      else if (reopen[g])
+        state[g] <= STATE_OPEN;
+      else if (finish && !finish_drain)
+        state[g] <= STATE_CLOSED;
       else if (start && start_drain)
         state[g] <= STATE_DRAINING;
       else if (commit_open && target)
@@ -339,9 +348,16 @@ module cre_ctrl_groups
       else if (commit_close && target)
         state[g] <= STATE_CLOSING;
 
+    // EPOCH
+    always_ff @(posedge clk)
+      if (!rst_n)
+        epoch[g] <= 1'b0;
+      else if (reopen[g] || (commit_open && target))
+        epoch[g] <= ~epoch[g];
+
     // COUNT AND FLAGS
     always_ff @(posedge clk)
-      if (!rst_n || finish || (commit_open && target)) begin
+      if (!rst_n || reopen[g] || (finish && !finish_drain) || (commit_open && target)) begin
         complete_count[g] <= '0;
         poison[g] <= 1'b0;
         overflow[g] <= 1'b0;
@@ -378,6 +394,7 @@ module cre_ctrl_groups
     assign group_poison[g] = poison[g];
     assign group_overflow[g] = overflow[g];
     assign ctl_type[2*g+:2] = element_type[g];
+    assign ctl_epoch[g] = epoch[g];
   end
 
 endmodule

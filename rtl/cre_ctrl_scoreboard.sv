@@ -15,9 +15,11 @@ module cre_ctrl_scoreboard
   input  logic [1:0]            hdr_use,
   input  logic [CHILD_BITS-1:0] hdr_child0,
   input  logic [CHILD_BITS-1:0] hdr_child1,
+  input  logic [1:0]            hdr_epoch,
 
   // GROUP TABLE SEEN BY THE ISSUED OPERATION
   input  logic                  lookup_open,
+  input  logic                  lookup_epoch,
   input  logic                  lookup_length_ok,
   input  logic [63:0]           lookup_mask,
 
@@ -60,6 +62,10 @@ module cre_ctrl_scoreboard
   // cycle, so the package value must stay odd.
   initial assert (RW_DISTANCE % 2 == 1);
 
+  if (RW_DISTANCE % 2 == 0) begin : g_even_distance
+    $fatal(1, "RW_DISTANCE is even, and it must be odd");
+  end
+
   // HEADER STAGE
   logic                  header_valid;
   logic [SLOT_BITS-1:0]  header_slot;
@@ -68,7 +74,6 @@ module cre_ctrl_scoreboard
   logic [1:0]            header_base;               // present, group open, word in length
   logic [1:0]            header_closed;
   logic [1:0]            header_length;
-  logic                  header_same_child;
   logic [63:0]           header_mask;
   logic [DEPTH-1:0]      header_forward;            // youngest in-flight write to the same slot
   logic                  header_read_even;
@@ -112,11 +117,15 @@ module cre_ctrl_scoreboard
   end
 
   // HEADER REGISTER
+  // An operand whose flit took another epoch at the pins belongs to a round
+  // that has ended, so it counts as sent to a closed group.
   logic       issue_update;
   logic [1:0] present;
+  logic [1:0] round_open;
 
   assign issue_update = hdr_valid & ~hdr_drain & ~hdr_clear;
   assign present = hdr_use & {2{issue_update}};
+  assign round_open = {2{lookup_open}} & ~(hdr_epoch ^ {2{lookup_epoch}});
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -134,10 +143,9 @@ module cre_ctrl_scoreboard
     header_group <= hdr_group;
     header_child0 <= hdr_child0;
     header_child1 <= hdr_child1;
-    header_base <= present & {2{lookup_open & lookup_length_ok}};
-    header_closed <= present & {2{~lookup_open}};
-    header_length <= present & {2{lookup_open & ~lookup_length_ok}};
-    header_same_child <= hdr_use[0] && hdr_child0 == hdr_child1;
+    header_base <= present & round_open & {2{lookup_length_ok}};
+    header_closed <= present & ~round_open;
+    header_length <= present & round_open & {2{~lookup_length_ok}};
     header_mask <= lookup_mask;
     header_forward <= forward_next;
     header_read_even <= ~forward_found & ~hdr_slot[0];
@@ -178,7 +186,7 @@ module cre_ctrl_scoreboard
   end
 
   assign duplicate[0] = old_bitmap[header_child0];
-  assign duplicate[1] = old_bitmap[header_child1] | header_same_child;
+  assign duplicate[1] = old_bitmap[header_child1];
   assign admit = candidate & ~duplicate;
   assign first = ~|old_bitmap;
 
@@ -316,9 +324,14 @@ module cre_ctrl_scoreboard
   );
 
   // ASSERTIONS
-  // The aligner never issues a read into a bank that is being written.
+  // The aligner never issues a read into a bank that is being written, and
+  // never pairs two flits of one child.
   always_ff @(posedge clk)
     if (rst_n && hdr_valid)
       assert (ctl_ready && !(hdr_slot[0] ? write_odd : write_even));
+
+  always_ff @(posedge clk)
+    if (rst_n && issue_update && &hdr_use)
+      assert (hdr_child0 != hdr_child1);
 
 endmodule

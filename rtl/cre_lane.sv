@@ -54,6 +54,10 @@ module cre_lane
       else $error("RW_DISTANCE is %0d, and it must be odd", RW_DISTANCE);
   end
 
+  if (RW_DISTANCE % 2 == 0) begin : g_even_distance
+    $fatal(1, "RW_DISTANCE is even, and it must be odd");
+  end
+
   if (RW_DISTANCE % 2 == 1 && RW_DISTANCE != 7) begin : g_distance
     $fatal(1, "cre_lane has stages for a read-to-write distance of 7 only");
   end

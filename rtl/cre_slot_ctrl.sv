@@ -23,6 +23,7 @@ module cre_slot_ctrl
   input  logic [CHILD_BITS-1:0]     hdr_child0,
   input  logic [CHILD_BITS-1:0]     hdr_child1,
   input  logic [1:0]                hdr_malformed,
+  input  logic [1:0]                hdr_epoch,         // epoch each operand took at the pins
 
   // LANE FLAGS AND ALIGNER REQUESTS
   output logic                      ctl_valid,
@@ -34,6 +35,7 @@ module cre_slot_ctrl
   output logic                      ctl_inject_persist,
   output logic                      ctl_ready,
   output logic [2*GROUPS-1:0]       ctl_type,
+  output logic [GROUPS-1:0]         ctl_epoch,
   output logic                      ctl_drain_valid,
   output logic [SLOT_BITS-1:0]      ctl_drain_slot,
   output logic                      ctl_drain_clear,
@@ -46,6 +48,7 @@ module cre_slot_ctrl
   input  logic [LANES-1:0]          sts_poison,
   input  logic [LANES-1:0]          sts_uncorrectable,
   input  logic [LANES-1:0]          sts_drain_poison,
+  input  logic                      sts_drain_valid,   // lane 0 drives a drained word
 
   // RESULT HEADER
   output logic                      out_valid,
@@ -77,6 +80,7 @@ module cre_slot_ctrl
 
   // INTERNAL
   logic                      lookup_open;
+  logic                      lookup_epoch;
   logic                      lookup_length_ok;
   logic [63:0]               lookup_mask;
   logic                      header_update;
@@ -109,6 +113,7 @@ module cre_slot_ctrl
   logic                      sequence_finish;
   logic [GROUP_BITS-1:0]     finish_group;
   logic                      finish_drain;
+  logic [GROUPS-1:0]         reopen;
   logic [7:0]                credit_count;
   logic                      access_valid;
   logic                      access_write;
@@ -149,7 +154,9 @@ module cre_slot_ctrl
     .hdr_use              (hdr_use),
     .hdr_child0           (hdr_child0),
     .hdr_child1           (hdr_child1),
+    .hdr_epoch            (hdr_epoch),
     .lookup_open          (lookup_open),
+    .lookup_epoch         (lookup_epoch),
     .lookup_length_ok     (lookup_length_ok),
     .lookup_mask          (lookup_mask),
     .inject_active        (inject_active),
@@ -188,6 +195,7 @@ module cre_slot_ctrl
     .hdr_group           (hdr_group),
     .hdr_word            (hdr_word),
     .lookup_open         (lookup_open),
+    .lookup_epoch        (lookup_epoch),
     .lookup_length_ok    (lookup_length_ok),
     .lookup_mask         (lookup_mask),
     .header_update       (header_update),
@@ -218,6 +226,7 @@ module cre_slot_ctrl
     .sequence_finish     (sequence_finish),
     .finish_group        (finish_group),
     .finish_drain        (finish_drain),
+    .reopen              (reopen),
     .access_valid        (access_valid),
     .access_write        (access_write),
     .access_group        (access_group),
@@ -225,7 +234,8 @@ module cre_slot_ctrl
     .access_data         (access_data),
     .access_read_data    (access_read_data),
     .access_refused      (access_refused),
-    .ctl_type            (ctl_type)
+    .ctl_type            (ctl_type),
+    .ctl_epoch           (ctl_epoch)
   );
 
   // DRAINS AND CLEARS
@@ -259,6 +269,8 @@ module cre_slot_ctrl
     .out_last              (out_last),
     .out_poison            (out_poison),
     .out_overflow          (out_overflow),
+    .sts_drain_valid       (sts_drain_valid),
+    .reopen                (reopen),
     .credit_count          (credit_count),
     .event_credit_overflow (event_credit_overflow)
   );

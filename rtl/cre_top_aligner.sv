@@ -20,17 +20,23 @@ module cre_top_aligner
   input  logic                  head0_first,
   input  logic [FLIT_BITS-1:0]  head0_data,
   input  logic [CHILD_BITS-1:0] head0_child,
+  input  logic                  head0_epoch,
   input  logic [SLOT_BITS-1:0]  head0_slot,
   input  logic [SLOT_BITS-1:0]  head0_keep_slot,
+  input  logic [CHILD_BITS-1:0] head0_keep_child,
   input  logic [SLOT_BITS-1:0]  head0_second_slot,
+  input  logic [CHILD_BITS-1:0] head0_second_child,
   output logic                  pop0,
   input  logic                  head1_valid,
   input  logic                  head1_bad,
   input  logic [FLIT_BITS-1:0]  head1_data,
   input  logic [CHILD_BITS-1:0] head1_child,
+  input  logic                  head1_epoch,
   input  logic [SLOT_BITS-1:0]  head1_slot,
   input  logic [SLOT_BITS-1:0]  head1_keep_slot,
+  input  logic [CHILD_BITS-1:0] head1_keep_child,
   input  logic [SLOT_BITS-1:0]  head1_second_slot,
+  input  logic [CHILD_BITS-1:0] head1_second_child,
   output logic                  pop1,
 
   // TO THE DISTRIBUTION REGISTERS
@@ -54,6 +60,7 @@ module cre_top_aligner
   output logic [1:0]            hdr_use,
   output logic [CHILD_BITS-1:0] hdr_child0,
   output logic [CHILD_BITS-1:0] hdr_child1,
+  output logic [1:0]            hdr_epoch,
   output logic [1:0]            hdr_malformed
 );
 
@@ -66,14 +73,16 @@ module cre_top_aligner
   endfunction
 
   // HEADS
-  // Whether the two heads share a slot is worked out a cycle ahead for each
-  // pair of candidates, and the pops pick the answer at the edge.
+  // Whether the two heads can pair is worked out a cycle ahead for each pair
+  // of candidates, and the pops pick the answer at the edge. Two flits of one
+  // child never pair, so that a flit of the next round cannot stand in for
+  // the one of this round that waits on the other stream.
   logic                 head0_good;
   logic                 head1_good;
   logic [SLOT_BITS-1:0] slot0;
   logic [SLOT_BITS-1:0] slot1;
-  logic                 same_slot;
-  logic                 same_slot_next;
+  logic                 pairable;
+  logic                 pairable_next;
 
   assign head0_good = head0_valid && !head0_bad;
   assign head1_good = head1_valid && !head1_bad;
@@ -82,15 +91,15 @@ module cre_top_aligner
 
   always_comb begin
     case ({pop1, pop0})
-      2'b00: same_slot_next = head0_keep_slot == head1_keep_slot;
-      2'b01: same_slot_next = head0_second_slot == head1_keep_slot;
-      2'b10: same_slot_next = head0_keep_slot == head1_second_slot;
-      default: same_slot_next = head0_second_slot == head1_second_slot;
+      2'b00: pairable_next = head0_keep_slot == head1_keep_slot && head0_keep_child != head1_keep_child;
+      2'b01: pairable_next = head0_second_slot == head1_keep_slot && head0_second_child != head1_keep_child;
+      2'b10: pairable_next = head0_keep_slot == head1_second_slot && head0_keep_child != head1_second_child;
+      default: pairable_next = head0_second_slot == head1_second_slot && head0_second_child != head1_second_child;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    same_slot <= same_slot_next;
+    pairable <= pairable_next;
   end
 
   // BANK HISTORY
@@ -127,7 +136,7 @@ module cre_top_aligner
   // Stream 0 goes first when it is alone or holds the older head. A pair has
   // one bank, so the bank check need not wait for the slot compare.
   assign first0 = head0_good && (!head1_good || head0_first);
-  assign pair = head0_good && head1_good && same_slot;
+  assign pair = head0_good && head1_good && pairable;
   assign take0 = first0 || pair;
   assign take1 = head1_good && (!first0 || pair);
   assign update_bank = first0 ? slot0[0] : slot1[0];
@@ -256,11 +265,12 @@ module cre_top_aligner
     hdr_use <= issued_use;
     hdr_child0 <= head0_child;
     hdr_child1 <= head1_child;
+    hdr_epoch <= {head1_epoch, head0_epoch};
   end
 
   // CHECKS
-  a_same_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(head0_valid && head1_valid) || same_slot == (slot0 == slot1));
+  a_pairable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(head0_valid && head1_valid) || pairable == (slot0 == slot1 && head0_child != head1_child));
   a_pair_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pair || slot0[0] == slot1[0]);
   a_no_issue_in_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

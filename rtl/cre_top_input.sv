@@ -9,6 +9,7 @@ module cre_top_input
   input  logic                  ready_reset_n, // one edge ahead of rst_n
   input  logic                  scan_en,
   input  logic                  allow,         // controller ready
+  input  logic [GROUPS-1:0]     group_epoch,
 
   // PINS
   input  logic                  pin_valid,
@@ -31,9 +32,12 @@ module cre_top_input
   output logic                  head_first,    // no older flit waits in the other stream
   output logic [FLIT_BITS-1:0]  head_data,
   output logic [CHILD_BITS-1:0] head_child,
+  output logic                  head_epoch,
   output logic [SLOT_BITS-1:0]  head_slot,
   output logic [SLOT_BITS-1:0]  keep_slot,     // next head without a pop
+  output logic [CHILD_BITS-1:0] keep_child,
   output logic [SLOT_BITS-1:0]  second_slot,   // next head after a pop
+  output logic [CHILD_BITS-1:0] second_child,
   input  logic                  pop
 );
 
@@ -43,6 +47,7 @@ module cre_top_input
     logic [GROUP_BITS-1:0] group;
     logic [CHILD_BITS-1:0] child;
     logic [WORD_BITS-1:0]  word;
+    logic                  epoch;
   } header_t;
 
   // Each flit carries the number of flits of the other stream that were
@@ -67,6 +72,7 @@ module cre_top_input
   endfunction
 
   // PIN REGISTER
+  logic                 epoch_at_pins;
   logic                 pin_loaded;
   header_t              pin_header;
   logic [1:0]           pin_older;
@@ -104,10 +110,16 @@ module cre_top_input
   assign accept = pin_valid && pin_ready;
   assign pin_loaded_next = accept || (pin_loaded && !skid_room);
   assign occupancy = skid_count + 2'(pin_loaded);
-  assign incoming = '{group: pin_group, child: pin_child, word: pin_word};
+  assign incoming = '{group: pin_group, child: pin_child, word: pin_word, epoch: epoch_at_pins};
 
   // other stream's flits left after this edge, plus its same-cycle flit on a tie
   assign older_new = 3'(other_occupancy) - 3'(other_pop) + 3'(LATE_ON_TIE && other_accept);
+
+  // GROUP EPOCH
+  // The flit takes its group's epoch as it is accepted. The group field comes
+  // straight from the pins and only selects among the epoch registers, so the
+  // mux follows the input delay. A malformed group takes any epoch.
+  assign epoch_at_pins = group_epoch[pin_group[GROUP_INDEX_BITS-1:0]];
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
@@ -218,9 +230,12 @@ module cre_top_input
   end
 
   assign keep_slot = slot_of(keep_header);
+  assign keep_child = keep_header.child;
   assign second_slot = slot_of(second_header);
+  assign second_child = second_header.child;
 
   assign head_child = head_header.child;
+  assign head_epoch = head_header.epoch;
   assign head_slot = slot_of(head_header);
   assign head_first = head_older == 2'd0;
 

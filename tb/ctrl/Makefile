@@ -17,7 +17,7 @@ RTL := $(ROOT)/rtl/cre_pkg.sv \
        $(ROOT)/rtl/cre_ctrl_bridge_bus.sv \
        $(ROOT)/rtl/cre_slot_ctrl.sv
 
-TESTS := reset_values admission forwarding drain close bus inject errors core_reset sweep bus_reset start_race
+TESTS := reset_values admission forwarding drain close bus inject errors core_reset sweep bus_reset start_race epoch
 
 .PHONY: all run elaborate clean
 
@@ -25,7 +25,7 @@ all: run elaborate
 
 $(BUILD)/obj/cre_ctrl_tb: $(RTL) cre_ctrl_tb.sv cre_ctrl_tests.svh
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -I$(CURDIR) --top-module cre_ctrl_tb \
 	  --Mdir $(BUILD)/obj -o cre_ctrl_tb $(RTL) cre_ctrl_tb.sv
 

@@ -67,6 +67,7 @@ module cre_ctrl_tb;
   logic [CHILD_BITS-1:0]     hdr_child0 = '0;
   logic [CHILD_BITS-1:0]     hdr_child1 = '0;
   logic [1:0]                hdr_malformed = '0;
+  logic [1:0]                hdr_epoch = '0;
   logic                      ctl_valid;
   logic [SEQ_BITS-1:0]       ctl_seq;
   logic                      ctl_first;
@@ -76,6 +77,7 @@ module cre_ctrl_tb;
   logic                      ctl_inject_persist;
   logic                      ctl_ready;
   logic [2*GROUPS-1:0]       ctl_type;
+  logic [GROUPS-1:0]         ctl_epoch;
   logic                      ctl_drain_valid;
   logic [SLOT_BITS-1:0]      ctl_drain_slot;
   logic                      ctl_drain_clear;
@@ -86,6 +88,7 @@ module cre_ctrl_tb;
   logic [LANES-1:0]          sts_poison = '0;
   logic [LANES-1:0]          sts_uncorrectable = '0;
   logic [LANES-1:0]          sts_drain_poison = '0;
+  logic                      sts_drain_valid = 1'b0;
   logic                      out_valid;
   logic [GROUP_BITS-1:0]     out_group;
   logic [WORD_BITS-1:0]      out_word;
@@ -127,6 +130,7 @@ module cre_ctrl_tb;
     .hdr_child0         (hdr_child0),
     .hdr_child1         (hdr_child1),
     .hdr_malformed      (hdr_malformed),
+    .hdr_epoch          (hdr_epoch),
     .ctl_valid          (ctl_valid),
     .ctl_seq            (ctl_seq),
     .ctl_first          (ctl_first),
@@ -136,6 +140,7 @@ module cre_ctrl_tb;
     .ctl_inject_persist (ctl_inject_persist),
     .ctl_ready          (ctl_ready),
     .ctl_type           (ctl_type),
+    .ctl_epoch          (ctl_epoch),
     .ctl_drain_valid    (ctl_drain_valid),
     .ctl_drain_slot     (ctl_drain_slot),
     .ctl_drain_clear    (ctl_drain_clear),
@@ -146,6 +151,7 @@ module cre_ctrl_tb;
     .sts_poison         (sts_poison),
     .sts_uncorrectable  (sts_uncorrectable),
     .sts_drain_poison   (sts_drain_poison),
+    .sts_drain_valid    (sts_drain_valid),
     .out_valid          (out_valid),
     .out_group          (out_group),
     .out_word           (out_word),
@@ -189,6 +195,7 @@ module cre_ctrl_tb;
     int          complete;
     bit          poison;
     bit          overflow;
+    bit          epoch;           // toggles at every opening
     int          unreported;      // issued updates not yet reported written
     int          eligible_cycles; // cycles the group has waited for its sequence
   } group_model_t;
@@ -233,8 +240,16 @@ module cre_ctrl_tb;
     int           use_bits;
     int           child0;
     int           child1;
+    bit [1:0]     epoch;          // taken when the flit is accepted
     report_plan_t plan;
   } update_t;
+
+  typedef struct {
+    int       due;
+    int       group;
+    bit       last;
+    bit [3:0] poison;
+  } drained_word_t;
 
   group_model_t   model_group[GROUPS];
   logic [63:0]    model_bitmap[SLOTS];
@@ -245,6 +260,7 @@ module cre_ctrl_tb;
   bit             model_inject_store;
   bit             model_inject_persist;
   int             model_credits;
+  int             epoch_drops;             // operands of an open group dropped for their epoch
   int             sequence_group = -1;
   bit             sequence_clear;
   int             sequence_word;
@@ -255,8 +271,7 @@ module cre_ctrl_tb;
   flag_expect_t   flag_queue[$];
   header_expect_t header_queue[$];
   report_t        report_queue[$];
-  int             drain_poison_due[$];
-  bit [3:0]       drain_poison_plan[$];
+  drained_word_t  drained_words[$];
   report_plan_t   issued_plans[$];
   update_t        update_queue[$];
 
@@ -264,6 +279,9 @@ module cre_ctrl_tb;
   int             edge_count = 0;
   int             credits_to_give = 0;
   bit             aligner_hold = 1'b0;
+  bit             updates_held = 1'b0;     // the aligner issues drains and clears only
+  bit             words_held = 1'b0;       // the lanes hold their drained words
+  int             word_delay_limit = 0;    // random extra cycles before a drained word
   bit [3:0]       next_drain_poison = '0;
   int             access_count = 0;      // core-side register accesses
   int             hdr_ops_issued = 0;
@@ -277,6 +295,7 @@ module cre_ctrl_tb;
       model_group[g].complete = 0;
       model_group[g].poison = 1'b0;
       model_group[g].overflow = 1'b0;
+      model_group[g].epoch = 1'b0;
       model_group[g].unreported = 0;
       model_group[g].eligible_cycles = 0;
     end
@@ -295,8 +314,7 @@ module cre_ctrl_tb;
     flag_queue.delete();
     header_queue.delete();
     report_queue.delete();
-    drain_poison_due.delete();
-    drain_poison_plan.delete();
+    drained_words.delete();
   endfunction
 
   function automatic void count_event(int counter, int amount, int error_bit);
@@ -314,7 +332,8 @@ module cre_ctrl_tb;
   endfunction
 
   // Admission of one update, as the interface document orders the checks.
-  function automatic void model_update(int seq, int slot, int use_bits, int child0, int child1, int current);
+  function automatic void model_update(int seq, int slot, int use_bits, int child0, int child1, bit [1:0] epoch,
+                                       int current);
     int           g;
     int           word;
     logic [63:0]  old_bitmap;
@@ -336,8 +355,11 @@ module cre_ctrl_tb;
       child = k == 0 ? child0 : child1;
       if (!use_bits[k])
         continue;
-      if (model_group[g].state != STATE_OPEN)
+      if (model_group[g].state != STATE_OPEN || epoch[k] != model_group[g].epoch) begin
         count_event(COUNT_CLOSED, 1, BIT_CLOSED);
+        if (model_group[g].state == STATE_OPEN)
+          epoch_drops++;
+      end
       else if (word >= model_group[g].length)
         count_event(COUNT_LENGTH, 1, BIT_LENGTH);
       else if (!model_group[g].mask[child])
@@ -381,6 +403,7 @@ module cre_ctrl_tb;
     int             g;
     int             word;
     header_expect_t header;
+    drained_word_t  drained;
 
     g = slot / WORDS;
     word = slot % WORDS;
@@ -399,8 +422,14 @@ module cre_ctrl_tb;
       header.overflow = model_group[g].overflow;
       header_queue.push_back(header);
       drained_flits.push_back(g * 256 + word);
-      drain_poison_due.push_back(current + 5);
-      drain_poison_plan.push_back(next_drain_poison);
+      // Words leave lane 0 in drain order, at t+5 or later under a lane hold.
+      drained.due = current + 5 + $urandom_range(0, word_delay_limit);
+      if (drained_words.size() > 0 && drained.due <= drained_words[$].due)
+        drained.due = drained_words[$].due + 1;
+      drained.group = g;
+      drained.last = header.last;
+      drained.poison = next_drain_poison;
+      drained_words.push_back(drained);
       next_drain_poison = '0;
     end
     else begin
@@ -408,12 +437,25 @@ module cre_ctrl_tb;
     end
     sequence_word++;
     if (sequence_word == model_group[g].length) begin
-      model_group[g].state = clear ? STATE_CLOSED : STATE_OPEN;
-      model_group[g].complete = 0;
-      model_group[g].poison = 1'b0;
-      model_group[g].overflow = 1'b0;
+      // A drained group stays DRAINING until its last word leaves the lanes.
+      if (clear) begin
+        model_group[g].state = STATE_CLOSED;
+        model_group[g].complete = 0;
+        model_group[g].poison = 1'b0;
+        model_group[g].overflow = 1'b0;
+      end
       sequence_group = -1;
     end
+  endfunction
+
+  // The last word of a drain leaves lane 0, and the group opens its next round.
+  function automatic void model_reopen(int g);
+    check(model_group[g].state == STATE_DRAINING, $sformatf("group %0d reopens from state %0d", g, model_group[g].state));
+    model_group[g].state = STATE_OPEN;
+    model_group[g].complete = 0;
+    model_group[g].poison = 1'b0;
+    model_group[g].overflow = 1'b0;
+    model_group[g].epoch = ~model_group[g].epoch;
   endfunction
 
   // A register write as the core performs it, with the refusal rules of the group
@@ -470,6 +512,7 @@ module cre_ctrl_tb;
           model_group[g].element_type = int'(data[9:8]);
           if (data[12]) begin
             model_group[g].state = STATE_OPEN;
+            model_group[g].epoch = ~model_group[g].epoch;
             model_group[g].complete = 0;
             model_group[g].poison = 1'b0;
             model_group[g].overflow = 1'b0;
@@ -506,6 +549,7 @@ module cre_ctrl_tb;
       hdr_valid <= 1'b0;
       sts_wvalid <= '0;
       sts_drain_poison <= '0;
+      sts_drain_valid <= 1'b0;
       issued_plans.delete();
     end
     else begin
@@ -525,9 +569,12 @@ module cre_ctrl_tb;
 
     // Only a four-state simulator can see an unknown here.
     check(!$isunknown({ctl_valid, ctl_seq, ctl_first, ctl_drop, ctl_inject_predict, ctl_inject_store, ctl_inject_persist,
-                       ctl_ready, ctl_type, ctl_drain_valid, ctl_drain_slot, ctl_drain_clear,
+                       ctl_ready, ctl_type, ctl_epoch, ctl_drain_valid, ctl_drain_slot, ctl_drain_clear,
                        out_valid, out_group, out_word, out_last, out_poison, out_overflow, scan_out}),
           "a control output of the core clock is unknown after reset");
+
+    for (int g = 0; g < GROUPS; g++)
+      check(ctl_epoch[g] == model_group[g].epoch, $sformatf("ctl_epoch[%0d] is %0b, expected %0b", g, ctl_epoch[g], model_group[g].epoch));
 
     if (flag_queue.size() > 0 && flag_queue[0].due == edge_count) begin
       flags = flag_queue.pop_front();
@@ -604,8 +651,8 @@ module cre_ctrl_tb;
   endtask
 
   task automatic drive_lanes();
-    report_t  report;
-    bit [3:0] poison_lanes;
+    report_t       report;
+    drained_word_t drained;
 
     sts_wvalid <= '0;
     sts_overflow <= '0;
@@ -627,12 +674,15 @@ module cre_ctrl_tb;
       count_event(COUNT_POISON, $countones(report.poison & ~report.uncorrectable), BIT_POISON);
     end
 
+    sts_drain_valid <= 1'b0;
     sts_drain_poison <= '0;
-    if (drain_poison_due.size() > 0 && drain_poison_due[0] == edge_count) begin
-      void'(drain_poison_due.pop_front());
-      poison_lanes = drain_poison_plan.pop_front();
-      sts_drain_poison <= poison_lanes;
-      count_event(COUNT_POISON, $countones(poison_lanes), BIT_POISON);
+    if (drained_words.size() > 0 && drained_words[0].due <= edge_count && !words_held) begin
+      drained = drained_words.pop_front();
+      sts_drain_valid <= 1'b1;
+      sts_drain_poison <= drained.poison;
+      count_event(COUNT_POISON, $countones(drained.poison), BIT_POISON);
+      if (drained.last)
+        model_reopen(drained.group);
     end
   endtask
 
@@ -653,7 +703,7 @@ module cre_ctrl_tb;
         issue = 1'b1;
         slot = int'(ctl_drain_slot);
       end
-      else if (update_queue.size() > 0) begin
+      else if (update_queue.size() > 0 && !updates_held) begin
         update = update_queue[0];
         issue = 1'b1;
         slot = update.group * WORDS + update.word;
@@ -676,7 +726,7 @@ module cre_ctrl_tb;
       model_drain(slot, ctl_drain_clear, edge_count);
     if (issue && !special) begin
       issued_plans.push_back(update.plan);
-      model_update(seq_counter, slot, update.use_bits, update.child0, update.child1, edge_count);
+      model_update(seq_counter, slot, update.use_bits, update.child0, update.child1, update.epoch, edge_count);
     end
     if (issue) begin
       hdr_seq <= SEQ_BITS'(seq_counter);
@@ -690,6 +740,7 @@ module cre_ctrl_tb;
       hdr_use <= 2'(update.use_bits);
       hdr_child0 <= CHILD_BITS'(update.child0);
       hdr_child1 <= CHILD_BITS'(update.child1);
+      hdr_epoch <= update.epoch;
     end
     else begin
       // Drains carry no meaningful header fields besides the slot.
@@ -698,6 +749,7 @@ module cre_ctrl_tb;
       hdr_use <= 2'($urandom);
       hdr_child0 <= CHILD_BITS'($urandom);
       hdr_child1 <= CHILD_BITS'($urandom);
+      hdr_epoch <= 2'($urandom);
     end
   endtask
 
@@ -878,7 +930,22 @@ module cre_ctrl_tb;
   endtask
 
   // An update whose write report carries the planned flags (lanes 0 and 1).
+  // Both flits take the group's epoch now, as the top does at the pins. Two
+  // flits of one child are never paired: stream 0 goes first, then stream 1.
   task automatic send_plan(int g, int word, int use_bits, int child0, int child1, report_plan_t plan);
+    bit [1:0] epoch;
+
+    epoch = {2{model_group[g].epoch}};
+    if (use_bits == 3 && child0 == child1) begin
+      queue_update(g, word, 1, child0, 0, epoch, plan);
+      queue_update(g, word, 2, 0, child1, epoch, '{default: '0});
+    end
+    else begin
+      queue_update(g, word, use_bits, child0, child1, epoch, plan);
+    end
+  endtask
+
+  task automatic queue_update(int g, int word, int use_bits, int child0, int child1, bit [1:0] epoch, report_plan_t plan);
     update_t update;
 
     update.group = g;
@@ -886,8 +953,10 @@ module cre_ctrl_tb;
     update.use_bits = use_bits;
     update.child0 = child0;
     update.child1 = child1;
+    update.epoch = epoch;
     update.plan = plan;
     check(g < GROUPS && word < WORDS, "the bench sends a header the aligner would discard");
+    check(!(use_bits == 3 && child0 == child1), "the bench pairs two flits of one child");
     update_queue.push_back(update);
   endtask
 
@@ -900,7 +969,7 @@ module cre_ctrl_tb;
     while (quiet < 40) begin
       core_cycles(1);
       if (update_queue.size() > 0 || report_queue.size() > 0 || flag_queue.size() > 0 ||
-          header_queue.size() > 0 || sequence_group >= 0 || ctl_drain_valid || hdr_valid)
+          header_queue.size() > 0 || drained_words.size() > 0 || sequence_group >= 0 || ctl_drain_valid || hdr_valid)
         quiet = 0;
       else
         quiet++;
@@ -983,9 +1052,9 @@ module cre_ctrl_tb;
     run_tests(test);
     core_cycles(10);
     $display("%0d operations issued, %0d core register accesses", hdr_ops_issued, access_count);
-    $display("model counters: duplicate %0d, mask %0d, length %0d, closed %0d, results %0d, updates %0d; %0d flits and %0d clears in the last test",
+    $display("model counters: duplicate %0d, mask %0d, length %0d, closed %0d (%0d by epoch), results %0d, updates %0d; %0d flits and %0d clears in the last test",
              model_count[COUNT_DUPLICATE], model_count[COUNT_MASK], model_count[COUNT_LENGTH], model_count[COUNT_CLOSED],
-             model_count[COUNT_RESULTS], model_count[COUNT_UPDATES], drained_flits.size(), cleared_words.size());
+             epoch_drops, model_count[COUNT_RESULTS], model_count[COUNT_UPDATES], drained_flits.size(), cleared_words.size());
     $display("%0d checks, %0d failures", checks, failures);
     if (failures == 0 && checks > 0)
       $display("CTRL TB PASS");

@@ -30,7 +30,7 @@
     send(0, 5, 1, 1, 0);       // word above the length
     send(0, 4, 2, 0, 2);       // word at the length
     send(1, 0, 1, 0, 0);       // group not open
-    send(0, 1, 3, 1, 1);       // same child on both streams
+    send(0, 1, 3, 1, 1);       // same child on both streams, sent one after the other
     send(0, 1, 3, 2, 5);       // second operand outside the mask
     send(0, 2, 2, 0, 3);       // stream 1 alone
     send(0, 2, 3, 3, 0);       // first operand duplicate, second admitted
@@ -467,7 +467,11 @@
       for (int i = 0; i < 24; i++)
         send(0, i % 8, 1, (i / 8) + 3 * (attempt % 2), 0);
       access_before = access_count;
-      // abandon a write in flight, then access in the first cycle after the reset
+      // Abandon a write in flight, then access in the first cycle after the
+      // reset. The master is reset with the slave, so the address phase comes
+      // first and the reset lands from its data phase on.
+      if ($time != bus_aligned_at)
+        bus_cycles(1);
       fork
         ahb_transfer(1'b1, ADDRESS_IRQ_ENABLE, 32'h1F0, 3'd2, data, error);
         begin
@@ -511,17 +515,111 @@
   task automatic test_start_race();
     $display("test start_race");
     open_group(1, 64'h1, 1, 0);
-    open_group(9, 64'h1, 1, 0);
+    open_group(GROUPS - 1, 64'h1, 1, 0);
     credits_to_give = 255;
     for (int period = 6; period < 18; period++)
       for (int repeat_index = 0; repeat_index < 6; repeat_index++) begin
         send(1, 0, 1, 0, 0);
-        send(9, 0, 1, 0, 0);
+        send(GROUPS - 1, 0, 1, 0, 0);
         core_cycles(period);
       end
     wait_idle();
     $display("  %0d flits drained", drained_flits.size());
     check(drained_flits.size() > 20, "the groups drain between updates");
+    check_counters();
+  endtask
+
+  // EPOCHS AND REOPENING
+  // A flit taken before its group reopens belongs to the finished round, even
+  // when it is issued after the reopening.
+  task automatic test_epoch();
+    logic [31:0] data;
+    int          closed_before;
+    int          outcome_closed;
+    int          outcome_admitted;
+    int          flits_before;
+    bit          group_epoch;
+
+    $display("test epoch");
+    open_group(6, 64'h3, 2, 0);
+    complete_group(6, 64'h3, 2);
+    wait_idle();
+
+    // retries wait at the aligner while the group drains
+    updates_held = 1'b1;
+    send(6, 0, 1, 0, 0);
+    send(6, 1, 3, 1, 0);
+    words_held = 1'b1;
+    credits_to_give = 2;
+    core_cycles(40);
+    check(drained_flits.size() == 2, $sformatf("%0d drains issued for group 6", drained_flits.size()));
+    ahb_expect(group_address(6, 3), 32'h0000_0202, '1);
+    send(6, 0, 1, 1, 0);
+    words_held = 1'b0;
+    core_cycles(10);
+    ahb_expect(group_address(6, 3), 32'h0000_0001, '1);
+    send(6, 0, 1, 0, 0);
+    updates_held = 1'b0;
+    wait_idle();
+    ahb_expect(ADDRESS_COUNTER + 12'(4 * COUNT_CLOSED), 32'd4, '1);
+    ahb_expect(ADDRESS_COUNTER + 12'(4 * COUNT_DUPLICATE), 32'd0, '1);
+    ahb_expect(group_address(6, 3), 32'h0000_0001, '1);
+
+    // a pair whose stream 1 flit was taken in the finished round
+    group_epoch = model_group[6].epoch;
+    queue_update(6, 1, 3, 0, 1, {~group_epoch, group_epoch}, '{default: '0});
+    send(6, 1, 2, 0, 1);
+    wait_idle();
+    ahb_expect(ADDRESS_COUNTER + 12'(4 * COUNT_CLOSED), 32'd5, '1);
+    ahb_expect(group_address(6, 3), 32'h0000_0101, '1);
+
+    // a flit taken while the group is CLOSED is dropped once software opens it
+    updates_held = 1'b1;
+    send(7, 0, 1, 0, 0);
+    open_group(7, 64'h3, 1, 0);
+    send(7, 0, 1, 0, 0);
+    updates_held = 1'b0;
+    wait_idle();
+    ahb_expect(ADDRESS_COUNTER + 12'(4 * COUNT_CLOSED), 32'd6, '1);
+
+    // and so is one taken before a close and the next open
+    updates_held = 1'b1;
+    send(7, 0, 1, 1, 0);
+    ahb_write(group_address(7, 2), 32'h0000_0001, 1'b0);
+    wait_state(7, 0);
+    open_group(7, 64'h3, 1, 0);
+    updates_held = 1'b0;
+    wait_idle();
+    ahb_expect(ADDRESS_COUNTER + 12'(4 * COUNT_CLOSED), 32'd7, '1);
+    ahb_expect(group_address(7, 3), 32'h0000_0001, '1);
+    check_counters();
+
+    // The next round's flit is taken at every cycle around the reopening of a
+    // one-word group, so the model decides each edge case.
+    open_group(5, 64'h1, 1, 0);
+    credits_to_give = 100;
+    outcome_closed = 0;
+    outcome_admitted = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      flits_before = drained_flits.size();
+      send(5, 0, 1, 0, 0);
+      while (drained_flits.size() == flits_before)
+        core_cycles(1);
+      core_cycles(offset);
+      closed_before = model_count[COUNT_CLOSED];
+      send(5, 0, 1, 0, 0);
+      wait_idle();
+      if (model_count[COUNT_CLOSED] > closed_before) begin
+        outcome_closed++;
+        check(drained_flits.size() == flits_before + 1, "a dropped flit completes nothing");
+      end
+      else begin
+        outcome_admitted++;
+        check(drained_flits.size() == flits_before + 2, "an admitted flit completes the next round");
+      end
+    end
+    $display("  around the reopening: %0d next-round flits dropped as closed, %0d admitted", outcome_closed, outcome_admitted);
+    check(outcome_closed > 0 && outcome_admitted > 0, "the sweep misses one side of the reopening");
     check_counters();
   endtask
 
@@ -536,6 +634,7 @@
 
     $display("test random seed %0d", seed);
     void'($urandom(seed));
+    word_delay_limit = $urandom_range(0, 3);
     for (g = 0; g < GROUPS; g++) begin
       mask = '0;
       children = 1 + $urandom_range(0, 5);
@@ -650,6 +749,10 @@
       restart();
       test_start_race();
     end
+    if (test == "all" || test == "epoch") begin
+      restart();
+      test_epoch();
+    end
     if (test == "all" || test == "random") begin
       restart();
       test_random(seed);
@@ -658,6 +761,9 @@
 
   task automatic restart();
     wait_idle();
+    updates_held = 1'b0;
+    words_held = 1'b0;
+    word_delay_limit = 0;
     start_both();
     drained_flits.delete();
     cleared_words.delete();
