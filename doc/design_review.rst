@@ -154,3 +154,37 @@ says so.
      - Address-phase flops without reset (``HTRANS`` is IDLE in bus reset),
        wait states until the bridge has left reset.
      - ``bus_reset`` (an access in the first cycle after the release)
+
+The protocol model (``model/protocol.m``) found two more faults in the plan
+before their RTL was built. Both changed the architecture and are listed here
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Child 0's flit for word 0 waits on stream 1 while child 0's next-round
+       flit for word 0 arrives on stream 0. The aligner pairs them, and the
+       controller admits stream 0's next-round operand and drops the current
+       round's as a duplicate.
+     - high
+     - Two flits of one child are never paired; the older goes alone and the
+       younger is then a duplicate.
+     - ``admission`` (the model's trace); protocol model; an assertion in the
+       scoreboard
+   * - M2
+     - A retry of a finished round waits at the aligner behind the drains.
+       The group reopens when its last drain is issued, the retry is then
+       admitted into the next round, and the child's real next-round flit is
+       dropped as a duplicate.
+     - high
+     - The group reopens when its last flit is on the result pins, and a
+       group epoch taken at the pins drops any flit accepted before that.
+     - ``credits`` (retries around the reopening); protocol model; the
+       controller's unit testbench
