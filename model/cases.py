@@ -101,15 +101,20 @@ class Case:
 
     # STREAMS
 
-    def beat(self, flit0=None, flit1=None, gap=0, measured=False):
+    def beat(self, flit0=None, flit1=None, gap=0, measured=False, prompt=False, after=None, before=None):
+        # A prompt beat must be taken in the first cycle it is offered. A timed beat
+        # is offered once `after` result flits have been seen, and must be taken
+        # before result flit number `before` is on the pins.
         flits = [(stream, flit) for stream, flit in ((0, flit0), (1, flit1)) if flit is not None]
         if not flits:
             return
+        timing = (prompt << 3) | ((after is not None) << 4) | ((before is not None) << 5)
+        window = (after or 0) | ((before or 0) << 16)
         for index, (stream, flit) in enumerate(flits):
             last = index == len(flits) - 1
-            self.record(FLIT, stream | (last << 1) | (measured << 2), gap,
-                        flit.group | (flit.child << 8) | (flit.word << 16), 0, flit.data)
-        self.engine.beat(flit0, flit1, gap)
+            self.record(FLIT, stream | (last << 1) | (measured << 2) | timing, gap,
+                        flit.group | (flit.child << 8) | (flit.word << 16), window, flit.data)
+        self.engine.beat(flit0, flit1, gap, after=after, before=before)
         self.cycles += gap + 2
         self.phase_beats += 1
 
@@ -441,6 +446,19 @@ def admission():
         case.random_round([1, 2, 4, 5, 6], align=0.5, gap_chance=0.2, closed=[3, 7])
         case.sync()
     case.registers()
+
+    # Stream 1's flit for word 0 waits behind stream 0's word 1, and the same
+    # child's copy with other data follows on stream 0 in the next cycle. The
+    # waiting flit is older, so it is admitted alone and the copy is a duplicate.
+    case.label("older flit of one child goes first")
+    case.configure(0, range(3), 2, INT32)
+    case.sync()
+    case.beat(case.flit(0, 1, 1), case.flit(0, 0, 0), prompt=True)
+    case.beat(case.flit(0, 0, 0), prompt=True)
+    for child, word in ((0, 1), (1, 0), (2, 0), (2, 1)):
+        case.beat(case.flit(0, child, word))
+    case.sync()
+    case.registers(groups=[0])
     return case
 
 
@@ -681,7 +699,47 @@ def replay():
             case.beat(case.flit(4, child, word))
     case.sync()
     case.registers(groups=[4])
+
+    case.label("updates held behind a replay keep their read")
+    case.configure(0, range(6), 4, INT32)
+    held_behind_replay(case, 0, (0, 1, 2), lane=2, stream=0)
+    held_behind_replay(case, 0, (3, 4, 5), lane=1, stream=1)
+    for child in range(6):
+        for word in range(4):
+            if not case.engine.bitmaps[word] >> child & 1:
+                case.beat(case.flit(0, child, word))
+    case.sync()
+    case.registers(groups=[0])
     return case
+
+
+def held_behind_replay(case, group, children, lane, stream):
+    # Issue slots after the mismatching update R (slot 0, even bank). R and the
+    # updates in slots 1 to 6 are replayed. U (slot 7, odd bank) sits in P0 and
+    # V (slot 8, R's word) in the distribution register when the squash comes,
+    # T (slot 9) in the issue register, and S waits at the pins. No slot meets
+    # the bank of the slot seven before it, so no bubble moves them.
+    first, second, third = children
+    schedule = [
+        (0, first, 0),                             # R
+        (1, first, 1),
+        (2, second, 0),
+        (4, first, 2),
+        (6, second, 3),
+        (7, second, 1),                            # U
+        (8, third, 0),                             # V
+        (9, third, 1),                             # T
+        (10, second, 2),                           # S
+    ]
+    case.sync()
+    case.write(INJECT, lane | (1 << 4))
+    previous = -1
+    for slot, child, word in schedule:
+        flit = case.flit(group, child, word)
+        flits = (flit, None) if stream == 0 else (None, flit)
+        case.beat(*flits, gap=slot - previous - 1, prompt=slot < 10)
+        previous = slot
+    case.sync()
 
 
 def poison():
@@ -879,6 +937,28 @@ def credits():
         case.beat(flit)
     case.sync()
     case.registers()
+
+    # Two retries of a finished round are offered while its drain runs, the
+    # second as soon as the last flit but one is seen. At the full drain rate
+    # it is taken in the cycle before the last flit is on the pins and issued
+    # after the group reopens. Both are dropped as closed. The next round
+    # follows as soon as the last flit is seen, led by the same children and
+    # words, and is admitted in full.
+    case.label("retries around the reopening")
+    case.configure(1, [3, 4, 5], 6, INT32)
+    case.sync()
+    for flit in case.round_flits(1):
+        case.beat(flit)
+    reopened = case.engine.groups[1].reopened_at
+    case.beat(case.flit(1, 4, 0), prompt=True, after=reopened - 5, before=reopened)
+    case.beat(case.flit(1, 5, 1), prompt=True, after=reopened - 1, before=reopened)
+    following = case.round_flits(1)
+    following.sort(key=lambda flit: (flit.child, flit.word) not in ((4, 0), (5, 1)))
+    case.beat(following[0], prompt=True, after=reopened)
+    for flit in following[1:]:
+        case.beat(flit)
+    case.sync()
+    case.registers(groups=[1])
     return case
 
 

@@ -116,13 +116,18 @@ def in_range(value, element_type):
     return -(1 << (width - 1)) <= value < (1 << (width - 1))
 
 
+def pairable(first, second):
+    # Two flits pair on one slot word, never when they come from one child.
+    return first[0] == second[0] and first[1] != second[1]
+
+
 def common_length(first, second):
-    # The longest common subsequence bounds the pairs that two in-order streams can form.
+    # The longest common subsequence of pairable flits bounds the pairs that two in-order streams can form.
     previous = [0] * (len(second) + 1)
     for item in first:
         row = [0]
         for index, other in enumerate(second):
-            row.append(previous[index] + 1 if item == other else max(previous[index + 1], row[index]))
+            row.append(previous[index] + 1 if pairable(item, other) else max(previous[index + 1], row[index]))
         previous = row
     return previous[-1]
 
@@ -146,6 +151,14 @@ class Flit:
         self.child = child
         self.word = word
         self.data = data
+        self.epoch = None                              # group epoch taken at the pins
+        self.stale = False                             # accepted before its group's last flit left
+
+    def accepted(self, epoch, stale):
+        copy = Flit(self.group, self.child, self.word, self.data)
+        copy.epoch = epoch
+        copy.stale = stale
+        return copy
 
     def malformed(self):
         return self.group >= GROUPS or self.word >= WORDS
@@ -153,8 +166,8 @@ class Flit:
     def slot(self):
         return self.group * WORDS + self.word
 
-    def key(self):
-        return (self.group, self.word, self.child)
+    def pairs_with(self, other):
+        return pairable((self.slot(), self.child), (other.slot(), other.child))
 
 
 class Group:
@@ -172,6 +185,8 @@ class Group:
         self.drain_poison = False
         self.next_word = 0
         self.settling = False
+        self.epoch = 0
+        self.reopened_at = None                        # result flits sent when the last drain ended
 
     def copy(self):
         other = Group()
@@ -179,7 +194,8 @@ class Group:
         return other
 
     def snapshot(self):
-        return tuple(sorted(self.__dict__.items()))
+        # Where a drain ended among the result flits depends on the order of the groups' drains.
+        return tuple(sorted((name, value) for name, value in self.__dict__.items() if name != "reopened_at"))
 
 
 class Engine:
@@ -230,7 +246,6 @@ class Engine:
         self.beats = 0
         self.stream_slots = [[], []]
         self.certain_pairs = 0
-        self.stream_keys = {}
         self.last_injection = None
 
     # COUNTERS AND ERRORS
@@ -270,32 +285,29 @@ class Engine:
 
     # ISSUE
 
-    def beat(self, flit0=None, flit1=None, gap=0):
+    def beat(self, flit0=None, flit1=None, gap=0, after=None, before=None):
+        # The bench presents a beat once `after` result flits have been seen, and
+        # checks that it was taken before result flit number `before` was on the pins.
         self.clock += gap + 1
         self.beats += 1
         for flit in (flit0, flit1):
             if flit is not None and flit.malformed():
                 self.count("malformed")
                 self.set_error("malformed")
-        valid = [(stream, flit) for stream, flit in ((0, flit0), (1, flit1))
+        valid = [(stream, self.accept(flit, after, before)) for stream, flit in ((0, flit0), (1, flit1))
                  if flit is not None and not flit.malformed()]
         # A flit left waiting by the other stream can pair with a later flit of its slot, even
-        # from a forced beat, so every flit of the phase is recorded.
+        # from a forced beat, so every flit of the phase is recorded. A flit of an earlier beat
+        # is always older, and one child's flits never pair, so two copies from one child are
+        # admitted in beat order.
         for stream, flit in valid:
-            self.stream_slots[stream].append(flit.slot())
-            group = self.groups[flit.group]
-            if self.admission(group, flit, self.bitmaps[flit.slot()]) is not None:
-                continue
-            other = self.stream_keys.get((1 - stream, flit.key()))
-            if not self.forced and other is not None and other != flit.data:
-                raise Ambiguous("one child sends one word with two values on both streams")
-            self.stream_keys[(stream, flit.key())] = flit.data
+            self.stream_slots[stream].append((flit.slot(), flit.child))
         if not valid:
             self.forced = False
             return
         if self.forced:
             self.forced = False
-            if len(valid) == 2 and valid[0][1].slot() == valid[1][1].slot():
+            if len(valid) == 2 and valid[0][1].pairs_with(valid[1][1]):
                 self.certain_pairs += 1
                 self.issue([valid[0][1], valid[1][1]], forced=True)
             else:
@@ -313,7 +325,7 @@ class Engine:
         first = valid[0][1]
         second = valid[1][1]
         orders = [[[first], [second]], [[second], [first]]]
-        if first.slot() == second.slot():
+        if first.pairs_with(second):
             orders.insert(0, [[first, second]])
         outcomes = []
         for order in orders:
@@ -330,7 +342,23 @@ class Engine:
                                         max(t.counters["corrected"][1] for t in outcomes)]
         chosen.inject_count = max(t.inject_count for t in outcomes)
         chosen.inject_low = min(t.inject_low for t in outcomes)
+        for index, group in enumerate(chosen.groups):
+            if len({trial.groups[index].reopened_at for trial in outcomes}) > 1:
+                group.reopened_at = None
         self.__dict__.update(chosen.__dict__)
+
+    def accept(self, flit, after, before):
+        # A group drained in this phase reopens when its last flit is on the pins.
+        # Only a beat timed against that flit knows on which side of it it was taken.
+        group = self.groups[flit.group]
+        stale = False
+        if group.settling and group.reopened_at is not None:
+            if after is not None and after >= group.reopened_at:
+                group.settling = False
+            elif before is not None and before <= group.reopened_at:
+                stale = True
+        epoch = group.epoch ^ 1 if stale else group.epoch
+        return flit.accepted(epoch, stale)
 
     def clone(self):
         other = Engine.__new__(Engine)
@@ -344,7 +372,6 @@ class Engine:
         other.groups = [group.copy() for group in self.groups]
         other.counters = {name: list(entry) for name, entry in self.counters.items()}
         other.eligible = list(self.eligible)
-        other.stream_keys = dict(self.stream_keys)
         return other
 
     def snapshot(self):
@@ -363,7 +390,7 @@ class Engine:
                 self.eligible, self.draining, self.held)
 
     def admission(self, group, flit, bitmap):
-        if group.state != OPEN:
+        if group.state != OPEN or flit.epoch != group.epoch:
             return "closed"
         if flit.word >= group.length:
             return "length"
@@ -377,8 +404,10 @@ class Engine:
         group_index = operands[0].group
         group = self.groups[group_index]
         slot = operands[0].slot()
-        if group.settling:
+        if group.settling and not all(flit.stale for flit in operands):
             raise Ambiguous(f"traffic for group {group_index} meets its drain")
+        if len(operands) == 2 and not operands[0].pairs_with(operands[1]):
+            raise ValueError("two flits of one child are never paired")
 
         # ADMISSION
         old_bitmap = self.bitmaps[slot]
@@ -485,6 +514,7 @@ class Engine:
         group = self.groups[group_index]
         if group.next_word == 0:
             group.state = DRAINING
+            group.reopened_at = None
         self.draining = group_index
         while group.next_word < group.length and self.credit_available():
             word = group.next_word
@@ -514,6 +544,8 @@ class Engine:
             group.next_word += 1
         if group.next_word == group.length:
             group.state = OPEN
+            group.epoch ^= 1
+            group.reopened_at = len(self.outputs)
             group.complete = 0
             group.poison = False
             group.overflow = False
@@ -600,8 +632,10 @@ class Engine:
         self.require_settled("reading GSTATUS")
         value = group.state | (group.complete << 8) | (int(group.poison) << 16) | (int(group.overflow) << 17)
         mask = FULL
-        if group.state == DRAINING:
-            mask = 0x3
+        if group.drain_poison and not group.poison:
+            # Whether a word found bad at its drain also sets the group's flag
+            # before the last flit leaves is not fixed, so the bit is not compared.
+            mask &= ~(1 << 16)
         return Expect(value, mask=mask)
 
     def group_decode(self, address):
@@ -689,6 +723,7 @@ class Engine:
                 return self.refuse()
             group.ctrl = ctrl
             group.state = OPEN
+            group.epoch ^= 1
             group.mask = mask
             group.length = length
             group.element_type = element_type

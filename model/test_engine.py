@@ -4,8 +4,8 @@ import unittest
 from pathlib import Path
 
 from engine import (
-    CTRL, ERR_BITS, ERR_STATUS, GROUPS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, WORDS, Ambiguous,
-    Engine, Flit, element_width, group_address, join, split,
+    CTRL, DRAINING, ERR_BITS, ERR_STATUS, FULL, GROUPS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, WORDS,
+    Ambiguous, Engine, Flit, element_width, group_address, join, split,
 )
 
 TOP = (1 << 31) - 1
@@ -103,6 +103,26 @@ class Admission(unittest.TestCase):
         self.engine.sync()
         self.assertEqual(self.engine.counters["updates"], [2, 3])
 
+    def test_one_child_on_both_streams_is_two_updates(self):
+        alone(self.engine, Flit(1, 3, 2, first_element(7)), Flit(1, 3, 2, first_element(100)))
+        self.engine.beat(None, Flit(1, 2, 3, 0))
+        self.engine.beat(Flit(1, 2, 3, 0))
+        self.engine.sync()
+        self.assertEqual(self.engine.counters["updates"], [4, 4])
+
+    def test_waiting_flit_is_older_than_a_later_copy(self):
+        alone(self.engine, Flit(1, 1, 1, first_element(5)), Flit(1, 0, 0, first_element(11)))
+        self.engine.beat(Flit(1, 0, 0, first_element(23)))
+        self.engine.sync()
+        self.assertEqual(split(self.engine.slots[1 * WORDS], INT32)[0], 11)
+        self.assertEqual(self.counters("duplicate"), (1,))
+        self.assertEqual(self.engine.counters["updates"], [3, 3])
+
+    def test_two_values_of_one_child_in_one_beat_are_refused(self):
+        alone(self.engine, Flit(1, 0, 1, 0))
+        with self.assertRaises(Ambiguous):
+            self.engine.beat(Flit(1, 1, 0, first_element(1)), Flit(1, 1, 0, first_element(2)))
+
 
 class Groups(unittest.TestCase):
     def test_stale_arrival_bit_after_reopen(self):
@@ -138,6 +158,54 @@ class Groups(unittest.TestCase):
         engine.release()
         self.assertEqual([entry["group"] for entry in engine.outputs[2:]], [3, 3, 7, 7])
         self.assertEqual(engine.outputs[4]["after"], 3)
+
+
+class Reopening(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 4, [0, 1], 2)
+        self.engine.sync()
+        for child in (0, 1):
+            for word in (0, 1):
+                self.engine.beat(Flit(4, child, word, first_element(1 + child)))
+        self.reopened = self.engine.groups[4].reopened_at
+
+    def test_retry_taken_before_the_last_flit_is_closed(self):
+        self.assertEqual(self.reopened, 2)
+        self.engine.beat(Flit(4, 1, 0, first_element(40)), after=1, before=2)
+        self.engine.beat(Flit(4, 1, 0, first_element(50)), after=2)
+        self.engine.beat(Flit(4, 0, 0, first_element(60)))
+        self.engine.sync()
+        self.assertEqual(self.engine.counters["closed"], [1, 1])
+        self.engine.beat(Flit(4, 0, 1, 0))
+        self.engine.beat(Flit(4, 1, 1, 0))
+        self.engine.sync()
+        self.assertEqual([split(entry["data"], INT32)[0] for entry in self.engine.outputs[2:]], [110, 0])
+
+    def test_untimed_traffic_after_a_drain_is_refused(self):
+        with self.assertRaises(Ambiguous):
+            self.engine.beat(Flit(4, 1, 0, 0))
+
+    def test_flit_offered_after_the_last_flit_is_admitted(self):
+        self.engine.beat(Flit(4, 1, 0, first_element(50)), after=2, before=3)
+        self.engine.sync()
+        self.assertEqual(self.engine.counters["closed"], [0, 0])
+        self.assertEqual(self.engine.bitmaps[4 * WORDS], 1 << 1)
+
+    def test_status_keeps_count_and_flags_while_draining(self):
+        engine = Engine(depth=1)
+        configure(engine, 2, [0, 1], 2)
+        engine.sync()
+        engine.hold()
+        engine.beat(Flit(2, 0, 0, first_element(TOP)), Flit(2, 1, 0, first_element(1)))
+        engine.beat(Flit(2, 0, 1, 0))
+        engine.beat(Flit(2, 1, 1, 0))
+        engine.sync()
+        expect = engine.read(group_address(2, GSTATUS))
+        self.assertEqual((expect.value, expect.mask), (DRAINING | (2 << 8) | (1 << 17), FULL))
+        engine.release()
+        engine.sync()
+        self.assertEqual(engine.read(group_address(2, GSTATUS)).value, 1)
 
 
 class Injection(unittest.TestCase):

@@ -54,6 +54,11 @@ module afton_cre_tb;
   typedef struct packed {
     logic [1:0] present;
     logic measured;
+    logic prompt;                                  // taken in the first cycle it is offered
+    logic offer_timed;
+    logic deadline;
+    logic [15:0] offer_after;                      // offered once this many result flits were seen
+    logic [15:0] taken_before;                     // taken before this result flit is on the pins
     logic [31:0] gap;
     flit_t flit0;
     flit_t flit1;
@@ -270,6 +275,7 @@ module afton_cre_tb;
   logic busy;
   logic presenting;
   logic [1:0] waiting;
+  logic [1:0] taken;
   int gap_left;
   int cycle;
   int reset_cycles;
@@ -299,6 +305,7 @@ module afton_cre_tb;
     busy = 1'b0;
     presenting = 1'b0;
     waiting = 2'b00;
+    taken = 2'b00;
     gap_left = 0;
     cycle = 0;
     reset_cycles = 0;
@@ -389,15 +396,22 @@ module afton_cre_tb;
     end
 
     // ACCEPTED FLITS
+    taken = 2'b00;
     for (int stream = 0; stream < 2; stream++) begin
       if (stream_valid[stream] && stream_ready[stream]) begin
         waiting[stream] = 1'b0;
+        taken[stream] = 1'b1;
         if (current.measured) begin
           if (first_accept < 0) begin
             first_accept = cycle;
           end
           last_accept = cycle;
         end
+      end else if (stream_valid[stream] && current.prompt) begin
+        fail($sformatf("stream %0d did not take a flit in the first cycle it was offered (group %0d word %0d)",
+                       stream, stream == 0 ? current.flit0.group : current.flit1.group,
+                       stream == 0 ? current.flit0.word : current.flit1.word));
+        current.prompt = 1'b0;
       end
     end
 
@@ -411,6 +425,14 @@ module afton_cre_tb;
         next_consume = cycle + arbiter_delay;
       end
       check_result();
+    end
+
+    // TIMED FLITS
+    // A flit taken at this edge was transferred in the cycle whose result flit
+    // was counted just above, so that flit already counts against its deadline.
+    if (taken != 2'b00 && current.deadline && results_received >= int'(current.taken_before)) begin
+      fail($sformatf("a flit of group %0d was taken in or after the cycle of result flit %0d; the case needs it earlier",
+                     taken[0] ? current.flit0.group : current.flit1.group, current.taken_before));
     end
 
     // CREDITS
@@ -451,11 +473,11 @@ module afton_cre_tb;
       gap_left = int'(current.gap);
     end
     if (busy && !presenting) begin
-      if (gap_left == 0) begin
+      if (gap_left != 0) begin
+        gap_left = gap_left - 1;
+      end else if (!current.offer_timed || results_received >= int'(current.offer_after)) begin
         presenting = 1'b1;
         waiting = current.present;
-      end else begin
-        gap_left = gap_left - 1;
       end
     end
     stream_valid <= presenting ? waiting : 2'b00;
@@ -883,6 +905,11 @@ module afton_cre_tb;
             end
             pending.gap = record[607:576];
             pending.measured = pending.measured | record[610];
+            pending.prompt = record[611];
+            pending.offer_timed = record[612];
+            pending.deadline = record[613];
+            pending.offer_after = record[527:512];
+            pending.taken_before = record[543:528];
             if (record[609]) begin
               beats.push_back(pending);
               pending = '0;
