@@ -130,7 +130,7 @@ says so.
      - high
      - P0 and the issue hold until the last replayed update has written; the
        aligner's bank history freezes with them.
-     - ``replay``; lane pipeline model
+     - ``replay`` (updates held behind a replay keep their read: U in P0 and V in the distribution register); lane pipeline model
    * - S3
      - The initial credit count, and the credits after a core reset, are
        undefined, so the first drain never starts or the arbiter overflows.
@@ -176,8 +176,8 @@ in the same form.
      - high
      - Two flits of one child are never paired; the older goes alone and the
        younger is then a duplicate.
-     - ``admission`` (the model's trace); protocol model; an assertion in the
-       scoreboard
+     - ``admission`` (older flit of one child goes first, the model's trace);
+       protocol model; an assertion in the scoreboard
    * - M2
      - A retry of a finished round waits at the aligner behind the drains.
        The group reopens when its last drain is issued, the retry is then
