@@ -10,6 +10,7 @@ include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/tools/simulation.mk
 include $(PROJECT_DIR)/tests/checks/checks.mk
+include $(PROJECT_DIR)/flow/flat/flat.mk
 
 # The protocol models bring their own target, and without them it fails.
 ifneq ($(wildcard $(PROJECT_DIR)/model/model.mk),)
@@ -36,9 +37,11 @@ help:
 	@echo "make bench     run the testbench on the RTL at every level"
 	@echo "make mutants   judge the testbench by mutants of the RTL at every level"
 	@echo "make place     place every level"
+	@echo "make layout    carry every level to GDS and write the partitions' views"
 	@echo "make early     check constraints and taps of every level before routing"
 	@echo "make equivalence   prove the placed lane equal to its RTL"
 	@echo "make check     check the placed designs against the floorplan and scan targets"
+	@echo "make flat-timing   time the whole chip flat with every level's parasitics"
 	@echo "make ci        what continuous integration runs"
 	@echo "make signoff   build every level and run the full sign-off"
 
@@ -82,8 +85,19 @@ mutants:
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks and the placed-design check see every level. Every
 # step runs, and CI fails if any of them failed.
-CI_STEPS := bench sram-test coverage fourstate place-lane equivalence-lane place-ctrl place-top early check \
-  check-slvt scan-shift
+CI_STEPS := bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+  place-top early check check-slvt scan-shift
+
+# LATENCY AND OTHER GROUPS VALUES
+# The latency bench measures the three bounds through probes bound to the
+# lanes and their slot SRAMs. The groups script runs the bench at GROUPS 8
+# and 16, as the design review asks.
+.PHONY: latency groups
+latency:
+	BUILD_DIR=$(PROJECT_DIR)/build/latency sh $(PROJECT_DIR)/tests/latency/run.sh
+
+groups:
+	BUILD_DIR=$(PROJECT_DIR)/build/groups sh $(PROJECT_DIR)/tests/groups/run.sh
 
 # SRAM WRAPPERS AND COVERAGE
 # The wrapper test writes zero over non-zero data on the project's own SRAM
@@ -108,6 +122,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# LAYOUT
+# Both partitions go to GDS first, since the top is assembled from their
+# routed views.
+.PHONY: layout
+layout: layout-lane layout-ctrl abstracts layout-top
 
 # SIGN-OFF
 # The layout builds every level to GDS first. Each level then gets a whole

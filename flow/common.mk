@@ -29,3 +29,18 @@ export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placed_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placed_gate.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# Each memory's clock pins get a buffer of their own before the tree is
+# built, so that the tree balances them with the flops. Port budgets follow
+# the tree, so the flow's repair after the tree is replaced by one that reads
+# the level's constraints again first. Hold is repaired with a margin for the
+# flat timing of the whole chip, which reads a few picoseconds worse.
+export MEMORIES
+export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export LEVEL_SDC = $(abspath $(LAYOUT_SCRIPTS)/../../constraints/$(DESIGN_NAME).sdc)
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/memory_clock_buffers.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20

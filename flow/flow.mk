@@ -92,18 +92,58 @@ clean-pnr-$(1):
 endef
 
 # ABSTRACTS
-# The top takes each partition as a hard macro: a LEF of the placed block and
-# one Liberty view per corner, each written in a session of its own from the
-# placed SDC without its driving cells. The slow session writes the LEF.
+# The top takes each partition as a hard macro: a LEF of the routed block,
+# one Liberty view per corner and its GDS. Each view is written in a session
+# of its own from the final SDC without its driving cells and with the
+# block's extracted parasitics. The slow session writes the LEF.
 ABSTRACT_CORNERS = slow typical fast
 define partition_abstract
-$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/3_place.def $(LAYOUT_DIR)/scripts/abstract.tcl
+$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)
-	grep -v '^set_driving_cell' $(call pnr_results,$(1))/3_place.sdc > $(call pnr_results,$(1))/3_abstract.sdc
-	rm -f $(ABSTRACT_DIR)/$(2).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib)
+	grep -v '^set_driving_cell' $(call pnr_results,$(1))/6_final.sdc > $(call pnr_results,$(1))/6_abstract.sdc
+	rm -f $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib)
 	$(foreach corner,$(ABSTRACT_CORNERS),$(call pnr_flow,$(1)) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
-	  RUN_LOG_NAME_STEM=4_abstract_$(corner) run > /dev/null && test -s $(ABSTRACT_DIR)/$(2)_$(corner).lib && ) true
+	  RUN_LOG_NAME_STEM=6_abstract_$(corner) run > /dev/null && test -s $(ABSTRACT_DIR)/$(2)_$(corner).lib && ) true
+	cp $(call pnr_results,$(1))/6_final.gds $(ABSTRACT_DIR)/$(2).gds
 	test -s $$@
+endef
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage runs on its own, so that the tree and the global route can be
+# judged before the detailed route starts. A changed script of the tree drops
+# the tree and every later stage. The figures of each stage are printed from
+# the flow's metrics.
+clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl)
+stage_figures = $(PYTHON) $(LAYOUT_DIR)/checks/stage_figures.py $(call pnr_logs,$(1)) $(2)
+
+define route_level
+$(PNR_DIR)/$(1)/clock.stamp: $(clock_inputs) $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/common.mk
+	mkdir -p $(call pnr_results,$(1))
+	rm -f $(call pnr_results,$(1))/4_* $(call pnr_results,$(1))/5_* $(call pnr_results,$(1))/6_*
+	touch $$@
+
+$(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/3_place.def $(PNR_DIR)/$(1)/clock.stamp
+	$(call pnr_stage,$(1),cts)
+	$(call stage_figures,$(1),4_1_cts)
+
+$(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb
+	$(call pnr_stage,$(1),grt)
+	$(call stage_figures,$(1),5_1_grt)
+
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
+	$(call pnr_stage,$(1),route)
+	$(call stage_figures,$(1),5_2_route)
+
+$(call pnr_results,$(1))/6_final.def: $(call pnr_results,$(1))/5_route.odb
+	$(call pnr_stage,$(1),finish)
+	test -s $(call pnr_results,$(1))/6_final.gds
+	$(call stage_figures,$(1),6_report)
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) layout-$(1)
+cts-$(1): $(call pnr_results,$(1))/4_cts.odb
+grt-$(1): $(call pnr_results,$(1))/5_1_grt.odb
+route-$(1): $(call pnr_results,$(1))/5_route.odb
+layout-$(1): $(call pnr_results,$(1))/6_final.def
 endef
 
 $(eval $(call layout_level,lane,partition_grid.tcl,))
@@ -111,6 +151,9 @@ $(eval $(call layout_level,ctrl,partition_grid.tcl,))
 $(eval $(call partition_abstract,lane,cre_lane))
 $(eval $(call partition_abstract,ctrl,cre_slot_ctrl))
 $(eval $(call layout_level,top,top_grid.tcl top_grid_done.tcl,$(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef))
+$(eval $(call route_level,lane))
+$(eval $(call route_level,ctrl))
+$(eval $(call route_level,top))
 
 .PHONY: abstracts place FORCE
 FORCE:
@@ -155,12 +198,12 @@ check-placed-faults: $(placed_layouts)
 	$(call placed_fault,ctrl,chain-cut,chain 0)
 
 # PICTURES
-# The placed layout of each level, drawn from its DEF by the open tool.
+# The final layout of each level, drawn from its DEF by the open tool.
 PICTURE_DIR ?= $(PNR_DIR)/pictures
 PICTURE_LEFS = $(CHECK_LEFS)
 
 define level_picture
-$(PICTURE_DIR)/$(1).png: $(call pnr_results,$(1))/3_place.def $(LAYOUT_DIR)/scripts/picture.tcl
+$(PICTURE_DIR)/$(1).png: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/picture.tcl
 	mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$(2) \
 	  openroad -exit -no_init $(LAYOUT_DIR)/scripts/picture.tcl > $(PICTURE_DIR)/$(1).log 2>&1
@@ -169,7 +212,7 @@ endef
 
 $(eval $(call level_picture,lane,800))
 $(eval $(call level_picture,ctrl,800))
-$(eval $(call level_picture,top,2400))
+$(eval $(call level_picture,top,800))
 
 .PHONY: picture
 picture: $(foreach level,lane ctrl top,$(PICTURE_DIR)/$(level).png)

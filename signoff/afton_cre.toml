@@ -61,20 +61,25 @@ gds = "build/pnr/top/results/asap7/top/base/6_final.gds"
 
 # PARTITIONS
 # Each is signed off at its own level first. Its views are those of its
-# routed layout.
+# routed layout. The partitions' runs stand under build/signoff, or where
+# -D lane_report=... and -D ctrl_report=... name them.
+[vars]
+lane_report = "build/signoff/cre_lane/report.json"
+ctrl_report = "build/signoff/cre_slot_ctrl/report.json"
+
 [[macro]]
 name = "cre_lane"
 lef = "build/pnr/abstracts/cre_lane.lef"
 gds = "build/pnr/lane/results/asap7/lane/base/6_final.gds"
 lib = { slow = "build/pnr/abstracts/cre_lane_slow.lib", typical = "build/pnr/abstracts/cre_lane_typical.lib", fast = "build/pnr/abstracts/cre_lane_fast.lib" }
-report = "build/signoff/cre_lane/report.json"
+report = "$lane_report"
 
 [[macro]]
 name = "cre_slot_ctrl"
 lef = "build/pnr/abstracts/cre_slot_ctrl.lef"
 gds = "build/pnr/ctrl/results/asap7/ctrl/base/6_final.gds"
 lib = { slow = "build/pnr/abstracts/cre_slot_ctrl_slow.lib", typical = "build/pnr/abstracts/cre_slot_ctrl_typical.lib", fast = "build/pnr/abstracts/cre_slot_ctrl_fast.lib" }
-report = "build/signoff/cre_slot_ctrl/report.json"
+report = "$ctrl_report"
 
 # MEMORIES
 # They sit inside the partitions and have a typical view only.
@@ -116,19 +121,19 @@ reason = "the top's flops are swapped for scan flops after the floorplan and sti
 
 # POWER
 # The feed points stand for the die's bumps on the M9 straps, which run
-# upright at a 20 um pitch (VDD from x = 5.14 um, VSS from 2.54 um). Each
-# net is fed on every other strap at 40 um intervals along it, so on a 40 um
-# grid, and the VSS points lie on the straps between those of VDD. A feed on
-# every strap would hide the drop. The points follow the top's grid and move
-# with it.
+# upright at a 10 um pitch (VDD centred from x = 5.54 um, VSS from 2.54 um).
+# Each net is fed on every fourth strap at 40 um intervals along it, so on a
+# 40 um grid, and the VSS points lie between those of VDD. A feed on every
+# strap would hide the drop. The points follow the top's grid and move with
+# it.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 5.14, 20.0], ["M9", 45.14, 20.0], ["M9", 85.14, 20.0], ["M9", 125.14, 20.0], ["M9", 165.14, 20.0], ["M9", 205.14, 20.0], ["M9", 245.14, 20.0], ["M9", 285.14, 20.0], ["M9", 325.14, 20.0], ["M9", 365.14, 20.0],
-  ["M9", 5.14, 60.0], ["M9", 45.14, 60.0], ["M9", 85.14, 60.0], ["M9", 125.14, 60.0], ["M9", 165.14, 60.0], ["M9", 205.14, 60.0], ["M9", 245.14, 60.0], ["M9", 285.14, 60.0], ["M9", 325.14, 60.0], ["M9", 365.14, 60.0],
-  ["M9", 5.14, 100.0], ["M9", 45.14, 100.0], ["M9", 85.14, 100.0], ["M9", 125.14, 100.0], ["M9", 165.14, 100.0], ["M9", 205.14, 100.0], ["M9", 245.14, 100.0], ["M9", 285.14, 100.0], ["M9", 325.14, 100.0], ["M9", 365.14, 100.0],
-  ["M9", 5.14, 140.0], ["M9", 45.14, 140.0], ["M9", 85.14, 140.0], ["M9", 125.14, 140.0], ["M9", 165.14, 140.0], ["M9", 205.14, 140.0], ["M9", 245.14, 140.0], ["M9", 285.14, 140.0], ["M9", 325.14, 140.0], ["M9", 365.14, 140.0],
-  ["M9", 5.14, 180.0], ["M9", 45.14, 180.0], ["M9", 85.14, 180.0], ["M9", 125.14, 180.0], ["M9", 165.14, 180.0], ["M9", 205.14, 180.0], ["M9", 245.14, 180.0], ["M9", 285.14, 180.0], ["M9", 325.14, 180.0], ["M9", 365.14, 180.0]
+  ["M9", 5.54, 20.0], ["M9", 45.54, 20.0], ["M9", 85.54, 20.0], ["M9", 125.54, 20.0], ["M9", 165.54, 20.0], ["M9", 205.54, 20.0], ["M9", 245.54, 20.0], ["M9", 285.54, 20.0], ["M9", 325.54, 20.0], ["M9", 365.54, 20.0], ["M9", 405.54, 20.0],
+  ["M9", 5.54, 60.0], ["M9", 45.54, 60.0], ["M9", 85.54, 60.0], ["M9", 125.54, 60.0], ["M9", 165.54, 60.0], ["M9", 205.54, 60.0], ["M9", 245.54, 60.0], ["M9", 285.54, 60.0], ["M9", 325.54, 60.0], ["M9", 365.54, 60.0], ["M9", 405.54, 60.0],
+  ["M9", 5.54, 100.0], ["M9", 45.54, 100.0], ["M9", 85.54, 100.0], ["M9", 125.54, 100.0], ["M9", 165.54, 100.0], ["M9", 205.54, 100.0], ["M9", 245.54, 100.0], ["M9", 285.54, 100.0], ["M9", 325.54, 100.0], ["M9", 365.54, 100.0], ["M9", 405.54, 100.0],
+  ["M9", 5.54, 140.0], ["M9", 45.54, 140.0], ["M9", 85.54, 140.0], ["M9", 125.54, 140.0], ["M9", 165.54, 140.0], ["M9", 205.54, 140.0], ["M9", 245.54, 140.0], ["M9", 285.54, 140.0], ["M9", 325.54, 140.0], ["M9", 365.54, 140.0], ["M9", 405.54, 140.0],
+  ["M9", 5.54, 180.0], ["M9", 45.54, 180.0], ["M9", 85.54, 180.0], ["M9", 125.54, 180.0], ["M9", 165.54, 180.0], ["M9", 205.54, 180.0], ["M9", 245.54, 180.0], ["M9", 285.54, 180.0], ["M9", 325.54, 180.0], ["M9", 365.54, 180.0], ["M9", 405.54, 180.0]
 ]
 sources.VSS = [
   ["M9", 22.54, 20.0], ["M9", 62.54, 20.0], ["M9", 102.54, 20.0], ["M9", 142.54, 20.0], ["M9", 182.54, 20.0], ["M9", 222.54, 20.0], ["M9", 262.54, 20.0], ["M9", 302.54, 20.0], ["M9", 342.54, 20.0], ["M9", 382.54, 20.0],

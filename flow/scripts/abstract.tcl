@@ -1,11 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_abstract.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # TIMING VIEW
 # One corner is loaded in this session, so the view carries that corner's
 # clock-to-output. The SDC has no driving cells, which would otherwise be
-# counted into every arc from the clock port.
+# counted into every arc from the clock port. The clock tree's delay stays
+# in the view, where the top's tree finds it.
 set corner $::env(CORNERS)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib

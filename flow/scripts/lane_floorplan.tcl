@@ -30,24 +30,31 @@ place_fixed $west_residue $core_llx $residue_y MY
 place_fixed $east_residue [expr {$core_urx - $residue_width}] $residue_y R0
 
 # RETAIN REGISTER FILES
-# The five retain files form a column down the middle of the logic, beside the
-# add and check stages, and stop short of the north edge so that the drained
-# word can pass over them to the res_ pins. In name order the files hold the
-# low and high halves of A, then of B, then the header, so alternating pin
-# edges give the low halves to the west half of the logic and the high halves
-# to the east half, as the operand pins are laid out.
+# In name order the files hold the low and high halves of A, then of B, then
+# the header. The two halves of A stand on the residue SRAMs against the
+# outer edges, low half west and high half east, pins facing the logic. B and
+# the header form a short column down the middle from below the north edge,
+# B low facing west and B high facing east. The column ends about halfway
+# down, so the bank data that crosses between the two halves of the logic
+# passes below it, and the drained word passes over it to the res_ pins.
 set retain_files [instances_of fakeregfile_64x64]
 expect_count $retain_files 5 "retain register files"
-lassign [master_size [lindex $retain_files 0]] file_width file_height
+lassign $retain_files low_a high_a low_b high_b header
+lassign [master_size $low_a] file_width file_height
+set edge_y [expr {$residue_y + $residue_height + $stack_gap}]
+place_fixed $low_a $core_llx $edge_y MY
+place_fixed $high_a [expr {$core_urx - $file_width}] $edge_y R0
+
+# The channels between the files in the column are wide enough for the
+# wires that cross the column there, which crowded a gap of 0.54 um.
 set north_gap 8.0
+set column_gap 4.0
 set file_x [expr {($core_llx + $core_urx - $file_width) / 2.0}]
 set file_y [expr {$core_ury - $north_gap}]
-set index 0
-foreach retain_file $retain_files {
+foreach retain_file [list $low_b $high_b $header] orient {R0 MY R0} {
   set file_y [expr {$file_y - $file_height}]
-  place_fixed $retain_file $file_x $file_y [expr {$index % 2 ? "MY" : "R0"}]
-  set file_y [expr {$file_y - $stack_gap}]
-  incr index
+  place_fixed $retain_file $file_x $file_y $orient
+  set file_y [expr {$file_y - $column_gap}]
 }
 
 # PINS

@@ -7,16 +7,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5 straps feed the top's own cells in the bands and the column.
 # M6 and M7 straps cross the die and stop at the monitor's obstructions, and
-# the M8 and M9 mesh passes over the monitor. M9 straps at a 20 um pitch take
-# the feed points, which stand at 40 um or less.
+# the M8 and M9 mesh passes over the monitor. Each lane draws about 60 mW on
+# 0.013 mm2, and a mesh of 1.6 um straps at 20 um dropped 9.7% there, so M6
+# to M8 are as wide as their rules allow and dense, and the M9 straps nearly
+# cover the die. The feed points stand on the M9 straps at 40 um or less.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -47,5 +49,7 @@ foreach obstruction [$block getObstructions] {
 
 # PARTITIONS
 # Each partition's M5 straps are its supply pins, reached from the M6 straps.
-define_pdn_grid -name partitions -macro -cells {cre_lane cre_slot_ctrl} -voltage_domains CORE
+# The top's own M5 straps stop 1 um short of a partition, since strap ends
+# at its edge crowded the wires into its M5 pins there.
+define_pdn_grid -name partitions -macro -cells {cre_lane cre_slot_ctrl} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M5 M6}

@@ -7,6 +7,7 @@ export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_
 SLOW_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_slow.lib
 FAST_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_fast.lib $(ABSTRACT_DIR)/cre_slot_ctrl_fast.lib
 TYPICAL_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_typical.lib $(ABSTRACT_DIR)/cre_slot_ctrl_typical.lib
+export ADDITIONAL_GDS = $(ABSTRACT_DIR)/cre_lane.gds $(ABSTRACT_DIR)/cre_slot_ctrl.gds
 
 # FLOORPLAN
 # Twice as wide as high: a 25.38 um south band, the 165.24 um lanes and a
@@ -34,3 +35,16 @@ export MAX_ROUTING_LAYER = M7
 # The reset synchronizers stay off the chains.
 export SCAN_CHAINS = clk hclk
 export SCAN_EXCLUDE = *sync*.stage_*
+
+# CLOCK TREE
+# The top's own paths read the same alone and in flat timing, so its hold
+# margin is smaller than the partitions'. Every scan hop and contribution
+# input needs hold buffers under a latency of about 500 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The top has no supply pins: sign-off feeds its M9 straps at points that
+# stand for the die's bumps. The flow's own drop analysis, which needs pins,
+# is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
