@@ -587,7 +587,14 @@ module afton_cre
   assign scan_out[1:0] = 2'b00;
 
   // CHECKS
-  a_lanes_hold_together : assert property (@(posedge clk) disable iff (top_reset_n !== 1'b1)
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!top_reset_n)
+      checks_armed <= 1'b1;
+
+  a_lanes_hold_together : assert property (@(posedge clk) disable iff (!checks_armed || top_reset_n !== 1'b1)
     sts_hold == '0 || sts_hold == '1);
 
 endmodule

@@ -271,9 +271,16 @@ module cre_ctrl_drain
   assign reopen = reopen_armed & {GROUPS{sts_drain_valid}};
 
   // CHECKS
-  a_outstanding_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  a_outstanding_room : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(out_valid && !sts_drain_valid) || fill < (POINTER_BITS + 1)'(OUTSTANDING));
-  a_header_before_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_header_before_word : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !sts_drain_valid || fill != '0);
 
 endmodule

@@ -323,15 +323,22 @@ module cre_ctrl_scoreboard
     .read_data  (odd_read_data)
   );
 
-  // ASSERTIONS
+  // CHECKS
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // The aligner never issues a read into a bank that is being written, and
   // never pairs two flits of one child.
   always_ff @(posedge clk)
-    if (rst_n && hdr_valid)
+    if (checks_armed && rst_n && hdr_valid)
       assert (ctl_ready && !(hdr_slot[0] ? write_odd : write_even));
 
   always_ff @(posedge clk)
-    if (rst_n && issue_update && &hdr_use)
+    if (checks_armed && rst_n && issue_update && &hdr_use)
       assert (hdr_child0 != hdr_child1);
 
 endmodule

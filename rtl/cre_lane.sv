@@ -925,10 +925,24 @@ module cre_lane
   end
 
   // CHECKS
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(fresh && return_valid))
         else $error("a replayed update and a new operation enter P1 together");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed) begin
+      assert ((bank_read & bank_write) == '0)
+        else $error("slot bank read and write in one cycle");
     end
   end
 

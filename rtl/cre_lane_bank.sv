@@ -38,10 +38,4 @@ module cre_lane_bank (
     .read_data  (read_code)
   );
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    assert ((read_enable & write_enable) !== 1'b1)
-      else $error("slot bank read and write in one cycle");
-  end
-
 endmodule

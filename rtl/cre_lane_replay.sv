@@ -92,10 +92,17 @@ module cre_lane_replay (
   end
 
   // CHECKS
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // Every update still to be replayed has entered P1 before any of them can
   // reach the verdict, so a new squash finds the queue empty.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(squash && (queue_valid != '0 || return_valid)))
         else $error("squash while a replay is still being read");
     end

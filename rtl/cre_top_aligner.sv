@@ -269,11 +269,18 @@ module cre_top_aligner
   end
 
   // CHECKS
-  a_pairable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  a_pairable : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(head0_valid && head1_valid) || pairable == (slot0 == slot1 && head0_child != head1_child));
-  a_pair_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pair_one_bank : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !pair || slot0[0] == slot1[0]);
-  a_no_issue_in_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_issue_in_hold : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !hold || (!any_go && !pop0 && !pop1));
 
 endmodule

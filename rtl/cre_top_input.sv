@@ -284,14 +284,21 @@ module cre_top_input
   assign head_data = (skid_count == 2'd0) ? pin_register_data : skid_data[skid_read_pointer];
 
   // CHECKS
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // Ready guarantees that a loaded pin register moves on at the next edge.
-  a_pin_moves : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pin_moves : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(pin_ready && pin_loaded) || skid_room);
-  a_no_empty_pop : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_empty_pop : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !pop || head_valid);
-  a_groups_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_groups_fit : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     GROUPS * WORDS == SLOTS && GROUP_INDEX_BITS + WORD_INDEX_BITS == SLOT_BITS);
-  a_age_fits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_age_fits : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !accept || older_new <= 3'd3);
   header_t    oldest_header;
   logic [1:0] oldest_older;
@@ -299,7 +306,7 @@ module cre_top_input
   assign oldest_header = (skid_count == 2'd0) ? pin_header : skid_header[skid_read_pointer];
   assign oldest_older = (skid_count == 2'd0) ? pin_older : skid_older[skid_read_pointer];
 
-  a_head_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_head_copy : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     head_valid == (pin_loaded || skid_count != 2'd0)
     && (!head_valid || (head_header == oldest_header && head_older == oldest_older)));
 

@@ -132,11 +132,18 @@ module cre_top_result
   end
 
   // CHECKS
-  a_fifo_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops start at any value, so the checks wait for a first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  a_fifo_room : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(out_valid && !word_valid) || fill < (POINTER_BITS + 1)'(DEPTH));
-  a_header_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_header_first : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !word_valid || fill != '0);
-  a_lanes_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lanes_together : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     res_valid == '0 || res_valid == '1);
 
 endmodule
