@@ -38,6 +38,7 @@ help:
 	@echo "make mutants   judge the testbench by mutants of the RTL at every level"
 	@echo "make place     place every level"
 	@echo "make layout    carry every level to GDS and write the partitions' views"
+	@echo "make views     gather every level's hand-off views in build/views"
 	@echo "make early     check constraints and taps of every level before routing"
 	@echo "make equivalence   prove the placed lane equal to its RTL"
 	@echo "make check     check the placed designs against the floorplan and scan targets"

@@ -154,6 +154,31 @@ $(eval $(call layout_level,top,top_grid.tcl top_grid_done.tcl,$(ABSTRACT_DIR)/cr
 $(eval $(call route_level,lane))
 $(eval $(call route_level,ctrl))
 $(eval $(call route_level,top))
+$(eval $(call partition_abstract,top,afton_cre))
+
+# HAND-OFF VIEWS
+# Every level's GDS, LEF, Liberty at each corner, routed netlist, SPEF and
+# SDC, gathered in one folder a level. The top's views are written like the
+# partitions'.
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+define level_views
+.PHONY: views-$(1)
+views-$(1): $(ABSTRACT_DIR)/$(2).lef
+	rm -rf $(VIEWS_DIR)/$(2)
+	mkdir -p $(VIEWS_DIR)/$(2)
+	cp $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib) \
+	  $(VIEWS_DIR)/$(2)/
+	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(2)/$(2).v
+	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(2)/$(2).spef
+	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS_DIR)/$(2)/$(2).sdc
+endef
+
+$(eval $(call level_views,lane,cre_lane))
+$(eval $(call level_views,ctrl,cre_slot_ctrl))
+$(eval $(call level_views,top,afton_cre))
+
+.PHONY: views
+views: views-lane views-ctrl views-top
 
 .PHONY: abstracts place FORCE
 FORCE:

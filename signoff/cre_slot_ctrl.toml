@@ -125,3 +125,13 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 what = "unread_input"
 names = ["test_mode"]
 reason = "test mode acts only on the top's reset synchronizers; the controller keeps the port so that all partitions share one scan interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave of single-word registers ignores burst and protection, and tells a transfer from idle and busy by HTRANS[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["sts_wseq[6]", "sts_wseq[7]", "sts_wseq[8]", "sts_wseq[9]", "sts_wseq[10]", "sts_wseq[11]", "sts_wseq[12]", "sts_wseq[13]", "sts_wseq[14]", "sts_wseq[15]", "sts_wseq[16]", "sts_wseq[17]", "sts_wseq[18]", "sts_wseq[19]", "sts_wseq[20]", "sts_wseq[21]", "sts_wseq[22]", "sts_wseq[23]"]
+reason = "the lanes advance together, so the controller clears its pending bits from lane 0's write reports; the other lanes' sequence numbers are the same and unread"
