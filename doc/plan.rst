@@ -698,8 +698,13 @@ reset while either domain is in reset, and the bus side answers ERROR while
 the synchronized core status is not ready. The address phase is captured by
 flops without reset: ``HTRANS`` is IDLE throughout a bus reset, which clears
 them. An access in the first cycle after ``hresetn`` is released is therefore
-captured, and wait states are inserted until the bridge has left reset. No
-access is lost, repeated or invented across a reset of either side.
+captured, and wait states are inserted until the bridge has left reset.
+The bus reset reaches the bridge four ``hclk`` edges after the pin, so such an
+access is accepted at most two edges before the bridge leaves reset. The
+bridge keeps only the accepts of those two edges, so that a power-up state
+cannot hold the slave in wait states through a bus reset, nor start an access
+after it. No access is lost, repeated or invented across a reset of either
+side.
 
 Result credits
 ~~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ module cre_ctrl_bridge_bus (
   logic       link;
   logic       accept;
   logic       bad_size;
-  logic       held_in_reset;
+  logic [1:0] tail_accepts;
 
   // SYNCHRONIZERS
   cre_sync #(.WIDTH(1)) u_sync_acknowledge (
@@ -101,12 +101,14 @@ module cre_ctrl_bridge_bus (
       alive <= 1'b1;
 
   // ACCESS IN THE RESET TAIL
-  // The synchronized hresetn ends a few hclk cycles after the pin, and the
-  // master may start an access in between. Such an access is held with wait
-  // states until the bridge is up. A bus reset itself never sets this flag,
-  // since HTRANS is IDLE throughout it.
+  // The reset reaches this half four hclk edges after the pin, and the master
+  // may start an access in between. Such an access is held with wait states
+  // until the bridge is up. It comes at most two edges before the reset ends
+  // here, so the accepts of the last two edges are kept. A history of fixed
+  // length empties within two edges of any start state, since HTRANS is IDLE
+  // throughout a bus reset, so no start state can hold the slave in WAIT.
   always_ff @(posedge hclk)
-    held_in_reset <= !hresetn && (accept || (held_in_reset && state == WAIT));
+    tail_accepts <= {tail_accepts[0], accept & ~hresetn};
 
   // TRANSFER
   always_ff @(posedge hclk)
@@ -114,7 +116,7 @@ module cre_ctrl_bridge_bus (
       request <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      if (accept || (held_in_reset && state == WAIT)) begin
+      if (accept || tail_accepts != 2'b00) begin
         state <= WAIT;
         ahb_hreadyout <= 1'b0;
       end
