@@ -31,30 +31,30 @@ place_fixed $east_residue [expr {$core_urx - $residue_width}] $residue_y R0
 
 # RETAIN REGISTER FILES
 # In name order the files hold the low and high halves of A, then of B, then
-# the header. The two halves of A stand on the residue SRAMs against the
-# outer edges, low half west and high half east, pins facing the logic. B and
-# the header form a short column down the middle from below the north edge,
-# B low facing west and B high facing east. The column ends about halfway
-# down, so the bank data that crosses between the two halves of the logic
-# passes below it, and the drained word passes over it to the res_ pins.
+# the header. All five stand in one row under the north edge. The two halves
+# of A stand on the residue SRAMs against the outer edges, and the two halves
+# of B face them, so each half of the logic has both of its operand files on
+# one channel above it. The header stands in the middle. The channels of the
+# row are about 9 um, within the 12 um that a channel without logic may have,
+# since the logic does not fill the north of the lane. No macro stands in the
+# logic column, so the bank data crosses between the halves at any height,
+# and the drained word passes over the row on M5 to the res_ pins.
 set retain_files [instances_of fakeregfile_64x64]
 expect_count $retain_files 5 "retain register files"
 lassign $retain_files low_a high_a low_b high_b header
-lassign [master_size $low_a] file_width file_height
-set edge_y [expr {$residue_y + $residue_height + $stack_gap}]
-place_fixed $low_a $core_llx $edge_y MY
-place_fixed $high_a [expr {$core_urx - $file_width}] $edge_y R0
+lassign [master_size $low_a] file_width
+set file_y [expr {$residue_y + $residue_height + $stack_gap}]
+place_fixed $low_a $core_llx $file_y MY
+place_fixed $high_a [expr {$core_urx - $file_width}] $file_y R0
 
-# The channels between the files in the column are wide enough for the
-# wires that cross the column there, which crowded a gap of 0.54 um.
-set north_gap 8.0
-set column_gap 4.0
-set file_x [expr {($core_llx + $core_urx - $file_width) / 2.0}]
-set file_y [expr {$core_ury - $north_gap}]
-foreach retain_file [list $low_b $high_b $header] orient {R0 MY R0} {
-  set file_y [expr {$file_y - $file_height}]
+# Inner files, four equal channels
+set row_west [microns [[$low_a getBBox] xMax]]
+set row_east [microns [[$high_a getBBox] xMin]]
+set channel [expr {($row_east - $row_west - 3 * $file_width) / 4.0}]
+set file_x [expr {$row_west + $channel}]
+foreach retain_file [list $low_b $header $high_b] orient {R0 R0 MY} {
   place_fixed $retain_file $file_x $file_y $orient
-  set file_y [expr {$file_y - $column_gap}]
+  set file_x [expr {$file_x + $file_width + $channel}]
 }
 
 # PINS
