@@ -4,5 +4,12 @@
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_EXE = $(OPENROAD_EXE)
 
+# CLOCK TREE
+# The tree builder spends skew on timing unless a limit bounds it. At the top
+# it clocked its own hclk registers 200 ps after the controller's, which only
+# flat timing showed, as a 102 ps hold miss at scan_in[1]. The top's trees are
+# held to 40 ps of skew.
+top_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
 # Warnings of a constraint that matches nothing, which fail the floorplan
 UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\].*(not found|does nothing|names nothing)
