@@ -44,11 +44,16 @@ foreach memory {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Update and reset, from registers beside the lane: 250 ps outside, 612 ps
-# to the port registers
-set near_inputs [get_ports {upd_* rst_n}]
-set_input_delay {*}$core -max 250 $near_inputs
-set_input_delay {*}$core -min 0 $near_inputs
+# Update, from the distribution registers: 350 ps outside, 512 ps to the
+# port registers. Flat timing of the first layout read up to 95 ps more than
+# 250 ps on the way to the lanes farthest from the column.
+set update_inputs [get_ports upd_*]
+set_input_delay {*}$core -max 350 $update_inputs
+set_input_delay {*}$core -min 0 $update_inputs
+
+# Reset, from the register beside the lane: 250 ps outside
+set_input_delay {*}$core -max 250 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Flags from the controller and squash from the mismatch register: 200 ps at
 # the source, 300 ps across the top, 362 ps inside
@@ -66,7 +71,7 @@ set_output_delay {*}$core -min 0 $register_outputs
 # Scan chains
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -max 560 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$constraint_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode}]

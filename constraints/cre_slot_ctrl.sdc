@@ -63,12 +63,13 @@ set register_outputs [get_ports -filter "direction == output" {ctl_* out_*}]
 set_output_delay {*}$core -max 662 $register_outputs
 set_output_delay {*}$core -min 0 $register_outputs
 
-# AHB-Lite and interrupt: the top's 1.0 ns and 300 ps across the top
+# AHB-Lite and interrupt: the top's 1.0 ns and 700 ps across the top, where
+# the first layout's wires from the pins to the controller took up to 574 ps
 set bus_inputs [get_ports -filter "direction == input" {ahb_h* hresetn}]
-set_input_delay {*}$bus -max 1300 $bus_inputs
+set_input_delay {*}$bus -max 1700 $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs
 set bus_outputs [get_ports -filter "direction == output" {ahb_h* irq_error}]
-set_output_delay {*}$bus -max 1300 $bus_outputs
+set_output_delay {*}$bus -max 1700 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
 # Scan chains: chain 0 on clk, chain 1 on hclk

@@ -33,7 +33,8 @@ pnr_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/base
 pnr_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
-  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_DIR=$(ABSTRACT_DIR)
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  $(if $($(1)_CTS_ARGS),CTS_ARGS='$($(1)_CTS_ARGS)')
 pnr_stage = mkdir -p $(call pnr_logs,$(1)) && $(call pnr_flow,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc $(2) > $(call pnr_logs,$(1))/$(2).log 2>&1 \
   || { grep -E 'ERROR|Error' $(call pnr_logs,$(1))/$(2).log | tail -20; exit 1; }

@@ -20,7 +20,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "upd_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "rst_n"
@@ -44,7 +44,7 @@ input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.560]
 
 # LAYOUT
 [files]

@@ -48,16 +48,16 @@ output_ns = [0.0, 0.662]
 
 [[timing.port]]
 name = "ahb_*"
-input_ns = [0.0, 1.300]
-output_ns = [0.0, 1.300]
+input_ns = [0.0, 1.700]
+output_ns = [0.0, 1.700]
 
 [[timing.port]]
 name = "hresetn"
-input_ns = [0.0, 1.300]
+input_ns = [0.0, 1.700]
 
 [[timing.port]]
 name = "irq_error"
-output_ns = [0.0, 1.300]
+output_ns = [0.0, 1.700]
 
 [[timing.port]]
 name = "scan_in*"

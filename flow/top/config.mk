@@ -37,10 +37,10 @@ export SCAN_CHAINS = clk hclk
 export SCAN_EXCLUDE = *sync*.stage_*
 
 # CLOCK TREE
-# The top's own paths read the same alone and in flat timing, so its hold
-# margin is smaller than the partitions'. Every scan hop and contribution
-# input needs hold buffers under a latency of about 500 ps.
-export HOLD_SLACK_MARGIN = 10
+# Every scan hop and contribution input needs hold buffers under a latency of
+# about 500 ps. The contribution inputs read a few picoseconds worse in flat
+# timing than alone, so the top keeps the partitions' hold margin.
+export HOLD_SLACK_MARGIN = 20
 
 # FINISH
 # The top has no supply pins: sign-off feeds its M9 straps at points that
