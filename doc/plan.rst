@@ -569,7 +569,13 @@ The budgets count from the mean clock arrival. Of the 888.8 ps period, 861.8
 ps are left after the setup uncertainty, and two partitions agree on a path
 when the source's output delay plus the receiver's input delay reach 861.8 ps
 plus the 300 ps allowed for the top's wire. One lane set serves all four
-placements, sized for the lane farthest from the controller.
+placements, sized for the lane farthest from the controller. Flat timing of
+the first layout showed three budgets too small for the top's side, with
+positive flat slack in each case: the wires from the AHB pins to the
+controller took up to 574 ps, the distribution registers reached the outer
+lanes' ``upd_*`` pins up to 95 ps late, and lane 3's ``scan_out`` wire took
+57 ps more. Those budgets were widened where the partition had the slack to
+spare.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +587,14 @@ placements, sized for the lane farthest from the controller.
      - Across the top
      - Receiver
      - SDC
-   * - lane ``upd_*``, ``rst_n``; controller ``hdr_*``, ``rst_n``,
-       ``credit_pulse``
+   * - lane ``upd_*``
+     - top distribution register
+     - lane port register
+     - 350, register and wire
+     -
+     - 512
+     - input 350
+   * - lane ``rst_n``; controller ``hdr_*``, ``rst_n``, ``credit_pulse``
      - top register beside the partition
      - partition register (``hdr_slot``: the scoreboard address)
      - 250, register and wire
@@ -616,16 +628,16 @@ placements, sized for the lane farthest from the controller.
      - top pins
      - controller bus half
      - 1,000 outside the die
-     - 300
-     - 1,173
-     - input and output 1,300
+     - 700
+     - 773
+     - input and output 1,700
    * - partition ``scan_in``, ``scan_out``
      - top pins
      - chain ends
      - 200
-     - 300
-     - 362
-     - 500 each way
+     - 300 in, 360 out
+     - 362, 302
+     - input 500, output 560
 
 Clocks, modes and resets
 ------------------------
@@ -796,9 +808,13 @@ channel between the keep-out and lane 1 is 11.4 um.
 * A lane holds 4,682 um2 of macros and about 3,400 um2 of cells at 52%
   utilization, about 15,500 um2, so we plan 86 x 180 um. The two data banks
   face the central logic column across its width, with each residue SRAM
-  beside its data bank and the retain register files near the check stage.
-  Every macro's pin edge faces the logic. Channels are at most 12 um unless
-  they hold logic.
+  on its data bank. The five retain register files stand in one row under
+  the north edge, the halves of ``A`` on the residue SRAMs and the halves of
+  ``B`` facing them, with the header file in the middle. The logic does not
+  reach the north of the lane, so a file in the column left channels of 26 um
+  that held too little logic, while the row's channels are about 9 um. Every
+  macro's pin edge faces the logic. Channels are at most 12 um unless they
+  hold logic.
 * The controller holds 1,404 um2 of macros at 54%, about 7,600 um2.
 * A south band about 17 um high holds the pin registers, skid buffers and
   distribution registers. Each lane's slice of both streams has its pins
@@ -841,5 +857,8 @@ Clock, scan and power
   hide the drop, so we place them at a pitch of 40 um or less: single points
   at a 50 um pitch read about 2.2% in the review's estimate, and the drop of a
   mesh fed at points grows with the square of the pitch, so 40 um gives about
-  2.2% x (40/50)^2 = 1.4%.
+  2.2% x (40/50)^2 = 1.4%. The lanes draw about 60 mW each on 0.013 mm2,
+  more than the estimate assumed, and single points at 40 um read 2.36% at
+  lane 2. Each bump is therefore taken as what it is, a 16 um pad that ties
+  the two M9 straps of its net under it, on a 40 um grid per net.
 * SLVT is at most 25% of the cells at every level.
