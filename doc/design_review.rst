@@ -188,3 +188,49 @@ in the same form.
        group epoch taken at the pins drops any flit accepted before that.
      - ``credits`` (retries around the reopening); protocol model; the
        controller's unit testbench
+
+The first layout of every level and its whole sign-off run found four more
+faults, each in the design or its implementation rather than in the plan's
+architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - At power-up the bus half's held-access flag and its WAIT state start
+       set. Each keeps the other set through the whole bus reset, so
+       ``HREADYOUT`` stays low in reset and an access that no master made is
+       carried out after it.
+     - high
+     - The bridge keeps only the accepts of the last two edges of the reset
+       tail, a history that empties from any start state.
+     - sign-off gate-level runs of the top from random starts (10 of 20
+       failed before the fix); ``bus_reset``
+   * - L2
+     - The top's tree builder clocked the top's own ``hclk`` registers 200 ps
+       after the controller's. Each level passed alone, and only flat timing
+       showed the 102 ps hold miss at ``scan_in[1]``.
+     - medium
+     - The top's trees are built with a bound on skew.
+     - ``make flat-timing``
+   * - L3
+     - The AHB wires from the pins to the controller took up to 574 ps
+       against the 300 ps of the budget, and the outer lanes' ``upd_*`` wires
+       up to 95 ps more than theirs. Flat slack stayed positive, but a
+       partition rebuilt to its budget could fail in place.
+     - medium
+     - Budgets widened where the partitions had slack to spare (AHB 1.7 ns,
+       ``upd_*`` 350 ps, lane ``scan_out`` 560 ps).
+     - ``make flat-timing`` (per-port table)
+   * - L4
+     - Each lane draws about 60 mW, and the top's drop with one feed point a
+       bump on a 40 um grid read 2.36% against its 1.5% share.
+     - medium
+     - Bumps taken as 16 um pads over two M9 straps of their net.
+     - sign-off ``ir`` at the top
