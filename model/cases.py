@@ -140,7 +140,8 @@ class Case:
 
     def ahb(self, address, write, value=0, size=2, response="okay", check="none",
             expected=0, mask=0xFFFFFFFF, alternative=0, nonblocking=False, at_release=False,
-            deselected=False, reset_after=0, reset_length=0, burst=None, prot=None, pipelined=False):
+            deselected=False, reset_after=0, reset_length=0, burst=None, prot=None, pipelined=False,
+            decides=False):
         if burst is None:
             burst = self.random.choice([0, 0, 0, 1, 3])
         if prot is None:
@@ -148,9 +149,10 @@ class Case:
         fields = (address & 0xFFF) | (write << 12) | (size << 13) | (burst << 16) | (prot << 20)
         fields |= (RESPONSES[response] << 24) | (CHECKS[check] << 26) | (nonblocking << 28)
         fields |= (at_release << 29) | (deselected << 30) | (pipelined << 31)
-        data = (alternative & 0xFFFFFFFF) | (reset_after << 32) | (reset_length << 64)
+        data = (alternative & 0xFFFFFFFF) | (reset_after << 32) | (reset_length << 64) | (decides << 96)
         self.record(AHB, fields, value, expected, mask, data)
         self.cycles += AHB_CYCLES
+        return len(self.records)
 
     def read(self, address, size=2, **options):
         expect = self.engine.read(address, size)
@@ -198,6 +200,13 @@ class Case:
     def children(self, group):
         mask = self.engine.groups[group].mask
         return [child for child in range(64) if mask >> child & 1]
+
+    def drains_after(self, group, earlier):
+        # The group's next drain must follow the last flit of the earlier group's drain.
+        outputs = self.engine.outputs
+        last = max(index for index, entry in enumerate(outputs) if entry["group"] == earlier)
+        first = min(index for index, entry in enumerate(outputs) if entry["group"] == group and index > last)
+        outputs[first]["after"] = last
 
     def round_flits(self, group, full=False):
         state = self.engine.groups[group]
@@ -334,8 +343,10 @@ class Case:
         for entry in outputs:
             fields = (entry["group"] | (entry["word"] << 8) | (entry["last"] << 16)
                       | (entry["poison"] << 17) | (entry["overflow"] << 18))
-            after = 0xFFFFFFFF if entry["after"] is None else entry["after"]
-            lines.append(self.encode(FLIT, fields, after, 0, 0, entry["data"]))
+            # The model names the earlier flit by its place among the outputs,
+            # the bench by its line in the file, which has the header first.
+            after = 0xFFFFFFFF if entry["after"] is None else entry["after"] + 1
+            lines.append(self.encode(FLIT, fields, after, entry.get("access", 0), 0, entry["data"]))
         expected = NOTE + "".join(line + "\n" for line in lines)
         return stimulus, expected
 
@@ -559,6 +570,16 @@ def overflow():
 
     case.label("overflow reports between two groups")
     overflow_neighbours(case, 4, 5)
+
+    # Each flit takes the group's flags when its drain is issued, so a flag
+    # cleared in the middle of a long drain shows on the words after it.
+    case.label("overflow flag over a full length drain")
+    case.configure(4, range(2), WORDS, INT32)
+    overflow_round(case, 4, [[(0, (1 << 31) - 1, 0)], [(1, 1, 0)]])
+    for word in range(1, WORDS):
+        case.beat(case.flit(4, 0, word), case.flit(4, 1, word))
+    case.sync()
+    case.registers(groups=[4])
     return case
 
 
@@ -938,28 +959,111 @@ def credits():
     case.sync()
     case.registers()
 
+    case.label("retries around the reopening")
+    case.configure(1, [3, 4, 5], 6, INT32)
+    retries_around_reopening(case, 1)
+    case.registers(groups=[1])
+
+    # Each group's epoch has its own register, so every group meets the retry
+    # that is issued after its reopening.
+    case.label("retries around the reopening of every group")
+    for group in range(GROUPS):
+        if case.engine.groups[group].state == OPEN:
+            case.close(group)
+        case.configure(group, [2 * group % 64, (2 * group + 1) % 64], 3, INT32)
+    for group in range(GROUPS):
+        retries_around_reopening(case, group)
+    case.registers()
+
+    # The two rounds alternate on one stream, the upper group's flit first, so
+    # the upper group's last write ends a cycle before the lower group's. The
+    # lower group is complete by then, but its last update is still in
+    # flight, so the upper group drains first.
+    case.label("a complete group waits for its writes")
+    for group in range(GROUPS - 1):
+        case.sync()
+        for upper, lower in zip(case.round_flits(group + 1), case.round_flits(group)):
+            case.beat(upper)
+            case.beat(lower)
+        case.drains_after(group, group + 1)
+    case.sync()
+    case.registers()
+
+    case.label("a close write meets the drain")
+    for wait in range(13):
+        close_against_drain(case, 2, wait)
+    case.registers()
+    return case
+
+
+def close_against_drain(case, group, wait):
+    # The close write starts a few cycles after the update that completes the
+    # group, so that it reaches the core near the cycle in which the group can
+    # drain. Either the close takes, and the round is cleared without a flit,
+    # or the drain has started and the write is refused. The model drains, so
+    # its flits are expected only if the write ends with ERROR.
+    state = case.engine.groups[group]
+    children = case.children(group)
+    length = state.length
+    element_type = state.element_type
+    control = state.ctrl & ~(1 << 12)
+
+    # ROUND WITHOUT ITS LAST FLIT
+    flits = case.round_flits(group)
+    last = flits.pop()
+    case.sync()
+    for flit in flits:
+        case.beat(flit)
+    case.sync()
+
+    # LAST FLIT AND CLOSE
+    drained = len(case.engine.outputs)
+    case.beat(last)
+    assert len(case.engine.outputs) == drained + length, "the drain needs a credit for every word"
+    case.wait(wait)
+    access = case.ahb(group_address(group, CTRL), 1, control, response="either", nonblocking=True, decides=True)
+    for entry in case.engine.outputs[drained:]:
+        entry["access"] = access
+
+    # EITHER OUTCOME
+    # A close that takes before the last update is admitted drops it as closed.
+    engine = case.engine
+    engine.maybe_error("refused")
+    engine.maybe_error("closed")
+    engine.count("closed", 0, 1)
+    engine.counters["results"][0] -= length
+    case.ahb_wait()
+    case.sync()
+
+    # CLOSED IN BOTH
+    case.write(group_address(group, CTRL), control)
+    case.poll(group_address(group, GSTATUS), 0, 0x3, alternative=3)
+    case.configure(group, children, length, element_type)
+
+
+def retries_around_reopening(case, group):
     # Two retries of a finished round are offered while its drain runs, the
     # second as soon as the last flit but one is seen. At the full drain rate
     # it is taken in the cycle before the last flit is on the pins and issued
     # after the group reopens. Both are dropped as closed. The next round
     # follows as soon as the last flit is seen, led by the same children and
     # words, and is admitted in full.
-    case.label("retries around the reopening")
-    case.configure(1, [3, 4, 5], 6, INT32)
+    children = case.children(group)
+    length = case.engine.groups[group].length
+    early = (children[1], 0)
+    late = (children[-1], 1)
     case.sync()
-    for flit in case.round_flits(1):
+    for flit in case.round_flits(group):
         case.beat(flit)
-    reopened = case.engine.groups[1].reopened_at
-    case.beat(case.flit(1, 4, 0), prompt=True, after=reopened - 5, before=reopened)
-    case.beat(case.flit(1, 5, 1), prompt=True, after=reopened - 1, before=reopened)
-    following = case.round_flits(1)
-    following.sort(key=lambda flit: (flit.child, flit.word) not in ((4, 0), (5, 1)))
+    reopened = case.engine.groups[group].reopened_at
+    case.beat(case.flit(group, *early), prompt=True, after=reopened - length + 1, before=reopened)
+    case.beat(case.flit(group, *late), prompt=True, after=reopened - 1, before=reopened)
+    following = case.round_flits(group)
+    following.sort(key=lambda flit: (flit.child, flit.word) not in (early, late))
     case.beat(following[0], prompt=True, after=reopened)
     for flit in following[1:]:
         case.beat(flit)
     case.sync()
-    case.registers(groups=[1])
-    return case
 
 
 def registers():

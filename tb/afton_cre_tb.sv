@@ -76,6 +76,7 @@ module afton_cre_tb;
     logic deselected;
     logic poll;
     logic pipelined;
+    logic decides;                                 // its answer decides whether some result flits are sent
     logic [31:0] wdata;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -201,6 +202,7 @@ module afton_cre_tb;
   int group_head [32];
   int group_link [EXPECT_DEPTH];
   bit received [EXPECT_DEPTH];
+  bit cancelled [EXPECT_DEPTH];
 
   function automatic string text_of(logic [511:0] data);
     string text = "";
@@ -245,6 +247,7 @@ module afton_cre_tb;
       int group = int'(expected[index][612:608]);
       group_link[index] = -1;
       received[index] = 1'b0;
+      cancelled[index] = 1'b0;
       if (tail[group] < 0) begin
         group_head[group] = index;
       end else begin
@@ -333,9 +336,17 @@ module afton_cre_tb;
     end
   end
 
+  function automatic int next_expected(int group);
+    int index = group_head[group];
+    while (index >= 0 && cancelled[index]) begin
+      index = group_link[index];
+    end
+    return index;
+  endfunction
+
   function automatic void check_result();
     int group = int'(result_group);
-    int index = group_head[group];
+    int index = next_expected(group);
     logic [31:0] fields;
     logic [31:0] after;
     if (open_group >= 0 && open_group != group) begin
@@ -580,6 +591,22 @@ module afton_cre_tb;
     endcase
   endfunction
 
+  // A result flit that names an access is sent only if that access ends with
+  // ERROR, so an OKAY answer cancels it.
+  function automatic void cancel_flits(access_t request);
+    for (int index = 1; index < expected_count; index++) begin
+      if (expected[index][575:544] == request.record) begin
+        if (received[index]) begin
+          fail($sformatf("result flit %0d was sent, but %s ended with OKAY", index, describe(request)));
+        end else begin
+          cancelled[index] = 1'b1;
+          received[index] = 1'b1;
+          results_received = results_received + 1;
+        end
+      end
+    end
+  endfunction
+
   function automatic string describe(access_t request);
     return $sformatf("record %0d, %s of %03h", request.record, request.write ? "write" : "read", request.address);
   endfunction
@@ -693,6 +720,9 @@ module afton_cre_tb;
     end
 
     // RESULT
+    if (request.decides && !abandoned && !response) begin
+      cancel_flits(request);
+    end
     last_error = response;
     last_rdata = data;
     last_abandoned = abandoned;
@@ -772,6 +802,7 @@ module afton_cre_tb;
     request.deselected = record[638];
     request.poll = poll;
     request.pipelined = record[639];
+    request.decides = record[96];
     request.wdata = record[607:576];
     request.expected = record[575:544];
     request.mask = record[543:512];
@@ -942,8 +973,8 @@ module afton_cre_tb;
       end
       wait_accesses();
       for (int group = 0; group < 32; group++) begin
-        if (group_head[group] >= 0) begin
-          fail($sformatf("result flit %0d of group %0d never came", group_head[group], group));
+        if (next_expected(group) >= 0) begin
+          fail($sformatf("result flit %0d of group %0d never came", next_expected(group), group));
         end
       end
     end
