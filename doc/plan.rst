@@ -711,9 +711,10 @@ the synchronized core status is not ready. The address phase is captured by
 flops without reset: ``HTRANS`` is IDLE throughout a bus reset, which clears
 them. An access in the first cycle after ``hresetn`` is released is therefore
 captured, and wait states are inserted until the bridge has left reset.
-The bus reset reaches the bridge four ``hclk`` edges after the pin, so such an
-access is accepted at most two edges before the bridge leaves reset. The
-bridge keeps only the accepts of those two edges, so that a power-up state
+The bus reset reaches the bridge four ``hclk`` edges after the pin, so an
+access driven in the cycle of the release is accepted three edges before the
+bridge leaves reset. The bridge keeps only the accepts of those three edges,
+so that a power-up state
 cannot hold the slave in wait states through a bus reset, nor start an access
 after it. No access is lost, repeated or invented across a reset of either
 side.

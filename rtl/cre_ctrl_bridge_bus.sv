@@ -46,7 +46,7 @@ module cre_ctrl_bridge_bus (
   logic       link;
   logic       accept;
   logic       bad_size;
-  logic [1:0] tail_accepts;
+  logic [2:0] tail_accepts;
 
   // SYNCHRONIZERS
   cre_sync #(.WIDTH(1)) u_sync_acknowledge (
@@ -103,12 +103,13 @@ module cre_ctrl_bridge_bus (
   // ACCESS IN THE RESET TAIL
   // The reset reaches this half four hclk edges after the pin, and the master
   // may start an access in between. Such an access is held with wait states
-  // until the bridge is up. It comes at most two edges before the reset ends
-  // here, so the accepts of the last two edges are kept. A history of fixed
-  // length empties within two edges of any start state, since HTRANS is IDLE
-  // throughout a bus reset, so no start state can hold the slave in WAIT.
+  // until the bridge is up. An access driven in the cycle of the release is
+  // taken three edges before the reset ends here, so the accepts of the last
+  // three edges are kept. A history of fixed length empties within three
+  // edges of any start state, since HTRANS is IDLE throughout a bus reset,
+  // so no start state can hold the slave in WAIT.
   always_ff @(posedge hclk)
-    tail_accepts <= {tail_accepts[0], accept & ~hresetn};
+    tail_accepts <= {tail_accepts[1:0], accept & ~hresetn};
 
   // TRANSFER
   always_ff @(posedge hclk)
@@ -116,7 +117,7 @@ module cre_ctrl_bridge_bus (
       request <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      if (accept || tail_accepts != 2'b00) begin
+      if (accept || tail_accepts != 3'b000) begin
         state <= WAIT;
         ahb_hreadyout <= 1'b0;
       end
