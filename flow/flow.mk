@@ -7,6 +7,7 @@ PNR_DIR ?= $(PROJECT_DIR)/build/pnr
 ABSTRACT_DIR ?= $(PNR_DIR)/abstracts
 PNR_THREADS ?= 8
 PYTHON ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # INPUTS
 # Netlists from synthesis and the flow SDC of each level. The flow SDC leaves
@@ -99,13 +100,13 @@ endef
 # block's extracted parasitics. The slow session writes the LEF.
 ABSTRACT_CORNERS = slow typical fast
 define partition_abstract
-$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl
+$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl $(LAYOUT_DIR)/scripts/handoff_gds.py
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v '^set_driving_cell' $(call pnr_results,$(1))/6_final.sdc > $(call pnr_results,$(1))/6_abstract.sdc
 	rm -f $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib)
 	$(foreach corner,$(ABSTRACT_CORNERS),$(call pnr_flow,$(1)) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=6_abstract_$(corner) run > /dev/null && test -s $(ABSTRACT_DIR)/$(2)_$(corner).lib && ) true
-	cp $(call pnr_results,$(1))/6_final.gds $(ABSTRACT_DIR)/$(2).gds
+	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call pnr_results,$(1))/6_final.gds $(ABSTRACT_DIR)/$(2).gds $(2)
 	test -s $$@
 endef
 
