@@ -587,12 +587,21 @@ module afton_cre
   assign scan_out[1:0] = 2'b00;
 
   // CHECKS
-  // Flops start at any value, so the checks wait for a first reset.
+  // Flops start at any value, and the reset registers ahead of this block
+  // can pass a few cycles of reset from their own start values. The checks
+  // wait for a first reset of eight cycles, longer than that pipeline.
+  int unsigned reset_length = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk)
-    if (!top_reset_n)
-      checks_armed <= 1'b1;
+    if (top_reset_n) begin
+      reset_length <= 0;
+    end
+    else begin
+      reset_length <= reset_length + 1;
+      if (reset_length >= 7)
+        checks_armed <= 1'b1;
+    end
 
   a_lanes_hold_together : assert property (@(posedge clk) disable iff (!checks_armed || top_reset_n !== 1'b1)
     sts_hold == '0 || sts_hold == '1);

@@ -269,12 +269,21 @@ module cre_top_aligner
   end
 
   // CHECKS
-  // Flops start at any value, so the checks wait for a first reset.
+  // Flops start at any value, and the reset registers ahead of this block
+  // can pass a few cycles of reset from their own start values. The checks
+  // wait for a first reset of eight cycles, longer than that pipeline.
+  int unsigned reset_length = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
+    if (rst_n) begin
+      reset_length <= 0;
+    end
+    else begin
+      reset_length <= reset_length + 1;
+      if (reset_length >= 7)
+        checks_armed <= 1'b1;
+    end
 
   a_pairable : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(head0_valid && head1_valid) || pairable == (slot0 == slot1 && head0_child != head1_child));
