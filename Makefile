@@ -141,11 +141,11 @@ signoff: layout
 # README PICTURE
 # The small layout picture at the head of the README, drawn from the top's
 # latest layout by the same script as the flow's pictures.
-README_PICTURE_DEF ?= $(call pnr_results,top)/3_place.def
+README_PICTURE_DEF ?= $(call pnr_results,top)/6_final.def
 
 .PHONY: readme-picture
 readme-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(README_PICTURE_DEF) \
-	  PICTURE_PNG=$(PROJECT_DIR)/doc/images/afton_cre.png PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(PROJECT_DIR)/doc/images/afton_cre.png PICTURE_WIDTH=900 PICTURE_LAYERS='M6 M7' \
 	  openroad -exit -no_init $(LAYOUT_DIR)/scripts/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1
 	test -s $(PROJECT_DIR)/doc/images/afton_cre.png

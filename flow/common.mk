@@ -44,3 +44,9 @@ export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
+
+# ROUTING ECO
+# The routed block is extracted and its setup misses sized up to this margin.
+# The partitions' views carry this extraction, which read the lane 6.6 ps
+# worse than sign-off's, and the top times the lanes' own paths from them.
+export ECO_SETUP_MARGIN = 10

@@ -114,7 +114,9 @@ endef
 # Each stage runs on its own, so that the tree and the global route can be
 # judged before the detailed route starts. A changed script of the tree drops
 # the tree and every later stage. The figures of each stage are printed from
-# the flow's metrics.
+# the flow's metrics. The routed block then takes a sizing ECO for its last
+# setup misses, and the finish starts from that; the router's own database
+# stays as 5_3_fillcell.odb.
 clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl)
 stage_figures = $(PYTHON) $(LAYOUT_DIR)/checks/stage_figures.py $(call pnr_logs,$(1)) $(2)
 
@@ -132,9 +134,12 @@ $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb
 	$(call pnr_stage,$(1),grt)
 	$(call stage_figures,$(1),5_1_grt)
 
-$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(LAYOUT_DIR)/scripts/eco_timing.tcl
 	$(call pnr_stage,$(1),route)
 	$(call stage_figures,$(1),5_2_route)
+	$(call pnr_flow,$(1)) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	grep '^eco:' $(call pnr_logs,$(1))/5_4_eco.log
+	cp $(call pnr_results,$(1))/5_4_eco.odb $(call pnr_results,$(1))/5_route.odb
 
 $(call pnr_results,$(1))/6_final.def: $(call pnr_results,$(1))/5_route.odb
 	$(call pnr_stage,$(1),finish)
@@ -233,13 +238,13 @@ define level_picture
 $(PICTURE_DIR)/$(1).png: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/picture.tcl
 	mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$(2) \
-	  openroad -exit -no_init $(LAYOUT_DIR)/scripts/picture.tcl > $(PICTURE_DIR)/$(1).log 2>&1
+	  PICTURE_LAYERS='$(3)' openroad -exit -no_init $(LAYOUT_DIR)/scripts/picture.tcl > $(PICTURE_DIR)/$(1).log 2>&1
 	test -s $$@
 endef
 
 $(eval $(call level_picture,lane,800))
 $(eval $(call level_picture,ctrl,800))
-$(eval $(call level_picture,top,800))
+$(eval $(call level_picture,top,800,M6 M7))
 
 .PHONY: picture
 picture: $(foreach level,lane ctrl top,$(PICTURE_DIR)/$(level).png)

@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # MEMORIES
 # The SRAM supply pins are M4 bars across the macro, under the M5 straps.
-# The single VIA45 left M4 ends 40 nm short of the next bar's (M4.S.2 at
-# the top's DRC), so the bars are joined by generated via arrays.
+# The tech via VIA45 on these bars broke M4 spacing (M4.S.2) at the top's
+# DRC, so the bars are joined by generated via arrays.
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5} -dont_use_vias {^VIA45$}
