@@ -1,8 +1,8 @@
 # SYNTHESIS
 # gatesyn synthesizes each level at the slow corner with tools/synth.tcl. The
 # source lists come from designs/NAME.json, so synthesis reads what sign-off
-# reads. The top takes its partitions as black boxes, with their timing views
-# once the layout has written them.
+# reads. The top takes its partitions as black boxes with their timing views,
+# so it is synthesized after the partitions' layout.
 SYN_EXE ?= gatesyn
 SYN_THREADS ?= 8
 SYN_SCRIPT := $(PROJECT_DIR)/tools/synth.tcl
@@ -26,13 +26,17 @@ SYN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json)
 
+# The top always waits for its partitions' views, which the LEF's rule writes
+# with the Liberty files. Synthesized before them, once without, it came out
+# different from a second build.
 top_SYN_BOXES = cre_lane cre_slot_ctrl
-top_SYN_LIBS = $(wildcard $(ABSTRACT_DIR)/cre_lane_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_slow.lib)
+top_SYN_LIBS = $(ABSTRACT_DIR)/cre_lane_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_slow.lib
+top_SYN_VIEWS = $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
 
 define synthesis_level
 $(SYN_DIR)/$(1)/$($(1)_DESIGN).v: $(call design_files,$($(1)_DESIGN)) $(PROJECT_DIR)/designs/$($(1)_DESIGN).json \
     $(PROJECT_DIR)/constraints/$($(1)_DESIGN).sdc $(PROJECT_DIR)/constraints/$($(1)_DESIGN)_func.sdc \
-    $(SYN_SCRIPT) $(PROJECT_DIR)/tools/synthesis.mk $($(1)_SYN_LIBS)
+    $(SYN_SCRIPT) $(PROJECT_DIR)/tools/synthesis.mk $($(1)_SYN_VIEWS)
 	mkdir -p $(SYN_DIR)/$(1)
 	cd $(PROJECT_DIR) && $(SYN_EXE) $(SYN_SCRIPT) -top $($(1)_DESIGN) -out $(SYN_DIR)/$(1) \
 	  -sdc constraints/$($(1)_DESIGN)_func.sdc -threads $(SYN_THREADS) -slvt_limit $(SLVT_LIMIT_PCT) \
