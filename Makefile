@@ -44,7 +44,7 @@ help:
 	@echo "make check     check the placed designs against the floorplan and scan targets"
 	@echo "make flat-timing   time the whole chip flat with every level's parasitics"
 	@echo "make ci        what continuous integration runs"
-	@echo "make signoff   build every level and run the full sign-off"
+	@echo "make signoff   build every level, run the full sign-off and the own checks"
 
 synth: synth-report
 
@@ -132,10 +132,17 @@ layout: layout-lane layout-ctrl abstracts layout-top
 
 # SIGN-OFF
 # The layout builds every level to GDS first. Each level then gets a whole
-# sign-off run, partitions before the top.
+# sign-off run, partitions before the top, and the project's own checks of
+# the targets that sign-off does not measure follow. Flat timing comes last,
+# since it reads the sign-off runs' extraction.
+OWN_CHECKS := fourstate scan-shift latency check check-slvt flat-timing
+
 signoff: layout
 	status=0; \
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_DIR)/$(level) || status=1; ) \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
 	exit $$status
 
 # README PICTURE
