@@ -191,7 +191,7 @@ in the same form.
 
 The first layout of every level and its whole sign-off run found four more
 faults, each in the design or its implementation rather than in the plan's
-architecture.
+architecture. The runs that followed found L5 to L8.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,9 @@ architecture.
        ``HREADYOUT`` stays low in reset and an access that no master made is
        carried out after it.
      - high
-     - The bridge keeps only the accepts of the last two edges of the reset
-       tail, a history that empties from any start state.
+     - The bridge keeps only the accepts of the last edges of the reset
+       tail, a history that empties from any start state (three edges since
+       L5).
      - sign-off gate-level runs of the top from random starts (10 of 20
        failed before the fix); ``bus_reset``
    * - L2
@@ -234,3 +235,39 @@ architecture.
      - medium
      - Bumps taken as 16 um pads over two M9 straps of their net.
      - sign-off ``ir`` at the top
+   * - L5
+     - A read driven in the cycle in which ``hresetn`` is released is taken
+       three edges before the bridge leaves reset. The two-edge history of
+       L1 had emptied by then, so the read ended at once with OKAY and data 0.
+     - high
+     - The history keeps three edges, which still empties within the bus
+       reset from any start state.
+     - ``make fourstate`` (bus reset alone); sign-off gate-level runs from
+       random starts
+   * - L6
+     - From a random start the reset registers ahead of a partition can pass
+       one cycle of reset before the pin's reset reaches them. That cycle
+       armed the RTL checks of the controller while the lanes still held
+       their start values, and the top's gate-level runs from one seed
+       stopped on ``a_header_before_word`` at 1 ns.
+     - low (checks only)
+     - The checks arm after a first reset of eight cycles, longer than the
+       reset pipeline.
+     - sign-off ``gatesim`` at the top
+   * - L7
+     - The top's GDS merge drew the partitions' via cells into the top's cells
+       of the same name, so each cut stood two or three times in one cell
+       (28,266 ``M5.AUX.3`` markers), and the tech via ``VIA45`` on the
+       memories' supply bars broke M4 spacing (9 ``M4.S.2`` markers).
+     - medium
+     - The partitions' GDS reach the top with their via cells renamed, and
+       the bars are joined by generated via arrays.
+     - sign-off ``drc`` at the top
+   * - L8
+     - The lane met setup at sign-off (+5.1 ps) but its timing view, written
+       from the router's extraction, carried a -1.5 ps internal path, which
+       the top read as a missed minimum period at all four lanes.
+     - medium
+     - A sizing ECO on the routed block of every level, timed from the
+       router's extraction with a 10 ps margin.
+     - sign-off ``slack`` at the top

@@ -3,7 +3,10 @@ Runs
 
 One row for each run that decided something. Setup figures are at SS with
 scan flops, clock gates, 5% OCV and 27 ps of uncertainty; placed figures use
-ideal clocks. Hold, overflow and DRC come with routing.
+ideal clocks. Hold, overflow and DRC come with routing. Routed figures are
+sign-off's, with its own extraction; hold is the worst of both corners.
+Overflow is the global route's, and DRC counts the markers in rules that
+stock blocks do not break.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +92,57 @@ ideal clocks. Hold, overflow and DRC come with routing.
      -
      -
      - 2,936 / 87,120
+   * - ``budgeted_layout``
+     - lane
+     - GDS, sign-off
+     - +16.1
+     - 0
+     - +3.8
+     - not recorded
+     - 0
+     - 13,135 die
+   * - ``budgeted_layout``
+     - controller
+     - GDS, sign-off
+     - +34.8
+     - 0
+     - +16.3
+     - not recorded
+     - 0
+     - 7,940 die
+   * - ``budgeted_layout``
+     - top
+     - GDS, sign-off
+     - +9.5
+     - 0
+     - +16.4
+     - not recorded
+     - 30,659
+     - 87,797 die
+   * - ``eco_layout``
+     - lane
+     - GDS, sign-off
+     - +16.6
+     - 0
+     - +1.6
+     - 103
+     - 0
+     - 13,135 die, 51.6% placed
+   * - ``eco_layout``
+     - controller
+     - GDS, sign-off
+     - +40.3
+     - 0
+     - +17.4
+     - 14
+     - 0
+     - 7,940 die, 54.5% placed
+   * - ``eco_layout``
+     - top
+     - GDS, sign-off
+     - +13.9
+     - 0
+     - +15.2
+     - 0
+     - 2,533
+     - 87,797 die
