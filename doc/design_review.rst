@@ -113,7 +113,7 @@ says so.
      - medium
      - Feed points on the M9 straps at a pitch of 40 um or less, derived in
        the plan.
-     - sign-off ir at the top; comes with the first routed top
+     - sign-off ``ir`` at the top (1.29% in run ``eco_layout``)
    * - S1
      - Closing a group with an unfinished word leaves its arrival bits. After
        reopening with another mask, a new child's operand is added to the old
@@ -145,7 +145,7 @@ says so.
      - medium
      - Two plain flops after each synchronizer, so assertion is synchronized
        too.
-     - ``core_reset``; the crossings check comes with the first routed top
+     - ``core_reset``; sign-off ``crossings`` at every level
    * - S5
      - The first AHB access after ``hresetn`` is released is missed by bus-side
        flops still in the synchronized reset, and completes OKAY without
@@ -153,7 +153,8 @@ says so.
      - medium
      - Address-phase flops without reset (``HTRANS`` is IDLE in bus reset),
        wait states until the bridge has left reset.
-     - ``bus_reset`` (an access in the first cycle after the release)
+     - ``bus_reset`` (an access in the first cycle after the release);
+       ``make fourstate`` (a read in the cycle of the release, L5)
 
 The protocol model (``model/protocol.m``) found two more faults in the plan
 before their RTL was built. Both changed the architecture and are listed here
