@@ -84,6 +84,22 @@ endef
 $(foreach level,lane ctrl top,$(eval $(call scan_netlist_rule,$(level))))
 $(foreach level,lane ctrl top,$(eval $(call scan_level,$(level))))
 
+# FAULTS
+# The lane's shift must fail once the scan input of one flop is tied low in a
+# copy of its netlist.
+SCAN_FAULT_DIR = $(SCAN_DIR)/fault
+
+.PHONY: scan-shift-faults
+scan-shift-faults: scan-shift-lane
+	mkdir -p $(SCAN_FAULT_DIR)
+	awk '/\.SI\(/ && !cut { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } 1' $(call scan_netlist,lane) \
+	  > $(SCAN_FAULT_DIR)/lane_cut.v
+	! cmp -s $(call scan_netlist,lane) $(SCAN_FAULT_DIR)/lane_cut.v
+	! $(SIM_RUN) -nospecify --top scan_shift_tb +incdir+$(SCAN_DIR)/lane $(lane_SCAN_DEFINES) $(SCAN_DIR)/cells.v \
+	  $(SCAN_MEMORIES) $(SCAN_FAULT_DIR)/lane_cut.v $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv \
+	  > $(SCAN_FAULT_DIR)/lane_cut.log 2>&1 || ! grep -qx 'SCAN SHIFT PASS' $(SCAN_FAULT_DIR)/lane_cut.log
+	grep '^SCAN SHIFT FAIL' $(SCAN_FAULT_DIR)/lane_cut.log
+
 # Every level runs, and the target fails if any of them failed.
 .PHONY: scan-shift
 scan-shift:
