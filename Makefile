@@ -45,6 +45,7 @@ help:
 	@echo "make flat-timing   time the whole chip flat with every level's parasitics"
 	@echo "make ci        what continuous integration runs"
 	@echo "make signoff   build every level, run the full sign-off and the own checks"
+	@echo "make own-faults   show that each own check fails on a bad input"
 
 synth: synth-report
 
@@ -100,6 +101,20 @@ latency:
 groups:
 	BUILD_DIR=$(PROJECT_DIR)/build/groups sh $(PROJECT_DIR)/tests/groups/run.sh
 
+# The latency bench must fail on a copy of the RTL with one more stage on the
+# way to the lanes.
+LATENCY_FAULT_DIR = $(PROJECT_DIR)/build/latency-fault
+
+.PHONY: latency-faults
+latency-faults:
+	rm -rf $(LATENCY_FAULT_DIR)
+	mkdir -p $(LATENCY_FAULT_DIR)
+	cp -r $(PROJECT_DIR)/rtl $(LATENCY_FAULT_DIR)/rtl
+	cd $(LATENCY_FAULT_DIR) && patch -p1 < $(PROJECT_DIR)/tests/latency/faults/late_update.patch
+	! RTL_DIR=$(LATENCY_FAULT_DIR)/rtl BUILD_DIR=$(LATENCY_FAULT_DIR)/run sh $(PROJECT_DIR)/tests/latency/run.sh \
+	  > $(LATENCY_FAULT_DIR)/run.log 2>&1
+	grep -m 1 'cycles after the south pins' $(LATENCY_FAULT_DIR)/run.log
+
 # SRAM WRAPPERS AND COVERAGE
 # The wrapper test writes zero over non-zero data on the project's own SRAM
 # models. Coverage is judged over the top's bench, which tests every level.
@@ -136,6 +151,15 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # the targets that sign-off does not measure follow. Flat timing comes last,
 # since it reads the sign-off runs' extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt flat-timing
+
+# Each own check is shown to fail on a bad input of its own.
+.PHONY: own-faults
+own-faults:
+	status=0; \
+	for target in check-placed-faults check-slvt-faults scan-shift-faults latency-faults flat-timing-faults; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
+	done; \
+	exit $$status
 
 signoff: layout
 	status=0; \

@@ -12,10 +12,18 @@ CHANNEL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 top_CHANNEL_LEFS = $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
 
-.PHONY: check-slvt check-channels check-targets
+.PHONY: check-slvt check-slvt-faults check-channels check-targets
 
 check-slvt:
 	$(PYTHON) $(CHECKS_DIR)/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_layout,$(level)))
+
+# The share must fail on a copy of the lane's layout with its RVT cells made
+# SLVT.
+check-slvt-faults:
+	mkdir -p $(PNR_DIR)/check
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(call check_layout,lane) > $(PNR_DIR)/check/lane-slvt.def
+	! $(PYTHON) $(CHECKS_DIR)/slvt_share.py lane=$(PNR_DIR)/check/lane-slvt.def > $(PNR_DIR)/check/lane-slvt.log
+	grep 'slvt: 0 levels passed, 1 failed' $(PNR_DIR)/check/lane-slvt.log
 
 check-channels:
 	status=0; \

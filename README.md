@@ -119,6 +119,10 @@ against the floorplan and scan targets, the SLVT share and the scan shift.
 
 `make signoff` builds every level to GDS (`make layout`), runs the whole
 sign-off of each level and then the project's own checks, flat timing last.
+`make own-faults` shows each own check failing on a bad input: a placed DEF
+broken one rule at a time, a lane made SLVT, a scan input tied low, one more
+stage on the way to the lanes (`tests/latency/faults/late_update.patch`) and
+missing, cut or swapped parasitics for flat timing.
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
 netlist, SPEF and SDC in `build/views`. `make model` runs the Murphi models
 (outside CI).
