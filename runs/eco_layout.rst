@@ -169,6 +169,23 @@ within budget. The top's flow times the partitions through their views and
 does not see the budgets, so nothing holds it to them. The item is listed in
 ``signoff/pending``.
 
+Own checks
+----------
+
+On this layout the placed-design check passed every rule at every level
+(16, 15 and 26), the SLVT share was 1.25%, 0.15% and 0.0%, all 16 chains
+shifted 512 bits through at the top, the latency bench measured 3, 1 and 8
+cycles, and the four-state bench passed. ``make own-faults`` then showed each
+of these checks and flat timing failing on a bad input of its own, for
+example:
+
+.. code-block:: text
+
+   SCAN SHIFT FAIL: 1 of 3 chains
+   FAIL  lane: SLVT is 70.88% of 15172 cells, above 25%
+   LATENCY ERROR at 685980: flit 1 reaches lane 0 port 4 cycles after the
+     south pins
+
 What was not done
 -----------------
 
