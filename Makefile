@@ -150,13 +150,14 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # sign-off run, partitions before the top, and the project's own checks of
 # the targets that sign-off does not measure follow. Flat timing comes last,
 # since it reads the sign-off runs' extraction.
-OWN_CHECKS := fourstate scan-shift latency check check-slvt flat-timing
+OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
-	for target in check-placed-faults check-slvt-faults scan-shift-faults latency-faults flat-timing-faults; do \
+	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
+	    flat-timing-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status

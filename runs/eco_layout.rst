@@ -36,9 +36,9 @@ top with renamed via cells (``flow/scripts/handoff_gds.py``) and join the bars
 with generated via arrays (L7). Both rules are clean since.
 
 The 2,533 ``M4.W.3`` markers that remain all lie inside the memories nested in
-the lanes and the controller, on the memories' own 0.096 um supply bars. We
-compared every marker with the outlines of the nested memories, and none lies
-outside them. Sign-off excuses these bars at the partitions, where the
+the lanes and the controller, on the memories' own 0.096 um supply bars.
+``make check-nested-bars`` compares every marker with the outlines of the 38
+nested memories, and none lies outside them. Sign-off excuses these bars at the partitions, where the
 memories are placed, and not one level down, so the item is listed in
 ``signoff/pending`` as a fault of the command.
 

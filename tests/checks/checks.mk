@@ -12,7 +12,7 @@ CHANNEL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc
   $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 top_CHANNEL_LEFS = $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
 
-.PHONY: check-slvt check-slvt-faults check-channels check-targets
+.PHONY: check-slvt check-slvt-faults check-channels check-targets check-nested-bars check-nested-bars-faults
 
 check-slvt:
 	$(PYTHON) $(CHECKS_DIR)/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_layout,$(level)))
@@ -38,3 +38,24 @@ check-targets:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
+
+# NESTED MEMORY BARS
+# Sign-off's DRC excuses a memory's own M4.W.3 bars where the memory is placed
+# but not inside a partition placed at the top. Until it does, every such
+# marker at the top must lie inside a nested memory.
+NESTED_MARKERS ?= $(SIGNOFF_DIR)/afton_cre/drc/violations.txt
+nested_bars = $(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(1) --rule M4.W.3 \
+  --top $(call pnr_results,top)/6_final.def \
+  --partition cre_lane=$(call pnr_results,lane)/6_final.def --partition cre_slot_ctrl=$(call pnr_results,ctrl)/6_final.def \
+  --lef $(CHANNEL_LEFS) $(top_CHANNEL_LEFS)
+
+check-nested-bars:
+	$(call nested_bars,$(NESTED_MARKERS))
+
+# One marker moved off its memory must fail the check.
+check-nested-bars-faults:
+	mkdir -p $(PNR_DIR)/check
+	awk '$$1 == "M4.W.3" && !moved { $$2 += 200; $$4 += 200; $$3 = 3; $$5 = 3.1; moved = 1 } 1' $(NESTED_MARKERS) \
+	  > $(PNR_DIR)/check/nested-moved.txt
+	! $(call nested_bars,$(PNR_DIR)/check/nested-moved.txt) > $(PNR_DIR)/check/nested-moved.log
+	grep '^nested bars: 1 of' $(PNR_DIR)/check/nested-moved.log

@@ -34,9 +34,9 @@ Open:
 * `afton_cre` gives SIGNOFF OPEN, with every check passed but `drc`. Its DRC finds 2,533 `M4.W.3` markers,
   all on the M4 supply bars of the memories nested in the partitions, which
   sign-off excuses where the memories are placed but not one level down. The
-  item stands in `signoff/pending` as a fault of the command; until the
-  command is mended, the project's own comparison of every marker with the
-  nested memories' outlines (in `runs/eco_layout.rst`) stands in for it.
+  item stands in `signoff/pending` as a fault of the command. Until the
+  command is mended, `make check-nested-bars` stands in for it: it fails
+  unless every marker of the rule lies inside a nested memory.
 * Flat timing passes on every path, but 59 port bits take more than their
   budget outside their partition (up to 12.7 ps of hold at lane 0's
   `res_data`, 9.1 ps of setup at the controller's `scan_out[0]`), so
@@ -120,7 +120,8 @@ against the floorplan and scan targets, the SLVT share and the scan shift.
 `make signoff` builds every level to GDS (`make layout`), runs the whole
 sign-off of each level and then the project's own checks, flat timing last.
 `make own-faults` shows each own check failing on a bad input: a placed DEF
-broken one rule at a time, a lane made SLVT, a scan input tied low, one more
+broken one rule at a time, a lane made SLVT, an `M4.W.3` marker moved off its
+memory, a scan input tied low, one more
 stage on the way to the lanes (`tests/latency/faults/late_update.patch`) and
 missing, cut or swapped parasitics for flat timing.
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
