@@ -31,12 +31,13 @@ Signed off: `cre_lane` and `cre_slot_ctrl` each give SIGNOFF PASS.
 
 Open:
 
-* `afton_cre` gives SIGNOFF OPEN, with every check passed but `drc`. Its DRC finds 2,533 `M4.W.3` markers,
-  all on the M4 supply bars of the memories nested in the partitions, which
-  sign-off excuses where the memories are placed but not one level down. The
-  item stands in `signoff/pending` as a fault of the command. Until the
-  command is mended, `make check-nested-bars` stands in for it: it fails
-  unless every marker of the rule lies inside a nested memory.
+* `afton_cre` gives SIGNOFF OPEN, with every check passed but `drc`. Its DRC
+  finds 2,533 `M4.W.3` markers, all on the M4 supply bars of the memories
+  nested in the partitions, which sign-off excuses where the memories are
+  placed but not one level down. The item stands in `signoff/pending` as a
+  fault of the command. Until the command is mended, `make check-nested-bars`
+  stands in for it: it fails unless every marker of the rule lies inside a
+  nested memory.
 * Flat timing passes on every path, but 59 port bits take more than their
   budget outside their partition (up to 12.7 ps of hold at lane 0's
   `res_data`, 9.1 ps of setup at the controller's `scan_out[0]`), so
@@ -44,15 +45,15 @@ Open:
 * The lane's and the controller's global routes ended with some overflow (103
   and 14), which the detailed router resolved.
 
-Known weaknesses of the testbench, found by mutants that survive: at the
-lane, a stored-residue compare stuck at 0 (`cre_lane_check.sv:23`), and
-`p1_enter` stuck at 1 and `p1_bad` stuck at 0; at the controller, bit 7 of
-the bridge's write data inverted on both sides of the crossing, bit 5 of the
-completion count, which the sixteen-word groups never reach, and the
-bridge's `alive` stuck at 1, which only removes wait states. The four-state
-bench rests on the simulator's X propagation, which is optimistic at `if` and
-`case`, so an unknown control output can be missed there. DRC runs on a
-sample of each die's windows.
+Known weaknesses of the testbench, found by mutants that survive: at the lane,
+a stored-residue compare stuck at 0 (`cre_lane_check.sv:23`), and `p1_enter`
+stuck at 1 and `p1_bad` stuck at 0; at the controller, bit 7 of the bridge's
+held write data inverted at its flop, which cancels out before the write is
+applied, bit 5 of the completion count, which the sixteen-word groups never
+reach, and the bridge's `alive` stuck at 1, which only removes wait states.
+The four-state bench rests on the simulator's X propagation, which is
+optimistic at `if` and `case`, so an unknown control output can be missed
+there. DRC runs on a sample of each die's windows.
 
 ## Targets
 
