@@ -85,3 +85,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_accept_cycles"     # sixteen aligned 512-byte contributions to one group
 max = 64
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 419.04 x 209.52 um, fixed at RTL freeze
+min = 87790
+max = 87805

@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 79.488 x 165.24 um at 52% utilization, fixed at RTL freeze
+min = 13130
+max = 13140

@@ -30,3 +30,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 80.352 x 98.82 um at 54% utilization, fixed at RTL freeze
+min = 7935
+max = 7945
