@@ -22,8 +22,10 @@ if {$constraint_mode ne "flow"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set constraint_dir [file dirname [file normalize [info script]]]
+source [file join $constraint_dir budgets.tcl]
+set budgets [read_port_budgets [file join $constraint_dir budgets cre_lane.toml]]
+set_port_environment $budgets
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -37,42 +39,12 @@ foreach memory {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 }
 
 # PORT BUDGETS
-# Delays count from the mean clock arrival at this level's registers and give
-# the time spent outside the lane, of the 861.8 ps left after the setup
-# uncertainty. The same set holds in all four placements, so it is sized for
-# the lane farthest from the controller and the mismatch register.
+# Delays count from the mean clock arrival at this level's registers.
 source /opt/signoff/sdc.tcl
+set_port_budgets $budgets {}
+
+# TEST INPUTS
 set core [at_mean_arrival clk]
-
-# Update, from the distribution registers: 350 ps outside, 512 ps to the
-# port registers. Flat timing of the first layout read up to 95 ps more than
-# 250 ps on the way to the lanes farthest from the column.
-set update_inputs [get_ports upd_*]
-set_input_delay {*}$core -max 350 $update_inputs
-set_input_delay {*}$core -min 0 $update_inputs
-
-# Reset, from the register beside the lane: 250 ps outside
-set_input_delay {*}$core -max 250 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-
-# Flags from the controller and squash from the mismatch register: 200 ps at
-# the source, 300 ps across the top, 362 ps inside
-set far_inputs [get_ports ctl_*]
-set_input_delay {*}$core -max 500 $far_inputs
-set_input_delay {*}$core -min 0 $far_inputs
-
-# Reports, hold and drained word, all from registers: 200 ps inside, 662 ps
-# for the top and the controller, where sts_hold still fans out to the issue
-# and distribution registers
-set register_outputs [get_ports {sts_* res_*}]
-set_output_delay {*}$core -max 662 $register_outputs
-set_output_delay {*}$core -min 0 $register_outputs
-
-# Scan chains
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 560 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$constraint_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -max 500 $test_inputs

@@ -24,8 +24,10 @@ if {$constraint_mode ne "flow"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set constraint_dir [file dirname [file normalize [info script]]]
+source [file join $constraint_dir budgets.tcl]
+set budgets [read_port_budgets [file join $constraint_dir budgets cre_slot_ctrl.toml]]
+set_port_environment $budgets
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -38,49 +40,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at this level's registers of the
-# port's clock and give the time spent outside the controller, of the
-# 861.8 ps left after the setup uncertainty on clk.
+# port's clock. The bus ports and scan chain 1 shift on hclk.
 source /opt/signoff/sdc.tcl
+set_port_budgets $budgets {
+  ahb_h* hclk
+  hresetn hclk
+  irq_error hclk
+  {scan_in\[1\]} hclk
+  {scan_out\[1\]} hclk
+}
+
+# TEST INPUTS
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
-
-# Issued operation, reset and credits, from registers beside the controller:
-# 250 ps outside, 612 ps inside, which also cover hdr_slot on its way to the
-# scoreboard address without a register
-set near_inputs [get_ports {hdr_* rst_n credit_pulse}]
-set_input_delay {*}$core -max 250 $near_inputs
-set_input_delay {*}$core -min 0 $near_inputs
-
-# Lane reports and squash, from registers across the top: 200 ps at the
-# source, 300 ps across the top, 362 ps inside
-set far_inputs [get_ports {sts_* ctl_squash}]
-set_input_delay {*}$core -max 500 $far_inputs
-set_input_delay {*}$core -min 0 $far_inputs
-
-# Flags to the lanes, requests and types to the aligner and result headers,
-# all from registers: 200 ps inside, 662 ps for the top and the lanes
-set register_outputs [get_ports -filter "direction == output" {ctl_* out_*}]
-set_output_delay {*}$core -max 662 $register_outputs
-set_output_delay {*}$core -min 0 $register_outputs
-
-# AHB-Lite and interrupt: the top's 1.0 ns and 700 ps across the top, where
-# the first layout's wires from the pins to the controller took up to 574 ps
-set bus_inputs [get_ports -filter "direction == input" {ahb_h* hresetn}]
-set_input_delay {*}$bus -max 1700 $bus_inputs
-set_input_delay {*}$bus -min 0 $bus_inputs
-set bus_outputs [get_ports -filter "direction == output" {ahb_h* irq_error}]
-set_output_delay {*}$bus -max 1700 $bus_outputs
-set_output_delay {*}$bus -min 0 $bus_outputs
-
-# Scan chains: chain 0 on clk, chain 1 on hclk
-set_input_delay {*}$core -max 500 [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}$bus -max 500 [get_ports {scan_in[1]}]
-set_input_delay {*}$bus -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}$bus -max 500 [get_ports {scan_out[1]}]
-set_output_delay {*}$bus -min 0 [get_ports {scan_out[1]}]
 if {$constraint_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -max 500 $test_inputs

@@ -47,6 +47,12 @@ floorplan_inputs = $(LAYOUT_DIR)/flow.mk $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_D
 placement_inputs = $(LAYOUT_DIR)/scripts/scan_stitch.tcl $(LAYOUT_DIR)/scripts/placed_repair.tcl $(LAYOUT_DIR)/scripts/placed_gate.tcl \
   $(LAYOUT_DIR)/scripts/report_placed.tcl
 
+# The partitions' constraints read the budget files beside them, so the flow's
+# copy takes them along, and a changed budget drops the saved steps too.
+BUDGET_DIR = $(PROJECT_DIR)/constraints/budgets
+budget_file = $(wildcard $(BUDGET_DIR)/$($(1)_DESIGN).toml)
+budget_sources = $(PROJECT_DIR)/constraints/budgets.tcl $(call budget_file,$(1))
+
 # STAGES
 # Each level runs the stock flow in build/pnr/LEVEL and keeps an .odb of every
 # step. A netlist or SDC that differs from the copy drops all saved steps, and
@@ -59,8 +65,11 @@ $(call pnr_results,$(1))/1_2_yosys.v: $$($(1)_NETLIST) FORCE
 	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*; cp $$< $$@; }
 
 $(call pnr_results,$(1))/1_2_yosys.sdc: $$($(1)_SDC) FORCE
-	mkdir -p $$(@D)
-	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*; cp $$< $$@; }
+	mkdir -p $$(@D)/budgets
+	cat $$< $(call budget_sources,$(1)) > $$(@D)/constraints.new
+	cmp -s $$(@D)/constraints.new $$(@D)/constraints.txt || { rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*; \
+	  cp $$< $$@; cp $(PROJECT_DIR)/constraints/budgets.tcl $$(@D)/; $(if $(call budget_file,$(1)),cp $(call budget_file,$(1)) $$(@D)/budgets/;) \
+	  mv $$(@D)/constraints.new $$(@D)/constraints.txt; }
 
 $(PNR_DIR)/$(1)/floorplan.stamp: $(call floorplan_inputs,$(1),$(2)) $(3)
 	mkdir -p $(call pnr_results,$(1))
@@ -98,14 +107,35 @@ endef
 # one Liberty view per corner and its GDS. Each view is written in a session
 # of its own from the final SDC without its driving cells and with the
 # block's extracted parasitics. The slow session writes the LEF.
+#
+# The top's layout reads budgeted views instead, so that it cannot take more
+# than its share of a partition path however much slack the partition has
+# left. Each port's slack against its budget is measured at the slow and the
+# fast corner, and budget_view.py moves the port's arcs by that slack. An
+# input's setup and hold constraints grow by its setup and hold slack. An
+# output's clock-to-output is written twice, late by the setup slack and
+# early by the hold slack, and the timer takes the late arc for setup and the
+# early one for hold. The top then meets a port's timing at both corners
+# exactly when it stays within the budget.
 ABSTRACT_CORNERS = slow typical fast
+BUDGET_CORNERS = slow fast
+budget_inputs = $(LAYOUT_DIR)/scripts/port_slack.tcl $(LAYOUT_DIR)/scripts/budget_view.py $(PROJECT_DIR)/constraints/budgets.tcl
+
 define partition_abstract
-$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl $(LAYOUT_DIR)/scripts/handoff_gds.py
+$(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl $(LAYOUT_DIR)/scripts/handoff_gds.py \
+    $(if $(3),$(budget_inputs) $(BUDGET_DIR)/$(2).toml)
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v '^set_driving_cell' $(call pnr_results,$(1))/6_final.sdc > $(call pnr_results,$(1))/6_abstract.sdc
-	rm -f $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib)
-	$(foreach corner,$(ABSTRACT_CORNERS),$(call pnr_flow,$(1)) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
+	rm -f $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(ABSTRACT_DIR)/$(2)_*.lib $(ABSTRACT_DIR)/$(2)_*.slack.tsv
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call pnr_flow,$(1)) $($(1)_ABSTRACT_VARS) CORNERS=$(corner) \
+	  RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=6_abstract_$(corner) run > /dev/null && test -s $(ABSTRACT_DIR)/$(2)_$(corner).lib && ) true
+	$(if $(3),$(foreach corner,$(BUDGET_CORNERS),$(call pnr_flow,$(1)) CORNERS=$(corner) \
+	  RUN_SCRIPT=$(LAYOUT_DIR)/scripts/port_slack.tcl PORT_SLACK_FILE=$(ABSTRACT_DIR)/$(2)_$(corner).slack.tsv \
+	  RUN_LOG_NAME_STEM=6_port_slack_$(corner) run > /dev/null && \
+	  $(PYTHON) $(LAYOUT_DIR)/scripts/budget_view.py --view $(ABSTRACT_DIR)/$(2)_$(corner).lib \
+	    --slack $(ABSTRACT_DIR)/$(2)_$(corner).slack.tsv --budgets $(BUDGET_DIR)/$(2).toml \
+	    --out $(ABSTRACT_DIR)/$(2)_budget_$(corner).lib && ) true)
 	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call pnr_results,$(1))/6_final.gds $(ABSTRACT_DIR)/$(2).gds $(2)
 	test -s $$@
 endef
@@ -155,12 +185,14 @@ endef
 
 $(eval $(call layout_level,lane,partition_grid.tcl,))
 $(eval $(call layout_level,ctrl,partition_grid.tcl,))
-$(eval $(call partition_abstract,lane,cre_lane))
-$(eval $(call partition_abstract,ctrl,cre_slot_ctrl))
+$(eval $(call partition_abstract,lane,cre_lane,budgeted))
+$(eval $(call partition_abstract,ctrl,cre_slot_ctrl,budgeted))
 $(eval $(call layout_level,top,top_grid.tcl top_grid_done.tcl,$(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef))
 $(eval $(call route_level,lane))
 $(eval $(call route_level,ctrl))
 $(eval $(call route_level,top))
+# The top's own views are timed with the partitions' real views.
+top_ABSTRACT_VARS = BLOCK_VIEWS=real
 $(eval $(call partition_abstract,top,afton_cre))
 
 # HAND-OFF VIEWS

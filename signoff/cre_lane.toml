@@ -1,4 +1,4 @@
-include = "signoff/cre_lane.limits.toml"
+include = ["signoff/cre_lane.limits.toml", "constraints/budgets/cre_lane.toml"]
 design = "designs/cre_lane.json"
 
 # MODES
@@ -11,40 +11,8 @@ name = "shift"
 sdc = ["constraints/cre_lane_shift.sdc"]
 
 # PORT BUDGETS
-# Times outside the lane, from the mean clock arrival at its registers. They
-# hold for all four placements and match the top's and the controller's side.
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "upd_*"
-input_ns = [0.0, 0.350]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = "ctl_*"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "sts_*"
-output_ns = [0.0, 0.662]
-
-[[timing.port]]
-name = "res_*"
-output_ns = [0.0, 0.662]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 0.560]
+# They stand in constraints/budgets/cre_lane.toml, which the lane's constraints
+# and the top's layout read too.
 
 # LAYOUT
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/cre_slot_ctrl.limits.toml"
+include = ["signoff/cre_slot_ctrl.limits.toml", "constraints/budgets/cre_slot_ctrl.toml"]
 design = "designs/cre_slot_ctrl.json"
 
 # MODES
@@ -11,61 +11,8 @@ name = "shift"
 sdc = ["constraints/cre_slot_ctrl_shift.sdc"]
 
 # PORT BUDGETS
-# Times outside the controller, from the mean clock arrival at its registers
-# of the port's clock. They match the top's and the lanes' side.
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "hdr_*"
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = "credit_pulse"
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = "sts_*"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "ctl_squash"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "ctl_*"
-output_ns = [0.0, 0.662]
-
-[[timing.port]]
-name = "out_*"
-output_ns = [0.0, 0.662]
-
-[[timing.port]]
-name = "ahb_*"
-input_ns = [0.0, 1.700]
-output_ns = [0.0, 1.700]
-
-[[timing.port]]
-name = "hresetn"
-input_ns = [0.0, 1.700]
-
-[[timing.port]]
-name = "irq_error"
-output_ns = [0.0, 1.700]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 0.500]
+# They stand in constraints/budgets/cre_slot_ctrl.toml, which the
+# controller's constraints and the top's layout read too.
 
 # LAYOUT
 [files]

@@ -87,7 +87,9 @@ flat-timing:
 	$(foreach scope,$(FLAT_SCOPES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_session,$(scope),$(mode),$(corner)))))
 	$(PYTHON) $(FLAT_HOME)/flat_report.py $(FLAT_DIR) --parasitics $(FLAT_PARASITICS) \
-	  --rst $(FLAT_DIR)/flat_timing.rst --csv $(FLAT_DIR)/port_slack.csv
+	  --rst $(FLAT_DIR)/flat_timing.rst --csv $(FLAT_DIR)/port_slack.csv \
+	  --lane-budgets $(PROJECT_DIR)/constraints/budgets/cre_lane.toml \
+	  --ctrl-budgets $(PROJECT_DIR)/constraints/budgets/cre_slot_ctrl.toml
 
 # FAULTS
 # A session must stop before it reports anything on a missing SPEF, on a

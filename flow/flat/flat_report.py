@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 import textwrap
+import tomllib
 from pathlib import Path
 
 SCOPES = ("flat", "lane", "ctrl")
@@ -118,6 +120,24 @@ def worst(values):
     return min(timed) if timed else None
 
 
+# BUDGETS
+def read_budgets(path):
+    with path.open("rb") as handle:
+        entries = tomllib.load(handle).get("timing", {}).get("port", [])
+    if not any("input_ns" in entry or "output_ns" in entry for entry in entries):
+        raise MissingResult(f"{path} holds no port budgets")
+    return entries
+
+
+def budget_of(entries, port, direction, side):
+    """The time outside the partition in ps: the most for setup, the least for hold."""
+    key = f"{direction}_ns"
+    for entry in entries:
+        if key in entry and fnmatch.fnmatchcase(port, entry["name"]):
+            return entry[key][1 if side == "setup" else 0] * 1000.0
+    return None
+
+
 def port_rows(slacks, instances, keep):
     """One row per bus: label, direction, budgeted slack, flat slack per
     instance, least margin, and the bits over budget."""
@@ -153,6 +173,7 @@ def port_rows(slacks, instances, keep):
         elif unused:
             status = "unused"
         rows.append({
+            "name": bus["bits"][0],
             "label": bus_label(name, bus["bits"]),
             "direction": bus["direction"],
             "budgeted": budgeted,
@@ -248,12 +269,12 @@ def flat_cell(value, row):
 
 
 def budget_table(rows, instances):
-    header = ["Port", "Dir", "Budgeted (ps)"] + [literal(instance) for instance in instances] + ["Least margin (ps)"]
+    header = ["Port", "Dir", "Budget (ps)", "Budgeted slack (ps)"] + [literal(instance) for instance in instances] + ["Least margin (ps)"]
     body = []
     for row in rows:
         budgeted = ps(row["budgeted"]) if row["budgeted"] is not None else (
             "no budget" if row["status"] == "no budget" else "untimed")
-        body.append([literal(row["label"]), row["direction"], budgeted]
+        body.append([literal(row["label"]), row["direction"], ps(row["budget"]), budgeted]
                     + [flat_cell(value, row) for value in row["flat"]] + [ps(row["margin"])])
     return list_table(header, body)
 
@@ -265,10 +286,13 @@ def main():
     parser.add_argument("--parasitics", required=True, help="source of the parasitics, for the report")
     parser.add_argument("--rst", type=Path, required=True)
     parser.add_argument("--csv", type=Path, required=True)
+    parser.add_argument("--lane-budgets", type=Path, required=True)
+    parser.add_argument("--ctrl-budgets", type=Path, required=True)
     arguments = parser.parse_args()
 
     try:
         sessions = read_sessions(arguments.sessions)
+        budgets = {"lane": read_budgets(arguments.lane_budgets), "ctrl": read_budgets(arguments.ctrl_budgets)}
     except MissingResult as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
@@ -293,39 +317,42 @@ def main():
                 failures.append(f"flat constraints in mode {mode} at {corner}: {unconstrained[:300]}")
 
     # Functional mode holds every budget, and shift mode adds the scan ports.
+    # Both checks are judged at both corners.
     tables = []
     bits = []
     scan = lambda name: name.startswith("scan_")
     for mode, keep, kind in (("func", lambda name: True, "ports"), ("shift", scan, "scan ports")):
         for side in ("setup", "hold"):
-            corner = SIDES[side][0]
-            slacks = port_slacks(sessions, mode, corner, side)
-            for partition, instances in (("lane", LANES), ("ctrl", (CONTROLLER,))):
-                rows = port_rows(slacks[partition], instances, keep)
-                tables.append((f"{PORTS[partition]} {kind}, {side} at {corner} in mode {mode}", rows, instances))
-                for row in rows:
-                    for instance in instances:
-                        over = [margin for name, _, margin in
-                                [(item[0], item[1], item[2]) for item in row["over"]] if name == instance]
-                        if over:
-                            failures.append(f"{instance}/{row['label']} over budget by up to {-min(over):.1f} ps "
-                                            f"on {plural(len(over), 'bit')} ({side} at {corner}, mode {mode})")
-                if mode == "func":
-                    for instance in instances:
-                        for port, (direction, clock, budget_value) in slacks[partition]["budget"].items():
-                            if clock:
-                                continue
-                            flat_value = slacks[partition][instance].get(port, (None, False, None))[2]
-                            margin = None if None in (flat_value, budget_value) else flat_value - budget_value
-                            bits.append([partition, instance, port, direction, side, budget_value, flat_value, margin])
+            for corner in CORNERS:
+                slacks = port_slacks(sessions, mode, corner, side)
+                for partition, instances in (("lane", LANES), ("ctrl", (CONTROLLER,))):
+                    rows = port_rows(slacks[partition], instances, keep)
+                    for row in rows:
+                        row["budget"] = budget_of(budgets[partition], row["name"], row["direction"], side)
+                    tables.append((f"{PORTS[partition]} {kind}, {side} at {corner} in mode {mode}", rows, instances))
+                    for row in rows:
+                        for instance in instances:
+                            over = [margin for name, _, margin in row["over"] if name == instance]
+                            if over:
+                                failures.append(f"{instance}/{row['label']} over budget by up to {-min(over):.1f} ps "
+                                                f"on {plural(len(over), 'bit')} ({side} at {corner}, mode {mode})")
+                    if mode == "func":
+                        for instance in instances:
+                            for port, (direction, clock, budget_value) in slacks[partition]["budget"].items():
+                                if clock:
+                                    continue
+                                flat_value = slacks[partition][instance].get(port, (None, False, None))[2]
+                                margin = None if None in (flat_value, budget_value) else flat_value - budget_value
+                                bits.append([partition, instance, port, direction, f"{side} {corner}", budget_value,
+                                             flat_value, margin])
 
     source = PARASITICS.get(arguments.parasitics, arguments.parasitics)
     introduction = (
         "The whole design is timed flat from the routed netlists of both levels, with the committed constraints "
         f"of the top, one session for each mode and corner. Every level takes {source}, and each partition copy "
         "takes its level's file under its own instance name. Each partition is also timed alone against its "
-        "port budgets from the same netlist and parasitics. The budgeted slack of a port is the partition's own "
-        "slack there, and the margin is the flat slack less the budgeted slack, so a negative margin means that "
+        "port budgets, the time outside the partition that its budget file gives, from the same netlist and "
+        "parasitics. The budgeted slack of a port is the partition's own slack there, and the margin is the flat slack less the budgeted slack, so a negative margin means that "
         "the logic outside took more than its budget."
     )
     lines = [

@@ -4,8 +4,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # PARTITIONS
 export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/cre_lane.lef $(ABSTRACT_DIR)/cre_slot_ctrl.lef
+# The layout times them by their budgeted views, and the top's own views for
+# hand-off by their real ones.
+BLOCK_VIEWS ?= budget
+ifeq ($(BLOCK_VIEWS),budget)
+SLOW_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_budget_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_budget_slow.lib
+FAST_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_budget_fast.lib $(ABSTRACT_DIR)/cre_slot_ctrl_budget_fast.lib
+else
 SLOW_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_slow.lib $(ABSTRACT_DIR)/cre_slot_ctrl_slow.lib
 FAST_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_fast.lib $(ABSTRACT_DIR)/cre_slot_ctrl_fast.lib
+endif
 TYPICAL_BLOCK_LIBS = $(ABSTRACT_DIR)/cre_lane_typical.lib $(ABSTRACT_DIR)/cre_slot_ctrl_typical.lib
 export ADDITIONAL_GDS = $(ABSTRACT_DIR)/cre_lane.gds $(ABSTRACT_DIR)/cre_slot_ctrl.gds
 
