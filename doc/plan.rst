@@ -577,6 +577,15 @@ lanes' ``upd_*`` pins up to 95 ps late, and lane 3's ``scan_out`` wire took
 57 ps more. Those budgets were widened where the partition had the slack to
 spare.
 
+The figures stand once, in ``constraints/budgets/`` (one file for each
+partition). The partitions' constraints and sign-off read them, and flat
+timing judges every port copy against them. The top's layout reads them
+through budgeted timing views of the partitions, in which each port's arcs
+are moved by the port's slack against its budget. The top therefore meets a
+partition path only when its own segment fits its share, whatever slack the
+partition has left. Without them the top took positive flat slack as room
+and overran 59 port bits in run ``eco_layout``.
+
 .. list-table::
    :header-rows: 1
 
