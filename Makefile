@@ -39,6 +39,7 @@ help:
 	@echo "make place     place every level"
 	@echo "make layout    carry every level to GDS and write the partitions' views"
 	@echo "make views     gather every level's hand-off views in build/views"
+	@echo "make cell-counts   count each routed level's placed cells without fill, taps and decaps"
 	@echo "make early     check constraints and taps of every level before routing"
 	@echo "make equivalence   prove the placed lane equal to its RTL"
 	@echo "make check     check the placed designs against the floorplan and scan targets"

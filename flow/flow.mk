@@ -196,20 +196,26 @@ top_ABSTRACT_VARS = BLOCK_VIEWS=real
 $(eval $(call partition_abstract,top,afton_cre))
 
 # HAND-OFF VIEWS
-# Every level's GDS, LEF, Liberty at each corner, routed netlist, SPEF and
-# SDC, gathered in one folder a level. The top's views are written like the
-# partitions'.
+# Every level's GDS, LEF, Liberty at each corner, routed netlist, SPEF for
+# each corner and SDC for each mode, gathered in one folder a level. The
+# top's GDS holds its partitions. The kit has one extraction rule set, so the
+# router's extraction serves all three corners. Each mode's SDC is the
+# committed mode file as read on the routed block, written out whole.
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+VIEW_MODES = func shift
 define level_views
 .PHONY: views-$(1)
-views-$(1): $(ABSTRACT_DIR)/$(2).lef
+views-$(1): $(ABSTRACT_DIR)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl
 	rm -rf $(VIEWS_DIR)/$(2)
 	mkdir -p $(VIEWS_DIR)/$(2)
 	cp $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib) \
 	  $(VIEWS_DIR)/$(2)/
 	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(2)/$(2).v
-	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(2)/$(2).spef
-	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS_DIR)/$(2)/$(2).sdc
+	$(foreach corner,slow typical fast,cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(2)/$(2)_$(corner).spef && ) true
+	$(foreach mode,$(VIEW_MODES),$(call pnr_flow,$(1)) $($(1)_ABSTRACT_VARS) CORNERS=slow RUN_SCRIPT=$(LAYOUT_DIR)/scripts/mode_sdc.tcl \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/$(2)_$(mode).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc \
+	  RUN_LOG_NAME_STEM=6_views_$(mode) run > /dev/null && test -s $(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc && ) true
+	ls $(VIEWS_DIR)/$(2)
 endef
 
 $(eval $(call level_views,lane,cre_lane))
@@ -260,6 +266,16 @@ check-placed-faults: $(placed_layouts)
 	$(call placed_fault,lane,pin-side,pin sides)
 	$(call placed_fault,lane,memory-edge,memory pin edges)
 	$(call placed_fault,ctrl,chain-cut,chain 0)
+
+# CELL COUNTS
+# Placed cells of each routed level, without fill, taps and decaps, and the
+# total over the partition copies.
+final_layouts = $(foreach level,lane ctrl top,$(call pnr_results,$(level))/6_final.def)
+
+.PHONY: cell-counts
+cell-counts: $(final_layouts)
+	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
+	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call pnr_results,ctrl)/6_final.def 1
 
 # PICTURES
 # The final layout of each level, drawn from its DEF by the open tool.
