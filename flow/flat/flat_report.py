@@ -352,8 +352,9 @@ def main():
         f"of the top, one session for each mode and corner. Every level takes {source}, and each partition copy "
         "takes its level's file under its own instance name. Each partition is also timed alone against its "
         "port budgets, the time outside the partition that its budget file gives, from the same netlist and "
-        "parasitics. The budgeted slack of a port is the partition's own slack there, and the margin is the flat slack less the budgeted slack, so a negative margin means that "
-        "the logic outside took more than its budget."
+        "parasitics. The budgeted slack of a port is the partition's own slack there, and the margin is the "
+        "flat slack less the budgeted slack, so a negative margin means that the logic outside took more than "
+        "its budget. Setup and hold margins are judged at both corners in both modes."
     )
     lines = [
         "Flat timing",
