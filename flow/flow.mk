@@ -123,6 +123,7 @@ budget_inputs = $(LAYOUT_DIR)/scripts/port_slack.tcl $(LAYOUT_DIR)/scripts/budge
 
 define partition_abstract
 $(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scripts/abstract.tcl $(LAYOUT_DIR)/scripts/handoff_gds.py \
+    $(if $($(1)_LEF_FINISH),$(LAYOUT_DIR)/scripts/open_keepout.py) \
     $(if $(3),$(budget_inputs) $(BUDGET_DIR)/$(2).toml)
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v '^set_driving_cell' $(call pnr_results,$(1))/6_final.sdc > $(call pnr_results,$(1))/6_abstract.sdc
@@ -136,6 +137,7 @@ $(ABSTRACT_DIR)/$(2).lef: $(call pnr_results,$(1))/6_final.def $(LAYOUT_DIR)/scr
 	  $(PYTHON) $(LAYOUT_DIR)/scripts/budget_view.py --view $(ABSTRACT_DIR)/$(2)_$(corner).lib \
 	    --slack $(ABSTRACT_DIR)/$(2)_$(corner).slack.tsv --budgets $(BUDGET_DIR)/$(2).toml \
 	    --out $(ABSTRACT_DIR)/$(2)_budget_$(corner).lib && ) true)
+	$($(1)_LEF_FINISH)
 	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call pnr_results,$(1))/6_final.gds $(ABSTRACT_DIR)/$(2).gds $(2)
 	test -s $$@
 endef
@@ -191,8 +193,13 @@ $(eval $(call layout_level,top,top_grid.tcl top_grid_done.tcl,$(ABSTRACT_DIR)/cr
 $(eval $(call route_level,lane))
 $(eval $(call route_level,ctrl))
 $(eval $(call route_level,top))
-# The top's own views are timed with the partitions' real views.
+# The top's own views are timed with the partitions' real views. Its LEF
+# leaves the monitor keep-out free of obstructions on the device layers and
+# M1 to M7, where the die places the monitor, and obstructs M8 and M9, which
+# pass over it.
 top_ABSTRACT_VARS = BLOCK_VIEWS=real
+top_LEF_FINISH = $(PYTHON) $(LAYOUT_DIR)/scripts/open_keepout.py --lef $(ABSTRACT_DIR)/afton_cre.lef \
+  --def $(call pnr_results,top)/6_final.def --open LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7
 $(eval $(call partition_abstract,top,afton_cre))
 
 # HAND-OFF VIEWS
