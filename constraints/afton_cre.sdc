@@ -61,10 +61,10 @@ set bus_outputs [get_ports -filter "direction == output" {ahb_h* irq_error}]
 set_output_delay {*}$bus -max 1000 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
-# Scan chains: 1 and 15 shift on hclk, the others on clk
+# Scan chains: 15 shifts on hclk, the others on clk
 for {set chain 0} {$chain < 16} {incr chain} {
     set outside $core
-    if {$chain in {1 15}} {
+    if {$chain == 15} {
         set outside $bus
     }
     set_input_delay {*}$outside -max 200 [get_ports "scan_in\[$chain\]"]

@@ -40,14 +40,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at this level's registers of the
-# port's clock. The bus ports and scan chain 1 shift on hclk.
+# port's clock. The bus ports and scan chain 3 shift on hclk.
 source /opt/signoff/sdc.tcl
 set_port_budgets $budgets {
   ahb_h* hclk
   hresetn hclk
   irq_error hclk
-  {scan_in\[1\]} hclk
-  {scan_out\[1\]} hclk
+  {scan_in\[3\]} hclk
+  {scan_out\[3\]} hclk
 }
 
 # TEST INPUTS

@@ -487,10 +487,10 @@ Slot controller ``cre_slot_ctrl``
      - in
      -
      - AHB clock, bus-side reset already synchronized in the top
-   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, in, out
      -
-     - chain 0 on ``clk``, chain 1 on ``hclk``
+     - chains 0 to 2 on ``clk``, chain 3 on ``hclk``
    * - ``hdr_valid``, ``hdr_drain``, ``hdr_clear``, ``hdr_seq[5:0]``,
        ``hdr_slot[8:0]``, ``hdr_group[4:0]``, ``hdr_word[5:0]``,
        ``hdr_use[1:0]``, ``hdr_child0[5:0]``, ``hdr_child1[5:0]``
@@ -853,11 +853,9 @@ Clock, scan and power
   delays taken from their timing views.
 * Clock gates are ``ICGx*_ASAP7_75t_*`` behind ``cre_clock_gate``, with
   ``scan_en`` on their test enable.
-* Every flop but the synchronizer flops is on a scan chain, within one clock
-  domain and one level, stitched by placement: three in each lane, one for
-  ``clk`` and one for ``hclk`` in the controller, two in the top, 16 in all.
-  ``scan_in[1:0]`` feed the top, ``scan_in[3L+4:3L+2]`` lane L, and
-  ``scan_in[15:14]`` the controller; ``scan_out`` alike.
+* Every flop but the synchronizer flops is on one of the 16 scan chains at
+  the top's pins, each within one clock domain and stitched by placement, as
+  described under Scan chains below.
 * Partitions have M1 and M2 rails and M5 straps, with supply pins on M5. The
   top adds M6 and M7 straps, stopped at the monitor's keep-out, and an M8 and
   M9 mesh over it.
@@ -872,3 +870,71 @@ Clock, scan and power
   lane 2. Each bump is therefore taken as what it is, a 16 um pad that ties
   the two M9 straps of its net under it, on a 40 um grid per net.
 * SLVT is at most 25% of the cells at every level.
+
+Scan chains
+~~~~~~~~~~~
+
+A pattern shifts for as many cycles as the longest chain holds, so the chains
+are balanced across the partitions. Each lane stitches three ``clk`` chains
+and the controller three ``clk`` chains and one ``hclk`` chain, every one cut
+in equal lengths along a serpentine over the partition. The top has no chains
+of its own. Its flops are stitched after global placement between a
+partition's ``scan_out`` pin and the top's ``scan_out`` port, behind that
+partition's chain.
+
+* Lane L takes chains 3L+2 to 3L+4. The top's ``clk`` flops are cut west to
+  east into four groups of equal count, one for each lane in the lanes'
+  order. Each group is ordered along a serpentine and cut into three
+  segments, one behind each of the lane's chains, which run from the lane's
+  pin towards the scan pins on the west edge.
+* The controller's ``clk`` chains 0 to 2 are chains 0, 1 and 14, with no flop
+  of the top.
+* Chain 15 is the controller's ``hclk`` chain followed by the top's two
+  ``hclk`` flops.
+* The reset synchronizers stay off the chains. The first flop behind each
+  (``u_reset.core_first_n``, ``u_reset.bus_first_n``) takes the asynchronous
+  assertion of its reset, so no chain ends on it.
+* The longest chain, partition flops included, holds at most 1.25 times the
+  mean of the 16. The scan-shift bench checks this from the stitch records
+  before it shifts.
+
+The chains of run ``scan_balance`` after placement are below. Chain 14 is the
+longest, at 1.10 times the mean of 1,321.9 flops. In run ``eco_layout`` the
+top's own ``clk`` chain held 6,061 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Levels
+     - Flops
+   * - 0, 1
+     - ``clk``
+     - controller chains 0 and 1
+     - 1,451 each
+   * - 2, 3, 4
+     - ``clk``
+     - lane 0 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
+     - 1,392, 1,392, 1,393
+   * - 5, 6, 7
+     - ``clk``
+     - lane 1 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
+     - 1,392, 1,392, 1,393
+   * - 8, 9, 10
+     - ``clk``
+     - lane 2 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
+     - 1,392, 1,392, 1,393
+   * - 11, 12, 13
+     - ``clk``
+     - lane 3 chains 0 to 2 (887, 887, 888), then 505, 505 and 506 flops of
+       the top
+     - 1,392, 1,392, 1,394
+   * - 14
+     - ``clk``
+     - controller chain 2
+     - 1,452
+   * - 15
+     - ``hclk``
+     - controller chain 3 (85), then 2 flops of the top
+     - 87

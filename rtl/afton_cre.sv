@@ -494,6 +494,9 @@ module afton_cre
   );
 
   // SLOT CONTROLLER
+  // Its clk chains take scan ports 0, 1 and 14 and its hclk chain port 15.
+  // Placement stitches the top's own hclk flops in behind that chain, and the
+  // top's clk flops behind the lanes' chains, ahead of scan_out.
   cre_slot_ctrl u_slot_ctrl (
     .clk                (clk),
     .rst_n              (controller_reset_n),
@@ -501,8 +504,8 @@ module afton_cre
     .hresetn            (bus_reset_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
-    .scan_in            (scan_in[15:14]),
-    .scan_out           (scan_out[15:14]),
+    .scan_in            ({scan_in[15:14], scan_in[1:0]}),
+    .scan_out           ({scan_out[15:14], scan_out[1:0]}),
     .hdr_valid          (hdr_valid),
     .hdr_drain          (hdr_drain),
     .hdr_clear          (hdr_clear),
@@ -581,10 +584,6 @@ module afton_cre
     .result_poison   (result_poison),
     .result_overflow (result_overflow)
   );
-
-  // SCAN
-  // The top's two chains are stitched after synthesis.
-  assign scan_out[1:0] = 2'b00;
 
   // CHECKS
   // Flops start at any value, and the reset registers ahead of this block

@@ -8,8 +8,8 @@ module cre_slot_ctrl
   input  logic                      hresetn,
   input  logic                      scan_en,
   input  logic                      test_mode,
-  input  logic [1:0]                scan_in,
-  output logic [1:0]                scan_out,
+  input  logic [3:0]                scan_in,           // chains 0 to 2 on clk, 3 on hclk
+  output logic [3:0]                scan_out,
 
   // ISSUED OPERATION
   input  logic                      hdr_valid,

@@ -117,7 +117,7 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched into a clk and an hclk chain after global placement"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after global placement, its clk flops behind the lanes' chains and its hclk flops behind the controller's hclk chain"
 
 # POWER
 # The feed points stand for the die's bumps. Each bump is a 16 um pad on a

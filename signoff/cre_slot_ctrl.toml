@@ -66,7 +66,7 @@ reason = "read data and error stay still while the acknowledge is high, and the 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into a clk and an hclk chain after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched into three clk chains and an hclk chain after global placement"
 
 [[allow]]
 what = "unread_input"

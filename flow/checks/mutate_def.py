@@ -44,12 +44,24 @@ def memory_turned_out(text):
 
 
 def chain_cut(text):
-    """Takes the scan input of the first stitched flop off its net."""
+    """Takes the scan input of the first flop of chain 0 off its net, found from
+    scan_in[0] through the port buffer and any buffers after it."""
     nets = text.index("\nNETS ")
-    match = re.search(r"\(\s*\S+\s+SI\s*\)", text[nets:])
-    if not match:
-        return text
-    return text[:nets + match.start()] + text[nets + match.end():]
+    statements = list(re.finditer(r"^\s*-\s+\S+((?:\s+\(\s*\S+\s+\S+\s*\))+)[^;]*;", text[nets:], re.M))
+    terms = [re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.group(1)) for statement in statements]
+    current = next((i for i, found in enumerate(terms) if ("PIN", "scan_in[0]") in found), None)
+    for _ in range(16):
+        if current is None:
+            return text
+        cut = re.search(r"\(\s*\S+\s+SI\s*\)", statements[current].group(0))
+        if cut:
+            start = nets + statements[current].start() + cut.start()
+            return text[:start] + text[start + cut.end() - cut.start():]
+        loads = [instance for instance, pin in terms[current] if instance != "PIN" and pin == "A"]
+        if len(loads) != 1:
+            return text
+        current = next((i for i, found in enumerate(terms) if (loads[0], "Y") in found), None)
+    return text
 
 
 FAULTS = {

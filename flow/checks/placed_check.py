@@ -9,6 +9,10 @@ from pathlib import Path
 # TARGETS
 # Utilization counts cells, taps and macros over the core, as the sign-off
 # placement figure does. Sides are matched by the first pattern that fits.
+# Each chain names the clock of its own flops, or '-' where it holds a
+# partition's chain alone. A top chain passes the partition chain given
+# (instance and chain) before its own flops, and ends on none of the first
+# stages behind the reset synchronizers.
 LEVELS = {
     "lane": {
         "utilization_pct": 52.0,
@@ -18,14 +22,17 @@ LEVELS = {
     },
     "ctrl": {
         "utilization_pct": 54.0,
-        "chains": ["clk", "hclk"],
+        "chains": ["clk", "clk", "clk", "hclk"],
         "sides": [("hdr_*", "south"), ("ctl_*", "south"), ("sts_*", "south"), ("clk", "south"),
                   ("out_*", "north"), ("credit_*", "north"),
                   ("ahb_*", "east"), ("hclk", "east"), ("hresetn", "east"), ("irq_error", "east")],
     },
     "top": {
         "utilization_pct": None,
-        "chains": ["clk", "hclk"],
+        "chains": ["-", "-"] + ["clk"] * 12 + ["-", "hclk"],
+        "chain_partitions": {0: ("u_slot_ctrl", 0), 1: ("u_slot_ctrl", 1), 14: ("u_slot_ctrl", 2), 15: ("u_slot_ctrl", 3),
+                             **{3 * lane + 2 + bit: (f"u_lane{lane}", bit) for lane in range(4) for bit in range(3)}},
+        "first_stages": ["u_reset.*_first_n*"],
         "sides": [("contrib*", "south"), ("clk", "south"), ("rst_n", "south"),
                   ("result*", "north"),
                   ("ahb_*", "east"), ("hclk", "east"), ("hresetn", "east"), ("irq_error", "east"),
@@ -460,9 +467,9 @@ def trace_source(net, layout, lef, connectivity, through_gates):
 
 
 def follow(net, layout, lef, connectivity):
-    """Scan inputs and ports reached from a net through buffers and inverters of any name."""
+    """Scan inputs, partition pins and ports reached from a net through buffers and inverters of any name."""
     drivers, loads, pin_net = connectivity
-    scan_inputs, ports = [], []
+    scan_inputs, partition_pins, ports = [], [], []
     pending, seen = [net], set()
     while pending:
         current = pending.pop()
@@ -476,11 +483,13 @@ def follow(net, layout, lef, connectivity):
             master = layout["components"][instance]["master"]
             if master.startswith("SDF") and pin == "SI":
                 scan_inputs.append(instance)
+            elif lef.get(master, {}).get("class") == "BLOCK" and pin.startswith("scan_in"):
+                partition_pins.append((instance, pin))
             elif len(signal_inputs(instance, layout, lef)) == 1:
                 outputs = [p for p, spec in lef[master]["pins"].items() if spec["direction"] == "OUTPUT"]
                 if len(outputs) == 1 and (instance, outputs[0]) in pin_net:
                     pending.append(pin_net[(instance, outputs[0])])
-    return scan_inputs, ports
+    return scan_inputs, partition_pins, ports
 
 
 def check_scan(report, layout, lef, target, settings):
@@ -500,18 +509,30 @@ def check_scan(report, layout, lef, target, settings):
                  f"{len(unexpected)} flops left off the chains, such as {unexpected[:3]}" if unexpected
                  else f"{len(scan_flops)} scan flops, {len(plain_flops)} synchronizer flops kept off")
 
+    partitions = target.get("chain_partitions", {})
+    first_stages = target.get("first_stages", [])
     on_chain = set()
     for index, clock in enumerate(expected):
         port = f"scan_in[{index}]"
         net = layout["pins"].get(port, {}).get("net")
         chain = []
+        passed = None
         ended = False
         fault = None
         while net is not None and len(chain) <= len(scan_flops):
-            scan_inputs, ports = follow(net, layout, lef, connectivity)
-            if len(scan_inputs) > 1:
-                fault = f"a net feeds {len(scan_inputs)} scan inputs after {len(chain)} flops"
+            scan_inputs, partition_pins, ports = follow(net, layout, lef, connectivity)
+            if len(scan_inputs) + len(partition_pins) > 1:
+                fault = f"a net feeds {len(scan_inputs) + len(partition_pins)} scan inputs after {len(chain)} flops"
                 break
+            if partition_pins:
+                instance, pin = partition_pins[0]
+                wanted = partitions.get(index)
+                if passed or chain or wanted is None or pin != f"scan_in[{wanted[1]}]" or instance != wanted[0]:
+                    fault = f"enters {instance} at {pin} after {len(chain)} flops"
+                    break
+                passed = wanted
+                net = pin_net.get((instance, f"scan_out[{wanted[1]}]"))
+                continue
             if not scan_inputs:
                 ended = f"scan_out[{index}]" in ports
                 if not ended:
@@ -523,12 +544,18 @@ def check_scan(report, layout, lef, target, settings):
                 break
             chain.append(flop)
             net = pin_net.get((flop, "QN"))
+        if ended and partitions.get(index) != passed:
+            ended, fault = False, f"passes {passed or 'no partition'}, the plan asks for {partitions.get(index)}"
+        if ended and chain and any(fnmatch.fnmatchcase(chain[-1], pattern) for pattern in first_stages):
+            ended, fault = False, f"ends on {chain[-1]}, the first stage behind a reset synchronizer"
         if not ended:
             report.check(False, f"chain {index}", fault or "no scan_in net")
             continue
         domains = {trace_source(pin_net.get((flop, "CLK")), layout, lef, connectivity, True) for flop in chain}
-        report.check(bool(chain) and domains == {clock}, f"chain {index}",
-                     f"{len(chain)} flops on {sorted(str(d) for d in domains)}, expected {clock}")
+        own = domains == {clock} if clock != "-" else not chain
+        route = f"{passed[0]} chain {passed[1]}, then " if passed else ""
+        report.check(own and (bool(chain) or passed is not None), f"chain {index}",
+                     f"{route}{len(chain)} flops on {sorted(str(d) for d in domains)}, expected {clock}")
         on_chain.update(chain)
     orphans = sorted(scan_flops - on_chain)
     report.check(not orphans, "scan flops stitched", f"{len(orphans)} on no chain, such as {orphans[:3]}" if orphans else "every scan flop on a chain")

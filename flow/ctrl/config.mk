@@ -16,7 +16,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # SCAN
-# Chain 0 shifts on clk and chain 1 on hclk. The bridge and interrupt
+# Chains 0 to 2 shift on clk and chain 3 on hclk. The bridge and interrupt
 # synchronizers stay off the chains.
-export SCAN_CHAINS = clk hclk
+export SCAN_CHAINS = clk clk clk hclk
 export SCAN_EXCLUDE = *sync*.stage_*

@@ -1,7 +1,10 @@
 # SCAN CHAIN STITCH
-# SCAN_CHAINS names the clock port of each chain, in the order of the scan_in
-# and scan_out bits. The scan flops of one clock are laid out along a
-# serpentine over the die and cut into that clock's chains in equal lengths.
+# SCAN_CHAINS names the clock of each chain's own flops, in the order of the
+# scan_in and scan_out bits, or '-' for a chain that holds a partition's chain
+# alone. The scan flops of one clock are laid out along a serpentine over the
+# die and cut into that clock's chains in equal lengths. Where the netlist
+# joins a partition's scan_out pin to a scan_out port, the chain's own flops
+# go between them, after the partition's chain.
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
@@ -79,7 +82,9 @@ proc distance {first second} {
 set chain_clocks $::env(SCAN_CHAINS)
 set flops_by_clock [dict create]
 foreach clock [lsort -unique $chain_clocks] {
-  dict set flops_by_clock $clock {}
+  if {$clock != "-"} {
+    dict set flops_by_clock $clock {}
+  }
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -103,9 +108,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PARTITION CHAINS
+# A partition's chain N ends at its scan_out[N] pin. Its clock and length come
+# from the partition's own record (SCAN_PARTITION_RECORDS, master=file), and a
+# chain that follows it takes flops of that clock only.
+set partition_records [dict create]
+if {[info exists ::env(SCAN_PARTITION_RECORDS)]} {
+  foreach entry $::env(SCAN_PARTITION_RECORDS) {
+    lassign [split $entry =] master path
+    if {![file readable $path]} {
+      utl::error FLW 826 "The scan record $path of $master cannot be read."
+    }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
+        dict set partition_records $master $index [list $clock $count]
+      }
+    }
+    close $file
+  }
+}
+
+set following [dict create]
+set index 0
+foreach clock $chain_clocks {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set output ""
+  if {$port != "NULL" && [$port getNet] != "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] == "BLOCK"} {
+        set output $iterm
+      }
+    }
+  }
+  if {$output == ""} {
+    if {$clock == "-"} {
+      utl::error FLW 827 "Chain $index has no flops of its own and follows no partition."
+    }
+    incr index
+    continue
+  }
+  set master [[[$output getInst] getMaster] getName]
+  set pin [[$output getMTerm] getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $pin -> inner] || ![dict exists $partition_records $master $inner]} {
+    utl::error FLW 828 "Chain $index follows [[$output getInst] getName]/$pin, which no record of $master names."
+  }
+  lassign [dict get $partition_records $master $inner] inner_clock inner_count
+  if {$clock != "-" && $clock != $inner_clock} {
+    utl::error FLW 829 "Chain $index takes $clock flops after a $inner_clock chain of [[$output getInst] getName]."
+  }
+  dict set following $index [list $output $inner_clock $inner_count $inner]
+  incr index
+}
+
+# GROUPS
+# Chains that follow partitions share their clock's flops by placement: the
+# flops are taken west to east, one group for each partition in the
+# partitions' x order, in proportion to the chains that follow it.
+set groups {}
+dict for {clock flops} $flops_by_clock {
+  set indexes [lsearch -all -exact $chain_clocks $clock]
+  set plain {}
+  set by_partition [dict create]
+  foreach index $indexes {
+    if {[dict exists $following $index]} {
+      dict lappend by_partition [[[lindex [dict get $following $index] 0] getInst] getName] $index
+    } else {
+      lappend plain $index
+    }
+  }
+  if {[llength $plain] && [dict size $by_partition]} {
+    utl::error FLW 830 "Clock $clock has chains after partitions and chains of its own."
+  }
+  if {[llength $plain]} {
+    lappend groups [list $clock $plain $flops]
+    continue
+  }
+
+  set partitions {}
+  dict for {name members} $by_partition {
+    lappend partitions [list [lindex [center [$block findInst $name]] 0] $members]
+  }
+  set by_x {}
+  foreach flop $flops {
+    lappend by_x [list [lindex [center $flop] 0] $flop]
+  }
+  set by_x [lsort -index 0 -integer $by_x]
+  set total [llength $by_x]
+  set start 0
+  set taken 0
+  foreach partition [lsort -index 0 -integer $partitions] {
+    set members [lindex $partition 1]
+    incr taken [llength $members]
+    set stop [expr {($total * $taken) / [llength $indexes]}]
+    set group {}
+    foreach entry [lrange $by_x $start [expr {$stop - 1}]] {
+      lappend group [lindex $entry 1]
+    }
+    set start $stop
+    lappend groups [list $clock $members $group]
+  }
+}
+
 # ORDER
 # Bands across the die, taken west to east and east to west in turn. A falling
 # edge flop must shift before the rising edge flops of its chain, so those lead.
+# A chain after a partition runs from the partition's pin towards its
+# scan_out port. The flops behind the reset synchronizers (SCAN_FIRST_STAGES)
+# take an asynchronous assertion, so none of them ends a chain.
 set band [expr {5 * [$block getDbUnitsPerMicron]}]
 proc serpentine_key {inst band} {
   lassign [center $inst] x y
@@ -116,8 +226,22 @@ proc serpentine_key {inst band} {
   return [list $row $x]
 }
 
+set first_stages {}
+if {[info exists ::env(SCAN_FIRST_STAGES)]} {
+  set first_stages $::env(SCAN_FIRST_STAGES)
+}
+proc first_stage {flop patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chains {}
-dict for {clock flops} $flops_by_clock {
+foreach group $groups {
+  lassign $group clock indexes flops
   set keyed {}
   foreach flop $flops {
     set edge [expr {[string match SDFL* [[$flop getMaster] getName]] ? 0 : 1}]
@@ -127,7 +251,6 @@ dict for {clock flops} $flops_by_clock {
   foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]] {
     lappend ordered [lindex $entry 3]
   }
-  set indexes [lsearch -all -exact $chain_clocks $clock]
   set count [llength $indexes]
   set total [llength $ordered]
   if {$total < $count} {
@@ -140,18 +263,39 @@ dict for {clock flops} $flops_by_clock {
     set stop [expr {($total * $part) / $count}]
     set segment [lrange $ordered $start [expr {$stop - 1}]]
     set start $stop
-    set entry [port_center "scan_in\[$index\]"]
+    set first [center [lindex $segment 0]]
+    set last [center [lindex $segment end]]
     set leads_with_negative [string match SDFL* [[[lindex $segment 0] getMaster] getName]]
-    if {!$leads_with_negative && [distance [center [lindex $segment end]] $entry] < [distance [center [lindex $segment 0]] $entry]} {
+    if {[dict exists $following $index]} {
+      set pin_box [[lindex [dict get $following $index] 0] getBBox]
+      set entry [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set exit [port_center "scan_out\[$index\]"]
+      set reversed [expr {[distance $entry $last] + [distance $first $exit] < [distance $entry $first] + [distance $last $exit]}]
+    } else {
+      set entry [port_center "scan_in\[$index\]"]
+      set reversed [expr {[distance $last $entry] < [distance $first $entry]}]
+    }
+    if {$reversed && !$leads_with_negative} {
       set segment [lreverse $segment]
+    }
+    if {[first_stage [lindex $segment end] $first_stages]} {
+      if {[llength $segment] < 2 || [first_stage [lindex $segment end-1] $first_stages]} {
+        utl::error FLW 831 "Chain $index can only end on the first stage [[lindex $segment end] getName]."
+      }
+      set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
     }
     lappend chains [list $index $clock $segment]
   }
 }
+dict for {index entry} $following {
+  if {[lindex $chain_clocks $index] == "-"} {
+    lappend chains [list $index [lindex $entry 1] {}]
+  }
+}
 
 # CONNECT
-# The RTL ties each scan_out; the tie and its buffers go once the port is
-# moved to the last flop.
+# The RTL ties each scan_out, or joins it to a partition's pin; the tie and
+# its buffers go once the port is moved to the last flop.
 proc output_net {flop} {
   set pin [$flop findITerm QN]
   set net [$pin getNet]
@@ -200,7 +344,14 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# RECORDS
+# scan_chains.txt lists each chain's own flops in shift order, and the partition
+# pin that it follows. scan_table.txt gives the whole length of every chain.
+set design [$block getName]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set table [open $::env(RESULTS_DIR)/scan_table.txt w]
+puts $table [format "%5s  %-5s  %-32s  %5s" chain clock levels flops]
+set lengths {}
 foreach chain [lsort -index 0 -integer $chains] {
   lassign $chain index clock segment
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -208,26 +359,50 @@ foreach chain [lsort -index 0 -integer $chains] {
   if {$scan_in == "NULL" || $scan_out == "NULL"} {
     utl::error FLW 824 "Chain $index has no scan_in or scan_out port."
   }
-  set net [$scan_in getNet]
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $net
+  set after ""
+  set levels {}
+  set length [llength $segment]
+  if {[dict exists $following $index]} {
+    lassign [dict get $following $index] output inner_clock inner_count inner
+    set net [$output getNet]
+    set after " after [[$output getInst] getName] [[$output getMTerm] getName]"
+    lappend levels "[[$output getInst] getName] $inner_count"
+    incr length $inner_count
+  } else {
+    set net [$scan_in getNet]
+    if {$net == "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $net
+    }
   }
-  foreach flop $segment {
-    [$flop findITerm SI] connect $net
-    set net [output_net $flop]
-  }
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
-  if {$tied != "NULL"} {
-    remove_dead_drivers $tied
+  if {[llength $segment]} {
+    foreach flop $segment {
+      [$flop findITerm SI] connect $net
+      set net [output_net $flop]
+    }
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied != "NULL"} {
+      remove_dead_drivers $tied
+    }
+    # A partition's net keeps the name of the port it reached in the RTL.
+    if {[dict exists $following $index]} {
+      [$output getNet] rename "[[$output getInst] getName]_scan_out_$inner"
+    }
+    lappend levels "$design [llength $segment]"
   }
 
-  puts $record "chain $index $clock [llength $segment]"
+  puts $record "chain $index $clock [llength $segment]$after"
   foreach flop $segment {
     puts $record "  [$flop getName]"
   }
-  utl::info FLW 825 [format "Scan chain %d on %s: %d flops, %s to %s" $index $clock [llength $segment] [[lindex $segment 0] getName] [[lindex $segment end] getName]]
+  puts $table [format "%5d  %-5s  %-32s  %5d" $index $clock [join $levels " + "] $length]
+  lappend lengths $length
+  utl::info FLW 825 [format "Scan chain %d on %s: %d flops%s" $index $clock $length $after]
 }
+set longest [tcl::mathfunc::max {*}$lengths]
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+puts $table [format "longest %d flops, mean %.1f, %.2f times the mean" $longest $mean [expr {$longest / $mean}]]
 close $record
+close $table

@@ -39,10 +39,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-# The top's own flops take scan_in[1:0]: chain 0 on clk and chain 1 on hclk.
-# The reset synchronizers stay off the chains.
-export SCAN_CHAINS = clk hclk
+# The top's clk flops follow the lanes' chains on ports 2 to 13, each lane's
+# share taken from the flops nearest it, and its hclk flops follow the
+# controller's hclk chain on port 15. Ports 0, 1 and 14 carry the
+# controller's clk chains alone. The reset synchronizers stay off the chains,
+# and the first flop behind each ends none.
+export SCAN_CHAINS = - - clk clk clk clk clk clk clk clk clk clk clk clk - hclk
 export SCAN_EXCLUDE = *sync*.stage_*
+export SCAN_FIRST_STAGES = u_reset.*_first_n*
+# The partitions' own stitch records, beside this level's in the layout
+# folder, give the clock and length of each chain in front.
+export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane/base/scan_chains.txt \
+  cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
 
 # CLOCK TREE
 # Every scan hop and contribution input needs hold buffers under a latency of

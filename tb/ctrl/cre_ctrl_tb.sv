@@ -108,7 +108,7 @@ module cre_ctrl_tb;
   logic                      ahb_hreadyout;
   logic                      ahb_hresp;
   logic                      irq_error;
-  logic [1:0]                scan_out;
+  logic [3:0]                scan_out;
 
   cre_slot_ctrl dut (
     .clk                (clk),
@@ -117,7 +117,7 @@ module cre_ctrl_tb;
     .hresetn            (hresetn),
     .scan_en            (1'b0),
     .test_mode          (1'b0),
-    .scan_in            (2'b00),
+    .scan_in            (4'b0000),
     .scan_out           (scan_out),
     .hdr_valid          (hdr_valid),
     .hdr_drain          (hdr_drain),
