@@ -43,17 +43,22 @@ SCAN_LEFS = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_
 SCAN_MEMORIES = $(addprefix $(PROJECT_DIR)/tb/models/,fakeram_256x128.v fakeram7_256x32.v fakeregfile_64x64.v fakeram_256x64.v)
 scan_netlist = $(SCAN_DIR)/netlists/$(1)_$(SCAN_STAGE).v
 
-# Chains of each run as level:first scan port, in the order of the plan.
-lane_SCAN_PARTS = lane:0
-ctrl_SCAN_PARTS = ctrl:0
-top_SCAN_PARTS = top:0 lane:2 lane:5 lane:8 lane:11 ctrl:14
+# Each run flushes one level's chains from its pins. The top's chains start
+# with the partition chains that its record names, so the partitions' records
+# and netlists come along. The top's longest chain, partition flops included,
+# may hold at most 1.25 times the mean of its 16 chains.
+top_SCAN_PARTITIONS = lane ctrl
+top_SCAN_BALANCE = 1.25
 lane_SCAN_DEFINES = +define+SCAN_DESIGN=cre_lane
 ctrl_SCAN_DEFINES = +define+SCAN_DESIGN=cre_slot_ctrl +define+SCAN_HCLK
 top_SCAN_DEFINES = +define+SCAN_DESIGN=afton_cre +define+SCAN_HCLK
 
-scan_part_level = $(word 1,$(subst :, ,$(1)))
-scan_part_port = $(word 2,$(subst :, ,$(1)))
-scan_levels = $(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part))))
+scan_levels = $(1) $($(1)_SCAN_PARTITIONS)
+# $(1) is the level, $(2) the bench's chain file and $(3) the level's record.
+scan_chain_table = $(PYTHON) $(PROJECT_DIR)/tests/scan/scan_chains.py -o $(2) --level $(3) $(call scan_netlist,$(1)) 0 \
+  $(foreach level,$($(1)_SCAN_PARTITIONS),--partition $($(level)_DESIGN) $(call pnr_results,$(level))/scan_chains.txt \
+    $(call scan_netlist,$(level))) \
+  $(if $($(1)_SCAN_BALANCE),--balance $($(1)_SCAN_BALANCE))
 
 $(SCAN_DIR)/cells.v: $(PROJECT_DIR)/tests/scan/cell_models.py
 	mkdir -p $(@D)
@@ -72,9 +77,7 @@ define scan_level
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(SCAN_DIR)/cells.v $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level)))
 	mkdir -p $(SCAN_DIR)/$(1)
-	$(PYTHON) $(PROJECT_DIR)/tests/scan/scan_chains.py -o $(SCAN_DIR)/$(1)/chains.svh \
-	  $(foreach part,$($(1)_SCAN_PARTS),--level $(call pnr_results,$(call scan_part_level,$(part)))/scan_chains.txt \
-	    $(call scan_netlist,$(call scan_part_level,$(part))) $(call scan_part_port,$(part)))
+	$(call scan_chain_table,$(1),$(SCAN_DIR)/$(1)/chains.svh,$(call pnr_results,$(1))/scan_chains.txt)
 	$(SIM_RUN) -nospecify --top scan_shift_tb +incdir+$(SCAN_DIR)/$(1) $($(1)_SCAN_DEFINES) $(SCAN_DIR)/cells.v \
 	  $(SCAN_MEMORIES) $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level))) \
 	  $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
@@ -86,12 +89,21 @@ $(foreach level,lane ctrl top,$(eval $(call scan_level,$(level))))
 
 # FAULTS
 # The lane's shift must fail once the scan input of one flop is tied low in a
-# copy of its netlist.
+# copy of its netlist. The top's chain table must fail on the balance once a
+# copy of its record puts the top's flops of chains 3 and 4 on chain 2.
 SCAN_FAULT_DIR = $(SCAN_DIR)/fault
 
 .PHONY: scan-shift-faults
-scan-shift-faults: scan-shift-lane
+scan-shift-faults: scan-shift-lane $(foreach level,$(call scan_levels,top),$(call scan_netlist,$(level)))
 	mkdir -p $(SCAN_FAULT_DIR)
+	moved=$$(awk '$$1 == "chain" { inside = ($$2 == 3 || $$2 == 4); next } inside' $(call pnr_results,top)/scan_chains.txt | wc -l); \
+	awk -v moved=$$moved '$$1 == "chain" && $$2 == 2 { $$4 += moved } \
+	  $$1 == "chain" && ($$2 == 3 || $$2 == 4) { $$4 = 0; held = held $$0 "\n"; next } { print } END { printf "%s", held }' \
+	  $(call pnr_results,top)/scan_chains.txt > $(SCAN_FAULT_DIR)/top_merged.txt
+	! $(call scan_chain_table,top,$(SCAN_FAULT_DIR)/top_merged.svh,$(SCAN_FAULT_DIR)/top_merged.txt) \
+	  > $(SCAN_FAULT_DIR)/top_merged.log 2>&1
+	cat $(SCAN_FAULT_DIR)/top_merged.log
+	grep -q '^chain balance:' $(SCAN_FAULT_DIR)/top_merged.log
 	awk '/\.SI\(/ && !cut { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } 1' $(call scan_netlist,lane) \
 	  > $(SCAN_FAULT_DIR)/lane_cut.v
 	! cmp -s $(call scan_netlist,lane) $(SCAN_FAULT_DIR)/lane_cut.v
