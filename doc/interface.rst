@@ -141,7 +141,7 @@ Ports
      - 16, 16
      - clk, hclk
      - west
-     - scan chains
+     - scan chains; chain 15 shifts on ``hclk``, the others on ``clk``
 
 Contribution streams
 --------------------

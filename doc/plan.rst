@@ -641,12 +641,13 @@ and overran 59 port bits in run ``eco_layout``.
      - 773
      - input and output 1,700
    * - partition ``scan_in``, ``scan_out``
-     - top pins
+     - top pins, or the lane's ``scan_out`` into the first flop of the top's
+       segment behind it
      - chain ends
      - 200
      - 300 in, 360 out
      - 362, 302
-     - input 500, output 560
+     - input 500, output 560 (lane), 500 (controller)
 
 Clocks, modes and resets
 ------------------------
@@ -891,9 +892,13 @@ partition's chain.
   of the top.
 * Chain 15 is the controller's ``hclk`` chain followed by the top's two
   ``hclk`` flops.
-* The reset synchronizers stay off the chains. The first flop behind each
-  (``u_reset.core_first_n``, ``u_reset.bus_first_n``) takes the asynchronous
-  assertion of its reset, so no chain ends on it.
+* The reset synchronizers stay off the chains. The first plain flop behind
+  each (``u_reset.core_first_n``, ``u_reset.bus_first_n``) samples the
+  synchronizer's output one flop after the asynchronous crossing, so no chain
+  ends on it, and every scan output stays two flops away from a crossing.
+* Every scan flop is rising edge. The stitch stops if a falling edge flop
+  would follow a partition's chain, since it would take two bits in one
+  shift cycle.
 * The longest chain, partition flops included, holds at most 1.25 times the
   mean of the 16. The scan-shift bench checks this from the stitch records
   before it shifts.

@@ -273,6 +273,7 @@ check-placed-faults: $(placed_layouts)
 	$(call placed_fault,lane,pin-side,pin sides)
 	$(call placed_fault,lane,memory-edge,memory pin edges)
 	$(call placed_fault,ctrl,chain-cut,chain 0)
+	$(call placed_fault,top,partition-swap,chain 2)
 
 # CELL COUNTS
 # Placed cells of each routed level, without fill, taps and decaps, and the

@@ -64,11 +64,21 @@ def chain_cut(text):
     return text
 
 
+def partitions_swapped(text):
+    """Swaps the nets into scan_in[0] of the first two lanes, so that top chain
+    2 enters the wrong lane."""
+    first, second = "( u_lane0 scan_in[0] )", "( u_lane1 scan_in[0] )"
+    if first not in text or second not in text:
+        return text
+    return text.replace(first, "\0").replace(second, first).replace("\0", second)
+
+
 FAULTS = {
     "keepout-cell": cell_into_keepout,
     "pin-side": pin_to_south,
     "memory-edge": memory_turned_out,
     "chain-cut": chain_cut,
+    "partition-swap": partitions_swapped,
 }
 
 

@@ -284,6 +284,15 @@ foreach group $groups {
       }
       set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
     }
+    # A partition's chain ends on rising edge flops, so a falling edge flop
+    # behind it would take two bits in one shift cycle.
+    if {[dict exists $following $index]} {
+      foreach flop $segment {
+        if {[string match SDFL* [[$flop getMaster] getName]]} {
+          utl::error FLW 832 "Chain $index puts the falling edge flop [$flop getName] after a partition's chain."
+        }
+      }
+    }
     lappend chains [list $index $clock $segment]
   }
 }
