@@ -272,3 +272,74 @@ architecture. The runs that followed found L5 to L8.
      - A sizing ECO on the routed block of every level, timed from the
        router's extraction with a 10 ps margin.
      - sign-off ``slack`` at the top
+
+The scan plan changed after the RTL freeze, to balance the chains. One
+reviewer, given only the specification and the change, read it. The first
+row is the change, and the others are the review's findings with what
+followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The top's own ``clk`` flops (6,061) made one chain and the
+       controller's (4,270) another, against about 890 in each lane chain,
+       so every pattern shifted about four times longer than 16 balanced
+       chains need.
+     - medium (test time)
+     - The top's ``clk`` flops follow the twelve lane chains in segments
+       taken by placement, the controller has three ``clk`` chains and one
+       ``hclk`` chain (scan ports 3:0), and chain 15 alone shifts on
+       ``hclk``. The longest chain may hold 1.25 times the mean.
+     - ``make scan-shift`` (balance rule and shift of all 16 chains),
+       ``make check-placed``
+   * - C2
+     - Hold on the hop from a partition's ``scan_out`` into the top's first
+       segment flop crosses two clock trees with no common path.
+     - high
+     - Partition scan ports carry hold budgets (``-min 0``), which the top's
+       layout meets through the budgeted views and flat timing judges in
+       mode ``shift`` at both corners.
+     - ``make flat-timing``
+   * - C3
+     - A falling edge flop behind a partition's rising edge chain would take
+       two bits in one shift cycle, and no check would see it.
+     - medium
+     - The stitch stops on such a flop. The design has no falling edge scan
+       flop today.
+     - the stitch at placement
+   * - C4
+     - The stitch finds a partition's chain from the netlist. If it did not,
+       a chain would silently take top flops alone.
+     - medium
+     - The placed-design check follows each top chain through the
+       partition chain that the plan puts in front, and fails otherwise.
+     - ``make check-placed``; fault ``partition-swap`` in
+       ``make check-placed-faults``
+   * - C5
+     - The stitch and the shift bench read the partitions' chain records,
+       which could be stale.
+     - low
+     - The records are written by the partitions' placement, which the
+       top's layout depends on through the partitions' views.
+     - ``make scan-shift`` on the closing build
+   * - C6
+     - The plan's budget row and the interface still described the old
+       chains.
+     - low
+     - Both updated. The controller's scan budgets cover its four bits.
+     - reading of the plan and interface
+   * - C7
+     - The reason for keeping chains off the first flop behind a reset
+       synchronizer was given wrongly.
+     - low
+     - The plan gives the reason: that flop samples the synchronizer's
+       output, so a scan output there would sit one flop from an
+       asynchronous crossing.
+     - ``make check-placed`` (chain ends)
