@@ -819,13 +819,25 @@ channel between the keep-out and lane 1 is 11.4 um.
 * A lane holds 4,682 um2 of macros and about 3,400 um2 of cells at 52%
   utilization, about 15,500 um2, so we plan 86 x 180 um. The two data banks
   face the central logic column across its width, with each residue SRAM
-  on its data bank. The five retain register files stand in one row under
-  the north edge, the halves of ``A`` on the residue SRAMs and the halves of
-  ``B`` facing them, with the header file in the middle. The logic does not
-  reach the north of the lane, so a file in the column left channels of 26 um
-  that held too little logic, while the row's channels are about 9 um. Every
-  macro's pin edge faces the logic. Channels are at most 12 um unless they
-  hold logic.
+  on its data bank. The five retain register files stand under the north
+  edge, the halves of ``A`` on the residue SRAMs and the halves of ``B``
+  facing them, with the header file in the middle. The logic does not reach
+  the north of the lane, so a file in the column left channels of 26 um that
+  held too little logic. Every macro's pin edge faces the logic. Channels are
+  at most 12 um unless they hold logic.
+* In a row with four equal channels of about 9 um, the lane's global route
+  overflowed on 93 edges (103 tracks) at the south ends of the two operand
+  channels, where two pin edges send every net through one mouth. The
+  operand channels are now 11.9 um and the channel behind the header, which
+  faces no pins, 1.3 um. The ``B`` files stand 7 um higher than the others,
+  so the read data of the ``A`` files and the header leaves under them, and
+  soft blockages keep logic off the data pin stretch of each channel. The
+  global route then ends with no overflow.
+* The controller's global route overflowed on 14 edges, scattered, where
+  the placer had packed its cells and the hold buffers added after
+  placement into about three quarters of the rows. Its placement density
+  now follows what the cells need, and both partitions' placers aim their
+  routing estimate at 90% of capacity.
 * The controller holds 1,404 um2 of macros at 54%, about 7,600 um2.
 * A south band about 17 um high holds the pin registers, skid buffers and
   distribution registers. Each lane's slice of both streams has its pins

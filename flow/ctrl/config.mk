@@ -15,6 +15,15 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/partition_grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# PLACEMENT
+# At the flow's density of 0.6 the cells filled about three quarters of the
+# free rows, and the 2,061 hold buffers added after placement raised the
+# fullest bins to 90% and more, where the global route overflowed. The
+# density sits a tenth of the free room above what the cells need, about
+# 0.52, and the routing estimate aims at 90% of capacity, as in the lane.
+export PLACE_DENSITY_LB_ADDON = 0.1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 # SCAN
 # Chains 0 to 2 shift on clk and chain 3 on hclk. The bridge and interrupt
 # synchronizers stay off the chains.

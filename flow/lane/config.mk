@@ -16,5 +16,11 @@ export PDN_TCL = $(LAYOUT_SCRIPTS)/partition_grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# PLACEMENT
+# The routing estimate of global placement left its busiest bins at 104% to
+# 106% of capacity, and the global route overflowed there. Placement aims at
+# 90% instead.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 # SCAN
 export SCAN_CHAINS = clk clk clk

@@ -31,30 +31,50 @@ place_fixed $east_residue [expr {$core_urx - $residue_width}] $residue_y R0
 
 # RETAIN REGISTER FILES
 # In name order the files hold the low and high halves of A, then of B, then
-# the header. All five stand in one row under the north edge. The two halves
-# of A stand on the residue SRAMs against the outer edges, and the two halves
-# of B face them, so each half of the logic has both of its operand files on
-# one channel above it. The header stands in the middle. The channels of the
-# row are about 9 um, within the 12 um that a channel without logic may have,
-# since the logic does not fill the north of the lane. No macro stands in the
-# logic column, so the bank data crosses between the halves at any height,
-# and the drained word passes over the row on M5 to the res_ pins.
+# the header. The two halves of A stand on the residue SRAMs against the outer
+# edges, and the two halves of B face them, so each half of the logic has both
+# of its operand files on one channel above it. The header stands in the
+# middle. No macro stands in the logic column, so the bank data crosses
+# between the halves at any height, and the drained word passes over the row
+# on M5 to the res_ pins.
 set retain_files [instances_of fakeregfile_64x64]
 expect_count $retain_files 5 "retain register files"
 lassign $retain_files low_a high_a low_b high_b header
-lassign [master_size $low_a] file_width
+lassign [master_size $low_a] file_width file_height
 set file_y [expr {$residue_y + $residue_height + $stack_gap}]
 place_fixed $low_a $core_llx $file_y MY
 place_fixed $high_a [expr {$core_urx - $file_width}] $file_y R0
 
-# Inner files, four equal channels
+# Channels and heights
+# Every net of a file leaves its channel at the south end. With four equal
+# channels of 9 um the global route overflowed at the south ends of the two
+# operand channels, which two pin edges face, so these take the width of the
+# channel behind the header, which faces none. The B files stand 7 um higher,
+# so the read data at the foot of the A files and of the header leaves under
+# them, and the strip of 2 um above them keeps the north band joined. The
+# operand channels stay under the 12 um that a channel without logic may have.
+set operand_channel 11.88
+set quiet_channel 1.296
+set north_gap 2.0
 set row_west [microns [[$low_a getBBox] xMax]]
 set row_east [microns [[$high_a getBBox] xMin]]
-set channel [expr {($row_east - $row_west - 3 * $file_width) / 4.0}]
-set file_x [expr {$row_west + $channel}]
-foreach retain_file [list $low_b $header $high_b] orient {R0 R0 MY} {
-  place_fixed $retain_file $file_x $file_y $orient
-  set file_x [expr {$file_x + $file_width + $channel}]
+set high_b_x [expr {$row_east - $operand_channel - $file_width}]
+set raised_y [expr {$core_ury - $north_gap - $file_height}]
+place_fixed $low_b [expr {$row_west + $operand_channel}] $raised_y R0
+place_fixed $header [expr {$high_b_x - $quiet_channel - $file_width}] $file_y R0
+place_fixed $high_b $high_b_x $raised_y MY
+
+# Data pin stretch of the channels
+# Logic placed beside the data pins adds nets across the foot of its channel,
+# so global placement keeps it out of the stretch of each channel where the
+# read data, write data and addresses leave the files. The blockages are
+# soft, since the placement check failed the row end caps under hard or
+# partial ones.
+set data_pin_span 18.144
+foreach {west east} [list $low_a $low_b $low_b $header $high_b $high_a] {
+  set channel_west [microns [[$west getBBox] xMax]]
+  set channel_east [microns [[$east getBBox] xMin]]
+  create_blockage -region [list $channel_west $file_y $channel_east [expr {$file_y + $data_pin_span}]] -soft
 }
 
 # PINS
