@@ -163,9 +163,11 @@ own-faults:
 	done; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: layout
 	status=0; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_DIR)/$(level) || status=1; ) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
+	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
