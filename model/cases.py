@@ -29,6 +29,7 @@ IRQ = 0x09
 FIGURES = 0x0A
 LABEL = 0x0B
 TEST_MODE = 0x0C
+FAULT = 0x0D
 HEADER = 0x7F
 
 RESPONSES = {"okay": 0, "error": 1, "either": 2}
@@ -38,6 +39,7 @@ MODES = {"consume": 0, "hold": 1, "slow": 2}
 # Core cycles that one AHB access is allowed in the estimate of a run's length.
 AHB_CYCLES = 60
 CNT_CORRECTED = 0x020
+NO_BIT = 0xFFFFFFFF
 
 
 def small_data(element_type, generator, bits=20):
@@ -183,6 +185,26 @@ class Case:
     def irq(self):
         self.record(IRQ, self.engine.irq_level())
         self.cycles += 100
+
+    # STORED-BIT FAULTS
+    # A fault names a memory by its lane instance and its path inside the
+    # lane, so these follow the lane's hierarchy.
+
+    def upset(self, path, on_write, address, bits):
+        first, second = (list(bits) + [NO_BIT, NO_BIT])[:2]
+        self.record(FAULT, int(on_write), address, first, second, int.from_bytes(path.encode("ascii"), "big"))
+        self.cycles += 4
+
+    def flip_stored(self, group, word, lane, data_bits=(), code_bits=()):
+        slot = group * WORDS + word
+        self.engine.flip_stored(slot, lane, data_bits, code_bits)
+        for memory, bits in (("data", data_bits), ("code", code_bits)):
+            if bits:
+                self.upset(f"u_lane{lane}.g_bank[{slot % 2}].u_bank.u_{memory}.u_macro", False, slot // 2, bits)
+
+    def flip_retain(self, lane, bit):
+        self.engine.flip_retain()
+        self.upset(f"u_lane{lane}.u_retain.u_header.u_macro", True, 0, [bit])
 
     # GROUPS
 
@@ -859,7 +881,93 @@ def poison():
     case.sync()
     case.read(INJECT)
     case.registers()
+
+    # Each class of stored bit is flipped once in a word that rests between
+    # two updates, while another group's round streams. The two double flips
+    # keep both parities of their chunk, so only the residue compare sees them.
+    case.configure(6, range(3), 4, INT32)
+    case.configure(7, range(4), 2, INT64)
+    case.configure(0, range(2), 8, INT32)
+    case.label("stored data bit flipped in traffic")
+    soft_error(case, 6, 1, 2, 0, data_bits=[13])
+    case.label("stored residue bit flipped in traffic")
+    soft_error(case, 6, 2, 3, 0, code_bits=[8 * 2 + 3])
+    case.label("stored data parity bit flipped in traffic")
+    soft_error(case, 7, 0, 1, 0, code_bits=[8 * 3 + 6])
+    case.label("stored residue parity bit flipped in traffic")
+    soft_error(case, 7, 1, 0, 0, code_bits=[8 * 1 + 7])
+    case.label("two adjacent stored data bits flipped")
+    soft_error(case, 6, 3, 0, 7, data_bits=[32 + 20, 32 + 21])
+    case.label("two stored residue bits flipped before the drain")
+    drain_soft_error(case, 7, 1, 0, 0, 6, code_bits=[8 + 0, 8 + 1])
+
+    # A parity bit of one lane's retain entry is flipped as the update writes
+    # it, and a predicted-residue injection in the same lane replays that
+    # update. The entry's fields are intact, so the replay adds correctly, and
+    # the lane reports it as uncorrectable without poison.
+    case.label("bad retain entry read by a replay")
+    for lane, bit in ((1, 63), (2, 61)):
+        case.write(ERR_STATUS, 0x3FF)
+        case.irq()
+        case.sync()
+        case.write(INJECT, lane | (1 << 4))
+        case.flip_retain(lane, bit)
+        case.beat(case.flit(6, lane, 0))
+        case.sync()
+        case.registers(groups=[6])
+    for flit in case.round_flits(6):
+        if not case.engine.bitmaps[6 * WORDS + flit.word] >> flit.child & 1:
+            case.beat(flit)
+    case.sync()
+    case.registers()
     return case
+
+
+def soft_error(case, group, word, lane, traffic, data_bits=(), code_bits=()):
+    # Every child but the last has added into the group's words, and the
+    # flipped word fails its check at the last child's update.
+    case.write(ERR_STATUS, 0x3FF)
+    case.irq()
+    flits = case.round_flits(group)
+    last = case.children(group)[-1]
+    case.sync()
+    for flit in flits:
+        if flit.child != last:
+            case.beat(flit)
+    case.sync()
+    for flit in case.round_flits(traffic):
+        case.beat(flit)
+    case.flip_stored(group, word, lane, data_bits, code_bits)
+    for flit in flits:
+        if flit.child == last:
+            case.beat(flit)
+    case.sync()
+    case.registers(groups=[group])
+
+
+def drain_soft_error(case, group, word, lane, held, traffic, data_bits=(), code_bits=()):
+    # The held group's drain takes every credit, so the complete group waits,
+    # and its flipped word fails the check at its drain.
+    case.write(ERR_STATUS, 0x3FF)
+    case.irq()
+    case.sync()
+    case.arbiter("hold")
+    for flit in case.round_flits(held):
+        case.beat(flit)
+    case.sync()
+    for flit in case.round_flits(group):
+        case.beat(flit)
+    case.sync()
+    flits = case.round_flits(traffic)
+    for flit in flits[:len(flits) // 2]:
+        case.beat(flit)
+    case.flip_stored(group, word, lane, data_bits, code_bits)
+    case.sync()
+    case.arbiter("consume")
+    for flit in flits[len(flits) // 2:]:
+        case.beat(flit)
+    case.sync()
+    case.registers(groups=[group, traffic])
 
 
 def credits():

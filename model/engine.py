@@ -80,6 +80,36 @@ class Ambiguous(Exception):
     pass
 
 
+# STORED WORDS
+# Each 32-bit chunk of a lane word has a byte in the residue word: mod 3 in
+# bits 1:0, mod 15 in bits 5:2, the even parity of the data in bit 6 and the
+# even parity of the six residue bits in bit 7.
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def chunk_code(chunk):
+    residues = (chunk % 3) | ((chunk % 15) << 2)
+    return residues | (parity(chunk) << 6) | (parity(residues) << 7)
+
+
+def lane_code(data):
+    return sum(chunk_code(data >> (32 * chunk) & FULL) << (8 * chunk) for chunk in range(LANE_BITS // 32))
+
+
+def lane_word_fails(data, code):
+    # The check recomputes the residues and the data parity of each chunk and
+    # compares them, with the parity of the stored residues, against the byte.
+    for chunk in range(LANE_BITS // 32):
+        value = data >> (32 * chunk) & FULL
+        stored = code >> (8 * chunk) & 0xFF
+        residues = stored & 0x3F
+        if (residues != (chunk_code(value) & 0x3F) or stored >> 6 & 1 != parity(value)
+                or stored >> 7 != parity(residues)):
+            return True
+    return False
+
+
 def group_address(group, offset):
     return GROUP_BASE + 16 * group + offset
 
@@ -230,6 +260,7 @@ class Engine:
         self.inject_persist = 0
         self.inject_count = 0
         self.inject_low = 0
+        self.retain_fault = None
         self.depth = depth
         self.credit_start = min(depth, 255)
         if depth > 255:
@@ -428,6 +459,8 @@ class Engine:
         injected = self.inject_count > 0
         certain = self.inject_low > 0
         store_lanes = 0
+        bad_retain = self.retain_fault is not None
+        self.retain_fault = None
         if injected:
             self.inject_count -= 1
             self.inject_low = max(self.inject_low - 1, 0)
@@ -452,6 +485,13 @@ class Engine:
                     self.count("corrected", 0, 1)
                     self.maybe_error("corrected")
                 self.last_injection = self.clock
+                if bad_retain:
+                    if not (spaced and certain):
+                        raise Ambiguous("a bad retain entry needs a replay of its own")
+                    self.count("uncorrectable")
+                    self.set_error("uncorrectable")
+        if bad_retain and not (injected and not self.inject_target and not self.inject_persist):
+            raise ValueError("a bad retain entry is read only when its update is replayed once")
 
         # PARTIAL AND STORED-WORD CHECK
         if first:
@@ -582,6 +622,41 @@ class Engine:
             group.settling = False
         self.new_phase()
         return len(self.outputs)
+
+    # STORED-BIT FAULTS
+
+    def flip_stored(self, slot, lane, data_bits=(), code_bits=()):
+        # Bits of one lane's stored data or residue word are flipped while the
+        # slot is at rest, written before the last sync and not since. The word
+        # then fails its next check, unless the flips cancel in it, which a
+        # test must not ask for.
+        if self.slots[slot] is None or self.written_phase[slot] == self.phase:
+            raise Ambiguous(f"slot {slot} is not at rest")
+        if self.corrupt[slot] >> lane & 1:
+            raise ValueError(f"slot {slot} already holds a bad word in lane {lane}")
+        shift = LANE_BITS * lane
+        data = self.slots[slot] >> shift & ((1 << LANE_BITS) - 1)
+        flipped = data
+        for bit in data_bits:
+            flipped ^= 1 << bit
+        code = lane_code(data)
+        for bit in code_bits:
+            code ^= 1 << bit
+        if not lane_word_fails(flipped, code):
+            raise ValueError(f"the flips of slot {slot} lane {lane} pass the stored-word check")
+        element_type = self.groups[slot // WORDS].element_type
+        before = split(self.slots[slot], element_type)
+        self.slots[slot] ^= (flipped ^ data) << shift
+        after = split(self.slots[slot], element_type)
+        self.bound[slot] += max(abs(new - old) for new, old in zip(after, before))
+        self.corrupt[slot] |= 1 << lane
+
+    def flip_retain(self):
+        # A parity bit of the retain entry that the next update writes is
+        # flipped, and the fields stay intact. Only a replay reads the entry.
+        if self.retain_fault is not None:
+            raise ValueError("one retain fault at a time")
+        self.retain_fault = True
 
     def require_settled(self, what):
         if self.beats:

@@ -5,7 +5,7 @@ from pathlib import Path
 
 from engine import (
     CTRL, DRAINING, ERR_BITS, ERR_STATUS, FULL, GROUPS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, WORDS,
-    Ambiguous, Engine, Flit, element_width, group_address, join, split,
+    Ambiguous, Engine, Flit, element_width, group_address, join, lane_code, lane_word_fails, split,
 )
 
 TOP = (1 << 31) - 1
@@ -242,6 +242,73 @@ class Injection(unittest.TestCase):
         self.engine.beat(Flit(2, 0, 1, 0))
         with self.assertRaises(Ambiguous):
             self.engine.beat(Flit(2, 1, 1, 0))
+
+
+class StoredFaults(unittest.TestCase):
+    WORD = 0x0123_4567_89AB_CDEF_FEDC_BA98_7654_3210
+
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 2, [0, 1], 4)
+
+    def test_every_single_flip_fails_the_check(self):
+        code = lane_code(self.WORD)
+        self.assertFalse(lane_word_fails(self.WORD, code))
+        for bit in range(128):
+            self.assertTrue(lane_word_fails(self.WORD ^ (1 << bit), code), f"data bit {bit}")
+        for bit in range(32):
+            self.assertTrue(lane_word_fails(self.WORD, code ^ (1 << bit)), f"code bit {bit}")
+
+    def test_even_flips_in_a_chunk_fail_on_the_residues_alone(self):
+        code = lane_code(self.WORD)
+        for bits in ((52, 53), (40, 41), (33, 34)):
+            data = self.WORD ^ (1 << bits[0]) ^ (1 << bits[1])
+            self.assertEqual(lane_code(data) & 0xC0C0C0C0, code & 0xC0C0C0C0)
+            self.assertTrue(lane_word_fails(data, code))
+        for bits in ((8, 9), (10, 13)):
+            self.assertTrue(lane_word_fails(self.WORD, code ^ (1 << bits[0]) ^ (1 << bits[1])))
+
+    def test_flips_that_keep_the_residues_are_refused(self):
+        alone(self.engine, Flit(2, 0, 0, 0))
+        self.engine.sync()
+        slot = 2 * WORDS
+        self.engine.slots[slot] = 1 << 4
+        with self.assertRaises(ValueError):
+            self.engine.flip_stored(slot, 0, data_bits=[0, 4])
+
+    def test_flipped_data_bit_poisons_and_stays_in_the_sum(self):
+        alone(self.engine, Flit(2, 0, 1, first_element(100)))
+        self.engine.sync()
+        self.engine.flip_stored(2 * WORDS + 1, 0, data_bits=[3])
+        for word in (0, 2, 3):
+            alone(self.engine, Flit(2, 0, word, 0))
+        for word in range(4):
+            alone(self.engine, Flit(2, 1, word, first_element(1)))
+        result = [entry for entry in self.engine.outputs if entry["word"] == 1][0]
+        self.assertEqual(split(result["data"], INT32)[0], (100 ^ 8) + 1)
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs], [1, 1, 1, 1])
+        self.assertEqual(self.engine.counters["poison"], [1, 1])
+        self.assertEqual(self.engine.irq_level(), 1)
+
+    def test_flip_of_a_word_written_since_the_sync_is_refused(self):
+        alone(self.engine, Flit(2, 0, 0, 0))
+        with self.assertRaises(Ambiguous):
+            self.engine.flip_stored(2 * WORDS, 1, code_bits=[7])
+
+    def test_bad_retain_entry_is_uncorrectable_without_poison(self):
+        self.engine.sync()
+        self.engine.write(INJECT, 1 | (1 << 4))
+        self.engine.flip_retain()
+        alone(self.engine, Flit(2, 0, 0, 0))
+        for word in range(4):
+            self.engine.beat(Flit(2, 1, word, 0))
+            if word:
+                self.engine.beat(Flit(2, 0, word, 0))
+        self.engine.sync()
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs], [0, 0, 0, 0])
+        self.assertEqual(self.engine.counters["corrected"], [1, 1])
+        self.assertEqual(self.engine.counters["uncorrectable"], [1, 1])
+        self.assertEqual(self.engine.irq_level(), 1)
 
 
 class Cases(unittest.TestCase):

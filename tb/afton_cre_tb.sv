@@ -21,6 +21,7 @@ module afton_cre_tb;
   localparam logic [7:0] CODE_FIGURES = 8'h0A;
   localparam logic [7:0] CODE_LABEL = 8'h0B;
   localparam logic [7:0] CODE_TEST_MODE = 8'h0C;
+  localparam logic [7:0] CODE_FAULT = 8'h0D;
   localparam logic [7:0] CODE_HEADER = 8'h7F;
 
   // TIMING OF THE CHECKS
@@ -32,6 +33,7 @@ module afton_cre_tb;
   localparam int IRQ_RELEASE_LOW = 6;              // bus reset path of four flops, then the cleared synchronizer
   localparam real DRIVE_SKEW = 0.1;                // ns after the rising edge at which the bus master drives
   localparam int MAX_ERRORS = 10;
+  localparam int FAULT_REACH = 2;                  // clock edges for a memory to take a flip of its stored word
 
   // RESPONSES, CHECKS AND ARBITER MODES
   localparam logic [1:0] EXPECT_OKAY = 2'd0;
@@ -907,6 +909,36 @@ module afton_cre_tb;
     end
   endtask
 
+  // STORED-BIT FAULTS
+  // The record names one memory instance by its lane and its path inside the
+  // lane, and gives up to two bits to flip. A flip of the stored word at an address is
+  // taken at once, and a flip of the next word written is checked when the
+  // next fault is asked for and at the end of the run.
+  task automatic upset(input logic [RECORD_BITS-1:0] record);
+    logic [127:0] flips = '0;
+    if (cre_sram_fault::armed) begin
+      fail({"no memory took the stored-bit fault of ", cre_sram_fault::target});
+    end
+    for (int field = 0; field < 2; field++) begin
+      logic [31:0] position = record[575-32*field -: 32];
+      if (position != NO_INDEX) begin
+        flips[position[6:0]] = 1'b1;
+      end
+    end
+    cre_sram_fault::target = text_of(record[511:0]);
+    cre_sram_fault::on_write = record[608];
+    cre_sram_fault::address = int'(record[607:576]);
+    cre_sram_fault::flips = flips;
+    cre_sram_fault::armed = 1'b1;
+    if (!record[608]) begin
+      repeat (FAULT_REACH) @(posedge clk);
+      if (cre_sram_fault::armed) begin
+        fail({"no memory took the stored-bit fault of ", cre_sram_fault::target});
+        cre_sram_fault::armed = 1'b0;
+      end
+    end
+  endtask
+
   initial begin
     beat_t pending;
     logic [RECORD_BITS-1:0] record;
@@ -968,10 +1000,14 @@ module afton_cre_tb;
           end
           CODE_LABEL: $display("CASE %s (cycle %0d)", text_of(record[511:0]), cycle);
           CODE_TEST_MODE: test_mode = record[608];
+          CODE_FAULT: upset(record);
           default: fail($sformatf("record %0d has the unknown code %h", index, code));
         endcase
       end
       wait_accesses();
+      if (cre_sram_fault::armed) begin
+        fail({"no memory took the stored-bit fault of ", cre_sram_fault::target});
+      end
       for (int group = 0; group < 32; group++) begin
         if (next_expected(group) >= 0) begin
           fail($sformatf("result flit %0d of group %0d never came", next_expected(group), group));
