@@ -753,7 +753,35 @@ def replay():
                 case.beat(case.flit(0, child, word))
     case.sync()
     case.registers(groups=[0])
+
+    case.label("drain words held behind a replay")
+    for group in (6, 7):
+        case.close(group)
+    drain_behind_replay(case, 6, 7)
+    case.registers(groups=[6, 7])
     return case
+
+
+def drain_behind_replay(case, group, other):
+    # The aligner skips one cycle after each drain, and that cycle can pass
+    # during a lane hold. A drain held in the issue register then enters the
+    # lanes one cycle ahead of the first drain issued after the hold, so every
+    # lane's result register takes words in consecutive cycles. Two updates are
+    # corrupted. The one that completes the group replays, which delays the
+    # drain, and the update of the other group, offered 8 cycles after it, is
+    # replayed while the drain runs.
+    length = 16
+    case.configure(group, range(2), length, INT32)
+    case.configure(other, range(2), length, INT32)
+    case.sync()
+    for word in range(length - 1):
+        case.beat(case.flit(group, 0, word), case.flit(group, 1, word))
+    case.beat(case.flit(group, 0, length - 1))
+    case.sync()
+    case.write(INJECT, 0 | (2 << 4))
+    case.beat(None, case.flit(group, 1, length - 1))
+    case.beat(case.flit(other, 0, 0), case.flit(other, 1, 0), gap=8)
+    case.sync()
 
 
 def held_behind_replay(case, group, children, lane, stream):
