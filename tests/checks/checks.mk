@@ -40,11 +40,12 @@ check-targets:
 	exit $$status
 
 # NESTED MEMORY BARS
-# Sign-off's DRC excuses a memory's own M4.W.3 bars where the memory is placed
-# but not inside a partition placed at the top. Until it does, every such
-# marker at the top must lie inside a nested memory.
+# Sign-off's DRC excuses a memory's own M4 shapes where the memory is placed
+# but not inside a partition placed at the top: the widths of its supply bars
+# (M4.W.3) and the gaps between its pins and bars (M4.S.2). Until it does,
+# every such marker at the top must lie inside a nested memory.
 NESTED_MARKERS ?= $(SIGNOFF_DIR)/afton_cre/drc/violations.txt
-nested_bars = $(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(1) --rule M4.W.3 \
+nested_bars = $(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(1) --rule M4.W.3 --rule M4.S.2 \
   --top $(call pnr_results,top)/6_final.def \
   --partition cre_lane=$(call pnr_results,lane)/6_final.def --partition cre_slot_ctrl=$(call pnr_results,ctrl)/6_final.def \
   --lef $(CHANNEL_LEFS) $(top_CHANNEL_LEFS)
@@ -52,10 +53,14 @@ nested_bars = $(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(1) --rule M4.W.
 check-nested-bars:
 	$(call nested_bars,$(NESTED_MARKERS))
 
-# One marker moved off its memory must fail the check.
+# One marker moved off its memory, or one gap marker added outside every
+# memory, must fail the check.
 check-nested-bars-faults:
 	mkdir -p $(PNR_DIR)/check
 	awk '$$1 == "M4.W.3" && !moved { $$2 += 200; $$4 += 200; $$3 = 3; $$5 = 3.1; moved = 1 } 1' $(NESTED_MARKERS) \
 	  > $(PNR_DIR)/check/nested-moved.txt
 	! $(call nested_bars,$(PNR_DIR)/check/nested-moved.txt) > $(PNR_DIR)/check/nested-moved.log
 	grep '^nested bars: 1 of' $(PNR_DIR)/check/nested-moved.log
+	{ cat $(NESTED_MARKERS); echo 'M4.S.2 3.0 3.0 3.024 3.0'; } > $(PNR_DIR)/check/nested-gap.txt
+	! $(call nested_bars,$(PNR_DIR)/check/nested-gap.txt) > $(PNR_DIR)/check/nested-gap.log
+	grep '^FAIL  M4.S.2 at (3.000, 3.000)' $(PNR_DIR)/check/nested-gap.log

@@ -8,9 +8,9 @@ from layout_view import box, read_def, read_lef_sizes
 TOLERANCE_UM = 0.05
 
 
-def read_markers(path, rule):
-    """Markers of one rule from the sign-off DRC list, a rule and a box a line."""
-    markers = []
+def read_markers(path, rules):
+    """Markers of the given rules from the sign-off DRC list, a rule and a box a line."""
+    markers = {rule: [] for rule in rules}
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
             fields = line.split()
@@ -18,8 +18,8 @@ def read_markers(path, rule):
                 continue
             if len(fields) != 5:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
-            if fields[0] == rule:
-                markers.append(tuple(float(value) for value in fields[1:]))
+            if fields[0] in markers:
+                markers[fields[0]].append(tuple(float(value) for value in fields[1:]))
     return markers
 
 
@@ -48,9 +48,9 @@ def inside(marker, outline):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Checks that every marker of a rule lies inside a memory nested in a partition.")
+        description="Checks that every marker of the given rules lies inside a memory nested in a partition.")
     parser.add_argument("--markers", required=True, help="the sign-off DRC list of the top")
-    parser.add_argument("--rule", required=True, help="the rule whose markers are judged")
+    parser.add_argument("--rule", action="append", required=True, help="a rule whose markers are judged")
     parser.add_argument("--top", required=True, help="the top's final DEF")
     parser.add_argument("--partition", action="append", required=True, metavar="MASTER=DEF",
                         help="a partition's name and its final DEF")
@@ -65,14 +65,19 @@ def main():
         return 1
 
     markers = read_markers(args.markers, args.rule)
-    outside = [marker for marker in markers if not any(inside(marker, outline) for _, _, outline in outlines)]
-    print(f"{args.rule}: {len(markers)} markers, {len(outlines)} nested memories")
-    for marker in outside[:10]:
-        print(f"FAIL  {args.rule} at ({marker[0]:.3f}, {marker[1]:.3f}) lies outside every nested memory")
+    total = 0
+    outside = 0
+    for rule, boxes in markers.items():
+        stray = [marker for marker in boxes if not any(inside(marker, outline) for _, _, outline in outlines)]
+        print(f"{rule}: {len(boxes)} markers, {len(outlines)} nested memories")
+        for marker in stray[:10]:
+            print(f"FAIL  {rule} at ({marker[0]:.3f}, {marker[1]:.3f}) lies outside every nested memory")
+        total += len(boxes)
+        outside += len(stray)
     if outside:
-        print(f"nested bars: {len(outside)} of {len(markers)} markers outside the nested memories")
+        print(f"nested bars: {outside} of {total} markers outside the nested memories")
         return 1
-    print(f"nested bars: all {len(markers)} markers inside the nested memories")
+    print(f"nested bars: all {total} markers inside the nested memories")
     return 0
 
 
