@@ -9,8 +9,8 @@ AHB-Lite and the interrupt are on the east edge, and scan is on the west edge.
 The die feeds the supply at the block's M9 straps and places its process and
 thermal monitor in a keep-out inside the block.
 
-Positions and figures are those of run ``eco_layout`` (the run record "Layout
-with the routing ECO") unless another run is named beside them.
+Positions and figures are those of run ``closure`` (the run record
+"Closure") unless another run is named beside them.
 
 Outline and pins
 ----------------
@@ -23,14 +23,14 @@ carry only the supply mesh. The lanes stand in R0 at x = 2.592, 171.072,
 250.56 and 330.048 um, all at y = 25.92 um, and the controller at (86.4,
 82.368) um.
 
-Every signal pin is a 0.024 x 0.084 um shape on the die edge, on M5 at the
-south and north edges and on M4 at the east and west edges. The pins are
+Every signal pin is a shape 0.024 um along the die edge and 0.084 um deep,
+on M5 at the south and north edges and on M4 at the east and west edges. The pins are
 placed by the PINS section of ``flow/scripts/top_floorplan.tcl``, with the
 band and column sizes of ``flow/top/config.mk``. Each data bit stands under
 or over the lane pin that it feeds, so the data pins follow the lanes. The
 other groups are spread evenly over their stretch of the edge, in the order
 given. Spans are those of the pin centres in the routed DEF
-(``build/pnr/top/results/asap7/top/base/6_final.def``, run ``eco_layout``).
+(``build/pnr/top/results/asap7/top/base/6_final.def``, run ``closure``).
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,9 @@ between it and lane 1 is 11.4 um wide.
      - vertical VDD and VSS straps, 4 um wide, every 10 um per net, with
        their vias to M8
 
-In the GDS of run ``eco_layout`` only M8, V8 and M9 shapes and one
-placement-blockage shape on GDS layer 31/0 overlap the keep-out. The top's LEF
+In the GDS of run ``closure`` only M8, V8 and M9 shapes and one
+placement-blockage shape on GDS layer 31/0 overlap the keep-out, besides the
+die-area shape (235/0) that covers the whole outline. The top's LEF
 leaves the keep-out open on the threshold-voltage layers and M1 to M7, and
 obstructs M8 and M9 over it (``flow/scripts/open_keepout.py``, run when the
 top's views are written). No pin of the block serves the monitor.
@@ -188,7 +189,9 @@ two M9 straps of its net under it. The ``VSS`` grid is offset from the
 ``VDD`` grid, so every pad is centred on a strap of the other net and no two
 pads touch. ``signoff/feed_points.py`` holds this grid and prints the feed
 points of the ``[power]`` table in ``signoff/afton_cre.toml``, five along each
-strap under a pad, 4 um apart.
+strap under a pad, 4 um apart. The ``VSS`` straps end at y = 203.54 um, so the
+top row of ``VSS`` pads has four points a strap, and sign-off feeds ``VDD`` at
+550 points and ``VSS`` at 480.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,7 @@ shared as 1.5% in the top's grid and 1.0% in each partition's, since their
 drops add (``ir_drop_pct`` in ``signoff/afton_cre.limits.toml``,
 ``signoff/cre_lane.limits.toml`` and ``signoff/cre_slot_ctrl.limits.toml``).
 Sign-off measured these static drops with the workload's activity in run
-``eco_layout``.
+``closure``.
 
 .. list-table::
    :header-rows: 1
@@ -227,22 +230,22 @@ Sign-off measured these static drops with the workload's activity in run
      - ``VDD`` drop
      - ``VSS`` drop
    * - ``afton_cre``, whole block
-     - 259.6
+     - 259.4
      - 1.5%
      - 1.29% (9.0 mV)
      - 1.22% (8.6 mV)
    * - ``cre_lane``, each
      - 60.3
      - 1.0%
-     - 0.52% (3.6 mV)
-     - 0.29% (2.1 mV)
+     - 0.31% (2.1 mV)
+     - 0.30% (2.1 mV)
    * - ``cre_slot_ctrl``
-     - 14.2
+     - 14.3
      - 1.0%
-     - 0.09% (0.6 mV)
-     - 0.13% (0.9 mV)
+     - 0.14% (1.0 mV)
+     - 0.10% (0.7 mV)
 
-The worst drops of the top and a lane add to 1.81% on ``VDD``, inside the
+The worst drops of the top and a lane add to about 1.6% on ``VDD``, inside the
 2.5%. The block draws about 0.37 A at 0.7 V. Power and drop are estimates,
 because the memories have typical views only and enter the analysis with
 fixed figures per macro (3.0 mW for ``fakeram_256x128``, 1.2 mW for
@@ -275,7 +278,7 @@ Both modes take 27 ps of setup and 8 ps of hold uncertainty and 5% OCV
 derates. Each partition builds its own tree from one clock pin on its south
 edge. The top's trees drive those pins and the top's own registers, balanced
 to the partitions' insertion delays and held to 40 ps of skew. The mean clock
-arrival at the registers of run ``eco_layout`` is given below (the flat timing
+arrival at the registers of run ``closure`` is given below (the flat timing
 report, section Clock arrival). The Liberty views keep this insertion delay
 on their clock pins, and the pin budgets count from the top's mean arrival,
 so the die's tree must be balanced to it.
@@ -289,24 +292,24 @@ so the die's tree must be balanced to it.
      - FF (ps)
    * - ``clk``
      - top
-     - 516.9
-     - 285.7
+     - 494.2
+     - 273.0
    * - ``clk``
      - lanes
-     - 517.4 to 534.1
-     - 289.7 to 302.8
+     - 501.4 to 506.3
+     - 286.7 to 290.9
    * - ``clk``
      - controller
-     - 502.5
-     - 271.8
+     - 496.3
+     - 276.9
    * - ``hclk``
      - top
-     - 405.7
-     - 252.3
+     - 453.2
+     - 266.8
    * - ``hclk``
      - controller
-     - 399.7
-     - 245.8
+     - 445.4
+     - 267.6
 
 ``clk`` and ``hclk`` are asynchronous, and no phase or frequency relation
 between them is assumed. Their crossings lie in the controller's register
@@ -395,8 +398,8 @@ Mode ``shift`` keeps them against its 10 ns clocks (``signoff/afton_cre.toml``).
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Delays count from the mean arrival of the port's clock at the top's own
 registers, through the register whose arrival is nearest that mean, and the
-least delay is 0 ps at every pin. In run ``eco_layout`` the top met setup by
-13.9 ps at SS and hold by 15.2 ps at FF over all its paths, the pins
+least delay is 0 ps at every pin. In run ``closure`` the top met setup by
+15.8 ps at SS and hold by 12.6 ps at FF over all its paths, the pins
 included.
 
 .. list-table::
@@ -531,14 +534,13 @@ all four placements.
      - 362
 
 The flat timing report (section Port budgets) gives each partition port's
-margin, the flat slack less the partition's own slack against its budget. In
-run ``eco_layout`` 59 port bits took more than their budget outside their
-partition. These were ``res_data`` of lane 0 by up to 12.7 ps and of lane 1
-by up to 4.7 ps of hold at FF, and one bit of the controller's ``scan_out``
-by 9.1 ps of setup at SS. Their flat slack stayed at least +34.9 ps (hold) and
-+173.9 ps (setup), and flat timing met setup by 11.4 ps and hold by 1.5 ps
-over the whole design. Run ``eco_layout`` was laid out before the top read
-budgeted views.
+margin, the flat slack less the partition's own slack against its budget,
+for setup and hold at both SS and FF. In run ``closure`` no port bit took
+more than its budget outside its partition, in either mode. The least
+margins were 18.6 ps of hold at FF, at lane 0's ``scan_in[0]`` and the
+controller's ``scan_out[3]``, and 19.1 ps of setup at SS, at the controller's
+``ctl_drain_valid``. Flat timing met setup by 10.5 ps at SS and hold by
+12.4 ps at FF over the whole design.
 
 Scan
 ----
@@ -561,68 +563,68 @@ flops. The longest chain is to stay within 1.25 times the mean length.
      - Flops
    * - 0
      - ``clk``
-     - controller port 0
-     -
+     - controller port 0 (1,451)
+     - 1,451
    * - 1
      - ``clk``
-     - controller port 1
-     -
+     - controller port 1 (1,451)
+     - 1,451
    * - 2
      - ``clk``
-     - lane 0 port 0, then top
-     -
+     - lane 0 port 0 (887), then top (505)
+     - 1,392
    * - 3
      - ``clk``
-     - lane 0 port 1, then top
-     -
+     - lane 0 port 1 (887), then top (505)
+     - 1,392
    * - 4
      - ``clk``
-     - lane 0 port 2, then top
-     -
+     - lane 0 port 2 (888), then top (505)
+     - 1,393
    * - 5
      - ``clk``
-     - lane 1 port 0, then top
-     -
+     - lane 1 port 0 (887), then top (505)
+     - 1,392
    * - 6
      - ``clk``
-     - lane 1 port 1, then top
-     -
+     - lane 1 port 1 (887), then top (505)
+     - 1,392
    * - 7
      - ``clk``
-     - lane 1 port 2, then top
-     -
+     - lane 1 port 2 (888), then top (505)
+     - 1,393
    * - 8
      - ``clk``
-     - lane 2 port 0, then top
-     -
+     - lane 2 port 0 (887), then top (505)
+     - 1,392
    * - 9
      - ``clk``
-     - lane 2 port 1, then top
-     -
+     - lane 2 port 1 (887), then top (505)
+     - 1,392
    * - 10
      - ``clk``
-     - lane 2 port 2, then top
-     -
+     - lane 2 port 2 (888), then top (505)
+     - 1,393
    * - 11
      - ``clk``
-     - lane 3 port 0, then top
-     -
+     - lane 3 port 0 (887), then top (505)
+     - 1,392
    * - 12
      - ``clk``
-     - lane 3 port 1, then top
-     -
+     - lane 3 port 1 (887), then top (505)
+     - 1,392
    * - 13
      - ``clk``
-     - lane 3 port 2, then top
-     -
+     - lane 3 port 2 (888), then top (506)
+     - 1,394
    * - 14
      - ``clk``
-     - controller port 2
-     -
+     - controller port 2 (1,452)
+     - 1,452
    * - 15
      - ``hclk``
-     - controller port 3, then top
-     -
+     - controller port 3 (85), then top (2)
+     - 87
 
 .. list-table::
    :header-rows: 1
@@ -648,9 +650,10 @@ flops. The longest chain is to stay within 1.25 times the mean length.
 
 The reset synchronizers and the bridge and interrupt synchronizers are off the
 chains. ``make scan-shift`` shifts a pattern through every chain of each
-level in the simulator, from the placed netlists. In run ``eco_layout`` all 16
-top chains shifted 512 bits through, with the earlier arrangement in which the
-top's own flops had two chains of their own.
+level in the simulator, from the placed netlists. In run ``closure`` every
+chain shifted 512 bits through, the 16 at the top, the lane's three and the
+controller's four. The longest chain held 1,452 flops, 1.10 times the mean of
+1,321.9.
 
 Hand-off views
 --------------
@@ -713,35 +716,36 @@ DRC and LVS of the block have not seen inside them.
 Not signed off
 ~~~~~~~~~~~~~~
 
-Run ``eco_layout`` gave SIGNOFF PASS for ``cre_lane`` and ``cre_slot_ctrl``
-and SIGNOFF OPEN for ``afton_cre``. ``signoff/pending`` lists what remains.
+Run ``closure`` gave SIGNOFF PASS for ``cre_lane`` and ``cre_slot_ctrl``
+and SIGNOFF OPEN for ``afton_cre``, on ``drc`` alone. ``signoff/pending``
+lists what remains.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run ``eco_layout``)
+     - Figure (run ``closure``)
      - Cause
      - Meanwhile
    * - ``afton_cre``, ``drc``, rule ``M4.W.3``
-     - 2,533 markers
+     - 2,284 markers
      - All lie on the 0.096 um M4 supply bars of the memories nested in the
        lanes and the controller. Sign-off excuses these bars where a memory
        is placed, so ``drc`` passes at both partitions, but not one level
        down. This is a fault of the sign-off command.
      - ``make check-nested-bars`` fails unless every marker lies inside a
-       nested memory (2,533 of 2,533 inside the 38 memories).
+       nested memory (2,284 of 2,284 inside the 38 memories).
        ``make check-nested-bars-faults`` shows it failing on a marker moved
        off its memory.
-   * - flat timing
-     - 59 port bits over budget
-     - The top's wires took more than their share at the ``res_data`` of
-       lanes 0 and 1 (hold) and at one controller ``scan_out`` bit (setup).
-       Flat slack stayed positive on every path.
-     - ``make flat-timing`` fails until every port keeps its budget. The
-       top's layout now reads budgeted views.
+   * - ``afton_cre``, ``drc``, rule ``M4.S.2``, other window draws only
+     - 6 and 8 markers (``--seed 1`` and ``--seed 2``)
+     - 24 nm gaps between the controller memory's own M4 pins and supply
+       bars, which sign-off excuses at the controller. The same fault of the
+       command as above.
+     - ``make check-nested-bars`` judges this rule too (all markers of both
+       draws inside a nested memory).
 
 Sign-off also ran DRC on a sample of each level's windows only. No antenna
 check was run, since the kit has none, and LVS traced the GDS's metal to the
-cells' pins without extracting devices (the run record "Layout with the
-routing ECO", section What was not done).
+cells' pins without extracting devices (the run record "Closure", section
+What was not done).

@@ -26,27 +26,40 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells placed (estimate)
+     - Cells placed (corrected)
      - Macros
      - Routing layers
    * - top
      - ``afton_cre``
      - 1
      - 14,000 of its own
+     - 30,000 of its own
      - none of its own
      - M1 to M7, supply to M9
    * - lane
      - ``cre_lane``
      - ``u_lane0`` to ``u_lane3``
      - 21,000 each
+     - 14,000 each
      - 9 each
      - M1 to M5
    * - slot controller
      - ``cre_slot_ctrl``
      - ``u_slot_ctrl``
      - 18,000
+     - 18,000
      - 2
      - M1 to M5
+
+The corrected sizes come from the routed layouts of run ``closure``, counted
+without fill, taps and decaps (``make cell-counts``): 30,396 at the top
+(13,187 at synthesis), 14,248 a lane (9,804) and 17,669 at the controller
+(14,086), 105,057 in all against the 116,000 planned. The lane's logic came
+out smaller than estimated. The top places more than twice its estimate,
+because 16,869 of its cells are buffers, most of them hold buffers on the
+contribution inputs and the scan hops under the clock tree's latency of
+about 500 ps.
 
 The shared sizes live in ``rtl/cre_pkg.sv``. ``GROUPS`` is 16 until the first
 synthesis sets it (8 to 32 are accepted). A group owns ``WORDS = 512 /

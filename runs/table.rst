@@ -146,3 +146,48 @@ stock blocks do not break.
      - 0
      - 2,533
      - 87,797 die
+   * - ``budget_trial``
+     - top, on the ``eco_layout`` partitions
+     - routing ECO, flat timing with the router's extraction
+     - +12.9 (against the budgets)
+     - 0
+     - +15.1
+     -
+     -
+     - no port bit over budget (59 before)
+   * - ``closure_pre``
+     - every level, clean rebuild of ``3d439a8``
+     - GDS, sign-off, own checks
+     - as ``closure``
+     - 0
+     - as ``closure``
+     - 0
+     - as ``closure``
+     - layouts identical to ``closure``
+   * - ``closure``
+     - lane
+     - GDS, sign-off
+     - +22.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,135 die, 53.5% routed
+   * - ``closure``
+     - controller
+     - GDS, sign-off
+     - +32.6
+     - 0
+     - +15.3
+     - 0 (1 before the repair's reroute)
+     - 0
+     - 7,940 die, 57.2% routed
+   * - ``closure``
+     - top
+     - GDS, sign-off
+     - +15.8
+     - 0
+     - +12.6
+     - 0
+     - 2,284 (``M4.W.3``, tool row)
+     - 87,797 die

@@ -15,73 +15,109 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `eco_layout` with its M6 and M7 shown,
+The picture is the routed top of run `closure` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`).
 
 ## Status
 
-The figures below come from commit `5bf8568`, run `eco_layout`
-(`runs/eco_layout.rst`), unless another run is named beside them.
+The figures below come from run `closure` (`runs/closure.rst`): a clean
+rebuild of commit `1b4694b` with an empty `build/`, by
+`make signoff SIGNOFF_FLAGS=--record`. Of the later commits, `d3160c8` adds a
+replay case to the testbench, one widens the nested-memory check to a second
+DRC rule, and the others change only documents and run records.
 
-The RTL is frozen at commit `4ffb7ab`. A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit `4ffb7ab`. One change followed, for the scan
+plan: the controller's scan ports widen from two to four (commit `9a5e27a`).
 
-Signed off: `cre_lane` and `cre_slot_ctrl` each give SIGNOFF PASS.
+Signed off: `cre_lane` and `cre_slot_ctrl` each give SIGNOFF PASS, and every
+own check passes, flat timing included, with no partition port over budget
+at either corner in either mode.
 
-Open:
+Not signed off: `afton_cre` gives SIGNOFF OPEN, with every check passed but
+`drc`. Its DRC finds 2,284 `M4.W.3` markers, all on the M4 supply bars of the
+memories nested in the partitions, which sign-off excuses where the memories
+are placed but not one level down. The item stands in `signoff/pending` as a
+fault of the command. Until the command is mended, `make check-nested-bars`
+stands in for it: it fails unless every marker of the rule lies inside a
+nested memory, and it passes on run `closure`. Two further draws of the DRC
+windows at every level (`--seed 1` and `--seed 2`) pass at both partitions.
+At the top they find the same bars and also `M4.S.2` markers on 24 nm gaps
+between the controller memory's own M4 pins and bars, which sign-off excuses
+at the controller. The stand-in judges both rules, and every marker of both
+draws lies inside a nested memory.
 
-* `afton_cre` gives SIGNOFF OPEN, with every check passed but `drc`. Its DRC
-  finds 2,533 `M4.W.3` markers, all on the M4 supply bars of the memories
-  nested in the partitions, which sign-off excuses where the memories are
-  placed but not one level down. The item stands in `signoff/pending` as a
-  fault of the command. Until the command is mended, `make check-nested-bars`
-  stands in for it: it fails unless every marker of the rule lies inside a
-  nested memory.
-* Flat timing passes on every path, but 59 port bits take more than their
-  budget outside their partition (up to 12.7 ps of hold at lane 0's
-  `res_data`, 9.1 ps of setup at the controller's `scan_out[0]`), so
-  `make flat-timing` fails. The item stands in `signoff/pending`.
-* The lane's and the controller's global routes ended with some overflow (103
-  and 14), which the detailed router resolved.
+Known weaknesses of the testbench, found by mutants that survive:
 
-Known weaknesses of the testbench, found by mutants that survive: at the lane,
-a stored-residue compare stuck at 0 (`cre_lane_check.sv:23`), and `p1_enter`
-stuck at 1 and `p1_bad` stuck at 0; at the controller, bit 7 of the bridge's
-held write data inverted at its flop, which cancels out before the write is
-applied, bit 5 of the completion count, which the sixteen-word groups never
-reach, and the bridge's `alive` stuck at 1, which only removes wait states.
+* lane 95, `p1_enter` stuck at 1: both slot banks are read and the P1
+  registers loaded in every idle cycle, but every user of that read is
+  enabled only by an operation that entered P1, so only the memories' idle
+  pins change;
+* controller 3, bit 7 of the bridge's held write data inverted at its flop:
+  the bit toggles while it is held and is read only in the cycle in which
+  the write is applied, when it is right again. An equivalence proof against
+  the frozen RTL stayed undecided;
+* controller 26, bit 5 of the completion count: a group holds at most 16
+  words, each completed once a round, so no count reaches it;
+* controller 99, the bridge's `alive` stuck at 1: it only removes wait
+  states from the first access after a bus reset, and no document fixes
+  their number;
+* top 14, the clock of lane 0's result gate inverted: the result registers
+  load half a cycle early, which shows only when two drains pass the lane's
+  P2 stage in consecutive cycles. The replay case added in commit `d3160c8`
+  drives that and kills it, but it reaches the case only through the exact
+  cycle timing of a lane hold, so a later timing change can make it pass
+  without reaching the case;
+* top 20, the bridge's capture enable without its request term: the execute
+  address, write bit and data reload in every idle cycle, but they are read
+  only in the execute and apply states, which are entered only through the
+  idle cycle with a request, where both designs capture the same values;
+* top 100, the load enable of the last replay queue entry stuck at 1: the
+  entry reloads every cycle, but it is read only at the edge after a squash,
+  when it holds the same value in both designs, since only a squash sets its
+  valid bit.
+
+No equivalence proof is committed for any survivor.
+
 The four-state bench rests on the simulator's X propagation, which is
 optimistic at `if` and `case`, so an unknown control output can be missed
-there. DRC runs on a sample of each die's windows.
+there. DRC runs on a sample of each die's windows. The memories have no
+layout, so DRC and LVS never saw inside them.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +16.6 ps lane, +40.3 ps controller, +13.9 ps top | `eco_layout` |
-| Hold at FF | slack at least 0 | +1.6 ps lane, +17.4 ps controller, +15.2 ps top | `eco_layout` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0 | setup +11.4 ps, hold +1.5 ps | `eco_layout`, `runs/flat_timing.rst` |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +22.3 ps lane, +32.6 ps controller, +15.8 ps top | `closure` |
+| Hold at FF | slack at least 0 | +8.0 ps lane, +15.3 ps controller, +12.6 ps top | `closure` |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +10.5 ps, hold +12.4 ps, no port bit over budget | `closure`, `runs/flat_timing.rst` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 51.6% placed | `eco_layout` |
-| Controller utilization | 54% | 54.5% placed | `eco_layout` |
-| SLVT share (lane, controller, top) | at most 25% | 1.25%, 0.15%, 0.0% routed | `eco_layout` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 | 13,196, 9,804, 14,144, 66,556 at synthesis | `eco_layout` |
+| Lane utilization | 52% | 53.5% routed | `closure` |
+| Controller utilization | 54% | 57.2% routed | `closure` |
+| SLVT share (lane, controller, top) | at most 25% | 1.00%, 0.32%, 0.04% routed | `closure` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 30,396, 14,248, 17,669, 105,057 placed; 13,187, 9,804, 14,086, 66,489 at synthesis | `closure` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `eco_layout` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.52% lane, 0.13% controller (estimates) | `eco_layout` |
-| Power, workload activity | (recorded) | 259.6 mW top, 60.3 mW a lane, 14.2 mW controller (estimates) | `eco_layout` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `closure` |
+| Global-route overflow before detailed routing | none | 0 at every level | `closure` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `closure` |
+| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.3 mW controller (estimates) | `closure` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 and 19/20, 28/30 and 19/20, 29/30 and 18/20 | `eco_layout` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `eco_layout` |
-| Scan chains | 16 at the top, one clock and level each | 16, every chain shifts | `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `closure` |
+| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `closure` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts, longest 1,452 flops, 1.10 times the mean | `closure`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
-cell estimates of the plan were larger than the RTL needs; the counts are
-recorded in `runs/first_synthesis.rst`. Figures that touch the SRAMs are
+plan's cell estimates are placed counts. The placed counts above leave out
+fill, taps and decaps and include clock, repair and hold buffers. The lane
+and the controller need less than planned, since the RTL came out smaller
+(`runs/first_synthesis.rst`). The top places more than twice its estimate:
+16,869 of its 30,396 cells are buffers, most of them hold buffers on the scan
+hops and the contribution inputs under the clock tree's latency. The plan's
+corrected sizes are 30,000 for the top, 14,000 for a lane and 18,000 for the
+controller, about 105,000 in all. Figures that touch the SRAMs are
 estimates, since their views are typical only.
 
 ## Layout of the repository
@@ -92,7 +128,7 @@ estimates, since their views are typical only.
 | `tb/` | the self-checking top testbench, unit testbenches of the lane and controller, and the SRAM simulation models |
 | `model/` | the Python reference model and its case generator, and the Murphi models |
 | `tests/` | generated cases, the SRAM wrapper, latency, four-state and scan-shift benches, and the own checks |
-| `constraints/` | SDC for each level, with a file for each sign-off mode |
+| `constraints/` | SDC for each level, with a file for each sign-off mode, and the partitions' port budgets in `budgets/` |
 | `flow/` | floorplan, power grid, scan, ECO, abstract and picture scripts, the placed-design check and flat timing |
 | `signoff/` | sign-off configuration of each level with the locked limits, the pending list and the feed points of the top |
 | `designs/` | design descriptions read by sign-off |
@@ -126,5 +162,7 @@ memory, a scan input tied low, one more
 stage on the way to the lanes (`tests/latency/faults/late_update.patch`) and
 missing, cut or swapped parasitics for flat timing.
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
-netlist, SPEF and SDC in `build/views`. `make model` runs the Murphi models
+netlist, SPEF for each corner and SDC for each mode in `build/views`
+(`doc/integration.rst` lists them). `make cell-counts` counts each routed
+level's placed cells. `make model` runs the Murphi models
 (outside CI).
