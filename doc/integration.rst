@@ -10,7 +10,8 @@ The die feeds the supply at the block's M9 straps and places its process and
 thermal monitor in a keep-out inside the block.
 
 Positions and figures are those of run ``closure`` (the run record
-"Closure") unless another run is named beside them.
+"Closure"), whose routed layouts release 1.0 repeats (the run record
+"Release 1.0"), unless another run is named beside them.
 
 Outline and pins
 ----------------

@@ -191,3 +191,30 @@ stock blocks do not break.
      - 0
      - 2,284 (``M4.W.3``, tool row)
      - 87,797 die
+   * - ``release_1.0``
+     - lane
+     - GDS, sign-off, release bars (PASS)
+     - +22.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,135 die, 53.5% routed
+   * - ``release_1.0``
+     - controller
+     - GDS, sign-off, release bars (PASS)
+     - +32.6
+     - 0
+     - +15.3
+     - 0 (1 before the repair's reroute)
+     - 0
+     - 7,940 die, 57.2% routed
+   * - ``release_1.0``
+     - top
+     - GDS, sign-off (OPEN), release bars (FAIL on the tool row)
+     - +15.8
+     - 0
+     - +12.6
+     - 0
+     - 2,284 (``M4.W.3``, tool row)
+     - 87,797 die

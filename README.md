@@ -15,37 +15,41 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `closure` with its M6 and M7 shown,
+The picture is the routed top of runs `closure` and `release_1.0` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`).
 
 ## Status
 
-The figures below come from run `closure` (`runs/closure.rst`): a clean
-rebuild of commit `1b4694b` with an empty `build/`, by
-`make signoff SIGNOFF_FLAGS=--record`. Of the later commits, `d3160c8` adds a
-replay case to the testbench, one widens the nested-memory check to a second
-DRC rule, and the others change only documents and run records.
+This is release 1.0, commit `b14a462`. The figures below come from run
+`release_1.0` (`runs/release_1.0.rst`): a clean checkout of that commit with
+an empty `build/`, built by `make -j2 layout` and
+`make signoff SIGNOFF_FLAGS=--record`, then judged by
+`signoff run signoff/LEVEL.toml --release` at each level. Its routed layouts
+are identical to those of run `closure` (`runs/closure.rst`), the clean
+rebuild that closed the port budgets, the global-route overflow and the scan
+balance. Later commits change only documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. One change followed, for the scan
 plan: the controller's scan ports widen from two to four (commit `9a5e27a`).
 
-Signed off: `cre_lane` and `cre_slot_ctrl` each give SIGNOFF PASS, and every
-own check passes, flat timing included, with no partition port over budget
-at either corner in either mode.
+Signed off: `cre_lane` and `cre_slot_ctrl` each give SIGNOFF PASS, under the
+release bars too. Every own check passes, flat timing included, with no
+partition port over budget at either corner in either mode.
 
-Not signed off: `afton_cre` gives SIGNOFF OPEN, with every check passed but
-`drc`. Its DRC finds 2,284 `M4.W.3` markers, all on the M4 supply bars of the
-memories nested in the partitions, which sign-off excuses where the memories
-are placed but not one level down. The item stands in `signoff/pending` as a
+Not signed off: `afton_cre`. `make signoff` gives SIGNOFF OPEN, with every
+check passed but `drc`, and the release run fails on that open item. Its DRC
+finds 2,284 `M4.W.3` markers, all on the M4 supply bars of the memories
+nested in the partitions, which sign-off excuses where the memories are
+placed but not one level down. The item stands in `signoff/pending` as a
 fault of the command. Until the command is mended, `make check-nested-bars`
-stands in for it: it fails unless every marker of the rule lies inside a
-nested memory, and it passes on run `closure`. Two further draws of the DRC
-windows at every level (`--seed 1` and `--seed 2`) pass at both partitions.
-At the top they find the same bars and also `M4.S.2` markers on 24 nm gaps
-between the controller memory's own M4 pins and bars, which sign-off excuses
-at the controller. The stand-in judges both rules, and every marker of both
-draws lies inside a nested memory.
+stands in for it: it fails unless every marker lies inside a nested memory,
+and it passes on run `release_1.0`. Two further draws of the DRC windows at
+every level (`--seed 1` and `--seed 2`, run `closure`) pass at both
+partitions. At the top they find the same bars and also `M4.S.2` markers on
+24 nm gaps between the controller memory's own M4 pins and bars, which
+sign-off excuses at the controller. The stand-in judges both rules, and
+every marker of both draws lies inside a nested memory.
 
 Known weaknesses of the testbench, found by mutants that survive:
 
@@ -62,12 +66,6 @@ Known weaknesses of the testbench, found by mutants that survive:
 * controller 99, the bridge's `alive` stuck at 1: it only removes wait
   states from the first access after a bus reset, and no document fixes
   their number;
-* top 14, the clock of lane 0's result gate inverted: the result registers
-  load half a cycle early, which shows only when two drains pass the lane's
-  P2 stage in consecutive cycles. The replay case added in commit `d3160c8`
-  drives that and kills it, but it reaches the case only through the exact
-  cycle timing of a lane hold, so a later timing change can make it pass
-  without reaching the case;
 * top 20, the bridge's capture enable without its request term: the execute
   address, write bit and data reload in every idle cycle, but they are read
   only in the execute and apply states, which are entered only through the
@@ -77,7 +75,10 @@ Known weaknesses of the testbench, found by mutants that survive:
   when it holds the same value in both designs, since only a squash sets its
   valid bit.
 
-No equivalence proof is committed for any survivor.
+No equivalence proof is committed for any survivor. The replay case that
+kills top mutant 14 (the clock of lane 0's result gate inverted) reaches two
+drains in consecutive cycles only through the exact cycle timing of a lane
+hold, so a later timing change can let it pass without reaching that case.
 
 The four-state bench rests on the simulator's X propagation, which is
 optimistic at `if` and `case`, so an unknown control output can be missed
@@ -88,26 +89,26 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +22.3 ps lane, +32.6 ps controller, +15.8 ps top | `closure` |
-| Hold at FF | slack at least 0 | +8.0 ps lane, +15.3 ps controller, +12.6 ps top | `closure` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +10.5 ps, hold +12.4 ps, no port bit over budget | `closure`, `runs/flat_timing.rst` |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +22.3 ps lane, +32.6 ps controller, +15.8 ps top | `release_1.0` |
+| Hold at FF | slack at least 0 | +8.0 ps lane, +15.3 ps controller, +12.6 ps top | `release_1.0` |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +10.5 ps, hold +12.4 ps, no port bit over budget | `release_1.0`, `runs/flat_timing.rst` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 53.5% routed | `closure` |
-| Controller utilization | 54% | 57.2% routed | `closure` |
-| SLVT share (lane, controller, top) | at most 25% | 1.00%, 0.32%, 0.04% routed | `closure` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 30,396, 14,248, 17,669, 105,057 placed; 13,187, 9,804, 14,086, 66,489 at synthesis | `closure` (`make cell-counts`) |
+| Lane utilization | 52% | 53.5% routed | `release_1.0` |
+| Controller utilization | 54% | 57.2% routed | `release_1.0` |
+| SLVT share (lane, controller, top) | at most 25% | 1.00%, 0.32%, 0.04% routed | `release_1.0` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 30,396, 14,248, 17,669, 105,057 placed; 13,187, 9,804, 14,086, 66,489 at synthesis | `release_1.0` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `closure` |
-| Global-route overflow before detailed routing | none | 0 at every level | `closure` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `closure` |
-| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.3 mW controller (estimates) | `closure` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.0` |
+| Global-route overflow before detailed routing | none | 0 at every level (the controller one track over on one edge at its first route, cleared by the repair's reroute) | `release_1.0` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.0` |
+| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.3 mW controller (estimates) | `release_1.0` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `closure` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `closure` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts, longest 1,452 flops, 1.10 times the mean | `closure`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.0` |
+| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.0` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts, longest 1,452 flops, 1.10 times the mean | `release_1.0`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
@@ -154,11 +155,18 @@ top (which builds the partitions to GDS for their views), runs the early
 sign-off checks of every level, the project's own check of the placed designs
 against the floorplan and scan targets, the SLVT share and the scan shift.
 
+Release 1.0 is rebuilt from a clean checkout of its commit with an empty
+`build/` by `make -j2 layout`, `make signoff SIGNOFF_FLAGS=--record` and
+`signoff run signoff/LEVEL.toml --release --out build/signoff-release/LEVEL`
+for `cre_lane`, `cre_slot_ctrl` and `afton_cre`, then `make views` for the
+hand-off views. The routed DEFs repeat exactly, since every stage runs on a
+fixed number of threads.
+
 `make signoff` builds every level to GDS (`make layout`), runs the whole
 sign-off of each level and then the project's own checks, flat timing last.
 `make own-faults` shows each own check failing on a bad input: a placed DEF
 broken one rule at a time, a lane made SLVT, an `M4.W.3` marker moved off its
-memory, a scan input tied low, one more
+memory or an `M4.S.2` marker outside every memory, a scan input tied low, one more
 stage on the way to the lanes (`tests/latency/faults/late_update.patch`) and
 missing, cut or swapped parasitics for flat timing.
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
