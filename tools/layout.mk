@@ -13,3 +13,10 @@ top_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
 # Warnings of a constraint that matches nothing, which fail the floorplan
 UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\].*(not found|does nothing|names nothing)
+
+# ROUTING ECO
+# The router's own repair of a routed block (repair_routed_timing) sizes and
+# buffers, routes each round's changed nets again, extracts and undoes a
+# round that loses; the flow's routing stage runs it after the fill cells
+# are taken out.
+ECO_SCRIPT = $(PROJECT_DIR)/tools/eco_timing.tcl
