@@ -34,8 +34,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Each memory's clock pins get a buffer of their own before the tree is
 # built, so that the tree balances them with the flops. Port budgets follow
 # the tree, so the flow's repair after the tree is replaced by one that reads
-# the level's constraints again first. Hold is repaired with a margin for the
-# flat timing of the whole chip, which reads a few picoseconds worse.
+# the level's constraints again first.
 export MEMORIES
 export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export LEVEL_SDC = $(abspath $(LAYOUT_SCRIPTS)/../../constraints/$(DESIGN_NAME).sdc)
@@ -43,10 +42,26 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/memory_clock_buffers.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+
+# HOLD MARGINS
+# The plan derives them under "Hold margins" from the hold slack of every
+# endpoint on the layout of run closure, read from the global route's
+# estimate, the routed extraction and sign-off's extraction. Before routing,
+# repair keeps HOLD_SLACK_MARGIN in hand, which covers what routing takes
+# from most endpoints near the margin: the lane's 5th percentile, 6.6 ps,
+# rounded up. The routing ECO then mends the few that routing took further
+# from the extraction itself, up to ECO_HOLD_MARGIN, which covers the most
+# that sign-off read below the routed extraction at an endpoint near the
+# margin (4.0 ps, lane) rounded up. Hold is repaired once, on the global
+# route, where a partition's estimate is closest to the routed wires; the
+# repair after the tree sizes for setup alone. A level sets
+# CTS_REPAIR_HOLD = 1 where the global route's repair cannot close hold on its
+# own.
+export HOLD_SLACK_MARGIN = 8
+export ECO_HOLD_MARGIN = 5
+export CTS_REPAIR_HOLD ?= 0
 
 # ROUTING ECO
-# The routed block is extracted and its setup misses sized up to this margin.
-# The partitions' views carry this extraction, which read the lane 6.6 ps
-# worse than sign-off's, and the top times the lanes' own paths from them.
+# The routed block is extracted, and its setup misses up to this margin and
+# its hold misses up to ECO_HOLD_MARGIN are repaired there.
 export ECO_SETUP_MARGIN = 10

@@ -29,12 +29,25 @@ top_SDC ?= $(PROJECT_DIR)/constraints/afton_cre.sdc
 # share that synthesis left under 25% cannot grow.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 
+# A level may name its own list. The delay cells HB1xp67 to HB4xp67 fall
+# under the platform's *xp* pattern with the weak cells; a level that frees
+# them names the weak cells one by one instead.
+PNR_WEAK_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp.*_ASAP7_75t_[RL]\)$$/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef))
+PNR_DONT_USE_DELAY_FREE = *x1p*_ASAP7* $(PNR_WEAK_CELLS) ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+# The top frees them for its hold repair (flow/top/config.mk). In the
+# partitions, where most misses are a few picoseconds on scan hops, they
+# gave more hold buffers than BUFx2: 1,044 against 930 in the lane and 701
+# against 648 in the controller at the global route.
+top_DONT_USE = $(PNR_DONT_USE_DELAY_FREE)
+
 pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
 pnr_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/base
 pnr_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
-  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(or $($(1)_DONT_USE),$(PNR_DONT_USE))' ABSTRACT_DIR=$(ABSTRACT_DIR) \
   $(if $($(1)_CTS_ARGS),CTS_ARGS='$($(1)_CTS_ARGS)')
 pnr_stage = mkdir -p $(call pnr_logs,$(1)) && $(call pnr_flow,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc $(2) > $(call pnr_logs,$(1))/$(2).log 2>&1 \
@@ -166,10 +179,10 @@ $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb
 	$(call pnr_stage,$(1),grt)
 	$(call stage_figures,$(1),5_1_grt)
 
-$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(LAYOUT_DIR)/scripts/eco_timing.tcl
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(ECO_SCRIPT)
 	$(call pnr_stage,$(1),route)
 	$(call stage_figures,$(1),5_2_route)
-	$(call pnr_flow,$(1)) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	$(call pnr_flow,$(1)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
 	grep '^eco:' $(call pnr_logs,$(1))/5_4_eco.log
 	cp $(call pnr_results,$(1))/5_4_eco.odb $(call pnr_results,$(1))/5_route.odb
 
@@ -277,13 +290,14 @@ check-placed-faults: $(placed_layouts)
 
 # CELL COUNTS
 # Placed cells of each routed level, without fill, taps and decaps, and the
-# total over the partition copies.
+# total over the partition copies, with the hold buffers by class.
 final_layouts = $(foreach level,lane ctrl top,$(call pnr_results,$(level))/6_final.def)
 
 .PHONY: cell-counts
 cell-counts: $(final_layouts)
 	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
-	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call pnr_results,ctrl)/6_final.def 1
+	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call pnr_results,ctrl)/6_final.def 1 \
+	  --lef $(CHECK_LEFS)
 
 # PICTURES
 # The final layout of each level, drawn from its DEF by the open tool.

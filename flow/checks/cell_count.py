@@ -1,51 +1,162 @@
 #!/usr/bin/env python3
+"""Placed cells of each routed level without fill, taps and decaps, and the
+hold buffers among them by what they delay.
+
+A hold buffer is an instance that hold repair added, named hold<N>. Its
+class follows the chain of hold buffers that it belongs to, from the first
+driver that is not a hold buffer to the pins that the chain reaches:
+
+* SI hop: the chain ends at a scan flop's shift input SI.
+* port D: the chain ends at a register's D input, and starts at an input
+  port of the level (directly or behind the port's input buffer) or, at the
+  top, at an output pin of a partition.
+* other: every other chain, such as those into memories or output ports.
+"""
 import argparse
 import re
 import sys
 from pathlib import Path
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from placed_check import read_lef, statements  # noqa: E402
+
 PHYSICAL = {"fill": re.compile(r"^FILLER"), "tap": re.compile(r"^TAPCELL"), "decap": re.compile(r"^DECAP")}
+HOLD = re.compile(r"hold\d+$")
+REGISTER = re.compile(r"^(S?DFF|SDF|DFF)")
+CLASSES = ("port D", "SI hop", "other")
 
 
-def count(def_path, macros):
-    """Placed cells of one layout by kind."""
+def read_layout(def_path):
+    text = Path(def_path).read_text()
+    declared = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        tokens = statement.split()
+        components[tokens[1]] = tokens[2]
+    if declared is None or len(components) != int(declared.group(1)):
+        sys.exit(f"{def_path}: read {len(components)} components of {declared.group(1) if declared else 'none'}")
+    ports = {}
+    for statement in statements(text, "PINS"):
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        ports[statement.split()[1]] = direction.group(1) if direction else "INPUT"
+    nets = {}
+    for statement in statements(text, "NETS"):
+        head = statement.partition("+")[0]
+        nets[head.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return components, ports, nets
+
+
+def count(components, macros):
     found = {"cells": 0, "macros": 0, "fill": 0, "tap": 0, "decap": 0}
-    inside = False
-    declared = None
-    for line in Path(def_path).read_text().splitlines():
-        if line.startswith("COMPONENTS"):
-            inside = True
-            declared = int(line.split()[1])
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        match = COMPONENT.match(line) if inside else None
-        if not match:
-            continue
-        master = match.group(2)
+    for master in components.values():
         kind = next((name for name, pattern in PHYSICAL.items() if pattern.match(master)), None)
         if kind is None:
             kind = "macros" if any(re.fullmatch(pattern, master) for pattern in macros) else "cells"
         found[kind] += 1
-    if declared is None or sum(found.values()) != declared:
-        sys.exit(f"{def_path}: read {sum(found.values())} components of {declared}")
     return found
 
 
+def classify_hold(components, ports, nets, lef, partitions):
+    """Hold buffers of one layout by class."""
+    def direction(inst, pin):
+        if inst == "PIN":
+            # A level input drives its net; an output port is a load.
+            return "OUTPUT" if ports.get(pin, "INPUT") == "INPUT" else "INPUT"
+        master = components.get(inst)
+        if master not in lef or pin not in lef[master]["pins"]:
+            sys.exit(f"no LEF pin {master}/{pin} for {inst}")
+        return lef[master]["pins"][pin]["direction"]
+
+    driver_of = {}
+    loads_of = {}
+    net_at = {}
+    for name, connections in nets.items():
+        drivers = [c for c in connections if direction(*c) == "OUTPUT"]
+        loads_of[name] = [c for c in connections if direction(*c) != "OUTPUT"]
+        driver_of[name] = drivers[0] if len(drivers) == 1 else None
+        for connection in connections:
+            net_at[connection] = name
+
+    holds = [inst for inst in components if HOLD.fullmatch(inst)]
+
+    def source(inst):
+        seen = set()
+        while HOLD.fullmatch(inst) and inst not in seen:
+            seen.add(inst)
+            driver = driver_of.get(net_at.get((inst, "A")))
+            if driver is None:
+                return None
+            inst = driver[0] if driver[0] != "PIN" else driver
+            if isinstance(inst, tuple):
+                return inst
+        return inst
+
+    def ends(inst):
+        found, stack, seen = [], [inst], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load in loads_of.get(net_at.get((current, "Y")), []):
+                if HOLD.fullmatch(load[0]) and load[1] == "A":
+                    stack.append(load[0])
+                else:
+                    found.append(load)
+        return found
+
+    def from_port(start):
+        if start is None:
+            return False
+        if isinstance(start, tuple):
+            return start[0] == "PIN"
+        master = components[start]
+        if any(re.fullmatch(pattern, master) for pattern in partitions):
+            return True
+        # The flow's input buffer between a port and its loads
+        if re.fullmatch(r"input\d+", start):
+            driver = driver_of.get(net_at.get((start, "A")))
+            return driver is not None and driver[0] == "PIN"
+        return False
+
+    classes = dict.fromkeys(CLASSES, 0)
+    for inst in holds:
+        terminals = ends(inst)
+        if any(pin == "SI" for _, pin in terminals):
+            kind = "SI hop"
+        elif any(pin == "D" and inst_ != "PIN" and REGISTER.match(components[inst_]) for inst_, pin in terminals) \
+                and from_port(source(inst)):
+            kind = "port D"
+        else:
+            kind = "other"
+        classes[kind] += 1
+    return len(holds), classes
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Placed cells of each level without fill, taps and decaps.")
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "COPIES"))
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macros", nargs="+", default=["fakeram.*", "fakeregfile.*", "cre_.*"])
+    parser.add_argument("--partitions", nargs="+", default=["cre_.*"])
     args = parser.parse_args()
 
+    lef = read_lef(args.lef)
     total = 0
-    print("level\tcopies\tcells\tmacros\ttaps\tdecaps\tfill")
+    hold_total = 0
+    rows = []
     for name, def_path, copies in args.level:
-        found = count(def_path, args.macros)
+        components, ports, nets = read_layout(def_path)
+        found = count(components, args.macros)
+        holds, classes = classify_hold(components, ports, nets, lef, args.partitions)
         total += found["cells"] * int(copies)
-        print(f"{name}\t{copies}\t{found['cells']}\t{found['macros']}\t{found['tap']}\t{found['decap']}\t{found['fill']}")
-    print(f"total\t\t{total}")
+        hold_total += holds * int(copies)
+        rows.append((name, copies, found, holds, classes))
+    print("level\tcopies\tcells\tmacros\ttaps\tdecaps\tfill\thold\t" + "\t".join(f"hold {c}" for c in CLASSES))
+    for name, copies, found, holds, classes in rows:
+        print(f"{name}\t{copies}\t{found['cells']}\t{found['macros']}\t{found['tap']}\t{found['decap']}\t{found['fill']}"
+              f"\t{holds}\t" + "\t".join(str(classes[c]) for c in CLASSES))
+    print(f"total\t\t{total}\t\t\t\t\t{hold_total}")
 
 
 if __name__ == "__main__":

@@ -53,10 +53,12 @@ export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane
   cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
 
 # CLOCK TREE
-# Every scan hop and contribution input needs hold buffers under a latency of
-# about 500 ps. The contribution inputs read a few picoseconds worse in flat
-# timing than alone, so the top keeps the partitions' hold margin.
-export HOLD_SLACK_MARGIN = 20
+# The top's port registers and the result registers behind the lanes miss
+# hold by 30 to 45 ps after the tree, more than the global route's repair
+# closes alone (it ends 31 to 62 ps short), so the top repairs hold after the
+# tree as well. Its repair may use the delay cells (top_DONT_USE in flow/flow.mk), which pad
+# such a miss with one cell where BUFx2 takes three to five.
+export CTS_REPAIR_HOLD = 1
 
 # FINISH
 # The top has no supply pins: sign-off feeds its M9 straps at points that
