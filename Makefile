@@ -149,8 +149,9 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # SIGN-OFF
 # The layout builds every level to GDS first. Each level then gets a whole
 # sign-off run, partitions before the top, and the project's own checks of
-# the targets that sign-off does not measure follow. Flat timing comes last,
-# since it reads the sign-off runs' extraction.
+# the targets that sign-off does not measure follow; scan shift flushes the
+# routed netlists. Flat timing comes last, since it reads the sign-off runs'
+# extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing
 
 # Each own check is shown to fail on a bad input of its own.
@@ -169,7 +170,7 @@ signoff: layout
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
 	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status
 

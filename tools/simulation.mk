@@ -38,7 +38,12 @@ fourstate:
 # own models. The top takes the partitions' netlists, so that all 16 chains
 # are flushed from its pins. SCAN_STAGE=6_final runs the routed netlists.
 SCAN_DIR = $(SIM_DIR)/scan
+# The chains are stitched after placement and ordered again by the clock
+# tree's leaves (flow/scripts/scan_order.tcl), so a placed netlist goes with
+# the stitch's own record and a later one with the record of the new order.
+# make signoff flushes the routed netlists.
 SCAN_STAGE ?= 3_place
+SCAN_RECORD = $(if $(filter 3_place,$(SCAN_STAGE)),scan_chains_placed.txt,scan_chains.txt)
 SCAN_LEFS = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SCAN_MEMORIES = $(addprefix $(PROJECT_DIR)/tb/models/,fakeram_256x128.v fakeram7_256x32.v fakeregfile_64x64.v fakeram_256x64.v)
 scan_netlist = $(SCAN_DIR)/netlists/$(1)_$(SCAN_STAGE).v
@@ -56,7 +61,7 @@ top_SCAN_DEFINES = +define+SCAN_DESIGN=afton_cre +define+SCAN_HCLK
 scan_levels = $(1) $($(1)_SCAN_PARTITIONS)
 # $(1) is the level, $(2) the bench's chain file and $(3) the level's record.
 scan_chain_table = $(PYTHON) $(PROJECT_DIR)/tests/scan/scan_chains.py -o $(2) --level $(3) $(call scan_netlist,$(1)) 0 \
-  $(foreach level,$($(1)_SCAN_PARTITIONS),--partition $($(level)_DESIGN) $(call pnr_results,$(level))/scan_chains.txt \
+  $(foreach level,$($(1)_SCAN_PARTITIONS),--partition $($(level)_DESIGN) $(call pnr_results,$(level))/$(SCAN_RECORD) \
     $(call scan_netlist,$(level))) \
   $(if $($(1)_SCAN_BALANCE),--balance $($(1)_SCAN_BALANCE))
 
@@ -77,7 +82,7 @@ define scan_level
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(SCAN_DIR)/cells.v $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level)))
 	mkdir -p $(SCAN_DIR)/$(1)
-	$(call scan_chain_table,$(1),$(SCAN_DIR)/$(1)/chains.svh,$(call pnr_results,$(1))/scan_chains.txt)
+	$(call scan_chain_table,$(1),$(SCAN_DIR)/$(1)/chains.svh,$(call pnr_results,$(1))/$(SCAN_RECORD))
 	$(SIM_RUN) -nospecify --top scan_shift_tb +incdir+$(SCAN_DIR)/$(1) $($(1)_SCAN_DEFINES) $(SCAN_DIR)/cells.v \
 	  $(SCAN_MEMORIES) $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level))) \
 	  $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
@@ -96,10 +101,10 @@ SCAN_FAULT_DIR = $(SCAN_DIR)/fault
 .PHONY: scan-shift-faults
 scan-shift-faults: scan-shift-lane $(foreach level,$(call scan_levels,top),$(call scan_netlist,$(level)))
 	mkdir -p $(SCAN_FAULT_DIR)
-	moved=$$(awk '$$1 == "chain" { inside = ($$2 == 3 || $$2 == 4); next } inside' $(call pnr_results,top)/scan_chains.txt | wc -l); \
+	moved=$$(awk '$$1 == "chain" { inside = ($$2 == 3 || $$2 == 4); next } inside' $(call pnr_results,top)/$(SCAN_RECORD) | wc -l); \
 	awk -v moved=$$moved '$$1 == "chain" && $$2 == 2 { $$4 += moved } \
 	  $$1 == "chain" && ($$2 == 3 || $$2 == 4) { $$4 = 0; held = held $$0 "\n"; next } { print } END { printf "%s", held }' \
-	  $(call pnr_results,top)/scan_chains.txt > $(SCAN_FAULT_DIR)/top_merged.txt
+	  $(call pnr_results,top)/$(SCAN_RECORD) > $(SCAN_FAULT_DIR)/top_merged.txt
 	! $(call scan_chain_table,top,$(SCAN_FAULT_DIR)/top_merged.svh,$(SCAN_FAULT_DIR)/top_merged.txt) \
 	  > $(SCAN_FAULT_DIR)/top_merged.log 2>&1
 	cat $(SCAN_FAULT_DIR)/top_merged.log
