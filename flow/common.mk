@@ -40,26 +40,26 @@ export MEMORY_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export LEVEL_SDC = $(abspath $(LAYOUT_SCRIPTS)/../../constraints/$(DESIGN_NAME).sdc)
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/memory_clock_buffers.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_done.tcl
+export LAYOUT_SCRIPTS_DIR = $(LAYOUT_SCRIPTS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 
 # HOLD MARGINS
 # The plan derives them under "Hold margins" from the hold slack of every
-# endpoint on the layout of run closure, read from the global route's
-# estimate, the routed extraction and sign-off's extraction. Before routing,
-# repair keeps HOLD_SLACK_MARGIN in hand, which covers what routing takes
-# from most endpoints near the margin: the lane's 5th percentile, 6.6 ps,
-# rounded up. The routing ECO then mends the few that routing took further
-# from the extraction itself, up to ECO_HOLD_MARGIN, which covers the most
-# that sign-off read below the routed extraction at an endpoint near the
-# margin (4.0 ps, lane) rounded up. Hold is repaired once, on the global
-# route, where a partition's estimate is closest to the routed wires; the
-# repair after the tree sizes for setup alone. A level sets
-# CTS_REPAIR_HOLD = 1 where the global route's repair cannot close hold on its
-# own.
+# endpoint on the layouts of run closure at the fast corner, read from the
+# global route's estimate, the routed extraction and sign-off's extraction.
+# Before routing, repair keeps HOLD_SLACK_MARGIN in hand, which covers what
+# routing takes from all but the last 5% of the endpoints near the margin
+# (6.6 ps in the lane, 5.7 ps at the top, 2.4 ps in the controller), rounded
+# up. The routing ECO then mends, on the routed extraction, what routing took
+# further, up to ECO_HOLD_MARGIN, which covers the most that sign-off's
+# extraction read below the routed one at an endpoint near the margin (5.8
+# ps at the top, 4.0 ps in the lane, 2.8 ps in the controller). Hold is
+# repaired once before routing, on the global route, where the estimate is
+# closest to the routed wires; the repair after the tree sizes for setup
+# alone. The top keeps a margin of its own (flow/top/config.mk).
 export HOLD_SLACK_MARGIN = 8
-export ECO_HOLD_MARGIN = 5
-export CTS_REPAIR_HOLD ?= 0
+export ECO_HOLD_MARGIN = 6
 
 # ROUTING ECO
 # The routed block is extracted, and its setup misses up to this margin and

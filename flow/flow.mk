@@ -162,7 +162,7 @@ endef
 # the flow's metrics. The routed block then takes a sizing ECO for its last
 # setup misses, and the finish starts from that; the router's own database
 # stays as 5_3_fillcell.odb.
-clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl)
+clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl scan_order.tcl)
 stage_figures = $(PYTHON) $(LAYOUT_DIR)/checks/stage_figures.py $(call pnr_logs,$(1)) $(2)
 
 define route_level

@@ -415,3 +415,6 @@ set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
 puts $table [format "longest %d flops, mean %.1f, %.2f times the mean" $longest $mean [expr {$longest / $mean}]]
 close $record
 close $table
+# The placed order stays beside it, since scan_order.tcl orders the chains
+# again after the clock tree and rewrites scan_chains.txt.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt

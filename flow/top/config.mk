@@ -52,13 +52,16 @@ export SCAN_FIRST_STAGES = u_reset.*_first_n*
 export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane/base/scan_chains.txt \
   cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
 
-# CLOCK TREE
-# The top's port registers and the result registers behind the lanes miss
-# hold by 30 to 45 ps after the tree, more than the global route's repair
-# closes alone (it ends 31 to 62 ps short), so the top repairs hold after the
-# tree as well. Its repair may use the delay cells (top_DONT_USE in flow/flow.mk), which pad
-# such a miss with one cell where BUFx2 takes three to five.
-export CTS_REPAIR_HOLD = 1
+# CLOCK TREE AND HOLD
+# The top's estimates before routing read its port paths far worse than the
+# routed extraction: after the tree its pin and result registers were padded
+# for misses of 30 to 45 ps and still held 22 ps and more of hold slack once
+# routed (runs/recovery.rst). The top therefore repairs hold on the routed
+# extraction, in the routing ECO. Before routing, repair pads only the
+# endpoints that miss by more than routing was seen to give back to any
+# endpoint of the top in run closure (33.8 ps, taken as 40 ps). That repair
+# and the ECO's may use the delay cells (top_DONT_USE in flow/flow.mk).
+export HOLD_SLACK_MARGIN = -40
 
 # FINISH
 # The top has no supply pins: sign-off feeds its M9 straps at points that

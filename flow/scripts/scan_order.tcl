@@ -1,0 +1,162 @@
+# SCAN ORDER BY CLOCK BRANCH
+# The chains were stitched along a serpentine after global placement, before
+# the clock tree existed. A shift hop between two flops on the same leaf net
+# of the tree needs no hold buffer, but one between two leaves does, since
+# the skew between branches reaches its clock-to-output: in run closure every
+# scan hold buffer sat on a hop between leaves (runs/recovery.rst). Each
+# chain therefore keeps its flops and its ends, and is ordered again: the
+# flops of one leaf net follow each other in their serpentine order, and the
+# leaves follow each other in the order of their first flop on the
+# serpentine. A chain still ends on no first stage behind a reset
+# synchronizer. The stitch record is rewritten in the new order.
+set block [ord::get_db_block]
+set placed_path $::env(RESULTS_DIR)/scan_chains_placed.txt
+set record_path $::env(RESULTS_DIR)/scan_chains.txt
+
+set first_stages {}
+if {[info exists ::env(SCAN_FIRST_STAGES)]} {
+  set first_stages $::env(SCAN_FIRST_STAGES)
+}
+proc ::scan_first_stage {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net that has lost its last load loses its driver too, back to the first
+# cell that still drives something.
+proc ::scan_drop_dead {net} {
+  while {$net != "NULL"} {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return
+    }
+    set next [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# RECORD
+# The stitch's own record of the placed design, which scan_stitch.tcl writes
+# beside scan_chains.txt
+set file [open $placed_path]
+set chains {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain } $line]} {
+    lappend chains [list $line {}]
+  } elseif {[string trim $line] ne ""} {
+    set chain [lindex $chains end]
+    lset chains end 1 [concat [lindex $chain 1] [list [string trim $line]]]
+  }
+}
+close $file
+
+set crossings_before 0
+set crossings_after 0
+set ordered {}
+foreach chain $chains {
+  lassign $chain header names
+  if {[llength $names] < 2} {
+    lappend ordered [list $header $names]
+    continue
+  }
+  set index [lindex $header 1]
+  set flops {}
+  foreach name $names {
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      utl::error FLW 861 "Scan order: chain $index names $name, which is not in the design."
+    }
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+      utl::error FLW 862 "Scan order: chain $index holds the falling edge flop $name; its order is left to the stitch."
+    }
+    lappend flops $flop
+  }
+
+  # Leaves in the order of their first flop, flops of a leaf in their order
+  set leaves {}
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $flop
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_before
+    }
+    set previous $leaf
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set order [concat $order $members]
+  }
+  if {[::scan_first_stage [[lindex $order end] getName] $first_stages]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+  incr crossings_after [expr {[dict size $leaves] - 1}]
+
+  # Wires: the net into the chain's first flop feeds the new first flop, each
+  # flop's QN feeds the next, and the last QN reaches scan_out.
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set dropped {}
+  foreach flop $flops {
+    set input [$flop findITerm SI]
+    lappend dropped [[$input getNet] getName]
+    $input disconnect
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  lappend dropped [[$scan_out getNet] getName]
+  $scan_out disconnect
+  set net $head
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $scan_out connect $net
+  foreach name [lsort -unique $dropped] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      ::scan_drop_dead $net
+    }
+  }
+  set names {}
+  foreach flop $order {
+    lappend names [$flop getName]
+  }
+  lappend ordered [list $header $names]
+}
+
+set file [open $record_path w]
+foreach chain $ordered {
+  lassign $chain header names
+  puts $file $header
+  foreach name $names {
+    puts $file "  $name"
+  }
+}
+close $file
+utl::info FLW 863 "Scan hops between clock leaves: $crossings_before before the new order, $crossings_after after it."
