@@ -20,10 +20,13 @@ proc count_hold_buffers {} {
 
 # EXTRACTION
 # The repairs before routing worked from estimated wires. The routed block is
-# extracted here as in the final report, and the repair reads that.
+# extracted here as in the final report; the timer takes the extraction only
+# through a SPEF, at every corner.
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 define_process_corner -ext_model_index 0 X
 extract_parasitics {*}$extraction
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_eco routed
 set holds_before [count_hold_buffers]
 
@@ -35,7 +38,7 @@ set holds_before [count_hold_buffers]
 # fillers come out first, so that new cells find room, and go back after.
 remove_fillers
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extraction -repair_args {-skip_pin_swap -skip_gate_cloning} -skip_antennas
+  -extract_args $extraction -repair_args {-skip_pin_swap -skip_gate_cloning} -hold_args {-hold_missed_only} -skip_antennas
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 if {![design_is_routed]} {

@@ -20,3 +20,9 @@ UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\].*(not found|does nothing|names nothi
 # round that loses; the flow's routing stage runs it after the fill cells
 # are taken out.
 ECO_SCRIPT = $(PROJECT_DIR)/tools/eco_timing.tcl
+
+# HOLD REPAIR
+# The global route's repair pads only the endpoints that miss the hold
+# margin (hold_repair.tcl, sourced before it).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
+GRT_INPUTS = $(PROJECT_DIR)/tools/hold_repair.tcl
