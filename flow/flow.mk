@@ -175,7 +175,7 @@ $(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/3_place.def $(PNR_D
 	$(call pnr_stage,$(1),cts)
 	$(call stage_figures,$(1),4_1_cts)
 
-$(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb
+$(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb $(GRT_INPUTS)
 	$(call pnr_stage,$(1),grt)
 	$(call stage_figures,$(1),5_1_grt)
 

@@ -53,14 +53,12 @@ export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane
   cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
 
 # CLOCK TREE AND HOLD
-# The top's estimates before routing read its port paths far worse than the
-# routed extraction: after the tree its pin and result registers were padded
-# for misses of 30 to 45 ps and still held 22 ps and more of hold slack once
-# routed (runs/recovery.rst). The top therefore repairs hold on the routed
-# extraction, in the routing ECO. Before routing, repair pads only the
-# endpoints that miss by more than routing was seen to give back to any
-# endpoint of the top in run closure (33.8 ps, taken as 40 ps). That repair
-# and the ECO's may use the delay cells (top_DONT_USE in flow/flow.mk).
+# The global route's estimate reads many of the top's paths worse than the
+# routed extraction does: in run closure routing gave back up to 33.8 ps of
+# hold at an endpoint. The top therefore repairs hold on the routed
+# extraction, in the routing ECO, and before routing pads only the endpoints
+# that miss by more than that, taken as 40 ps. Both repairs may use the delay
+# cells (top_DONT_USE in flow/flow.mk).
 export HOLD_SLACK_MARGIN = -40
 
 # FINISH
