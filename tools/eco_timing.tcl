@@ -33,12 +33,20 @@ set holds_before [count_hold_buffers]
 # REPAIR
 # Setup misses up to ECO_SETUP_MARGIN are repaired, and hold misses up to
 # ECO_HOLD_MARGIN, the margin that sign-off and flat timing were measured to
-# need beyond this extraction. The router routes each round's changed nets
+# need beyond this extraction. Hold pads only the endpoints that miss, and
+# may use the level's delay cells (HOLD_DELAY_CELLS). The router routes each round's changed nets
 # again and the round is extracted again; a round that loses is undone. The
 # fillers come out first, so that new cells find room, and go back after.
 remove_fillers
+set delay_cells [expr {$::env(HOLD_DELAY_CELLS) eq "" ? {} : [get_lib_cells $::env(HOLD_DELAY_CELLS)]}]
+if {[llength $delay_cells]} {
+  unset_dont_use $delay_cells
+}
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extraction -repair_args {-skip_pin_swap -skip_gate_cloning} -hold_args {-hold_missed_only} -skip_antennas
+if {[llength $delay_cells]} {
+  set_dont_use $delay_cells
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 if {![design_is_routed]} {

@@ -1,12 +1,20 @@
 # HOLD REPAIR BEFORE ROUTING
 # The router's hold repair also pads, by default, endpoints that already meet
 # the hold margin, to keep slack in hand. The margins of the flow are derived
-# to stand alone, so the repair of the global route pads only the endpoints
-# that miss them (-hold_missed_only). The flow's own helper is kept and
-# called with that option added.
+# to stand alone, so hold is repaired on its own after the flow's setup
+# repair, padding only the endpoints that miss (-hold_missed_only), and with
+# the level's delay cells (HOLD_DELAY_CELLS) freed for it alone.
 if {[info commands ::repair_timing_helper_of_flow] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_of_flow
   proc ::repair_timing_helper {args} {
-    ::repair_timing_helper_of_flow {*}$args -hold_missed_only
+    ::repair_timing_helper_of_flow {*}$args -setup
+    set delay_cells [expr {$::env(HOLD_DELAY_CELLS) eq "" ? {} : [get_lib_cells $::env(HOLD_DELAY_CELLS)]}]
+    if {[llength $delay_cells]} {
+      unset_dont_use $delay_cells
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -max_buffer_percent 100 -verbose
+    if {[llength $delay_cells]} {
+      set_dont_use $delay_cells
+    }
   }
 }
