@@ -59,7 +59,8 @@ export SETUP_SLACK_MARGIN = 10
 # closest to the routed wires; the repair after the tree sizes for setup
 # alone. The top keeps a margin of its own (flow/top/config.mk).
 export HOLD_SLACK_MARGIN = 8
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN ?= 6
+export HOLD_DELAY_CELLS ?=
 
 # ROUTING ECO
 # The routed block is extracted, and its setup misses up to this margin and

@@ -29,25 +29,13 @@ top_SDC ?= $(PROJECT_DIR)/constraints/afton_cre.sdc
 # share that synthesis left under 25% cannot grow.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 
-# A level may name its own list. The delay cells HB1xp67 to HB4xp67 fall
-# under the platform's *xp* pattern with the weak cells; a level that frees
-# them names the weak cells one by one instead.
-PNR_WEAK_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp.*_ASAP7_75t_[RL]\)$$/\1/p' \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef))
-PNR_DONT_USE_DELAY_FREE = *x1p*_ASAP7* $(PNR_WEAK_CELLS) ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
-# The top frees them for its hold repair (flow/top/config.mk). In the
-# partitions, where most misses are a few picoseconds on scan hops, they
-# gave more hold buffers than BUFx2: 1,044 against 930 in the lane and 701
-# against 648 in the controller at the global route.
-top_DONT_USE = $(PNR_DONT_USE_DELAY_FREE)
 
 pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
 pnr_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/base
 pnr_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
-  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(or $($(1)_DONT_USE),$(PNR_DONT_USE))' ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_DIR=$(ABSTRACT_DIR) \
   $(if $($(1)_CTS_ARGS),CTS_ARGS='$($(1)_CTS_ARGS)')
 pnr_stage = mkdir -p $(call pnr_logs,$(1)) && $(call pnr_flow,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc $(2) > $(call pnr_logs,$(1))/$(2).log 2>&1 \

@@ -14,7 +14,9 @@ estimate_parasitics -placement
 # Setup is repaired on the placement's estimate. Hold is left to the global
 # route's repair, on estimates closer to the routed wires, and to the routing
 # ECO, so that no buffer is spent on a miss that the placement's estimate
-# alone shows.
+# alone shows. Setup repair still mends the few hold misses that its own
+# sizing makes (16 buffers at the top, 44 in the lane and 5 in the controller
+# in the first build with it).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 100
 detailed_placement
 check_placement -verbose

@@ -7,24 +7,10 @@
 # chain therefore keeps its flops and its ends, and is ordered again: the
 # flops of one leaf net follow each other in their serpentine order, and the
 # leaves follow each other in the order of their first flop on the
-# serpentine. A chain still ends on no first stage behind a reset
-# synchronizer. The stitch record is rewritten in the new order.
+# serpentine. The stitch record is rewritten in the new order.
 set block [ord::get_db_block]
 set placed_path $::env(RESULTS_DIR)/scan_chains_placed.txt
 set record_path $::env(RESULTS_DIR)/scan_chains.txt
-
-set first_stages {}
-if {[info exists ::env(SCAN_FIRST_STAGES)]} {
-  set first_stages $::env(SCAN_FIRST_STAGES)
-}
-proc ::scan_first_stage {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern [string map {\\ {}} $name]]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # A net that has lost its last load loses its driver too, back to the first
 # cell that still drives something.
@@ -99,28 +85,38 @@ foreach chain $chains {
     lappend flops $flop
   }
 
-  # Leaves in the order of their first flop, flops of a leaf in their order
+  # Leaves in the order of their first flop, flops of a leaf in their order.
+  # The last flop stays last: the path from it to scan_out may share cells
+  # with its functional fanout, which the placement's repair built.
+  set last [lindex $flops end]
   set leaves {}
   set previous ""
   foreach flop $flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf $flop
     if {$previous ne "" && $leaf ne $previous} {
       incr crossings_before
     }
     set previous $leaf
+    if {$flop ne $last} {
+      dict lappend leaves $leaf $flop
+    }
   }
   set order {}
   dict for {leaf members} $leaves {
     set order [concat $order $members]
   }
-  if {[::scan_first_stage [[lindex $order end] getName] $first_stages]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  lappend order $last
+  set previous ""
+  foreach flop $order {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_after
+    }
+    set previous $leaf
   }
-  incr crossings_after [expr {[dict size $leaves] - 1}]
 
-  # Wires: the net into the chain's first flop feeds the new first flop, each
-  # flop's QN feeds the next, and the last QN reaches scan_out.
+  # Wires: the net into the chain's first flop feeds the new first flop, and
+  # each flop's QN feeds the next.
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set dropped {}
   foreach flop $flops {
@@ -128,15 +124,11 @@ foreach chain $chains {
     lappend dropped [[$input getNet] getName]
     $input disconnect
   }
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
-  lappend dropped [[$scan_out getNet] getName]
-  $scan_out disconnect
   set net $head
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  $scan_out connect $net
   foreach name [lsort -unique $dropped] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {

@@ -57,9 +57,14 @@ export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane
 # routed extraction does: in run closure routing gave back up to 33.8 ps of
 # hold at an endpoint. The top therefore repairs hold on the routed
 # extraction, in the routing ECO, and before routing pads only the endpoints
-# that miss by more than that, taken as 40 ps. Both repairs may use the delay
-# cells (top_DONT_USE in flow/flow.mk).
+# that miss by more than that, taken as 40 ps. Its port registers miss by 30
+# to 45 ps, which one delay cell pads where BUFx2 takes three to five, so
+# hold repair may use them. The ECO's margin covers the 10.5 ps by which
+# flat timing read the hold of result_valid below the ECO's extraction, as
+# the register nearest the mean arrival differs between the sessions.
 export HOLD_SLACK_MARGIN = -40
+export ECO_HOLD_MARGIN = 12
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # FINISH
 # The top has no supply pins: sign-off feeds its M9 straps at points that
