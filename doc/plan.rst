@@ -874,14 +874,15 @@ Clock, scan and power
 ---------------------
 
 * Each partition builds its own tree from one clock pin on its south edge, at
-  the same place in every lane. The top drives the partition pins and its own
-  flops from a trunk in the south band, balanced to the partitions' insertion
-  delays taken from their timing views.
+  the same place in every lane. The top's tree drives the partition pins and
+  the top's own flops, balanced to the partitions' insertion delays taken from
+  their timing views (see Top clock distribution below).
 * Clock gates are ``ICGx*_ASAP7_75t_*`` behind ``cre_clock_gate``, with
   ``scan_en`` on their test enable.
 * Every flop but the synchronizer flops is on one of the 16 scan chains at
-  the top's pins, each within one clock domain and stitched by placement, as
-  described under Scan chains below.
+  the top's pins, each within one clock domain, stitched by placement and
+  ordered again by the clock tree's leaves, as described under Scan chains
+  below.
 * Partitions have M1 and M2 rails and M5 straps, with supply pins on M5. The
   top adds M6 and M7 straps, stopped at the monitor's keep-out, and an M8 and
   M9 mesh over it.
@@ -896,6 +897,59 @@ Clock, scan and power
   lane 2. Each bump is therefore taken as what it is, a 16 um pad that ties
   the two M9 straps of its net under it, on a 40 um grid per net.
 * SLVT is at most 25% of the cells at every level.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is padded against three readings of the same layout that differ: the
+global route's estimate, which the repair before routing sees, the router's
+extraction after routing, which the routing ECO sees, and sign-off's
+extraction, which sign-off and flat timing read. We compared them endpoint by
+endpoint on the layouts of run ``closure`` at the fast corner, over the
+endpoints whose hold slack on the global route was under 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route to sign-off, 5th percentile (ps)
+     - Global route to sign-off, worst (ps)
+     - Routed to sign-off, worst (ps)
+   * - lane
+     - -6.6
+     - -17.6
+     - -4.0
+   * - controller
+     - -2.4
+     - -8.7
+     - -2.8
+   * - top
+     - -5.7
+     - -22.2
+     - -5.8
+
+The flow's last hold figure at each level was within 1.7 ps of sign-off's
+(9.7 against 8.0 ps in the lane, 14.9 against 15.3 in the controller, 11.6
+against 12.6 at the top).
+
+* Before routing, repair pads the endpoints that miss 8 ps on the global
+  route, which covers what routing took from all but the last 5% of them.
+* The routing ECO pads, on the routed extraction, the endpoints that miss 6
+  ps, which covers the worst routed-to-sign-off difference (5.8 ps). Both
+  repairs pad only the endpoints that miss. By default the router's repair
+  also kept slack in hand at endpoints that already met the margin, which
+  accounted for most of the buffers that release 1.1 recovered at the top.
+* The top repairs hold on the routed extraction alone. Its global-route
+  estimate reads many paths worse than the routed wires, and routing gave
+  back up to 33.8 ps of hold at an endpoint, so before routing it pads only
+  misses beyond 40 ps. Its ECO margin is 12 ps. Flat timing read the hold
+  of ``result_valid`` 10.5 ps below the top's own extraction in a first
+  build with these margins, because the register nearest the mean arrival,
+  to which port delays count, differs between the sessions.
+* The top's hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``,
+  since its port registers miss by 30 to 45 ps at the fast corner under 5%
+  OCV on about 270 ps of latency. In the partitions, where most misses are
+  a few picoseconds, they gave more buffers than ``BUFx2``.
 
 Scan chains
 ~~~~~~~~~~~
@@ -927,6 +981,19 @@ partition's chain.
 * The longest chain, partition flops included, holds at most 1.25 times the
   mean of the 16. The scan-shift bench checks this from the stitch records
   before it shifts.
+* After the clock tree, each chain keeps its flops and its last flop, and the
+  others are ordered again so that the flops on one leaf net of the tree
+  follow each other, the leaves in the order of their first flop on the
+  serpentine. A shift hop inside a leaf needs no hold buffer. One between
+  leaves sees the skew between branches. In run ``closure`` 3,639 of the
+  top's 3,642 scan hold buffers, 1,180 of a lane's 1,410 and 1,645 of the
+  controller's 1,700 stood on such hops, and with the hold margins below
+  every one did. The last flop stays, since the placement's repair may
+  share cells between its path to ``scan_out`` and its functional fanout.
+  The stitch keeps the placed order in ``scan_chains_placed.txt`` and the
+  new order replaces ``scan_chains.txt``. The scan-shift bench flushes the
+  placed netlists with the first and the routed netlists with the second
+  (``make signoff``).
 
 The chains of run ``scan_balance`` after placement are below. Chain 14 is the
 longest, at 1.10 times the mean of 1,321.9 flops. In run ``eco_layout`` the
