@@ -306,3 +306,13 @@ $(eval $(call level_picture,top,800,M6 M7))
 
 .PHONY: picture
 picture: $(foreach level,lane ctrl top,$(PICTURE_DIR)/$(level).png)
+
+# The top's clock trees alone, drawn over its floorplan
+$(PICTURE_DIR)/top_clock.png: $(call pnr_results,top)/6_final.def $(LAYOUT_DIR)/scripts/clock_picture.tcl
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  openroad -exit -no_init $(LAYOUT_DIR)/scripts/clock_picture.tcl > $(PICTURE_DIR)/top_clock.log 2>&1
+	test -s $@
+
+.PHONY: clock-picture
+clock-picture: $(PICTURE_DIR)/top_clock.png
