@@ -4,10 +4,8 @@
 # of the tree needs no hold buffer, but one between two leaves sees the skew
 # between branches, and with the hold margins of flow/common.mk every scan
 # hold buffer sat on such a hop. Each chain therefore keeps its flops and its
-# ends, and is ordered again: the flops of one leaf net follow each other in
-# their serpentine order, and the leaves follow each other in the order of
-# their first flop on the serpentine. The stitch record is rewritten in the
-# new order.
+# ends, and is ordered again so that the flops of one leaf net follow each
+# other, with short hops. The stitch record is rewritten in the new order.
 set block [ord::get_db_block]
 set placed_path $::env(RESULTS_DIR)/scan_chains_placed.txt
 set record_path $::env(RESULTS_DIR)/scan_chains.txt
@@ -48,6 +46,15 @@ proc ::scan_drop_dead {net} {
   }
 }
 
+# Centre of a flop and the distance between two centres, in database units
+proc ::scan_point {flop} {
+  set box [$flop getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc ::scan_distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
 # RECORD
 # The stitch's own record of the placed design, which scan_stitch.tcl writes
 # beside scan_chains.txt
@@ -85,7 +92,8 @@ foreach chain $chains {
     lappend flops $flop
   }
 
-  # Leaves in the order of their first flop, flops of a leaf in their order.
+  # From the chain's first flop, the leaf with the flop nearest the chain's
+  # end so far comes next, and its flops follow each other nearest first.
   # The last flop stays last: the path from it to scan_out may share cells
   # with its functional fanout, which the placement's repair built.
   set last [lindex $flops end]
@@ -98,12 +106,41 @@ foreach chain $chains {
     }
     set previous $leaf
     if {$flop ne $last} {
-      dict lappend leaves $leaf $flop
+      dict lappend leaves $leaf [list $flop {*}[::scan_point $flop]]
     }
   }
+  set point [::scan_point [lindex $flops 0]]
   set order {}
-  dict for {leaf members} $leaves {
-    set order [concat $order $members]
+  while {[dict size $leaves]} {
+    set best ""
+    dict for {leaf members} $leaves {
+      foreach member $members {
+        set distance [::scan_distance $point [lrange $member 1 2]]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set members [dict get $leaves $best]
+    dict unset leaves $best
+    while {[llength $members]} {
+      set nearest 0
+      set nearest_distance ""
+      set position 0
+      foreach member $members {
+        set distance [::scan_distance $point [lrange $member 1 2]]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $position
+          set nearest_distance $distance
+        }
+        incr position
+      }
+      set member [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend order [lindex $member 0]
+      set point [lrange $member 1 2]
+    }
   }
   lappend order $last
   set previous ""
