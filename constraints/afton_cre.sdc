@@ -39,27 +39,38 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
+# FLOW GUARD
+# Port delays count from the register nearest the mean clock arrival, which
+# each session picks anew: the flow with both corners loaded, sign-off with
+# one, and flat timing with the partitions' registers among them. Sign-off
+# read the setup of contrib0_child[5] 16.6 ps below the flow, and flat timing
+# the hold of result_data[9] 13 ps below it (run release_1.1_trial). The flow
+# therefore times every port 20 ps tighter for setup and the outputs 10 ps
+# tighter for hold, on top of the routing ECO's 12 ps hold margin.
+set setup_guard [expr {$constraint_mode eq "flow" ? 20 : 0}]
+set hold_guard [expr {$constraint_mode eq "flow" ? 10 : 0}]
+
 # Contribution streams
 set contribution_inputs [get_ports -filter "direction == input" contrib*]
-set_input_delay {*}$core -max 400 $contribution_inputs
+set_input_delay {*}$core -max [expr {400 + $setup_guard}] $contribution_inputs
 set_input_delay {*}$core -min 0 $contribution_inputs
-set_output_delay {*}$core -max 350 [get_ports contrib*_ready]
-set_output_delay {*}$core -min 0 [get_ports contrib*_ready]
+set_output_delay {*}$core -max [expr {350 + $setup_guard}] [get_ports contrib*_ready]
+set_output_delay {*}$core -min [expr {-$hold_guard}] [get_ports contrib*_ready]
 
 # Result stream towards the distant egress arbiter, and its credits
 set result_outputs [get_ports -filter "direction == output" result_*]
-set_output_delay {*}$core -max 445 $result_outputs
-set_output_delay {*}$core -min 0 $result_outputs
-set_input_delay {*}$core -max 400 [get_ports result_credit]
+set_output_delay {*}$core -max [expr {445 + $setup_guard}] $result_outputs
+set_output_delay {*}$core -min [expr {-$hold_guard}] $result_outputs
+set_input_delay {*}$core -max [expr {400 + $setup_guard}] [get_ports result_credit]
 set_input_delay {*}$core -min 0 [get_ports result_credit]
 
 # AHB-Lite and the interrupt
 set bus_inputs [get_ports -filter "direction == input" ahb_h*]
-set_input_delay {*}$bus -max 1000 $bus_inputs
+set_input_delay {*}$bus -max [expr {1000 + $setup_guard}] $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs
 set bus_outputs [get_ports -filter "direction == output" {ahb_h* irq_error}]
-set_output_delay {*}$bus -max 1000 $bus_outputs
-set_output_delay {*}$bus -min 0 $bus_outputs
+set_output_delay {*}$bus -max [expr {1000 + $setup_guard}] $bus_outputs
+set_output_delay {*}$bus -min [expr {-$hold_guard}] $bus_outputs
 
 # Scan chains: 15 shifts on hclk, the others on clk
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -67,16 +78,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$chain == 15} {
         set outside $bus
     }
-    set_input_delay {*}$outside -max 200 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max [expr {200 + $setup_guard}] [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 200 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max [expr {200 + $setup_guard}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min [expr {-$hold_guard}] [get_ports "scan_out\[$chain\]"]
 }
 if {$constraint_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -max 200 $test_inputs
+    set_input_delay {*}$core -max [expr {200 + $setup_guard}] $test_inputs
     set_input_delay {*}$core -min 0 $test_inputs
-    set_input_delay {*}$bus -max 200 -add_delay $test_inputs
+    set_input_delay {*}$bus -max [expr {200 + $setup_guard}] -add_delay $test_inputs
     set_input_delay {*}$bus -min 0 -add_delay $test_inputs
     # Scan enable and test mode change only between shift and capture, at the
     # 10 ns shift period, so the flow bounds them to that period and keeps
