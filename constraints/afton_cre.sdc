@@ -42,12 +42,14 @@ set bus [at_mean_arrival hclk]
 # FLOW GUARD
 # Port delays count from the register nearest the mean clock arrival, which
 # each session picks anew: the flow with both corners loaded, sign-off with
-# one, and flat timing with the partitions' registers among them. Sign-off
-# read the setup of contrib0_child[5] 16.6 ps below the flow, and flat timing
-# the hold of result_data[9] 13 ps below it (run release_1.1_trial). The flow
-# therefore times every port 20 ps tighter for setup and the outputs 10 ps
-# tighter for hold, on top of the routing ECO's 12 ps hold margin.
-set setup_guard [expr {$constraint_mode eq "flow" ? 20 : 0}]
+# one, and flat timing with the partitions' registers among them. In run
+# release_1.1_trial sign-off read the setup of contrib0_child[5] 16.6 ps
+# below the flow, a session of the flow's constraints at the slow corner
+# alone 20.9 ps below it, and flat timing the hold of result_data[9] 13 ps
+# below it. The flow therefore times every port 30 ps tighter for setup and
+# the outputs 10 ps tighter for hold, on top of the routing ECO's 12 ps hold
+# margin.
+set setup_guard [expr {$constraint_mode eq "flow" ? 30 : 0}]
 set hold_guard [expr {$constraint_mode eq "flow" ? 10 : 0}]
 
 # Contribution streams
