@@ -42,15 +42,15 @@ set bus [at_mean_arrival hclk]
 # FLOW GUARD
 # Port delays count from the register nearest the mean clock arrival, which
 # each session picks anew: the flow with both corners loaded, sign-off with
-# one, and flat timing with the partitions' registers among them. In run
-# release_1.1_trial sign-off read the setup of contrib0_child[5] 16.6 ps
-# below the flow, a session of the flow's constraints at the slow corner
-# alone 20.9 ps below it, and flat timing the hold of result_data[9] 13 ps
-# below it. The flow therefore times every port 30 ps tighter for setup and
-# the outputs 10 ps tighter for hold, on top of the routing ECO's 12 ps hold
-# margin.
+# one, and flat timing with the partitions' registers among them. Sign-off
+# read the setup of contrib0_child[5] 16.6 ps below the flow, and a session
+# of the flow's constraints at the slow corner alone 20.9 ps below it (run
+# release_1.1_trial). Flat timing read the hold of result_data[46] 22.2 ps
+# below the flow (run release_1.1_candidate). The flow therefore times every
+# port 30 ps tighter for setup and the outputs 25 ps tighter for hold, on
+# top of the routing ECO's 12 ps hold margin.
 set setup_guard [expr {$constraint_mode eq "flow" ? 30 : 0}]
-set hold_guard [expr {$constraint_mode eq "flow" ? 10 : 0}]
+set hold_guard [expr {$constraint_mode eq "flow" ? 25 : 0}]
 
 # Contribution streams
 set contribution_inputs [get_ports -filter "direction == input" contrib*]
