@@ -343,3 +343,95 @@ followed.
        output, so a scan output there would sit one flop from an
        asynchronous crossing.
      - ``make check-placed`` (chain ends)
+
+Release 1.1 changed the hold margins, the order of the scan chains after the
+clock tree and the hold repair of the top, and tried four designed clock
+distributions at the top. One reviewer, given the specification and the
+change at commit ``7bd73bd``, worked sink counts, latencies and OCV at both
+levels, the port budgets at the four lane placements, shift mode and the
+monitor keep-out on a build of that commit. The rows are the faults found,
+with what followed; run ``release_1.1`` covers every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The flow's comments cited a plan section on hold margins and a run
+       record that did not exist, so none of the figures behind the margins
+       could be traced.
+     - high
+     - The plan has the section Hold margins with the measured
+       differences, and ``runs/recovery.rst`` records the trials.
+     - reading of the plan and the record
+   * - H2
+     - Re-ordering a chain moved ``scan_out`` to the new last flop and
+       deleted the port's buffer: lane ``scan_out[0]`` and ``[1]`` and
+       controller ``scan_out[0]``, ``[2]`` and ``[3]`` were driven by a QN
+       net that also fed logic.
+     - high
+     - Each chain keeps its last flop; its path to ``scan_out`` may share
+       cells with its functional fanout (controller ``scan_out[0]`` runs
+       through an inverter that also feeds logic), so it is never rewired.
+     - sign-off ``electrical`` at the partitions; ``make scan-shift`` of
+       the routed netlists
+   * - H3
+     - The delay cells were freed for every stage at the top: 1,037 input
+       port buffers, 536 output buffers and 293 setup buffers became
+       ``HB1xp67`` to ``HB4xp67``.
+     - medium
+     - They are freed only around the hold repairs (before routing and in
+       the routing ECO).
+     - cell counts of run ``release_1.1``
+   * - H4
+     - The ECO's first line read the routed block without its wires
+       (hold -27.5 ps in the lane against 9.1 ps).
+     - medium
+     - The ECO reads its extraction through a SPEF before it reports.
+     - ``eco:`` lines of run ``release_1.1``
+   * - H5
+     - Flat timing read the hold of the top's output ``result_valid`` at
+       2.4 ps against 12.9 ps in the top's ECO, because the register
+       nearest the mean arrival, to which port delays count, differs between
+       the sessions. The 6 ps margin did not cover it.
+     - medium
+     - The top's ECO pads hold to 12 ps.
+     - ``make flat-timing`` in run ``release_1.1``
+   * - H6
+     - The repair after the clock tree was described as setup alone, yet
+       it inserted hold buffers (16 at the top, 44 in the lane, 5 in the
+       controller).
+     - low
+     - The comment says that setup repair mends the hold misses that its
+       own sizing makes.
+     - ``4_1_cts.log`` of each level
+   * - H7
+     - The top's clock is the tree builder's tree with a skew limit, while
+       the plan described a trunk in the south band, and the trunk that was
+       tried appeared in no record.
+     - medium
+     - Four designed distributions are recorded with their figures in
+       ``runs/recovery.rst``; none reached the builder's tree on hold, so
+       the top keeps it, and the plan describes what is built. This item
+       stays open against the requirement that the clock structure be
+       designed rather than left to the tool.
+     - ``runs/recovery.rst``
+   * - H8
+     - The clock arrival table of the integration notes gave release 1.0's
+       figures.
+     - low
+     - The table follows run ``release_1.1``.
+     - reading of ``doc/integration.rst``
+   * - H9
+     - (observation) The 5% derates cost 43 to 74 ps of setup at SS and 21
+       to 37 ps of hold at FF on the partition crossings, most of it on the
+       top's tree before each partition pin, which no partition view
+       covers. Every flat margin stayed positive.
+     - low
+     - The plan's section Top clock distribution states the cost.
+     - ``make flat-timing``

@@ -34,32 +34,32 @@ Levels
      - ``afton_cre``
      - 1
      - 14,000 of its own
-     - 30,000 of its own
+     - 21,000 of its own
      - none of its own
      - M1 to M7, supply to M9
    * - lane
      - ``cre_lane``
      - ``u_lane0`` to ``u_lane3``
      - 21,000 each
-     - 14,000 each
+     - 12,000 each
      - 9 each
      - M1 to M5
    * - slot controller
      - ``cre_slot_ctrl``
      - ``u_slot_ctrl``
      - 18,000
-     - 18,000
+     - 16,000
      - 2
      - M1 to M5
 
-The corrected sizes come from the routed layouts of run ``closure``, counted
-without fill, taps and decaps (``make cell-counts``): 30,396 at the top
-(13,187 at synthesis), 14,248 a lane (9,804) and 17,669 at the controller
-(14,086), 105,057 in all against the 116,000 planned. The lane's logic came
-out smaller than estimated. The top places more than twice its estimate,
-because 16,869 of its cells are buffers, most of them hold buffers on the
-contribution inputs and the scan hops under the clock tree's latency of
-about 500 ps.
+The corrected sizes come from the routed layouts of run ``release_1.1``,
+counted without fill, taps and decaps (``make cell-counts``): 21,103 at the
+top (13,187 at synthesis), 11,918 a lane (9,804) and 15,881 at the
+controller (14,086), 84,656 in all against the 116,000 planned. The lane's
+logic came out smaller than estimated. Of the top's cells 4,062 are hold
+buffers, most of them on the contribution inputs and the lanes' results,
+which pay the OCV of the top's clock latency (see Top clock distribution).
+Release 1.0 placed 105,057 cells, 23,743 of them hold buffers.
 
 The shared sizes live in ``rtl/cre_pkg.sv``. ``GROUPS`` is 16 until the first
 synthesis sets it (8 to 32 are accepted). A group owns ``WORDS = 512 /
@@ -898,6 +898,47 @@ Clock, scan and power
   the two M9 straps of its net under it, on a 40 um grid per net.
 * SLVT is at most 25% of the cells at every level.
 
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``clk`` reaches 6,063 of its own registers, 5,632 of them behind
+44 clock gates, and the five partition clock pins; ``hclk`` reaches four
+registers and the controller's ``hclk`` pin. Its targets follow from the
+budgets and sign-off:
+
+* Balance. Port budgets count from each level's mean arrival, so the
+  partitions' registers must meet the top's within the tree's skew limit of
+  40 ps. A partition's registers arrive at its pin's arrival plus the
+  insertion delay in its view: 251 ps in the lane at SS (the mean of 214 and
+  288 ps) and 144 ps at FF, 206 ps in the controller at SS.
+* Port skew. Sign-off holds the port registers within 30 ps of the mean at
+  every corner.
+* Latency. No register of the top can come earlier than the lanes'
+  insertion delay plus the top's path to their pins, about 310 ps at SS with
+  a short trunk. The top's own registers take longer: behind its clock gates
+  the tree builder needed 96 to 237 ps at SS for a gate's 128 registers, and
+  its tree for the top's registers alone reached 452 to 463 ps. The target
+  is therefore the top's own tree, about 460 ps at SS by the placement's
+  estimate, with the partitions balanced to it.
+* OCV. With 5% early and late derates and no common path between a port's
+  reference register and the register at the port, a port path pays up to a
+  tenth of the latency: about 27 ps of hold at FF on 270 ps. The hold repair
+  pads it (see Hold margins), and it is the main reason for the top's hold
+  buffers.
+
+The top's tree is the tree builder's, built from the ``clk`` port to the
+partition pins and the top's registers, balanced through the clock gates and
+to the partitions' insertion delays from their views, and held to 40 ps of
+skew. Four distributions of our own were built and timed, each finding its
+sinks by query and taking the insertion delays from the views: taps by
+function and column, a core buffer with partition drivers, the same with our
+own root and repeaters, and the builder's tree for the top's registers alone
+with our own trunk to the partition pins. None matched the builder's tree on
+hold, since the builder alone balanced the gated branches against each
+other and the trunk wires' estimate differed from their routed delay by
+about 20 ps (``runs/recovery.rst``). The clock arrivals of run
+``release_1.1`` are in the integration notes.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -942,10 +983,16 @@ against 12.6 at the top).
 * The top repairs hold on the routed extraction alone. Its global-route
   estimate reads many paths worse than the routed wires, and routing gave
   back up to 33.8 ps of hold at an endpoint, so before routing it pads only
-  misses beyond 40 ps. Its ECO margin is 12 ps. Flat timing read the hold
-  of ``result_valid`` 10.5 ps below the top's own extraction in a first
-  build with these margins, because the register nearest the mean arrival,
-  to which port delays count, differs between the sessions.
+  misses beyond 40 ps. Its ECO margin is 12 ps, since flat timing read the
+  hold of ``result_valid`` 10.5 ps below the top's own extraction in a
+  first build with these margins.
+* Port paths at the top read differently in each session, since port
+  delays count from the register nearest the mean arrival and each session
+  picks its own. The top's flow constraints time every port 30 ps tighter
+  for setup and its outputs 10 ps tighter for hold than sign-off does, after
+  run ``release_1.1_trial`` read the setup of ``contrib0_child[5]`` 20.9 ps
+  apart between a one-corner and the flow's two-corner session and flat
+  timing read the hold of ``result_data[9]`` 13 ps below the flow.
 * The top's hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``,
   since its port registers miss by 30 to 45 ps at the fast corner under 5%
   OCV on about 270 ps of latency. In the partitions, where most misses are

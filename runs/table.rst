@@ -218,3 +218,66 @@ stock blocks do not break.
      - 0
      - 2,284 (``M4.W.3``, tool row)
      - 87,797 die
+   * - ``margin_trial``
+     - lane
+     - GDS, sign-off (PASS)
+     - +27.8
+     - 0
+     - +4.4
+     -
+     - 0
+     - 13,135 die
+   * - ``margin_trial``
+     - controller
+     - GDS, sign-off (PASS)
+     - +46.9
+     - 0
+     - +10.2
+     -
+     - 0
+     - 7,940 die
+   * - ``margin_trial``
+     - top
+     - GDS, sign-off (OPEN on the tool row)
+     - +15.9
+     - 0
+     - +13.0
+     -
+     - tool row
+     - 87,797 die
+   * - ``release_1.1_trial``
+     - lane
+     - GDS, sign-off (PASS)
+     - +25.1
+     - 0
+     - +4.1
+     - 0 (1 track over the adjusted capacity on one edge)
+     - 0
+     - 13,135 die, 52.1% routed
+   * - ``release_1.1_trial``
+     - controller
+     - GDS, sign-off (PASS)
+     - +38.5
+     - 0
+     - +6.3
+     - 0 (1 track over the adjusted capacity on one edge)
+     - 0
+     - 7,940 die, 55.6% routed
+   * - ``release_1.1_trial``
+     - top
+     - GDS, sign-off (FAIL: setup), flat timing (FAIL: hold)
+     - -1.6
+     - -1.6
+     - +11.2
+     - 0
+     - tool row
+     - 87,797 die
+   * - ``release_1.1_candidate``
+     - top
+     - GDS, sign-off (OPEN on the tool row), flat timing (FAIL: hold -0.2 ps)
+     - +34.2
+     - 0
+     - +6.4
+     - 0
+     - 2,304 (``M4.W.3``, tool row)
+     - 87,797 die
