@@ -400,8 +400,12 @@ with what followed; run ``release_1.1`` covers every row.
        nearest the mean arrival, to which port delays count, differs between
        the sessions. The 6 ps margin did not cover it.
      - medium
-     - The top's ECO pads hold to 12 ps.
-     - ``make flat-timing`` in run ``release_1.1``
+     - The top's ECO pads hold to 12 ps. Runs ``release_1.1_trial`` and
+       ``release_1.1_candidate`` then missed sign-off setup by 1.6 ps at
+       ``contrib0_child[5]`` and flat hold by 0.2 ps at
+       ``result_data[46]``, so the top's flow constraints time every port 30
+       ps tighter for setup and the outputs 25 ps tighter for hold.
+     - sign-off ``slack`` and ``make flat-timing`` in run ``release_1.1``
    * - H6
      - The repair after the clock tree was described as setup alone, yet
        it inserted hold buffers (16 at the top, 44 in the lane, 5 in the
