@@ -15,20 +15,26 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of runs `closure` and `release_1.0` with its M6 and M7 shown,
+The picture is the routed top of run `release_1.1` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
-`doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`).
+`doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`),
+and the top's clock trees in `doc/images/afton_cre_clock.png`
+(`make clock-picture`).
 
 ## Status
 
-This is release 1.0, commit `b14a462`. The figures below come from run
-`release_1.0` (`runs/release_1.0.rst`): a clean checkout of that commit with
+This is release 1.1, commit `7aaa111`. The figures below come from run
+`release_1.1` (`runs/release_1.1.rst`): a clean checkout of that commit with
 an empty `build/`, built by `make -j2 layout` and
-`make signoff SIGNOFF_FLAGS=--record`, then judged by
-`signoff run signoff/LEVEL.toml --release` at each level. Its routed layouts
-are identical to those of run `closure` (`runs/closure.rst`), the clean
-rebuild that closed the port budgets, the global-route overflow and the scan
-balance. Later commits change only documents and run records.
+`make signoff SIGNOFF_FLAGS=--record`, judged by
+`signoff run signoff/LEVEL.toml --release` at each level, with `make views`
+for the hand-off views. Release 1.1 keeps the RTL and the testbench of
+release 1.0 and takes back most of its hold buffers: the hold margins now
+follow measured differences, hold is padded only where it misses, the scan
+chains are ordered again by the clock tree's leaves, and the top pads hold
+on its routed wires (`runs/recovery.rst`). Release 1.0 is commit `b14a462`
+(run `release_1.0`, `runs/release_1.0.rst`). Later commits change only
+documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. One change followed, for the scan
 plan: the controller's scan ports widen from two to four (commit `9a5e27a`).
@@ -39,17 +45,32 @@ partition port over budget at either corner in either mode.
 
 Not signed off: `afton_cre`. `make signoff` gives SIGNOFF OPEN, with every
 check passed but `drc`, and the release run fails on that open item. Its DRC
-finds 2,284 `M4.W.3` markers, all on the M4 supply bars of the memories
+finds 2,304 `M4.W.3` markers, all on the M4 supply bars of the memories
 nested in the partitions, which sign-off excuses where the memories are
 placed but not one level down. The item stands in `signoff/pending` as a
 fault of the command. Until the command is mended, `make check-nested-bars`
 stands in for it: it fails unless every marker lies inside a nested memory,
-and it passes on run `release_1.0`. Two further draws of the DRC windows at
-every level (`--seed 1` and `--seed 2`, run `closure`) pass at both
-partitions. At the top they find the same bars and also `M4.S.2` markers on
-24 nm gaps between the controller memory's own M4 pins and bars, which
-sign-off excuses at the controller. The stand-in judges both rules, and
-every marker of both draws lies inside a nested memory.
+and it passes on run `release_1.1`. In run `closure` two further draws of
+the DRC windows passed at both partitions and found at the top the same bars
+and `M4.S.2` markers on 24 nm gaps between the controller memory's own M4
+pins and bars, which sign-off excuses at the controller; every marker lay
+inside a nested memory.
+
+Known misses of release 1.1, each with its reason in `runs/recovery.rst`:
+
+* The top's clock is the tree builder's tree, balanced to the partitions'
+  views; four designed distributions of our own were built and timed, and
+  none matched it on hold. The top's mean clock arrival rose from 494.2 to
+  521.8 ps at SS, with the tree on a new placement.
+* The lanes' and the controller's trees are as in release 1.0; none of the
+  options tried shortened the lane's.
+* The controller's logic draws 4.388 mW under the workload against 4.386
+  mW in release 1.0 (clock 1.747, sequential 2.457, combinational 0.184
+  mW). Its flops now drive their scan wires directly where hold buffers used
+  to stand between them.
+* The lane and the controller end their global route one track over the
+  router's adjusted capacity on one edge, with free tracks there; detailed
+  routing ends with no violation.
 
 Known weaknesses of the testbench, found by mutants that survive:
 
@@ -89,37 +110,42 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +22.3 ps lane, +32.6 ps controller, +15.8 ps top | `release_1.0` |
-| Hold at FF | slack at least 0 | +8.0 ps lane, +15.3 ps controller, +12.6 ps top | `release_1.0` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +10.5 ps, hold +12.4 ps, no port bit over budget | `release_1.0`, `runs/flat_timing.rst` |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +25.1 ps lane, +38.5 ps controller, +33.7 ps top | `release_1.1` |
+| Hold at FF | slack at least 0 | +4.1 ps lane, +6.3 ps controller, +8.3 ps top | `release_1.1` |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +25.1 ps, hold +4.7 ps, no port bit over budget | `release_1.1`, `runs/flat_timing.rst` |
+| Hold buffers (top, lane, controller) | at most half of release 1.0: 6,548, 1,089, 965 | 4,062, 162, 139 (13,096, 2,179, 1,931 in release 1.0) | `release_1.1` (`make cell-counts`) |
+| Top's `clk` latency and register spread | balanced to the partitions within 40 ps, port registers within 30 ps of the mean | mean 521.8 ps at SS, 295.8 ps at FF (494.2, 273.0 in release 1.0); lanes 517.0 to 523.8 ps at SS; registers 194.4 ps apart by the flow's timer (179.6) | `release_1.1`, `runs/flat_timing.rst` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.639 mW (1.254, 1.819, 0.566; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower) | `release_1.1` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 53.5% routed | `release_1.0` |
-| Controller utilization | 54% | 57.2% routed | `release_1.0` |
-| SLVT share (lane, controller, top) | at most 25% | 1.00%, 0.32%, 0.04% routed | `release_1.0` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 30,396, 14,248, 17,669, 105,057 placed; 13,187, 9,804, 14,086, 66,489 at synthesis | `release_1.0` (`make cell-counts`) |
+| Lane utilization | 52% | 52.1% routed | `release_1.1` |
+| Controller utilization | 54% | 55.6% routed | `release_1.1` |
+| SLVT share (lane, controller, top) | at most 25% | 1.39%, 0.18%, 0.07% routed | `release_1.1` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 21,103, 11,918, 15,881, 84,656 placed (30,396, 14,248, 17,669, 105,057 in release 1.0); 13,187, 9,804, 14,086, 66,489 at synthesis | `release_1.1` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.0` |
-| Global-route overflow before detailed routing | none | 0 at every level (the controller one track over on one edge at its first route, cleared by the repair's reroute) | `release_1.0` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.0` |
-| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.3 mW controller (estimates) | `release_1.0` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.1` |
+| Global-route overflow before detailed routing | none | 0 at the top; the lane and the controller one track over the adjusted capacity on one edge, with free tracks (0 violations after detailed routing) | `release_1.1` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.1` |
+| Power, workload activity | (recorded) | 258.6 mW top, 60.2 mW a lane, 14.3 mW controller (estimates) | `release_1.1` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.0` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.0` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts, longest 1,452 flops, 1.10 times the mean | `release_1.0`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.1` |
+| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.1` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,452 flops, 1.10 times the mean | `release_1.1`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
 fill, taps and decaps and include clock, repair and hold buffers. The lane
 and the controller need less than planned, since the RTL came out smaller
-(`runs/first_synthesis.rst`). The top places more than twice its estimate:
-16,869 of its 30,396 cells are buffers, most of them hold buffers on the scan
-hops and the contribution inputs under the clock tree's latency. The plan's
-corrected sizes are 30,000 for the top, 14,000 for a lane and 18,000 for the
-controller, about 105,000 in all. Figures that touch the SRAMs are
-estimates, since their views are typical only.
+(`runs/first_synthesis.rst`). The top places half again its estimate, most
+of the excess in repair buffers and the hold buffers that its port registers
+need under the clock tree's OCV. `make cell-counts` gives the hold buffers
+by class: those into a register's D from a port or a partition, those on a
+scan hop, and the rest. The plan's corrected sizes are 21,000 for the top,
+12,000 for a lane and 16,000 for the controller, about 85,000 in all.
+Figures that touch the SRAMs are estimates, since their views are typical
+only.
 
 ## Layout of the repository
 
@@ -155,7 +181,7 @@ top (which builds the partitions to GDS for their views), runs the early
 sign-off checks of every level, the project's own check of the placed designs
 against the floorplan and scan targets, the SLVT share and the scan shift.
 
-Release 1.0 is rebuilt from a clean checkout of its commit with an empty
+A release is rebuilt from a clean checkout of its commit with an empty
 `build/` by `make -j2 layout`, `make signoff SIGNOFF_FLAGS=--record` and
 `signoff run signoff/LEVEL.toml --release --out build/signoff-release/LEVEL`
 for `cre_lane`, `cre_slot_ctrl` and `afton_cre`, then `make views` for the
@@ -172,5 +198,6 @@ missing, cut or swapped parasitics for flat timing.
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
 netlist, SPEF for each corner and SDC for each mode in `build/views`
 (`doc/integration.rst` lists them). `make cell-counts` counts each routed
-level's placed cells. `make model` runs the Murphi models
+level's placed cells and its hold buffers by class. `make model` runs the
+Murphi models
 (outside CI).
