@@ -281,3 +281,30 @@ stock blocks do not break.
      - 0
      - 2,304 (``M4.W.3``, tool row)
      - 87,797 die
+   * - ``release_1.1``
+     - lane
+     - GDS, sign-off, release bars (PASS)
+     - +25.1
+     - 0
+     - +4.1
+     - 0 (1 track over the adjusted capacity on one edge)
+     - 0
+     - 13,135 die, 52.1% routed
+   * - ``release_1.1``
+     - controller
+     - GDS, sign-off, release bars (PASS)
+     - +38.5
+     - 0
+     - +6.3
+     - 0 (1 track over the adjusted capacity on one edge)
+     - 0
+     - 7,940 die, 55.6% routed
+   * - ``release_1.1``
+     - top
+     - GDS, sign-off (OPEN), flat timing (PASS)
+     - +33.7
+     - 0
+     - +8.3
+     - 0
+     - 2,304 (``M4.W.3``, tool row)
+     - 87,797 die
