@@ -9,9 +9,10 @@ AHB-Lite and the interrupt are on the east edge, and scan is on the west edge.
 The die feeds the supply at the block's M9 straps and places its process and
 thermal monitor in a keep-out inside the block.
 
-Positions and figures are those of run ``closure`` (the run record
-"Closure"), whose routed layouts release 1.0 repeats (the run record
-"Release 1.0"), unless another run is named beside them.
+Positions and figures are those of run ``release_1.1`` (the run record
+"Release 1.1"), unless another run is named beside them. Release 1.1 keeps
+the outline, the pins, the grid and the keep-out of release 1.0 (runs
+``closure`` and ``release_1.0``).
 
 Outline and pins
 ----------------
@@ -277,12 +278,16 @@ Clocks and resets
 
 Both modes take 27 ps of setup and 8 ps of hold uncertainty and 5% OCV
 derates. Each partition builds its own tree from one clock pin on its south
-edge. The top's trees drive those pins and the top's own registers, balanced
-to the partitions' insertion delays and held to 40 ps of skew. The mean clock
-arrival at the registers of run ``closure`` is given below (the flat timing
-report, section Clock arrival). The Liberty views keep this insertion delay
-on their clock pins, and the pin budgets count from the top's mean arrival,
-so the die's tree must be balanced to it.
+edge. The top's tree drives those pins and the top's own registers, balanced
+to the partitions' insertion delays and held to 40 ps of skew. The block's
+own timing views keep its insertion delay on the ``clk`` pin: 334.1 to 488.3 ps
+at SS and 192.3 to 287.4 ps at FF from the pin to its registers (the least and
+most clock tree paths of ``afton_cre_slow.lib`` and ``afton_cre_fast.lib``
+at the smallest input slew). The port delays count from the block's mean
+arrival, so the die's tree must be balanced to it. The mean clock arrival
+at the registers of run ``release_1.1`` is given below (the flat timing
+report, section Clock arrival); release 1.0 read 494.2 ps at SS and 273.0
+ps at FF at the top.
 
 .. list-table::
    :header-rows: 1
@@ -293,24 +298,36 @@ so the die's tree must be balanced to it.
      - FF (ps)
    * - ``clk``
      - top
-     - 494.2
-     - 273.0
+     - 521.8
+     - 295.8
    * - ``clk``
-     - lanes
-     - 501.4 to 506.3
-     - 286.7 to 290.9
+     - ``u_lane0``
+     - 523.8
+     - 304.9
    * - ``clk``
-     - controller
-     - 496.3
-     - 276.9
+     - ``u_lane1``
+     - 522.8
+     - 304.7
+   * - ``clk``
+     - ``u_lane2``
+     - 517.0
+     - 300.9
+   * - ``clk``
+     - ``u_lane3``
+     - 517.0
+     - 302.0
+   * - ``clk``
+     - ``u_slot_ctrl``
+     - 510.4
+     - 290.8
    * - ``hclk``
      - top
-     - 453.2
-     - 266.8
+     - 431.1
+     - 256.6
    * - ``hclk``
-     - controller
-     - 445.4
-     - 267.6
+     - ``u_slot_ctrl``
+     - 425.0
+     - 260.7
 
 ``clk`` and ``hclk`` are asynchronous, and no phase or frequency relation
 between them is assumed. Their crossings lie in the controller's register
@@ -399,9 +416,12 @@ Mode ``shift`` keeps them against its 10 ns clocks (``signoff/afton_cre.toml``).
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Delays count from the mean arrival of the port's clock at the top's own
 registers, through the register whose arrival is nearest that mean, and the
-least delay is 0 ps at every pin. In run ``closure`` the top met setup by
-15.8 ps at SS and hold by 12.6 ps at FF over all its paths, the pins
-included.
+least delay is 0 ps at every pin. In run ``release_1.1`` the top met setup
+by 33.7 ps at SS and hold by 8.3 ps at FF over all its
+paths, the pins included. Its layout flow times the ports 30 ps tighter for
+setup and the outputs 25 ps tighter for hold than these delays, since the
+register nearest the mean arrival differs between sessions
+(``constraints/afton_cre.sdc``, section FLOW GUARD).
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +556,10 @@ all four placements.
 
 The flat timing report (section Port budgets) gives each partition port's
 margin, the flat slack less the partition's own slack against its budget,
-for setup and hold at both SS and FF. In run ``closure`` no port bit took
-more than its budget outside its partition, in either mode. The least
-margins were 18.6 ps of hold at FF, at lane 0's ``scan_in[0]`` and the
-controller's ``scan_out[3]``, and 19.1 ps of setup at SS, at the controller's
-``ctl_drain_valid``. Flat timing met setup by 10.5 ps at SS and hold by
-12.4 ps at FF over the whole design.
+for setup and hold at both SS and FF. In run ``release_1.1`` no port bit
+took more than its budget outside its partition, in either mode. The least margins were 4.6 ps of hold at FF, at ``u_lane1/scan_out[2]``, and 49.9 ps of setup at SS, at ``u_lane0/sts_hold``.
+Flat timing met setup by 25.1 ps at SS and hold by
+4.7 ps at FF over the whole design.
 
 Scan
 ----
@@ -651,9 +669,11 @@ flops. The longest chain is to stay within 1.25 times the mean length.
 
 The reset synchronizers and the bridge and interrupt synchronizers are off the
 chains. ``make scan-shift`` shifts a pattern through every chain of each
-level in the simulator, from the placed netlists. In run ``closure`` every
-chain shifted 512 bits through, the 16 at the top, the lane's three and the
-controller's four. The longest chain held 1,452 flops, 1.10 times the mean of
+level in the simulator, from the placed netlists, and ``make signoff`` from
+the routed ones, whose chains are ordered again by the clock tree's leaves
+(the plan, section Scan chains). In run ``release_1.1`` every chain shifted
+512 bits through the routed netlists, the 16 at the top, the lane's three and
+the controller's four. The longest chain held 1,452 flops, 1.10 times the mean of
 1,321.9.
 
 Hand-off views
@@ -717,29 +737,29 @@ DRC and LVS of the block have not seen inside them.
 Not signed off
 ~~~~~~~~~~~~~~
 
-Run ``closure`` gave SIGNOFF PASS for ``cre_lane`` and ``cre_slot_ctrl``
-and SIGNOFF OPEN for ``afton_cre``, on ``drc`` alone. ``signoff/pending``
+Run ``release_1.1`` gave SIGNOFF PASS for ``cre_lane`` and
+``cre_slot_ctrl`` and SIGNOFF OPEN for ``afton_cre``, on ``drc`` alone. ``signoff/pending``
 lists what remains.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run ``closure``)
+     - Figure (run ``release_1.1``)
      - Cause
      - Meanwhile
    * - ``afton_cre``, ``drc``, rule ``M4.W.3``
-     - 2,284 markers
+     - 2,304 markers
      - All lie on the 0.096 um M4 supply bars of the memories nested in the
        lanes and the controller. Sign-off excuses these bars where a memory
        is placed, so ``drc`` passes at both partitions, but not one level
        down. This is a fault of the sign-off command.
      - ``make check-nested-bars`` fails unless every marker lies inside a
-       nested memory (2,284 of 2,284 inside the 38 memories).
+       nested memory (2,304 of 2,304 inside the 38 memories).
        ``make check-nested-bars-faults`` shows it failing on a marker moved
        off its memory.
    * - ``afton_cre``, ``drc``, rule ``M4.S.2``, other window draws only
-     - 6 and 8 markers (``--seed 1`` and ``--seed 2``)
+     - 6 and 8 markers (``--seed 1`` and ``--seed 2``, run ``closure``)
      - 24 nm gaps between the controller memory's own M4 pins and supply
        bars, which sign-off excuses at the controller. The same fault of the
        command as above.
