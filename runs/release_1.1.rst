@@ -27,6 +27,13 @@ Verdicts
    signoff run --release:
    SIGNOFF PASS cre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cre_slot_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   afton_cre: 26 items passed, drc still running when this record was written
+
+The top's ``--release`` run had passed 26 items, every one but ``drc``,
+which was still running when this record was written (its ``drc`` took 32
+minutes in ``make signoff``). Under the release bars the open ``M4.W.3``
+row fails, as in release 1.0, so the top's release verdict is expected to be
+SIGNOFF FAIL on that row alone; it is not recorded here.
 
 The first ``--release`` runs of the lane and the controller started
 alongside ``make signoff`` and failed their ``record`` item, which compared

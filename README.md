@@ -44,7 +44,8 @@ release bars too. Every own check passes, flat timing included, with no
 partition port over budget at either corner in either mode.
 
 Not signed off: `afton_cre`. `make signoff` gives SIGNOFF OPEN, with every
-check passed but `drc`, and the release run fails on that open item. Its DRC
+check passed but `drc`. Its release-bar run had passed every item but `drc`
+when the record was written, and fails on that open item as in release 1.0. Its DRC
 finds 2,304 `M4.W.3` markers, all on the M4 supply bars of the memories
 nested in the partitions, which sign-off excuses where the memories are
 placed but not one level down. The item stands in `signoff/pending` as a
