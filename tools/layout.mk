@@ -11,6 +11,10 @@ LAYOUT_EXE = $(OPENROAD_EXE)
 # held to 40 ps of skew.
 top_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
+# The top's clock balance times its trunk from the layers that it routes on
+# (clock_estimate.tcl).
+export CLOCK_ESTIMATE_TCL = $(PROJECT_DIR)/tools/clock_estimate.tcl
+
 # Warnings of a constraint that matches nothing, which fail the floorplan
 UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\].*(not found|does nothing|names nothing)
 
