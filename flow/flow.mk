@@ -150,7 +150,10 @@ endef
 # the flow's metrics. The routed block then takes a sizing ECO for its last
 # setup misses, and the finish starts from that; the router's own database
 # stays as 5_3_fillcell.odb.
-clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl scan_order.tcl)
+clock_inputs = $(addprefix $(LAYOUT_DIR)/scripts/,memory_clock_buffers.tcl clock_tree_done.tcl scan_order.tcl \
+  top_clock.tcl top_clock_balance.tcl) $(CLOCK_ESTIMATE_TCL)
+# The top balances its clock again on the routed extraction, before the ECO.
+top_CLOCK_ROUTED = $(LAYOUT_DIR)/scripts/top_clock_routed.tcl
 stage_figures = $(PYTHON) $(LAYOUT_DIR)/checks/stage_figures.py $(call pnr_logs,$(1)) $(2)
 
 define route_level
@@ -167,9 +170,12 @@ $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb $(GRT_I
 	$(call pnr_stage,$(1),grt)
 	$(call stage_figures,$(1),5_1_grt)
 
-$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(ECO_SCRIPT)
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(ECO_SCRIPT) $($(1)_CLOCK_ROUTED)
 	$(call pnr_stage,$(1),route)
 	$(call stage_figures,$(1),5_2_route)
+	$(if $($(1)_CLOCK_ROUTED),$(call pnr_flow,$(1)) RUN_SCRIPT=$($(1)_CLOCK_ROUTED) RUN_LOG_NAME_STEM=5_3_balance run > /dev/null \
+	  && grep 'FLW-089[23]' $(call pnr_logs,$(1))/5_3_balance.log \
+	  && cp $(call pnr_results,$(1))/5_3_balance.odb $(call pnr_results,$(1))/5_route.odb)
 	$(call pnr_flow,$(1)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
 	grep '^eco:' $(call pnr_logs,$(1))/5_4_eco.log
 	cp $(call pnr_results,$(1))/5_4_eco.odb $(call pnr_results,$(1))/5_route.odb

@@ -1,3 +1,11 @@
+# CLOCK BALANCE
+# A level with a designed distribution balances its heads before anything
+# else reads the tree (the top: top_clock_balance.tcl).
+if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
+  source $::env(CLOCK_BALANCE_TCL)
+  detailed_placement
+}
+
 # SCAN ORDER
 # The chains are ordered again by the tree's leaves before any repair.
 source $::env(LAYOUT_SCRIPTS_DIR)/scan_order.tcl

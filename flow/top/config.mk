@@ -52,6 +52,41 @@ export SCAN_FIRST_STAGES = u_reset.*_first_n*
 export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane/base/scan_chains.txt \
   cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
 
+# CLOCK DISTRIBUTION
+# The project's own trunk, column taps and heads (top_clock.tcl), the tree
+# builder's trees below the heads alone, and a balance of the taps and heads
+# after the tree (top_clock_balance.tcl), derived in the plan under "Top
+# clock distribution". The trunk's nets route on M6 and M7 with a rule of
+# double width and spacing (three times the width over CLOCK_WIDE_SPAN um),
+# and are timed from those layers while the tree is balanced. The trunk's
+# cells are LVT; the heads and the delay chains are RVT, like the tree
+# builder's cells, apart from the chains' last cells, which may take a size
+# from CLOCK_DELAY_SIZES. The taps and heads aim at the mean of the lanes'
+# register arrivals (CLOCK_BALANCE_AIM), within CLOCK_BALANCE_TOLERANCE ps.
+# After routing, top_clock_routed.tcl measures the routed balance; its
+# rounds of balancing again on the routed extraction are off
+# (CLOCK_ROUTED_ROUNDS = 0), since in trials clock_t7 to clock_t9 (runs/clock.rst) each
+# round's reroute moved the far lanes' taps by 20 to 28 ps and left the
+# spread wider than before.
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/top_clock.tcl
+export CLOCK_BALANCE_TCL = $(LAYOUT_SCRIPTS)/top_clock_balance.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export CLOCK_TRUNK_LAYERS = M6 M7
+export CLOCK_WIDE_SPAN = 200
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_REACH = 100
+export CLOCK_HEAD_CELL = BUFx8_ASAP7_75t_R
+export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_R
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L
+export CLOCK_DRIVER_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_BALANCE_AIM = mean
+export CLOCK_BALANCE_TOLERANCE = 3
+export CLOCK_ROUTED_ROUNDS = 0
+
 # CLOCK TREE AND HOLD
 # The global route's estimate reads many of the top's paths worse than the
 # routed extraction does: in run closure routing gave back up to 33.8 ps of

@@ -1,0 +1,319 @@
+# TOP CLOCK BALANCE
+# Each column tap of top_clock.tcl is delayed until its partition's registers
+# meet the latest partition's, and then each head until its registers meet
+# them too, at the late slow arrival of the flow's timer, derates included. A
+# partition's registers arrive at its clock pin's arrival plus the mean late
+# arrival of its registers behind its own clock pin, which its abstract step
+# measured on its routed layout at the slow corner (ABSTRACT_DIR/NAME_slow.clock);
+# a group of the top's registers at their mean arrival. A delay is a chain
+# of CLOCK_DELAY_CELL in front of the head, whose last cell takes the size
+# of CLOCK_DELAY_SIZES that comes nearest to the target.
+#
+# The same script balances again on the routed extraction, in the routing
+# stage; it then only adds or takes out cells of the chains and sizes their
+# last cells, and the caller routes the nets that changed.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+if {![info exists ::clock_balance_parasitics]} {
+  set ::clock_balance_parasitics {estimate_parasitics -placement}
+}
+# The estimate times the trunk from the layers that it routes on
+# (tools/clock_estimate.tcl).
+if {[info exists ::env(CLOCK_ESTIMATE_TCL)]} {
+  source $::env(CLOCK_ESTIMATE_TCL)
+  ::clock_estimate_trunk
+}
+{*}$::clock_balance_parasitics
+
+# KEPT CELLS
+# The distribution's cells and nets are kept from repairs (top_clock.tcl);
+# they are freed while the chains change and kept again after, chains too.
+proc ::balance_keep {on} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_(root|node|tap|column|head|delay)} [$inst getName]]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set net [get_nets [[[$inst findITerm Y] getNet] getName]]
+    set keep_net [expr {![regexp {_registers} [$inst getName]]}]
+    if {$on} {
+      set_dont_touch $cell
+      if {$keep_net} {
+        set_dont_touch $net
+      }
+    } else {
+      unset_dont_touch $cell
+      unset_dont_touch $net
+    }
+  }
+}
+
+# PARTITIONS' INSERTION
+proc ::balance_insertion {master} {
+  set path $::env(ABSTRACT_DIR)/${master}_slow.clock
+  if {![file exists $path]} {
+    utl::error FLW 881 "Clock balance: no $path."
+  }
+  set file [open $path]
+  set found ""
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "clk"} {
+      set found [lindex $line 2]
+    }
+  }
+  close $file
+  if {![string is double -strict $found]} {
+    utl::error FLW 882 "Clock balance: no clk arrival in $path."
+  }
+  return $found
+}
+set ::balance_insertion {}
+foreach master {cre_lane cre_slot_ctrl} {
+  dict set ::balance_insertion $master [::balance_insertion $master]
+  utl::info FLW 883 [format "%s: registers at %.1f ps behind its clock pin (slow, late)." $master \
+    [dict get $::balance_insertion $master]]
+}
+
+# ARRIVALS
+# The clock pins behind an instance: for a column tap its partition's clock
+# pin alone; for a head the register clock pins behind it, through buffers
+# and clock gates.
+proc ::balance_sinks {inst} {
+  set pins {}
+  set tap [string match clock_tap_* [$inst getName]]
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        lappend pins [list block [get_pins [$load getName]/[[$iterm getMTerm] getName]] [$master getName]]
+      } elseif {$tap} {
+        continue
+      } elseif {[$load findITerm GCLK] ne "NULL"} {
+        lappend nets [[$load findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        lappend pins [list register [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 887 "Clock balance: [$inst getName] reaches no clock pin."
+  }
+  return $pins
+}
+proc ::balance_arrival {head} {
+  set sum 0.0
+  set count 0
+  foreach sink [dict get $::balance_sinks $head] {
+    set arrival [get_property [lindex $sink 1] arrival_max_rise]
+    if {[lindex $sink 0] eq "block"} {
+      set arrival [expr {$arrival + [dict get $::balance_insertion [lindex $sink 2]]}]
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  set arrival [expr {$sum / $count}]
+  if {[dict exists $::balance_offsets [$head getName]]} {
+    set arrival [expr {$arrival + [dict get $::balance_offsets [$head getName]]}]
+  }
+  return $arrival
+}
+if {![info exists ::clock_balance_drivers]} {
+  set ::clock_balance_drivers 1
+}
+if {![info exists ::balance_offsets]} {
+  set ::balance_offsets {}
+}
+
+# Column taps first, then heads
+set taps {}
+set heads {}
+set ::balance_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend taps $inst
+  } elseif {[string match clock_head_* [$inst getName]]} {
+    lappend heads $inst
+  } else {
+    continue
+  }
+  dict set ::balance_sinks $inst [::balance_sinks $inst]
+}
+# The target follows the lanes' registers, whose trees are the longest and
+# which the trunk reaches last: with CLOCK_BALANCE_AIM = latest it is the
+# latest lane's arrival, with mean the mean of the lanes' arrivals, so that
+# the farther lanes stay a little late and the top's registers need not wait
+# for them in full. Taps earlier than the target are delayed to it, and every
+# head aims at it.
+set ::balance_measured {}
+set lanes {}
+foreach inst [concat $taps $heads] {
+  set arrival [::balance_arrival $inst]
+  dict set ::balance_measured [$inst getName] $arrival
+  if {[string match clock_tap_* [$inst getName]] && [lindex [dict get $::balance_sinks $inst] 0 2] eq "cre_lane"} {
+    lappend lanes $arrival
+  }
+}
+if {$::env(CLOCK_BALANCE_AIM) eq "mean"} {
+  set target [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+} else {
+  set target [tcl::mathfunc::max {*}$lanes]
+}
+if {[info exists ::clock_balance_measure_only] && $::clock_balance_measure_only} {
+  if {[info exists ::env(CLOCK_ESTIMATE_TCL)]} {
+    ::clock_estimate_restore
+  }
+  return
+}
+utl::info FLW 884 [format "Clock taps and heads balanced to %.1f ps." $target]
+
+# CHAINS
+# The chain in front of a head, from the head backwards
+proc ::balance_chain {head} {
+  set chain {}
+  set inst $head
+  while 1 {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set inst $driver
+  }
+}
+proc ::balance_add {head} {
+  set chain [::balance_chain $head]
+  set first [expr {[llength $chain] ? [lindex $chain end] : $head}]
+  set box [$head getBBox]
+  set location [list [expr {[$box xMin] / double($::balance_units)}] [expr {[$box yMin] / double($::balance_units)}]]
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins [$first getName]/A] \
+    -location $location -buffer_name clock_delay -net_name clock_delay
+  {*}$::clock_balance_parasitics
+}
+proc ::balance_remove {head} {
+  set chain [::balance_chain $head]
+  if {![llength $chain]} {
+    return 0
+  }
+  # The first cell of the chain goes: its loads move to its input's net.
+  set cell [lindex $chain end]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  {*}$::clock_balance_parasitics
+  return 1
+}
+proc ::balance_remove_last {head} {
+  # The cell next to the head goes.
+  set chain [::balance_chain $head]
+  set cell [lindex $chain 0]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  {*}$::clock_balance_parasitics
+}
+proc ::balance_size {inst head target} {
+  ::balance_resize $inst $head $target $::env(CLOCK_DELAY_SIZES)
+}
+proc ::balance_resize {inst head target sizes} {
+  set best [[$inst getMaster] getName]
+  set best_arrival [::balance_arrival $head]
+  foreach cell $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    {*}$::clock_balance_parasitics
+    set arrival [::balance_arrival $head]
+    if {abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $cell
+      set best_arrival $arrival
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  {*}$::clock_balance_parasitics
+  return $best_arrival
+}
+set ::balance_units $units
+
+::balance_keep 0
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set ::clock_balance_changed {}
+set added 0
+foreach head [concat $taps $heads] {
+  set name [$head getName]
+  set start [::balance_arrival $head]
+  set arrival $start
+  # Whole cells first: the first cell tells what one adds.
+  if {$target - $arrival > $tolerance} {
+    ::balance_add $head
+    set step [expr {[::balance_arrival $head] - $arrival}]
+    set arrival [::balance_arrival $head]
+    set more [expr {$step > 0.5 ? int(($target - $arrival) / $step) : 0}]
+    for {set i 0} {$i < $more && $i < 40} {incr i} {
+      ::balance_add $head
+    }
+    set arrival [::balance_arrival $head]
+  }
+  # Too late by more than half a step: one cell fewer.
+  while {$arrival - $target > $tolerance && [::balance_remove $head]} {
+    set arrival [::balance_arrival $head]
+  }
+  set chain [::balance_chain $head]
+  if {[llength $chain]} {
+    set arrival [::balance_size [lindex $chain 0] $head $target]
+  }
+  # Still short by more than the tolerance: one cell more, sized, if that
+  # comes nearer.
+  if {$target - $arrival > $tolerance} {
+    set before $arrival
+    ::balance_add $head
+    set chain [::balance_chain $head]
+    set arrival [::balance_size [lindex $chain 0] $head $target]
+    if {abs($arrival - $target) >= abs($before - $target)} {
+      ::balance_remove_last $head
+      set chain [::balance_chain $head]
+      set arrival [::balance_arrival $head]
+    }
+  }
+  # Still off by more than the tolerance: the head itself takes the size of
+  # CLOCK_DRIVER_SIZES that comes nearest (before routing only).
+  if {abs($target - $arrival) > $tolerance && $::clock_balance_drivers} {
+    set arrival [::balance_resize $head $head $target $::env(CLOCK_DRIVER_SIZES)]
+  }
+  if {$arrival != $start} {
+    lappend ::clock_balance_changed $name {*}[lmap cell $chain { $cell getName }]
+  }
+  utl::info FLW 885 [format "%s: %.1f to %.1f ps against %.1f ps, %d delay cells." $name $start $arrival $target \
+    [llength $chain]]
+  incr added [llength $chain]
+}
+::balance_keep 1
+utl::info FLW 886 "$added delay cells balance the top's clock taps and heads."
+if {[info exists ::env(CLOCK_ESTIMATE_TCL)]} {
+  ::clock_estimate_restore
+}
