@@ -62,6 +62,7 @@ def read_sessions(root):
                 }
                 if scope == "flat":
                     session["crossings"] = read_table(folder / "crossings.tsv")
+                    session["derates"] = read_table(folder / "crossing_derates.tsv")
                 sessions[scope, mode, corner] = session
     return sessions
 
@@ -262,6 +263,33 @@ def crossing_table(sessions, mode):
     return list_table(["Crossing", "Check", "Slack (ps)", "Startpoint", "Endpoint"], rows, [14, 8, 8, 35, 35])
 
 
+def derate_table(sessions, mode):
+    """The derates' cost on the worst path of each crossing class: the
+    partition (lanes as one class), the way (into or out of it) and where
+    the path's other end lies, with setup read at SS and hold at FF."""
+    rows = []
+    for parts, name in ((LANES, "lanes"), ((CONTROLLER,), literal(CONTROLLER))):
+        others = ("top", "lanes", "ports") if name != "lanes" else ("top", CONTROLLER, "ports")
+        for entry in ("input", "output"):
+            for other in others:
+                where = {"top": "the top's registers", "lanes": "the lanes' registers",
+                         CONTROLLER: f"{literal(CONTROLLER)}'s registers", "ports": "the top's ports"}[other]
+                label = f"{where} into {name}" if entry == "input" else f"{name} to {where}"
+                for side in ("setup", "hold"):
+                    corner, _, delay = SIDES[side]
+                    paths = [path for path in sessions["flat", mode, corner]["derates"]
+                             if path["instance"] in parts and path["entry"] == entry and path["other"] == other
+                             and path["side"] == delay]
+                    if not paths:
+                        rows.append([label, f"{side} {corner}", "no path", ""])
+                        continue
+                    costs = [float(path["cost"]) for path in paths]
+                    clocks = [float(path["clock_cost"]) for path in paths]
+                    rows.append([label, f"{side} {corner}", f"{ps(min(costs))} to {ps(max(costs))}",
+                                 f"{ps(min(clocks))} to {ps(max(clocks))}"])
+    return list_table(["Crossing", "Check", "All derates (ps)", "Clock paths' share (ps)"], rows)
+
+
 def flat_cell(value, row):
     if value is not None:
         return ps(value)
@@ -385,6 +413,13 @@ def main():
     for mode in MODES:
         lines += [f"Worst paths through partition pins in mode {mode}.", ""]
         lines += crossing_table(sessions, mode)
+    lines += ["Derate cost on the crossings", "----------------------------", "",
+              "What the 5% early and late derates take from the worst path of each crossing class, per partition copy",
+              "(the path timed again with them at 1), and the clock paths' share of it (timed with the data paths'",
+              "derates alone), the least to the most over the copies of a class.", ""]
+    for mode in MODES:
+        lines += [f"Mode {mode}.", ""]
+        lines += derate_table(sessions, mode)
     lines += ["Port budgets", "------------", "",
               "Each row gives the worst bit of a port. Unused means that no timed path passes the pin in that",
               "placement.", ""]

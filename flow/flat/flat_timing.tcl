@@ -198,6 +198,7 @@ close $ports
 # The worst paths into and out of each partition copy, ten of each kind with
 # one per endpoint, and the worst of each in full.
 if {$scope eq "flat"} {
+  set derated {}
   set crossings [open $out/crossings.tsv w]
   puts $crossings "instance\tentry\tside\tslack\tstartpoint\tendpoint"
   foreach instance [concat $lanes $controller] {
@@ -216,6 +217,83 @@ if {$scope eq "flat"} {
     }
   }
   close $crossings
+
+  # CROSSING CLASSES
+  # The worst path of each partition copy's inputs and outputs again, by
+  # where its other end lies: the top's registers, the other partition's
+  # registers, or the top's ports.
+  set ends {top {} u_slot_ctrl {} lanes {}}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set owner [expr {[string match u_lane* $name] ? "lanes" : ([string match u_slot_ctrl/* $name] ? "u_slot_ctrl" : "top")}]
+    dict lappend ends $owner $pin
+  }
+  set data_ends {top {} u_slot_ctrl {} lanes {}}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    set owner [expr {[string match u_lane* $name] ? "lanes" : ([string match u_slot_ctrl/* $name] ? "u_slot_ctrl" : "top")}]
+    dict lappend data_ends $owner $pin
+  }
+  foreach instance [concat $lanes $controller] {
+    set others [expr {$instance eq $controller ? {top lanes ports} : {top u_slot_ctrl ports}}]
+    foreach entry {input output} {
+      set pins [get_pins -filter "direction == $entry" $instance/*]
+      foreach other $others {
+        foreach side {max min} {
+          if {$other eq "ports"} {
+            set far [expr {$entry eq "input" ? [list -from [all_inputs -no_clocks]] : [list -to [all_outputs]]}]
+          } elseif {$entry eq "input"} {
+            set far [list -from [dict get $ends $other]]
+          } else {
+            set far [list -to [dict get $data_ends $other]]
+          }
+          set paths [find_timing_paths {*}$far -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+          if {[llength $paths]} {
+            set path [lindex $paths 0]
+            lappend derated [list $instance $entry $other $side [get_property $path slack] \
+              [get_property $path startpoint] [get_property $path endpoint]]
+          }
+        }
+      }
+    }
+  }
+
+  # DERATE COST
+  # What the 5% early and late derates cost each crossing's worst path: the
+  # same path, start to end, is timed again with them at 1, and then with
+  # the data paths' derates alone, which leaves the clock paths' share. The
+  # memories' own derates stay. This is the last step of the session, since
+  # it changes the constraints.
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+  proc ::derated_slack {start end side} {
+    set paths [find_timing_paths -from $start -to $end -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      error "derate cost: no path from [get_full_name $start] to [get_full_name $end]"
+    }
+    get_property [lindex $paths 0] slack
+  }
+  set without {}
+  foreach row $derated {
+    lassign $row instance entry other side with start end
+    lappend without [::derated_slack $start $end $side]
+  }
+  # The data paths' derates alone, which the clock's design does not change
+  set_timing_derate -early 0.95 -data -cell_delay
+  set_timing_derate -late 1.05 -data -cell_delay
+  set_timing_derate -early 0.95 -data -net_delay
+  set_timing_derate -late 1.05 -data -net_delay
+  set costs [open $out/crossing_derates.tsv w]
+  puts $costs "instance\tentry\tother\tside\tslack\tslack_without\tcost\tclock_cost\tstartpoint\tendpoint"
+  foreach row $derated none $without {
+    lassign $row instance entry other side with start end
+    set data_only [::derated_slack $start $end $side]
+    puts $costs [join [list $instance $entry $other $side $with $none [expr {$none - $with}] [expr {$data_only - $with}] \
+      [get_full_name $start] [get_full_name $end]] \t]
+  }
+  close $costs
 }
 
 # The reporter takes a session only with this line in its summary.
