@@ -174,7 +174,7 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb $(ECO
 	$(call pnr_stage,$(1),route)
 	$(call stage_figures,$(1),5_2_route)
 	$(if $($(1)_CLOCK_ROUTED),$(call pnr_flow,$(1)) RUN_SCRIPT=$($(1)_CLOCK_ROUTED) RUN_LOG_NAME_STEM=5_3_balance run > /dev/null \
-	  && grep 'FLW-089[23]' $(call pnr_logs,$(1))/5_3_balance.log \
+	  && grep 'FLW-089[0-3]' $(call pnr_logs,$(1))/5_3_balance.log \
 	  && cp $(call pnr_results,$(1))/5_3_balance.odb $(call pnr_results,$(1))/5_route.odb)
 	$(call pnr_flow,$(1)) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
 	grep '^eco:' $(call pnr_logs,$(1))/5_4_eco.log
@@ -292,6 +292,23 @@ cell-counts: $(final_layouts)
 	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
 	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call pnr_results,ctrl)/6_final.def 1 \
 	  --lef $(CHECK_LEFS)
+
+# PORT SESSIONS
+# The top's port slack read by the flow's constraints in a session with both
+# corners loaded, as the flow reads it, and in one session for each corner,
+# as sign-off reads it: the register nearest the mean arrival, from which
+# port delays count, may differ between them, and the flow's guard must
+# cover the difference (port_sessions.py).
+PORT_SESSION_DIR = $(PNR_DIR)/top/port_sessions
+.PHONY: port-sessions
+port-sessions: $(call pnr_results,top)/6_final.def
+	mkdir -p $(PORT_SESSION_DIR)
+	$(foreach session,slow fast,$(call pnr_flow,top) CORNERS=$(session) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/port_slack.tcl \
+	  PORT_SLACK_FILE=$(PORT_SESSION_DIR)/$(session).tsv RUN_LOG_NAME_STEM=6_port_session_$(session) run > /dev/null && ) true
+	$(call pnr_flow,top) CORNERS='slow fast' RUN_SCRIPT=$(LAYOUT_DIR)/scripts/port_slack.tcl \
+	  PORT_SLACK_FILE=$(PORT_SESSION_DIR)/both.tsv RUN_LOG_NAME_STEM=6_port_session_both run > /dev/null
+	$(PYTHON) $(LAYOUT_DIR)/checks/port_sessions.py --both $(PORT_SESSION_DIR)/both.tsv \
+	  --slow $(PORT_SESSION_DIR)/slow.tsv --fast $(PORT_SESSION_DIR)/fast.tsv
 
 # PICTURES
 # The final layout of each level, drawn from its DEF by the open tool.

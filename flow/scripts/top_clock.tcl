@@ -14,11 +14,10 @@
 # column; the partition and the top's registers beside it part there.
 #
 # Two roots at the clk port drive the taps within CLOCK_ROOT_REACH of it in x
-# and the farther taps. Trunk buffers stand in the south band or just below
-# the controller, clear of the monitor keep-out; the trunk's nets get a
-# non-default rule of double width and spacing (three times the width where
-# a net spans more than CLOCK_WIDE_SPAN um) and route on CLOCK_TRUNK_LAYERS
-# (MIN_CLK_ROUTING_LAYER). After the tree, top_clock_balance.tcl delays each
+# and, through one node, the farther taps. Trunk buffers stand in the south
+# band or just below the controller, clear of the monitor keep-out; the
+# trunk's nets get a non-default rule of double spacing and route on
+# CLOCK_TRUNK_LAYERS (MIN_CLK_ROUTING_LAYER). After the tree, top_clock_balance.tcl delays each
 # partition's tap and each head until its registers meet the target.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -206,7 +205,7 @@ foreach partition [concat $lanes [list $controller]] {
   lassign [::clock_center [$iterm getBBox]] x y
   set column [expr {[[$inst getMaster] getName] eq "cre_lane" ? [::clock_column $x] : "c"}]
   set y [expr {$y - 2.0}]
-  set buffer [::clock_buffer $::env(CLOCK_TRUNK_CELL) clock_column_$column [::clock_inputs [dict get $heads $column]] \
+  set buffer [::clock_buffer $::env(CLOCK_COLUMN_CELL) clock_column_$column [::clock_inputs [dict get $heads $column]] \
     $x [expr {$y - 1.0}]]
   dict set taps $column [::clock_buffer $::env(CLOCK_TRUNK_CELL) clock_tap_$column \
     [list [::clock_pin $iterm] [get_pins [lindex $buffer 0]/A]] $x $y]
@@ -215,9 +214,8 @@ foreach partition [concat $lanes [list $controller]] {
 # TRUNK
 # Two roots stand at the clk port. The west root drives the column taps
 # within CLOCK_ROOT_REACH of the port in x (lane 0's, the controller's and
-# lane 1's); the east root drives the farther ones (lanes 2 and 3) along one
-# wire in the south band. A node between them would cost a cell's delay and
-# save less on the wire.
+# lane 1's); the east root drives the farther ones (lanes 2 and 3) through
+# one node in the south band.
 lassign [::clock_center [$clock_port getBBox]] port_x port_y
 set near {}
 set far {}
@@ -230,36 +228,41 @@ dict for {column tap} $taps {
 }
 ::clock_buffer $::env(CLOCK_TRUNK_CELL) clock_root_west [::clock_inputs $near] $port_x [expr {$port_y + 1.5}]
 if {[llength $far]} {
-  ::clock_buffer $::env(CLOCK_ROOT_CELL) clock_root_east [::clock_inputs $far] [expr {$port_x + 1.0}] \
+  # A repeater halfway between the port and the far taps' middle splits the
+  # long wire, whose own delay grows with the square of its length.
+  set xs [lmap tap $far { lindex $tap 1 }]
+  set x [expr {($port_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
+  set node [::clock_buffer $::env(CLOCK_TRUNK_CELL) clock_node_east [::clock_inputs $far] \
+    {*}[::clock_clear $x [expr {$band_south / 2.0}]]]
+  ::clock_buffer $::env(CLOCK_ROOT_CELL) clock_root_east [::clock_inputs [list $node]] [expr {$port_x + 1.0}] \
     [expr {$port_y + 1.5}]
 }
 
 # NON-DEFAULT RULE AND WIRES
 # The trunk's nets, from the root to the column taps' outputs
-# The trunk's nets, from the roots to the column buffers' outputs; a net that
-# spans more than CLOCK_WIDE_SPAN um, whose wire's own delay grows with the
-# square of its length, gets three times the width.
-create_ndr -name CLOCK_TRUNK -width *2 -spacing *2
-create_ndr -name CLOCK_TRUNK_WIDE -width *3 -spacing *2
+# The trunk's nets, from the roots to the column buffers' outputs, keep twice
+# the spacing from their neighbours. The rule keeps the layers' own width:
+# the router writes wider wires on M2 to M7 at the least width (run
+# clock_t9), since the cuts under them would have to be as wide.
+create_ndr -name CLOCK_TRUNK -spacing *2
 set trunk 0
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(root|node|tap|column)} [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    set box [$net getTermBBox]
-    set span [::clock_um [expr {[$box dx] + [$box dy]}]]
-    assign_ndr -ndr [expr {$span > $::env(CLOCK_WIDE_SPAN) ? "CLOCK_TRUNK_WIDE" : "CLOCK_TRUNK"}] -net [$net getName]
+    assign_ndr -ndr CLOCK_TRUNK -net [[[$inst findITerm Y] getNet] getName]
     incr trunk
   }
 }
 utl::info FLW 874 "clk trunk: $trunk nets on the rule CLOCK_TRUNK."
 
 # KEPT
-# Later repairs would size or take out cells put in by hand, so the
-# distribution's cells and the nets that they drive are kept as they are;
+# The nets that the distribution's cells drive are clock nets. Later repairs
+# would size or take out cells put in by hand, so those cells and nets are
+# kept as they are;
 # the heads of register groups keep their cells, and the tree builder
 # builds on their nets.
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(root|node|tap|column|head)} [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setSigType CLOCK
     set_dont_touch [get_cells [$inst getName]]
     if {![regexp {_registers} [$inst getName]]} {
       set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]

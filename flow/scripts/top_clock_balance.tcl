@@ -37,6 +37,7 @@ proc ::balance_keep {on} {
     set net [get_nets [[[$inst findITerm Y] getNet] getName]]
     set keep_net [expr {![regexp {_registers} [$inst getName]]}]
     if {$on} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
       set_dont_touch $cell
       if {$keep_net} {
         set_dont_touch $net
@@ -148,18 +149,26 @@ foreach inst [$block getInsts] {
   dict set ::balance_sinks $inst [::balance_sinks $inst]
 }
 # The target follows the lanes' registers, whose trees are the longest and
-# which the trunk reaches last: with CLOCK_BALANCE_AIM = latest it is the
-# latest lane's arrival, with mean the mean of the lanes' arrivals, so that
-# the farther lanes stay a little late and the top's registers need not wait
-# for them in full. Taps earlier than the target are delayed to it, and every
-# head aims at it.
+# which the trunk reaches last. With CLOCK_BALANCE_AIM = latest it is the
+# latest lane's arrival, and every tap and head is delayed to it. With mean
+# it is the mean of the lanes' arrivals: the lanes stay where the trunk puts
+# them, the nearer ones a little early and the farther ones a little late,
+# and the controller's tap and every head aim at the mean, so that the
+# top's registers need not wait for the farthest lane.
 set ::balance_measured {}
+set ::balance_aimed {}
 set lanes {}
 foreach inst [concat $taps $heads] {
   set arrival [::balance_arrival $inst]
   dict set ::balance_measured [$inst getName] $arrival
-  if {[string match clock_tap_* [$inst getName]] && [lindex [dict get $::balance_sinks $inst] 0 2] eq "cre_lane"} {
+  set lane [expr {[string match clock_tap_* [$inst getName]] && [lindex [dict get $::balance_sinks $inst] 0 2] eq "cre_lane"}]
+  if {$lane} {
     lappend lanes $arrival
+  }
+  # What aims at the target: every head and tap, but the lanes' taps when
+  # aiming at their mean
+  if {!$lane || $::env(CLOCK_BALANCE_AIM) ne "mean"} {
+    dict set ::balance_aimed [$inst getName] $arrival
   }
 }
 if {$::env(CLOCK_BALANCE_AIM) eq "mean"} {
@@ -268,6 +277,12 @@ foreach head [concat $taps $heads] {
   set name [$head getName]
   set start [::balance_arrival $head]
   set arrival $start
+  # Aiming at the lanes' mean, a lane's tap stays where the trunk puts it.
+  if {$::env(CLOCK_BALANCE_AIM) eq "mean" && [string match clock_tap_* $name] \
+      && [lindex [dict get $::balance_sinks $head] 0 2] eq "cre_lane"} {
+    utl::info FLW 885 [format "%s: %.1f ps, left as the trunk reaches it." $name $start]
+    continue
+  }
   # Whole cells first: the first cell tells what one adds.
   if {$target - $arrival > $tolerance} {
     ::balance_add $head

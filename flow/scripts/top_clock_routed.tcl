@@ -24,24 +24,29 @@ set ::routed_extraction $extraction
 # ROUNDS
 # Each round measures the routed arrivals and the estimate's, balances on the
 # estimate plus their difference, routes the changed nets and extracts. The
-# rounds end once the taps and heads lie within twice the tolerance, after
+# rounds end once the taps and heads that aim at the target lie within twice
+# the tolerance, after
 # CLOCK_ROUTED_ROUNDS, or when a round gains nothing.
 proc ::routed_measure {} {
+  set ::balance_offsets {}
   set ::clock_balance_measure_only 1
   set ::clock_balance_parasitics {}
   source $::env(CLOCK_BALANCE_TCL)
   return $::balance_measured
 }
+# The spread of what aims at the target
 proc ::routed_spread {measured} {
-  expr {[tcl::mathfunc::max {*}[dict values $measured]] - [tcl::mathfunc::min {*}[dict values $measured]]}
+  set values [dict values $::balance_aimed]
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 ::routed_extract
 set routed [::routed_measure]
 set spread [::routed_spread $routed]
-utl::info FLW 890 [format "Routed taps and heads lie within %.1f ps of each other." $spread]
+utl::info FLW 890 [format "Routed taps and heads that aim at the target lie within %.1f ps of each other." $spread]
 remove_fillers
 for {set round 1} {$round <= $::env(CLOCK_ROUTED_ROUNDS) && $spread > 2 * $::env(CLOCK_BALANCE_TOLERANCE)} {incr round} {
   # Offsets from the estimate to the routed extraction
+  set ::balance_offsets {}
   set ::clock_balance_measure_only 1
   set ::clock_balance_parasitics {estimate_parasitics -placement}
   source $::env(CLOCK_BALANCE_TCL)
@@ -107,7 +112,8 @@ for {set round 1} {$round <= $::env(CLOCK_ROUTED_ROUNDS) && $spread > 2 * $::env
   set routed [::routed_measure]
   set last $spread
   set spread [::routed_spread $routed]
-  utl::info FLW 893 [format "Round %d: routed taps and heads lie within %.1f ps of each other." $round $spread]
+  utl::info FLW 893 [format "Round %d: routed taps and heads that aim at the target lie within %.1f ps of each other." \
+    $round $spread]
   if {$spread >= $last} {
     break
   }

@@ -55,26 +55,27 @@ export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane
 # CLOCK DISTRIBUTION
 # The project's own trunk, column taps and heads (top_clock.tcl), the tree
 # builder's trees below the heads alone, and a balance of the taps and heads
-# after the tree (top_clock_balance.tcl), derived in the plan under "Top
-# clock distribution". The trunk's nets route on M6 and M7 with a rule of
-# double width and spacing (three times the width over CLOCK_WIDE_SPAN um),
-# and are timed from those layers while the tree is balanced. The trunk's
-# cells are LVT; the heads and the delay chains are RVT, like the tree
-# builder's cells, apart from the chains' last cells, which may take a size
-# from CLOCK_DELAY_SIZES. The taps and heads aim at the mean of the lanes'
-# register arrivals (CLOCK_BALANCE_AIM), within CLOCK_BALANCE_TOLERANCE ps.
-# After routing, top_clock_routed.tcl measures the routed balance; its
-# rounds of balancing again on the routed extraction are off
-# (CLOCK_ROUTED_ROUNDS = 0), since in trials clock_t7 to clock_t9 (runs/clock.rst) each
-# round's reroute moved the far lanes' taps by 20 to 28 ps and left the
-# spread wider than before.
+# after the tree (top_clock_balance.tcl) and again on the routed extraction
+# (top_clock_routed.tcl), derived in the plan under "Top clock
+# distribution". The trunk's nets route on M6 and M7 with a rule of double
+# spacing, and are timed from those layers while the tree is balanced. The
+# trunk's cells are SLVT, the fastest, since the lanes' registers, which the
+# trunk reaches last, set the top's latency; they are 8 cells. The column
+# buffers, the heads and the delay chains are RVT, like the tree builder's cells, apart from the
+# chains' last cells, which may take a size from CLOCK_DELAY_SIZES. The taps
+# and heads aim at the mean of the lanes' register arrivals
+# (CLOCK_BALANCE_AIM), within CLOCK_BALANCE_TOLERANCE ps. On the routed
+# extraction one round narrowed the spread of what aims at the target in
+# each of three trials (40.8 to 19.8, 35.4 to 22.8 and 13.2 to 6.2 ps), and a
+# second widened it in two of them (to 23.5 and 13.6 ps), so the flow makes
+# one (CLOCK_ROUTED_ROUNDS; runs/clock.rst).
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/top_clock.tcl
 export CLOCK_BALANCE_TCL = $(LAYOUT_SCRIPTS)/top_clock_balance.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_TRUNK_LAYERS = M6 M7
-export CLOCK_WIDE_SPAN = 200
-export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
-export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_COLUMN_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_ROOT_REACH = 100
 export CLOCK_HEAD_CELL = BUFx8_ASAP7_75t_R
 export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_R
@@ -85,7 +86,7 @@ export CLOCK_DRIVER_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
   BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_BALANCE_AIM = mean
 export CLOCK_BALANCE_TOLERANCE = 3
-export CLOCK_ROUTED_ROUNDS = 0
+export CLOCK_ROUTED_ROUNDS = 1
 
 # CLOCK TREE AND HOLD
 # The global route's estimate reads many of the top's paths worse than the
