@@ -1,19 +1,19 @@
 name,figure,value
 afton_cre,bench_accept_cycles,64
 afton_cre,bench_reduce_cycles,101
-afton_cre,cell_area_um2,3404.08
+afton_cre,cell_area_um2,3338.94
 afton_cre,core_area_um2,87119.6
 afton_cre,die_area_um2,87797.3
 afton_cre,excepted_endpoints,28
 afton_cre,exceptions,6
-afton_cre,hold_slack_ns,0.008287
+afton_cre,hold_slack_ns,0.011215
 afton_cre,max_delays_ns,3.3888
 afton_cre,period_ns,0.8888
-afton_cre,power_mw,258.563
-afton_cre,setup_slack_ns,0.033715
+afton_cre,power_mw,258.686
+afton_cre,setup_slack_ns,0.042002
 afton_cre,synth_cells,13207
 afton_cre,timed_endpoints,28136
-afton_cre,wire_length_um,165168
+afton_cre,wire_length_um,163030
 cre_lane,bench_accept_cycles,64
 cre_lane,bench_reduce_cycles,101
 cre_lane,cell_area_um2,1961

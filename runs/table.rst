@@ -308,3 +308,39 @@ stock blocks do not break.
      - 0
      - 2,304 (``M4.W.3``, tool row)
      - 87,797 die
+   * - ``clock_t12``
+     - top (trial from release 1.1's placement)
+     - GDS, flat timing on the router's extraction (PASS)
+     - +10.7 (flow)
+     - 0
+     - +12.1 (flow)
+     -
+     -
+     - top's registers at 405.8 ps at SS, 2,888 hold buffers
+   * - ``release_1.2``
+     - lane
+     - GDS, sign-off, release bars (PASS)
+     - +25.1
+     - 0
+     - +4.1
+     - 4 tracks over the adjusted capacity on 4 edges, none short
+     - 0
+     - 13,135 die, 52.1% routed (layout as in release 1.1)
+   * - ``release_1.2``
+     - controller
+     - GDS, sign-off, release bars (PASS)
+     - +38.5
+     - 0
+     - +6.3
+     - 3 tracks over the adjusted capacity on 3 edges, none short
+     - 0
+     - 7,940 die, 55.6% routed (layout as in release 1.1)
+   * - ``release_1.2``
+     - top
+     - GDS, sign-off (OPEN), release bars (FAIL on the ``drc`` tool row), flat timing (PASS)
+     - +42.0
+     - 0
+     - +11.2
+     - 1 track over the adjusted capacity on 1 edge
+     - 2,236 (``M4.W.3``, tool row)
+     - 87,797 die
