@@ -439,3 +439,105 @@ with what followed; run ``release_1.1`` covers every row.
      - low
      - The plan's section Top clock distribution states the cost.
      - ``make flat-timing``
+
+Release 1.2 replaced the top's ``clk`` tree by the project's own
+distribution (``runs/clock.rst``). One reviewer, given the specification and
+the change at commit ``6ec8dce``, worked sink counts, latencies and OCV at
+both levels and both corners, the port budgets at the four lane placements,
+shift mode with the ``hclk`` chain, and the monitor keep-out on the build of
+run ``release_1.2``. The rows are what was found, with what followed; run
+``release_1.2`` covers every row. Row H7 is closed by this change: the top's
+``clk`` is built by the project's script above the heads, and the tree
+builder builds only below them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The plan and the clock record said the gates of release 1.1 stood up
+       to 234 um from their registers; that held after placement only,
+       since the tree builder had moved them to within 1.3 um at the tree.
+       Behind a gate release 1.2 reads 110.8 to 136.4 ps at SS against
+       115.6 to 125.0 ps, and misses the plan's 110 ps.
+     - medium
+     - The plan and ``runs/clock.rst`` give the measured figures of both
+       releases; the target stays missed and is listed.
+     - gate-to-register delays on the routed extraction of runs
+       ``release_1.1`` and ``release_1.2``
+   * - J2
+     - The balance reads the slow corner alone. At FF lane 3 comes 37.1 ps
+       after the top, 2.9 ps inside the 40 ps rule, and no own check judges
+       that rule. Sign-off's port-register limit is 44.4 ps, not the 30 ps
+       the plan said it held.
+     - medium
+     - Listed as a miss in ``runs/clock.rst`` and the README; the plan
+       states both limits. No check was added in this release.
+     - ``make flat-timing``, section Clock arrival
+   * - J3
+     - The parting table lacked the class of a lane and the top's registers
+       that stand in another lane's column (``upd_valid`` of lanes 2 and 3,
+       the mismatch register, part of lane 3's distribution registers). The
+       worst setup path into lane 2 from the top starts there and parts at
+       the port. The taps come 90 to 128 ps after the port, not 110 to 150.
+     - medium
+     - The table has the row and the tap times; the grouping by location is
+       listed as a weakness.
+     - flat sessions with full clock paths; the plan's table
+   * - J4
+     - Every gate was moved, every sink is in a group, and no repair buffer
+       stands on a distribution net. One group holds a single register with
+       its own head, chain and tree.
+     - low
+     - Listed in ``runs/clock.rst``.
+     - the top's routed DEF and ``4_1_cts.log``
+   * - J5
+     - Lane 3's ``scan_out[2]`` has 5.8 ps of hold margin against its
+       budget, and the far lanes' inputs have less hold than the near ones
+       (about 20 against 25 to 37 ps at FF).
+     - low
+     - None in this release; every port bit is within budget.
+     - ``make flat-timing``, port budgets
+   * - J6
+     - The top's final DEF has the keep-out's placement blockage but not its
+       M1 to M7 obstructions, which the database holds; the same in release
+       1.1. No clock cell or wire, and no wire at all, lies in the keep-out.
+     - low
+     - Listed in ``runs/clock.rst``.
+     - reading of the top's final DEF
+   * - J7
+     - The clock record left out a routed-balance trial that the settings
+       cited, had no FF figures, and the plan promised port-session figures
+       that were not there.
+     - low
+     - ``runs/clock.rst`` has the trials, FF figures and the port sessions;
+       the plan gives them too.
+     - ``make port-sessions``
+   * - J8
+     - Stale comments in the balance script (the target, half a step), heads
+       that the driver sizing made LVT while the settings say RVT, and no
+       reason for the roots' two cell sizes.
+     - low
+     - Left as they are in release 1.2, whose scripts are the release's;
+       listed here.
+     - reading of ``flow/scripts`` and ``flow/top/config.mk``
+   * - J9
+     - (observation) Shift mode clocks ``clk`` and ``hclk`` at 10 ns on the
+       same ports, so the same trunk and trees. Chain 15's hops keep at
+       least 21.5 ps of hold at FF. ``hclk`` keeps the tree builder's tree,
+       575 um long through the south band.
+     - low
+     - None.
+     - flat sessions in mode ``shift``
+   * - J10
+     - (observation) Clock power rose from 1.254 to 1.410 mW and hold
+       buffers fell from 4,192 to 2,887 by the repairs' own counts.
+     - low
+     - Listed as a miss.
+     - sign-off ``power``, repair logs
+

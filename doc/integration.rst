@@ -9,8 +9,8 @@ AHB-Lite and the interrupt are on the east edge, and scan is on the west edge.
 The die feeds the supply at the block's M9 straps and places its process and
 thermal monitor in a keep-out inside the block.
 
-Positions and figures are those of run ``release_1.1`` (the run record
-"Release 1.1"), unless another run is named beside them. Release 1.1 keeps
+Positions and figures are those of run ``release_1.2`` (the run record
+"Release 1.2"), unless another run is named beside them. Release 1.2 keeps
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
@@ -278,16 +278,20 @@ Clocks and resets
 
 Both modes take 27 ps of setup and 8 ps of hold uncertainty and 5% OCV
 derates. Each partition builds its own tree from one clock pin on its south
-edge. The top's tree drives those pins and the top's own registers, balanced
-to the partitions' insertion delays and held to 40 ps of skew. The block's
-own timing views keep its insertion delay on the ``clk`` pin: 334.1 to 488.3 ps
-at SS and 192.3 to 287.4 ps at FF from the pin to its registers (the least and
-most clock tree paths of ``afton_cre_slow.lib`` and ``afton_cre_fast.lib``
-at the smallest input slew). The port delays count from the block's mean
-arrival, so the die's tree must be balanced to it. The mean clock arrival
-at the registers of run ``release_1.1`` is given below (the flat timing
-report, section Clock arrival); release 1.0 read 494.2 ps at SS and 273.0
-ps at FF at the top.
+edge. The top's own distribution drives those pins and the top's own
+registers: a trunk on M6 and M7 from the ``clk`` pin to a tap just below
+each partition pin, with the top's registers behind the same taps, balanced
+to the lanes' mean arrival (the plan, section Top clock distribution). The
+block's own timing views keep its insertion delay on the ``clk`` pin:
+240.1 to 391.9 ps at SS and 139.8 to 242.0 ps at FF from the pin to its
+registers (the least and most clock tree paths of ``afton_cre_slow.lib`` and
+``afton_cre_fast.lib`` at the smallest input slew). The port delays count
+from the block's mean arrival, so the die's tree must be balanced to it. The
+mean clock arrival at the registers of run ``release_1.2`` is given below
+(the flat timing report, section Clock arrival); release 1.1 read 521.8 ps
+at SS and 295.8 ps at FF at the top. The lanes are left where the trunk
+reaches them, so lanes 2 and 3, the farthest from the pin, come later than
+the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -298,36 +302,36 @@ ps at FF at the top.
      - FF (ps)
    * - ``clk``
      - top
-     - 521.8
-     - 295.8
+     - 406.2
+     - 227.1
    * - ``clk``
      - ``u_lane0``
-     - 523.8
-     - 304.9
+     - 393.9
+     - 229.6
    * - ``clk``
      - ``u_lane1``
-     - 522.8
-     - 304.7
+     - 392.8
+     - 228.6
    * - ``clk``
      - ``u_lane2``
-     - 517.0
-     - 300.9
+     - 424.6
+     - 254.6
    * - ``clk``
      - ``u_lane3``
-     - 517.0
-     - 302.0
+     - 434.9
+     - 264.2
    * - ``clk``
      - ``u_slot_ctrl``
-     - 510.4
-     - 290.8
+     - 411.0
+     - 232.5
    * - ``hclk``
      - top
-     - 431.1
-     - 256.6
+     - 400.4
+     - 241.7
    * - ``hclk``
      - ``u_slot_ctrl``
-     - 425.0
-     - 260.7
+     - 393.4
+     - 244.4
 
 ``clk`` and ``hclk`` are asynchronous, and no phase or frequency relation
 between them is assumed. Their crossings lie in the controller's register
@@ -416,8 +420,8 @@ Mode ``shift`` keeps them against its 10 ns clocks (``signoff/afton_cre.toml``).
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Delays count from the mean arrival of the port's clock at the top's own
 registers, through the register whose arrival is nearest that mean, and the
-least delay is 0 ps at every pin. In run ``release_1.1`` the top met setup
-by 33.7 ps at SS and hold by 8.3 ps at FF over all its
+least delay is 0 ps at every pin. In run ``release_1.2`` the top met setup
+by 42.0 ps at SS and hold by 11.2 ps at FF over all its
 paths, the pins included. Its layout flow times the ports 30 ps tighter for
 setup and the outputs 25 ps tighter for hold than these delays, since the
 register nearest the mean arrival differs between sessions
@@ -556,8 +560,10 @@ all four placements.
 
 The flat timing report (section Port budgets) gives each partition port's
 margin, the flat slack less the partition's own slack against its budget,
-for setup and hold at both SS and FF. In run ``release_1.1`` no port bit
-took more than its budget outside its partition, in either mode. The least margins were 4.6 ps of hold at FF, at ``u_lane1/scan_out[2]``, and 49.9 ps of setup at SS, at ``u_lane0/sts_hold``.
+for setup and hold at both SS and FF. In run ``release_1.2`` no port bit
+took more than its budget outside its partition, in either mode. The least
+margins were 5.8 ps of hold, at ``u_lane3/scan_out[2]``, and 78.5 ps of
+setup at SS, at ``u_slot_ctrl/ctl_drain_valid``.
 Flat timing met setup by 25.1 ps at SS and hold by
 4.7 ps at FF over the whole design.
 
@@ -671,7 +677,7 @@ The reset synchronizers and the bridge and interrupt synchronizers are off the
 chains. ``make scan-shift`` shifts a pattern through every chain of each
 level in the simulator, from the placed netlists, and ``make signoff`` from
 the routed ones, whose chains are ordered again by the clock tree's leaves
-(the plan, section Scan chains). In run ``release_1.1`` every chain shifted
+(the plan, section Scan chains). In run ``release_1.2`` every chain shifted
 512 bits through the routed netlists, the 16 at the top, the lane's three and
 the controller's four. The longest chain held 1,452 flops, 1.10 times the mean of
 1,321.9.
@@ -737,7 +743,7 @@ DRC and LVS of the block have not seen inside them.
 Not signed off
 ~~~~~~~~~~~~~~
 
-Run ``release_1.1`` gave SIGNOFF PASS for ``cre_lane`` and
+Run ``release_1.2`` gave SIGNOFF PASS for ``cre_lane`` and
 ``cre_slot_ctrl`` and SIGNOFF OPEN for ``afton_cre``, on ``drc`` alone. ``signoff/pending``
 lists what remains.
 
@@ -745,17 +751,17 @@ lists what remains.
    :header-rows: 1
 
    * - Item
-     - Figure (run ``release_1.1``)
+     - Figure (run ``release_1.2``)
      - Cause
      - Meanwhile
    * - ``afton_cre``, ``drc``, rule ``M4.W.3``
-     - 2,304 markers
+     - 2,236 markers
      - All lie on the 0.096 um M4 supply bars of the memories nested in the
        lanes and the controller. Sign-off excuses these bars where a memory
        is placed, so ``drc`` passes at both partitions, but not one level
        down. This is a fault of the sign-off command.
      - ``make check-nested-bars`` fails unless every marker lies inside a
-       nested memory (2,304 of 2,304 inside the 38 memories).
+       nested memory (2,236 of 2,236 inside the 38 memories).
        ``make check-nested-bars-faults`` shows it failing on a marker moved
        off its memory.
    * - ``afton_cre``, ``drc``, rule ``M4.S.2``, other window draws only

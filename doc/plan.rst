@@ -874,9 +874,11 @@ Clock, scan and power
 ---------------------
 
 * Each partition builds its own tree from one clock pin on its south edge, at
-  the same place in every lane. The top's tree drives the partition pins and
-  the top's own flops, balanced to the partitions' insertion delays taken from
-  their timing views (see Top clock distribution below).
+  the same place in every lane. The top's own distribution, a trunk from the
+  ``clk`` port to a tap below each partition pin with the top's registers
+  behind the same taps, drives the partition pins and the top's own flops,
+  balanced to the partitions' register arrivals that each partition's
+  layout writes (see Top clock distribution below).
 * Clock gates are ``ICGx*_ASAP7_75t_*`` behind ``cre_clock_gate``, with
   ``scan_en`` on their test enable.
 * Every flop but the synchronizer flops is on one of the 16 scan chains at
@@ -903,41 +905,130 @@ Top clock distribution
 
 The top's ``clk`` reaches 6,063 of its own registers, 5,632 of them behind
 44 clock gates, and the five partition clock pins; ``hclk`` reaches four
-registers and the controller's ``hclk`` pin. Its targets follow from the
-budgets and sign-off:
+registers and the controller's ``hclk`` pin. The sink map follows the data
+flow: the pin, skid, aligner and distribution registers of each lane stand
+in the south band under that lane (ten gates of 128 registers each), its
+result registers in the north band above it (one gate). Of the 431 ungated
+registers (aligner and issue control, the result counters and the reset
+synchronizers), 358 stand in the controller's column between lane 0 and
+lane 1 and 73 in the lanes' columns. The
+lanes' clock pins lie on their south edges at x = 43.3, 211.8, 291.3 and
+370.8 um, the controller's at (137.8, 82.4) um just above the monitor
+keep-out, and the ``clk`` port at x = 125.5 um on the south edge.
 
-* Balance. Port budgets count from each level's mean arrival, so the
-  partitions' registers must meet the top's within the tree's skew limit of
-  40 ps. A partition's registers arrive at its pin's arrival plus the
-  insertion delay in its view: 251 ps in the lane at SS (the mean of 214 and
-  288 ps) and 144 ps at FF, 206 ps in the controller at SS.
-* Port skew. Sign-off holds the port registers within 30 ps of the mean at
-  every corner.
-* Latency. No register of the top can come earlier than the lanes'
-  insertion delay plus the top's path to their pins, about 310 ps at SS with
-  a short trunk. The top's own registers take longer: behind its clock gates
-  the tree builder needed 96 to 237 ps at SS for a gate's 128 registers, and
-  its tree for the top's registers alone reached 452 to 463 ps. The target
-  is therefore the top's own tree, about 460 ps at SS by the placement's
-  estimate, with the partitions balanced to it.
-* OCV. With 5% early and late derates and no common path between a port's
-  reference register and the register at the port, a port path pays up to a
-  tenth of the latency: about 27 ps of hold at FF on 270 ps. The hold repair
-  pads it (see Hold margins), and it is the main reason for the top's hold
-  buffers.
+``flow/scripts/top_clock.tcl`` builds the distribution before the tree
+builder runs, finding every object by query:
 
-The top's tree is the tree builder's, built from the ``clk`` port to the
-partition pins and the top's registers, balanced through the clock gates and
-to the partitions' insertion delays from their views, and held to 40 ps of
-skew. Four distributions of our own were built and timed, each finding its
-sinks by query and taking the insertion delays from the views: taps by
-function and column, a core buffer with partition drivers, the same with our
-own root and repeaters, and the builder's tree for the top's registers alone
-with our own trunk to the partition pins. None matched the builder's tree on
-hold, since the builder alone balanced the gated branches against each
-other and the trunk wires' estimate differed from their routed delay by
-about 20 ps (``runs/recovery.rst``). The clock arrivals of run
-``release_1.1`` are in the integration notes.
+* Groups. Each sink is sorted by the column it stands in (a lane's span in
+  x, or the gap between the lanes that holds the controller) and by band
+  (south, between the bands, north). A clock gate first moves to the middle
+  of its registers, so that its own tree is short; the gates of a group get
+  one head buffer that drives their clock pins, and the ungated registers of
+  a group get one head whose tree the tree builder builds. There are 16
+  groups.
+* Column taps. Each partition's tap stands 2 um below its clock pin and
+  drives the pin and one column buffer, which drives the heads of the top's
+  groups in that column. A partition and the top's registers beside it part
+  there.
+* Trunk. Two roots stand at the port. The west root drives the taps within
+  100 um of it in x (lane 0, the controller and lane 1); the east root
+  drives one node halfway to the far lanes' middle, which drives the taps of
+  lanes 2 and 3. The roots, the node and the taps are SLVT, the fastest
+  cells, since the lanes' registers, which the trunk reaches last, set the
+  latency; they are eight cells. No trunk cell or wire enters the monitor
+  keep-out, which blocks placement and M1 to M7.
+* Wires. The trunk's nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``)
+  under a non-default rule of double spacing, and the balance times them
+  from those layers. A rule of double or triple width was tried first; the
+  router wrote every such wire at the least width, since the cuts under a
+  wider wire would have to be as wide, so the estimate read the long trunk
+  wire to lanes 2 and 3 about 25 ps faster than it routed (trial
+  ``clock_t9``, ``runs/clock.rst``).
+* Trees. The tree builder builds the trees behind the 44 gates and below the
+  register heads (``-clk_nets`` on those nets) and nothing above them;
+  ``hclk`` keeps the tree builder's own tree from its port.
+* Balance. ``top_clock_balance.tcl`` then measures each tap's partition
+  (its pin's arrival plus its registers' mean late arrival behind the pin,
+  which each partition's abstract step writes, 297.0 ps for the lane and
+  272.5 ps for the controller at SS) and each head's registers, and puts a
+  chain of delay cells in front of each one that is early. The target is the
+  mean of the four lanes' arrivals: the lanes stay where the trunk puts
+  them, so the near lanes come a little early and the far ones a little
+  late, and the controller's tap and every head aim at the mean. After
+  routing, ``top_clock_routed.tcl`` extracts the routed top, measures again,
+  and balances up to three rounds on the estimate plus the measured offset
+  of each tap and head, routing only the chains' nets. It makes one round:
+  in three trials a first round narrowed the spread and a second widened it
+  in two.
+* Kept. The distribution's cells and nets are ``dont_touch`` after they are
+  wired, since later repairs would buffer them for slew.
+
+Targets:
+
+* Latency floor. A lane's registers arrive 297.0 ps (SS, late) after its pin.
+  The port's own driver takes about 19 ps, the west root and a tap about 75
+  ps to lanes 0 and 1, and the east root, the node and a tap about 110 ps to
+  lanes 2 and 3 over 267 um of wire. The lanes' mean is therefore about 395
+  to 425 ps, and the top's registers, balanced to it, should come at 420 ps
+  or less at SS by flat timing.
+* Balance. Each partition's mean arrival within 40 ps of the top's at SS
+  and FF, and the port registers within 30 ps of the mean at every corner.
+  Sign-off's own limit on the port registers is 5% of the period, 44.4 ps.
+* Behind a gate. A gate and the tree builder's tree take its 128 registers
+  in three stages (the gate, one buffer and a level of five to eight), about
+  110 ps at SS from the gate's clock pin to the registers' mean. The chain
+  in front of the head makes up the rest to the lanes' arrival, so the delay
+  behind a gate sets no latency. Release 1.2 reads 110.8 to 136.4 ps, and
+  release 1.1, whose tree builder had also moved the gates to their
+  registers, 115.6 to 125.0 ps; a larger gate cell (``ICGx4``) moved that by
+  under 4 ps in trial ``clock_t14`` and was dropped.
+* OCV. Where launch and capture part (see the table below), the 5% derates
+  act on what lies beyond. A crossing between a lane and the top's
+  registers of its own column parts at the lane's tap, about 90 ps after the
+  port at SS for lanes 0 and 1 and 120 to 128 ps for lanes 2 and 3, so the
+  derates act on the lane's own tree and on the top's path beyond the tap,
+  about 300 ps each, against about 520 ps each with the tree builder's tree,
+  whose branches parted near the root.
+
+.. list-table:: Where launch and capture part, by crossing class
+   :header-rows: 1
+
+   * - Crossing class
+     - Launch and capture part at
+   * - A lane and the top's registers of its own column (distribution into
+       the lane, the lane into its result registers)
+     - the lane's column tap
+   * - A lane and the top's registers of the controller's column (aligner,
+       issue and result counters)
+     - the west root for lanes 0 and 1, the ``clk`` port for lanes 2 and 3
+   * - A lane and the top's registers that stand in another lane's column
+       (``upd_valid`` of lanes 2 and 3 and the mismatch register in lane 1's
+       column, part of lane 3's distribution registers in lane 2's)
+     - the west root or the ``clk`` port, or the east node for lanes 2 and 3
+   * - The controller and lanes 0 and 1
+     - the west root
+   * - The controller and lanes 2 and 3
+     - the ``clk`` port, where the two roots part
+   * - The controller and the top's registers of its column
+     - the controller's column tap
+   * - The controller and the top's registers of a lane's column
+     - the west root, or the port for lanes 2 and 3
+   * - A port and its register
+     - nowhere: the port's delay counts from the register nearest the mean,
+       whose path shares with the port register's only what the two share
+       in the trunk, so the session's choice of that register decides it
+
+Run ``release_1.2`` (``runs/clock.rst``) puts the top's registers at
+406.2 ps at SS and 227.1 ps at FF by flat timing, the lanes 13.4 ps early
+to 28.7 ps late at SS and 1.5 to 37.1 ps late at FF, and the controller
+4.8 and 5.4 ps late. The register grouping goes by where a register stands,
+so the registers of one lane that stand in another lane's column part from
+their lane high in the trunk. The balance reads the slow corner alone. The
+flow's port guard stays as it was: ``make port-sessions`` read the setup of
+every port alike in the one- and two-corner sessions of run
+``release_1.2``, and the hold 23.8 ps lower to 33.8 ps higher (7.0 ps lower
+at most at a port under 60 ps), while trial ``clock_t9`` read setup up to
+51.9 ps lower at a port with 181 ps of slack.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -989,10 +1080,13 @@ against 12.6 at the top).
 * Port paths at the top read differently in each session, since port
   delays count from the register nearest the mean arrival and each session
   picks its own. The top's flow constraints time every port 30 ps tighter
-  for setup and its outputs 10 ps tighter for hold than sign-off does, after
+  for setup and its outputs 25 ps tighter for hold than sign-off does, after
   run ``release_1.1_trial`` read the setup of ``contrib0_child[5]`` 20.9 ps
-  apart between a one-corner and the flow's two-corner session and flat
-  timing read the hold of ``result_data[9]`` 13 ps below the flow.
+  apart between a one-corner and the flow's two-corner session, and flat
+  timing of run ``release_1.1_candidate`` read the hold of
+  ``result_data[46]`` 22.2 ps below the flow. ``make port-sessions``
+  measures the difference between the sessions on the top's routed layout;
+  release 1.2's figures are under Top clock distribution.
 * The top's hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``,
   since its port registers miss by 30 to 45 ps at the fast corner under 5%
   OCV on about 270 ps of latency. In the partitions, where most misses are

@@ -79,9 +79,12 @@ each session picks anew: the flow with both corners loaded, sign-off with
 one, and flat timing with the partitions' registers among its own. A session
 of the flow's constraints at the slow corner alone read the aligner path
 20.9 ps below the flow's. The top's flow constraints now time every port 30
-ps tighter for setup and its outputs 10 ps tighter for hold than sign-off
+ps tighter for setup and its outputs 25 ps tighter for hold than sign-off
 does (``constraints/afton_cre.sdc``, section FLOW GUARD); the modes of
-sign-off and flat timing are unchanged.
+sign-off and flat timing are unchanged. The hold guard was 10 ps at first
+(commit ``4dd89b2``) and became 25 ps at the release commit ``7aaa111``,
+after flat timing of run ``release_1.1_candidate`` read the hold of
+``result_data[46]`` 22.2 ps below the flow.
 
 Release 1.0 against release 1.1
 -------------------------------

@@ -15,7 +15,7 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `release_1.1` with its M6 and M7 shown,
+The picture is the routed top of run `release_1.2` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`),
 and the top's clock trees in `doc/images/afton_cre_clock.png`
@@ -23,16 +23,19 @@ and the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
-This is release 1.1, commit `7aaa111`. The figures below come from run
-`release_1.1` (`runs/release_1.1.rst`): a clean checkout of that commit with
+This is release 1.2, commit `6ec8dce`. The figures below come from run
+`release_1.2` (`runs/release_1.2.rst`): a clean checkout of that commit with
 an empty `build/`, built by `make -j2 layout` and
 `make signoff SIGNOFF_FLAGS=--record`, judged by
 `signoff run signoff/LEVEL.toml --release` at each level, with `make views`
-for the hand-off views. Release 1.1 keeps the RTL and the testbench of
-release 1.0 and takes back most of its hold buffers: the hold margins now
-follow measured differences, hold is padded only where it misses, the scan
-chains are ordered again by the clock tree's leaves, and the top pads hold
-on its routed wires (`runs/recovery.rst`). Release 1.0 is commit `b14a462`
+for the hand-off views. Release 1.2 keeps the RTL, the testbench and the
+partitions' layouts of release 1.1 and replaces the top's clock tree by a
+distribution of its own: a trunk from the `clk` port to a tap under each
+partition pin, the top's registers grouped by column behind the same taps,
+the tree builder's trees only below the groups' heads, and a balance to the
+lanes' mean arrival before and after routing (`runs/clock.rst`, the plan's
+section Top clock distribution). Release 1.1 is commit `7aaa111` (run
+`release_1.1`, `runs/release_1.1.rst`) and release 1.0 is commit `b14a462`
 (run `release_1.0`, `runs/release_1.0.rst`). Later commits change only
 documents and run records.
 
@@ -44,34 +47,42 @@ release bars too. Every own check passes, flat timing included, with no
 partition port over budget at either corner in either mode.
 
 Not signed off: `afton_cre`. `make signoff` gives SIGNOFF OPEN, with every
-check passed but `drc`. Its release-bar run had passed every item but `drc`
-when the record was written, and fails on that open item as in release 1.0. Its DRC
-finds 2,304 `M4.W.3` markers, all on the M4 supply bars of the memories
+check passed but `drc`, and its release-bar run gives SIGNOFF FAIL on that
+open item alone, as in releases 1.0 and 1.1. Its DRC finds 2,236 `M4.W.3`
+markers, all on the M4 supply bars of the memories
 nested in the partitions, which sign-off excuses where the memories are
 placed but not one level down. The item stands in `signoff/pending` as a
 fault of the command. Until the command is mended, `make check-nested-bars`
 stands in for it: it fails unless every marker lies inside a nested memory,
-and it passes on run `release_1.1`. In run `closure` two further draws of
+and it passes on run `release_1.2`. In run `closure` two further draws of
 the DRC windows passed at both partitions and found at the top the same bars
 and `M4.S.2` markers on 24 nm gaps between the controller memory's own M4
 pins and bars, which sign-off excuses at the controller; every marker lay
 inside a nested memory.
 
-Known misses of release 1.1, each with its reason in `runs/recovery.rst`:
+Known misses of release 1.2, each with its reason in `runs/clock.rst`:
 
-* The top's clock is the tree builder's tree, balanced to the partitions'
-  views; four designed distributions of our own were built and timed, and
-  none matched it on hold. The top's mean clock arrival rose from 494.2 to
-  521.8 ps at SS, with the tree on a new placement.
-* The lanes' and the controller's trees are as in release 1.0; none of the
-  options tried shortened the lane's.
-* The controller's logic draws 4.388 mW under the workload against 4.386
-  mW in release 1.0 (clock 1.747, sequential 2.457, combinational 0.184
-  mW). Its flops now drive their scan wires directly where hold buffers used
-  to stand between them.
-* The lane and the controller end their global route one track over the
-  router's adjusted capacity on one edge, with free tracks there; detailed
-  routing ends with no violation.
+* The top's clock power under the workload rose from 1.254 to 1.410 mW. All
+  of the distribution above the clock gates (trunk, column buffers, heads
+  and the delay chains that wait for the lanes' trees) toggles every cycle.
+  A trial with delay cells in the chains drew less but put lane 3 45 ps
+  after the top at FF, and was dropped.
+* The balance reads the slow corner alone. At FF lane 3's registers come
+  37.1 ps after the top's, inside the 40 ps allowed, and no own check judges
+  that figure.
+* The derates' cost on the partition crossings fell by a third only between
+  the controller and the top's registers and on hold between the lanes and
+  the top's registers. The controller and lanes 2 and 3 part at the `clk`
+  port, and the top's registers are grouped by where they stand, so some
+  registers of a lane that stand in another lane's column part from it high
+  in the trunk.
+* The delay behind a clock gate is 110.8 to 136.4 ps at SS, against about
+  110 ps planned.
+* The lanes' and the controller's trees are as in release 1.0; the
+  controller's logic power is 4.388 mW against 4.386 mW in release 1.0.
+* The balance's fallback, when one more chain cell does not help, takes out
+  the oldest cell of the chain rather than the new one; found in a trial
+  after the release commit and not mended.
 
 Known weaknesses of the testbench, found by mutants that survive:
 
@@ -111,29 +122,33 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +25.1 ps lane, +38.5 ps controller, +33.7 ps top | `release_1.1` |
-| Hold at FF | slack at least 0 | +4.1 ps lane, +6.3 ps controller, +8.3 ps top | `release_1.1` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +25.1 ps, hold +4.7 ps, no port bit over budget | `release_1.1`, `runs/flat_timing.rst` |
-| Hold buffers (top, lane, controller) | at most half of release 1.0: 6,548, 1,089, 965 | 4,062, 162, 139 (13,096, 2,179, 1,931 in release 1.0) | `release_1.1` (`make cell-counts`) |
-| Top's `clk` latency and register spread | balanced to the partitions within 40 ps, port registers within 30 ps of the mean | mean 521.8 ps at SS, 295.8 ps at FF (494.2, 273.0 in release 1.0); lanes 517.0 to 523.8 ps at SS; registers 194.4 ps apart by the flow's timer (179.6) | `release_1.1`, `runs/flat_timing.rst` |
-| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.639 mW (1.254, 1.819, 0.566; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower) | `release_1.1` |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +25.1 ps lane, +38.5 ps controller, +42.0 ps top | `release_1.2` |
+| Hold at FF | slack at least 0 | +4.1 ps lane, +6.3 ps controller, +11.2 ps top | `release_1.2` |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +25.1 ps, hold +4.7 ps, no port bit over budget | `release_1.2`, `runs/flat_timing.rst` |
+| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 2,887 (2,472 port or partition D, 68 SI hop, 347 other), 162, 139; 4,062 (3,410) in release 1.1 | `release_1.2` (`make cell-counts`) |
+| Top's `clk` built by the project's script above the taps | the tree builder's own tree over the whole net not used | trunk, taps and heads by `flow/scripts/top_clock.tcl`; the tree builder builds only below the heads | `release_1.2` |
+| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 406.2 ps at SS, 227.1 ps at FF | `release_1.2`, `runs/flat_timing.rst` |
+| Partitions against the top, port registers against the mean | each partition within 40 ps, port registers within 30 ps | lanes -13.4 to +28.7 ps at SS and +1.5 to +37.1 ps at FF, controller +4.8 and +5.4 ps; port registers within 21.9 ps by sign-off | `release_1.2` |
+| Derates' cost on the partition crossings | at least a third lower at both corners, by class | met between the controller and the top's registers (setup 40.5 to 25.4 ps of clock share) and on hold between the lanes and the top's registers (23.4 to 15.9); not met on setup into and out of the lanes, nor between the controller and the lanes | `release_1.2`, `runs/clock.rst` |
+| Top's clock power under the workload | below 1.254 mW | 1.410 mW, not met | `release_1.2` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.762 mW (1.410, 1.818, 0.534; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower) | `release_1.2` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 52.1% routed | `release_1.1` |
-| Controller utilization | 54% | 55.6% routed | `release_1.1` |
-| SLVT share (lane, controller, top) | at most 25% | 1.39%, 0.18%, 0.07% routed | `release_1.1` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 21,103, 11,918, 15,881, 84,656 placed (30,396, 14,248, 17,669, 105,057 in release 1.0); 13,187, 9,804, 14,086, 66,489 at synthesis | `release_1.1` (`make cell-counts`) |
+| Lane utilization | 52% | 52.1% routed | `release_1.2` |
+| Controller utilization | 54% | 55.6% routed | `release_1.2` |
+| SLVT share (lane, controller, top) | at most 25% | 1.39%, 0.18%, 0.06% routed | `release_1.2` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,067, 11,918, 15,881, 83,620 placed (21,103 at the top and 84,656 in all in release 1.1); 13,207, 9,804, 14,086, 66,509 at synthesis | `release_1.2` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.1` |
-| Global-route overflow before detailed routing | none | 0 at the top; the lane and the controller one track over the adjusted capacity on one edge, with free tracks (0 violations after detailed routing) | `release_1.1` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.1` |
-| Power, workload activity | (recorded) | 258.6 mW top, 60.2 mW a lane, 14.3 mW controller (estimates) | `release_1.1` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.2` |
+| Global-route overflow before detailed routing | none | by the global route's last report: 1 track over the adjusted capacity on 1 edge at the top, 4 tracks on 4 edges in the lane and 3 on 3 edges in the controller, none short of tracks in the partitions (0 violations after detailed routing) | `release_1.2` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.2` |
+| Power, workload activity | (recorded) | 258.7 mW top, 60.2 mW a lane, 14.3 mW controller (estimates) | `release_1.2` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.1` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.1` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,452 flops, 1.10 times the mean | `release_1.1`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.2` |
+| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.2` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,452 flops, 1.10 times the mean | `release_1.2`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
