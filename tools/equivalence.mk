@@ -1,9 +1,6 @@
 # EQUIVALENCE
-# eqcheck proves a level's netlist equal to its RTL. gatesyn writes the RTL as
-# the reference, and the inner stages of the level's synthesis guide the
-# search. eqcheck refuses a path through a symbolic link and inputs in its
-# working folder, so each job runs in the real build folder with its inputs
-# in in/ below it.
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so each job runs in the real build folder with its inputs in in/.
 EQ_EXE ?= eqcheck
 EQ_THREADS ?= 8
 EQ_WALL_S ?= 1800

@@ -1,9 +1,6 @@
 # HOLD REPAIR BEFORE ROUTING
-# The router's hold repair also pads, by default, endpoints that already meet
-# the hold margin, to keep slack in hand. The margins of the flow are derived
-# to stand alone, so hold is repaired on its own after the flow's setup
-# repair, padding only the endpoints that miss (-hold_missed_only), and with
-# the level's delay cells (HOLD_DELAY_CELLS) freed for it alone.
+# By default the router's hold repair also pads endpoints that already meet
+# the margin, so hold is repaired on its own with -hold_missed_only.
 if {[info commands ::repair_timing_helper_of_flow] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_of_flow
   proc ::repair_timing_helper {args} {

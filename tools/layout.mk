@@ -1,6 +1,5 @@
 # PLACE AND ROUTE
-# laypnr runs the stock flow and the project's own layout scripts. It takes
-# OpenROAD's command line, so the flow only needs the executable.
+# laypnr takes OpenROAD's command line, so the flow needs only the executable.
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_EXE = $(OPENROAD_EXE)
 

@@ -1,9 +1,5 @@
 # SIMULATION
-# Poppy runs the four-state reset bench on the top's RTL and the scan shift
-# bench on each level's placed netlist. Every run is pinned to one seed and
-# four threads, and a run that fails, crashes or passes its wall-clock limit
-# fails its target. Include this file after flow/flow.mk, tools/layout.mk and
-# tools/synthesis.mk.
+# Include this file after flow/flow.mk, tools/layout.mk and tools/synthesis.mk.
 SIM_EXE ?= poppy
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
