@@ -820,6 +820,10 @@ outlines are as below, and the bullets that follow give the first derivation.
      - 419.04 x 209.52
      - 72.9%, partitions counted as macros
 
+Setup is repaired on the placed wires before legalization, so the figures at
+placement include the loads of the scan flops and the port buffers. Hold is
+repaired only after the clock tree.
+
 The lane is 79.5 um wide so that the rows beside the retain register files
 stay 14 um wide, which the well taps need. At ``GROUPS`` = 32 the controller
 placed about 2,700 um2 of cells and no longer fitted the first column, so the
@@ -879,6 +883,10 @@ Clock, scan and power
   behind the same taps, drives the partition pins and the top's own flops,
   balanced to the partitions' register arrivals that each partition's
   layout writes (see Top clock distribution below).
+* In the partitions, each memory's clock pins get a buffer of their own
+  beside the memory before the tree is built, and the tree balances that
+  buffer's input like a flop's. Left on the clock net, the memories would
+  get a tree of their own and be clocked well before the flops.
 * Clock gates are ``ICGx*_ASAP7_75t_*`` behind ``cre_clock_gate``, with
   ``scan_en`` on their test enable.
 * Every flop but the synchronizer flops is on one of the 16 scan chains at
@@ -932,11 +940,11 @@ builder runs, finding every object by query:
   there.
 * Trunk. Two roots stand at the port. The west root drives the taps within
   100 um of it in x (lane 0, the controller and lane 1); the east root
-  drives one node halfway to the far lanes' middle, which drives the taps of
-  lanes 2 and 3. The roots, the node and the taps are SLVT, the fastest
-  cells, since the lanes' registers, which the trunk reaches last, set the
-  latency; they are eight cells. No trunk cell or wire enters the monitor
-  keep-out, which blocks placement and M1 to M7.
+  drives one node in the south band, halfway to the far lanes' middle, which
+  drives the taps of lanes 2 and 3. The roots, the node and the taps are
+  SLVT, the fastest cells, since the lanes' registers, which the trunk
+  reaches last, set the latency; they are eight cells. No trunk cell or wire
+  enters the monitor keep-out, which blocks placement and M1 to M7.
 * Wires. The trunk's nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``)
   under a non-default rule of double spacing, and the balance times them
   from those layers. A rule of double or triple width was tried first; the
@@ -947,18 +955,25 @@ builder runs, finding every object by query:
 * Trees. The tree builder builds the trees behind the 44 gates and below the
   register heads (``-clk_nets`` on those nets) and nothing above them;
   ``hclk`` keeps the tree builder's own tree from its port.
-* Balance. ``top_clock_balance.tcl`` then measures each tap's partition
-  (its pin's arrival plus its registers' mean late arrival behind the pin,
-  which each partition's abstract step writes, 297.0 ps for the lane and
-  272.5 ps for the controller at SS) and each head's registers, and puts a
-  chain of delay cells in front of each one that is early. The target is the
-  mean of the four lanes' arrivals: the lanes stay where the trunk puts
-  them, so the near lanes come a little early and the far ones a little
-  late, and the controller's tap and every head aim at the mean. After
-  routing, ``top_clock_routed.tcl`` extracts the routed top, measures again,
-  and balances up to three rounds on the estimate plus the measured offset
-  of each tap and head, routing only the chains' nets. It makes one round:
-  in three trials a first round narrowed the spread and a second widened it
+* Balance. Right after the tree builder, before the scan chains are
+  ordered again and before any repair, ``top_clock_balance.tcl`` measures
+  each tap's partition (its pin's arrival plus its registers' mean late
+  arrival behind the pin, which each partition's abstract step writes, 297.0
+  ps for the lane and 272.5 ps for the controller at SS) and each head's
+  registers, by the flow's late arrivals at SS with the derates. It puts a
+  chain of ``BUFx2`` cells in front of each one that is early, and the cell
+  next to the head takes whichever of six RVT and LVT buffer sizes comes
+  nearest the target. A head still more than 3 ps off then takes the
+  nearest buffer size itself. The target is the mean of the four lanes'
+  arrivals: the lanes stay where the trunk puts them, so the near lanes come
+  a little early and the far ones a little late, and the controller's tap
+  and every head aim at the mean. After routing, ``top_clock_routed.tcl``
+  extracts the routed top, measures again, and balances up to three rounds
+  on the estimate plus the measured offset of each tap and head. These
+  rounds only add or take out chain cells and size the cells next to the
+  heads. The heads keep their sizes, only the new and changed cells move,
+  and only the chains' nets are routed again. The flow makes one round: in
+  three trials a first round narrowed the spread and a second widened it
   in two.
 * Kept. The distribution's cells and nets are ``dont_touch`` after they are
   wired, since later repairs would buffer them for slew.
@@ -1098,8 +1113,10 @@ Scan chains
 A pattern shifts for as many cycles as the longest chain holds, so the chains
 are balanced across the partitions. Each lane stitches three ``clk`` chains
 and the controller three ``clk`` chains and one ``hclk`` chain, every one cut
-in equal lengths along a serpentine over the partition. The top has no chains
-of its own. Its flops are stitched after global placement between a
+in equal lengths along a serpentine over the partition. Every level turns
+the flops of its chains into the kit's scan flops after the floorplan, each
+under its own name, and stitches the chains after a first global placement.
+The top has no chains of its own. Its flops are stitched between a
 partition's ``scan_out`` pin and the top's ``scan_out`` port, behind that
 partition's chain.
 

@@ -1,6 +1,4 @@
 # INPUTS
-# A missing or empty input stops the session, so that no report is written
-# from part of the design.
 proc input_file {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"

@@ -1,6 +1,4 @@
 # CLOCK BALANCE
-# A level with a designed distribution balances its heads before anything
-# else reads the tree (the top: top_clock_balance.tcl).
 if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
   source $::env(CLOCK_BALANCE_TCL)
   detailed_placement

@@ -1,7 +1,6 @@
 # MEMORY CLOCK PINS
 # Left on the clock net, the memories would get a macro tree of their own and
-# be clocked well before the flops. Each memory's clock pins get a buffer of
-# their own beside it instead, whose input the tree balances like a flop's.
+# be clocked well before the flops, so each gets a clock buffer beside it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

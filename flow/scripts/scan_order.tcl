@@ -1,11 +1,4 @@
 # SCAN ORDER BY CLOCK BRANCH
-# The chains were stitched along a serpentine after global placement, before
-# the clock tree existed. A shift hop between two flops on the same leaf net
-# of the tree needs no hold buffer, but one between two leaves sees the skew
-# between branches, and with the hold margins of flow/common.mk every scan
-# hold buffer sat on such a hop. Each chain therefore keeps its flops and its
-# ends, and is ordered again so that the flops of one leaf net follow each
-# other, with short hops. The stitch record is rewritten in the new order.
 set block [ord::get_db_block]
 set placed_path $::env(RESULTS_DIR)/scan_chains_placed.txt
 set record_path $::env(RESULTS_DIR)/scan_chains.txt

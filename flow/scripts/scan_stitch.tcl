@@ -1,10 +1,4 @@
 # SCAN CHAIN STITCH
-# SCAN_CHAINS names the clock of each chain's own flops, in the order of the
-# scan_in and scan_out bits, or '-' for a chain that holds a partition's chain
-# alone. The scan flops of one clock are laid out along a serpentine over the
-# die and cut into that clock's chains in equal lengths. Where the netlist
-# joins a partition's scan_out pin to a scan_out port, the chain's own flops
-# go between them, after the partition's chain.
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
@@ -79,6 +73,7 @@ proc distance {first second} {
   return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
+# A clock for each scan_in bit, or '-' where a partition's chain runs alone
 set chain_clocks $::env(SCAN_CHAINS)
 set flops_by_clock [dict create]
 foreach clock [lsort -unique $chain_clocks] {

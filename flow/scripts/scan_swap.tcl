@@ -1,8 +1,4 @@
 # SCAN FLOP SWAP
-# The kit's scan flops have a pin more than the plain ones, so each flop is
-# rebuilt under its own name on the scan master with the same connections.
-# Synchronizer flops (SCAN_EXCLUDE) stay plain. DFFHQx4 has no scan twin, so it
-# becomes SDFHx4 with an inverter behind its output.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -26,6 +22,8 @@ proc excluded {name patterns} {
   return 0
 }
 
+# DFFHQx4 has no scan twin, so it becomes SDFHx4 with an inverter behind its
+# output.
 proc scan_master {plain_name} {
   if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} $plain_name -> drive suffix]} {
     return [list SDFHx${drive}_$suffix 0]
@@ -59,6 +57,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 812 "Scan master $scan_name is not loaded."
   }
 
+  # The scan master has a pin more, so the flop is rebuilt under its own name
+  # rather than swapped.
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -1,24 +1,4 @@
 # TOP CLOCK DISTRIBUTION
-# The plan derives this structure under "Top clock distribution". Every sink
-# of clk is found by query and sorted by the column that it stands in: a
-# lane's column is the lane's span in x, and the controller's column is the
-# gap between the lanes that holds it. In each column the top's sinks form
-# groups by band (south, between the bands, north) and kind:
-#   gates      the clock gates, each first moved to the middle of its
-#              registers, whose head drives their clock pins, and behind
-#              each of which the tree builder builds the tree;
-#   registers  the registers that no gate drives, whose head is a tap of
-#              the tree builder's tree.
-# A partition's column tap stands just below its clock pin and drives the pin
-# and a column buffer, which drives the heads of the top's groups in that
-# column; the partition and the top's registers beside it part there.
-#
-# Two roots at the clk port drive the taps within CLOCK_ROOT_REACH of it in x
-# and, through one node, the farther taps. Trunk buffers stand in the south
-# band or just below the controller, clear of the monitor keep-out; the
-# trunk's nets get a non-default rule of double spacing and route on
-# CLOCK_TRUNK_LAYERS (MIN_CLK_ROUTING_LAYER). After the tree, top_clock_balance.tcl delays each
-# partition's tap and each head until its registers meet the target.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set ::clock_units $units
@@ -239,11 +219,9 @@ if {[llength $far]} {
 }
 
 # NON-DEFAULT RULE AND WIRES
-# The trunk's nets, from the root to the column taps' outputs
-# The trunk's nets, from the roots to the column buffers' outputs, keep twice
-# the spacing from their neighbours. The rule keeps the layers' own width:
-# the router writes wider wires on M2 to M7 at the least width (run
-# clock_t9), since the cuts under them would have to be as wide.
+# The rule doubles the spacing and keeps the layers' own width. The router
+# writes a wider wire on M2 to M7 at the least width (run clock_t9), since the
+# cuts under it would have to be as wide.
 create_ndr -name CLOCK_TRUNK -spacing *2
 set trunk 0
 foreach inst [$block getInsts] {
@@ -255,10 +233,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 874 "clk trunk: $trunk nets on the rule CLOCK_TRUNK."
 
 # KEPT
-# The nets that the distribution's cells drive are clock nets. Later repairs
-# would size or take out cells put in by hand, so those cells and nets are
-# kept as they are;
-# the heads of register groups keep their cells, and the tree builder
+# The heads of register groups keep only their cells, since the tree builder
 # builds on their nets.
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(root|node|tap|column|head)} [$inst getName]]} {

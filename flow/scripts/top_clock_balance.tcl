@@ -1,17 +1,4 @@
 # TOP CLOCK BALANCE
-# Each column tap of top_clock.tcl is delayed until its partition's registers
-# meet the latest partition's, and then each head until its registers meet
-# them too, at the late slow arrival of the flow's timer, derates included. A
-# partition's registers arrive at its clock pin's arrival plus the mean late
-# arrival of its registers behind its own clock pin, which its abstract step
-# measured on its routed layout at the slow corner (ABSTRACT_DIR/NAME_slow.clock);
-# a group of the top's registers at their mean arrival. A delay is a chain
-# of CLOCK_DELAY_CELL in front of the head, whose last cell takes the size
-# of CLOCK_DELAY_SIZES that comes nearest to the target.
-#
-# The same script balances again on the routed extraction, in the routing
-# stage; it then only adds or takes out cells of the chains and sizes their
-# last cells, and the caller routes the nets that changed.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 if {![info exists ::clock_balance_parasitics]} {

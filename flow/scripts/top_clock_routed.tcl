@@ -1,12 +1,4 @@
-# TOP CLOCK BALANCE ON THE ROUTED EXTRACTION
-# The placement's estimate, by which the tree was balanced, differs from the
-# routed wires. This stage extracts the routed top, measures each column
-# tap's and head's arrival on it, and takes the difference to the estimate
-# as an offset for each; top_clock_balance.tcl then balances again on the
-# estimate plus these offsets, by adding or taking out cells of the delay
-# chains and sizing their last cells; the heads keep their sizes. Only the
-# new and changed cells move, and only the chains' nets are routed again. The extraction
-# after the route tells what is left.
+# ROUTED EXTRACTION
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -25,8 +17,7 @@ set ::routed_extraction $extraction
 # Each round measures the routed arrivals and the estimate's, balances on the
 # estimate plus their difference, routes the changed nets and extracts. The
 # rounds end once the taps and heads that aim at the target lie within twice
-# the tolerance, after
-# CLOCK_ROUTED_ROUNDS, or when a round gains nothing.
+# the tolerance, after CLOCK_ROUTED_ROUNDS, or when a round gains nothing.
 proc ::routed_measure {} {
   set ::balance_offsets {}
   set ::clock_balance_measure_only 1

@@ -1,7 +1,5 @@
 # PROJECT CHECKS
-# Targets that sign-off does not measure, judged on each level's final DEF
-# where the layout has one and on its placed DEF before that. Include this
-# file after flow/flow.mk.
+# Include this file after flow/flow.mk.
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_LEVELS = lane ctrl top
 check_layout = $(firstword $(wildcard $(call pnr_results,$(1))/6_final.def) $(call pnr_results,$(1))/3_place.def)
