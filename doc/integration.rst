@@ -705,6 +705,10 @@ missing. The top's views are these.
      - outline, signal pins, ``VDD`` and ``VSS`` pins on the grid up to M9,
        and every layer closed over the outline except the keep-out, which is
        open below M8
+   * - DEF
+     - ``afton_cre.def``
+     - the routed layout, with the keep-out as a placement blockage and as
+       routing blockages on M1 to M7
    * - Liberty
      - ``afton_cre_slow.lib``, ``afton_cre_typical.lib``,
        ``afton_cre_fast.lib``

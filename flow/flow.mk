@@ -40,7 +40,8 @@ pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_stage = mkdir -p $(call pnr_logs,$(1)) && $(call pnr_flow,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc $(2) > $(call pnr_logs,$(1))/$(2).log 2>&1 \
   || { grep -E 'ERROR|Error' $(call pnr_logs,$(1))/$(2).log | tail -20; exit 1; }
-write_layout_def = ODB_FILE=$(1).odb DEF_FILE=$(1).def $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+write_def_from = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+write_layout_def = $(call write_def_from,$(1).odb,$(1).def)
 
 floorplan_inputs = $(LAYOUT_DIR)/flow.mk $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/common.mk \
   $(LAYOUT_DIR)/scripts/floorplan_util.tcl $(LAYOUT_DIR)/scripts/$(1)_floorplan.tcl \
@@ -210,11 +211,15 @@ top_LEF_FINISH = $(PYTHON) $(LAYOUT_DIR)/scripts/open_keepout.py --lef $(ABSTRAC
 $(eval $(call partition_abstract,top,afton_cre))
 
 # HAND-OFF VIEWS
-# Every level's GDS, LEF, Liberty at each corner, routed netlist, SPEF for
-# each corner and SDC for each mode, gathered in one folder a level. The
+# Every level's GDS, LEF, DEF, Liberty at each corner, routed netlist, SPEF
+# for each corner and SDC for each mode, gathered in one folder a level. The
 # top's GDS holds its partitions. The kit has one extraction rule set, so the
 # router's extraction serves all three corners. Each mode's SDC is the
 # committed mode file as read on the routed block, written out whole.
+#
+# The flow's final DEF leaves out every routing obstruction, the top's
+# keep-out on M1 to M7 among them, so the hand-off DEF is written from the
+# final database and must carry the floorplan's blockages.
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
 VIEW_MODES = func shift
 define level_views
@@ -225,6 +230,10 @@ views-$(1): $(ABSTRACT_DIR)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl
 	cp $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib) \
 	  $(VIEWS_DIR)/$(2)/
 	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(2)/$(2).v
+	$(call write_def_from,$(call pnr_results,$(1))/6_final.odb,$(VIEWS_DIR)/$(2)/$(2).def)
+	test "$$$$(sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' $(VIEWS_DIR)/$(2)/$(2).def)" = \
+	  "$$$$(sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' $(call pnr_results,$(1))/2_floorplan.def)" \
+	  || { echo "$(2).def: its blockages differ from the floorplan's"; exit 1; }
 	$(foreach corner,slow typical fast,cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(2)/$(2)_$(corner).spef && ) true
 	$(foreach mode,$(VIEW_MODES),$(call pnr_flow,$(1)) $($(1)_ABSTRACT_VARS) CORNERS=slow RUN_SCRIPT=$(LAYOUT_DIR)/scripts/mode_sdc.tcl \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/$(2)_$(mode).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc \
