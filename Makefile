@@ -6,6 +6,7 @@ SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 .DEFAULT_GOAL := help
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/tools/simulation.mk

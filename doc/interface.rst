@@ -274,8 +274,8 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_4501
-     - engine identifier and version
+     - 0x4352_4502
+     - engine identifier and version (0x4352_4501 in releases 1.0 to 1.2)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -309,6 +309,15 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
 
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.
+
+Every bit stays set until software writes 1 to it, and where a set and a
+clear meet in one cycle, the bit stays set. Bit 10 is set when the engine
+issues the header of a flit with ``result_overflow`` set. That is a few
+cycles before the flit is on the result pins, or longer while a lane holds
+its drain, so the bit reads set by the time the flit is seen. Bit 10 and its enable were added in
+release 1.3. In releases 1.0 to 1.2, bits 10 to
+31 of ``ERR_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes, and a group's
+overflow was seen only in ``GSTATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +356,9 @@ few ``hclk`` cycles after the bit is set or cleared.
    * - 9
      - ``credit_overflow``
      - a credit pulse arrived at a count of 255
+   * - 10
+     - ``result_overflow``
+     - a result flit was sent with ``result_overflow`` set (from release 1.3)
 
 .. list-table::
    :header-rows: 1

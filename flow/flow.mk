@@ -222,20 +222,25 @@ $(eval $(call partition_abstract,top,afton_cre))
 # final database and must carry the floorplan's blockages.
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
 VIEW_MODES = func shift
+# A level's views come from its results and views folders and the flow
+# variant that made them (arguments 3 to 5), the release's by default.
+view_results = $(or $(3),$(call pnr_results,$(1)))
+view_abstracts = $(or $(4),$(ABSTRACT_DIR))
 define level_views
-.PHONY: views-$(1)
-views-$(1): $(ABSTRACT_DIR)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl
+.PHONY: views-$(1)$(if $(5),-$(5))
+views-$(1)$(if $(5),-$(5)): $(view_abstracts)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl
 	rm -rf $(VIEWS_DIR)/$(2)
 	mkdir -p $(VIEWS_DIR)/$(2)
-	cp $(ABSTRACT_DIR)/$(2).lef $(ABSTRACT_DIR)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(2)_$(corner).lib) \
+	cp $(view_abstracts)/$(2).lef $(view_abstracts)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(view_abstracts)/$(2)_$(corner).lib) \
 	  $(VIEWS_DIR)/$(2)/
-	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(2)/$(2).v
-	$(call write_def_from,$(call pnr_results,$(1))/6_final.odb,$(VIEWS_DIR)/$(2)/$(2).def)
+	cp $(view_results)/6_final.v $(VIEWS_DIR)/$(2)/$(2).v
+	$(call write_def_from,$(view_results)/6_final.odb,$(VIEWS_DIR)/$(2)/$(2).def)
 	test "$$$$(sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' $(VIEWS_DIR)/$(2)/$(2).def)" = \
 	  "$$$$(sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' $(call pnr_results,$(1))/2_floorplan.def)" \
 	  || { echo "$(2).def: its blockages differ from the floorplan's"; exit 1; }
-	$(foreach corner,slow typical fast,cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(2)/$(2)_$(corner).spef && ) true
+	$(foreach corner,slow typical fast,cp $(view_results)/6_final.spef $(VIEWS_DIR)/$(2)/$(2)_$(corner).spef && ) true
 	$(foreach mode,$(VIEW_MODES),$(call pnr_flow,$(1)) $($(1)_ABSTRACT_VARS) CORNERS=slow RUN_SCRIPT=$(LAYOUT_DIR)/scripts/mode_sdc.tcl \
+	  $(if $(5),FLOW_VARIANT=$(5) ABSTRACT_DIR=$(view_abstracts)) \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/$(2)_$(mode).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc \
 	  RUN_LOG_NAME_STEM=6_views_$(mode) run > /dev/null && test -s $(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc && ) true
 	ls $(VIEWS_DIR)/$(2)
@@ -245,8 +250,8 @@ $(eval $(call level_views,lane,cre_lane))
 $(eval $(call level_views,ctrl,cre_slot_ctrl))
 $(eval $(call level_views,top,afton_cre))
 
-.PHONY: views
-views: views-lane views-ctrl views-top
+.PHONY: views-release-1.2
+views-release-1.2: views-lane views-ctrl views-top
 
 .PHONY: abstracts place FORCE
 FORCE:

@@ -1,0 +1,784 @@
+import argparse
+import fnmatch
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+# Random patterns for the net signatures. Nets of equal signature are taken
+# as equal; the equivalence proof of the patched netlist settles it. Each
+# block of patterns draws its ones at another rate, so that wide decodes
+# (an address of all zeros, say) are reached too.
+PATTERN_BLOCK = 1024
+ONE_RATES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.04, 0.96, 0.015, 0.985, 0.005, 0.995)
+SMALL_VALUES = 64
+PATTERN_BITS = PATTERN_BLOCK * (len(ONE_RATES) + 2)
+SCAN_HOLD = {"scan_en": 0}
+
+
+# LIBERTY
+def liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            body = block_at(text, match.end() - 1)
+            cell = {"pins": {}, "sequential": bool(re.search(r"\b(ff|latch|statetable)\s*\(", body)),
+                    "clock_gate": "clock_gating_integrated_cell" in body}
+            for pin in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_body = top_level(block_at(body, pin.end() - 1))
+                direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                cell["pins"][pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "input",
+                    "function": function.group(1) if function else None,
+                    "clock": bool(re.search(r"\bclock\s*:\s*true", pin_body)),
+                }
+            # A cell with no output function, a memory say, is a black box.
+            if not any(pin["function"] for pin in cell["pins"].values() if pin["direction"] == "output"):
+                cell["sequential"] = True
+            cells.setdefault(name, cell)
+    return cells
+
+
+BRACES = re.compile(r"[{}]")
+
+
+def block_at(text, start):
+    depth = 0
+    for match in BRACES.finditer(text, start):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return text[start + 1:match.start()]
+    raise ValueError("unbalanced Liberty group")
+
+
+def top_level(body):
+    # The pin's own attributes, without its timing and power groups.
+    out = []
+    depth = 0
+    last = 0
+    for match in BRACES.finditer(body):
+        if depth == 0:
+            out.append(body[last:match.start()])
+        depth += 1 if match.group() == "{" else -1
+        last = match.end()
+    if depth == 0:
+        out.append(body[last:])
+    return "".join(out)
+
+
+# BOOLEAN FUNCTIONS
+def parse_function(text):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'&*|+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def expression():
+        node = term()
+        while peek() in ("|", "+"):
+            take()
+            node = ("or", node, term())
+        return node
+
+    def term():
+        node = factor()
+        while peek() in ("&", "*", "^") or (peek() is not None and peek() not in ("|", "+", ")")):
+            if peek() in ("&", "*"):
+                take()
+                node = ("and", node, factor())
+            elif peek() == "^":
+                take()
+                node = ("xor", node, factor())
+            else:
+                node = ("and", node, factor())
+        return node
+
+    def factor():
+        token = take()
+        if token == "!":
+            node = ("not", factor())
+        elif token == "(":
+            node = expression()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text}")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("pin", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = expression()
+    if position != len(tokens):
+        raise ValueError(f"unread function {text}")
+    return tree
+
+
+def evaluate(tree, values, mask):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return evaluate(tree[1], values, mask) ^ mask
+    left = evaluate(tree[1], values, mask)
+    right = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+# NETLISTS
+class Netlist:
+    def __init__(self):
+        self.insts = {}          # name -> cell
+        self.pins = {}           # name -> {pin: net}
+        self.places = {}         # name -> (x, y)
+        self.status = {}
+        self.kind = {}
+        self.keep = set()
+        self.inputs = {}         # port -> net
+        self.outputs = {}
+        self.clock_nets = set()
+
+    def driver_map(self, cells):
+        drivers = {}
+        loads = defaultdict(list)
+        for port, net in self.inputs.items():
+            drivers[net] = ("port", port)
+        for port, net in self.outputs.items():
+            loads[net].append(("port", port))
+        for name in self.insts:
+            for pin, net in self.pins[name].items():
+                if pin in self.outputs_of[name]:
+                    drivers[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+        return drivers, loads
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_dump(path):
+    netlist = Netlist()
+    netlist.outputs_of = defaultdict(set)
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "port":
+                _, name, direction, net = fields
+                if net == "-":
+                    continue
+                (netlist.inputs if direction == "INPUT" else netlist.outputs)[name] = net
+            elif fields[0] == "inst":
+                _, name, master, x, y, status, kind, keep = fields
+                current = name
+                netlist.insts[name] = master
+                netlist.pins[name] = {}
+                netlist.places[name] = (int(x), int(y))
+                netlist.status[name] = status
+                netlist.kind[name] = kind
+                if keep == "1":
+                    netlist.keep.add(name)
+            elif fields[0] == "pin":
+                _, pin, direction, net, sig_type = fields
+                netlist.pins[current][pin] = net
+                if direction == "OUTPUT":
+                    netlist.outputs_of[current].add(pin)
+                if sig_type == "CLOCK":
+                    netlist.clock_nets.add(net)
+    return netlist
+
+
+def read_verilog(path, cells):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    netlist = Netlist()
+    netlist.outputs_of = defaultdict(set)
+    body = text[text.index(";") + 1:text.rindex("endmodule")]
+    widths = {}
+    for statement in split_statements(body):
+        words = statement.split(None, 1)
+        if not words:
+            continue
+        head = words[0]
+        if head in ("input", "output", "inout", "wire"):
+            match = re.match(r"(\w+)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)", statement, re.S)
+            names = [plain(item).strip() for item in match.group(5).split(",") if item.strip()]
+            for name in names:
+                bits = [name]
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    step = 1 if high >= low else -1
+                    bits = [f"{name}[{index}]" for index in range(low, high + step, step)]
+                    widths[name] = (high, low)
+                if head == "input":
+                    for bit in bits:
+                        netlist.inputs[bit] = bit
+                elif head == "output":
+                    for bit in bits:
+                        netlist.outputs[bit] = bit
+            continue
+        if head == "assign":
+            raise ValueError(f"{path}: assign is not read: {statement[:80]}")
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise ValueError(f"{path}: unread statement {statement[:80]}")
+        cell, name, connections = match.group(1), plain(match.group(2)), match.group(3)
+        netlist.insts[name] = cell
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
+            items = split_expression(expression, widths)
+            if len(items) == 1:
+                pins[pin] = items[0]
+            else:
+                for index, item in enumerate(reversed(items)):
+                    pins[f"{pin}[{index}]"] = item
+        netlist.pins[name] = pins
+        info = cells.get(cell)
+        if info is None:
+            raise ValueError(f"{path}: {cell} has no Liberty view")
+        for pin in pins:
+            base_pin = pin.split("[")[0]
+            if info["pins"].get(base_pin, info["pins"].get(pin, {})).get("direction") == "output":
+                netlist.outputs_of[name].add(pin)
+    return netlist
+
+
+def split_statements(body):
+    statements = []
+    current = []
+    escaped = False
+    for char in body:
+        if escaped:
+            current.append(char)
+            if char.isspace():
+                escaped = False
+            continue
+        if char == "\\":
+            escaped = True
+            current.append(char)
+        elif char == ";":
+            statements.append("".join(current).strip())
+            current = []
+        else:
+            current.append(char)
+    return [statement for statement in statements if statement]
+
+
+def split_expression(expression, widths):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        parts = [part.strip() for part in expression[1:-1].split(",")]
+    else:
+        parts = [expression]
+    items = []
+    for part in parts:
+        part = plain(part).strip()
+        constant = re.match(r"(\d+)'b([01]+)$", part)
+        if constant:
+            items.extend(f"1'b{bit}" for bit in constant.group(2))
+        elif part in widths:
+            high, low = widths[part]
+            step = -1 if high >= low else 1
+            items.extend(f"{part}[{index}]" for index in range(high, low + step, step))
+        else:
+            items.append(part)
+    return items
+
+
+# SIGNATURES
+class Signatures:
+    def __init__(self, netlist, cells, seed_values, mask, hold):
+        self.netlist = netlist
+        self.cells = cells
+        self.mask = mask
+        self.drivers, self.loads = netlist.driver_map(cells)
+        self.only_mask = 0
+        self.values = {"1'b0": 0, "1'b1": mask}
+        self.support = {"1'b0": 0, "1'b1": 0}
+        for port, net in netlist.inputs.items():
+            if port in hold:
+                self.values[net] = mask if hold[port] else 0
+                self.support[net] = 0
+            else:
+                self.values[net], self.support[net] = seed_values(("port", port))
+        for name, cell in netlist.insts.items():
+            info = cells.get(cell)
+            if info is None or info["sequential"]:
+                for pin in netlist.outputs_of.get(name, ()):
+                    net = netlist.pins[name][pin]
+                    self.values[net], self.support[net] = seed_values(("reg", plain(name), pin))
+        self.trees = {}
+        for name, cell in netlist.insts.items():
+            info = cells.get(cell)
+            if info and not info["sequential"]:
+                for pin, pin_info in info["pins"].items():
+                    if pin_info["direction"] == "output" and pin_info["function"]:
+                        self.trees[(name, pin)] = parse_function(pin_info["function"])
+        self.evaluate_all()
+
+    def evaluate_all(self):
+        # Kahn's order over the combinational cells.
+        waiting = {}
+        users = defaultdict(list)
+        ready = []
+        for (name, pin) in self.trees:
+            if name in waiting:
+                continue
+            inputs = [net for input_pin, net in self.netlist.pins[name].items()
+                      if input_pin not in self.netlist.outputs_of[name]]
+            missing = [net for net in inputs if net not in self.values and net in self.drivers]
+            for net in inputs:
+                if net not in self.values and net not in self.drivers:
+                    self.values[net] = 0
+                    self.support[net] = 0
+            waiting[name] = len(missing)
+            for net in missing:
+                users[net].append(name)
+            if not missing:
+                ready.append(name)
+        done = 0
+        while ready:
+            name = ready.pop()
+            done += 1
+            inputs = {pin: self.values[net] for pin, net in self.netlist.pins[name].items()
+                      if pin not in self.netlist.outputs_of[name]}
+            support = 0
+            for pin, net in self.netlist.pins[name].items():
+                if pin not in self.netlist.outputs_of[name]:
+                    support |= self.support[net]
+            for pin in self.netlist.outputs_of[name]:
+                tree = self.trees.get((name, pin))
+                if tree is None:
+                    raise ValueError(f"{name}/{pin} has no function")
+                net = self.netlist.pins[name][pin]
+                self.values[net] = evaluate(tree, inputs, self.mask)
+                self.support[net] = support
+                for user in users.pop(net, ()):
+                    waiting[user] -= 1
+                    if waiting[user] == 0:
+                        ready.append(user)
+        if done != len(waiting):
+            raise ValueError(f"{len(waiting) - done} cells on combinational loops")
+
+    def value(self, net):
+        if net not in self.values:
+            if net in self.drivers:
+                raise ValueError(f"net {net} was not evaluated")
+            self.values[net] = 0
+            self.support[net] = 0
+        return self.values[net]
+
+    def key(self, net):
+        # A net that reads a register of the new netlist alone cannot be one
+        # of the routed block's.
+        return self.value(net), self.support[net] & self.only_mask
+
+
+def is_register(netlist, cells, name):
+    info = cells.get(netlist.insts[name])
+    return info is None or info["sequential"]
+
+
+# PATCH
+def main():
+    parser = argparse.ArgumentParser(description="functional patch of a routed block from a new netlist")
+    parser.add_argument("--base", required=True, help="connectivity dump of the routed block")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", help="odb commands of the patch")
+    parser.add_argument("--report")
+    parser.add_argument("--verify", action="store_true", help="compare the patched block (--base) with the new netlist")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--registers", nargs="*", default=[], help="registers whose logic the change reaches")
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout rewired (scan)")
+    options = parser.parse_args()
+
+    cells = liberty_cells(options.liberty)
+    base = read_dump(options.base)
+    new = read_verilog(options.new, cells)
+    mask = (1 << PATTERN_BITS) - 1
+    seeds = {}
+    generator = random.Random(options.seed)
+
+    bus_words = {}
+
+    def bus_block(bus, index, inverted):
+        # Words of a bus at small values, so that its decodes are reached
+        if (bus, inverted) not in bus_words:
+            bus_words[(bus, inverted)] = [generator.randrange(SMALL_VALUES) for _ in range(PATTERN_BLOCK)]
+        block = 0
+        for bit, word in enumerate(bus_words[(bus, inverted)]):
+            if (word >> index) & 1:
+                block |= 1 << bit
+        return block ^ (((1 << PATTERN_BLOCK) - 1) if inverted else 0)
+
+    def seed_values(key):
+        if key not in seeds:
+            value = 0
+            for rate in ONE_RATES:
+                block = 0
+                for bit in range(PATTERN_BLOCK):
+                    if generator.random() < rate:
+                        block |= 1 << bit
+                value = (value << PATTERN_BLOCK) | block
+            match = re.match(r"(.*)\[(\d+)\]", key[1])
+            for inverted in (False, True):
+                if match:
+                    block = bus_block(match.group(1), int(match.group(2)), inverted)
+                else:
+                    block = generator.getrandbits(PATTERN_BLOCK)
+                value = (value << PATTERN_BLOCK) | block
+            seeds[key] = value, 1 << len(seeds)
+        return seeds[key]
+
+    base_sig = Signatures(base, cells, seed_values, mask, SCAN_HOLD)
+    if options.verify:
+        verify(base, new, base_sig, Signatures(new, cells, seed_values, mask, SCAN_HOLD), cells, options)
+        return
+    base_sources = set(seeds)
+    new_sig = Signatures(new, cells, seed_values, mask, SCAN_HOLD)
+    base_by_name = {plain(name): name for name in base.insts}
+    for key in set(seeds) - base_sources:
+        new_sig.only_mask |= seeds[key][1]
+
+    # Every base net that a new cone may use, by signature.
+    reusable = defaultdict(list)
+    for net in base_sig.drivers:
+        if net in base.clock_nets:
+            continue
+        reusable[base_sig.key(net)].append(net)
+
+    # CHANGED REGISTERS
+    targets = []
+    added_registers = []
+    for name, cell in new.insts.items():
+        if not is_register(new, cells, name):
+            continue
+        base_name = base_by_name.get(name)
+        if base_name is None:
+            added_registers.append(name)
+            continue
+        for pin, net in new.pins[name].items():
+            if pin in new.outputs_of[name]:
+                continue
+            info = cells.get(cell)
+            if info and info["pins"].get(pin, {}).get("clock"):
+                continue
+            base_net = base.pins[base_name].get(pin)
+            if base_net is None:
+                raise ValueError(f"{name}/{pin} is not connected in the routed block")
+            if new_sig.key(net) != base_sig.key(base_net):
+                targets.append((name, pin))
+    for name in new.insts:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.registers) and name in base_by_name:
+            for pin in new.pins[name]:
+                if pin not in new.outputs_of[name] and not cells[new.insts[name]]["pins"].get(pin, {}).get("clock") \
+                        and (name, pin) not in targets:
+                    targets.append((name, pin))
+    for port, net in new.outputs.items():
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in options.inserted):
+            continue
+        base_net = base.outputs.get(port)
+        if base_net is None or new_sig.key(net) != base_sig.key(base_net):
+            targets.append(("port", port))
+
+    # CONES
+    # A cone is copied back from the changed pin until it meets a net that
+    # the routed block already has.
+    added_cells = {}
+    added_nets = {}
+    net_of_new = {}
+    gained = defaultdict(list)
+    counter = [0]
+
+    def new_name(kind):
+        counter[0] += 1
+        return f"{options.prefix}_{kind}_{counter[0]}"
+
+    def full_cone(net, seen):
+        driver = new_sig.drivers.get(net)
+        if driver is None or driver[0] == "port" or is_register(new, cells, driver[0]) or driver[0] in seen:
+            return
+        seen.add(driver[0])
+        for pin, input_net in new.pins[driver[0]].items():
+            if pin != driver[1]:
+                full_cone(input_net, seen)
+
+    def place_of(target):
+        name = base_by_name.get(target, target)
+        return base.places.get(name)
+
+    def nearest(nets, near):
+        if near is None or len(nets) == 1:
+            return nets[0]
+
+        # A port's own net is the last choice, since ports keep their buffers.
+        def distance(net):
+            driver = base_sig.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return 1 << 40
+            x, y = base.places[driver[0]]
+            return abs(x - near[0]) + abs(y - near[1])
+        return min(nets, key=distance)
+
+    def need(net, near):
+        if net in net_of_new:
+            return net_of_new[net]
+        signature = new_sig.key(net)
+        driver = new_sig.drivers.get(net)
+        register_output = driver is not None and driver[0] != "port" and is_register(new, cells, driver[0])
+        # A net of equal signature is taken only if it reads nothing that the
+        # new net does not read: patterns can miss a rare condition, such as a
+        # register's clear by one address, but not a source.
+        matches = [other for other in reusable.get(signature, ())
+                   if base_sig.support[other] & ~new_sig.support[net] == 0]
+        if matches and not (register_output and driver[0] in added_registers):
+            chosen = nearest(matches, near)
+            net_of_new[net] = chosen
+            return chosen
+        if driver is None or driver[0] == "port":
+            raise ValueError(f"net {net} of the new netlist has no match in the routed block")
+        name, pin = driver
+        if register_output:
+            created = register_net(options.prefix, name, pin)
+            added_nets[created] = True
+            net_of_new[net] = created
+            return created
+        cell_name = new_name("cell")
+        output = new_name("net")
+        added_nets[output] = True
+        net_of_new[net] = output
+        connections = {pin: output}
+        for input_pin, input_net in new.pins[name].items():
+            if input_pin != pin:
+                connections[input_pin] = need(input_net, near)
+        for other_pin in new.outputs_of[name]:
+            if other_pin != pin:
+                connections.setdefault(other_pin, None)
+        added_cells[cell_name] = (new.insts[name], connections, name)
+        for input_pin, input_net in connections.items():
+            if input_pin != pin and input_net is not None and input_net not in added_nets:
+                gained[input_net].append((cell_name, input_pin))
+        return output
+
+    reconnect = []
+    cone_sizes = {}
+    for target in targets:
+        if target[0] == "port":
+            raise ValueError(f"output port {target[1]} changed; the patch keeps ports")
+        name, pin = target
+        new_net = new.pins[name][pin]
+        old_net = base.pins[base_by_name[name]][pin]
+        near = place_of(name)
+        seen = set()
+        full_cone(new_net, seen)
+        if new_sig.key(new_net) in reusable and old_net in reusable[new_sig.key(new_net)]:
+            cone_sizes[f"{name}/{pin}"] = (len(seen), 0, "unchanged")
+            continue
+        before = len(added_cells)
+        chosen = need(new_net, near)
+        reconnect.append((base_by_name[name], pin, old_net, chosen))
+        cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, "copied")
+
+    register_cells = {}
+    for name in added_registers:
+        near = None
+        siblings = [other for other in new.insts if other != name and is_register(new, cells, other)
+                    and new.pins[other].get("CLK") == new.pins[name].get("CLK") and other in base_by_name]
+        siblings.sort(key=lambda other: -common_prefix(other, name))
+        if not siblings:
+            raise ValueError(f"new register {name} has no clock sibling in the routed block")
+        sibling = base_by_name[siblings[0]]
+        near = base.places[sibling]
+        connections = {}
+        for pin, net in new.pins[name].items():
+            if pin in new.outputs_of[name]:
+                connections[pin] = net_of_new.get(net, register_net(options.prefix, name, pin))
+                added_nets.setdefault(connections[pin], True)
+                net_of_new.setdefault(net, connections[pin])
+            elif cells[new.insts[name]]["pins"].get(pin, {}).get("clock"):
+                connections[pin] = base.pins[sibling]["CLK"]
+                gained[connections[pin]].append((name, pin))
+            else:
+                seen = set()
+                full_cone(net, seen)
+                before = len(added_cells)
+                connections[pin] = need(net, near)
+                cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, "new register")
+                if connections[pin] not in added_nets:
+                    gained[connections[pin]].append((name, pin))
+        register_cells[name] = (new.insts[name], connections, sibling)
+
+    # DEAD CELLS
+    drivers, loads = base.driver_map(cells)
+    load_count = {net: len(items) for net, items in loads.items()}
+    lost = defaultdict(list)
+    for inst, pin, old_net, chosen in reconnect:
+        load_count[old_net] -= 1
+        lost[old_net].append((inst, pin))
+    removed = []
+    queue = [old_net for _, _, old_net, _ in reconnect]
+    while queue:
+        net = queue.pop()
+        if load_count.get(net, 0) > 0 or net in base.outputs.values() or net in gained:
+            continue
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "port":
+            continue
+        inst = driver[0]
+        if inst in removed or is_register(base, cells, inst) or inst in base.keep:
+            continue
+        if any(load_count.get(other, 0) > 0 or other in gained
+               for other in (base.pins[inst][pin] for pin in base.outputs_of[inst])):
+            continue
+        removed.append(inst)
+        for pin, input_net in base.pins[inst].items():
+            if pin in base.outputs_of[inst]:
+                continue
+            load_count[input_net] -= 1
+            lost[input_net].append((inst, pin))
+            queue.append(input_net)
+
+    removed_outputs = {base.pins[inst][pin] for inst in removed for pin in base.outputs_of[inst]}
+    touched = sorted((set(gained) | set(lost)) - removed_outputs - set(added_nets))
+
+    write_tcl(options.tcl, added_cells, register_cells, reconnect, removed, removed_outputs, added_nets, base)
+    with open(options.report, "w") as report:
+        report.write("# figure\tvalue\n")
+        report.write(f"changed_pins\t{len(reconnect)}\n")
+        report.write(f"registers_added\t{len(added_registers)}\n")
+        report.write(f"cells_added\t{len(added_cells) + len(added_registers)}\n")
+        report.write(f"cells_removed\t{len(removed)}\n")
+        report.write(f"nets_touched\t{len(touched)}\n")
+        report.write(f"nets_added\t{len(added_nets)}\n")
+        report.write(f"nets_removed\t{len(removed_outputs)}\n")
+        for key, figures in sorted(cone_sizes.items()):
+            report.write("cone\t" + "\t".join(str(item) for item in (key,) + tuple(figures)) + "\n")
+        for name in added_registers:
+            report.write(f"register\t{name}\t{new.insts[name]}\tclock of {register_cells[name][2]}\n")
+        for name, (cell, _, source) in sorted(added_cells.items()):
+            report.write(f"added\t{name}\t{cell}\t{source}\n")
+        for name in removed:
+            report.write(f"removed\t{name}\t{base.insts[name]}\n")
+        for net in touched:
+            report.write(f"touched\t{net}\n")
+    print(f"eco_patch: {len(reconnect)} changed pins, {len(added_cells)} cells and {len(added_registers)} "
+          f"registers added, {len(removed)} cells removed, {len(touched)} nets touched")
+
+
+def verify(patched, new, patched_sig, new_sig, cells, options):
+    # Every register input and output port of the patched block against the
+    # new netlist, on patterns of another seed
+    by_name = {plain(name): name for name in patched.insts}
+    differences = []
+    compared = 0
+    for name in new.insts:
+        if not is_register(new, cells, name):
+            continue
+        if name not in by_name:
+            differences.append(f"{name} is missing")
+            continue
+        for pin, net in new.pins[name].items():
+            if pin in new.outputs_of[name] or cells.get(new.insts[name], {"pins": {}})["pins"].get(pin, {}).get("clock"):
+                continue
+            compared += 1
+            other = patched.pins[by_name[name]].get(pin)
+            if other is None or new_sig.value(net) != patched_sig.value(other):
+                differences.append(f"{name}/{pin}")
+                continue
+    for port, net in new.outputs.items():
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in options.inserted):
+            continue
+        compared += 1
+        if new_sig.value(net) != patched_sig.value(patched.outputs.get(port, "")):
+            differences.append(port)
+    for item in differences[:20]:
+        print(f"eco_verify: differs {item}")
+    print(f"eco_verify: {compared} register inputs and outputs compared, {len(differences)} differ")
+    if differences:
+        sys.exit(1)
+
+
+def register_net(prefix, name, pin):
+    return f"{prefix}_net_" + re.sub(r"\W", "_", plain(name)) + f"_{pin}"
+
+
+def common_prefix(first, second):
+    count = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        count += 1
+    return count
+
+
+def braced(name):
+    if any(char in name for char in "{}"):
+        raise ValueError(f"name {name} cannot be braced")
+    return "{" + name + "}"
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def write_tcl(path, added_cells, register_cells, reconnect, removed, removed_outputs, added_nets, base):
+    lines = ["set eco_block [ord::get_db_block]", "set eco_db [ord::get_db]", "set eco_new_insts {}", ""]
+    lines.append("# NETS")
+    for net in sorted(added_nets):
+        lines.append(f"odb::dbNet_create $eco_block {braced(net)}")
+    lines.append("")
+    lines.append("# CELLS")
+    for name, (cell, connections, _) in list(added_cells.items()) + [
+            (odb_name(name), item) for name, item in register_cells.items()]:
+        lines.append(f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster {cell}] {braced(name)}]")
+        lines.append("lappend eco_new_insts $inst")
+        for pin, net in connections.items():
+            if net is None:
+                continue
+            lines.append(f"[$inst findITerm {pin}] connect [$eco_block findNet {braced(net)}]")
+    lines.append("")
+    lines.append("# CHANGED PINS")
+    for inst, pin, old_net, chosen in reconnect:
+        lines.append(f"set iterm [[$eco_block findInst {braced(inst)}] findITerm {pin}]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect [$eco_block findNet {braced(chosen)}]")
+    lines.append("")
+    lines.append("# DEAD CELLS")
+    for inst in removed:
+        lines.append(f"odb::dbInst_destroy [$eco_block findInst {braced(inst)}]")
+    for net in sorted(removed_outputs):
+        lines.append(f"odb::dbNet_destroy [$eco_block findNet {braced(net)}]")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except ValueError as error:
+        sys.exit(f"eco_patch: {error}")
