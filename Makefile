@@ -146,15 +146,21 @@ ci:
 # Both partitions go to GDS first, since the top is assembled from their
 # routed views.
 .PHONY: layout
-layout: layout-lane layout-ctrl abstracts layout-top
+layout: layout-lane layout-ctrl abstracts layout-top eco-layout
 
 # SIGN-OFF
-# The layout builds every level to GDS first. Each level then gets a whole
+# The layout builds every level to GDS first, and then the ECO of release
+# 1.3 on the rebuilt release 1.2. Each level then gets a whole
 # sign-off run, partitions before the top, and the project's own checks of
 # the targets that sign-off does not measure follow; scan shift flushes the
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
-OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing
+OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
+  check-nested-bars-eco flat-timing-eco
+
+# Release 1.3 is the ECO on release 1.2: its patched controller and the top
+# reassembled with it have configurations of their own.
+ECO_CONFIGS := cre_slot_ctrl_eco afton_cre_eco
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
@@ -169,7 +175,7 @@ own-faults:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: layout
 	status=0; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
+	$(foreach level,$(LEVELS) $(ECO_CONFIGS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
 	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final || { status=1; echo "signoff: $$check failed"; }; \

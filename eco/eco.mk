@@ -91,15 +91,17 @@ $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef: $(call eco_results,ctrl)/6_final.def $(AB
 	  || { echo "the patched controller's LEF differs from the release's"; exit 1; }
 
 # TOP WITH THE PATCHED CONTROLLER
-# The top's database, DEF and extraction are the release's; its stream is
-# merged again with the patched controller's, and its own timing views are
-# written again with the controller's new views.
-ECO_TOP_COPIED = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 2_floorplan.def
+# The top's database and extraction are the release's. Its DEF is written
+# again from that database, its stream is merged again with the patched
+# controller's, and its own timing views are written again with the
+# controller's new views.
+ECO_TOP_COPIED = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 2_floorplan.def
 
 $(call eco_results,top)/6_final.gds: $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef $(call pnr_results,top)/6_final.def
 	rm -rf $(call eco_results,top) $(call eco_logs,top)
 	mkdir -p $(call eco_results,top) $(call eco_logs,top)
 	cp $(addprefix $(call pnr_results,top)/,$(ECO_TOP_COPIED)) $(call eco_results,top)/
+	$(call write_def_from,$(call eco_results,top)/6_final.odb,$(call eco_results,top)/6_final.def)
 	$(call eco_flow,top) do-gds > $(call eco_logs,top)/6_gds.stdout 2>&1 || { tail -20 $(call eco_logs,top)/6_gds.stdout; exit 1; }
 	test -s $@
 
@@ -124,3 +126,18 @@ $(eval $(call level_views,top,afton_cre,$(call eco_results,top),$(ECO_ABSTRACT_D
 
 .PHONY: views
 views: views-lane views-ctrl-$(ECO_VARIANT) views-top-$(ECO_VARIANT)
+
+# OWN CHECKS OF RELEASE 1.3
+# Flat timing with the patched controller's netlist and its sign-off
+# extraction, and the nested-memory markers of the reassembled top.
+.PHONY: flat-timing-eco check-nested-bars-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(PROJECT_DIR)/build/flat-eco \
+	  FLAT_CTRL_NETLIST=$(call eco_results,ctrl)/6_final.v FLAT_CTRL_RUN=$(SIGNOFF_DIR)/cre_slot_ctrl_eco \
+	  FLAT_TOP_RUN=$(SIGNOFF_DIR)/afton_cre_eco
+
+check-nested-bars-eco:
+	$(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(SIGNOFF_DIR)/afton_cre_eco/drc/violations.txt \
+	  --rule M4.W.3 --rule M4.S.2 --top $(call eco_results,top)/6_final.def \
+	  --partition cre_lane=$(call pnr_results,lane)/6_final.def --partition cre_slot_ctrl=$(call eco_results,ctrl)/6_final.def \
+	  --lef $(CHANNEL_LEFS) $(top_CHANNEL_LEFS)
