@@ -310,14 +310,14 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.
 
-Every bit stays set until software writes 1 to it, and where a set and a
-clear meet in one cycle, the bit stays set. Bit 10 is set when the engine
-issues the header of a flit with ``result_overflow`` set. That is a few
-cycles before the flit is on the result pins, or longer while a lane holds
-its drain, so the bit reads set by the time the flit is seen. Bit 10 and its enable were added in
-release 1.3. In releases 1.0 to 1.2, bits 10 to
-31 of ``ERR_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes, and a group's
-overflow was seen only in ``GSTATUS``.
+Every bit stays set until software writes 1 to it, and where a set and a clear
+meet in one cycle, the bit stays set. Bit 10 is set when the engine issues the
+header of a flit with ``result_overflow`` set. That is a few cycles before the
+flit is on the result pins, or longer while a lane holds its drain, so the bit
+reads set by the time the flit is seen. Bit 10 and its enable were added in
+release 1.3. In releases 1.0 to 1.2, bits 10 to 31 of ``ERR_STATUS`` and
+``IRQ_ENABLE`` read 0 and ignore writes, and a group's overflow was seen only
+in ``GSTATUS``.
 
 .. list-table::
    :header-rows: 1

@@ -141,3 +141,13 @@ check-nested-bars-eco:
 	  --rule M4.W.3 --rule M4.S.2 --top $(call eco_results,top)/6_final.def \
 	  --partition cre_lane=$(call pnr_results,lane)/6_final.def --partition cre_slot_ctrl=$(call eco_results,ctrl)/6_final.def \
 	  --lef $(CHANNEL_LEFS) $(top_CHANNEL_LEFS)
+
+# PICTURE
+# The patched controller with the patch's cells marked
+$(PICTURE_DIR)/cre_slot_ctrl_eco.png: $(call eco_results,ctrl)/6_final.def $(LAYOUT_DIR)/scripts/eco_picture.py
+	mkdir -p $(PICTURE_DIR)
+	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/eco_picture.py --gds $(call eco_results,ctrl)/6_final.gds --def $< \
+	  --report $(call eco_results,ctrl)/eco_patch.tsv --png $@ --width 700
+
+.PHONY: eco-picture
+eco-picture: $(PICTURE_DIR)/cre_slot_ctrl_eco.png
