@@ -7,6 +7,9 @@ AHB-Lite. This document gives what is seen at the ports and registers of the
 top level ``afton_cre``, and the outcome wherever two requests meet on one
 address or resource. The pipeline behind it is in the plan document.
 
+This is the interface of release 1.3. Releases 1.0 to 1.2 behave the same
+except where a behaviour is marked with the release that added it.
+
 Ports
 -----
 
