@@ -37,6 +37,7 @@ help:
 	@echo "make lint      lint the RTL"
 	@echo "make bench     run the testbench on the RTL at every level"
 	@echo "make mutants   judge the testbench by mutants of the RTL at every level"
+	@echo "make eco-bench run the testbench on the patched controller of release 1.3"
 	@echo "make place     place every level"
 	@echo "make layout    carry every level to GDS and write the partitions' views"
 	@echo "make views     gather every level's hand-off views in build/views"
@@ -88,9 +89,10 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The lane is the main partition: CI carries it through global placement and
 # proves that netlist equal to the RTL. The other levels are placed after it,
-# so that the early checks and the placed-design check see every level. Every
-# step runs, and CI fails if any of them failed.
-CI_STEPS := bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+# so that the early checks and the placed-design check see every level. The
+# bench also runs on the patched controller of release 1.3. Every step runs,
+# and CI fails if any of them failed.
+CI_STEPS := bench eco-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift
 
 # LATENCY AND OTHER GROUPS VALUES

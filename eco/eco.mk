@@ -151,3 +151,8 @@ $(PICTURE_DIR)/cre_slot_ctrl_eco.png: $(call eco_results,ctrl)/6_final.def $(LAY
 
 .PHONY: eco-picture
 eco-picture: $(PICTURE_DIR)/cre_slot_ctrl_eco.png
+
+# BENCH OF THE PATCHED CONTROLLER
+.PHONY: eco-bench
+eco-bench: $(ECO_SOURCE_STAMP)
+	$(SIGNOFF) run signoff/cre_slot_ctrl_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/cre_slot_ctrl_eco.bench
