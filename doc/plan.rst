@@ -1193,3 +1193,115 @@ top's own ``clk`` chain held 6,061 flops.
      - ``hclk``
      - controller chain 3 (85), then 2 flops of the top
      - 87
+
+ECO of release 1.3
+------------------
+
+Release 1.3 adds ``ERR_STATUS`` bit 10 (``result_overflow``), its enable in
+``IRQ_ENABLE`` and the new ``ID`` (interface document, section Registers) as a
+functional ECO on the routed controller of release 1.2. The released RTL,
+constraints and layout scripts stay as they are, so ``make`` rebuilds release
+1.2 first. The change is a set of patches in ``eco/`` (RTL, reference model,
+testbench and its cases), which ``make eco-source`` applies to a copy in
+``build/eco/src``. The lanes and the top's own layout do not change.
+
+Procedure
+~~~~~~~~~
+
+* The patched controller is synthesized by the release's script
+  (``build/eco/syn``). This netlist is ``files.synth`` of the ECO's sign-off
+  configuration, so equivalence is proved against it, and ``rtl`` compares
+  the layout with the patched RTL.
+* The stage ``eco_stage.tcl`` starts from the controller's final database of
+  the rebuilt release and writes the filled database of the flow variant
+  ``eco``. The flow's last steps then report, extract and stream it out as
+  they do the base.
+* ``eco_patch.py`` finds the changed registers. It reads the routed block's
+  connectivity and the new netlist, and gives every net a signature over
+  12,288 patterns of random register and port values. Each block of 1,024
+  patterns draws its ones at another rate, and two blocks hold every bus at
+  small values, so that address decodes are reached. A register whose input
+  signature differs, and every new register, is changed. The registers of
+  ``u_regs`` and the bridge's read data are compared in any case.
+* For each changed register the new netlist's fan-in cone is copied back
+  from the register until it meets a net that the routed block already has,
+  with the same signature and reading no source that the new net does not
+  read. Patterns alone took a net that carries an error bit's clear by one
+  address for that bit in a first trial, and equivalence failed on
+  ``u_regs.irq``. The copy takes the nearest such net, and a port's own net
+  only where there is no other, since ports keep their buffers.
+* The base cells that the new cones leave with no load are removed, and so
+  is every cell behind them that then has none.
+* The patched connectivity is compared again with the new netlist on
+  patterns of another seed before anything is placed. The same comparison
+  on the unpatched block reports the five changed registers and fails.
+* Each new cell starts at the mean place of the cells that it connects to,
+  over nets of 24 pins or fewer, and is legalized with every other cell
+  locked. Base fill is kept by name where no new cell lands on it, and new
+  fill takes the rest.
+* Only the nets whose pins changed lose their wires. The incremental global
+  route and the detailed route then route them, and the routers move some
+  neighbours as well. Antennas are checked after routing.
+* The two new flops are plain flops on the clock nets of their neighbours
+  (``irq_enable[1]`` and ``error_status[1]``). They are not on a scan chain,
+  so the chains and the scan ports keep their release 1.2 order.
+* The top keeps its database, netlist and wires. Its DEF is written again
+  from the database, its stream is merged again with the patched
+  controller's, and its timing views are written again with the
+  controller's new views. The controller's LEF must come out the same as
+  the release's, and the views step fails otherwise.
+
+Bounds
+~~~~~~
+
+The fan-in cones of the changed registers in the resynthesized netlist, to
+registers and ports, hold these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cone cells
+     - Copied
+   * - ``u_regs.error_status[10]`` (new)
+     - 21
+     - 2
+   * - ``u_regs.irq_enable[10]`` (new)
+     - 23
+     - 2
+   * - ``u_regs.irq``
+     - 7
+     - 6
+   * - ``u_bridge_core.read_data[0]``
+     - 225
+     - 13
+   * - ``u_bridge_core.read_data[1]``
+     - 226
+     - 18
+   * - ``u_bridge_core.read_data[10]``
+     - 218
+     - 25
+
+* ``cells_added`` at most 100. The new flops' next states need only a few
+  cells each, since their write decodes already exist. The interrupt's cone
+  is small and is copied whole. A read data bit's cone is a mux over every
+  register of the low space; only the path from the changed terms up to the
+  register is new, about a tenth of its 220 cells, 20 to 25 cells a bit.
+  Two flops, 10 cells for the flops and the interrupt and 75 for three read
+  data bits make 87.
+* ``cells_moved`` at most 0. Every base cell is locked while the new cells
+  are legalized.
+* ``nets_rerouted`` at most 300. The bound is that of the specification's
+  ECO procedure, and we keep it. From the cone sizes it is too low for a
+  copied cone. Each copied cell has three to five inputs, most of them on
+  nets of the routed block, so the 66 cells reach about 200 base nets,
+  add 68 nets and remove about as many as they replace, 350 before the
+  routers move any neighbour. A patch that kept the old read mux and put one
+  gate in front of each read data bit would touch far fewer nets. A search
+  for such a gate with one side signal found none that is sound.
+
+The stage's settings are in ``eco/eco.mk``: the registers that the change
+reaches (``u_regs.*`` and ``u_bridge_core.read_data*``), the scan outputs as
+ports that layout rewired, the slow Liberty of the three flavors and the
+controller's memory for the cells' functions, the seeds 1 and 7, and 24 pins
+as the largest net that places a new cell.
