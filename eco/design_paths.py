@@ -5,6 +5,8 @@ import sys
 
 # Sources that the patches may change; the rest stays in the project.
 PATCHED = ("rtl/", "model/", "tb/", "tests/")
+# The folder of the generated cases, which the bench takes from +cases=.
+CASES = "tests/cases"
 
 
 def moved(path, prefix):
@@ -36,6 +38,14 @@ def main():
         for key in ("files", "inc", "data"):
             if key in bench:
                 bench[key] = rewrite(bench[key], prefix)
+        # The bench runs from the project's root, so once its cases have moved
+        # every run names their folder in the copy.
+        cases = [path for path in bench.get("data", []) if path == moved(CASES, prefix) and path != CASES]
+        if cases:
+            runs = bench.get("plusargs") or [""]
+            if not isinstance(runs, list) or not all(isinstance(run, str) for run in runs):
+                sys.exit(f"{name}: the bench's plusargs are not a list of strings")
+            bench["plusargs"] = [f"{run} +cases={cases[0]}".strip() for run in runs]
         for path in design.get("files", []) + bench.get("files", []):
             if not os.path.exists(os.path.join(options.root, path)):
                 sys.exit(f"{name}: {path} does not exist")
