@@ -1223,11 +1223,19 @@ Procedure
   small values, so that address decodes are reached. A register whose input
   signature differs, and every new register, is changed. The registers of
   ``u_regs`` and the bridge's read data are compared in any case.
-* For each changed register the new netlist's fan-in cone is copied back
-  from the register until it meets a net that the routed block already has,
-  with the same signature and reading no source that the new net does not
-  read. Patterns alone took a net that carries an error bit's clear by one
-  address for that bit in a first trial, and equivalence failed on
+* For each changed register the stage first tries to keep the old cone and
+  mend it at the register. The new function F is built from the old one G
+  by up to four terms, each setting or clearing the bits where an AND of up
+  to four signals holds: signals that the routed block has (reading no
+  source that F and G do not read) or outputs of the new registers. The
+  terms are found greedily on the patterns and checked on a second draw of
+  12,288 patterns. A term that the second draw refutes has its signals
+  taken out of the choice, and the search runs again, up to 12 times.
+* Where no such mending is found, the new netlist's fan-in cone is copied
+  back from the register until it meets a net that the routed block already
+  has, with the same signature and reading no source that the new net does
+  not read. Patterns alone took a net that carries an error bit's clear by
+  one address for that bit in a first trial, and equivalence failed on
   ``u_regs.irq``. The copy takes the nearest such net, and a port's own net
   only where there is no other, since ports keep their buffers.
 * The base cells that the new cones leave with no load are removed, and so
@@ -1262,46 +1270,57 @@ registers and ports, hold these cells.
 
    * - Register
      - Cone cells
-     - Copied
+     - New cells
+     - How
    * - ``u_regs.error_status[10]`` (new)
      - 21
      - 2
+     - copied
    * - ``u_regs.irq_enable[10]`` (new)
      - 23
      - 2
+     - copied
    * - ``u_regs.irq``
      - 7
-     - 6
+     - 4
+     - one term set
    * - ``u_bridge_core.read_data[0]``
      - 225
-     - 13
+     - 2
+     - one term cleared
    * - ``u_bridge_core.read_data[1]``
      - 226
-     - 18
+     - 2
+     - one term set
    * - ``u_bridge_core.read_data[10]``
      - 218
      - 25
+     - copied
 
-* ``cells_added`` at most 100. The new flops' next states need only a few
-  cells each, since their write decodes already exist. The interrupt's cone
-  is small and is copied whole. A read data bit's cone is a mux over every
-  register of the low space; only the path from the changed terms up to the
-  register is new, about a tenth of its 220 cells, 20 to 25 cells a bit.
-  Two flops, 10 cells for the flops and the interrupt and 75 for three read
-  data bits make 87.
+* ``cells_added`` at most 100. Copied whole, the six cones hold 720 cells.
+  The new flops' next states need only a few cells each, since their write
+  decodes already exist. Where one term mends a cone it costs its AND gate,
+  an inverter or two and the gate at the register. A read data bit that is
+  copied needs the path from the changed terms up to the register, about a
+  tenth of its 220 cells. Two flops, 10 cells for the flops and the
+  interrupt, 10 for the two bits of the identifier and 25 for bit 10 make 47,
+  and 87 if all three read data bits had to be copied.
 * ``cells_moved`` at most 0. Every base cell is locked while the new cells
   are legalized.
-* ``nets_rerouted`` at most 300. The bound is that of the specification's
-  ECO procedure, and we keep it. From the cone sizes it is too low for a
-  copied cone. Each copied cell has three to five inputs, most of them on
-  nets of the routed block, so the 66 cells reach about 200 base nets,
-  add 68 nets and remove about as many as they replace, 350 before the
-  routers move any neighbour. A patch that kept the old read mux and put one
-  gate in front of each read data bit would touch far fewer nets. A search
-  for such a gate with one side signal found none that is sound.
+* ``nets_rerouted`` at most 300. Each new cell adds a net, and each of its
+  inputs on a net of the routed block adds that net. A term reaches three
+  or four base nets and the register's old input. A copied read data bit
+  reaches about 70 base nets, and its old cone's cells go with their output
+  nets. One copied bit, the rest mended, gives 39 new nets, 28 removed and
+  about 120 base nets, 190 before the routers move any neighbour. The
+  bound leaves about 110 for those. Had every cone been copied, the
+  estimate would be 350 before any neighbour (455 measured in a trial),
+  over the bound. For bit 10 the search found no mending with two terms
+  that the second draw did not refute.
 
 The stage's settings are in ``eco/eco.mk``: the registers that the change
 reaches (``u_regs.*`` and ``u_bridge_core.read_data*``), the scan outputs as
 ports that layout rewired, the slow Liberty of the three flavors and the
-controller's memory for the cells' functions, the seeds 1 and 7, and 24 pins
-as the largest net that places a new cell.
+controller's memory for the cells' functions, the seeds 1, 1001 (the second
+draw) and 7 (the check), and 24 pins as the largest net that places a new
+cell.

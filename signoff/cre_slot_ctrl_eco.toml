@@ -94,15 +94,11 @@ reason = "the lanes advance together, so the controller clears its pending bits 
 [frozen]
 start = "build/pnr/ctrl/results/asap7/ctrl/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_16698_", "_16707_", "_16708_", "_16714_", "_16715_", "_16718_", "_16722_", "_16723_", "_16724_",
-  "_16725_", "_16726_", "_16736_", "_16751_", "_16784_", "_16785_", "_16786_", "_16787_", "_16807_",
-  "_16808_", "_16811_", "_16812_", "_16813_", "_16814_", "_16815_", "_16816_", "_16817_", "_16818_",
-  "_16819_", "_16820_", "_16821_", "_16822_", "_16823_", "_17516_", "_17532_", "_17533_", "_17534_",
-  "_17535_", "_17536_", "_17537_", "_17538_", "_17539_", "_17540_", "_17541_", "_17542_", "_17543_",
-  "_17544_", "_17545_", "_17546_", "_17547_", "_17548_", "_17549_", "_17550_", "_17551_", "_17552_",
-  "_17553_", "_17554_", "_17555_", "_17556_", "_17557_", "_17558_", "_23511_", "_23512_", "_23513_",
-  "_23514_", "_23515_", "u_regs.irq_enable[10]*", "u_regs.error_status[10]*"]
-reason = "the cells listed first are the old cones of the bridge read data bits 0, 1 and 10 and of the interrupt register, which the patched cones leave with no load, so the patch removes them; the last two are the new error status and interrupt enable flops of bit 10, on the clock nets of their neighbours"
+except = ["_17516_", "_17532_", "_17533_", "_17534_", "_17535_", "_17536_", "_17537_", "_17538_", "_17539_",
+  "_17540_", "_17541_", "_17542_", "_17543_", "_17544_", "_17545_", "_17546_", "_17547_", "_17548_",
+  "_17549_", "_17550_", "_17551_", "_17552_", "_17553_", "_17554_", "_17555_", "_17556_", "_17557_",
+  "_17558_", "u_regs.irq_enable[10]*", "u_regs.error_status[10]*"]*", "u_regs.error_status[10]*"]
+reason = "the cells listed first are the old cone of the bridge read data bit 10, which the copied cone leaves with no load, so the patch removes them; the last two are the new error status and interrupt enable flops of bit 10, on the clock nets of their neighbours"
 
 # ECO GOALS
 [[goal]]

@@ -13,6 +13,10 @@ from collections import defaultdict
 PATTERN_BLOCK = 1024
 ONE_RATES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.04, 0.96, 0.015, 0.985, 0.005, 0.995)
 SMALL_VALUES = 64
+
+# Gates of a rectification, by their count of inputs
+AND_CELLS = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
+NAND_CELLS = {2: "NAND2x1_ASAP7_75t_R", 3: "NAND3x1_ASAP7_75t_R"}
 PATTERN_BITS = PATTERN_BLOCK * (len(ONE_RATES) + 2)
 SCAN_HOLD = {"scan_en": 0}
 
@@ -413,6 +417,7 @@ def main():
     parser.add_argument("--verify", action="store_true", help="compare the patched block (--base) with the new netlist")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rectify", action="store_true", help="keep old cones where a few terms mend them")
     parser.add_argument("--registers", nargs="*", default=[], help="registers whose logic the change reaches")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout rewired (scan)")
     options = parser.parse_args()
@@ -421,46 +426,55 @@ def main():
     base = read_dump(options.base)
     new = read_verilog(options.new, cells)
     mask = (1 << PATTERN_BITS) - 1
-    seeds = {}
-    generator = random.Random(options.seed)
+    def patterns(seed):
+        seeds = {}
+        generator = random.Random(seed)
 
-    bus_words = {}
+        bus_words = {}
 
-    def bus_block(bus, index, inverted):
-        # Words of a bus at small values, so that its decodes are reached
-        if (bus, inverted) not in bus_words:
-            bus_words[(bus, inverted)] = [generator.randrange(SMALL_VALUES) for _ in range(PATTERN_BLOCK)]
-        block = 0
-        for bit, word in enumerate(bus_words[(bus, inverted)]):
-            if (word >> index) & 1:
-                block |= 1 << bit
-        return block ^ (((1 << PATTERN_BLOCK) - 1) if inverted else 0)
+        def bus_block(bus, index, inverted):
+            # Words of a bus at small values, so that its decodes are reached
+            if (bus, inverted) not in bus_words:
+                bus_words[(bus, inverted)] = [generator.randrange(SMALL_VALUES) for _ in range(PATTERN_BLOCK)]
+            block = 0
+            for bit, word in enumerate(bus_words[(bus, inverted)]):
+                if (word >> index) & 1:
+                    block |= 1 << bit
+            return block ^ (((1 << PATTERN_BLOCK) - 1) if inverted else 0)
 
-    def seed_values(key):
-        if key not in seeds:
-            value = 0
-            for rate in ONE_RATES:
-                block = 0
-                for bit in range(PATTERN_BLOCK):
-                    if generator.random() < rate:
-                        block |= 1 << bit
-                value = (value << PATTERN_BLOCK) | block
-            match = re.match(r"(.*)\[(\d+)\]", key[1])
-            for inverted in (False, True):
-                if match:
-                    block = bus_block(match.group(1), int(match.group(2)), inverted)
-                else:
-                    block = generator.getrandbits(PATTERN_BLOCK)
-                value = (value << PATTERN_BLOCK) | block
-            seeds[key] = value, 1 << len(seeds)
-        return seeds[key]
+        def seed_values(key):
+            if key not in seeds:
+                value = 0
+                for rate in ONE_RATES:
+                    block = 0
+                    for bit in range(PATTERN_BLOCK):
+                        if generator.random() < rate:
+                            block |= 1 << bit
+                    value = (value << PATTERN_BLOCK) | block
+                match = re.match(r"(.*)\[(\d+)\]", key[1])
+                for inverted in (False, True):
+                    if match:
+                        block = bus_block(match.group(1), int(match.group(2)), inverted)
+                    else:
+                        block = generator.getrandbits(PATTERN_BLOCK)
+                    value = (value << PATTERN_BLOCK) | block
+                seeds[key] = value, 1 << len(seeds)
+            return seeds[key]
 
+        return seeds, seed_values
+
+    seeds, seed_values = patterns(options.seed)
     base_sig = Signatures(base, cells, seed_values, mask, SCAN_HOLD)
     if options.verify:
         verify(base, new, base_sig, Signatures(new, cells, seed_values, mask, SCAN_HOLD), cells, options)
         return
     base_sources = set(seeds)
     new_sig = Signatures(new, cells, seed_values, mask, SCAN_HOLD)
+    if options.rectify:
+        # A second draw of patterns checks each rectification found on the first.
+        _, check_values = patterns(options.seed + 1000)
+        base_check = Signatures(base, cells, check_values, mask, SCAN_HOLD)
+        new_check = Signatures(new, cells, check_values, mask, SCAN_HOLD)
     base_by_name = {plain(name): name for name in base.insts}
     for key in set(seeds) - base_sources:
         new_sig.only_mask |= seeds[key][1]
@@ -585,6 +599,158 @@ def main():
                 gained[input_net].append((cell_name, input_pin))
         return output
 
+    # RECTIFICATION
+    # The old cone stays where the new function is the old one with a few
+    # terms set or cleared: F = (G | t1 | ...) & !u1 ..., each term the AND of
+    # up to four signals that the routed block or the new registers already
+    # have. Only a term's gate and the one in front of the register are new.
+    new_outputs = {}
+    for name in added_registers:
+        for pin in new.outputs_of[name]:
+            new_outputs[new.pins[name][pin]] = name
+
+    def literal_pool(new_net, old_net, excluded):
+        allowed = new_sig.support[new_net] | base_sig.support[old_net]
+        pool = {}
+        for (value, _), nets in reusable.items():
+            usable = [net for net in nets if base_sig.support[net] & ~allowed == 0
+                      and base_sig.drivers.get(net, ("port",))[0] != "port" and net not in excluded]
+            if usable and value not in (0, mask):
+                pool.setdefault(value, (("base", usable), False))
+        for net in new_outputs:
+            pool.setdefault(new_sig.value(net), (("new", net), False))
+        for value, (source, _) in list(pool.items()):
+            pool.setdefault(value ^ mask, (source, True))
+        return pool
+
+    def build_term(pool, need, forbidden):
+        # Greedy, from the best first signal and from each new register's
+        found = [greedy_term(pool, need, forbidden, None)]
+        for value, literal in pool.items():
+            if literal[0][0] == "new" and value & need:
+                found.append(greedy_term(pool, need, forbidden, (value, literal)))
+        found = [item for item in found if item is not None]
+        return max(found, key=lambda item: ((item[0] & need).bit_count(), -len(item[1]))) if found else None
+
+    def greedy_term(pool, need, forbidden, first):
+        chosen = []
+        term = mask
+        if first is not None:
+            term = first[0]
+            chosen.append(first[1])
+            if term & forbidden == 0:
+                return term, chosen
+        while len(chosen) < 4:
+            covered = (term & need).bit_count()
+            best = None
+            for value, literal in pool.items():
+                keep = (term & value & need).bit_count()
+                if keep == 0 or (not chosen and keep < covered // 4):
+                    continue
+                wrong = (term & value & forbidden).bit_count()
+                score = (wrong == 0, keep, -wrong)
+                if best is None or score > best[0]:
+                    best = (score, value, literal)
+            if best is None:
+                return None
+            term &= best[1]
+            chosen.append(best[2])
+            if term & forbidden == 0:
+                return term, chosen
+        return None
+
+    def rectify(new_net, old_net, near):
+        excluded = set()
+        for _ in range(12):
+            steps = find_rectification(new_net, old_net, excluded)
+            if steps is None:
+                return None
+            wrong = check_rectification(steps, new_net, old_net, near)
+            if not wrong:
+                return steps
+            excluded |= wrong
+        return None
+
+    def check_rectification(steps, new_net, old_net, near):
+        # The base signals of a rectification that the second draw refutes
+        current = base_check.value(old_net)
+        used = set()
+        for kind, literals in steps:
+            term = mask
+            for (source, item), inverted in literals:
+                if source == "base":
+                    net = nearest(item, near)
+                    used.add(net)
+                    value = base_check.value(net)
+                else:
+                    value = new_check.value(item)
+                term &= value ^ mask if inverted else value
+            current = current | term if kind == "set" else current & ~term & mask
+        return set() if current == new_check.value(new_net) else used or {"-"}
+
+    def find_rectification(new_net, old_net, excluded):
+        f = new_sig.value(new_net)
+        current = base_sig.value(old_net)
+        pool = literal_pool(new_net, old_net, excluded)
+        steps = []
+        while current != f and len(steps) < 4:
+            if f & ~current & mask:
+                care = ~current & mask
+                found = build_term(pool, f & care, ~f & care)
+                if found is None:
+                    return None
+                current |= found[0]
+                steps.append(("set", found[1]))
+            else:
+                found = build_term(pool, current & ~f, current & f)
+                if found is None:
+                    return None
+                current &= ~found[0] & mask
+                steps.append(("clear", found[1]))
+        return steps if current == f else None
+
+    def literal_net(literal, near):
+        (kind, item), inverted = literal
+        net = nearest(item, near) if kind == "base" else need(item, near)
+        if kind == "base":
+            gained[net].append(("rectify", "A"))
+        if not inverted:
+            return net
+        inverter = new_name("cell")
+        output = new_name("net")
+        added_nets[output] = True
+        added_cells[inverter] = ("INVx1_ASAP7_75t_R", {"A": net, "Y": output}, "rectification")
+        return output
+
+    def gate(cell, inputs, source):
+        name = new_name("cell")
+        output = new_name("net")
+        added_nets[output] = True
+        connections = dict(zip("ABCD", inputs))
+        connections["Y"] = output
+        added_cells[name] = (cell, connections, source)
+        return output
+
+    def apply_rectification(steps, old_net, near, source):
+        current = old_net
+        gained[old_net].append(("rectify", "A"))
+        for kind, literals in steps:
+            if kind == "clear" and len(literals) == 1:
+                inverted = literal_net((literals[0][0], not literals[0][1]), near)
+                current = gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
+                continue
+            nets = [literal_net(literal, near) for literal in literals]
+            if kind == "set":
+                term = nets[0] if len(nets) == 1 else gate(AND_CELLS[len(nets)], nets, source)
+                current = gate("OR2x2_ASAP7_75t_R", [current, term], source)
+                continue
+            if len(nets) in NAND_CELLS:
+                inverted = gate(NAND_CELLS[len(nets)], nets, source)
+            else:
+                inverted = gate("INVx1_ASAP7_75t_R", [gate(AND_CELLS[len(nets)], nets, source)], source)
+            current = gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
+        return current
+
     reconnect = []
     cone_sizes = {}
     for target in targets:
@@ -600,9 +766,15 @@ def main():
             cone_sizes[f"{name}/{pin}"] = (len(seen), 0, "unchanged")
             continue
         before = len(added_cells)
-        chosen = need(new_net, near)
+        steps = rectify(new_net, old_net, near) if options.rectify else None
+        if steps:
+            chosen = apply_rectification(steps, old_net, near, f"rectification of {name}")
+            kind = "rectified, " + ", ".join(f"{step} {len(literals)}" for step, literals in steps)
+        else:
+            chosen = need(new_net, near)
+            kind = "copied"
         reconnect.append((base_by_name[name], pin, old_net, chosen))
-        cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, "copied")
+        cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, kind)
 
     register_cells = {}
     for name in added_registers:

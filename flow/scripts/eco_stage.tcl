@@ -22,7 +22,7 @@ puts "eco: [llength $base_fill] fill cells taken out"
 eco_dump $results/eco_base.tsv
 exec $::env(ECO_PYTHON) $::env(LAYOUT_SCRIPTS_DIR)/eco_patch.py --base $results/eco_base.tsv \
   --new $::env(ECO_NETLIST) --liberty {*}$::env(ECO_LIBERTY) --registers {*}$::env(ECO_REGISTERS) \
-  --inserted {*}$::env(ECO_INSERTED_PORTS) --prefix eco13 --tcl $results/eco_patch.tcl \
+  --inserted {*}$::env(ECO_INSERTED_PORTS) --rectify --prefix eco13 --tcl $results/eco_patch.tcl \
   --report $results/eco_patch.tsv >@ stdout
 set base_status {}
 foreach inst [$block getInsts] {
