@@ -156,3 +156,10 @@ eco-picture: $(PICTURE_DIR)/cre_slot_ctrl_eco.png
 .PHONY: eco-bench
 eco-bench: $(ECO_SOURCE_STAMP)
 	$(SIGNOFF) run signoff/cre_slot_ctrl_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/cre_slot_ctrl_eco.bench
+
+# CELL COUNTS OF RELEASE 1.3
+.PHONY: eco-cell-counts
+eco-cell-counts: $(call eco_results,ctrl)/6_final.def
+	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
+	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call eco_results,ctrl)/6_final.def 1 \
+	  --lef $(CHECK_LEFS)
