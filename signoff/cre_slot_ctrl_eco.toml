@@ -97,7 +97,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_17516_", "_17532_", "_17533_", "_17534_", "_17535_", "_17536_", "_17537_", "_17538_", "_17539_",
   "_17540_", "_17541_", "_17542_", "_17543_", "_17544_", "_17545_", "_17546_", "_17547_", "_17548_",
   "_17549_", "_17550_", "_17551_", "_17552_", "_17553_", "_17554_", "_17555_", "_17556_", "_17557_",
-  "_17558_", "u_regs.irq_enable[10]*", "u_regs.error_status[10]*"]*", "u_regs.error_status[10]*"]
+  "_17558_", "u_regs.irq_enable[10]*", "u_regs.error_status[10]*"]
 reason = "the cells listed first are the old cone of the bridge read data bit 10, which the copied cone leaves with no load, so the patch removes them; the last two are the new error status and interrupt enable flops of bit 10, on the clock nets of their neighbours"
 
 # ECO GOALS
