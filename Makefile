@@ -90,9 +90,10 @@ mutants:
 # The lane is the main partition: CI carries it through global placement and
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks and the placed-design check see every level. The
-# bench also runs on the patched controller of release 1.3. Every step runs,
+# bench also runs on the patched controller of release 1.3, with the
+# controller's own bench, which sees set and clear meet. Every step runs,
 # and CI fails if any of them failed.
-CI_STEPS := bench eco-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+CI_STEPS := bench eco-bench eco-unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift
 
 # LATENCY AND OTHER GROUPS VALUES
@@ -158,7 +159,7 @@ layout: layout-lane layout-ctrl abstracts layout-top eco-layout
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  check-nested-bars-eco flat-timing-eco
+  eco-unit-bench check-nested-bars-eco flat-timing-eco
 
 # Release 1.3 is the ECO on release 1.2: its patched controller and the top
 # reassembled with it have configurations of their own.
@@ -169,7 +170,7 @@ ECO_CONFIGS := cre_slot_ctrl_eco afton_cre_eco
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults; do \
+	    flat-timing-faults eco-unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status

@@ -321,6 +321,9 @@ reads set by the time the flit is seen. Bit 10 and its enable were added in
 release 1.3. In releases 1.0 to 1.2, bits 10 to 31 of ``ERR_STATUS`` and
 ``IRQ_ENABLE`` read 0 and ignore writes, and a group's overflow was seen only
 in ``GSTATUS``.
+Software must write 0 to the unused bits. Software of those releases that
+wrote 1 to bit 10 of ``IRQ_ENABLE`` gets the new interrupt from release 1.3,
+and must clear bit 10 of ``ERR_STATUS`` to take ``irq_error`` down again.
 
 .. list-table::
    :header-rows: 1

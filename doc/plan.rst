@@ -1249,7 +1249,8 @@ Procedure
   fill takes the rest.
 * Only the nets whose pins changed lose their wires. The incremental global
   route and the detailed route then route them, and the routers move some
-  neighbours as well. Antennas are checked after routing.
+  neighbours as well. The kit has no antenna rules, so the antenna check after
+  routing finds nothing to repair.
 * The two new flops are plain flops on the clock nets of their neighbours
   (``irq_enable[1]`` and ``error_status[1]``). They are not on a scan chain,
   so the chains and the scan ports keep their release 1.2 order.

@@ -163,3 +163,22 @@ eco-cell-counts: $(call eco_results,ctrl)/6_final.def
 	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
 	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call eco_results,ctrl)/6_final.def 1 \
 	  --lef $(CHECK_LEFS)
+
+# UNIT BENCH OF THE PATCHED CONTROLLER
+# Only the controller's own bench sees the cycle in which a set and a clear
+# of bit 10 meet. It must fail on a copy where the clear wins.
+ECO_UNIT_THREADS ?= 4
+ECO_FAULT_SRC = $(ECO_DIR)/fault/src
+
+.PHONY: eco-unit-bench eco-unit-bench-faults
+eco-unit-bench: $(ECO_SOURCE_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC)/tb/ctrl run BUILD=$(ECO_DIR)/unit THREADS=$(ECO_UNIT_THREADS)
+
+eco-unit-bench-faults: $(ECO_SOURCE_STAMP) $(PROJECT_DIR)/eco/faults/clear_wins.patch
+	rm -rf $(ECO_DIR)/fault
+	mkdir -p $(ECO_DIR)/fault
+	cp -r $(ECO_SRC) $(ECO_FAULT_SRC)
+	patch -p1 -s -d $(ECO_FAULT_SRC) < $(PROJECT_DIR)/eco/faults/clear_wins.patch
+	! $(MAKE) --no-print-directory -C $(ECO_FAULT_SRC)/tb/ctrl run BUILD=$(ECO_DIR)/fault/unit THREADS=$(ECO_UNIT_THREADS) \
+	  TESTS=result_overflow SEEDS= > $(ECO_DIR)/fault/unit.log 2>&1
+	grep 'FAILED result_overflow' $(ECO_DIR)/fault/unit.log

@@ -774,6 +774,8 @@ def main():
             chosen = need(new_net, near)
             kind = "copied"
         reconnect.append((base_by_name[name], pin, old_net, chosen))
+        if chosen not in added_nets:
+            gained[chosen].append((base_by_name[name], pin))
         cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, kind)
 
     register_cells = {}

@@ -126,9 +126,21 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routin
 detailed_route {*}$route_args
 
 # ANTENNAS
+# The kit has no antenna rules, so the repair is only a guard. Its diodes are
+# legalized with the base cells locked again.
 if {[check_antennas]} {
   repair_antennas
+  foreach inst [$block getInsts] {
+    if {$inst ni $eco_new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $base_status [$inst getName]]
+    }
+  }
   detailed_route {*}$route_args
   if {[check_antennas]} {
     error "eco: antenna violations remain"
