@@ -541,3 +541,79 @@ builder builds only below them.
      - Listed as a miss.
      - sign-off ``power``, repair logs
 
+
+Release 1.3 adds ``ERR_STATUS`` bit 10 and its enable as a functional ECO on
+release 1.2 (plan, section ECO of release 1.3). One reviewer, given the
+requirements, the interface document and the ECO plan with the patch at
+commit ``6bf526f``, worked the set against a same-cycle clear, both resets
+alone with an access after each, the interrupt with and without the enable,
+the identifier, reads while results flow, and the patch procedure on a small
+netlist of its own. The reviewer ran the unit bench and the ECO bench on the
+patched copy and on a copy where a clear wins over a set, and ran no layout
+or sign-off check. The RTL change itself held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - With every changed cone copied, the patch reroutes 455 nets (350 by
+       the plan's own estimate) against a bound of 300, so the ECO could
+       not sign off.
+     - high
+     - The patch mends a cone at its register where a few terms of existing
+       signals do it (the identifier bits and the interrupt) and copies only
+       read data bit 10; 298 nets are rerouted.
+     - sign-off ``goals`` of ``cre_slot_ctrl_eco``, run ``release_1.3``
+   * - K2
+     - Only the controller's own bench sees a set and a clear of bit 10 meet
+       in one cycle, and nothing ran it: with the clear winning, the ECO
+       bench still passed.
+     - medium
+     - ``make eco-unit-bench`` runs the unit bench on the patched copy in CI
+       and in ``make signoff``; ``make eco-unit-bench-faults`` shows it
+       failing on a copy where the clear wins.
+     - ``eco-unit-bench``, ``eco-unit-bench-faults``
+   * - K3
+     - The two new flops are on no scan chain, against the plan's rule that
+       every flop but the synchronizers is scanned; their next-state logic
+       is not observed and their outputs are not controlled in test.
+     - medium
+     - None in release 1.3: stitching them would reorder a chain and its
+       ports' routing. Listed as a miss in the README and the ECO record.
+     - none
+   * - K4
+     - Where a changed register's new input is a net that the block already
+       has, the patch reconnected the pin without rerouting that net, which
+       would leave the pin open (seen on a small netlist of the reviewer's
+       own; this ECO moves no pin onto an old net).
+     - medium
+     - Such a net now counts as touched and is routed again.
+     - none in this ECO; LVS would show the open
+   * - K5
+     - The kit has no antenna rules, so the stage's antenna check finds
+       nothing, and its repair branch would have legalized with the base
+       cells free.
+     - low
+     - The plan says the check finds nothing on this kit; the branch locks
+       the base cells first.
+     - sign-off ``antenna`` (N/A, no rules)
+   * - K6
+     - Software written for releases 1.0 to 1.2 may write 1 to the unused
+       bits of ``IRQ_ENABLE``; in 1.3 that enables bit 10 and an overflowed
+       group holds ``irq_error`` high until bit 10 is cleared.
+     - low
+     - The interface document says so, and that unused bits must be
+       written 0.
+     - document
+   * - K7
+     - The plan's derivation of the added cells disagreed with its own
+       table.
+     - low
+     - The bounds are derived again from the table of the final patch.
+     - document
