@@ -14,6 +14,29 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a functional ECO in the slot controller (the
+run record "ECO of release 1.3"). For the die it changes the register map
+and two of the hand-off views, and nothing else.
+
+* Register map. ``ERR_STATUS`` bit 10 (``result_overflow``) is set when a
+  result flit with ``result_overflow`` is issued, and ``IRQ_ENABLE`` bit 10
+  enables it onto ``irq_error``. ``IRQ_ENABLE`` still resets to 0x0000_0006,
+  so the new interrupt is off until software enables it. ``ID`` reads
+  0x4352_4502. Software that wrote 1 to the unused bits of ``IRQ_ENABLE``
+  gets the new interrupt (interface document, section Registers).
+* Views. The top's GDS holds the patched controller, and the top's Liberty
+  views are written again with the patched controller's views. The top's
+  LEF, DEF, netlist, SPEF, SDC, pins and outline are those of release 1.2.
+  The controller's LEF is unchanged, and its GDS, DEF, netlist, SPEF and
+  Liberty views are the patched ones. The lane's views are release 1.2's.
+* Timing at the ports and the budgets are unchanged; the patched controller
+  meets its budgets, and flat timing passes with it.
+* The two new flops of bit 10 are not on a scan chain, so the chains, their
+  lengths and the scan ports are those of release 1.2.
+
 Outline and pins
 ----------------
 
@@ -685,10 +708,12 @@ the controller's four. The longest chain held 1,452 flops, 1.10 times the mean o
 Hand-off views
 --------------
 
-``make views`` gathers each level's views in ``build/views/LEVEL`` (targets
-``views-lane``, ``views-ctrl`` and ``views-top``, section HAND-OFF VIEWS of
-``flow/flow.mk``), and builds first any level whose layout or views are
-missing. The top's views are these.
+``make views`` gathers each level's views of release 1.3 in
+``build/views/LEVEL`` (targets ``views-lane``, ``views-ctrl-eco`` and
+``views-top-eco``, section HAND-OFF VIEWS OF RELEASE 1.3 of ``eco/eco.mk``),
+and builds first any level whose layout or views are missing.
+``make views-release-1.2`` gathers those of release 1.2. The top's views are
+these.
 
 .. list-table::
    :header-rows: 1

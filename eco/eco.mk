@@ -182,3 +182,16 @@ eco-unit-bench-faults: $(ECO_SOURCE_STAMP) $(PROJECT_DIR)/eco/faults/clear_wins.
 	! $(MAKE) --no-print-directory -C $(ECO_FAULT_SRC)/tb/ctrl run BUILD=$(ECO_DIR)/fault/unit THREADS=$(ECO_UNIT_THREADS) \
 	  TESTS=result_overflow SEEDS= > $(ECO_DIR)/fault/unit.log 2>&1
 	grep 'FAILED result_overflow' $(ECO_DIR)/fault/unit.log
+
+# PATCHED PATHS
+# The worst setup paths at SS and hold paths at FF through the patch, by the
+# flow's constraints with sign-off's extraction of the patched controller.
+ECO_CTRL_RUN = $(SIGNOFF_DIR)/cre_slot_ctrl_eco
+eco_paths_corner = $(if $(filter slow,$(1)),SS,FF)
+
+.PHONY: eco-paths
+eco-paths: $(call eco_results,ctrl)/6_final.def
+	$(foreach corner,slow fast,$(call eco_flow,ctrl) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco_paths.tcl \
+	  ECO_PATHS_SPEF=$(ECO_CTRL_RUN)/parasitics/$(call eco_paths_corner,$(corner)).spef \
+	  ECO_PATHS_FILE=$(call eco_logs,ctrl)/eco_paths_$(corner).rpt RUN_LOG_NAME_STEM=6_eco_paths_$(corner) run > /dev/null \
+	  && grep -m 3 'slack' $(call eco_logs,ctrl)/eco_paths_$(corner).rpt && ) true
