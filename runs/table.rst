@@ -344,3 +344,39 @@ stock blocks do not break.
      - 1 track over the adjusted capacity on 1 edge
      - 2,236 (``M4.W.3``, tool row)
      - 87,797 die
+   * - ``eco_t1`` to ``eco_t4``
+     - controller, ECO of release 1.3
+     - GDS, sign-off of the patched controller
+     - +32.0 (``eco_t2``)
+     - 0
+     - +6.3 (``eco_t2``)
+     - 14 to 15 after the first incremental pass, routed again with neighbours
+     - 0
+     - 7,940 die; ``eco_t1`` failed ``equiv``, ``eco_t2`` rerouted 455 nets, ``eco_t4`` stopped at the stage's check (``runs/eco.rst``)
+   * - ``release_1.3``
+     - controller, patched
+     - GDS, sign-off (PASS), release bars (PASS)
+     - +29.6
+     - 0
+     - +5.9
+     - none reported by the incremental route
+     - 0
+     - 7,940 die; 39 cells added, 28 removed, 0 moved, 298 nets rerouted
+   * - ``release_1.3``
+     - top with the patched controller
+     - GDS, sign-off (OPEN), flat timing (PASS)
+     - +42.0
+     - 0
+     - +11.2
+     - as in release 1.2
+     - 2,236 (``M4.W.3``, tool row)
+     - 87,797 die; frozen in full
+   * - ``release_1.3``
+     - lane, and release 1.2 rebuilt
+     - GDS, sign-off (PASS at the lane and release 1.2's controller, OPEN at its top), lane release bars (PASS)
+     - as in release 1.2
+     - 0
+     - as in release 1.2
+     - as in release 1.2
+     - as in release 1.2
+     - layouts identical to release 1.2
