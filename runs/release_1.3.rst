@@ -11,7 +11,10 @@ every own check, then ``signoff run signoff/NAME.toml --release`` for
 ``cre_slot_ctrl_eco``, ``cre_lane`` and ``afton_cre_eco``, each with its own
 ``--out`` (``build/signoff-release/NAME``) and each run to its end, and then
 ``make views``, ``make eco-picture``, ``make cell-counts`` and ``make
-eco-cell-counts``. The layout took 10 minutes and ``make signoff`` 73.
+eco-cell-counts``. ``make views`` wrote the patched views: the controller's
+netlist holds the patch's cells, its LEF is byte for byte the release's, the
+top's GDS holds the patched controller, and the top's DEF carries the
+keep-out's placement blockage and its M1 to M7 blockages. The layout took 10 minutes and ``make signoff`` 73.
 
 Release 1.2 rebuilt
 -------------------
@@ -39,6 +42,10 @@ Verdicts
    signoff run --release:
    SIGNOFF PASS cre_slot_ctrl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS cre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL afton_cre_eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
+
+The top with the patched controller fails the release bars on its ``drc``
+item alone, the open ``M4.W.3`` tool row, as release 1.2's top did.
 
 ``make signoff`` ended with exit 0, and every own check passed: the
 four-state bench, the scan shift of every chain through the routed
