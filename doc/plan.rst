@@ -1319,9 +1319,9 @@ registers and ports, hold these cells.
   over the bound. For bit 10 the search found no mending with two terms
   that the second draw did not refute.
 
-The stage's settings are in ``eco/eco.mk``: the registers that the change
-reaches (``u_regs.*`` and ``u_bridge_core.read_data*``), the scan outputs as
-ports that layout rewired, the slow Liberty of the three flavors and the
-controller's memory for the cells' functions, the seeds 1, 1001 (the second
-draw) and 7 (the check), and 24 pins as the largest net that places a new
-cell.
+The stage's settings are in ``eco/eco.mk`` and the stage's scripts: the
+registers that the change reaches (``u_regs.*`` and
+``u_bridge_core.read_data*``), the scan outputs as ports that layout rewired,
+the slow Liberty of the three flavors and the controller's memory for the
+cells' functions, the seeds 1, 1001 (the second draw) and 7 (the check), and
+24 pins as the largest net that places a new cell.

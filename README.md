@@ -163,7 +163,7 @@ layout, so DRC and LVS never saw inside them.
 | Partitions against the top, port registers against the mean | each partition within 40 ps, port registers within 30 ps | lanes -13.4 to +28.7 ps at SS and +1.5 to +37.1 ps at FF, controller +4.8 and +5.4 ps; port registers within 21.9 ps by sign-off | `release_1.2` |
 | Derates' cost on the partition crossings | at least a third lower at both corners, by class | met between the controller and the top's registers (setup 40.5 to 25.4 ps of clock share) and on hold between the lanes and the top's registers (23.4 to 15.9); not met on setup into and out of the lanes, nor between the controller and the lanes | `release_1.2`, `runs/clock.rst` |
 | Top's clock power under the workload | below 1.254 mW | 1.410 mW, not met | `release_1.2` |
-| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.762 mW (1.410, 1.818, 0.534; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower) | `release_1.2` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.762 mW (1.410, 1.818, 0.534; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower); patched controller 4.392 mW (1.748, 2.460, 0.184, run `release_1.3`) | `release_1.2` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
 | Lane utilization | 52% | 52.1% routed | `release_1.2` |
