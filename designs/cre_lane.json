@@ -69,7 +69,8 @@
       "+test=poison",
       "+test=random",
       "+test=registers",
-      "+test=replay"
+      "+test=replay",
+      "+test=result_overflow"
     ]
   },
   "spec": [

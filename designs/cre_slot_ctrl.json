@@ -80,7 +80,8 @@
       "+test=poison",
       "+test=random",
       "+test=registers",
-      "+test=replay"
+      "+test=replay",
+      "+test=result_overflow"
     ]
   },
   "spec": [

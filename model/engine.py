@@ -54,7 +54,7 @@ MASK_LO = 0x0
 MASK_HI = 0x4
 CTRL = 0x8
 GSTATUS = 0xC
-ID_VALUE = 0x43524501
+ID_VALUE = 0x43524502
 IRQ_ENABLE_RESET = 0x006
 
 # ERROR STATUS BITS
@@ -69,7 +69,9 @@ ERR_BITS = {
     "malformed": 7,
     "refused": 8,
     "credit_overflow": 9,
+    "result_overflow": 10,
 }
+ERR_ALL = (1 << len(ERR_BITS)) - 1                 # the implemented bits of ERR_STATUS and IRQ_ENABLE
 
 # Injected updates closer together than this may share one replay.
 REPLAY_SPACING = 24
@@ -253,6 +255,8 @@ class Engine:
         self.counters = {name: [0, 0] for name in COUNTERS.values()}
         self.err = 0
         self.err_unknown = 0
+        self.unsettled = 0
+        self.floating = 0
         self.irq_enable = IRQ_ENABLE_RESET
         self.irq_enable_alternative = None
         self.inject_lane = 0
@@ -273,6 +277,7 @@ class Engine:
 
     def new_phase(self):
         self.phase += 1
+        self.unsettled = self.floating
         self.forced = True
         self.beats = 0
         self.stream_slots = [[], []]
@@ -290,6 +295,13 @@ class Engine:
 
     def set_error(self, name):
         bit = 1 << ERR_BITS[name]
+        if not self.err & bit:
+            self.unsettled |= bit
+        if self.floating & bit:
+            # A clear still on its way may land before or after this event.
+            self.err &= ~bit
+            self.err_unknown |= bit
+            return
         self.err |= bit
         self.err_unknown &= ~bit
 
@@ -297,6 +309,33 @@ class Engine:
         bit = 1 << ERR_BITS[name]
         if not self.err & bit:
             self.err_unknown |= bit
+            self.unsettled |= bit
+
+    # ERRORS IN TRAFFIC
+    # The bench queues beats without waiting for them, so an access made
+    # between two beats meets the events of the beats before it at any time.
+    # Events of beats queued after a blocking access come after it. A bit
+    # that an event of this phase sets from clear is unsettled for reads in
+    # traffic until the next sync, and a clear in traffic leaves it unknown.
+    # A clear that is still on its way (floating) leaves its bits unknown,
+    # whatever follows, until an access is known to have ended.
+
+    def clear_in_traffic(self, value, ordered):
+        bits = value & ERR_ALL
+        pending = bits & (self.unsettled | self.err_unknown)
+        self.err &= ~bits
+        self.err_unknown = (self.err_unknown & ~bits) | pending
+        if not ordered:
+            self.err_unknown |= bits
+            self.floating |= bits
+
+    def accesses_ended(self):
+        self.floating = 0
+
+    def read_in_traffic(self, address):
+        if address != ERR_STATUS:
+            raise ValueError("only ERR_STATUS is modelled for a read in traffic")
+        return Expect(self.err, mask=~(self.err_unknown | self.unsettled))
 
     # CREDITS
 
@@ -578,6 +617,8 @@ class Engine:
             })
             after = None
             self.count("results")
+            if group.overflow:
+                self.set_error("result_overflow")
             self.bitmaps[slot] = 0
             if self.mode == "hold":
                 self.held += 1
@@ -755,7 +796,7 @@ class Engine:
             self.err_unknown &= ~value
             return "okay"
         if address == IRQ_ENABLE:
-            self.irq_enable = value & 0x3FF
+            self.irq_enable = value & ERR_ALL
             self.irq_enable_alternative = None
             return "okay"
         if address == INJECT:
@@ -830,4 +871,4 @@ class Engine:
     def abandoned_write(self, address, value):
         if address != IRQ_ENABLE:
             raise ValueError("only IRQ_ENABLE is modelled for an abandoned write")
-        self.irq_enable_alternative = value & 0x3FF
+        self.irq_enable_alternative = value & ERR_ALL

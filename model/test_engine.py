@@ -4,8 +4,9 @@ import unittest
 from pathlib import Path
 
 from engine import (
-    CTRL, DRAINING, ERR_BITS, ERR_STATUS, FULL, GROUPS, GSTATUS, INJECT, INT32, INT64, MASK_HI, MASK_LO, WORDS,
-    Ambiguous, Engine, Flit, element_width, group_address, join, lane_code, lane_word_fails, split,
+    CTRL, DRAINING, ERR_BITS, ERR_STATUS, FULL, GROUPS, GSTATUS, ID, ID_VALUE, INJECT, INT32, INT64, IRQ_ENABLE,
+    MASK_HI, MASK_LO, WORDS, Ambiguous, Engine, Flit, element_width, group_address, join, lane_code, lane_word_fails,
+    split,
 )
 
 TOP = (1 << 31) - 1
@@ -309,6 +310,89 @@ class StoredFaults(unittest.TestCase):
         self.assertEqual(self.engine.counters["corrected"], [1, 1])
         self.assertEqual(self.engine.counters["uncorrectable"], [1, 1])
         self.assertEqual(self.engine.irq_level(), 1)
+
+
+class ResultOverflow(unittest.TestCase):
+    BIT = 1 << 10
+
+    def setUp(self):
+        self.engine = Engine()
+        configure(self.engine, 0, [0, 1, 2], 1)
+        configure(self.engine, 1, [0, 1], 2)
+
+    def overflow(self):
+        alone(self.engine, Flit(0, 0, 0, first_element(TOP)), Flit(0, 1, 0, first_element(1)))
+        alone(self.engine, Flit(0, 2, 0, first_element(0)))
+        self.engine.sync()
+
+    def test_identifier_and_widths(self):
+        self.assertEqual(ERR_BITS["result_overflow"], 10)
+        self.assertEqual(self.engine.read(ID).value, ID_VALUE)
+        self.assertEqual(ID_VALUE, 0x43524502)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
+        self.engine.write(IRQ_ENABLE, FULL)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x7FF)
+
+    def test_only_an_overflow_flit_sets_the_bit(self):
+        alone(self.engine, Flit(1, 0, 0, 0), Flit(1, 1, 0, 0))
+        alone(self.engine, Flit(1, 0, 1, 0), Flit(1, 1, 1, 0))
+        self.engine.sync()
+        self.assertEqual(self.engine.read(ERR_STATUS).value, 0)
+        self.overflow()
+        self.assertEqual(self.engine.outputs[-1]["overflow"], 1)
+        self.assertEqual(self.engine.read(ERR_STATUS).value, self.BIT)
+
+    def test_sticky_write_one_to_clear_and_interrupt(self):
+        self.overflow()
+        self.engine.write(ERR_STATUS, 0x3FF)
+        self.assertEqual(self.engine.read(ERR_STATUS).value, self.BIT)
+        self.assertEqual(self.engine.irq_level(), 0)
+        self.engine.write(IRQ_ENABLE, self.BIT)
+        self.assertEqual(self.engine.irq_level(), 1)
+        self.engine.write(ERR_STATUS, self.BIT)
+        self.assertEqual(self.engine.read(ERR_STATUS).value, 0)
+        self.assertEqual(self.engine.irq_level(), 0)
+
+    def test_core_reset_clears_the_bit_and_its_enable(self):
+        self.overflow()
+        self.engine.write(IRQ_ENABLE, self.BIT)
+        self.engine.core_reset(8)
+        self.assertEqual(self.engine.read(ERR_STATUS).value, 0)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
+
+    def test_clear_in_traffic(self):
+        # Group 1's first word overflows in a forced beat, and its second word
+        # completes it in traffic.
+        def start():
+            alone(self.engine, Flit(1, 0, 0, first_element(TOP)), Flit(1, 1, 0, first_element(1)))
+
+        def finish():
+            self.engine.beat(Flit(1, 0, 1, 0), Flit(1, 1, 1, 0))
+
+        # the drain may land on either side of a clear that follows it in traffic
+        start()
+        finish()
+        self.engine.clear_in_traffic(self.BIT, ordered=True)
+        self.assertEqual(self.engine.read_in_traffic(ERR_STATUS).mask & self.BIT, 0)
+        self.engine.sync()
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)
+        # one queued after a blocking clear comes after it
+        self.engine.write(ERR_STATUS, self.BIT)
+        start()
+        self.engine.clear_in_traffic(self.BIT, ordered=True)
+        self.assertEqual(self.engine.read_in_traffic(ERR_STATUS).mask & self.BIT, self.BIT)
+        finish()
+        self.engine.sync()
+        expect = self.engine.read(ERR_STATUS)
+        self.assertEqual((expect.value & self.BIT, expect.mask & self.BIT), (self.BIT, self.BIT))
+        # and one behind a clear still on its way may not
+        self.engine.write(ERR_STATUS, self.BIT)
+        start()
+        self.engine.clear_in_traffic(self.BIT, ordered=False)
+        finish()
+        self.engine.accesses_ended()
+        self.engine.sync()
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)
 
 
 class Cases(unittest.TestCase):

@@ -309,6 +309,7 @@ module cre_slot_ctrl
     .drop_closed_count     (drop_closed_count),
     .event_credit_overflow (event_credit_overflow),
     .event_result          (out_valid),
+    .event_result_overflow (out_valid & out_overflow),
     .inject_active         (inject_active),
     .inject_lane           (inject_lane),
     .inject_store          (inject_store),

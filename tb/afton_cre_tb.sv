@@ -35,6 +35,10 @@ module afton_cre_tb;
   localparam int MAX_ERRORS = 10;
   localparam int FAULT_REACH = 2;                  // clock edges for a memory to take a flip of its stored word
 
+  // ERR_STATUS BIT 10, RESULT OVERFLOW
+  localparam logic [11:0] ADDRESS_ERR_STATUS = 12'h010;
+  localparam int BIT_RESULT_OVERFLOW = 10;
+
   // RESPONSES, CHECKS AND ARBITER MODES
   localparam logic [1:0] EXPECT_OKAY = 2'd0;
   localparam logic [1:0] EXPECT_ERROR = 2'd1;
@@ -62,6 +66,7 @@ module afton_cre_tb;
     logic [15:0] offer_after;                      // offered once this many result flits were seen
     logic [15:0] taken_before;                     // taken before this result flit is on the pins
     logic [31:0] gap;
+    logic [31:0] record;                           // the beat's last record, which result flits name
     flit_t flit0;
     flit_t flit1;
   } beat_t;
@@ -79,6 +84,10 @@ module afton_cre_tb;
     logic poll;
     logic pipelined;
     logic decides;                                 // its answer decides whether some result flits are sent
+    logic live;                                    // bit 10 of ERR_STATUS is held to the result flits seen
+    logic at_core_release;                         // starts in the first bus cycle after the next core reset
+    logic due;                                     // bit 10 must read set, as the access began
+    logic [31:0] release_mark;                     // core resets ended when the access was queued
     logic [31:0] wdata;
     logic [31:0] expected;
     logic [31:0] mask;
@@ -198,6 +207,7 @@ module afton_cre_tb;
   logic [RECORD_BITS-1:0] stimulus [STIMULUS_DEPTH];
   logic [RECORD_BITS-1:0] expected [EXPECT_DEPTH];
   string test_name;
+  string cases_folder;
   int record_count;
   int expected_count;
   int watchdog_ns;
@@ -222,11 +232,16 @@ module afton_cre_tb;
       fail("no +test=NAME given");
       return 0;
     end
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected);
+    // The cases folder can be named, so that a patched copy of the sources
+    // runs its own cases from the project's root.
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases";
+    end
+    $readmemh({cases_folder, "/", test_name, ".stim.hex"}, stimulus);
+    $readmemh({cases_folder, "/", test_name, ".expect.hex"}, expected);
     if (stimulus[0][647:640] != CODE_HEADER || stimulus[0][639:608] != MAGIC
         || expected[0][647:640] != CODE_HEADER || expected[0][639:608] != MAGIC) begin
-      fail({"the case files of ", test_name, " are missing or damaged"});
+      fail({"the case files of ", test_name, " in ", cases_folder, " are missing or damaged"});
       return 0;
     end
     if (stimulus[0][607:576] != 32'(GROUPS)) begin
@@ -338,6 +353,94 @@ module afton_cre_tb;
     end
   end
 
+  // BIT 10 AROUND THE RESULT FLITS
+  // Bit 10 of ERR_STATUS is set when a flit with overflow is issued, a few
+  // cycles before it is on the pins, and it reads set by the time the flit
+  // is seen. A result flit names the beat whose update made its group
+  // complete, so it was issued after that beat was taken. A live read of
+  // ERR_STATUS must find bit 10 set once a flit is seen whose beat was taken
+  // after the last clear of the bit had ended, and clear when no flit with
+  // overflow can have been issued since the last clear began: none seen
+  // since, and none outstanding whose beat was taken. A core reset counts as
+  // a clear. Elsewhere either value is accepted, and counted.
+  realtime beat_taken [int];
+  logic clear_known;                               // the last clear is known to have landed
+  logic clear_running;
+  realtime clear_ended;
+  int overflow_seen_since_clear;
+  logic bit10_due;
+  int core_releases;
+  int live_reads [3][2];                           // verdict (clear, set, either) by the value read
+
+  initial begin
+    clear_known = 1'b0;
+    clear_running = 1'b0;
+    clear_ended = 0.0;
+    overflow_seen_since_clear = 0;
+    bit10_due = 1'b0;
+    core_releases = 0;
+    for (int verdict = 0; verdict < 3; verdict++) begin
+      live_reads[verdict][0] = 0;
+      live_reads[verdict][1] = 0;
+    end
+  end
+
+  function automatic logic clears_bit10(access_t request);
+    return request.write && !request.deselected && request.size == 3'd2 && request.address == ADDRESS_ERR_STATUS
+           && request.wdata[BIT_RESULT_OVERFLOW];
+  endfunction
+
+  function automatic void clear_begins();
+    clear_running = 1'b1;
+    bit10_due = 1'b0;
+    overflow_seen_since_clear = 0;
+  endfunction
+
+  function automatic void clear_ends(logic landed);
+    clear_running = 1'b0;
+    clear_known = landed;
+    clear_ended = $realtime;
+  endfunction
+
+  function automatic void overflow_flit_seen(int index);
+    logic [31:0] trigger = expected[index][543:512];
+    overflow_seen_since_clear = overflow_seen_since_clear + 1;
+    if (clear_known && !clear_running && trigger != 0 && beat_taken.exists(int'(trigger))
+        && beat_taken[int'(trigger)] > clear_ended) begin
+      bit10_due = 1'b1;
+    end
+  endfunction
+
+  function automatic int overflow_outstanding();
+    int count = 0;
+    for (int index = 1; index < expected_count; index++) begin
+      logic [31:0] trigger = expected[index][543:512];
+      if (expected[index][626] && !received[index] && (trigger == 0 || beat_taken.exists(int'(trigger)))) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void live_check(access_t request, logic [31:0] data);
+    int verdict;
+    string names [3] = '{"must read clear", "must read set", "either"};
+    if (request.due) begin
+      verdict = 1;
+    end else if (clear_known && !clear_running && overflow_seen_since_clear == 0 && overflow_outstanding() == 0) begin
+      verdict = 0;
+    end else begin
+      verdict = 2;
+    end
+    live_reads[verdict][data[BIT_RESULT_OVERFLOW]] = live_reads[verdict][data[BIT_RESULT_OVERFLOW]] + 1;
+    $display("LIVE record %0d: bit 10 reads %0d (%s)", request.record, data[BIT_RESULT_OVERFLOW], names[verdict]);
+    if (verdict == 1 && !data[BIT_RESULT_OVERFLOW]) begin
+      fail({describe(request), ": ERR_STATUS bit 10 reads 0 after an overflow flit was seen whose beat was taken after the last clear"});
+    end else if (verdict == 0 && data[BIT_RESULT_OVERFLOW]) begin
+      fail({describe(request), ": ERR_STATUS bit 10 reads 1, but no overflow flit can have been issued since the last clear"});
+    end
+  endfunction
+
   function automatic int next_expected(int group);
     int index = group_head[group];
     while (index >= 0 && cancelled[index]) begin
@@ -380,6 +483,9 @@ module afton_cre_tb;
     received[index] = 1'b1;
     results_received = results_received + 1;
     last_result_cycle = cycle;
+    if (fields[18]) begin
+      overflow_flit_seen(index);
+    end
   endfunction
 
   // STREAMS, RESULTS AND EGRESS ARBITER
@@ -414,6 +520,9 @@ module afton_cre_tb;
       if (stream_valid[stream] && stream_ready[stream]) begin
         waiting[stream] = 1'b0;
         taken[stream] = 1'b1;
+        if (!beat_taken.exists(int'(current.record))) begin
+          beat_taken[int'(current.record)] = $realtime;
+        end
         if (current.measured) begin
           if (first_accept < 0) begin
             first_accept = cycle;
@@ -657,10 +766,22 @@ module afton_cre_tb;
     // at the falling edge before the rising edge that takes them, so that the
     // order in which the simulator runs processes at an edge does not matter.
 
+    // An access at the core release waits for the next core reset to end,
+    // and its address phase is the first bus cycle after that.
+    if (request.at_core_release) begin
+      while (core_releases == int'(request.release_mark)) begin
+        @(posedge hclk);
+      end
+    end
+
     // ADDRESS PHASE
     if (!address_taken) begin
       #(DRIVE_SKEW);
       drive_address(request);
+      request.due = bit10_due;
+      if (clears_bit10(request)) begin
+        clear_begins();
+      end
       @(negedge hclk);
       while (!ahb_hready) begin
         @(negedge hclk);
@@ -677,6 +798,10 @@ module afton_cre_tb;
     if (chained) begin
       next_request = accesses.pop_front();
       drive_address(next_request);
+      next_request.due = bit10_due;
+      if (clears_bit10(next_request)) begin
+        clear_begins();
+      end
     end else begin
       drive_idle();
     end
@@ -725,6 +850,9 @@ module afton_cre_tb;
     if (request.decides && !abandoned && !response) begin
       cancel_flits(request);
     end
+    if (clears_bit10(request)) begin
+      clear_ends(!abandoned && !response);
+    end
     last_error = response;
     last_rdata = data;
     last_abandoned = abandoned;
@@ -738,6 +866,9 @@ module afton_cre_tb;
       end else if (!abandoned && !response && !request.write && !value_matches(request, data)) begin
         fail($sformatf("%s read %h, expected %h (mask %h, kind %0d, other %h)", describe(request), data,
                        request.expected, request.mask, request.check, request.alternative));
+      end
+      if (request.live && !abandoned && !response && !request.write && request.address == ADDRESS_ERR_STATUS) begin
+        live_check(request, data);
       end
     end
     accesses_done = accesses_done + 1;
@@ -805,6 +936,10 @@ module afton_cre_tb;
     request.poll = poll;
     request.pipelined = record[639];
     request.decides = record[96];
+    request.live = record[97];
+    request.at_core_release = record[98];
+    request.due = 1'b0;
+    request.release_mark = 32'(core_releases);
     request.wdata = record[607:576];
     request.expected = record[575:544];
     request.mask = record[543:512];
@@ -885,6 +1020,7 @@ module afton_cre_tb;
     repeat (int'(record[639:608])) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
+    clear_begins();
     credit_noise = record[513];
     arbiter_depth = int'(record[575:544]);
     arbiter_mode = MODE_CONSUME;
@@ -892,6 +1028,8 @@ module afton_cre_tb;
     repeat (int'(record[607:576])) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+    clear_ends(1'b1);
+    core_releases = core_releases + 1;
     credit_noise = 1'b0;
     if (record[512]) begin
       bus_release = 1'b1;
@@ -973,6 +1111,7 @@ module afton_cre_tb;
             pending.deadline = record[613];
             pending.offer_after = record[527:512];
             pending.taken_before = record[543:528];
+            pending.record = 32'(index);
             if (record[609]) begin
               beats.push_back(pending);
               pending = '0;
@@ -1012,6 +1151,12 @@ module afton_cre_tb;
         if (next_expected(group) >= 0) begin
           fail($sformatf("result flit %0d of group %0d never came", next_expected(group), group));
         end
+      end
+      if (live_reads[0][0] + live_reads[0][1] + live_reads[1][0] + live_reads[1][1] + live_reads[2][0]
+          + live_reads[2][1] > 0) begin
+        $display("NOTE live reads of bit 10: %0d must read clear, %0d must read set, %0d either (%0d read 0, %0d read 1)",
+                 live_reads[0][0] + live_reads[0][1], live_reads[1][0] + live_reads[1][1],
+                 live_reads[2][0] + live_reads[2][1], live_reads[2][0], live_reads[2][1]);
       end
     end
     finish_run();

@@ -17,7 +17,8 @@ RTL := $(ROOT)/rtl/cre_pkg.sv \
        $(ROOT)/rtl/cre_ctrl_bridge_bus.sv \
        $(ROOT)/rtl/cre_slot_ctrl.sv
 
-TESTS := reset_values admission forwarding drain close bus inject errors core_reset sweep bus_reset start_race epoch
+TESTS := reset_values admission forwarding drain close bus inject errors core_reset sweep bus_reset start_race epoch \
+         result_overflow
 
 .PHONY: all run elaborate clean
 

@@ -41,6 +41,9 @@ module cre_ctrl_tb;
   localparam int BIT_MALFORMED = 7;
   localparam int BIT_REFUSED = 8;
   localparam int BIT_CREDIT_OVERFLOW = 9;
+  localparam int BIT_RESULT_OVERFLOW = 10;
+  localparam int ERRORS = 11;
+  localparam logic [31:0] ERRORS_ALL = 32'h0000_07FF;
 
   function automatic logic [11:0] group_address(int group, int register_index);
     return 12'(32'h100 + 16 * group + 4 * register_index);
@@ -254,7 +257,7 @@ module cre_ctrl_tb;
   group_model_t   model_group[GROUPS];
   logic [63:0]    model_bitmap[SLOTS];
   int             model_count[COUNTERS];
-  bit [9:0]       model_error_status;
+  bit [ERRORS-1:0] model_error_status;
   int             model_inject_count;
   int             model_inject_lane;
   bit             model_inject_store;
@@ -470,7 +473,7 @@ module cre_ctrl_tb;
         return 1'b0;
       case (address)
         ADDRESS_ERR_STATUS:
-          model_error_status = model_error_status & ~data[9:0];
+          model_error_status = model_error_status & ~data[ERRORS-1:0];
         ADDRESS_INJECT: begin
           model_inject_lane = int'(data[1:0]);
           model_inject_store = data[2];
@@ -538,6 +541,17 @@ module cre_ctrl_tb;
   bit       ignore_request;
   int       seq_counter;
 
+  // RESULT OVERFLOW
+  // Bit 10 is set by a header with overflow. It is applied after the
+  // register write of the same cycle, so that a set meets a clear as the
+  // specification says: the bit stays set. A read of ERR_STATUS takes the
+  // model's value of its EXECUTE cycle, so every read of bit 10 is exact.
+  bit       result_overflow_now;
+  bit [ERRORS-1:0] error_status_at_read;
+  int       set_meets_clear = 0;           // overflow headers in the APPLY cycle of a clear of bit 10
+  int       clear_after_set = 0;           // clears of bit 10 applied in the cycle after such a header
+  bit       result_overflow_last;
+
   always @(negedge clk) begin
     edge_count++;
     if (!rst_n) begin
@@ -553,10 +567,12 @@ module cre_ctrl_tb;
       issued_plans.delete();
     end
     else begin
+      result_overflow_now = 1'b0;
       sample_outputs();
       observe_requests();
       drive_aligner();
       apply_register_write();
+      apply_result_overflow();
       drive_lanes();
       watch_sequencer();
     end
@@ -599,6 +615,7 @@ module cre_ctrl_tb;
       check(out_poison == header.poison, $sformatf("out_poison %0b, expected %0b", out_poison, header.poison));
       check(out_overflow == header.overflow, $sformatf("out_overflow %0b, expected %0b", out_overflow, header.overflow));
       count_event(COUNT_RESULTS, 1, -1);
+      result_overflow_now = header.overflow;
     end
     else begin
       check(out_valid == 1'b0, "out_valid without a drain at t+4");
@@ -606,6 +623,24 @@ module cre_ctrl_tb;
 
     if (dut.u_bridge_core.execute)
       access_count++;
+    if (dut.u_bridge_core.execute && !dut.u_bridge_core.execute_write
+        && {dut.u_bridge_core.execute_address, 2'b00} == ADDRESS_ERR_STATUS)
+      error_status_at_read = model_error_status;
+  endtask
+
+  task automatic apply_result_overflow();
+    bit clearing;
+
+    clearing = dut.u_bridge_core.apply && dut.u_bridge_core.execute_write
+               && {dut.u_bridge_core.execute_address, 2'b00} == ADDRESS_ERR_STATUS
+               && dut.u_bridge_core.execute_write_data[BIT_RESULT_OVERFLOW];
+    if (result_overflow_now && clearing)
+      set_meets_clear++;
+    if (result_overflow_last && clearing)
+      clear_after_set++;
+    if (result_overflow_now)
+      model_error_status[BIT_RESULT_OVERFLOW] = 1'b1;
+    result_overflow_last = result_overflow_now;
   endtask
 
   // A sequence start shows as a new request for word 0.
@@ -1016,13 +1051,13 @@ module cre_ctrl_tb;
       check(int'(data) == model_count[i], $sformatf("counter %0d reads %0d, model %0d", i, data, model_count[i]));
     end
     ahb_read(ADDRESS_ERR_STATUS, data, 1'b0);
-    check(data[9:0] == model_error_status, $sformatf("ERR_STATUS 0x%03x, model 0x%03x", data[9:0], model_error_status));
+    check(data[ERRORS-1:0] == model_error_status, $sformatf("ERR_STATUS 0x%03x, model 0x%03x", data[ERRORS-1:0], model_error_status));
   endtask
 
   task automatic clear_status();
     for (int i = 0; i < COUNTERS; i++)
       ahb_write(ADDRESS_COUNTER + 12'(4 * i), 32'h0, 1'b0);
-    ahb_write(ADDRESS_ERR_STATUS, 32'h3FF, 1'b0);
+    ahb_write(ADDRESS_ERR_STATUS, ERRORS_ALL, 1'b0);
   endtask
 
   task automatic start_both();

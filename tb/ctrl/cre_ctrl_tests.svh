@@ -3,7 +3,7 @@
   // REGISTER RESET VALUES
   task automatic test_reset_values();
     $display("test reset_values");
-    ahb_expect(ADDRESS_ID, 32'h4352_4501, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4502, '1);
     ahb_expect(ADDRESS_CONFIG, {12'd0, 4'(RW_DISTANCE), 1'b0, 7'(WORDS), 2'd0, 6'(GROUPS)}, '1);
     ahb_expect(ADDRESS_STATUS, 32'h0000_0001, '1);
     ahb_expect(ADDRESS_ERR_STATUS, 32'h0, '1);
@@ -212,7 +212,7 @@
     ahb_write(ADDRESS_CONFIG, 32'h0, 1'b1);
     ahb_write(ADDRESS_STATUS, 32'h0, 1'b1);
     ahb_write(12'h00C, 32'h0, 1'b1);
-    ahb_expect(ADDRESS_ID, 32'h4352_4501, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4502, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_F155, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0155, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h6, 1'b0);
@@ -408,7 +408,7 @@
       end
     join
     ahb_read(ADDRESS_ID, data, 1'b0);
-    check(data == 32'h4352_4501, "first access after the sweep");
+    check(data == 32'h4352_4502, "first access after the sweep");
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h6, '1);
     ahb_expect(ADDRESS_STATUS, {16'd0, 8'd2, 8'd1}, '1);
     ahb_expect(group_address(0, 3), 32'h0, '1);
@@ -623,6 +623,197 @@
     check_counters();
   endtask
 
+  // RESULT OVERFLOW IN ERR_STATUS
+  // Bit 10 is read through expect_bit10, which holds it to the model's value
+  // in the read's EXECUTE cycle.
+  task automatic expect_bit10(bit expected);
+    logic [31:0] data;
+
+    ahb_read(ADDRESS_ERR_STATUS, data, 1'b0);
+    check(data[BIT_RESULT_OVERFLOW] == error_status_at_read[BIT_RESULT_OVERFLOW],
+          $sformatf("ERR_STATUS bit 10 reads %0d, model %0d", data[BIT_RESULT_OVERFLOW], error_status_at_read[BIT_RESULT_OVERFLOW]));
+    check(data[BIT_RESULT_OVERFLOW] == expected, $sformatf("ERR_STATUS bit 10 reads %0d, expected %0d", data[BIT_RESULT_OVERFLOW], expected));
+    check(data[31:ERRORS] == '0, $sformatf("ERR_STATUS reads 0x%08x above bit 10", data));
+  endtask
+
+  task automatic expect_irq(bit expected, string what);
+    bus_cycles(8);
+    check(irq_error == expected, $sformatf("irq_error %0b %s", irq_error, what));
+  endtask
+
+  // A one-child group of one word completes with one update whose write
+  // report overflows, and drains on the next credit.
+  task automatic overflow_pending(int g);
+    send_plan(g, 0, 1, 0, 0, '{overflow: 2'b01, poison: 2'b00, uncorrectable: 2'b00});
+    wait_traffic();
+  endtask
+
+  task automatic overflow_drain(int g);
+    overflow_pending(g);
+    credits_to_give = 1;
+    wait_idle();
+  endtask
+
+  task automatic test_result_overflow();
+    logic [31:0] data;
+    bit          error;
+    int          meets_before;
+    int          met;
+    int          sets;
+
+    $display("test result_overflow");
+    open_group(1, 64'h1, 1, 0);
+    open_group(2, 64'h3, 3, 0);
+    open_group(5, 64'h1, 1, 2);
+
+    // a drain without overflow leaves the bit clear; one with overflow sets it
+    complete_group(5, 64'h1, 1);
+    complete_group(2, 64'h3, 3);
+    credits_to_give = 4;
+    wait_idle();
+    check(drained_flits.size() == 4, "both groups drained");
+    expect_bit10(1'b0);
+    send_plan(2, 1, 1, 0, 0, '{overflow: 2'b10, poison: 2'b00, uncorrectable: 2'b00});
+    complete_group(2, 64'h3, 3);
+    wait_traffic();
+    expect_bit10(1'b0);
+    credits_to_give = 3;
+    wait_idle();
+    expect_bit10(1'b1);
+    check_counters();
+
+    // sticky, cleared only by a 1 in bit 10
+    ahb_write(ADDRESS_ERR_STATUS, 32'h0, 1'b0);
+    expect_bit10(1'b1);
+    ahb_write(ADDRESS_ERR_STATUS, ERRORS_ALL & ~(32'h1 << BIT_RESULT_OVERFLOW), 1'b0);
+    expect_bit10(1'b1);
+    complete_group(5, 64'h1, 1);
+    credits_to_give = 1;
+    wait_idle();
+    expect_bit10(1'b1);
+    ahb_write(ADDRESS_ERR_STATUS, 32'hFFFF_FC00, 1'b0);
+    expect_bit10(1'b0);
+    check_counters();
+
+    // the interrupt with and without the enable
+    overflow_drain(1);
+    expect_bit10(1'b1);
+    expect_irq(1'b0, "with bit 10 set and the reset enables");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0400, 1'b0);
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0400, '1);
+    expect_irq(1'b1, "with bit 10 set and enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_03FF, 1'b0);
+    expect_irq(1'b0, "with bit 10 set and every other bit enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
+    ahb_expect(ADDRESS_IRQ_ENABLE, ERRORS_ALL, '1);
+    expect_irq(1'b1, "with every bit enabled");
+    ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0400, 1'b0);
+    expect_irq(1'b0, "after bit 10 is cleared");
+    overflow_drain(1);
+    expect_irq(1'b1, "after bit 10 is set while enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0006, 1'b0);
+    expect_irq(1'b0, "after the enable of bit 10 is cleared");
+
+    // A clear of bit 10 meets the header of an overflow flit: the credit
+    // that starts the drain comes a cycle later at each step, so the header
+    // passes through the clear's APPLY cycle.
+    meets_before = set_meets_clear;
+    for (int offset = 0; offset < 24; offset++) begin
+      overflow_pending(1);
+      met = set_meets_clear;
+      fork
+        ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0400, 1'b0);
+        begin
+          core_cycles(offset);
+          credits_to_give = 1;
+        end
+      join
+      wait_idle();
+      ahb_read(ADDRESS_ERR_STATUS, data, 1'b0);
+      check(data[BIT_RESULT_OVERFLOW] == error_status_at_read[BIT_RESULT_OVERFLOW],
+            $sformatf("offset %0d: ERR_STATUS bit 10 reads %0d, model %0d", offset, data[BIT_RESULT_OVERFLOW],
+                      error_status_at_read[BIT_RESULT_OVERFLOW]));
+      if (set_meets_clear != met)
+        check(data[BIT_RESULT_OVERFLOW] == 1'b1, $sformatf("offset %0d: bit 10 cleared in the cycle of its set", offset));
+      ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0400, 1'b0);
+    end
+    $display("  a set met the clear of bit 10 %0d times, a clear came in the next cycle %0d times",
+             set_meets_clear - meets_before, clear_after_set);
+    check(set_meets_clear > meets_before, "no clear met the set of bit 10 in one cycle");
+    check(clear_after_set > 0, "no clear of bit 10 came in the cycle after its set");
+
+    // Overflow and plain drains flow while bit 10 is read and cleared; each
+    // read is held to the model of its cycle.
+    open_group(3, 64'h3, 2, 0);
+    sets = 0;
+    for (int round_index = 0; round_index < 24; round_index++) begin
+      if (round_index % 3 != 2)
+        send_plan(1, 0, 1, 0, 0, '{overflow: 2'b01, poison: 2'b00, uncorrectable: 2'b00});
+      else
+        send(1, 0, 1, 0, 0);
+      complete_group(3, 64'h3, 2);
+      credits_to_give = $urandom_range(1, 3);
+      for (int access = 0; access < 3; access++) begin
+        core_cycles($urandom_range(0, 6));
+        ahb_read(ADDRESS_ERR_STATUS, data, 1'b0);
+        check(data[BIT_RESULT_OVERFLOW] == error_status_at_read[BIT_RESULT_OVERFLOW],
+              $sformatf("in traffic: ERR_STATUS bit 10 reads %0d, model %0d", data[BIT_RESULT_OVERFLOW],
+                        error_status_at_read[BIT_RESULT_OVERFLOW]));
+        sets += data[BIT_RESULT_OVERFLOW];
+        if ($urandom_range(0, 1))
+          ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0400, 1'b0);
+      end
+    end
+    credits_to_give = 20;
+    wait_idle();
+    $display("  %0d of 72 reads in traffic found bit 10 set", sets);
+    check(sets > 0 && sets < 72, "reads in traffic saw one value of bit 10 only");
+    check_counters();
+
+    // A core reset clears the bit and its enable. An access in the first bus
+    // cycle after it meets the sweep.
+    overflow_drain(1);
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0406, 1'b0);
+    expect_irq(1'b1, "before the core reset");
+    set_core_reset(1'b0);
+    update_queue.delete();
+    core_cycles(6);
+    set_core_reset(1'b1);
+    ahb_transfer(1'b0, ADDRESS_ERR_STATUS, '0, 3'd2, data, error);
+    check(error, "an access in the first cycle after the core reset answered OKAY");
+    wait_ready();
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0006, '1);
+    expect_bit10(1'b0);
+    expect_irq(1'b0, "after the core reset");
+    check_counters();
+
+    // A bus reset alone leaves both. An access in the first bus cycle after
+    // it is taken.
+    open_group(1, 64'h1, 1, 0);
+    overflow_drain(1);
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0406, 1'b0);
+    expect_irq(1'b1, "before the bus reset");
+    hresetn = 1'b0;
+    bus_cycles(1);
+    check(irq_error == 1'b0, "irq_error during the bus reset");
+    bus_cycles(3);
+    bus_edge();
+    hresetn = 1'b1;
+    expect_bit10(1'b1);
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0406, '1);
+    expect_irq(1'b1, "after the bus reset");
+    // and an access in the first cycle after a bus reset that clears the bit is taken too
+    hresetn = 1'b0;
+    bus_cycles(4);
+    bus_edge();
+    hresetn = 1'b1;
+    ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0400, 1'b0);
+    expect_bit10(1'b0);
+    expect_irq(1'b0, "after bit 10 is cleared behind a bus reset");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0006, 1'b0);
+    check_counters();
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random(int seed);
     int          rounds;
@@ -752,6 +943,10 @@
     if (test == "all" || test == "epoch") begin
       restart();
       test_epoch();
+    end
+    if (test == "all" || test == "result_overflow") begin
+      restart();
+      test_result_overflow();
     end
     if (test == "all" || test == "random") begin
       restart();
