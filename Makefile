@@ -6,7 +6,6 @@ SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 .DEFAULT_GOAL := help
 
 include $(PROJECT_DIR)/flow/flow.mk
-include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/tools/simulation.mk
@@ -37,7 +36,7 @@ help:
 	@echo "make lint      lint the RTL"
 	@echo "make bench     run the testbench on the RTL at every level"
 	@echo "make mutants   judge the testbench by mutants of the RTL at every level"
-	@echo "make eco-bench run the testbench on the patched controller of release 1.3"
+	@echo "make unit-bench   run the controller's own bench, which sees a set and a clear of one cycle"
 	@echo "make place     place every level"
 	@echo "make layout    carry every level to GDS and write the partitions' views"
 	@echo "make views     gather every level's hand-off views in build/views"
@@ -90,10 +89,10 @@ mutants:
 # The lane is the main partition: CI carries it through global placement and
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks and the placed-design check see every level. The
-# bench also runs on the patched controller of release 1.3, with the
-# controller's own bench, which sees set and clear meet. Every step runs,
-# and CI fails if any of them failed.
-CI_STEPS := bench eco-bench eco-unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+# controller's own bench runs beside the top's, since only it sees a set and a
+# clear of one error bit meet. Every step runs, and CI fails if any of them
+# failed.
+CI_STEPS := bench unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift
 
 # LATENCY AND OTHER GROUPS VALUES
@@ -149,28 +148,23 @@ ci:
 # Both partitions go to GDS first, since the top is assembled from their
 # routed views.
 .PHONY: layout
-layout: layout-lane layout-ctrl abstracts layout-top eco-layout
+layout: layout-lane layout-ctrl abstracts layout-top
 
 # SIGN-OFF
-# The layout builds every level to GDS first, and then the ECO of release
-# 1.3 on the rebuilt release 1.2. Each level then gets a whole
+# The layout builds every level to GDS first. Each level then gets a whole
 # sign-off run, partitions before the top, and the project's own checks of
 # the targets that sign-off does not measure follow; scan shift flushes the
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  eco-unit-bench check-nested-bars-eco flat-timing-eco
-
-# Release 1.3 is the ECO on release 1.2: its patched controller and the top
-# reassembled with it have configurations of their own.
-ECO_CONFIGS := cre_slot_ctrl_eco afton_cre_eco
+  unit-bench
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults eco-unit-bench-faults; do \
+	    flat-timing-faults unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -178,12 +172,33 @@ own-faults:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: layout
 	status=0; \
-	$(foreach level,$(LEVELS) $(ECO_CONFIGS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
 	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status
+
+# CONTROLLER'S OWN BENCH
+# Only the controller's own bench sees the cycle in which a set and a clear
+# of ERR_STATUS bit 10 meet. It must fail on a copy of the RTL where the
+# clear wins.
+UNIT_THREADS ?= 4
+UNIT_DIR = $(PROJECT_DIR)/build/unit
+UNIT_FAULT_DIR = $(UNIT_DIR)/fault
+
+.PHONY: unit-bench unit-bench-faults
+unit-bench:
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR)/tb/ctrl run BUILD=$(UNIT_DIR)/run THREADS=$(UNIT_THREADS)
+
+unit-bench-faults:
+	rm -rf $(UNIT_FAULT_DIR)
+	mkdir -p $(UNIT_FAULT_DIR)/src
+	cd $(PROJECT_DIR) && cp -r rtl tb tests $(UNIT_FAULT_DIR)/src/
+	patch -p1 -s -d $(UNIT_FAULT_DIR)/src < $(PROJECT_DIR)/tests/ctrl/faults/clear_wins.patch
+	! $(MAKE) --no-print-directory -C $(UNIT_FAULT_DIR)/src/tb/ctrl run BUILD=$(UNIT_FAULT_DIR)/run THREADS=$(UNIT_THREADS) \
+	  TESTS=result_overflow SEEDS= > $(UNIT_FAULT_DIR)/unit.log 2>&1
+	grep 'FAILED result_overflow' $(UNIT_FAULT_DIR)/unit.log
 
 # README PICTURE
 # The small layout picture at the head of the README, drawn from the top's

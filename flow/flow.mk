@@ -250,8 +250,8 @@ $(eval $(call level_views,lane,cre_lane))
 $(eval $(call level_views,ctrl,cre_slot_ctrl))
 $(eval $(call level_views,top,afton_cre))
 
-.PHONY: views-release-1.2
-views-release-1.2: views-lane views-ctrl views-top
+.PHONY: views
+views: views-lane views-ctrl views-top
 
 .PHONY: abstracts place FORCE
 FORCE:

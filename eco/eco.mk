@@ -1,197 +1,0 @@
-# PATCHED SOURCES
-# The released sources stay as they are. The change is a set of patches to
-# the RTL, the reference model and the testbench, applied in this order to a
-# copy under build/eco/src. The design files in the copy name the patched
-# sources, so that sign-off reads them there.
-ECO_DIR ?= $(PROJECT_DIR)/build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(wildcard $(addprefix $(PROJECT_DIR)/eco/,rtl.patch model.patch bench.patch))
-ECO_COPIED = rtl model tb tests designs
-ECO_SOURCE_STAMP = $(ECO_SRC)/.applied
-ECO_SYN_DIR = $(ECO_DIR)/syn
-
-$(ECO_SOURCE_STAMP): $(ECO_PATCHES) $(PROJECT_DIR)/eco/eco.mk $(PROJECT_DIR)/eco/design_paths.py \
-    $(shell find $(addprefix $(PROJECT_DIR)/,$(ECO_COPIED)) -type f -not -name '*.pyc')
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cd $(PROJECT_DIR) && cp -r $(ECO_COPIED) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(patch) && ) true
-	$(PYTHON) $(PROJECT_DIR)/eco/design_paths.py --root $(PROJECT_DIR) --source $(ECO_SRC) $(ECO_SRC)/designs/*.json
-	touch $@
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE_STAMP)
-
-# FUNCTIONAL PATCH OF THE CONTROLLER
-# The stage starts from the routed controller of the release and writes the
-# filled database of a flow variant of its own, which the flow's last steps
-# then report, extract and stream out as they do the base.
-ECO_VARIANT = eco
-eco_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
-eco_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
-ECO_STAGE_INPUTS = $(addprefix $(LAYOUT_DIR)/scripts/,eco_stage.tcl eco_patch.py eco_dump.tcl) $(PROJECT_DIR)/eco/eco.mk
-
-# The registers that the change reaches: the error and interrupt registers,
-# and the bridge's read data, which the identifier and the new bits feed.
-ctrl_ECO_REGISTERS = u_regs.* u_bridge_core.read_data*
-ctrl_ECO_INSERTED = scan_out*
-ctrl_ECO_LIBERTY = $(CELL_LIBS) $(ASAP7_LIBS)/fakeram_256x64.lib
-
-$(call eco_results,ctrl)/6_1_fill.odb: $(call pnr_results,ctrl)/6_final.def $(ECO_SYN_DIR)/ctrl/cre_slot_ctrl.v \
-    $(ECO_STAGE_INPUTS)
-	rm -rf $(call eco_results,ctrl) $(call eco_logs,ctrl)
-	mkdir -p $(call eco_results,ctrl) $(call eco_logs,ctrl)
-	cp $(call pnr_results,ctrl)/6_final.odb $(call eco_results,ctrl)/6_eco_base.odb
-	cp $(call pnr_results,ctrl)/6_final.sdc $(call eco_results,ctrl)/6_eco_base.sdc
-	$(call pnr_flow,ctrl) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco_stage.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_PYTHON=$(PYTHON) ECO_NETLIST=$(ECO_SYN_DIR)/ctrl/cre_slot_ctrl.v \
-	  ECO_LIBERTY='$(ctrl_ECO_LIBERTY)' ECO_REGISTERS='$(ctrl_ECO_REGISTERS)' ECO_INSERTED_PORTS='$(ctrl_ECO_INSERTED)' \
-	  run > $(call eco_logs,ctrl)/6_eco.stdout 2>&1 \
-	  || { grep -E 'ERROR|Error|eco' $(call eco_logs,ctrl)/6_eco.stdout | tail -20; exit 1; }
-	grep -E '^eco' $(call eco_logs,ctrl)/6_eco.log
-	test -s $@
-
-$(call eco_results,ctrl)/6_final.def: $(call eco_results,ctrl)/6_1_fill.odb
-	cp $(call pnr_results,ctrl)/6_final.sdc $(call eco_results,ctrl)/6_1_fill.sdc
-	cp $(call pnr_results,ctrl)/6_final.sdc $(call eco_results,ctrl)/6_final.sdc
-	$(call pnr_flow,ctrl) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(call eco_logs,ctrl)/6_report.stdout 2>&1 \
-	  || { tail -20 $(call eco_logs,ctrl)/6_report.stdout; exit 1; }
-	test -s $(call eco_results,ctrl)/6_final.gds
-
-.PHONY: eco-layout-ctrl
-eco-layout-ctrl: $(call eco_results,ctrl)/6_final.def
-
-# VIEWS OF THE PATCHED CONTROLLER
-# Written as the release's are, into a folder of their own beside the lane's
-# unchanged views. The patch keeps the controller's pins and outline, so its
-# LEF must come out the same as the release's.
-ECO_ABSTRACT_DIR = $(PNR_DIR)/abstracts-eco
-ECO_LANE_VIEWS = cre_lane.lef cre_lane.gds $(foreach corner,$(ABSTRACT_CORNERS),cre_lane_$(corner).lib cre_lane_$(corner).clock) \
-  $(foreach corner,$(BUDGET_CORNERS),cre_lane_budget_$(corner).lib)
-eco_flow = $(call pnr_flow,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ABSTRACT_DIR=$(ECO_ABSTRACT_DIR)
-
-$(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef: $(call eco_results,ctrl)/6_final.def $(ABSTRACT_DIR)/cre_lane.lef \
-    $(ABSTRACT_DIR)/cre_slot_ctrl.lef $(LAYOUT_DIR)/scripts/abstract.tcl $(budget_inputs) $(BUDGET_DIR)/cre_slot_ctrl.toml
-	rm -rf $(ECO_ABSTRACT_DIR)
-	mkdir -p $(ECO_ABSTRACT_DIR)
-	cp $(addprefix $(ABSTRACT_DIR)/,$(ECO_LANE_VIEWS)) $(ECO_ABSTRACT_DIR)/
-	grep -v '^set_driving_cell' $(call eco_results,ctrl)/6_final.sdc > $(call eco_results,ctrl)/6_abstract.sdc
-	$(foreach corner,$(ABSTRACT_CORNERS),$(call eco_flow,ctrl) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl \
-	  RUN_LOG_NAME_STEM=6_abstract_$(corner) run > /dev/null && test -s $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_$(corner).lib && ) true
-	$(foreach corner,$(BUDGET_CORNERS),$(call eco_flow,ctrl) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/port_slack.tcl \
-	  PORT_SLACK_FILE=$(ECO_ABSTRACT_DIR)/cre_slot_ctrl_$(corner).slack.tsv RUN_LOG_NAME_STEM=6_port_slack_$(corner) run > /dev/null && \
-	  $(PYTHON) $(LAYOUT_DIR)/scripts/budget_view.py --view $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_$(corner).lib \
-	    --slack $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_$(corner).slack.tsv --budgets $(BUDGET_DIR)/cre_slot_ctrl.toml \
-	    --out $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_budget_$(corner).lib && ) true
-	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call eco_results,ctrl)/6_final.gds $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.gds cre_slot_ctrl
-	grep -v '^#' $(ABSTRACT_DIR)/cre_slot_ctrl.lef > $(ECO_ABSTRACT_DIR)/release.lef.txt
-	grep -v '^#' $@ > $(ECO_ABSTRACT_DIR)/patched.lef.txt
-	cmp $(ECO_ABSTRACT_DIR)/release.lef.txt $(ECO_ABSTRACT_DIR)/patched.lef.txt \
-	  || { echo "the patched controller's LEF differs from the release's"; exit 1; }
-
-# TOP WITH THE PATCHED CONTROLLER
-# The top's database and extraction are the release's. Its DEF is written
-# again from that database, its stream is merged again with the patched
-# controller's, and its own timing views are written again with the
-# controller's new views.
-ECO_TOP_COPIED = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 2_floorplan.def
-
-$(call eco_results,top)/6_final.gds: $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef $(call pnr_results,top)/6_final.def
-	rm -rf $(call eco_results,top) $(call eco_logs,top)
-	mkdir -p $(call eco_results,top) $(call eco_logs,top)
-	cp $(addprefix $(call pnr_results,top)/,$(ECO_TOP_COPIED)) $(call eco_results,top)/
-	$(call write_def_from,$(call eco_results,top)/6_final.odb,$(call eco_results,top)/6_final.def)
-	$(call eco_flow,top) do-gds > $(call eco_logs,top)/6_gds.stdout 2>&1 || { tail -20 $(call eco_logs,top)/6_gds.stdout; exit 1; }
-	test -s $@
-
-$(ECO_ABSTRACT_DIR)/afton_cre.lef: $(call eco_results,top)/6_final.gds $(LAYOUT_DIR)/scripts/abstract.tcl \
-    $(LAYOUT_DIR)/scripts/open_keepout.py
-	grep -v '^set_driving_cell' $(call eco_results,top)/6_final.sdc > $(call eco_results,top)/6_abstract.sdc
-	$(foreach corner,$(ABSTRACT_CORNERS),$(call eco_flow,top) $(top_ABSTRACT_VARS) CORNERS=$(corner) \
-	  RUN_SCRIPT=$(LAYOUT_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_$(corner) run > /dev/null \
-	  && test -s $(ECO_ABSTRACT_DIR)/afton_cre_$(corner).lib && ) true
-	$(PYTHON) $(LAYOUT_DIR)/scripts/open_keepout.py --lef $@ --def $(call eco_results,top)/6_final.def \
-	  --open LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7
-	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call eco_results,top)/6_final.gds $(ECO_ABSTRACT_DIR)/afton_cre.gds afton_cre
-	test -s $@
-
-.PHONY: eco-layout
-eco-layout: $(ECO_ABSTRACT_DIR)/afton_cre.lef
-
-# HAND-OFF VIEWS OF RELEASE 1.3
-# The lane's are the release's; the controller's and the top's are patched.
-$(eval $(call level_views,ctrl,cre_slot_ctrl,$(call eco_results,ctrl),$(ECO_ABSTRACT_DIR),$(ECO_VARIANT)))
-$(eval $(call level_views,top,afton_cre,$(call eco_results,top),$(ECO_ABSTRACT_DIR),$(ECO_VARIANT)))
-
-.PHONY: views
-views: views-lane views-ctrl-$(ECO_VARIANT) views-top-$(ECO_VARIANT)
-
-# OWN CHECKS OF RELEASE 1.3
-# Flat timing with the patched controller's netlist and its sign-off
-# extraction, and the nested-memory markers of the reassembled top.
-.PHONY: flat-timing-eco check-nested-bars-eco
-flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(PROJECT_DIR)/build/flat-eco \
-	  FLAT_CTRL_NETLIST=$(call eco_results,ctrl)/6_final.v FLAT_CTRL_RUN=$(SIGNOFF_DIR)/cre_slot_ctrl_eco \
-	  FLAT_TOP_RUN=$(SIGNOFF_DIR)/afton_cre_eco
-
-check-nested-bars-eco:
-	$(PYTHON) $(CHECKS_DIR)/nested_bars.py --markers $(SIGNOFF_DIR)/afton_cre_eco/drc/violations.txt \
-	  --rule M4.W.3 --rule M4.S.2 --top $(call eco_results,top)/6_final.def \
-	  --partition cre_lane=$(call pnr_results,lane)/6_final.def --partition cre_slot_ctrl=$(call eco_results,ctrl)/6_final.def \
-	  --lef $(CHANNEL_LEFS) $(top_CHANNEL_LEFS)
-
-# PICTURE
-# The patched controller with the patch's cells marked
-$(PICTURE_DIR)/cre_slot_ctrl_eco.png: $(call eco_results,ctrl)/6_final.def $(LAYOUT_DIR)/scripts/eco_picture.py
-	mkdir -p $(PICTURE_DIR)
-	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/eco_picture.py --gds $(call eco_results,ctrl)/6_final.gds --def $< \
-	  --report $(call eco_results,ctrl)/eco_patch.tsv --png $@ --width 700
-
-.PHONY: eco-picture
-eco-picture: $(PICTURE_DIR)/cre_slot_ctrl_eco.png
-
-# BENCH OF THE PATCHED CONTROLLER
-.PHONY: eco-bench
-eco-bench: $(ECO_SOURCE_STAMP)
-	$(SIGNOFF) run signoff/cre_slot_ctrl_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/cre_slot_ctrl_eco.bench
-
-# CELL COUNTS OF RELEASE 1.3
-.PHONY: eco-cell-counts
-eco-cell-counts: $(call eco_results,ctrl)/6_final.def
-	$(PYTHON) $(LAYOUT_DIR)/checks/cell_count.py --level afton_cre $(call pnr_results,top)/6_final.def 1 \
-	  --level cre_lane $(call pnr_results,lane)/6_final.def 4 --level cre_slot_ctrl $(call eco_results,ctrl)/6_final.def 1 \
-	  --lef $(CHECK_LEFS)
-
-# UNIT BENCH OF THE PATCHED CONTROLLER
-# Only the controller's own bench sees the cycle in which a set and a clear
-# of bit 10 meet. It must fail on a copy where the clear wins.
-ECO_UNIT_THREADS ?= 4
-ECO_FAULT_SRC = $(ECO_DIR)/fault/src
-
-.PHONY: eco-unit-bench eco-unit-bench-faults
-eco-unit-bench: $(ECO_SOURCE_STAMP)
-	$(MAKE) --no-print-directory -C $(ECO_SRC)/tb/ctrl run BUILD=$(ECO_DIR)/unit THREADS=$(ECO_UNIT_THREADS)
-
-eco-unit-bench-faults: $(ECO_SOURCE_STAMP) $(PROJECT_DIR)/eco/faults/clear_wins.patch
-	rm -rf $(ECO_DIR)/fault
-	mkdir -p $(ECO_DIR)/fault
-	cp -r $(ECO_SRC) $(ECO_FAULT_SRC)
-	patch -p1 -s -d $(ECO_FAULT_SRC) < $(PROJECT_DIR)/eco/faults/clear_wins.patch
-	! $(MAKE) --no-print-directory -C $(ECO_FAULT_SRC)/tb/ctrl run BUILD=$(ECO_DIR)/fault/unit THREADS=$(ECO_UNIT_THREADS) \
-	  TESTS=result_overflow SEEDS= > $(ECO_DIR)/fault/unit.log 2>&1
-	grep 'FAILED result_overflow' $(ECO_DIR)/fault/unit.log
-
-# PATCHED PATHS
-# The worst setup paths at SS and hold paths at FF through the patch, by the
-# flow's constraints with sign-off's extraction of the patched controller.
-ECO_CTRL_RUN = $(SIGNOFF_DIR)/cre_slot_ctrl_eco
-eco_paths_corner = $(if $(filter slow,$(1)),SS,FF)
-
-.PHONY: eco-paths
-eco-paths: $(call eco_results,ctrl)/6_final.def
-	$(foreach corner,slow fast,$(call eco_flow,ctrl) CORNERS=$(corner) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco_paths.tcl \
-	  ECO_PATHS_SPEF=$(ECO_CTRL_RUN)/parasitics/$(call eco_paths_corner,$(corner)).spef \
-	  ECO_PATHS_FILE=$(call eco_logs,ctrl)/eco_paths_$(corner).rpt RUN_LOG_NAME_STEM=6_eco_paths_$(corner) run > /dev/null \
-	  && grep -m 3 'slack' $(call eco_logs,ctrl)/eco_paths_$(corner).rpt && ) true
