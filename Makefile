@@ -189,7 +189,9 @@ UNIT_FAULT_DIR = $(UNIT_DIR)/fault
 
 .PHONY: unit-bench unit-bench-faults
 unit-bench:
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR)/tb/ctrl run BUILD=$(UNIT_DIR)/run THREADS=$(UNIT_THREADS)
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR)/tb/ctrl run BUILD=$(UNIT_DIR)/run THREADS=$(UNIT_THREADS) \
+	  WRAPPERS="$(addprefix $(PROJECT_DIR)/,rtl/cre_sram_256x64.sv rtl/cre_sync.sv rtl/cre_clock_gate.sv rtl/cre_version.sv \
+	  tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tests/models/tie_cells.v)"
 
 unit-bench-faults:
 	rm -rf $(UNIT_FAULT_DIR)
@@ -197,7 +199,9 @@ unit-bench-faults:
 	cd $(PROJECT_DIR) && cp -r rtl tb tests $(UNIT_FAULT_DIR)/src/
 	patch -p1 -s -d $(UNIT_FAULT_DIR)/src < $(PROJECT_DIR)/tests/ctrl/faults/clear_wins.patch
 	! $(MAKE) --no-print-directory -C $(UNIT_FAULT_DIR)/src/tb/ctrl run BUILD=$(UNIT_FAULT_DIR)/run THREADS=$(UNIT_THREADS) \
-	  TESTS=result_overflow SEEDS= > $(UNIT_FAULT_DIR)/unit.log 2>&1
+	  TESTS=result_overflow SEEDS= \
+	  WRAPPERS="$(addprefix $(UNIT_FAULT_DIR)/src/,rtl/cre_sram_256x64.sv rtl/cre_sync.sv rtl/cre_clock_gate.sv rtl/cre_version.sv \
+	  tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tests/models/tie_cells.v)" > $(UNIT_FAULT_DIR)/unit.log 2>&1
 	grep 'FAILED result_overflow' $(UNIT_FAULT_DIR)/unit.log
 
 # README PICTURE

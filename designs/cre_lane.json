@@ -41,6 +41,7 @@
       "rtl/cre_ctrl_scoreboard.sv",
       "rtl/cre_ctrl_groups.sv",
       "rtl/cre_ctrl_drain.sv",
+      "rtl/cre_version.sv",
       "rtl/cre_ctrl_regs.sv",
       "rtl/cre_ctrl_bridge_core.sv",
       "rtl/cre_ctrl_bridge_bus.sv",

@@ -278,7 +278,7 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
      - ``ID``
      - RO
      - 0x4352_4502
-     - engine identifier and version (0x4352_4501 in releases 1.0 to 1.2)
+     - [31:8] engine identifier 0x43_5245, [7:0] version (below)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -309,6 +309,13 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
      - RO, write clears
      - 0
      - 16-bit saturating event counters, below
+
+The low byte of ``ID`` is the version, and it is set by metal. Each bit is
+driven by a tie cell with a tie cell of the other polarity beside it, so a
+metal-only change can give any version. The version changes with every
+release that changes what software sees. It was 0x01 in releases 1.0 to 1.2
+and is 0x02 from release 1.3, which added ``ERR_STATUS`` bit 10. Release 1.4
+keeps 0x02, since software sees nothing new in it.
 
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.

@@ -52,7 +52,7 @@ module cre_ctrl_regs
   output logic                  irq
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4352_4502;
+  localparam logic [23:0] ENGINE = 24'h43_5245;
   localparam int ERRORS = 11;
   localparam int COUNTERS = 10;
 
@@ -86,6 +86,17 @@ module cre_ctrl_regs
   assign access_register = execute_address[3:2];
   assign access_data = execute_write_data;
 
+  // IDENTIFIER
+  // The low byte is the version, set by metal in u_version.
+  logic [7:0]  version;
+  logic [31:0] identifier;
+
+  cre_version u_version (
+    .version (version)
+  );
+
+  assign identifier = {ENGINE, version};
+
   // REGISTERS
   logic [ERRORS-1:0]            error_status;
   logic [ERRORS-1:0]            irq_enable;
@@ -103,7 +114,7 @@ module cre_ctrl_regs
     low_read_only = 1'b0;
     case (low_index)
       INDEX_ID: begin
-        low_read_data = IDENTIFIER;
+        low_read_data = identifier;
         low_read_only = 1'b1;
       end
       INDEX_CONFIG: begin

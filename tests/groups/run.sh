@@ -45,7 +45,7 @@ for groups in $values; do
   if ! verilator --binary --timing --timescale 1ns/1ps --threads 1 --build-jobs 4 \
     -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
     --top-module afton_cre_tb --Mdir "$folder/obj" \
-    "$root"/tb/models/*.v $files "$root/tb/afton_cre_tb.sv" > "$folder/build.log" 2>&1; then
+    "$root"/tb/models/*.v "$root/tests/models/tie_cells.v" $files "$root/tb/afton_cre_tb.sv" > "$folder/build.log" 2>&1; then
     cat "$folder/build.log"
     echo "GROUPS $groups FAIL: build"
     failed=1

@@ -29,6 +29,7 @@ verilator --binary --timing --timescale 1ns/1ps --threads 1 --build-jobs 4 \
   -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --top-module latency_tb --Mdir "$build/obj" \
   "$root"/tb/models/*.v \
+  "$root/tests/models/tie_cells.v" \
   "$root/tests/latency/latency_pkg.sv" \
   $files \
   "$root/tb/afton_cre_tb.sv" \
