@@ -15,11 +15,12 @@ sim_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.l
   $(PROJECT_DIR)/designs/$(1).json)
 
 # FOUR-STATE RESET CHECK
-# The top's RTL as sign-off reads it, with the project's own memory and clock
-# gate models. Registers and memories start unknown.
+# The top's RTL as sign-off reads it, with the project's own memory, clock
+# gate and tie cell models. Registers and memories start unknown.
 FOURSTATE_DIR = $(SIM_DIR)/fourstate
 FOURSTATE_SOURCES = $(addprefix $(PROJECT_DIR)/,$(call sim_design_files,afton_cre)) \
-  $(wildcard $(PROJECT_DIR)/tb/models/*.v) $(PROJECT_DIR)/tests/fourstate/fourstate_tb.sv
+  $(wildcard $(PROJECT_DIR)/tb/models/*.v) $(PROJECT_DIR)/tests/models/tie_cells.v \
+  $(PROJECT_DIR)/tests/fourstate/fourstate_tb.sv
 
 .PHONY: fourstate
 fourstate:

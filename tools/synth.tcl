@@ -78,6 +78,17 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# VERSION TIE CELLS
+# Both cells of each pair stay, the open one too, and each driven net keeps
+# its name and its tie cell, so that a metal change can move a version bit to
+# the other cell.
+set ties [get_cells -quiet -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+    set_dont_touch $ties
+    set tie_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $ties]]
+    set_dont_touch $tie_nets
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 report_results > $out/results.txt

@@ -71,9 +71,9 @@ synth-report: synth-lane synth-ctrl synth-top
 	  $$(( $(call syn_figure,top,cells) + 4 * $(call syn_figure,lane,cells) + $(call syn_figure,ctrl,cells) )) 116000
 
 # LINT
-# Memories and the clock gate cell are declared by their simulation models,
-# which the lint takes on trust.
-LINT_MODELS = $(wildcard $(PROJECT_DIR)/tb/models/*.v)
+# Memories, the clock gate cell and the tie cells are declared by their
+# simulation models, which the lint takes on trust.
+LINT_MODELS = $(wildcard $(PROJECT_DIR)/tb/models/*.v) $(PROJECT_DIR)/tests/models/tie_cells.v
 
 .PHONY: lint-rtl
 lint-rtl:
