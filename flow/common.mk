@@ -66,3 +66,17 @@ export HOLD_DELAY_CELLS ?=
 # The routed block is extracted, and its setup misses up to this margin and
 # its hold misses up to ECO_HOLD_MARGIN are repaired there.
 export ECO_SETUP_MARGIN = 10
+
+# SPARE CELLS
+# The plan's section Design for ECO derives the kit, the reserve and the
+# grid. Groups stand on tiles of at most SPARE_PITCH um, each placed within
+# SPARE_REACH um of its tile's registers, and hold whole kits up to
+# SPARE_SHARE percent of the placed cells' area. "flop" is the level's own
+# scan flop.
+export SPARE_SUFFIX = ASAP7_75t_R
+export SPARE_PITCH = 40
+export SPARE_REACH = 27
+export SPARE_SHARE = 2.0
+export SPARE_KIT = INVx1:2 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 AOI22x1:1 XOR2x1:1 \
+  BUFx4:1 HB1xp67:1 flop:2
+export SPARE_CLOCKS ?= clk

@@ -46,7 +46,7 @@ write_layout_def = $(call write_def_from,$(1).odb,$(1).def)
 floorplan_inputs = $(LAYOUT_DIR)/flow.mk $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/common.mk \
   $(LAYOUT_DIR)/scripts/floorplan_util.tcl $(LAYOUT_DIR)/scripts/$(1)_floorplan.tcl \
   $(LAYOUT_DIR)/scripts/scan_swap.tcl $(addprefix $(LAYOUT_DIR)/scripts/,$(2))
-placement_inputs = $(LAYOUT_DIR)/scripts/scan_stitch.tcl $(LAYOUT_DIR)/scripts/placed_repair.tcl $(LAYOUT_DIR)/scripts/placed_gate.tcl \
+placement_inputs = $(LAYOUT_DIR)/scripts/scan_stitch.tcl $(LAYOUT_DIR)/scripts/spare_cells.tcl $(LAYOUT_DIR)/scripts/placed_repair.tcl $(LAYOUT_DIR)/scripts/placed_gate.tcl \
   $(LAYOUT_DIR)/scripts/report_placed.tcl
 
 # The partitions' constraints read the budget files beside them, so the flow's

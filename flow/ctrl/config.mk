@@ -29,3 +29,13 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # synchronizers stay off the chains.
 export SCAN_CHAINS = clk clk clk hclk
 export SCAN_EXCLUDE = *sync*.stage_*
+
+# SPARE CELLS
+# Besides the kits, the reserve builds release 1.3's change twice over: its
+# 37 gates of each kind and its 2 flops, doubled. Groups near the bridge's
+# registers take hclk flops.
+export SPARE_CLOCKS = clk hclk
+# The version byte's tie pairs (rtl/cre_version.sv)
+export VERSION_TIES = u_regs.u_version.u_bit*
+export SPARE_RESERVE = OA332x1:30 INVx1:10 AND4x1:6 AO32x1:6 OR2x2:4 AND3x1:4 AND2x2:4 OR3x1:2 OAI22x1:2 \
+  NAND2x1:2 AOI21x1:2 AND5x1:2 flop:4

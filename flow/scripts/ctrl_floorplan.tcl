@@ -30,3 +30,22 @@ set east_pins [ports_matching {hclk hresetn ahb_* irq_error}]
 place_pin_row $east_pins right [expr {$core_lly + $bank_height + 2.0}] $core_ury M4
 
 expect_all_pins_placed
+
+# VERSION TIES
+# The version byte's ties, driving and spare, are kept through tie repair,
+# resizing and buffering, so that a metal-only change can move a bit's net.
+set version_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(VERSION_TIES) [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    $inst setDoNotTouch 1
+    incr version_ties
+  }
+}
+if {$version_ties != 16} {
+  utl::error FLW 804 "Floorplan expects 16 version ties matching $::env(VERSION_TIES), the netlist has $version_ties."
+}

@@ -19,6 +19,9 @@ if {$placed < $movable / 2} {
   global_placement -density [place_density_with_lb_addon]
 }
 
+# SPARE CELLS
+source $::env(LAYOUT_SCRIPTS_DIR)/spare_cells.tcl
+
 # CLOCK DOMAINS
 # A pin is traced back through buffers, inverters and clock gates to its port.
 proc source_port {net through_gates} {
