@@ -191,6 +191,10 @@ def ps(value):
     return "" if value is None else f"{value:.1f}"
 
 
+def signed(value):
+    return "" if value is None else f"{value:+.1f}"
+
+
 def list_table(header, rows, widths=None):
     lines = [".. list-table::", "   :header-rows: 1"]
     if widths:
@@ -241,9 +245,15 @@ def arrival_table(sessions):
     for corner in CORNERS:
         for clock, part, mean, count in sessions["flat", "func", corner]["summary"]["clock_arrival"]:
             parts.setdefault((clock, part), {"count": count})[corner] = float(mean)
-    rows = [[literal(clock), "top" if part == "top" else literal(part), values["count"],
-             ps(values.get("SS")), ps(values.get("FF"))] for (clock, part), values in parts.items()]
-    return list_table(["Clock", "Registers of", "Registers", "SS (ps)", "FF (ps)"], rows)
+    rows = []
+    for (clock, part), values in parts.items():
+        top = parts.get((clock, "top"), {})
+        offsets = [values[corner] - top[corner] if part != "top" and corner in values and corner in top else None
+                   for corner in CORNERS]
+        rows.append([literal(clock), "top" if part == "top" else literal(part), values["count"],
+                     ps(values.get("SS")), ps(values.get("FF"))] + [signed(offset) for offset in offsets])
+    return list_table(["Clock", "Registers of", "Registers", "SS (ps)", "FF (ps)", "SS against the top (ps)",
+                       "FF against the top (ps)"], rows)
 
 
 def crossing_table(sessions, mode):
@@ -407,7 +417,8 @@ def main():
     lines += list_table(["Input", "File"], [[literal(name), ", ".join(literal(path) for path in dict.fromkeys(paths))]
                                             for name, paths in inputs.items()])
     lines += ["Clock arrival", "-------------", "",
-              "Mean late arrival of the clock at the registers of each part, in mode func.", ""]
+              "Mean late arrival of the clock at the registers of each part, in mode func, and each partition's",
+              "mean less the top's (``make check-clock-arrival`` judges them).", ""]
     lines += arrival_table(sessions)
     lines += ["Partition crossings", "-------------------", ""]
     for mode in MODES:

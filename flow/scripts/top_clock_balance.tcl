@@ -198,13 +198,15 @@ proc ::balance_add {head} {
   insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins [$first getName]/A] \
     -location $location -buffer_name clock_delay -net_name clock_delay
   {*}$::clock_balance_parasitics
+  return [lindex [::balance_chain $head] end]
 }
 proc ::balance_remove {head} {
   set chain [::balance_chain $head]
   if {![llength $chain]} {
     return 0
   }
-  # The first cell of the chain goes: its loads move to its input's net.
+  # The first cell of the chain, the one added last, goes: its loads move to
+  # its input's net.
   set cell [lindex $chain end]
   set input [[$cell findITerm A] getNet]
   set output [[$cell findITerm Y] getNet]
@@ -218,22 +220,6 @@ proc ::balance_remove {head} {
   odb::dbNet_destroy $output
   {*}$::clock_balance_parasitics
   return 1
-}
-proc ::balance_remove_last {head} {
-  # The cell next to the head goes.
-  set chain [::balance_chain $head]
-  set cell [lindex $chain 0]
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-  {*}$::clock_balance_parasitics
 }
 proc ::balance_size {inst head target} {
   ::balance_resize $inst $head $target $::env(CLOCK_DELAY_SIZES)
@@ -290,16 +276,31 @@ foreach head [concat $taps $heads] {
     set arrival [::balance_size [lindex $chain 0] $head $target]
   }
   # Still short by more than the tolerance: one cell more, sized, if that
-  # comes nearer.
+  # comes nearer. Otherwise the new cell goes again, and the cell next to the
+  # head takes back its size.
   if {$target - $arrival > $tolerance} {
     set before $arrival
-    ::balance_add $head
+    set sized [lindex $chain 0]
+    if {$sized ne ""} {
+      set size [[$sized getMaster] getName]
+    }
+    set new_cell [[::balance_add $head] getName]
     set chain [::balance_chain $head]
     set arrival [::balance_size [lindex $chain 0] $head $target]
     if {abs($arrival - $target) >= abs($before - $target)} {
-      ::balance_remove_last $head
+      set tried $arrival
+      ::balance_remove $head
+      if {[[ord::get_db_block] findInst $new_cell] ne "NULL"} {
+        utl::error FLW 889 "Clock balance: $new_cell, added to $name, was not the cell taken out."
+      }
+      if {$sized ne ""} {
+        $sized swapMaster [[ord::get_db] findMaster $size]
+        {*}$::clock_balance_parasitics
+      }
       set chain [::balance_chain $head]
       set arrival [::balance_arrival $head]
+      utl::info FLW 888 [format "%s: one more delay cell reads %.1f ps; %s taken out, %.1f ps as before it (%.1f)." \
+        $name $tried $new_cell $arrival $before]
     }
   }
   # Still off by more than the tolerance: the head itself takes the size of
