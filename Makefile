@@ -46,6 +46,9 @@ help:
 	@echo "make equivalence   prove the placed lane equal to its RTL"
 	@echo "make check     check the placed designs against the floorplan and scan targets"
 	@echo "make flat-timing   time the whole chip flat with every level's parasitics"
+	@echo "make check-clock-arrival   judge each partition's mean clk arrival against the top's at SS and FF"
+	@echo "make check-spares  check every level's spare cells: reach, share, reserve, ties and chains"
+	@echo "make spare-pictures   draw each level's final layout with its spare cells marked"
 	@echo "make ci        what continuous integration runs"
 	@echo "make signoff   build every level, run the full sign-off and the own checks"
 	@echo "make own-faults   show that each own check fails on a bad input"
@@ -157,14 +160,14 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  unit-bench
+  check-clock-arrival check-spares unit-bench
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults unit-bench-faults; do \
+	    flat-timing-faults check-clock-arrival-faults check-spares-faults unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status

@@ -228,7 +228,7 @@ view_results = $(or $(3),$(call pnr_results,$(1)))
 view_abstracts = $(or $(4),$(ABSTRACT_DIR))
 define level_views
 .PHONY: views-$(1)$(if $(5),-$(5))
-views-$(1)$(if $(5),-$(5)): $(view_abstracts)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl
+views-$(1)$(if $(5),-$(5)): $(view_abstracts)/$(2).lef $(LAYOUT_DIR)/scripts/mode_sdc.tcl $(LAYOUT_DIR)/scripts/spare_list.tcl
 	rm -rf $(VIEWS_DIR)/$(2)
 	mkdir -p $(VIEWS_DIR)/$(2)
 	cp $(view_abstracts)/$(2).lef $(view_abstracts)/$(2).gds $(foreach corner,$(ABSTRACT_CORNERS),$(view_abstracts)/$(2)_$(corner).lib) \
@@ -243,6 +243,10 @@ views-$(1)$(if $(5),-$(5)): $(view_abstracts)/$(2).lef $(LAYOUT_DIR)/scripts/mod
 	  $(if $(5),FLOW_VARIANT=$(5) ABSTRACT_DIR=$(view_abstracts)) \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/$(2)_$(mode).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc \
 	  RUN_LOG_NAME_STEM=6_views_$(mode) run > /dev/null && test -s $(VIEWS_DIR)/$(2)/$(2)_$(mode).sdc && ) true
+	$(call pnr_flow,$(1)) RUN_SCRIPT=$(LAYOUT_DIR)/scripts/spare_list.tcl $(if $(5),FLOW_VARIANT=$(5)) \
+	  SPARE_LIST=$(VIEWS_DIR)/$(2)/$(2)_spares.tsv RUN_LOG_NAME_STEM=6_views_spares run > /dev/null \
+	  || { grep 'FLW-092' $(PNR_DIR)/$(1)/logs/asap7/$(1)/$(or $(5),base)/6_views_spares.log | tail -5; exit 1; }
+	test -s $(VIEWS_DIR)/$(2)/$(2)_spares.tsv
 	ls $(VIEWS_DIR)/$(2)
 endef
 
@@ -343,6 +347,19 @@ $(eval $(call level_picture,top,800,M6 M7))
 
 .PHONY: picture
 picture: $(foreach level,lane ctrl top,$(PICTURE_DIR)/$(level).png)
+
+# Each level's final layout with its spare cells marked, and at the top the
+# partitions' spares in every placed copy too.
+spare_picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/spare_picture.py \
+  --gds $(call pnr_results,$(1))/6_final.gds --def $(call pnr_results,$(1))/6_final.def --lef $(PICTURE_LEFS) \
+  --png $(PROJECT_DIR)/doc/images/$(2)_spares.png --width $(3)
+
+.PHONY: spare-pictures
+spare-pictures: $(final_layouts) $(LAYOUT_DIR)/scripts/spare_picture.py
+	$(call spare_picture,lane,cre_lane,700)
+	$(call spare_picture,ctrl,cre_slot_ctrl,700)
+	$(call spare_picture,top,afton_cre,900) --partition cre_lane=$(call pnr_results,lane)/6_final.def \
+	  --partition cre_slot_ctrl=$(call pnr_results,ctrl)/6_final.def
 
 # The top's clock trees alone, drawn over its floorplan
 $(PICTURE_DIR)/top_clock.png: $(call pnr_results,top)/6_final.def $(LAYOUT_DIR)/scripts/clock_picture.tcl

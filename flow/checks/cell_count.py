@@ -2,6 +2,11 @@
 """Placed cells of each routed level without fill, taps and decaps, and the
 hold buffers among them by what they delay.
 
+Spare cells (spareNN_*: gates, flops and their ties) are a class of their
+own and are not among the cells. Utilization is the area of cells, spares,
+taps and macros over the rows' extent, as the placed-design check takes it,
+and is given with the spares and without them.
+
 A hold buffer is an instance that hold repair added, named hold<N>. Its
 class follows the chain of hold buffers that it belongs to, from the first
 driver that is not a hold buffer to the pins that the chain reaches:
@@ -18,10 +23,11 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from placed_check import read_lef, statements  # noqa: E402
+from placed_check import SITES, core_from_rows, read_lef, statements  # noqa: E402
 
 PHYSICAL = {"fill": re.compile(r"^FILLER"), "tap": re.compile(r"^TAPCELL"), "decap": re.compile(r"^DECAP")}
 HOLD = re.compile(r"hold\d+$")
+SPARE = re.compile(r"spare\d\d_")
 REGISTER = re.compile(r"^(S?DFF|SDF|DFF)")
 CLASSES = ("port D", "SI hop", "other")
 
@@ -43,16 +49,41 @@ def read_layout(def_path):
     for statement in statements(text, "NETS"):
         head = statement.partition("+")[0]
         nets[head.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-    return components, ports, nets
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)",
+                             text, re.M):
+        if match.group(1) not in SITES:
+            sys.exit(f"{def_path}: no LEF for site {match.group(1)}")
+        site_width, site_height = SITES[match.group(1)]
+        x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups()[1:])
+        rows.append((x / units, y / units, (x + (count_x - 1) * step_x) / units + site_width,
+                     (y + (count_y - 1) * step_y) / units + site_height))
+    if not rows:
+        sys.exit(f"{def_path}: no rows")
+    return components, ports, nets, rows
 
 
-def count(components, macros):
-    found = {"cells": 0, "macros": 0, "fill": 0, "tap": 0, "decap": 0}
-    for master in components.values():
-        kind = next((name for name, pattern in PHYSICAL.items() if pattern.match(master)), None)
+def count(components, macros, lef, rows):
+    found = {"cells": 0, "spares": 0, "macros": 0, "fill": 0, "tap": 0, "decap": 0}
+    area = dict.fromkeys(found, 0.0)
+    for name, master in components.items():
+        kind = next((kind for kind, pattern in PHYSICAL.items() if pattern.match(master)), None)
         if kind is None:
-            kind = "macros" if any(re.fullmatch(pattern, master) for pattern in macros) else "cells"
+            if any(re.fullmatch(pattern, master) for pattern in macros):
+                kind = "macros"
+            else:
+                kind = "spares" if SPARE.match(name) else "cells"
+        if master not in lef:
+            sys.exit(f"no LEF for {master} of {name}")
+        width, height = lef[master]["size"]
         found[kind] += 1
+        area[kind] += width * height
+    core = core_from_rows(rows)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = area["cells"] + area["macros"] + area["tap"]
+    found["utilization"] = 100.0 * (used + area["spares"]) / core_area
+    found["without spares"] = 100.0 * used / core_area
     return found
 
 
@@ -144,19 +175,23 @@ def main():
     lef = read_lef(args.lef)
     total = 0
     hold_total = 0
+    spare_total = 0
     rows = []
     for name, def_path, copies in args.level:
-        components, ports, nets = read_layout(def_path)
-        found = count(components, args.macros)
+        components, ports, nets, core_rows = read_layout(def_path)
+        found = count(components, args.macros, lef, core_rows)
         holds, classes = classify_hold(components, ports, nets, lef, args.partitions)
         total += found["cells"] * int(copies)
+        spare_total += found["spares"] * int(copies)
         hold_total += holds * int(copies)
         rows.append((name, copies, found, holds, classes))
-    print("level\tcopies\tcells\tmacros\ttaps\tdecaps\tfill\thold\t" + "\t".join(f"hold {c}" for c in CLASSES))
+    print("level\tcopies\tcells\tspares\tmacros\ttaps\tdecaps\tfill\tutil%\tutil% w/o spares\thold\t"
+          + "\t".join(f"hold {c}" for c in CLASSES))
     for name, copies, found, holds, classes in rows:
-        print(f"{name}\t{copies}\t{found['cells']}\t{found['macros']}\t{found['tap']}\t{found['decap']}\t{found['fill']}"
+        print(f"{name}\t{copies}\t{found['cells']}\t{found['spares']}\t{found['macros']}\t{found['tap']}\t{found['decap']}"
+              f"\t{found['fill']}\t{found['utilization']:.1f}\t{found['without spares']:.1f}"
               f"\t{holds}\t" + "\t".join(str(classes[c]) for c in CLASSES))
-    print(f"total\t\t{total}\t\t\t\t\t{hold_total}")
+    print(f"total\t\t{total}\t{spare_total}\t\t\t\t\t\t\t{hold_total}")
 
 
 if __name__ == "__main__":
