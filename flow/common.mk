@@ -72,11 +72,12 @@ export ECO_SETUP_MARGIN = 10
 # grid. Groups stand on tiles of at most SPARE_PITCH um, each placed within
 # SPARE_REACH um of its tile's registers, and hold whole kits up to
 # SPARE_SHARE percent of the placed cells' area. "flop" is the level's own
-# scan flop.
+# scan flop. A tie holds at most SPARE_TIE_PINS inputs.
 export SPARE_SUFFIX = ASAP7_75t_R
 export SPARE_PITCH = 40
-export SPARE_REACH = 27
+export SPARE_REACH = 25
 export SPARE_SHARE = 2.0
+export SPARE_TIE_PINS = 12
 export SPARE_KIT = INVx1:2 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 AOI22x1:1 XOR2x1:1 \
   BUFx4:1 HB1xp67:1 flop:2
 export SPARE_CLOCKS ?= clk

@@ -372,8 +372,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_master [spare_master TIELOx1_$suffix]
 
 # CELLS
-# A group's cells fill rows upwards from its place, 3 um of row at a time,
-# and each kit has a tie cell of its own that holds every input low.
+# A group's cells fill rows from its place, 3 um of row at a time, and ties
+# of its own hold every input low.
 set placed_cells 0
 set placed_flops 0
 set spare_area_total 0.0
@@ -392,35 +392,46 @@ for {set g 0} {$g < $groups} {incr g} {
       lappend cells $cell
     }
   }
-  set tie_count [expr {max(1, int(ceil([llength $cells] / 16.0)))}]
+  # A tie holds at most SPARE_TIE_PINS inputs; a new one starts beside the
+  # cells it serves.
   set ties {}
-  for {set t 0} {$t < $tie_count} {incr t} {
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$t]
-    set net [odb::dbNet_create $block ${prefix}_low$t]
-    [$tie findITerm L] connect $net
-    lappend ties [list $tie $net]
-  }
+  set tie_net ""
+  set tie_pins 0
   set index [dict create]
-  set position 0
   set placed_here {}
-  foreach entry $ties {
-    lappend placed_here [lindex $entry 0]
-  }
   foreach cell $cells {
+    set master [spare_master [expr {$cell eq "flop" ? $flop_master : "${cell}_$suffix"}]]
+    set pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr pins
+      }
+    }
+    if {$cell eq "flop"} {
+      set pins 1
+    }
+    if {$tie_net eq "" || $tie_pins + $pins > $::env(SPARE_TIE_PINS)} {
+      set t [llength $ties]
+      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$t]
+      set tie_net [odb::dbNet_create $block ${prefix}_low$t]
+      [$tie findITerm L] connect $tie_net
+      lappend ties [list $tie $tie_net]
+      lappend placed_here $tie
+      set tie_pins 0
+    }
+    incr tie_pins $pins
     set kind [string tolower [regsub {x[0-9p]+$} $cell ""]]
     set n [expr {[dict exists $index $kind] ? [dict get $index $kind] : 0}]
     dict set index $kind [expr {$n + 1}]
-    set tie_net [lindex $ties [expr {$position % $tie_count}] 1]
-    incr position
     if {$cell eq "flop"} {
-      set inst [odb::dbInst_create $block [spare_master $flop_master] ${prefix}_flop$n]
+      set inst [odb::dbInst_create $block $master ${prefix}_flop$n]
       [$inst findITerm D] connect $tie_net
       [$inst findITerm SE] connect $scan_enable
       [$inst findITerm CLK] connect [dict get $clock_nets $clock]
       dict incr flop_clock_count $clock
       incr placed_flops
     } else {
-      set inst [odb::dbInst_create $block [spare_master ${cell}_$suffix] ${prefix}_$kind$n]
+      set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$n]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $tie_net
