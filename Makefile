@@ -49,6 +49,7 @@ help:
 	@echo "make check-clock-arrival   judge each partition's mean clk arrival against the top's at SS and FF"
 	@echo "make check-spares  check every level's spare cells: reach, share, reserve, ties and chains"
 	@echo "make spare-pictures   draw each level's final layout with its spare cells marked"
+	@echo "make version-ties  read ID from the routed controller with each version bit moved to its other tie"
 	@echo "make ci        what continuous integration runs"
 	@echo "make signoff   build every level, run the full sign-off and the own checks"
 	@echo "make own-faults   show that each own check fails on a bad input"
@@ -160,14 +161,14 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  check-clock-arrival check-spares unit-bench
+  check-clock-arrival check-spares version-ties unit-bench
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults check-clock-arrival-faults check-spares-faults unit-bench-faults; do \
+	    flat-timing-faults check-clock-arrival-faults check-spares-faults version-ties-faults unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status
