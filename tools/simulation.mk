@@ -123,3 +123,54 @@ scan-shift:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-$$level || status=1; \
 	done; \
 	exit $$status
+
+# VERSION TIES
+# Each version bit's net is moved to the other tie of its pair in a copy of
+# the routed controller's netlist, and the bench reads ID from every copy. A
+# version that synthesis or layout folded into the read logic reads the same
+# from all of them.
+VERSION_DIR = $(SIM_DIR)/version
+VERSION_ID = 43524502
+VERSION_NETLIST = $(VERSION_DIR)/ctrl_6_final.v
+VERSION_COPIES = base $(foreach bit,0 1 2 3 4 5 6 7,bit$(bit))
+
+$(VERSION_NETLIST): $(call pnr_results,ctrl)/6_final.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/ctrl_6_final.tcl
+	$(LAYOUT_EXE) -exit -no_init $(@D)/ctrl_6_final.tcl > $(@D)/ctrl_6_final.log 2>&1 \
+	  || { tail -20 $(@D)/ctrl_6_final.log; exit 1; }
+	test -s $@
+
+# $(1) is the folder of the copies. Every copy runs, and the call fails if
+# any read differs from its expected ID.
+version_runs = status=0; \
+	for copy in $(VERSION_COPIES); do \
+	  case $$copy in base) expected=$(VERSION_ID) ;; \
+	    *) expected=$$(printf '%08x' $$((0x$(VERSION_ID) ^ (1 << $${copy\#bit})))) ;; esac; \
+	  $(SIM_RUN) -nospecify --top version_tb +ID=$$expected $(SCAN_DIR)/cells.v $(SCAN_MEMORIES) $(1)/$$copy.v \
+	    $(PROJECT_DIR)/tests/version/version_tb.sv > $(1)/$$copy.log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep '^VERSION TIES ' $(1)/$$copy.log || echo "VERSION TIES FAIL: no verdict, exit code $$code"); \
+	  echo "$$copy: $$verdict"; \
+	  case $$verdict in "VERSION TIES PASS: "*) test $$code -eq 0 || status=1 ;; *) status=1 ;; esac; \
+	done; \
+	test $$status -eq 0
+
+.PHONY: version-ties
+version-ties: $(SCAN_DIR)/cells.v $(VERSION_NETLIST)
+	$(PYTHON) $(PROJECT_DIR)/tests/version/version_ties.py -o $(VERSION_DIR)/copies $(VERSION_NETLIST)
+	$(call version_runs,$(VERSION_DIR)/copies)
+
+# FAULTS
+# A copy whose read logic takes the version as constants, the ties staying
+# in place with no load, must fail on every moved bit.
+VERSION_FAULT_DIR = $(VERSION_DIR)/fault
+
+.PHONY: version-ties-faults
+version-ties-faults: $(SCAN_DIR)/cells.v $(VERSION_NETLIST)
+	$(PYTHON) $(PROJECT_DIR)/tests/version/version_ties.py --fold -o $(VERSION_FAULT_DIR) $(VERSION_NETLIST)
+	! { $(call version_runs,$(VERSION_FAULT_DIR)); }
+	grep -qx 'VERSION TIES PASS: ID 0x$(VERSION_ID), expected 0x$(VERSION_ID)' $(VERSION_FAULT_DIR)/base.log
+	for bit in 0 1 2 3 4 5 6 7; do \
+	  grep -q '^VERSION TIES FAIL: ID 0x$(VERSION_ID), expected' $(VERSION_FAULT_DIR)/bit$$bit.log || exit 1; \
+	done
