@@ -92,12 +92,17 @@ mutants:
 # CONTINUOUS INTEGRATION
 # The lane is the main partition: CI carries it through global placement and
 # proves that netlist equal to the RTL. The other levels are placed after it,
-# so that the early checks and the placed-design check see every level. The
-# controller's own bench runs beside the top's, since only it sees a set and a
+# so that the early checks, the placed-design check and the spares' check see
+# every level. The controller's own bench runs beside the top's, since only it sees a set and a
 # clear of one error bit meet. Every step runs, and CI fails if any of them
 # failed.
 CI_STEPS := bench unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
-  place-top early check check-slvt scan-shift
+  place-top early check check-slvt scan-shift check-spares-placed
+
+# The spares on the placed layouts, as CI builds them
+.PHONY: check-spares-placed
+check-spares-placed:
+	$(MAKE) --no-print-directory check-spares SPARE_STAGE=3_place
 
 # LATENCY AND OTHER GROUPS VALUES
 # The latency bench measures the three bounds through probes bound to the
