@@ -24,3 +24,12 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # SCAN
 export SCAN_CHAINS = clk clk clk
+
+# SPARE CELLS
+# At a reach of 25 um the lane took 11 groups, and the tree builder's tree
+# came out within 12 to 14 ps, with the memories clocked as late as the
+# flops: their inputs then took 840 to 850 hold buffers (trials spare_t2 and
+# spare_t3b). At 27 um, 8 groups, the tree spread 58 ps with the memories
+# early, and 224 sufficed (spare_t3a), with the farthest register 27.4 um
+# from a group.
+export SPARE_REACH = 27
