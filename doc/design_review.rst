@@ -617,3 +617,138 @@ or sign-off check. The RTL change itself held in every case worked.
      - low
      - The bounds are derived again from the table of the final patch.
      - document
+
+Release 1.4 folds the change of release 1.3 into the sources, adds the
+metal-programmable version byte and puts spare cells at every level (plan,
+sections Changes after the freeze and Design for ECO). One reviewer who had
+no part in the work was given the requirements, the interface document and
+the plan, and worked later metal-only changes through the spares (a new
+sticky error bit with its enable and read-back, a one-term decode fix, a
+hold fix on a port path, a version change), the scan and tie arrangements,
+the share and reach arithmetic, and the register map after the fold. The
+reviewer read no RTL, script or run and ran nothing. Rows L1 to L6 were
+marked serious by the reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A patch's gates need not be of the kinds the spares hold: 26 of
+       release 1.3's 37 gates were of seven kinds that only the controller's
+       reserve has, so the same change in a lane or at the top would find no
+       spare of its kind.
+     - serious
+     - The plan's procedure builds each new term again from the kit's kinds
+       where no spare of its own kind is within reach.
+     - none until the first metal-only change; open
+   * - L2
+     - No metal-only change is rehearsed, and the ECO stage of release 1.3
+       adds, removes and refills cells, which a metal-only change may not.
+     - serious
+     - The plan says the stage needs a spare-mapping mode, the next ECO's
+       work. A version change is simulated on the routed controller.
+     - ``make version-ties`` for the version; none for a logic change; open
+   * - L3
+     - Synthesis or layout could keep the ties but fold the version into the
+       read logic; equivalence and the bench read 0x02 either way, so a
+       later tie swap would change nothing.
+     - serious
+     - An own check moves each bit's net to its other tie in the routed
+       controller's netlist and reads ``ID`` through the bus.
+     - ``make version-ties`` (9 runs) and ``make version-ties-faults``
+       (fails on a folded netlist), run ``release_1.4``
+   * - L4
+     - One tie per 16 cells put about 34 inputs on a tie, and 120 where
+       ``OA332x1`` cells gather, on dont_touch nets that repair cannot mend.
+     - serious
+     - A tie holds at most 12 inputs (``SPARE_TIE_PINS``).
+     - ``make check-spares`` (ties), sign-off ``electrical``, run
+       ``release_1.4``
+   * - L5
+     - Spares raise the lane and the controller above the specification's
+       utilization of 52% and 54%, and the plan did not say which figure the
+       check holds to the target.
+     - serious
+     - The placed-design check holds the placed utilization, spares
+       included, to the target within 2 points; the README gives the routed
+       figure with and without spares.
+     - ``make check``, ``make cell-counts``, run ``release_1.4``
+   * - L6
+     - The requirements ask that every cell serve the function; spares and
+       the open version ties do not serve the block's function.
+     - serious
+     - Kept: they serve later metal-only changes, which the release asks
+       for. No limit is changed.
+     - none; listed in the README
+   * - L7
+     - The mix's row for a new sticky bit counted two gates; a bit with its
+       enable, interrupt and read-back takes two flops and about eleven gates
+       and its read path, more than one kit.
+     - minor
+     - The table gives both cases; the controller's reserve covers release
+       1.3's change twice.
+     - ``make check-spares`` (reserve)
+   * - L8
+     - The plan's counts disagreed: 14 against 15 gates in a kit, a tie per
+       16 cells against a kit with its tie.
+     - minor
+     - Corrected.
+     - document
+   * - L9
+     - Where the controller's reserve stands and which clock its flops take
+       was not defined; flops by the bridge on ``hclk`` serve no ``clk``
+       register.
+     - minor
+     - The plan says the reserve is dealt among the groups in turn; every
+       group's kits hold ``clk`` flops but the bridge's.
+     - ``make check-spares``, spare list of run ``release_1.4``
+   * - L10
+     - Reach is measured to any spare, not to a flop of the register's clock
+       or a gate of the needed kind; the plan's 28.3 um tile figure exceeded
+       the reach it named.
+     - minor
+     - The plan says so under Capacity; the tile wording is corrected.
+     - ``make check-spares`` (any spare)
+   * - L11
+     - The share arithmetic ignored cells added after placement, hold
+       buffers above all.
+     - minor
+     - The share is measured on the final layout.
+     - ``make check-spares`` (share), run ``release_1.4``
+   * - L12
+     - The plan gave release 1.3's reason as a refused flit, against the
+       interface's flit sent with ``result_overflow``; the interface still
+       named release 1.3 and gave software no rule to compare ``ID``.
+     - minor
+     - Corrected; the interface says software tells the engine by bits 31 to
+       8 and the register map by the version.
+     - document
+   * - L13
+     - A group holds one or two buffers and delay cells, enough for a few
+       paths, not for a bus whose hold is missed.
+     - minor
+     - The plan states the limit.
+     - document
+   * - L14
+     - Spare flops at the top on ``clk`` in bands without other ungated
+       registers may need clock heads of their own; spares near the lane's
+       operand channels may crowd the routing.
+     - minor
+     - The top's clock distribution takes every sink on ``clk`` into its
+       groups by place; the lanes' global route is read in the release.
+     - sign-off ``clocks`` and ``routing``, run ``release_1.4``
+   * - L15
+     - Tied D pins may leave unconstrained endpoints; extra flops may upset
+       equivalence; the base layers were not defined; ``hclk`` spare flops
+       must go on the ``hclk`` chain; the chain table predated release 1.4.
+     - minor
+     - The stitch takes flops by their clock's chain; the plan defines the
+       base layers and gives the new chains.
+     - sign-off ``constrained`` and ``equiv``, CI ``equivalence-lane``,
+       ``make scan-shift``, run ``release_1.4``

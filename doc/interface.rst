@@ -7,8 +7,9 @@ AHB-Lite. This document gives what is seen at the ports and registers of the
 top level ``afton_cre``, and the outcome wherever two requests meet on one
 address or resource. The pipeline behind it is in the plan document.
 
-This is the interface of release 1.3. Releases 1.0 to 1.2 behave the same
-except where a behaviour is marked with the release that added it.
+This is the interface of release 1.4, which behaves as release 1.3. Releases
+1.0 to 1.2 behave the same except where a behaviour is marked with the
+release that added it.
 
 Ports
 -----
@@ -315,7 +316,11 @@ driven by a tie cell with a tie cell of the other polarity beside it, so a
 metal-only change can give any version. The version changes with every
 release that changes what software sees. It was 0x01 in releases 1.0 to 1.2
 and is 0x02 from release 1.3, which added ``ERR_STATUS`` bit 10. Release 1.4
-keeps 0x02, since software sees nothing new in it.
+keeps 0x02, since software sees nothing new in it. Software tells the engine
+by bits 31 to 8 (0x43_5245) and its register map by the version: a version
+of 0x02 or more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``. Software
+that compares the whole of ``ID`` with 0x4352_4501 does not recognize
+release 1.3 or later.
 
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.

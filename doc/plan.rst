@@ -1194,16 +1194,193 @@ top's own ``clk`` chain held 6,061 flops.
      - controller chain 3 (85), then 2 flops of the top
      - 87
 
+Design for ECO
+--------------
+
+From release 1.4 every level carries spare cells for later metal-only
+changes, and the identifier's version byte can be set in metal. A metal-only
+change keeps every base layer and rewires only what the change needs: a
+spare gate's input moves from its tie net to a signal, its output reaches
+the new load, and a register's input can move to a spare's output.
+
+Mix
+~~~
+
+The mix starts from the cells that release 1.3's patch used and from the
+changes a block usually sees after tape-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells it needs
+   * - An inverted term
+     - ``INVx1``
+   * - A term gated by a new condition, or a new set or clear
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``,
+       ``OAI21x1``
+   * - A multiplexer, a select between two terms
+     - ``AO22x1`` or ``AOI22x1``, with an ``INVx1`` for the select
+   * - A compare or a parity bit
+     - ``XOR2x1``
+   * - A new sticky bit alone
+     - a scan flop, an ``OR2x2`` to set it, an ``AND2x2`` or ``NOR2x1`` to
+       clear it and a gate for its synchronous reset, since no spare flop
+       has a reset pin
+   * - A new error bit with its enable, interrupt and read-back, as release
+       1.3's
+     - two flops and about eleven gates for the bits, the enable's write
+       and the interrupt, and the read-back's path into the read data (25
+       cells copied in release 1.3): more than one kit, which the
+       controller's reserve covers
+   * - A timing fix: a buffer on a long net, or delay on a hold path
+     - ``BUFx4``, ``HB1xp67``
+
+One kit holds two inverters, two each of ``NAND2x1`` and ``NOR2x1``, one
+each of the other nine gates (15 gates, 1.46 um2) and two scan flops (0.73
+um2), 2.2 um2 in all. A spare flop is the level's own scan flop, the rising-edge kind most
+of its registers use (``SDFHx1``). Release 1.3's patch used 37 gates of 12
+kinds and 2 flops: 15 ``OA332x1``, 5 ``INVx1``, 3 ``AND4x1``, 3 ``AO32x1``, 2
+each of ``OR2x2``, ``AND3x1`` and ``AND2x2``, and one each of ``OR3x1``,
+``OAI22x1``, ``NAND2x1``, ``AOI21x1`` and ``AND5x1``. The controller holds a
+reserve of twice those, 74 gates and 4 flops, on top of its kits, so that the
+change could be made twice over from spares alone. ``OA332x1`` stands for
+most of the reserve since the patch copied a read-data cone that synthesis
+had built from it.
+
+Each level's groups hold whole kits, as many as bring the spares to about
+2% of the placed cells' area at the first placement (``SPARE_SHARE``). The
+placement's repair adds about 8% of area afterwards, so the share ends
+between 1.7% and 2%, inside the specification's 1% to 3%. ``make
+cell-counts`` gives spares as a class at every level, and utilization with
+and without them.
+
+Grid
+~~~~
+
+The groups are placed by query after the first global placement
+(``spare_cells.tcl``, called from the stitch before the chains are cut).
+
+* The registers are the level's flops. Where global placement leaves one off
+  the rows, over a memory or a partition, it counts at the nearest row,
+  where legalization will put it.
+* Their extent is cut into tiles of at most 40 um a side, as many in each
+  direction as that needs, so the tiles come out smaller (27.5 by 39.3 um
+  in the lane).
+* A group stands at the mean place of its tile's registers, which follows
+  the register banks and the data flow through them, when that place
+  reaches every register of the tile within ``SPARE_REACH`` (25 um, 27 um in
+  the lane). Else it stands at the tile's centre. The room left to the
+  specification's 30 um allows for the registers' moves after the first
+  placement: at a reach of 27 um, trial ``spare_t1`` ended with a lane
+  register 28.3 um from its group. The lane keeps 27 um since at 25 um its
+  11 groups went with a clock tree balanced to 12 to 14 ps, the memories
+  clocked as late as the flops, and 840 to 850 hold buffers on the
+  memories' inputs against 224 at 27 um (``runs/release_1.4.rst``). Either place moves to the nearest point that
+  has 2 um of row on either side and lies outside the placement blockages:
+  rows stop at the memories' and partitions' halos, and the monitor
+  keep-out is a hard blockage. A tile that no such place serves is cut in
+  four.
+* The groups' cells fill three-micron pieces of row, alternately above and
+  below the place, and stand firm through the placement and its repair.
+  Detailed placement then legalizes them with everything else.
+* The stage stops if any register is left beyond reach. ``make
+  check-spares`` measures the final layout: no placed register farther than
+  30 um from a cell of a spare group, the share, the controller's reserve,
+  the ties and the chains.
+
+Ties and scan
+~~~~~~~~~~~~~
+
+* Each group has a ``TIELOx1`` for every 12 inputs of its cells
+  (``SPARE_TIE_PINS``), and every input of its gates and the D pin of each
+  spare flop hangs on one of those nets (``spareNN_lowT``). A tie net
+  stays within its group, a few microns long. Gates, ties and tie nets are dont_touch, so repair
+  neither sizes, buffers nor removes them.
+* Spare flops are not dont_touch, since the tree builder must reach them.
+  They take their level's ungated ``clk``. In the controller a group takes
+  the clock of most of the registers within its reach, and the group by the
+  bridge takes ``hclk``.
+* ``SE`` is on ``scan_en``, and the stitch takes the spare flops into the
+  chains with every other scan flop, by place. A flop that an ECO uses is
+  therefore already in scan test: the change moves its D from the tie net
+  to the new logic and keeps ``SI``, ``SE`` and the chain. Its output is
+  ``QN``, as every scan flop of the kit has.
+* Names: ``spareNN_<kind><k>`` for the gates and flops of group NN, such as
+  ``spare03_oa332_1`` or ``spare03_flop0``, and ``spareNN_tie<T>`` for its
+  ties. The stage writes each group's place, clock and mix to
+  ``spare_groups.txt``, and ``make views`` writes each level's spare list
+  from the final database.
+
+Version wrapper
+~~~~~~~~~~~~~~~
+
+``ID`` reads ``{0x43_5245, version}``. ``cre_version`` drives each of the
+eight version bits from its own tie cell, ``u_bit<N>_hi`` or
+``u_bit<N>_lo``, and holds the tie of the other polarity beside it with its
+output open. Synthesis keeps all sixteen and the version nets
+(dont_touch), the controller's floorplan keeps them through the flow's tie
+repair and fails unless it finds all sixteen, and the placement sets each
+open tie on the row beside its driving one. A metal-only change to the
+version moves a bit's net from one tie's output to its neighbour's, a few
+microns of M1 and M2. The version changes with every release that changes
+what software sees (interface document, section Registers).
+
+Using them
+~~~~~~~~~~
+
+A metal-only change starts from the release's routed database, as the ECO
+of release 1.3 did, and maps the new logic onto spares instead of new cells.
+The ECO stage of release 1.3 adds, places and removes cells and refills the
+gaps, so it needs a spare-mapping mode before it can make such a change;
+that is the next ECO's work, and no metal-only change has been made on
+release 1.4 yet.
+
+* Synthesize the changed RTL and find the changed registers and their
+  mended or copied terms, as ``eco_patch.py`` does.
+* Map the new terms onto the kinds on hand: synthesis picks any kind of the
+  library, and release 1.3's patch used seven kinds that only the
+  controller's reserve holds. Each new term is built again from the kit's
+  kinds (two-input gates, ``AOI21``, ``OAI21``, ``AO22``, ``AOI22``,
+  ``XOR2`` and inverters) where no spare of its own kind is within reach.
+* Map each gate to a spare of its kind in the nearest group, and each new
+  register to a spare flop of its clock. The flop's output is ``QN``, so the
+  term behind it takes the inversion, and its reset is a gate at D.
+* Disconnect the used spares' inputs from their tie nets, connect them and
+  their outputs, and route only the changed nets with every cell locked;
+  nothing is added, removed, moved or refilled.
+* A version change moves one net per changed bit from a tie's output to the
+  other tie's. ``make version-ties`` simulates each such move on the routed
+  controller.
+* The base layers, the cells' own layers below the first routing layer's
+  wires, stay unchanged, which the ``[frozen]`` table of the change's
+  sign-off configuration proves.
+
+Capacity is limited. A group holds one or two kits, so a timing fix has one
+or two buffers and delay cells in reach: enough for a few paths, not for a
+whole bus whose hold is missed, which needs a new base. The reach is measured
+to any spare; a register's nearest flop of its own clock may be farther, and
+only the controller's bridge has ``hclk`` spare flops.
+
 ECO of release 1.3
 ------------------
 
 Release 1.3 adds ``ERR_STATUS`` bit 10 (``result_overflow``), its enable in
 ``IRQ_ENABLE`` and the new ``ID`` (interface document, section Registers) as a
 functional ECO on the routed controller of release 1.2. The released RTL,
-constraints and layout scripts stay as they are, so ``make`` rebuilds release
-1.2 first. The change is a set of patches in ``eco/`` (RTL, reference model,
-testbench and its cases), which ``make eco-source`` applies to a copy in
-``build/eco/src``. The lanes and the top's own layout do not change.
+constraints and layout scripts stayed as they were, so ``make`` rebuilt
+release 1.2 first. The change was a set of patches in ``eco/`` (RTL,
+reference model, testbench and its cases), which ``make eco-source`` applied
+to a copy in ``build/eco/src``. The lanes and the top's own layout did not
+change.
+
+Release 1.4 folds the change into the sources (section Changes after the
+freeze), and the patches, their make rules and the ECO's two sign-off
+configurations left the tree with it. Release 1.3 builds at its own commit
+(README, section Releases). The stage's scripts (``eco_stage.tcl``,
+``eco_patch.py``, ``eco_dump.tcl``, ``eco_paths.tcl``, ``eco_picture.py``)
+stay in ``flow/scripts`` for the next ECO, which uses the spare cells of
+section Design for ECO.
 
 Procedure
 ~~~~~~~~~
@@ -1319,9 +1496,41 @@ registers and ports, hold these cells.
   over the bound. For bit 10 the search found no mending with two terms
   that the second draw did not refute.
 
-The stage's settings are in ``eco/eco.mk`` and the stage's scripts: the
+The stage's settings were in ``eco/eco.mk`` at release 1.3 and are in the
+stage's scripts: the
 registers that the change reaches (``u_regs.*`` and
 ``u_bridge_core.read_data*``), the scan outputs as ports that layout rewired,
 the slow Liberty of the three flavors and the controller's memory for the
 cells' functions, the seeds 1, 1001 (the second draw) and 7 (the check), and
 24 pins as the largest net that places a new cell.
+
+Changes after the freeze
+------------------------
+
+The RTL was frozen for release 1.0. Each later change to what the block
+does is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.3
+     - ``ERR_STATUS`` bit 10 (``result_overflow``), its enable in
+       ``IRQ_ENABLE`` bit 10 and ``ID`` 0x4352_4502, made as a functional
+       ECO on the routed controller (section ECO of release 1.3)
+     - The interface document's change of release 1.3: software sees that a
+       result flit was sent with ``result_overflow`` set, and the identifier
+       tells the register map apart
+   * - 1.4
+     - The change of release 1.3 is in the RTL, the reference model and the
+       testbench. The two registers that the ECO added as plain flops are
+       scan flops on the chains like every other register.
+     - The same specification change; a patch outside the sources is not
+       carried into a full-layer release, and the ECO's flops stood off the
+       chains (design review, K3)
+   * - 1.4
+     - The low byte of ``ID`` comes from the version wrapper
+       ``cre_version`` (section Design for ECO); its value stays 0x02
+     - A later metal-only change sets the version without new base layers

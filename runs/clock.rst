@@ -300,7 +300,11 @@ What failed or went unchecked
   FF lane 3 comes 37.1 ps after the top, 2.9 ps inside the 40 ps rule. The
   balance reads the slow corner only, and the trunk's long wires, which do
   not scale with the corner, make the far lanes relatively later at FF. No
-  own check judges the 40 ps rule.
+  own check judges the 40 ps rule. From release 1.4, ``make
+  check-clock-arrival`` judges it at SS and FF from flat timing. The balance
+  still reads SS alone: the chains' delay scales by about 0.55 from SS to
+  FF, so 4 ps gained for lane 3 at FF would cost about 7 ps of the top's
+  margin under 420 ps at SS and push lane 1 to about -19.5 ps at SS.
 * Clock power rose from 1.254 to 1.410 mW, against a target of lower.
   Everything above the gates toggles every cycle: the delay chains take
   142.9 uW, the trunk's eight cells 148.6 uW, the column buffers 108.9 uW
@@ -317,7 +321,20 @@ What failed or went unchecked
   chain cell did not help, it took out the oldest cell of the chain, not
   the one just added. Whether it acted in release 1.2 was not traced; its
   routed round read 13.2 ps before and 6.2 ps after. It is not mended in
-  release 1.2.
+  release 1.2. Release 1.4 mends it (commit ``cd321d9``): the fallback
+  takes out the cell just added, gives the cell next to the head back its
+  size, and stops (``FLW-0889``) if the cell taken out is not the new one.
+  In trial ``clock_t17``, a build of release 1.3's sources with the mended
+  balance, it acted four times, three before routing and one in the routed
+  round, and each time came back to the arrival it had before:
+
+  .. code-block:: text
+
+     [INFO FLW-0888] clock_head_1_north_gates3008: one more delay cell reads 415.4 ps; clock_delay3044 taken out, 406.0 ps as before it (406.0).
+     [INFO FLW-0888] clock_head_0_north_registers3021: one more delay cell reads 411.6 ps; clock_delay4908 taken out, 401.6 ps as before it (401.6).
+
+  None of the four cells taken out is in the final layout, and the cell
+  next to each head keeps its chosen size.
 * The delay behind a gate is 110.8 to 136.4 ps at SS, against about 110 ps
   planned: a gate (``ICGx1``) drives one tree buffer and a level of five to
   eight.
