@@ -383,6 +383,25 @@ foreach chain [lsort -index 0 -integer $chains] {
     }
   }
   if {[llength $segment]} {
+    # The hop from a partition's last flop to the first flop here crosses
+    # from the partition's tree to the top's, so it passes a delay cell
+    # (SCAN_PARTITION_DELAY) that stands by the first flop.
+    if {[dict exists $following $index] && [info exists ::env(SCAN_PARTITION_DELAY)]} {
+      set first [lindex $segment 0]
+      set delay_master [[ord::get_db] findMaster $::env(SCAN_PARTITION_DELAY)]
+      if {$delay_master == "NULL"} {
+        utl::error FLW 838 "Chain $index: no delay cell $::env(SCAN_PARTITION_DELAY)."
+      }
+      set delay [odb::dbInst_create $block $delay_master "scan_hop_delay_$index"]
+      set delayed [odb::dbNet_create $block "scan_hop_delayed_$index"]
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      set box [$first getBBox]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+      set net $delayed
+    }
     foreach flop $segment {
       [$flop findITerm SI] connect $net
       set net [output_net $flop]
@@ -416,3 +435,4 @@ close $table
 # The placed order stays beside it, since scan_order.tcl orders the chains
 # again after the clock tree and rewrites scan_chains.txt.
 file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
+global_connect

@@ -51,6 +51,13 @@ export SCAN_FIRST_STAGES = u_reset.*_first_n*
 # folder, give the clock and length of each chain in front.
 export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane/base/scan_chains.txt \
   cre_slot_ctrl=$(WORK_HOME)/../ctrl/results/asap7/ctrl/base/scan_chains.txt
+# A hop from a partition's last flop to the top's first flop crosses from
+# the partition's tree to the top's. In run release_1.4_candidate flat
+# timing read the hold of u_lane1/scan_out[2] 6.1 ps below its budget at
+# SS, where the top's first flop stands by the lane's pin and lane 1 is
+# clocked 8.4 ps before the top; each such hop therefore passes one delay
+# cell.
+export SCAN_PARTITION_DELAY = HB1xp67_ASAP7_75t_R
 
 # CLOCK DISTRIBUTION
 # The project's own trunk, column taps and heads (top_clock.tcl), the tree
