@@ -14,6 +14,38 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base: every level is laid out again from sources that
+hold release 1.3's change, with spare cells for later metal-only changes and
+a version byte that metal can set (plan, sections Changes after the freeze
+and Design for ECO; the run record "Release 1.4"). For the die:
+
+* Register map. As in release 1.3: ``ID`` reads 0x4352_4502, ``ERR_STATUS``
+  and ``IRQ_ENABLE`` have bit 10. The low byte of ``ID`` is the version,
+  driven by tie cells that a metal-only change can swap; it changes with
+  every release that changes what software sees. Software tells the engine
+  by bits 31 to 8.
+* Outline, pins, pin layers, the keep-out and the supply grid are those of
+  release 1.3; the floorplan scripts did not change.
+* Views. Every view of every level is new: the layouts carry spare cells,
+  the controller's registers of bit 10 are scan flops, and the trees and
+  repairs differ. Each level's views add a spare list,
+  ``LEVEL_spares.tsv`` (below). The Liberty views and budgets keep their
+  ports; the partitions meet their budgets, and flat timing passes
+  (``runs/release_1.4.rst``).
+* Spares. Each level holds groups of spare gates and scan flops within 30
+  um of every register: 8 groups in a lane, 9 in the controller and 26 in
+  the top's own logic. Their inputs and the flops' D pins are tied low by
+  the groups' own ties; the flops take the level's ungated ``clk`` (the
+  controller's bridge group ``hclk``) and stand on the scan chains. A
+  metal-only change at the die's level may use the top's spares; those of
+  a partition belong to that partition's own change.
+* Scan. The ports and the 16 chains are as before; the chains are longer by
+  the spare flops and the two registers of bit 10. The longest holds 1,464
+  flops, 1.10 times the mean (section Scan).
+
 Release 1.3
 -----------
 
@@ -600,7 +632,9 @@ block has 16 chains, and chain ``c`` enters at ``scan_in[c]`` and leaves at
 own ``clk`` flops near that lane. The controller's ``clk`` flops form three
 chains on top chains 0, 1 and 14 (its scan ports 0 to 2). Its ``hclk`` chain
 (port 3) runs on top chain 15 and continues through the top's own ``hclk``
-flops. The longest chain is to stay within 1.25 times the mean length.
+flops. The longest chain is to stay within 1.25 times the mean length. The
+counts are those of run ``release_1.4``, spare flops included: 1,464 at
+most, 1.10 times the mean of 1,335.8.
 
 .. list-table::
    :header-rows: 1
@@ -611,68 +645,68 @@ flops. The longest chain is to stay within 1.25 times the mean length.
      - Flops
    * - 0
      - ``clk``
-     - controller port 0 (1,451)
-     - 1,451
+     - controller port 0 (1,464)
+     - 1,464
    * - 1
      - ``clk``
-     - controller port 1 (1,451)
-     - 1,451
+     - controller port 1 (1,464)
+     - 1,464
    * - 2
      - ``clk``
-     - lane 0 port 0 (887), then top (505)
-     - 1,392
+     - lane 0 port 0 (898), then top (509)
+     - 1,407
    * - 3
      - ``clk``
-     - lane 0 port 1 (887), then top (505)
-     - 1,392
+     - lane 0 port 1 (898), then top (509)
+     - 1,407
    * - 4
      - ``clk``
-     - lane 0 port 2 (888), then top (505)
-     - 1,393
+     - lane 0 port 2 (898), then top (510)
+     - 1,408
    * - 5
      - ``clk``
-     - lane 1 port 0 (887), then top (505)
-     - 1,392
+     - lane 1 port 0 (898), then top (509)
+     - 1,407
    * - 6
      - ``clk``
-     - lane 1 port 1 (887), then top (505)
-     - 1,392
+     - lane 1 port 1 (898), then top (509)
+     - 1,407
    * - 7
      - ``clk``
-     - lane 1 port 2 (888), then top (505)
-     - 1,393
+     - lane 1 port 2 (898), then top (510)
+     - 1,408
    * - 8
      - ``clk``
-     - lane 2 port 0 (887), then top (505)
-     - 1,392
+     - lane 2 port 0 (898), then top (509)
+     - 1,407
    * - 9
      - ``clk``
-     - lane 2 port 1 (887), then top (505)
-     - 1,392
+     - lane 2 port 1 (898), then top (509)
+     - 1,407
    * - 10
      - ``clk``
-     - lane 2 port 2 (888), then top (505)
-     - 1,393
+     - lane 2 port 2 (898), then top (510)
+     - 1,408
    * - 11
      - ``clk``
-     - lane 3 port 0 (887), then top (505)
-     - 1,392
+     - lane 3 port 0 (898), then top (509)
+     - 1,407
    * - 12
      - ``clk``
-     - lane 3 port 1 (887), then top (505)
-     - 1,392
+     - lane 3 port 1 (898), then top (510)
+     - 1,408
    * - 13
      - ``clk``
-     - lane 3 port 2 (888), then top (506)
-     - 1,394
+     - lane 3 port 2 (898), then top (510)
+     - 1,408
    * - 14
      - ``clk``
-     - controller port 2 (1,452)
-     - 1,452
+     - controller port 2 (1,464)
+     - 1,464
    * - 15
      - ``hclk``
-     - controller port 3 (85), then top (2)
-     - 87
+     - controller port 3 (89), then top (2)
+     - 91
 
 .. list-table::
    :header-rows: 1
@@ -708,12 +742,11 @@ the controller's four. The longest chain held 1,452 flops, 1.10 times the mean o
 Hand-off views
 --------------
 
-``make views`` gathers each level's views of release 1.3 in
-``build/views/LEVEL`` (targets ``views-lane``, ``views-ctrl-eco`` and
-``views-top-eco``, section HAND-OFF VIEWS OF RELEASE 1.3 of ``eco/eco.mk``),
-and builds first any level whose layout or views are missing.
-``make views-release-1.2`` gathers those of release 1.2. The top's views are
-these.
+``make views`` gathers each level's views of release 1.4 in
+``build/views/LEVEL`` (targets ``views-lane``, ``views-ctrl`` and
+``views-top``), and builds first any level whose layout or views are
+missing. Release 1.3's views come from its own commit (README, section
+Status). The top's views are these.
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +786,11 @@ these.
      - the committed constraints of each mode, read on the routed block after
        the clock tree and written out whole, so that they source no other
        file
+   * - spare list
+     - ``afton_cre_spares.tsv``
+     - every spare cell of the level, written from its final database by
+       ``flow/scripts/spare_list.tcl``: instance, cell, group, place (um),
+       tie net, and for a flop its clock and scan chain
 
 The lane and the controller have the same views in ``build/views/cre_lane``
 and ``build/views/cre_slot_ctrl``. A flat timing of the die needs them

@@ -1136,6 +1136,13 @@ partition's chain.
 * Every scan flop is rising edge. The stitch stops if a falling edge flop
   would follow a partition's chain, since it would take two bits in one
   shift cycle.
+* From release 1.4 each hop from a partition's ``scan_out`` pin to the top's
+  first flop of that chain passes one delay cell (``HB1xp67``,
+  ``scan_hop_delay_N``, dont_touch), set by the first flop. The hop crosses
+  from the partition's tree to the top's, and the top's first flop stands
+  by the partition's pin: in run ``release_1.4_candidate``, without them, flat
+  timing read the hold of ``u_lane1/scan_out[2]`` 6.1 ps below the lane's
+  budget at SS, with lane 1 clocked 8.4 ps before the top.
 * The longest chain, partition flops included, holds at most 1.25 times the
   mean of the 16. The scan-shift bench checks this from the stitch records
   before it shifts.
@@ -1153,9 +1160,11 @@ partition's chain.
   placed netlists with the first and the routed netlists with the second
   (``make signoff``).
 
-The chains of run ``scan_balance`` after placement are below. Chain 14 is the
-longest, at 1.10 times the mean of 1,321.9 flops. In run ``eco_layout`` the
-top's own ``clk`` chain held 6,061 flops.
+The chains of run ``release_1.4`` are below, spare flops and the two
+registers of ``ERR_STATUS`` and ``IRQ_ENABLE`` bit 10 included. Chains 0, 1
+and 14 are the longest, at 1.10 times the mean of 1,335.8 flops. In run
+``scan_balance`` (release 1.0) the longest held 1,452 flops, also 1.10 times
+the mean.
 
 .. list-table::
    :header-rows: 1
@@ -1167,32 +1176,36 @@ top's own ``clk`` chain held 6,061 flops.
    * - 0, 1
      - ``clk``
      - controller chains 0 and 1
-     - 1,451 each
+     - 1,464 each
    * - 2, 3, 4
      - ``clk``
-     - lane 0 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
-     - 1,392, 1,392, 1,393
+     - lane 0 chains 0 to 2 (898 each), then 509, 509 and 510 flops of the
+       top
+     - 1,407, 1,407, 1,408
    * - 5, 6, 7
      - ``clk``
-     - lane 1 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
-     - 1,392, 1,392, 1,393
+     - lane 1 chains 0 to 2 (898 each), then 509, 509 and 510 flops of the
+       top
+     - 1,407, 1,407, 1,408
    * - 8, 9, 10
      - ``clk``
-     - lane 2 chains 0 to 2 (887, 887, 888), then 505 flops of the top each
-     - 1,392, 1,392, 1,393
+     - lane 2 chains 0 to 2 (898 each), then 509, 509 and 510 flops of the
+       top
+     - 1,407, 1,407, 1,408
    * - 11, 12, 13
      - ``clk``
-     - lane 3 chains 0 to 2 (887, 887, 888), then 505, 505 and 506 flops of
-       the top
-     - 1,392, 1,392, 1,394
+     - lane 3 chains 0 to 2 (898 each), then 509, 510 and 510 flops of the
+       top
+     - 1,407, 1,408, 1,408
    * - 14
      - ``clk``
      - controller chain 2
-     - 1,452
+     - 1,464
    * - 15
      - ``hclk``
-     - controller chain 3 (85), then 2 flops of the top
-     - 87
+     - controller chain 3 (89, four of them spare flops), then 2 flops of the
+       top
+     - 91
 
 Design for ECO
 --------------
@@ -1249,11 +1262,13 @@ most of the reserve since the patch copied a read-data cone that synthesis
 had built from it.
 
 Each level's groups hold whole kits, as many as bring the spares to about
-2% of the placed cells' area at the first placement (``SPARE_SHARE``). The
-placement's repair adds about 8% of area afterwards, so the share ends
-between 1.7% and 2%, inside the specification's 1% to 3%. ``make
-cell-counts`` gives spares as a class at every level, and utilization with
-and without them.
+2% of the placed cells' area at the first placement (``SPARE_SHARE``).
+Repair and hold buffers add area afterwards; on the final layouts of run
+``release_1.4`` the spares take 1.82% in the lane (8 groups, 2 kits each),
+1.80% in the controller (9 groups, 2 kits each and the reserve) and 1.77% at
+the top (26 groups, 1 kit each), inside the specification's 1% to 3%.
+``make cell-counts`` gives spares as a class at every level, and
+utilization with and without them.
 
 Grid
 ~~~~

@@ -78,3 +78,9 @@ Findings
   is measured on the final layout.
 * One tie for every 16 cells gave ties of up to 34 inputs, more where
   ``OA332x1`` cells gather. A tie now holds at most 12.
+* Trial ``spare_t4`` is ``release_1.4_candidate`` with a delay cell on each
+  hop from a partition's ``scan_out`` pin (``runs/release_1.4.rst``). Its
+  first build named each cell's output net after the cell; sign-off's
+  extraction then found no parasitics for 11 of the 13 nets, since the name
+  stood for both. Named apart, flat timing passed with the least scan port
+  margin 18.5 ps, and the clock arrival check passed.

@@ -380,3 +380,48 @@ stock blocks do not break.
      - as in release 1.2
      - as in release 1.2
      - layouts identical to release 1.2
+   * - ``spare_t1``
+     - all levels, spares at a reach of 27 um
+     - GDS, sign-off (record item failed at the partitions on the spares' area; the top OPEN on ``drc``, ``levels`` failed with them)
+     - +26.3 lane, +44.4 controller, +41.8 top
+     - 0
+     - +2.3, +6.3, +11.2
+     - as at global route: none at the controller and the top, 8 edges in the lane
+     - 2,284 (``M4.W.3``, tool row)
+     - spares 1.78%, 1.72%, 1.54%; farthest register 28.3 um
+   * - ``spare_t2``
+     - all levels, reach 25 um, a tie for 12 inputs
+     - GDS (flow figures only)
+     - +12.4, +26.6, +12.9 (flow)
+     -
+     - +6.4, +6.4, +12.1 (flow)
+     -
+     -
+     - lane 1,019 hold buffers, tree within 13.8 ps
+   * - ``spare_t3a``, ``spare_t3b``
+     - lane, reach 27 um and 25 um, 4 threads
+     - GDS (flow figures only)
+     - +17.3 (t3a, flow)
+     -
+     - +6.6 (t3a, flow)
+     -
+     -
+     - 224 and about 840 hold buffers; farthest register 27.4 um (t3a)
+   * - ``release_1.4_candidate``
+     - all levels, commit ``f098d8f``
+     - GDS, sign-off (PASS, PASS, OPEN on ``drc``), flat timing (FAIL: one lane port bit 6.1 ps over its hold budget at SS)
+     - +24.8, +39.3, +48.3
+     - 0
+     - +4.9, +5.7, +9.6
+     - 8 edges in the lane, none elsewhere
+     - 2,362 (``M4.W.3``, tool row)
+     - spares 1.82%, 1.80%, 1.77%; farthest register 27.4 um
+   * - ``spare_t4``
+     - all levels, ``release_1.4_candidate`` with a delay cell on each hop from a partition's scan output
+     - GDS, sign-off's ``slack`` and ``parasitics`` at every level, flat timing (PASS), clock arrival (PASS)
+     - +47.8 top
+     -
+     - +11.1 top
+     -
+     -
+     - least scan port margin 18.5 ps (``u_lane0/scan_out[0]``, hold at FF)
