@@ -59,6 +59,11 @@ export SCAN_PARTITION_RECORDS = cre_lane=$(WORK_HOME)/../lane/results/asap7/lane
 # cell.
 export SCAN_PARTITION_DELAY = HB1xp67_ASAP7_75t_R
 
+# PORT BUFFERS
+# A port that global placement's kept repairs leave meeting logic gets a
+# buffer of its own before detailed placement (placed_repair.tcl).
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
 # CLOCK DISTRIBUTION
 # The project's own trunk, column taps and heads (top_clock.tcl), the tree
 # builder's trees below the heads alone, and a balance of the taps and heads
