@@ -822,7 +822,11 @@ outlines are as below, and the bullets that follow give the first derivation.
 
 Setup is repaired on the placed wires before legalization, so the figures at
 placement include the loads of the scan flops and the port buffers. Hold is
-repaired only after the clock tree.
+repaired only after the clock tree. Timing-driven global placement keeps the buffers and sizes
+of its own repairs, and at the top it once left ``contrib0_valid`` driving
+logic with no buffer between (run ``release_1.4_candidate2``). Before
+detailed placement the top therefore gives any port that meets logic a
+buffer of its own and keeps that port's net out of later repairs.
 
 The lane is 79.5 um wide so that the rows beside the retain register files
 stay 14 um wide, which the well taps need. At ``GROUPS`` = 32 the controller
