@@ -425,3 +425,21 @@ stock blocks do not break.
      -
      -
      - least scan port margin 18.5 ps (``u_lane0/scan_out[0]``, hold at FF)
+   * - ``release_1.4_candidate2``
+     - all levels, commit ``f1f943b``
+     - GDS, sign-off (PASS, PASS, FAIL at the top on ``port_buffers`` of ``contrib0_valid`` beside the open ``drc``), partitions' release bars (PASS), flat timing (PASS)
+     - +24.8, +39.3, +47.8
+     - 0
+     - +4.9, +5.7, +11.1
+     - 8 edges in the lane, none elsewhere
+     - 2,362 (``M4.W.3``, tool row)
+     - least scan port margin 18.5 ps
+   * - ``spare_t5``
+     - all levels, ``release_1.4_candidate2`` with the top's port buffers mended
+     - GDS, sign-off's ``slack``, ``parasitics`` and ``electrical`` at every level (PASS), flat timing (PASS), clock arrival (PASS)
+     -
+     -
+     -
+     -
+     -
+     - one port buffered (``contrib0_valid``)
