@@ -1,19 +1,19 @@
 name,figure,value
 afton_cre,bench_accept_cycles,64
 afton_cre,bench_reduce_cycles,101
-afton_cre,cell_area_um2,3338.94
+afton_cre,cell_area_um2,3407.73
 afton_cre,core_area_um2,87119.6
 afton_cre,die_area_um2,87797.3
 afton_cre,excepted_endpoints,28
 afton_cre,exceptions,6
-afton_cre,hold_slack_ns,0.011215
+afton_cre,hold_slack_ns,0.009777
 afton_cre,max_delays_ns,3.3888
 afton_cre,period_ns,0.8888
-afton_cre,power_mw,258.686
-afton_cre,setup_slack_ns,0.042002
-afton_cre,synth_cells,13207
-afton_cre,timed_endpoints,28136
-afton_cre,wire_length_um,163030
+afton_cre,power_mw,259.407
+afton_cre,setup_slack_ns,0.044449
+afton_cre,synth_cells,13183
+afton_cre,timed_endpoints,28240
+afton_cre,wire_length_um,163753
 afton_cre_eco,bench_accept_cycles,64
 afton_cre_eco,bench_reduce_cycles,101
 afton_cre_eco,cell_area_um2,3338.94
@@ -31,33 +31,33 @@ afton_cre_eco,timed_endpoints,28136
 afton_cre_eco,wire_length_um,163030
 cre_lane,bench_accept_cycles,64
 cre_lane,bench_reduce_cycles,101
-cre_lane,cell_area_um2,1961
+cre_lane,cell_area_um2,2033.98
 cre_lane,core_area_um2,12871.5
 cre_lane,die_area_um2,13134.6
 cre_lane,excepted_endpoints,0
 cre_lane,exceptions,2
-cre_lane,hold_slack_ns,0.004145
+cre_lane,hold_slack_ns,0.004921
 cre_lane,period_ns,0.8888
-cre_lane,power_mw,60.1501
-cre_lane,setup_slack_ns,0.025076
+cre_lane,power_mw,60.2684
+cre_lane,setup_slack_ns,0.024777
 cre_lane,synth_cells,9804
-cre_lane,timed_endpoints,12456
-cre_lane,wire_length_um,148091
+cre_lane,timed_endpoints,12520
+cre_lane,wire_length_um,150509
 cre_slot_ctrl,bench_accept_cycles,64
 cre_slot_ctrl,bench_reduce_cycles,101
-cre_slot_ctrl,cell_area_um2,2867.38
+cre_slot_ctrl,cell_area_um2,2976.17
 cre_slot_ctrl,core_area_um2,7748.05
 cre_slot_ctrl,die_area_um2,7940.38
 cre_slot_ctrl,excepted_endpoints,340
 cre_slot_ctrl,exceptions,6
-cre_slot_ctrl,hold_slack_ns,0.006267
+cre_slot_ctrl,hold_slack_ns,0.005712
 cre_slot_ctrl,max_delays_ns,0.8888
 cre_slot_ctrl,period_ns,0.8888
-cre_slot_ctrl,power_mw,14.3241
-cre_slot_ctrl,setup_slack_ns,0.038538
-cre_slot_ctrl,synth_cells,14086
-cre_slot_ctrl,timed_endpoints,18758
-cre_slot_ctrl,wire_length_um,138890
+cre_slot_ctrl,power_mw,14.4204
+cre_slot_ctrl,setup_slack_ns,0.039266
+cre_slot_ctrl,synth_cells,14020
+cre_slot_ctrl,timed_endpoints,18846
+cre_slot_ctrl,wire_length_um,143347
 cre_slot_ctrl_eco,bench_accept_cycles,64
 cre_slot_ctrl_eco,bench_reduce_cycles,101
 cre_slot_ctrl_eco,cell_area_um2,2868.47

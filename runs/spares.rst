@@ -70,8 +70,9 @@ Findings
   The tree builder spends skew on timing, and why the eleven groups changed
   its choice was not traced. The lane keeps 27 um; the controller and the
   top use 25 um.
-* Release 1.2's lane had 162 hold buffers. With spares the lane has about
-  224: its 32 spare flops add scan hops, and the trees differ.
+* Release 1.2's lane had 162 hold buffers. With spares the lane had 224 in
+  ``spare_t1`` and ``spare_t3a`` and has 247 in the release: its 32 spare
+  flops add scan hops, and the trees differ.
 * Repair resized a few spare flops (one lane flop to ``SDFHx4``, three at the
   top to ``x2``), since flops are not dont_touch; in one build a lane spare
   flop moved 12.6 um from its group. Both are allowed by the plan; the reach

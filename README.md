@@ -15,89 +15,141 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `release_1.2` with its M6 and M7 shown
-(release 1.3 keeps the top's layout),
+The picture is the routed top of run `release_1.4` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`),
 the top's clock trees in `doc/images/afton_cre_clock.png`
-(`make clock-picture`), and the patched controller of release 1.3 with the
-ECO's cells marked in `doc/images/cre_slot_ctrl_eco.png` (`make eco-picture`).
+(`make clock-picture`), and each level with its spare cells marked in
+`doc/images/cre_lane_spares.png`, `doc/images/cre_slot_ctrl_spares.png` and
+`doc/images/afton_cre_spares.png` (`make spare-pictures`).
 
 ## Status
 
-This is release 1.3, commit `599934e`: release 1.2 with a functional ECO in
-the slot controller, which adds `ERR_STATUS` bit 10 (`result_overflow`), its
-enable in `IRQ_ENABLE` and the identifier 0x4352_4502 (`doc/interface.rst`,
-section Registers). The released RTL, constraints and layout scripts are
-those of release 1.2, and `make` rebuilds release 1.2 first. The change is a
-set of patches in `eco/`, applied to a copy under `build/eco`, and a
-scripted stage on the routed controller of release 1.2
-(`flow/scripts/eco_stage.tcl`, the plan's section ECO of release 1.3). The
-stage mends three registers' inputs with a gate or two and copies read data
-bit 10's cone from the resynthesized netlist: 37 cells and 2 flops added, 28
-removed, none moved, 298 nets rerouted. The lanes and the top's own layout
-are unchanged; the top's GDS and timing views are assembled again with the
-patched controller. The figures below come from run `release_1.3`
-(`runs/release_1.3.rst`, `runs/eco.rst`): a clean checkout with an empty
-`build/`, built by `make -j2 layout` and `make signoff SIGNOFF_FLAGS=--record`,
-judged by `signoff run signoff/NAME.toml --release` for `cre_slot_ctrl_eco`,
-`afton_cre_eco` and `cre_lane`, with `make views` for the hand-off views.
+This is release 1.4, commit `760fe06`: a new base that holds release 1.3's
+change in its sources and carries spare cells and a metal-programmable
+version at every level, laid out again and closed at every level.
 
-Earlier releases: release 1.2 is commit `6ec8dce` (run `release_1.2`,
-`runs/release_1.2.rst`; the top's clock distribution, `runs/clock.rst`),
-release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`)
-and release 1.0 is commit `b14a462` (run `release_1.0`,
-`runs/release_1.0.rst`). Later commits change only documents and run
-records.
+* Release 1.3's change (`ERR_STATUS` bit 10 `result_overflow`, its enable
+  in `IRQ_ENABLE` and `ID` 0x4352_4502) is in the RTL, the reference model
+  and the testbench; `tb/` and `tests/cases` equal the locked bench. Its
+  reason, the interface's change of release 1.3, stands in the plan's
+  section Changes after the freeze. The two registers of bit 10 are scan
+  flops on the controller's chains (`u_regs.error_status[10]` and
+  `u_regs.irq_enable[10]` in `scan_chains.txt` of run `release_1.4`), and
+  read data bit 10 is synthesized with the rest.
+* The low byte of `ID`, the version, comes from `rtl/cre_version.sv`: each
+  bit is driven by its own tie cell with a tie cell of the other polarity
+  beside it, both kept through synthesis and layout. `make version-ties`
+  moves each bit's net to its other tie in the routed controller and reads
+  the new `ID` over the bus (interface document, section Registers).
+* Spare gates and scan flops stand in groups within 30 um of every
+  register at every level (plan, section Design for ECO): a kit of 15 gates
+  and 2 flops for the changes a block usually sees, and in the controller a
+  reserve that builds release 1.3's change twice over (74 gates, 4 flops).
+  Inputs and D pins are tied low, gates are dont_touch, and the flops take
+  the ungated clock (`hclk` by the bridge) and stand on the scan chains.
+  `make check-spares` measures them, `make views` lists them, and
+  `make spare-pictures` draws them.
+* The balance's fallback takes out the new chain cell, and `make
+  check-clock-arrival` judges the partitions' mean arrival against the top's
+  at SS and FF (`runs/clock.rst`).
+* Each hop from a partition's `scan_out` pin to the top's first flop of its
+  chain passes a delay cell: a first candidate (commit `f098d8f`, run
+  `release_1.4_candidate`) failed flat timing on the hold budget of
+  `u_lane1/scan_out[2]` at SS by 6.1 ps, with +138.1 ps of flat slack. A
+  second (commit `f1f943b`, run `release_1.4_candidate2`) failed the top's
+  sign-off on `contrib0_valid`, which global placement's kept repairs had
+  left meeting logic with no buffer; the top now buffers such a port before
+  detailed placement (`runs/release_1.4.rst`).
 
-The RTL was frozen at commit `4ffb7ab`. One change followed, for the scan
-plan: the controller's scan ports widen from two to four (commit `9a5e27a`).
-The ECO of release 1.3 changes the RTL only through `eco/rtl.patch`.
+The figures below come from run `release_1.4` (`runs/release_1.4.rst`,
+`runs/spares.rst`): a clean checkout with an empty `build/`, built by
+`make -j2 layout` and `make signoff SIGNOFF_FLAGS=--record`, judged by
+`signoff run signoff/NAME.toml --release` for `cre_lane`, `cre_slot_ctrl`
+and `afton_cre`, each with its own `--out`, with `make views` for the
+hand-off views.
 
-Signed off: the patched controller `cre_slot_ctrl_eco` and the lane
-`cre_lane` each give SIGNOFF PASS, under the release bars too, and so does
-release 1.2's `cre_slot_ctrl`, rebuilt. The patched controller's `equiv`
-passes against its resynthesized netlist and `rtl` against the patched RTL,
-and its `[frozen]` table holds the base's ports, pins, pin order, outline,
-placement and clock tree but for the listed cells. Every own check passes,
-flat timing with the patched controller included, with no partition port
-over budget at either corner in either mode.
+Earlier releases:
 
-Not signed off: `afton_cre_eco`, the top with the patched controller, and
-release 1.2's `afton_cre`. `make signoff` gives SIGNOFF OPEN for both, with
-every check passed but `drc`, and the release bars give SIGNOFF FAIL on that
-open item alone, as in releases 1.0 to 1.2. Its DRC finds 2,236 `M4.W.3`
-markers, all on the M4 supply bars of the memories nested in the
-partitions, which sign-off excuses where the memories are placed but not one
-level down. The item stands in `signoff/pending` as a fault of the command,
-tried again with signoff 1.6d. Until the command is mended,
-`make check-nested-bars` and `make check-nested-bars-eco` stand in for it:
-they fail unless every marker lies inside a nested memory, and they pass on
-run `release_1.3`. The top's `[frozen]` table holds all of its ports,
-netlist, clock tree, placement, base layers, pins, pin order, outline and
-the wires on every layer.
+* Release 1.3 is commit `599934e` (run `release_1.3`,
+  `runs/release_1.3.rst`, `runs/eco.rst`): release 1.2 with a functional ECO
+  on the routed controller. Its ECO build path left the tree with release
+  1.4. It builds at its commit: check out `599934e` into a clean folder with
+  an empty `build/`, then `make -j2 layout` rebuilds release 1.2 and runs
+  the ECO, `make signoff` signs off both, and `signoff run` with
+  `--release` judges `cre_lane`, `cre_slot_ctrl_eco` and `afton_cre_eco`;
+  `make views` gathers its views.
+* Release 1.2 is commit `6ec8dce` (run `release_1.2`,
+  `runs/release_1.2.rst`; the top's clock distribution, `runs/clock.rst`).
+* Release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`).
+* Release 1.0 is commit `b14a462` (run `release_1.0`, `runs/release_1.0.rst`).
 
-Known misses of release 1.3:
+Later commits change only documents and run records.
 
-* The two new flops of bit 10 are on no scan chain, so their logic is not
-  observed in scan test (design review K3).
-* Read data bit 10 is copied from the new netlist, not mended at its
-  register, which costs 25 cells, removes 28 and reroutes about 100 more
-  nets; the bound on rerouted nets is met with 2 to spare.
+The RTL was frozen at commit `4ffb7ab`. The changes that followed are listed
+in the plan's section Changes after the freeze: the controller's scan ports
+widen from two to four (commit `9a5e27a`), release 1.3's change, and the
+version wrapper of release 1.4.
+
+Signed off: the lane `cre_lane` and the controller `cre_slot_ctrl` each give
+SIGNOFF PASS in `make signoff` and under the release bars. Every own check
+passes: the placed-design check, SLVT, channels, the nested-memory check,
+the four-state bench, scan shift through every chain of the routed
+netlists, latency, flat timing with every partition port within budget, the
+clock arrival check, the spares' check, the version ties and the
+controller's own bench.
+
+Not signed off: the top `afton_cre`. `make signoff` gives SIGNOFF OPEN, with
+every check passed but `drc`, and the release bars give SIGNOFF FAIL on
+that open item alone, as in releases 1.0 to 1.3. Its DRC finds 2,362
+`M4.W.3` markers, all on the M4 supply bars of the memories nested in the
+partitions, which sign-off excuses where the memories are placed but not
+one level down. The item stands in `signoff/pending` as a fault of the
+command, tried again with signoff 1.6d. Until the command is mended,
+`make check-nested-bars` stands in for it: it fails unless every marker
+lies inside a nested memory, and it passes on run `release_1.4`.
+
+Known misses and weaknesses of release 1.4:
+
+* No metal-only change has been made on the spares yet. The ECO stage of
+  release 1.3 adds, places, removes and refills cells, and needs a
+  spare-mapping mode before it can make one (design review L1, L2). Only
+  the version change is exercised, by simulation (`make version-ties`).
+* Reach is measured to any spare cell, not to a flop of a register's own
+  clock or a gate of a needed kind; only the controller's bridge group has
+  `hclk` flops, and a group holds one or two buffers and delay cells.
+* The spares raise the routed utilization to 52.6% in the lane (52.4%
+  without them) and 57.0% in the controller (56.3%), against the
+  specification's 52% and 54%; the placed-design check, which judges the
+  placed figure within 2 points, passes (design review L5).
+* The requirements ask that every cell serve the function; the spares and
+  the eight open version ties serve later metal-only changes (design review
+  L6).
+* The lane keeps a reach of 27 um, since at 25 um its tree came out
+  balanced with the memories late and took 840 to 850 hold buffers; why the
+  groups changed the tree builder's choice was not traced
+  (`runs/spares.rst`). Its farthest register is 27.4 um from a group.
+* Repair resizes some spare flops, since flops are not dont_touch.
 * The cycle in which a set and a clear of bit 10 meet is checked by the
-  controller's own bench (`make eco-unit-bench`, in CI and `make signoff`),
-  not by the top bench that sign-off runs.
+  controller's own bench (`make unit-bench`, in CI and `make signoff`), not
+  by the top bench that sign-off runs.
 
-Known misses of release 1.2, each with its reason in `runs/clock.rst`:
+Release 1.3's misses that this base closes: the two registers of bit 10
+are on the scan chains (review K3), and read data bit 10 is no longer a
+copied cone; both are seen in run `release_1.4`.
+
+Known misses of release 1.2 that remain, each with its reason in
+`runs/clock.rst`:
 
 * The top's clock power under the workload rose from 1.254 to 1.410 mW. All
   of the distribution above the clock gates (trunk, column buffers, heads
   and the delay chains that wait for the lanes' trees) toggles every cycle.
   A trial with delay cells in the chains drew less but put lane 3 45 ps
   after the top at FF, and was dropped.
-* The balance reads the slow corner alone. At FF lane 3's registers come
-  37.1 ps after the top's, inside the 40 ps allowed, and no own check judges
-  that figure.
+* The balance reads the slow corner alone. At FF lane 3's registers came
+  37.1 ps after the top's, inside the 40 ps allowed; from release 1.4
+  `make check-clock-arrival` judges that figure (lane 3 at +31.9 ps in run
+  `release_1.4`).
 * The derates' cost on the partition crossings fell by a third only between
   the controller and the top's registers and on hold between the lanes and
   the top's registers. The controller and lanes 2 and 3 part at the `clk`
@@ -106,11 +158,9 @@ Known misses of release 1.2, each with its reason in `runs/clock.rst`:
   in the trunk.
 * The delay behind a clock gate is 110.8 to 136.4 ps at SS, against about
   110 ps planned.
-* The lanes' and the controller's trees are as in release 1.0; the
-  controller's logic power is 4.388 mW against 4.386 mW in release 1.0.
-* The balance's fallback, when one more chain cell does not help, takes out
-  the oldest cell of the chain rather than the new one; found in a trial
-  after the release commit and not mended.
+* The lane's and the controller's logic power, 3.248 and 4.483 mW in
+  release 1.4, are not lower than release 1.0's 3.241 and 4.386 mW; the
+  spare flops' clock pins add to both (`runs/release_1.4.rst`).
 
 Known weaknesses of the testbench, found by mutants that survive:
 
@@ -150,37 +200,36 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +25.1 ps lane, +29.6 ps patched controller (+38.5 ps in release 1.2), +42.0 ps top | `release_1.3` |
-| Hold at FF | slack at least 0 | +4.1 ps lane, +5.9 ps patched controller (+6.3 ps), +11.2 ps top | `release_1.3` |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +24.8 ps lane, +39.3 ps controller, +44.5 ps top (release 1.3: +25.1, +29.6, +42.0) | `release_1.4` |
+| Hold at FF | slack at least 0 | +4.9 ps lane, +5.7 ps controller, +9.8 ps top (+4.1, +5.9, +11.2) | `release_1.4` |
+| Spare cells at every level: reach, share, the controller's reserve | no placed register farther than 30 um from a spare group; 1% to 3% of the placed cell area; release 1.3's change twice over (74 gates of its kinds, 4 flops) | farthest 27.4 um lane, 23.5 um controller, 25.7 um top; 1.82%, 1.80%, 1.77%; reserve covered | `release_1.4` (`make check-spares`) |
+| Version byte set by metal | each bit's net moves to the other tie of its pair | each of the 8 moves reads `ID` with exactly that bit changed in the routed controller; the check fails on a folded netlist | `release_1.4` (`make version-ties`) |
 | ECO of release 1.3: cells moved, cells added, nets rerouted | at most 0, 100 and 300 | 0, 39 (28 removed), 298 | `release_1.3`, `runs/eco.rst` |
-| ECO: the patched controller against its resynthesized netlist and the patched RTL | `equiv` and `rtl` pass | both pass; `[frozen]` holds ports, pins, pin order, outline, placement and clock tree but for the listed cells | `release_1.3` |
-| ECO: the top with the patched controller | frozen in full, same verdict as release 1.2 | every `[frozen]` item passes, wires of every layer included; OPEN on the `M4.W.3` tool row alone, 2,236 markers | `release_1.3` |
-| ECO: the patch's own worst paths | (recorded) | setup +29.6 ps at SS into `u_bridge_core.read_data[1]` by sign-off; hold +47.5 ps at FF into `read_data[10]` by `make eco-paths` | `release_1.3`, `runs/eco.rst` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | with the patched controller setup +23.1 ps, hold +4.7 ps, no port bit over budget (release 1.2: +25.1 ps, +4.7 ps) | `release_1.3`, `runs/flat_timing_1.3.rst` |
-| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 2,887 (2,472 port or partition D, 68 SI hop, 347 other), 162, 139; 4,062 (3,410) in release 1.1 | `release_1.2` (`make cell-counts`) |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +24.8 ps, hold +4.9 ps, no port bit over budget; least margins 10.7 ps hold at `u_slot_ctrl/ctl_drain_clear`, 62.6 ps setup at `u_lane2/scan_in[2]` (release 1.3: +23.1 ps, +4.7 ps) | `release_1.4`, `runs/flat_timing_1.4.rst` |
+| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 3,003 (2,760 port or partition D, 99 SI hop, 144 other), 247, 139; release 1.3: 2,887 (2,472), 162, 139 | `release_1.4` (`make cell-counts`) |
 | Top's `clk` built by the project's script above the taps | the tree builder's own tree over the whole net not used | trunk, taps and heads by `flow/scripts/top_clock.tcl`; the tree builder builds only below the heads | `release_1.2` |
-| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 406.2 ps at SS, 227.1 ps at FF | `release_1.2`, `runs/flat_timing.rst` |
-| Partitions against the top, port registers against the mean | each partition within 40 ps, port registers within 30 ps | lanes -13.4 to +28.7 ps at SS and +1.5 to +37.1 ps at FF, controller +4.8 and +5.4 ps; port registers within 21.9 ps by sign-off | `release_1.2` |
+| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 403.6 ps at SS, 225.8 ps at FF | `release_1.4` (`make check-clock-arrival`) |
+| Partitions against the top, port registers against the mean | each partition within 40 ps at SS and FF, port registers within 30 ps | lanes -8.3 to +28.3 ps at SS and +1.3 to +31.9 ps at FF, controller +6.0 and +4.3 ps; port registers within 22.3 ps by sign-off | `release_1.4` (`make check-clock-arrival`) |
 | Derates' cost on the partition crossings | at least a third lower at both corners, by class | met between the controller and the top's registers (setup 40.5 to 25.4 ps of clock share) and on hold between the lanes and the top's registers (23.4 to 15.9); not met on setup into and out of the lanes, nor between the controller and the lanes | `release_1.2`, `runs/clock.rst` |
-| Top's clock power under the workload | below 1.254 mW | 1.410 mW, not met | `release_1.2` |
-| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.762 mW (1.410, 1.818, 0.534; 4.016 in release 1.0), lane 3.129 mW (0.913, 1.369, 0.847; 3.241), controller 4.388 mW (1.747, 2.457, 0.184; 4.386, not lower); patched controller 4.392 mW (1.748, 2.460, 0.184, run `release_1.3`) | `release_1.2` |
+| Top's clock power under the workload | below 1.254 mW | 1.504 mW, not met (1.410 in releases 1.2 and 1.3) | `release_1.4` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.913 mW (1.504, 1.889, 0.521; 4.016 in release 1.0), lane 3.248 mW (0.978, 1.415, 0.855; 3.241, not lower), controller 4.483 mW (1.772, 2.532, 0.179; 4.386, not lower) | `release_1.4` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 52.1% routed | `release_1.2` |
-| Controller utilization | 54% | 55.6% routed | `release_1.2` |
-| SLVT share (lane, controller, top) | at most 25% | 1.39%, 0.18%, 0.06% routed | `release_1.2` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,067, 11,918, 15,892, 83,631 placed with the patched controller (15,881 and 83,620 in release 1.2); 13,207, 9,804, 14,086, 66,509 at synthesis of release 1.2, 13,971 for the patched controller | `release_1.3` (`make eco-cell-counts`) |
+| Lane utilization | 52% | 52.6% routed with spares, 52.4% without | `release_1.4` |
+| Controller utilization | 54% | 57.0% routed with spares, 56.3% without | `release_1.4` |
+| SLVT share (lane, controller, top) | at most 25% | 1.07%, 0.02%, 0.05% routed | `release_1.4` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,212, 12,259, 16,261, 85,509 placed without spares, and 520, 320, 479 spare cells (2,279 over all levels); 13,183, 9,804, 14,020, 66,419 at synthesis | `release_1.4` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.2` |
-| Global-route overflow before detailed routing | none | by the global route's last report: 1 track over the adjusted capacity on 1 edge at the top, 4 tracks on 4 edges in the lane and 3 on 3 edges in the controller, none short of tracks in the partitions (0 violations after detailed routing) | `release_1.2` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.31% lane, 0.14% controller (estimates) | `release_1.2` |
-| Power, workload activity | (recorded) | 258.7 mW top, 60.2 mW a lane, 14.3 mW controller (estimates), unchanged by the patch to 0.1 mW | `release_1.3` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.4` |
+| Global-route overflow before detailed routing | none | by the global route's last report: 8 tracks over the adjusted capacity on 8 edges in the lane, none in the controller or at the top (0 violations after detailed routing at every level) | `release_1.4` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.49% lane, 0.10% controller (estimates) | `release_1.4` |
+| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.4 mW controller (estimates) | `release_1.4` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20, the same on the patched designs and bench | `release_1.3` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level), the same with the patch | `release_1.3` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,452 flops, 1.10 times the mean | `release_1.2`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 on the folded design | `release_1.4` |
+| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.4` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,464 flops, 1.10 times the mean, spare flops and bit 10's registers included | `release_1.4`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
@@ -202,10 +251,9 @@ only.
 | `rtl/` | SystemVerilog, one module per file; `cre_pkg.sv` holds the shared sizes |
 | `tb/` | the self-checking top testbench, unit testbenches of the lane and controller, and the SRAM simulation models |
 | `model/` | the Python reference model and its case generator, and the Murphi models |
-| `tests/` | generated cases, the SRAM wrapper, latency, four-state and scan-shift benches, and the own checks |
+| `tests/` | generated cases, the SRAM wrapper, latency, four-state, scan-shift and version-tie benches, the controller's fault patch, the tie cell models of the own simulations, and the own checks |
 | `constraints/` | SDC for each level, with a file for each sign-off mode, and the partitions' port budgets in `budgets/` |
-| `flow/` | floorplan, power grid, scan, timing ECO, functional ECO, abstract and picture scripts, the placed-design check and flat timing |
-| `eco/` | the functional ECO of release 1.3: patches to the RTL, the model and the testbench, the make rules that apply them and run the ECO, and a fault patch for the unit bench |
+| `flow/` | floorplan, power grid, scan, spare cells, timing ECO, functional ECO (release 1.3's stage), abstract, spare list and picture scripts, the placed-design check and flat timing |
 | `signoff/` | sign-off configuration of each level with the locked limits, the pending list and the feed points of the top |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | the plan (specification), the interface, the design review and the layout pictures |
@@ -223,45 +271,42 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench under sign-off at every level and on the patched
-controller of release 1.3 with the controller's own bench, the SRAM, latency and
-`GROUPS` benches, coverage, mutants and the four-state bench, places the lane
-and proves its placed netlist equal to the RTL, places the controller and the
-top (which builds the partitions to GDS for their views), runs the early
-sign-off checks of every level, the project's own check of the placed designs
-against the floorplan and scan targets, the SLVT share and the scan shift.
+It runs the testbench under sign-off at every level and the controller's own
+bench, the SRAM, latency and `GROUPS` benches, coverage, mutants and the
+four-state bench, places the lane and proves its placed netlist equal to the
+RTL, places the controller and the top (which builds the partitions to GDS
+for their views), runs the early sign-off checks of every level, the
+project's own check of the placed designs against the floorplan and scan
+targets, the SLVT share, the scan shift and the spares' check on the placed
+layouts.
 
 A release is rebuilt from a clean checkout of its commit with an empty
 `build/` by `make -j2 layout`, `make signoff SIGNOFF_FLAGS=--record` and
-`signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`
-for `cre_lane`, `cre_slot_ctrl_eco` and `afton_cre_eco` (release 1.2:
-`cre_lane`, `cre_slot_ctrl` and `afton_cre`), then `make views` for the
+`signoff run signoff/NAME.toml --release --out build/signoff/release/NAME`
+for `cre_lane`, `cre_slot_ctrl` and `afton_cre`, then `make views` for the
 hand-off views. The routed DEFs repeat exactly, since every stage runs on a
-fixed number of threads.
-
-The ECO of release 1.3 has targets of its own, which `make layout` and
-`make signoff` run: `make eco-source` applies the patches in `eco/` to a
-copy under `build/eco/src`, `make eco-synth` synthesizes the patched
-controller, `make eco-layout` runs the ECO stage on the routed controller,
-writes the patched views and assembles the top again, `make eco-bench` and
-`make eco-unit-bench` run the top bench and the controller's own bench on
-the patched copy, `make eco-paths` reports the patch's worst paths,
-`make eco-picture` draws the controller with the patch's cells marked and
-`make eco-cell-counts` counts the cells with it.
+fixed number of threads. Release 1.3 is rebuilt at its own commit (section
+Status).
 
 `make signoff` builds every level to GDS (`make layout`), runs the whole
-sign-off of each level and then the project's own checks, flat timing last.
-`make own-faults` shows each own check failing on a bad input: a placed DEF
-broken one rule at a time, a lane made SLVT, an `M4.W.3` marker moved off its
-memory or an `M4.S.2` marker outside every memory, a scan input tied low, one more
-stage on the way to the lanes (`tests/latency/faults/late_update.patch`),
-missing, cut or swapped parasitics for flat timing, and a patched controller
-whose clear of bit 10 wins over a set (`eco/faults/clear_wins.patch`). The
-ECO stage's own check of the patched connectivity fails on the unpatched
-controller (`runs/eco.rst`).
+sign-off of each level and then the project's own checks, flat timing and
+the clock arrival check last but for the spares' check, the version ties and
+the controller's own bench. `make own-faults` shows each own check failing
+on a bad input: a placed DEF broken one rule at a time, a lane made SLVT, an
+`M4.W.3` marker moved off its memory or an `M4.S.2` marker outside every
+memory, a scan input tied low, one more stage on the way to the lanes
+(`tests/latency/faults/late_update.patch`), missing, cut or swapped
+parasitics for flat timing, a partition's arrival moved and flat timing's
+summaries missing or cut for the clock arrival check, spare layouts with a
+group moved, an input untied, the reserve short, a flop off its chain, a
+line cut or the layout missing, a controller netlist whose version is
+folded into the read logic, and a controller whose clear of bit 10 wins
+over a set (`tests/ctrl/faults/clear_wins.patch`).
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
-netlist, SPEF for each corner and SDC for each mode in `build/views`
-(`doc/integration.rst` lists them). `make cell-counts` counts each routed
-level's placed cells and its hold buffers by class. `make model` runs the
+netlist, SPEF for each corner, SDC for each mode and the list of its spare
+cells in `build/views` (`doc/integration.rst` lists them). `make
+cell-counts` counts each routed level's placed cells, its spare cells and
+its hold buffers by class, and gives utilization with and without the
+spares. `make model` runs the
 Murphi models
 (outside CI).
