@@ -8,7 +8,7 @@ signoff/LEVEL.toml --release`` at each level with its own ``--out``
 (``build/signoff/release/LEVEL``), each after ``make signoff`` had recorded
 its figures and each run to its end, then ``make views``, ``make
 cell-counts``, ``make spare-pictures``, ``make picture``, ``make
-readme-picture`` and ``make own-faults``. The clone stood where sign-off
+readme-picture``, ``make clock-picture`` and ``make own-faults``. The clone stood where sign-off
 could compare it with the locked limits and the locked testbench.
 
 Two candidates came first, each built the same way from a clean clone.
@@ -71,7 +71,13 @@ Verdicts
    SIGNOFF OPEN afton_cre (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
    signoff run --release:
-__RELEASE_VERDICTS__
+   SIGNOFF PASS cre_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_slot_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL afton_cre (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars on its ``drc`` item alone, the open
+``M4.W.3`` tool row (2,362 markers, every one on the M4 supply bars of a
+memory nested in a partition), as in releases 1.0 to 1.3.
 
 ``make signoff`` ended with exit 0 and every own check passed: the
 placed-design check (16, 17 and 40 items), the SLVT share (1.07%, 0.02%,
