@@ -29,3 +29,8 @@ ECO_SCRIPT = $(PROJECT_DIR)/tools/eco_timing.tcl
 # margin (hold_repair.tcl, sourced before it).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 GRT_INPUTS = $(PROJECT_DIR)/tools/hold_repair.tcl
+
+# SPARE MAPPING
+# The metal-only change maps its new logic onto the kinds that free spares
+# hold with gatesyn (spare_map.sh), for area alone.
+ECO_MAP_SCRIPT = $(PROJECT_DIR)/tools/spare_map.sh

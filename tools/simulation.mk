@@ -34,7 +34,7 @@ fourstate:
 # from the slow corner's Liberty views, and the memories from the project's
 # own models. The top takes the partitions' netlists, so that all 16 chains
 # are flushed from its pins. SCAN_STAGE=6_final runs the routed netlists.
-SCAN_DIR = $(SIM_DIR)/scan
+SCAN_DIR ?= $(SIM_DIR)/scan
 # The chains are stitched after placement and ordered again by the clock
 # tree's leaves (flow/scripts/scan_order.tcl), so a placed netlist goes with
 # the stitch's own record and a later one with the record of the new order.
@@ -129,12 +129,13 @@ scan-shift:
 # the routed controller's netlist, and the bench reads ID from every copy. A
 # version that synthesis or layout folded into the read logic reads the same
 # from all of them.
-VERSION_DIR = $(SIM_DIR)/version
-VERSION_ID = 43524502
+VERSION_DIR ?= $(SIM_DIR)/version
+VERSION_ID ?= 43524502
 VERSION_NETLIST = $(VERSION_DIR)/ctrl_6_final.v
 VERSION_COPIES = base $(foreach bit,0 1 2 3 4 5 6 7,bit$(bit))
 
-$(VERSION_NETLIST): $(call pnr_results,ctrl)/6_final.odb
+VERSION_SOURCE ?= $(call pnr_results,ctrl)/6_final.odb
+$(VERSION_NETLIST): $(VERSION_SOURCE)
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/ctrl_6_final.tcl
 	$(LAYOUT_EXE) -exit -no_init $(@D)/ctrl_6_final.tcl > $(@D)/ctrl_6_final.log 2>&1 \
