@@ -30,7 +30,7 @@ top_SDC ?= $(PROJECT_DIR)/constraints/afton_cre.sdc
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 
 
-pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
+pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(or $(PNR_VARIANT_$(1)),base)
 pnr_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/base
 pnr_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/base
 pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -13,6 +13,8 @@ from collections import defaultdict
 PATTERN_BLOCK = 1024
 ONE_RATES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.04, 0.96, 0.015, 0.985, 0.005, 0.995)
 SMALL_VALUES = 64
+# A pool of this many literals or fewer is searched from every first literal.
+SMALL_POOL = 64
 
 # Gates of a rectification, by their count of inputs
 AND_CELLS = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
@@ -407,7 +409,12 @@ def is_register(netlist, cells, name):
 
 
 # PATCH
-def main():
+# The patch runs as named steps on one job: read the block and the new
+# netlist, draw patterns, find the changed register pins, then either copy
+# or rectify each one (the functional mode of release 1.3), or hand the
+# changes to the spare mapping (eco_spares.py), which builds them from the
+# block's spare cells alone.
+def options_parser():
     parser = argparse.ArgumentParser(description="functional patch of a routed block from a new netlist")
     parser.add_argument("--base", required=True, help="connectivity dump of the routed block")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
@@ -420,16 +427,48 @@ def main():
     parser.add_argument("--rectify", action="store_true", help="keep old cones where a few terms mend them")
     parser.add_argument("--registers", nargs="*", default=[], help="registers whose logic the change reaches")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout rewired (scan)")
-    options = parser.parse_args()
+    parser.add_argument("--spares", action="store_true", help="build the change from spare cells only (metal-only)")
+    parser.add_argument("--version-ties", default="", help="instances of the version's tie pairs")
+    parser.add_argument("--kit", nargs="*", default=[], help="the spare kit's cells, as CELL:COUNT")
+    parser.add_argument("--reserve", nargs="*", default=[], help="the reserve's cells, as CELL:COUNT")
+    parser.add_argument("--suffix", default="ASAP7_75t_R", help="the spares' cell suffix")
+    parser.add_argument("--reach", type=float, default=30.0, help="um from a gate's place to its spare")
+    parser.add_argument("--map-script", help="maps a Verilog patch onto given cells (tools/)")
+    parser.add_argument("--work", help="folder for the spare mapping's files")
+    parser.add_argument("--slack", help="worst setup slack of each net of the routed block, in ps")
+    parser.add_argument("--clock", default="clk", help="the clock of the new registers")
+    parser.add_argument("--def", dest="def_file", help="the routed block's DEF, for the layers of each net's wiring")
+    parser.add_argument("--top-layer", default="M3", help="the highest routing layer that the change may use")
+    parser.add_argument("--renamed", help="a spare mapping's report: spare flops that carry new registers")
+    return parser
 
-    cells = liberty_cells(options.liberty)
-    base = read_dump(options.base)
-    new = read_verilog(options.new, cells)
-    mask = (1 << PATTERN_BITS) - 1
-    def patterns(seed):
+
+class Patch:
+    def __init__(self, options):
+        self.options = options
+        self.cells = liberty_cells(options.liberty)
+        self.base = read_dump(options.base)
+        self.new = read_verilog(options.new, self.cells)
+        self.mask = (1 << PATTERN_BITS) - 1
+        self.base_by_name = {}
+        self.added_cells = {}
+        self.added_nets = {}
+        self.net_of_new = {}
+        self.gained = defaultdict(list)
+        self.counter = 0
+        self.reconnect = []
+        self.cone_sizes = {}
+        self.register_cells = {}
+        self.removed = []
+        self.removed_outputs = set()
+        self.touched = []
+        self.targets = []
+        self.added_registers = []
+
+    # STEP: patterns
+    def patterns(self, seed):
         seeds = {}
         generator = random.Random(seed)
-
         bus_words = {}
 
         def bus_block(bus, index, inverted):
@@ -451,10 +490,13 @@ def main():
                         if generator.random() < rate:
                             block |= 1 << bit
                     value = (value << PATTERN_BLOCK) | block
-                match = re.match(r"(.*)\[(\d+)\]", key[1])
+                # A bus bit, a register's too (its name goes on after the
+                # index), takes words of small values and their complements,
+                # so that a counter also reaches its top.
+                match = re.match(r"(.*)\[(\d+)\](.*)", key[1])
                 for inverted in (False, True):
                     if match:
-                        block = bus_block(match.group(1), int(match.group(2)), inverted)
+                        block = bus_block(match.group(1) + match.group(3), int(match.group(2)), inverted)
                     else:
                         block = generator.getrandbits(PATTERN_BLOCK)
                     value = (value << PATTERN_BLOCK) | block
@@ -463,140 +505,138 @@ def main():
 
         return seeds, seed_values
 
-    seeds, seed_values = patterns(options.seed)
-    base_sig = Signatures(base, cells, seed_values, mask, SCAN_HOLD)
-    if options.verify:
-        verify(base, new, base_sig, Signatures(new, cells, seed_values, mask, SCAN_HOLD), cells, options)
-        return
-    base_sources = set(seeds)
-    new_sig = Signatures(new, cells, seed_values, mask, SCAN_HOLD)
-    if options.rectify:
+    # STEP: signatures of both netlists, and the base nets that a new cone may use
+    def signatures(self):
+        options = self.options
+        self.seeds, seed_values = self.patterns(options.seed)
+        self.base_sig = Signatures(self.base, self.cells, seed_values, self.mask, SCAN_HOLD)
+        base_sources = set(self.seeds)
+        self.new_sig = Signatures(self.new, self.cells, seed_values, self.mask, SCAN_HOLD)
         # A second draw of patterns checks each rectification found on the first.
-        _, check_values = patterns(options.seed + 1000)
-        base_check = Signatures(base, cells, check_values, mask, SCAN_HOLD)
-        new_check = Signatures(new, cells, check_values, mask, SCAN_HOLD)
-    base_by_name = {plain(name): name for name in base.insts}
-    for key in set(seeds) - base_sources:
-        new_sig.only_mask |= seeds[key][1]
-
-    # Every base net that a new cone may use, by signature.
-    reusable = defaultdict(list)
-    for net in base_sig.drivers:
-        if net in base.clock_nets:
-            continue
-        reusable[base_sig.key(net)].append(net)
-
-    # CHANGED REGISTERS
-    targets = []
-    added_registers = []
-    for name, cell in new.insts.items():
-        if not is_register(new, cells, name):
-            continue
-        base_name = base_by_name.get(name)
-        if base_name is None:
-            added_registers.append(name)
-            continue
-        for pin, net in new.pins[name].items():
-            if pin in new.outputs_of[name]:
+        _, check_values = self.patterns(options.seed + 1000)
+        self.base_check = Signatures(self.base, self.cells, check_values, self.mask, SCAN_HOLD)
+        self.new_check = Signatures(self.new, self.cells, check_values, self.mask, SCAN_HOLD)
+        self.base_by_name = {plain(name): name for name in self.base.insts}
+        for key in set(self.seeds) - base_sources:
+            self.new_sig.only_mask |= self.seeds[key][1]
+        self.reusable = defaultdict(list)
+        for net in self.base_sig.drivers:
+            if net in self.base.clock_nets:
                 continue
-            info = cells.get(cell)
-            if info and info["pins"].get(pin, {}).get("clock"):
+            self.reusable[self.base_sig.key(net)].append(net)
+
+    # STEP: the register pins whose function changed, and the new registers
+    def find_targets(self):
+        new, base, cells = self.new, self.base, self.cells
+        for name, cell in new.insts.items():
+            if not is_register(new, cells, name):
                 continue
-            base_net = base.pins[base_name].get(pin)
-            if base_net is None:
-                raise ValueError(f"{name}/{pin} is not connected in the routed block")
-            if new_sig.key(net) != base_sig.key(base_net):
-                targets.append((name, pin))
-    for name in new.insts:
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.registers) and name in base_by_name:
-            for pin in new.pins[name]:
-                if pin not in new.outputs_of[name] and not cells[new.insts[name]]["pins"].get(pin, {}).get("clock") \
-                        and (name, pin) not in targets:
-                    targets.append((name, pin))
-    for port, net in new.outputs.items():
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in options.inserted):
-            continue
-        base_net = base.outputs.get(port)
-        if base_net is None or new_sig.key(net) != base_sig.key(base_net):
-            targets.append(("port", port))
+            base_name = self.base_by_name.get(name)
+            if base_name is None:
+                self.added_registers.append(name)
+                continue
+            for pin, net in new.pins[name].items():
+                if pin in new.outputs_of[name]:
+                    continue
+                info = cells.get(cell)
+                if info and info["pins"].get(pin, {}).get("clock"):
+                    continue
+                base_net = base.pins[base_name].get(pin)
+                if base_net is None:
+                    raise ValueError(f"{name}/{pin} is not connected in the routed block")
+                if self.new_sig.key(net) != self.base_sig.key(base_net):
+                    self.targets.append((name, pin))
+        for name in new.insts:
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in self.options.registers) and name in self.base_by_name:
+                for pin in new.pins[name]:
+                    if pin not in new.outputs_of[name] and not cells[new.insts[name]]["pins"].get(pin, {}).get("clock") \
+                            and (name, pin) not in self.targets:
+                        self.targets.append((name, pin))
+        for port, net in new.outputs.items():
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in self.options.inserted):
+                continue
+            base_net = base.outputs.get(port)
+            if base_net is None or self.new_sig.key(net) != self.base_sig.key(base_net):
+                self.targets.append(("port", port))
+        self.new_outputs = {}
+        for name in self.added_registers:
+            for pin in new.outputs_of[name]:
+                self.new_outputs[new.pins[name][pin]] = name
 
     # CONES
     # A cone is copied back from the changed pin until it meets a net that
     # the routed block already has.
-    added_cells = {}
-    added_nets = {}
-    net_of_new = {}
-    gained = defaultdict(list)
-    counter = [0]
+    def new_name(self, kind):
+        self.counter += 1
+        return f"{self.options.prefix}_{kind}_{self.counter}"
 
-    def new_name(kind):
-        counter[0] += 1
-        return f"{options.prefix}_{kind}_{counter[0]}"
-
-    def full_cone(net, seen):
-        driver = new_sig.drivers.get(net)
-        if driver is None or driver[0] == "port" or is_register(new, cells, driver[0]) or driver[0] in seen:
+    def full_cone(self, net, seen):
+        driver = self.new_sig.drivers.get(net)
+        if driver is None or driver[0] == "port" or is_register(self.new, self.cells, driver[0]) or driver[0] in seen:
             return
         seen.add(driver[0])
-        for pin, input_net in new.pins[driver[0]].items():
+        for pin, input_net in self.new.pins[driver[0]].items():
             if pin != driver[1]:
-                full_cone(input_net, seen)
+                self.full_cone(input_net, seen)
 
-    def place_of(target):
-        name = base_by_name.get(target, target)
-        return base.places.get(name)
+    def place_of(self, target):
+        name = self.base_by_name.get(target, target)
+        return self.base.places.get(name)
 
-    def nearest(nets, near):
+    def nearest(self, nets, near):
         if near is None or len(nets) == 1:
             return nets[0]
 
         # A port's own net is the last choice, since ports keep their buffers.
         def distance(net):
-            driver = base_sig.drivers.get(net)
+            driver = self.base_sig.drivers.get(net)
             if driver is None or driver[0] == "port":
                 return 1 << 40
-            x, y = base.places[driver[0]]
+            x, y = self.base.places[driver[0]]
             return abs(x - near[0]) + abs(y - near[1])
         return min(nets, key=distance)
 
-    def need(net, near):
-        if net in net_of_new:
-            return net_of_new[net]
-        signature = new_sig.key(net)
-        driver = new_sig.drivers.get(net)
-        register_output = driver is not None and driver[0] != "port" and is_register(new, cells, driver[0])
+    def matching_nets(self, net):
         # A net of equal signature is taken only if it reads nothing that the
         # new net does not read: patterns can miss a rare condition, such as a
         # register's clear by one address, but not a source.
-        matches = [other for other in reusable.get(signature, ())
-                   if base_sig.support[other] & ~new_sig.support[net] == 0]
-        if matches and not (register_output and driver[0] in added_registers):
-            chosen = nearest(matches, near)
-            net_of_new[net] = chosen
+        return [other for other in self.reusable.get(self.new_sig.key(net), ())
+                if self.base_sig.support[other] & ~self.new_sig.support[net] == 0]
+
+    def need(self, net, near):
+        if net in self.net_of_new:
+            return self.net_of_new[net]
+        new, cells = self.new, self.cells
+        driver = self.new_sig.drivers.get(net)
+        register_output = driver is not None and driver[0] != "port" and is_register(new, cells, driver[0])
+        matches = self.matching_nets(net)
+        if matches and not (register_output and driver[0] in self.added_registers):
+            chosen = self.nearest(matches, near)
+            self.net_of_new[net] = chosen
             return chosen
         if driver is None or driver[0] == "port":
             raise ValueError(f"net {net} of the new netlist has no match in the routed block")
         name, pin = driver
         if register_output:
-            created = register_net(options.prefix, name, pin)
-            added_nets[created] = True
-            net_of_new[net] = created
+            created = register_net(self.options.prefix, name, pin)
+            self.added_nets[created] = True
+            self.net_of_new[net] = created
             return created
-        cell_name = new_name("cell")
-        output = new_name("net")
-        added_nets[output] = True
-        net_of_new[net] = output
+        cell_name = self.new_name("cell")
+        output = self.new_name("net")
+        self.added_nets[output] = True
+        self.net_of_new[net] = output
         connections = {pin: output}
         for input_pin, input_net in new.pins[name].items():
             if input_pin != pin:
-                connections[input_pin] = need(input_net, near)
+                connections[input_pin] = self.need(input_net, near)
         for other_pin in new.outputs_of[name]:
             if other_pin != pin:
                 connections.setdefault(other_pin, None)
-        added_cells[cell_name] = (new.insts[name], connections, name)
+        self.added_cells[cell_name] = (new.insts[name], connections, name)
         for input_pin, input_net in connections.items():
-            if input_pin != pin and input_net is not None and input_net not in added_nets:
-                gained[input_net].append((cell_name, input_pin))
+            if input_pin != pin and input_net is not None and input_net not in self.added_nets:
+                self.gained[input_net].append((cell_name, input_pin))
         return output
 
     # RECTIFICATION
@@ -604,37 +644,33 @@ def main():
     # terms set or cleared: F = (G | t1 | ...) & !u1 ..., each term the AND of
     # up to four signals that the routed block or the new registers already
     # have. Only a term's gate and the one in front of the register are new.
-    new_outputs = {}
-    for name in added_registers:
-        for pin in new.outputs_of[name]:
-            new_outputs[new.pins[name][pin]] = name
-
-    def literal_pool(new_net, old_net, excluded):
-        allowed = new_sig.support[new_net] | base_sig.support[old_net]
+    def literal_pool(self, new_support, old_net, excluded, only=None):
+        allowed = new_support | self.base_sig.support[old_net]
         pool = {}
-        for (value, _), nets in reusable.items():
-            usable = [net for net in nets if base_sig.support[net] & ~allowed == 0
-                      and base_sig.drivers.get(net, ("port",))[0] != "port" and net not in excluded]
+        mask = self.mask
+        for (value, _), nets in self.reusable.items():
+            usable = [net for net in nets if self.base_sig.support[net] & ~allowed == 0 and (only is None or net in only)
+                      and self.base_sig.drivers.get(net, ("port",))[0] != "port" and net not in excluded]
             if usable and value not in (0, mask):
                 pool.setdefault(value, (("base", usable), False))
-        for net in new_outputs:
-            pool.setdefault(new_sig.value(net), (("new", net), False))
+        for net in self.new_outputs:
+            pool.setdefault(self.new_sig.value(net), (("new", net), False))
         for value, (source, _) in list(pool.items()):
             pool.setdefault(value ^ mask, (source, True))
         return pool
 
-    def build_term(pool, need, forbidden):
+    def build_term(self, pool, need, forbidden):
         # Greedy, from the best first signal and from each new register's
-        found = [greedy_term(pool, need, forbidden, None)]
+        found = [self.greedy_term(pool, need, forbidden, None)]
         for value, literal in pool.items():
-            if literal[0][0] == "new" and value & need:
-                found.append(greedy_term(pool, need, forbidden, (value, literal)))
+            if (literal[0][0] == "new" or len(pool) <= SMALL_POOL) and value & need:
+                found.append(self.greedy_term(pool, need, forbidden, (value, literal)))
         found = [item for item in found if item is not None]
         return max(found, key=lambda item: ((item[0] & need).bit_count(), -len(item[1]))) if found else None
 
-    def greedy_term(pool, need, forbidden, first):
+    def greedy_term(self, pool, need, forbidden, first):
         chosen = []
-        term = mask
+        term = self.mask
         if first is not None:
             term = first[0]
             chosen.append(first[1])
@@ -659,209 +695,246 @@ def main():
                 return term, chosen
         return None
 
-    def rectify(new_net, old_net, near):
+    def rectify(self, new_net, old_net, near):
         excluded = set()
         for _ in range(12):
-            steps = find_rectification(new_net, old_net, excluded)
+            steps = self.find_rectification(new_net, old_net, excluded)
             if steps is None:
                 return None
-            wrong = check_rectification(steps, new_net, old_net, near)
+            wrong = self.check_rectification(steps, new_net, old_net, near)
             if not wrong:
                 return steps
             excluded |= wrong
         return None
 
-    def check_rectification(steps, new_net, old_net, near):
+    def literal_value(self, literal, near, check):
+        (source, item), inverted = literal
+        if source == "base":
+            net = self.nearest(item, near)
+            value = (self.base_check if check else self.base_sig).value(net)
+        else:
+            net = None
+            value = (self.new_check if check else self.new_sig).value(item)
+        return (value ^ self.mask if inverted else value), net
+
+    def check_rectification(self, steps, new_net, old_net, near):
         # The base signals of a rectification that the second draw refutes
-        current = base_check.value(old_net)
+        mask = self.mask
+        current = self.base_check.value(old_net)
         used = set()
         for kind, literals in steps:
             term = mask
-            for (source, item), inverted in literals:
-                if source == "base":
-                    net = nearest(item, near)
+            for literal in literals:
+                value, net = self.literal_value(literal, near, True)
+                if net is not None:
                     used.add(net)
-                    value = base_check.value(net)
-                else:
-                    value = new_check.value(item)
-                term &= value ^ mask if inverted else value
+                term &= value
             current = current | term if kind == "set" else current & ~term & mask
-        return set() if current == new_check.value(new_net) else used or {"-"}
+        return set() if current == self.new_check.value(new_net) else used or {"-"}
 
-    def find_rectification(new_net, old_net, excluded):
-        f = new_sig.value(new_net)
-        current = base_sig.value(old_net)
-        pool = literal_pool(new_net, old_net, excluded)
+    def find_rectification(self, new_net, old_net, excluded):
+        mask = self.mask
+        f = self.new_sig.value(new_net)
+        current = self.base_sig.value(old_net)
+        pool = self.literal_pool(self.new_sig.support[new_net], old_net, excluded)
         steps = []
         while current != f and len(steps) < 4:
             if f & ~current & mask:
                 care = ~current & mask
-                found = build_term(pool, f & care, ~f & care)
+                found = self.build_term(pool, f & care, ~f & care)
                 if found is None:
                     return None
                 current |= found[0]
                 steps.append(("set", found[1]))
             else:
-                found = build_term(pool, current & ~f, current & f)
+                found = self.build_term(pool, current & ~f, current & f)
                 if found is None:
                     return None
                 current &= ~found[0] & mask
                 steps.append(("clear", found[1]))
         return steps if current == f else None
 
-    def literal_net(literal, near):
+    def literal_net(self, literal, near):
         (kind, item), inverted = literal
-        net = nearest(item, near) if kind == "base" else need(item, near)
+        net = self.nearest(item, near) if kind == "base" else self.need(item, near)
         if kind == "base":
-            gained[net].append(("rectify", "A"))
+            self.gained[net].append(("rectify", "A"))
         if not inverted:
             return net
-        inverter = new_name("cell")
-        output = new_name("net")
-        added_nets[output] = True
-        added_cells[inverter] = ("INVx1_ASAP7_75t_R", {"A": net, "Y": output}, "rectification")
+        inverter = self.new_name("cell")
+        output = self.new_name("net")
+        self.added_nets[output] = True
+        self.added_cells[inverter] = ("INVx1_ASAP7_75t_R", {"A": net, "Y": output}, "rectification")
         return output
 
-    def gate(cell, inputs, source):
-        name = new_name("cell")
-        output = new_name("net")
-        added_nets[output] = True
+    def gate(self, cell, inputs, source):
+        name = self.new_name("cell")
+        output = self.new_name("net")
+        self.added_nets[output] = True
         connections = dict(zip("ABCD", inputs))
         connections["Y"] = output
-        added_cells[name] = (cell, connections, source)
+        self.added_cells[name] = (cell, connections, source)
         return output
 
-    def apply_rectification(steps, old_net, near, source):
+    def apply_rectification(self, steps, old_net, near, source):
         current = old_net
-        gained[old_net].append(("rectify", "A"))
+        self.gained[old_net].append(("rectify", "A"))
         for kind, literals in steps:
             if kind == "clear" and len(literals) == 1:
-                inverted = literal_net((literals[0][0], not literals[0][1]), near)
-                current = gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
+                inverted = self.literal_net((literals[0][0], not literals[0][1]), near)
+                current = self.gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
                 continue
-            nets = [literal_net(literal, near) for literal in literals]
+            nets = [self.literal_net(literal, near) for literal in literals]
             if kind == "set":
-                term = nets[0] if len(nets) == 1 else gate(AND_CELLS[len(nets)], nets, source)
-                current = gate("OR2x2_ASAP7_75t_R", [current, term], source)
+                term = nets[0] if len(nets) == 1 else self.gate(AND_CELLS[len(nets)], nets, source)
+                current = self.gate("OR2x2_ASAP7_75t_R", [current, term], source)
                 continue
             if len(nets) in NAND_CELLS:
-                inverted = gate(NAND_CELLS[len(nets)], nets, source)
+                inverted = self.gate(NAND_CELLS[len(nets)], nets, source)
             else:
-                inverted = gate("INVx1_ASAP7_75t_R", [gate(AND_CELLS[len(nets)], nets, source)], source)
-            current = gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
+                inverted = self.gate("INVx1_ASAP7_75t_R", [self.gate(AND_CELLS[len(nets)], nets, source)], source)
+            current = self.gate("AND2x2_ASAP7_75t_R", [current, inverted], source)
         return current
 
-    reconnect = []
-    cone_sizes = {}
-    for target in targets:
-        if target[0] == "port":
-            raise ValueError(f"output port {target[1]} changed; the patch keeps ports")
-        name, pin = target
-        new_net = new.pins[name][pin]
-        old_net = base.pins[base_by_name[name]][pin]
-        near = place_of(name)
-        seen = set()
-        full_cone(new_net, seen)
-        if new_sig.key(new_net) in reusable and old_net in reusable[new_sig.key(new_net)]:
-            cone_sizes[f"{name}/{pin}"] = (len(seen), 0, "unchanged")
-            continue
-        before = len(added_cells)
-        steps = rectify(new_net, old_net, near) if options.rectify else None
-        if steps:
-            chosen = apply_rectification(steps, old_net, near, f"rectification of {name}")
-            kind = "rectified, " + ", ".join(f"{step} {len(literals)}" for step, literals in steps)
-        else:
-            chosen = need(new_net, near)
-            kind = "copied"
-        reconnect.append((base_by_name[name], pin, old_net, chosen))
-        if chosen not in added_nets:
-            gained[chosen].append((base_by_name[name], pin))
-        cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, kind)
-
-    register_cells = {}
-    for name in added_registers:
-        near = None
-        siblings = [other for other in new.insts if other != name and is_register(new, cells, other)
-                    and new.pins[other].get("CLK") == new.pins[name].get("CLK") and other in base_by_name]
-        siblings.sort(key=lambda other: -common_prefix(other, name))
-        if not siblings:
-            raise ValueError(f"new register {name} has no clock sibling in the routed block")
-        sibling = base_by_name[siblings[0]]
-        near = base.places[sibling]
-        connections = {}
-        for pin, net in new.pins[name].items():
-            if pin in new.outputs_of[name]:
-                connections[pin] = net_of_new.get(net, register_net(options.prefix, name, pin))
-                added_nets.setdefault(connections[pin], True)
-                net_of_new.setdefault(net, connections[pin])
-            elif cells[new.insts[name]]["pins"].get(pin, {}).get("clock"):
-                connections[pin] = base.pins[sibling]["CLK"]
-                gained[connections[pin]].append((name, pin))
-            else:
-                seen = set()
-                full_cone(net, seen)
-                before = len(added_cells)
-                connections[pin] = need(net, near)
-                cone_sizes[f"{name}/{pin}"] = (len(seen), len(added_cells) - before, "new register")
-                if connections[pin] not in added_nets:
-                    gained[connections[pin]].append((name, pin))
-        register_cells[name] = (new.insts[name], connections, sibling)
-
-    # DEAD CELLS
-    drivers, loads = base.driver_map(cells)
-    load_count = {net: len(items) for net, items in loads.items()}
-    lost = defaultdict(list)
-    for inst, pin, old_net, chosen in reconnect:
-        load_count[old_net] -= 1
-        lost[old_net].append((inst, pin))
-    removed = []
-    queue = [old_net for _, _, old_net, _ in reconnect]
-    while queue:
-        net = queue.pop()
-        if load_count.get(net, 0) > 0 or net in base.outputs.values() or net in gained:
-            continue
-        driver = drivers.get(net)
-        if driver is None or driver[0] == "port":
-            continue
-        inst = driver[0]
-        if inst in removed or is_register(base, cells, inst) or inst in base.keep:
-            continue
-        if any(load_count.get(other, 0) > 0 or other in gained
-               for other in (base.pins[inst][pin] for pin in base.outputs_of[inst])):
-            continue
-        removed.append(inst)
-        for pin, input_net in base.pins[inst].items():
-            if pin in base.outputs_of[inst]:
+    # STEP: copy or rectify each changed pin (functional mode)
+    def patch_targets(self):
+        base, new = self.base, self.new
+        for target in self.targets:
+            if target[0] == "port":
+                raise ValueError(f"output port {target[1]} changed; the patch keeps ports")
+            name, pin = target
+            new_net = new.pins[name][pin]
+            old_net = base.pins[self.base_by_name[name]][pin]
+            near = self.place_of(name)
+            seen = set()
+            self.full_cone(new_net, seen)
+            if self.new_sig.key(new_net) in self.reusable and old_net in self.reusable[self.new_sig.key(new_net)]:
+                self.cone_sizes[f"{name}/{pin}"] = (len(seen), 0, "unchanged")
                 continue
-            load_count[input_net] -= 1
-            lost[input_net].append((inst, pin))
-            queue.append(input_net)
+            before = len(self.added_cells)
+            steps = self.rectify(new_net, old_net, near) if self.options.rectify else None
+            if steps:
+                chosen = self.apply_rectification(steps, old_net, near, f"rectification of {name}")
+                kind = "rectified, " + ", ".join(f"{step} {len(literals)}" for step, literals in steps)
+            else:
+                chosen = self.need(new_net, near)
+                kind = "copied"
+            self.reconnect.append((self.base_by_name[name], pin, old_net, chosen))
+            if chosen not in self.added_nets:
+                self.gained[chosen].append((self.base_by_name[name], pin))
+            self.cone_sizes[f"{name}/{pin}"] = (len(seen), len(self.added_cells) - before, kind)
 
-    removed_outputs = {base.pins[inst][pin] for inst in removed for pin in base.outputs_of[inst]}
-    touched = sorted((set(gained) | set(lost)) - removed_outputs - set(added_nets))
+    # STEP: new registers beside a clock sibling (functional mode)
+    def add_registers(self):
+        new, base, cells = self.new, self.base, self.cells
+        for name in self.added_registers:
+            siblings = [other for other in new.insts if other != name and is_register(new, cells, other)
+                        and new.pins[other].get("CLK") == new.pins[name].get("CLK") and other in self.base_by_name]
+            siblings.sort(key=lambda other: -common_prefix(other, name))
+            if not siblings:
+                raise ValueError(f"new register {name} has no clock sibling in the routed block")
+            sibling = self.base_by_name[siblings[0]]
+            near = base.places[sibling]
+            connections = {}
+            for pin, net in new.pins[name].items():
+                if pin in new.outputs_of[name]:
+                    connections[pin] = self.net_of_new.get(net, register_net(self.options.prefix, name, pin))
+                    self.added_nets.setdefault(connections[pin], True)
+                    self.net_of_new.setdefault(net, connections[pin])
+                elif cells[new.insts[name]]["pins"].get(pin, {}).get("clock"):
+                    connections[pin] = base.pins[sibling]["CLK"]
+                    self.gained[connections[pin]].append((name, pin))
+                else:
+                    seen = set()
+                    self.full_cone(net, seen)
+                    before = len(self.added_cells)
+                    connections[pin] = self.need(net, near)
+                    self.cone_sizes[f"{name}/{pin}"] = (len(seen), len(self.added_cells) - before, "new register")
+                    if connections[pin] not in self.added_nets:
+                        self.gained[connections[pin]].append((name, pin))
+            self.register_cells[name] = (new.insts[name], connections, sibling)
 
-    write_tcl(options.tcl, added_cells, register_cells, reconnect, removed, removed_outputs, added_nets, base)
-    with open(options.report, "w") as report:
-        report.write("# figure\tvalue\n")
-        report.write(f"changed_pins\t{len(reconnect)}\n")
-        report.write(f"registers_added\t{len(added_registers)}\n")
-        report.write(f"cells_added\t{len(added_cells) + len(added_registers)}\n")
-        report.write(f"cells_removed\t{len(removed)}\n")
-        report.write(f"nets_touched\t{len(touched)}\n")
-        report.write(f"nets_added\t{len(added_nets)}\n")
-        report.write(f"nets_removed\t{len(removed_outputs)}\n")
-        for key, figures in sorted(cone_sizes.items()):
-            report.write("cone\t" + "\t".join(str(item) for item in (key,) + tuple(figures)) + "\n")
-        for name in added_registers:
-            report.write(f"register\t{name}\t{new.insts[name]}\tclock of {register_cells[name][2]}\n")
-        for name, (cell, _, source) in sorted(added_cells.items()):
-            report.write(f"added\t{name}\t{cell}\t{source}\n")
-        for name in removed:
-            report.write(f"removed\t{name}\t{base.insts[name]}\n")
-        for net in touched:
-            report.write(f"touched\t{net}\n")
-    print(f"eco_patch: {len(reconnect)} changed pins, {len(added_cells)} cells and {len(added_registers)} "
-          f"registers added, {len(removed)} cells removed, {len(touched)} nets touched")
+    # STEP: cells that the changed pins leave with no load
+    def dead_cells(self, keep_nets=()):
+        base, cells = self.base, self.cells
+        drivers, loads = base.driver_map(cells)
+        load_count = {net: len(items) for net, items in loads.items()}
+        self.lost = defaultdict(list)
+        for inst, pin, old_net, chosen in self.reconnect:
+            load_count[old_net] -= 1
+            self.lost[old_net].append((inst, pin))
+        queue = [old_net for _, _, old_net, _ in self.reconnect]
+        while queue:
+            net = queue.pop()
+            if load_count.get(net, 0) > 0 or net in base.outputs.values() or net in self.gained or net in keep_nets:
+                continue
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            inst = driver[0]
+            if inst in self.removed or is_register(base, cells, inst) or inst in base.keep:
+                continue
+            if any(load_count.get(other, 0) > 0 or other in self.gained
+                   for other in (base.pins[inst][pin] for pin in base.outputs_of[inst])):
+                continue
+            self.removed.append(inst)
+            for pin, input_net in base.pins[inst].items():
+                if pin in base.outputs_of[inst]:
+                    continue
+                load_count[input_net] -= 1
+                self.lost[input_net].append((inst, pin))
+                queue.append(input_net)
+        self.removed_outputs = {base.pins[inst][pin] for inst in self.removed for pin in base.outputs_of[inst]}
+        self.touched = sorted((set(self.gained) | set(self.lost)) - self.removed_outputs - set(self.added_nets))
+
+    # STEP: the odb commands and the report (functional mode)
+    def write_outputs(self):
+        options = self.options
+        write_tcl(options.tcl, self.added_cells, self.register_cells, self.reconnect, self.removed,
+                  self.removed_outputs, self.added_nets, self.base)
+        with open(options.report, "w") as report:
+            report.write("# figure\tvalue\n")
+            report.write(f"changed_pins\t{len(self.reconnect)}\n")
+            report.write(f"registers_added\t{len(self.added_registers)}\n")
+            report.write(f"cells_added\t{len(self.added_cells) + len(self.added_registers)}\n")
+            report.write(f"cells_removed\t{len(self.removed)}\n")
+            report.write(f"nets_touched\t{len(self.touched)}\n")
+            report.write(f"nets_added\t{len(self.added_nets)}\n")
+            report.write(f"nets_removed\t{len(self.removed_outputs)}\n")
+            for key, figures in sorted(self.cone_sizes.items()):
+                report.write("cone\t" + "\t".join(str(item) for item in (key,) + tuple(figures)) + "\n")
+            for name in self.added_registers:
+                report.write(f"register\t{name}\t{self.new.insts[name]}\tclock of {self.register_cells[name][2]}\n")
+            for name, (cell, _, source) in sorted(self.added_cells.items()):
+                report.write(f"added\t{name}\t{cell}\t{source}\n")
+            for name in self.removed:
+                report.write(f"removed\t{name}\t{self.base.insts[name]}\n")
+            for net in self.touched:
+                report.write(f"touched\t{net}\n")
+        print(f"eco_patch: {len(self.reconnect)} changed pins, {len(self.added_cells)} cells and "
+              f"{len(self.added_registers)} registers added, {len(self.removed)} cells removed, "
+              f"{len(self.touched)} nets touched")
+
+
+def main():
+    options = options_parser().parse_args()
+    job = Patch(options)
+    if options.verify:
+        if options.renamed:
+            rename_spare_registers(job.base, options.renamed)
+        job.signatures()
+        verify(job.base, job.new, job.base_sig, job.new_sig, job.cells, options)
+        return
+    if options.spares:
+        import eco_spares
+        eco_spares.run(job)
+        return
+    job.signatures()
+    job.find_targets()
+    job.patch_targets()
+    job.add_registers()
+    job.dead_cells()
+    job.write_outputs()
 
 
 def verify(patched, new, patched_sig, new_sig, cells, options):
@@ -895,6 +968,19 @@ def verify(patched, new, patched_sig, new_sig, cells, options):
     print(f"eco_verify: {compared} register inputs and outputs compared, {len(differences)} differ")
     if differences:
         sys.exit(1)
+
+
+def rename_spare_registers(netlist, report):
+    # The new registers go by their names in the new netlist.
+    with open(report) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "register" and len(fields) > 3:
+                name, spare = fields[1], fields[3]
+                for table in (netlist.insts, netlist.pins, netlist.places, netlist.status, netlist.kind,
+                              netlist.outputs_of):
+                    if spare in table:
+                        table[name] = table.pop(spare)
 
 
 def register_net(prefix, name, pin):

@@ -1,0 +1,860 @@
+"""Spare mapping: a change built from the routed block's spare cells alone.
+
+Every cell, filler and tap stays where it is. The version's tie pairs swap
+their nets, the new registers take free spare scan flops on their clock, and
+each changed register pin is mended where its old cone allows a small term
+(rectification at an inner net) or else fed a copy of its new cone. The new
+logic is then mapped onto the kinds that free spares hold, the kit's first,
+and each mapped gate takes the nearest free spare of its kind.
+"""
+import math
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+from eco_patch import block_at, braced, is_register, parse_function, plain, read_verilog
+
+SPARE = re.compile(r"^spare(\d+)_")
+SPARE_TIE = re.compile(r"^spare\d+_low\d+$")
+UM = 1000.0
+RECTIFY_LITERALS = 4
+RECTIFY_TRIES = 6
+RECTIFY_SEARCHES = 80
+RECTIFY_STEPS = 3
+
+
+def kinds_of(entries, suffix):
+    kinds = []
+    for entry in entries:
+        cell = entry.split(":")[0]
+        if cell != "flop":
+            kinds.append(f"{cell}_{suffix}")
+    return kinds
+
+
+def expression_of(tree, inputs):
+    kind = tree[0]
+    if kind == "pin":
+        return inputs[tree[1]]
+    if kind == "const":
+        return "1'b1" if tree[1] else "1'b0"
+    if kind == "not":
+        return f"~({expression_of(tree[1], inputs)})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({expression_of(tree[1], inputs)} {operator} {expression_of(tree[2], inputs)})"
+
+
+class SpareMapping:
+    def __init__(self, job):
+        self.job = job
+        self.options = job.options
+        self.base = job.base
+        self.cells = job.cells
+        self.edits = []            # odb edits, in order, as Tcl lines
+        self.flop_of = {}          # new register -> spare flop
+        self.version_moves = []
+        self.net_count = 0
+        self.touched = {}           # net -> "full" (routed again whole) or "gain" (a branch to new pins)
+        self.new_pins = defaultdict(list)
+        self.made_nets = set()
+        self.mapping = []          # rows of the report's mapping table
+        self.notes = []
+        self.kit = kinds_of(self.options.kit, self.options.suffix)
+        self.reserve = kinds_of(self.options.reserve, self.options.suffix)
+        self.slack = {}
+        if self.options.slack:
+            # Worst setup slack at each driving pin, as INSTANCE/PIN, in ps
+            with open(self.options.slack) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 2:
+                        continue
+                    inst, _, pin = fields[0].rpartition("/")
+                    name = self.find_inst(inst)
+                    if name is None:
+                        continue
+                    net = self.base.pins[name].get(pin)
+                    try:
+                        value = float(fields[1])
+                    except ValueError:
+                        continue
+                    if net and abs(value) < 1e6:
+                        self.slack[net] = value
+        self.net_layer = {}
+        if self.options.def_file:
+            from eco_splice import nets_section, wiring
+            lines = open(self.options.def_file).read().split("\n")
+            for net, (first, last) in nets_section(lines).items():
+                layers = [int(layer[1:]) for layer, _ in wiring("\n".join(lines[first:last + 1]))
+                          if layer and layer[1:].isdigit()]
+                self.net_layer[net] = max(layers) if layers else 0
+        self.top_layer = int(self.options.top_layer.lstrip("M"))
+        self.find_spares()
+
+    def find_inst(self, name):
+        if name in self.base.insts:
+            return name
+        if not hasattr(self, "_plain_insts"):
+            self._plain_insts = {plain(other): other for other in self.base.insts}
+        return self._plain_insts.get(plain(name))
+
+    def full(self, net):
+        if net:
+            self.touched[net] = "full"
+
+    def gain(self, net, inst, pin):
+        self.touched.setdefault(net, "gain")
+        self.new_pins[net].append(f"{inst}/{pin}")
+
+    def high(self, net):
+        # A net whose wiring reaches above the layers that the change may use
+        return self.net_layer.get(net, 0) > self.top_layer
+
+    # SPARES OF THE BLOCK
+    def find_spares(self):
+        base = self.base
+        self.free_gates = defaultdict(list)   # master -> [instance]
+        self.free_flops = []
+        self.tie_nets = set()
+        for name, master in base.insts.items():
+            if not SPARE.match(name):
+                continue
+            pins = base.pins[name]
+            inputs = [net for pin, net in pins.items() if pin not in base.outputs_of[name]]
+            if master.startswith("TIELO"):
+                for pin in base.outputs_of[name]:
+                    self.tie_nets.add(pins[pin])
+                continue
+            if "_flop" in name:
+                if SPARE_TIE.match(pins.get("D", "")) and not self.high(pins["D"]):
+                    self.free_flops.append(name)
+                continue
+            if inputs and all(SPARE_TIE.match(net) and not self.high(net) for net in inputs) \
+                    and not base.outputs_of[name]:
+                self.free_gates[master].append(name)
+        self.spares_before = {master: len(names) for master, names in self.free_gates.items()}
+        self.flops_before = len(self.free_flops)
+
+    def um(self, place):
+        return place[0] / UM, place[1] / UM
+
+    def distance(self, first, second):
+        return math.hypot((first[0] - second[0]) / UM, (first[1] - second[1]) / UM)
+
+    def new_net(self):
+        self.net_count += 1
+        name = f"{self.options.prefix}_net_{self.net_count}"
+        self.made_nets.add(name)
+        self.edits.append(f"odb::dbNet_create $eco_block {braced(name)}")
+        return name
+
+    # STEP: version
+    # Each tie pair whose bit changed swaps its nets: the bit's net goes to
+    # the other tie, and that tie's open net to the first.
+    def version_ties(self):
+        if not self.options.version_ties:
+            return
+        base, new = self.base, self.job.new
+        pattern = self.options.version_ties.replace("*", ".*")
+        pairs = defaultdict(dict)
+        new_loads = None
+        for name in new.insts:
+            match = re.fullmatch(f"({pattern})_(lo|hi)", name)
+            if match:
+                pairs[match.group(1)][match.group(2)] = name
+        for bit, pair in sorted(pairs.items()):
+            if set(pair) != {"lo", "hi"}:
+                raise ValueError(f"version tie pair {bit} is incomplete in the new netlist")
+            pins = {"lo": "L", "hi": "H"}
+            new_loads = new.driver_map(self.cells)[1]
+            new_driver = [side for side in ("lo", "hi") if new_loads.get(new.pins[pair[side]].get(pins[side], ""))]
+            base_names = {side: self.job.base_by_name.get(pair[side]) or pair[side] for side in pair}
+            for side in pair:
+                if base_names[side] not in base.insts:
+                    raise ValueError(f"version tie {pair[side]} is missing in the routed block")
+            base_loads = {}
+            drivers, loads = base.driver_map(self.cells)
+            for side in pair:
+                net = base.pins[base_names[side]].get(pins[side])
+                base_loads[side] = len(loads.get(net, [])) if net else 0
+            base_driver = [side for side in ("lo", "hi") if base_loads[side]]
+            if len(new_driver) != 1 or len(base_driver) != 1:
+                raise ValueError(f"version tie pair {bit}: no single driving tie")
+            if new_driver == base_driver:
+                continue
+            old, now = base_driver[0], new_driver[0]
+            old_inst, new_inst = base_names[old], base_names[now]
+            bit_net = base.pins[old_inst][pins[old]]
+            open_net = base.pins[new_inst].get(pins[now])
+            self.edits.append(f"set iterm [[$eco_block findInst {braced(old_inst)}] findITerm {pins[old]}]")
+            self.edits.append("$iterm disconnect")
+            if open_net:
+                self.edits.append(f"set other [[$eco_block findInst {braced(new_inst)}] findITerm {pins[now]}]")
+                self.edits.append("$other disconnect")
+                self.edits.append(f"$iterm connect [$eco_block findNet {braced(open_net)}]")
+                self.edits.append(f"$other connect [$eco_block findNet {braced(bit_net)}]")
+                base.pins[old_inst][pins[old]] = open_net
+                self.full(open_net)
+            else:
+                self.edits.append(f"[[$eco_block findInst {braced(new_inst)}] findITerm {pins[now]}] connect "
+                                  f"[$eco_block findNet {braced(bit_net)}]")
+                del base.pins[old_inst][pins[old]]
+                base.outputs_of[old_inst].discard(pins[old])
+            base.pins[new_inst][pins[now]] = bit_net
+            base.outputs_of[new_inst].add(pins[now])
+            self.full(bit_net)
+            self.version_moves.append((bit, old_inst, new_inst, bit_net))
+
+    # STEP: new registers on spare flops
+    # A new register takes the free spare flop on its clock nearest to the
+    # register of the routed block whose name it shares most of. In the
+    # analysis the flop carries the register's name.
+    def assign_flops(self):
+        job, base, new, cells = self.job, self.base, self.job.new, self.cells
+        base_plain = {plain(name): name for name in base.insts}
+        added = [name for name in new.insts if is_register(new, cells, name) and name not in base_plain]
+        clock = re.compile(rf"_{re.escape(self.options.clock)}$")
+        for name in sorted(added):
+            base_plain = {plain(other): other for other in base.insts}
+            siblings = [other for other in base_plain if other != name and is_register(base, cells, base_plain[other])
+                        and not SPARE.match(other)]
+            sibling = max(siblings, key=lambda other: (common(other, name), other))
+            near = base.places[base_plain[sibling]]
+            candidates = [flop for flop in self.free_flops if clock.search(base.pins[flop].get("CLK", ""))]
+            if not candidates:
+                raise ValueError(f"no free spare flop on {self.options.clock} for {name}")
+            flop = min(candidates, key=lambda flop: (self.distance(base.places[flop], near), flop))
+            self.free_flops.remove(flop)
+            new_pins = set(new.pins[name])
+            if not new_pins <= set(base.pins[flop]):
+                raise ValueError(f"{new.insts[name]} of {name} has pins that {base.insts[flop]} lacks")
+            self.flop_of[name] = flop
+            for table in (base.insts, base.pins, base.places, base.status, base.kind, base.outputs_of):
+                table[name] = table.pop(flop)
+            self.mapping.append(("register", name, base.insts[name], flop, f"{self.distance(base.places[name], near):.1f}",
+                                 f"beside {plain(base_plain[sibling])}"))
+
+    def instance(self, name):
+        return self.flop_of.get(name, name)
+
+    # STEP: the change of each register pin
+    # An inner net n of the pin's old cone, read by that cone alone, is
+    # replaced by n | t or n & !t, t the AND of up to four signals that the
+    # block has. Where no such net serves, the pin gets a copy of its new cone.
+    def plan_changes(self):
+        job = self.job
+        self.patch_outputs = []     # (output name, expression root, kind, details)
+        self.assigns = []           # (wire, expression)
+        self.leaves = {}            # base net -> identifier
+        self.wire_of_new = {}
+        self.cone_report = []
+        drivers, loads = self.base.driver_map(self.cells)
+        self.base_loads = loads
+        self.base_drivers = drivers
+        for target in job.targets:
+            if target[0] == "port":
+                raise ValueError(f"output port {target[1]} changed; the patch keeps ports")
+            name, pin = target
+            new_net = job.new.pins[name][pin]
+            base_name = job.base_by_name[name]
+            old_net = self.base.pins[base_name][pin]
+            if job.new_sig.key(new_net) == job.base_sig.key(old_net):
+                continue
+            self.near = self.base.places[base_name]
+            found = None if name in self.flop_of else self.rectify_inner(new_net, old_net, base_name, pin)
+            if found:
+                parts = []
+                expressions = {}
+                for net, form, literals in found:
+                    term = " & ".join(self.literal(literal) for literal in literals)
+                    current = expressions.get(net, self.leaf(net))
+                    expressions[net] = f"({current} | ({term}))" if form == "set" else f"({current} & ~({term}))"
+                    parts.append(f"{form} {net} by a term of {len(literals)}")
+                for net, expression in expressions.items():
+                    output = f"o{len(self.patch_outputs)}"
+                    self.patch_outputs.append((output, expression, "rectified", (net, "", 0, base_name, pin)))
+                self.cone_report.append((f"{name}/{pin}", "rectified: " + ", ".join(parts)))
+            else:
+                copied = set()
+                expression = self.copy_cone(new_net, copied)
+                output = f"o{len(self.patch_outputs)}"
+                self.patch_outputs.append((output, expression, "copied", (old_net, base_name, pin)))
+                self.cone_report.append((f"{name}/{pin}", f"copied, {len(copied)} cells of the new netlist"))
+
+    def leaf(self, net):
+        if net not in self.leaves:
+            self.leaves[net] = f"i{len(self.leaves)}"
+        return self.leaves[net]
+
+    def literal(self, literal):
+        (source, item), inverted = literal
+        if source != "base":
+            raise ValueError("a literal of the new netlist alone cannot be built from spares")
+        net = self.job.nearest(item, self.near)
+        return ("~" if inverted else "") + self.leaf(net)
+
+    def copy_cone(self, net, copied):
+        job, new = self.job, self.job.new
+        if net in self.wire_of_new:
+            return self.wire_of_new[net]
+        if net in ("1'b0", "1'b1"):
+            return net
+        matches = job.matching_nets(net)
+        driver = job.new_sig.drivers.get(net)
+        if matches:
+            chosen = sorted(matches, key=lambda other: self.driver_rank(other))[0]
+            self.wire_of_new[net] = self.leaf(chosen)
+            return self.wire_of_new[net]
+        if driver is None or driver[0] == "port" or is_register(new, self.cells, driver[0]):
+            raise ValueError(f"net {net} of the new netlist has no match in the routed block")
+        name, pin = driver
+        copied.add(name)
+        tree = job.new_sig.trees[(name, pin)]
+        inputs = {input_pin: self.copy_cone(input_net, copied) for input_pin, input_net in new.pins[name].items()
+                  if input_pin not in new.outputs_of[name]}
+        wire = f"w{len(self.assigns)}"
+        self.assigns.append((wire, expression_of(tree, inputs)))
+        self.wire_of_new[net] = wire
+        return wire
+
+    def driver_rank(self, net):
+        # Registers' and gates' nets before a port's, which keeps its buffer
+        driver = self.base_drivers.get(net)
+        return (1 if driver is None or driver[0] == "port" else 0, net)
+
+    def exclusive_cone(self, old_net, base_name, pin):
+        # Cells whose outputs reach only the target pin, nearest first
+        job, base = self.job, self.base
+        order = []
+        region = set()
+        frontier = [old_net]
+        seen = set()
+        while frontier:
+            net = frontier.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.base_drivers.get(net)
+            if driver is None or driver[0] == "port" or is_register(base, self.cells, driver[0]):
+                continue
+            inst = driver[0]
+            outputs = [base.pins[inst][output] for output in base.outputs_of[inst]]
+            if any(load != (base_name, pin) and load[0] not in region
+                   for output in outputs for load in self.base_loads.get(output, [])):
+                continue
+            region.add(inst)
+            order.append(net)
+            for input_pin, input_net in base.pins[inst].items():
+                if input_pin not in base.outputs_of[inst]:
+                    frontier.append(input_net)
+        return order, region
+
+    def evaluated(self, signatures, region, forced, mods=None):
+        # Every net of the region evaluated again, some nets forced to a
+        # value and some set or cleared by terms: mods, net -> [(form, term)]
+        from eco_patch import evaluate
+        mods = mods or {}
+        mask = signatures.mask
+        values = dict(forced)
+        base = self.base
+        for inst in self.region_order(region):
+            inputs = {}
+            for pin, input_net in base.pins[inst].items():
+                if pin not in base.outputs_of[inst]:
+                    inputs[pin] = values.get(input_net, signatures.values.get(input_net, 0))
+            for pin in base.outputs_of[inst]:
+                output = base.pins[inst][pin]
+                if output in forced:
+                    continue
+                value = evaluate(signatures.trees[(inst, pin)], inputs, mask)
+                for form, term in mods.get(output, ()):
+                    value = value | term if form == "set" else value & ~term & mask
+                values[output] = value
+        return values
+
+    def region_order(self, region):
+        key = frozenset(region)
+        if getattr(self, "_order_key", None) == key:
+            return self._order
+        base = self.base
+        inside = {}
+        for inst in region:
+            for pin in base.outputs_of[inst]:
+                inside[base.pins[inst][pin]] = inst
+        order = []
+        state = {}
+
+        def visit(inst):
+            if state.get(inst) == 2:
+                return
+            if state.get(inst) == 1:
+                raise ValueError(f"loop through {inst}")
+            state[inst] = 1
+            for pin, net in base.pins[inst].items():
+                if pin not in base.outputs_of[inst] and net in inside:
+                    visit(inside[net])
+            state[inst] = 2
+            order.append(inst)
+        for inst in sorted(region):
+            visit(inst)
+        self._order_key, self._order = key, order
+        return order
+
+    def rectify_inner(self, new_net, old_net, base_name, pin):
+        # Up to RECTIFY_STEPS inner nets, each set or cleared by one term;
+        # each step takes the net and term that mend the most patterns
+        # without spoiling any.
+        job = self.job
+        mask = job.mask
+        nets, region = self.exclusive_cone(old_net, base_name, pin)
+        # A net whose loads move is routed again whole, so it must lie on the
+        # layers that the change may use.
+        nets = [net for net in nets if not self.high(net)]
+        target = job.new_sig.value(new_net)
+        # The terms take their signals first from the gates of the new cone
+        # that read a new register, then from the whole new cone.
+        for only in (self.reader_matches(new_net), self.cone_matches(new_net)):
+            excluded = set()
+            for _ in range(RECTIFY_TRIES):
+                steps = self.find_inner(nets, region, old_net, new_net, target, excluded, only)
+                if steps is None:
+                    break
+                wrong = self.check_inner(steps, region, old_net, new_net)
+                if not wrong:
+                    return steps
+                excluded |= wrong
+        return None
+
+    def reader_matches(self, new_net):
+        # The new registers' outputs and the other inputs of the cone's gates
+        # that read them, as the routed block's nets
+        job, new = self.job, self.job.new
+        registers = set(self.flop_of)
+        found = set()
+        for inst in self.new_cone(new_net):
+            inputs = [net for pin, net in new.pins[inst].items() if pin not in new.outputs_of[inst]]
+            reads = [net for net in inputs if job.new_sig.drivers.get(net, ("",))[0] in registers]
+            if reads:
+                for net in inputs:
+                    found.update(job.matching_nets(net))
+        return found
+
+    def new_cone(self, new_net):
+        job, new = self.job, self.job.new
+        cells = []
+        seen = set()
+        stack = [new_net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = job.new_sig.drivers.get(net)
+            if driver is None or driver[0] == "port" or is_register(new, self.cells, driver[0]):
+                continue
+            cells.append(driver[0])
+            for pin, input_net in new.pins[driver[0]].items():
+                if pin not in new.outputs_of[driver[0]]:
+                    stack.append(input_net)
+        return cells
+
+    def cone_matches(self, new_net):
+        # The routed block's nets that equal a net of the new cone: a term
+        # takes its signals only from these, as the new logic does.
+        job, new = self.job, self.job.new
+        found = set()
+        seen = set()
+        stack = [new_net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found.update(job.matching_nets(net))
+            driver = job.new_sig.drivers.get(net)
+            if driver is None or driver[0] == "port" or is_register(new, self.cells, driver[0]):
+                continue
+            for pin, input_net in new.pins[driver[0]].items():
+                if pin not in new.outputs_of[driver[0]]:
+                    stack.append(input_net)
+        return found
+
+    def term_value(self, signatures, literals, near):
+        job = self.job
+        term = job.mask
+        used = set()
+        for (source, item), inverted in literals:
+            chosen = job.nearest(item, near)
+            used.add(chosen)
+            value = signatures.value(chosen)
+            term &= value ^ job.mask if inverted else value
+        return term, used
+
+    def find_inner(self, nets, region, old_net, new_net, target, excluded, only):
+        job = self.job
+        mask = job.mask
+        mods = {}
+        steps = []
+        pool = job.literal_pool(job.new_sig.support[new_net], old_net, excluded, only)
+        for _ in range(RECTIFY_STEPS):
+            values = self.evaluated(job.base_sig, region, {}, mods)
+            current = values.get(old_net, job.base_sig.values[old_net])
+            if current == target:
+                return steps
+            wrong = current ^ target
+            best = None
+            tried = 0
+            for index, net in enumerate(nets):
+                if tried >= RECTIFY_SEARCHES:
+                    continue
+                value = values.get(net, job.base_sig.values.get(net, 0))
+                for form in ("set", "clear"):
+                    flipped = self.evaluated(job.base_sig, region, {net: mask if form == "set" else 0}, mods)
+                    flipped = flipped.get(old_net, job.base_sig.values[old_net])
+                    movable = ~value & mask if form == "set" else value
+                    gain = wrong & ~(flipped ^ target) & movable
+                    bad = ~wrong & (flipped ^ target) & movable & mask
+                    if not gain:
+                        continue
+                    tried += 1
+                    found = job.build_term(pool, gain, bad)
+                    if found is None or found[0] & bad or len(found[1]) > RECTIFY_LITERALS:
+                        continue
+                    covered = (found[0] & gain).bit_count()
+                    rank = (-covered, len(found[1]), index)
+                    if best is None or rank < best[0]:
+                        best = (rank, net, form, found)
+            if best is None:
+                return None
+            _, net, form, (term, literals) = best
+            mods.setdefault(net, []).append((form, term))
+            steps.append((net, form, literals))
+        values = self.evaluated(job.base_sig, region, {}, mods)
+        return steps if values.get(old_net, job.base_sig.values[old_net]) == target else None
+
+    def check_inner(self, steps, region, old_net, new_net):
+        # The rectification on the second draw of patterns
+        job = self.job
+        mods = {}
+        used = set()
+        for net, form, literals in steps:
+            term, nets = self.term_value(job.base_check, literals, self.near)
+            used |= nets
+            mods.setdefault(net, []).append((form, term))
+        values = self.evaluated(job.base_check, region, {}, mods)
+        result = values.get(old_net, job.base_check.value(old_net))
+        return set() if result == job.new_check.value(new_net) else used or {"-"}
+
+    def spare_libraries(self, kinds):
+        folder = self.options.work
+        paths = []
+        for path in self.options.liberty:
+            if "RVT" not in os.path.basename(path) or "SEQ" in os.path.basename(path):
+                continue
+            import gzip
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as handle:
+                text = handle.read()
+            found = list(re.finditer(r"\n\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", text))
+            if not found:
+                continue
+            blocks = [text[match.start():match.end()] + block_at(text, match.end() - 1) + "}\n"
+                      for match in found if match.group(1) in kinds]
+            if not blocks:
+                continue
+            out = os.path.join(folder, "spare_" + os.path.basename(path).replace(".gz", ""))
+            with open(out, "w") as handle:
+                handle.write(text[:found[0].start()] + "\n" + "\n".join(blocks) + "\n}\n")
+            paths.append(out)
+        return paths
+
+    def write_patch_module(self, path):
+        inputs = sorted(self.leaves.values(), key=lambda name: int(name[1:]))
+        outputs = [output for output, _, _, _ in self.patch_outputs]
+        lines = [f"module eco_patch ({', '.join(inputs + outputs)});"]
+        lines += [f"  input {name};" for name in inputs]
+        lines += [f"  output {name};" for name in outputs]
+        lines += [f"  wire {wire};" for wire, _ in self.assigns]
+        lines += [f"  assign {wire} = {expression};" for wire, expression in self.assigns]
+        lines += [f"  assign {output} = {expression};" for output, expression, _, _ in self.patch_outputs]
+        lines.append("endmodule")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def map_cells(self, kinds, attempt):
+        folder = self.options.work
+        source = os.path.join(folder, "eco_patch.v")
+        self.write_patch_module(source)
+        mapped = os.path.join(folder, f"eco_patch_mapped_{attempt}.v")
+        libraries = self.spare_libraries(set(kinds))
+        result = subprocess.run(["bash", self.options.map_script, source, mapped, "eco_patch"] + libraries,
+                                capture_output=True, text=True)
+        with open(os.path.join(folder, f"eco_patch_map_{attempt}.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0 or not os.path.exists(mapped):
+            raise ValueError(f"the spare mapping's synthesis failed (attempt {attempt})")
+        return self.read_mapped(mapped)
+
+    def read_mapped(self, path):
+        text = open(path).read()
+        aliases = {}
+        for wire, value in re.findall(r"assign\s+(\S+)\s*=\s*([^;]+);", text):
+            aliases[plain(wire).strip()] = plain(value).strip()
+        text = re.sub(r"\n\s*assign[^;]*;", "", text)
+        with open(path + ".cells", "w") as handle:
+            handle.write(text)
+        netlist = read_verilog(path + ".cells", self.cells)
+        return netlist, aliases
+
+    # STEP: spares for the mapped gates
+    def place_of_net(self, net, mapped_places):
+        # Places of a net's fixed ends in the routed block
+        places = []
+        driver = self.base_drivers.get(net)
+        if driver and driver[0] != "port":
+            places.append(self.base.places[driver[0]])
+        return places
+
+    def assign_spares(self, netlist, aliases):
+        base = self.base
+        leaf_net = {identifier: net for net, identifier in self.leaves.items()}
+        # Where each patch output goes
+        ends = defaultdict(list)
+        for output, _, kind, details in self.patch_outputs:
+            if kind == "rectified":
+                net = details[0]
+                for inst, _ in self.base_loads.get(net, []):
+                    if inst != "port":
+                        ends[output].append(base.places[inst])
+            else:
+                ends[output].append(base.places[details[1]])
+        cells = sorted(netlist.insts)
+        fixed = {}
+        for identifier, net in leaf_net.items():
+            fixed[identifier] = self.place_of_net(net, None)
+        places = {}
+        for cell in cells:
+            places[cell] = None
+        drivers = {}
+        for cell in cells:
+            for pin in netlist.outputs_of[cell]:
+                drivers[netlist.pins[cell][pin]] = cell
+        for _ in range(4):
+            for cell in cells:
+                points = []
+                for pin, net in netlist.pins[cell].items():
+                    net = aliases.get(net, net)
+                    if pin in netlist.outputs_of[cell]:
+                        points += ends.get(net, [])
+                        for other in cells:
+                            if other != cell and places[other] and any(
+                                    aliases.get(n, n) == net for p, n in netlist.pins[other].items()
+                                    if p not in netlist.outputs_of[other]):
+                                points.append(places[other])
+                    elif net in fixed:
+                        points += fixed[net]
+                    elif net in drivers and places[drivers[net]]:
+                        points.append(places[drivers[net]])
+                if points:
+                    places[cell] = (sum(point[0] for point in points) / len(points),
+                                    sum(point[1] for point in points) / len(points))
+        # The least slack goes first.
+        def path_slack(cell):
+            slacks = [self.slack[leaf_net[net]] for pin, net in netlist.pins[cell].items()
+                      if net in leaf_net and leaf_net[net] in self.slack]
+            return min(slacks) if slacks else float("inf")
+        free = {master: list(names) for master, names in self.free_gates.items()}
+        chosen = {}
+        beyond = []
+        for cell in sorted(cells, key=lambda cell: (path_slack(cell), cell)):
+            master = netlist.insts[cell]
+            place = places[cell]
+            if place is None:
+                raise ValueError(f"mapped gate {cell} connects to nothing placed")
+            candidates = free.get(master, [])
+            if not candidates:
+                beyond.append((cell, master, None))
+                continue
+            spare = min(candidates, key=lambda name: (self.distance(base.places[name], place), name))
+            gap = self.distance(base.places[spare], place)
+            if gap > self.options.reach:
+                beyond.append((cell, master, gap))
+                continue
+            candidates.remove(spare)
+            chosen[cell] = (spare, gap, path_slack(cell), place)
+        return chosen, beyond
+
+    # STEP: the edits
+    def connect(self, inst, pin, net):
+        self.edits.append(f"set iterm [[$eco_block findInst {braced(inst)}] findITerm {pin}]")
+        self.edits.append("if {[$iterm getNet] ne \"NULL\"} {[$iterm getNet] setDoNotTouch 0; $iterm disconnect}")
+        self.edits.append(f"$iterm connect [$eco_block findNet {braced(net)}]")
+
+    def build_edits(self, netlist, aliases, chosen):
+        base = self.base
+        leaf_net = {identifier: net for net, identifier in self.leaves.items()}
+        net_of = {}
+
+        def resolve(name):
+            name = aliases.get(name, name)
+            if name in leaf_net:
+                return leaf_net[name]
+            if name in ("1'b0", "1'b1"):
+                raise ValueError("the mapped patch needs a constant; no spare tie serves it here")
+            if name not in net_of:
+                net_of[name] = self.new_net()
+            return net_of[name]
+        # Used spares and their tie nets lose their protection first.
+        for output, expression, kind, details in self.patch_outputs:
+            net_of[output] = self.new_net()
+        for cell in sorted(chosen):
+            spare = chosen[cell][0]
+            for pin, net in sorted(netlist.pins[cell].items()):
+                target = resolve(net)
+                old = base.pins[spare].get(pin)
+                if old:
+                    self.full(old)
+                self.connect(spare, pin, target)
+                if target in self.made_nets:
+                    self.full(target)
+                else:
+                    self.gain(target, spare, pin)
+        # Patch outputs to their pins
+        for output, expression, kind, details in self.patch_outputs:
+            net = net_of[aliases.get(output, output)] if aliases.get(output, output) in net_of else resolve(output)
+            if kind == "rectified":
+                inner, form, size, base_name, pin = details
+                for inst, load_pin in list(self.base_loads.get(inner, [])):
+                    if inst == "port":
+                        raise ValueError(f"rectified net {inner} drives a port")
+                    if any(inst == spare for spare, _, _, _ in chosen.values()):
+                        continue
+                    self.connect(self.instance(inst), load_pin, net)
+                self.full(inner)
+            else:
+                old_net, base_name, pin = details
+                self.connect(self.instance(base_name), pin, net)
+                self.full(old_net)
+            self.full(net)
+        self.used_spares = chosen
+
+    def ties_left(self):
+        # A tie net whose every load moved is taken off its tie, which stays
+        # in place with its output open.
+        base = self.base
+        moved = {(spare, pin) for spare, _, _, _ in self.used_spares.values()
+                 for pin, net in base.pins[spare].items() if net in self.tie_nets}
+        moved |= {(register, "D") for register in self.flop_of}
+        self.emptied_ties = []
+        for net in sorted(self.tie_nets):
+            loads = {tuple(load) for load in self.base_loads.get(net, [])}
+            if loads and loads <= moved:
+                driver = self.base_drivers.get(net)
+                self.edits.append(f"set net [$eco_block findNet {braced(net)}]")
+                self.edits.append("$net setDoNotTouch 0")
+                self.edits.append("foreach iterm [$net getITerms] {[$iterm getInst] setDoNotTouch 0; $iterm disconnect}")
+                self.edits.append("odb::dbNet_destroy $net")
+                self.notes.append(f"tie net {net} lost every load; its tie {driver[0] if driver else '-'} is left open")
+                self.emptied_ties.append(net)
+                self.full(net)
+            elif loads & moved:
+                self.full(net)
+
+    def write(self, netlist, chosen, attempts):
+        options = self.options
+        # Spares, ties and their nets are dont_touch; the cells and nets that
+        # the change edits lose it first.
+        insts, nets = set(), set()
+        for line in self.edits:
+            insts.update(re.findall(r"findInst \{([^}]*)\}", line))
+            nets.update(re.findall(r"findNet \{([^}]*)\}", line))
+        nets -= self.made_nets
+        with open(options.tcl, "w") as handle:
+            handle.write("set eco_block [ord::get_db_block]\nset eco_new_insts {}\n")
+            for inst in sorted(insts):
+                handle.write(f"[$eco_block findInst {braced(inst)}] setDoNotTouch 0\n")
+            for net in sorted(nets):
+                handle.write(f"[$eco_block findNet {braced(net)}] setDoNotTouch 0\n")
+            handle.write("\n".join(self.edits) + "\n")
+        kinds_used = defaultdict(int)
+        for spare, _, _, _ in chosen.values():
+            kinds_used[self.base.insts[spare]] += 1
+        touched = sorted(net for net in self.touched if net)
+        with open(options.report, "w") as report:
+            report.write("# figure\tvalue\n")
+            report.write("mode\tspares\n")
+            report.write(f"mapping_attempts\t{attempts}\n")
+            report.write(f"cells_added\t0\ncells_removed\t0\n")
+            report.write(f"spare_gates_used\t{len(chosen)}\n")
+            report.write(f"spare_flops_used\t{len(self.flop_of)}\n")
+            report.write(f"nets_made\t{len(self.made_nets)}\n")
+            report.write(f"nets_touched\t{len(touched)}\n")
+            for key, text in self.cone_report:
+                report.write(f"cone\t{key}\t{text}\n")
+            for bit, old, new, net in self.version_moves:
+                report.write(f"version\t{bit}\t{net}\tfrom {old}\tto {new}\n")
+            for row in self.mapping:
+                report.write("\t".join(str(item) for item in row) + "\n")
+            for cell in sorted(chosen, key=lambda cell: chosen[cell][0]):
+                spare, gap, slack, place = chosen[cell]
+                x, y = self.um(self.base.places[spare])
+                inputs = ",".join(f"{pin}={net}" for pin, net in sorted(netlist.pins[cell].items()))
+                report.write(f"gate\t{cell}\t{netlist.insts[cell]}\t{spare}\t{gap:.1f}\t"
+                             f"{'-' if slack == float('inf') else f'{slack:.1f}'}\t{x:.3f}\t{y:.3f}\t{inputs}\n")
+            for master in sorted(set(self.spares_before) | set(kinds_used)):
+                report.write(f"kind\t{master}\t{self.spares_before.get(master, 0)}\t{kinds_used.get(master, 0)}\n")
+            report.write(f"kind\tflops\t{self.flops_before}\t{len(self.flop_of)}\n")
+            for note in self.notes:
+                report.write(f"note\t{note}\n")
+            for net in touched:
+                pins = ",".join(self.new_pins[net]) if self.touched[net] == "gain" else "-"
+                report.write(f"touched\t{net}\t{self.touched[net]}\t{pins}\n")
+        print(f"eco_spares: {len(chosen)} spare gates and {len(self.flop_of)} spare flops used, "
+              f"{len(self.made_nets)} nets made, {len(touched)} nets touched, {len(self.version_moves)} version bits moved")
+
+
+def common(first, second):
+    count = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        count += 1
+    return count
+
+
+def run(job):
+    if not job.options.map_script or not job.options.work:
+        raise ValueError("the spare mapping needs --map-script and --work")
+    os.makedirs(job.options.work, exist_ok=True)
+    mapping = SpareMapping(job)
+    mapping.version_ties()
+    mapping.assign_flops()
+    job.signatures()
+    job.find_targets()
+    mapping.plan_changes()
+    for key, text in mapping.cone_report:
+        print(f"eco_spares: {key}: {text}")
+    # The kit's kinds first; the reserve's are added where a kind runs short
+    # within reach, and a kind that has none within reach is dropped.
+    kinds = list(mapping.kit)
+    attempts = []
+    for attempt in range(1, 6):
+        netlist, aliases = mapping.map_cells(kinds, attempt)
+        chosen, beyond = mapping.assign_spares(netlist, aliases)
+        attempts.append(f"{attempt}: {len(netlist.insts)} gates of {len(kinds)} kinds, {len(beyond)} beyond reach")
+        if not beyond:
+            break
+        short = {master for _, master, _ in beyond}
+        added = [kind for kind in mapping.reserve if kind not in kinds]
+        kinds = [kind for kind in kinds if kind not in short] + added
+        if not kinds:
+            break
+    else:
+        raise ValueError("no mapping fits the spares within reach: " + "; ".join(attempts))
+    if beyond:
+        raise ValueError("no mapping fits the spares within reach: " + "; ".join(attempts))
+    mapping.build_edits(netlist, aliases, chosen)
+    mapping.ties_left()
+    mapping.write(netlist, chosen, "; ".join(attempts))
