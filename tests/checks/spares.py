@@ -161,13 +161,24 @@ def chains(layout, lef, connectivity):
     return index_of, complete
 
 
-def judge(level, path, lef, report):
+def judge(level, path, lef, report, used=()):
     layout = read_layout(path)
     components = layout["components"]
     missing = sorted({c["master"] for c in components.values() if c["master"] not in lef})
     if missing:
         raise CheckError(f"{path}: masters without a LEF, such as {missing[:3]}")
     spares = find_spares(layout, lef, path)
+    # Spares that a metal-only change took serve the function now: the rules
+    # judge the spares still free, and a tie whose every load was taken may
+    # stand open.
+    unknown = [name for name in used if name not in spares["gate"] and name not in spares["flop"]]
+    if unknown:
+        raise CheckError(f"{path}: used spares {unknown[:3]} are no spare gates or flops")
+    for name in used:
+        spares["gate"].pop(name, None)
+        spares["flop"].pop(name, None)
+    if used:
+        print(f"{level}: {len(used)} spares used by the change are left out")
     spare_names = {name: group for role in spares.values() for name, group in role.items()}
     groups = sorted(set(spare_names.values()))
     connectivity = build_connectivity(layout, lef)
@@ -224,6 +235,8 @@ def judge(level, path, lef, report):
             faults.append(f"{name} is a {components[name]['master']}")
         for pin, net in outputs:
             match = LOW_NET.fullmatch(net or "")
+            if net is None and used:
+                continue
             if not match or match.group(1) != group:
                 faults.append(f"{name}/{pin} drives {net or 'nothing'}")
     for net, terms in layout["nets"].items():
@@ -303,9 +316,18 @@ def check(args):
         if not ok:
             failures.append(f"{level} {rule}")
 
+    used = set()
+    for report_file in args.used or []:
+        with open(report_file) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] in ("gate", "register") and len(fields) > 3:
+                    used.add(fields[3])
+        if not used:
+            raise CheckError(f"{report_file} names no used spare")
     for level, path in parse_levels(args.level):
         try:
-            judge(level, path, lef, report)
+            judge(level, path, lef, report, used)
         except (CheckError, OSError, KeyError, ValueError) as error:
             print(f"ERROR  {level}: {error}")
             failures.append(f"{level} unreadable")
@@ -458,6 +480,7 @@ def main():
     checking = commands.add_parser("check", help="judge each level's DEF")
     checking.add_argument("--level", action="append", required=True, metavar="LEVEL=DEF")
     checking.add_argument("--lef", nargs="+", required=True)
+    checking.add_argument("--used", nargs="*", help="a metal-only change's report, which names the spares it used")
     faulting = commands.add_parser("fault", help="write a copy of a level's DEF that breaks one rule")
     faulting.add_argument("fault", choices=sorted(FAULTS))
     faulting.add_argument("--level", required=True, metavar="LEVEL=DEF")
