@@ -6,6 +6,7 @@ SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 .DEFAULT_GOAL := help
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/tools/simulation.mk
@@ -96,7 +97,7 @@ mutants:
 # every level. The controller's own bench runs beside the top's, since only it sees a set and a
 # clear of one error bit meet. Every step runs, and CI fails if any of them
 # failed.
-CI_STEPS := bench unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+CI_STEPS := bench unit-bench eco-bench eco-unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift check-spares-placed
 
 # The spares on the placed layouts, as CI builds them
@@ -157,7 +158,7 @@ ci:
 # Both partitions go to GDS first, since the top is assembled from their
 # routed views.
 .PHONY: layout
-layout: layout-lane layout-ctrl abstracts layout-top
+layout: layout-lane layout-ctrl abstracts layout-top eco-layout
 
 # SIGN-OFF
 # The layout builds every level to GDS first. Each level then gets a whole
@@ -166,14 +167,21 @@ layout: layout-lane layout-ctrl abstracts layout-top
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  check-clock-arrival check-spares version-ties unit-bench
+  check-clock-arrival check-spares version-ties unit-bench eco-unit-bench check-nested-bars-eco flat-timing-eco \
+  version-ties-eco scan-shift-eco check-spares-eco
+
+# Release 1.5 is the metal-only change on release 1.4: its patched
+# controller and the top reassembled with it have configurations of their
+# own.
+ECO_CONFIGS := cre_slot_ctrl_eco afton_cre_eco
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults check-clock-arrival-faults check-spares-faults version-ties-faults unit-bench-faults; do \
+	    flat-timing-faults check-clock-arrival-faults check-spares-faults version-ties-faults unit-bench-faults \
+	    eco-unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -181,7 +189,7 @@ own-faults:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: layout
 	status=0; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
+	$(foreach level,$(LEVELS) $(ECO_CONFIGS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
 	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final || { status=1; echo "signoff: $$check failed"; }; \
