@@ -7,9 +7,9 @@ AHB-Lite. This document gives what is seen at the ports and registers of the
 top level ``afton_cre``, and the outcome wherever two requests meet on one
 address or resource. The pipeline behind it is in the plan document.
 
-This is the interface of release 1.4, which behaves as release 1.3. Releases
-1.0 to 1.2 behave the same except where a behaviour is marked with the
-release that added it.
+This is the interface of release 1.5. Releases 1.0 to 1.4 behave the same
+except where a behaviour is marked with the release that added it; release
+1.4 behaves as release 1.3.
 
 Ports
 -----
@@ -278,7 +278,7 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_4502
+     - 0x4352_4503
      - [31:8] engine identifier 0x43_5245, [7:0] version (below)
    * - 0x004
      - ``CONFIG``
@@ -314,13 +314,14 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
 The low byte of ``ID`` is the version, and it is set by metal. Each bit is
 driven by a tie cell with a tie cell of the other polarity beside it, so a
 metal-only change can give any version. The version changes with every
-release that changes what software sees. It was 0x01 in releases 1.0 to 1.2
-and is 0x02 from release 1.3, which added ``ERR_STATUS`` bit 10. Release 1.4
-keeps 0x02, since software sees nothing new in it. Software tells the engine
-by bits 31 to 8 (0x43_5245) and its register map by the version: a version
-of 0x02 or more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``. Software
-that compares the whole of ``ID`` with 0x4352_4501 does not recognize
-release 1.3 or later.
+release that changes what software sees. It was 0x01 in releases 1.0 to 1.2,
+0x02 in releases 1.3 and 1.4 (release 1.3 added ``ERR_STATUS`` bit 10, and
+release 1.4 changed nothing that software sees), and is 0x03 from release
+1.5, which added ``ERR_STATUS`` bit 11. Software tells the engine by bits 31
+to 8 (0x43_5245) and its register map by the version: a version of 0x02 or
+more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``, and one of 0x03 or more
+has bit 11 too. Software that compares the whole of ``ID`` with 0x4352_4501
+or 0x4352_4502 does not recognize the releases after.
 
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.
@@ -336,6 +337,18 @@ in ``GSTATUS``.
 Software must write 0 to the unused bits. Software of those releases that
 wrote 1 to bit 10 of ``IRQ_ENABLE`` gets the new interrupt from release 1.3,
 and must clear bit 10 of ``ERR_STATUS`` to take ``irq_error`` down again.
+
+Bit 11 is set in the cycle in which an event would carry any of the ten
+event counters (0x020 to 0x044) past 0xFFFF, so that the count stays at
+0xFFFF and the event is lost; an increment of several events that passes
+0xFFFF from below sets it too. Events counted in a counter's clearing cycle
+are kept, as before, so a clear and an event in one cycle start the count
+anew and do not set the bit. Bit 11 and its enable, whose reset value is 0,
+were added in release 1.5. In releases 1.0 to 1.4, bits 11 to 31 of
+``ERR_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes, and a saturated
+counter was seen only as a count of 0xFFFF. Software of those releases that
+wrote 1 to bit 11 of ``IRQ_ENABLE`` gets the new interrupt from release 1.5,
+and must clear bit 11 of ``ERR_STATUS`` to take ``irq_error`` down again.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +390,9 @@ and must clear bit 10 of ``ERR_STATUS`` to take ``irq_error`` down again.
    * - 10
      - ``result_overflow``
      - a result flit was sent with ``result_overflow`` set (from release 1.3)
+   * - 11
+     - ``counter_saturated``
+     - an event was lost at a counter's 0xFFFF (from release 1.5)
 
 .. list-table::
    :header-rows: 1

@@ -1381,6 +1381,128 @@ whole bus whose hold is missed, which needs a new base. The reach is measured
 to any spare; a register's nearest flop of its own clock may be farther, and
 only the controller's bridge has ``hclk`` spare flops.
 
+Metal-only change of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``ERR_STATUS`` bit 11 (``counter_saturated``), its enable
+and version 0x03 (interface document, section Registers) by rewiring the
+spares of release 1.4's routed controller. ``eco/`` holds the RTL, model and
+bench patches; the sources of release 1.4 stay as they are. The stage is
+``flow/scripts/eco_spare_stage.tcl`` with ``eco_patch.py --spares``
+(``eco_spares.py``), and ``eco_route_held.tcl`` and ``eco_splice.py`` route
+it. Its steps:
+
+1. Version: each tie pair whose bit differs between the routed block and the
+   synthesized patched RTL swaps its nets, so bit 0's net moves from
+   ``u_bit0_lo`` to ``u_bit0_hi`` and the open net to the low tie.
+2. Registers: a new register takes the free spare scan flop on ungated
+   ``clk`` nearest to the register whose name it shares most of. The flop
+   keeps ``SI``, ``SE``, ``QN`` and its chain; only ``D`` leaves its tie.
+3. Matching: random-pattern signatures of both netlists (the stage's own, as
+   in release 1.3) find for each changed register pin the base nets that
+   already compute a term of the new logic. A register bus takes words near
+   0 and near all ones, so that counters reach 0xFFFF in the patterns. The
+   counters' carries out of 0xFFFF are not single nets of the routed block:
+   synthesis folded each into the counter's next-state logic, so the new
+   bit's cone meets partial ORs of the count bits, and its copy holds 12
+   cells of the new netlist.
+4. Rectification: where the old cone of a pin can be mended, an inner net
+   read by that cone alone is set or cleared by terms of at most four
+   signals each, taken first from the gates of the new cone that read a new
+   register, then from the whole new cone, and checked on a second draw of
+   patterns. Read data bit 11 is mended at the AND of the read
+   multiplexer's terms (``_07884_``), the interrupt register's input at
+   ``_13958_``. Where no rectification serves (the new registers' inputs),
+   the pin gets a copy of its new cone.
+5. Mapping: the new logic, as assignments over the matched base nets, is
+   synthesized onto the kinds that free spares hold, the kit's kinds first
+   (``tools/spare_map.sh``, for area). The reserve's kinds join only if a
+   kit kind runs short within reach (30 um from the gate's place, the mean
+   of its connections' places), and a short kind is dropped.
+6. Spares: each mapped gate takes the nearest free spare of its kind, the
+   gates on the least setup slack first (the worst slack at the driving
+   pins of its inputs, by the flow's estimate of the routed block). A spare
+   or flop whose tie net reaches above M3, and a mended net that does, is
+   passed over, since a net that loses pins is routed again whole.
+7. Edits: the chosen spares' inputs leave their tie nets for the mapped
+   nets, their outputs drive new nets, the mended nets' loads move to the
+   new outputs, and a tie net left with no load is taken off its tie, which
+   stands open. Nothing is added, removed, moved or resized; the stage fails
+   if any base cell changed its master, place or orientation. The stage's
+   own check compares every register input and output of the patched
+   connectivity with the new netlist on patterns of another seed.
+8. Routing, in a session of its own from the patched DEF: every net but the
+   changed ones becomes special, its wires special wires, so that the
+   router can neither move nor rip them. New nets and nets that lose pins
+   are routed whole on M2 and M3; a net that only gains pins keeps its
+   wires, which the router loads and adds a branch to. The changed nets'
+   entries are spliced into the patched DEF, which must keep each net's
+   connections, and the spliced DEF is the variant's filled database.
+
+Mapping of trial ``eco_t1`` (the stage's report ``eco_patch.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - How
+     - Spares
+   * - ``u_regs.error_status[11]`` D
+     - copy, 12 cells of the new netlist
+     - 20 gates in groups 00, 01, 04 and 05 (7 ``NOR2x1``, 5 ``AND2x2``, 3
+       ``OR2x2``, 2 ``AOI21x1``, ``AO22x1``, ``NAND2x1``, ``INVx1``); flop
+       ``spare04_flop4``, 5.7 um from ``error_status[1]``
+   * - ``u_regs.irq_enable[11]`` D
+     - copy, 4 cells
+     - 4 gates of group 04; flop ``spare02_flop4``, 31.0 um from
+       ``irq_enable[1]``, the nearest free flop whose tie net stays on M1
+       to M3
+   * - ``u_bridge_core.read_data[11]`` D
+     - ``_07884_`` cleared by two terms of two signals
+     - ``OAI21x1`` and ``INVx1`` of group 04, each twice with the
+       interrupt's
+   * - ``u_regs.irq`` D
+     - ``_13958_`` cleared by a term of two signals
+     - in group 04
+   * - version bit 0
+     - nets swapped between the pair's ties
+     - none
+
+In all 30 gates of 8 kit kinds and 2 flops, no reserve cell; gates lie 0.3
+to 13.9 um from their places, and the least slack on a mapped gate's inputs
+is 26.1 ps (``spare01_nand2_3``) by the flow's estimate.
+
+Nets: 30 new (the spares' outputs), 32 that only gain pins (matched signals
+and the new flops' ``QN``) and 20 routed again whole (the nets mended, the
+version's two, the tie nets that lose pins, of which ``spare01_low1`` loses
+every load, and the flops' old ``D``). That bounds ``nets_rerouted`` at 82,
+the goal of ``cre_slot_ctrl_eco``.
+
+Layers. The aim is M1 to M3 and their vias, with M4, M5 and their vias
+held. Three attempts:
+
+1. Every changed net routed again whole on M2 and M3: 0 violations, but 25
+   of the 82 nets had wires on M4 or M5 in the base, which that takes away.
+2. Nets that only gain pins keep their wires, held as special wiring, and
+   get a branch from their nearest old pin: the router finds no way into 2
+   to 32 pins that the held wires cover (DRT-0073) and stops.
+3. As the stage stands: nets that only gain pins keep their wires as their
+   own, new and rerouted nets are guided onto M2 and M3, and the router may
+   take branches up to M5. 0 violations.
+
+So the change keeps every base layer, M6 to M9 and the vias from V5 up, and
+changes M1 to M5 and V1 to V4: the frozen ``layers`` of ``cre_slot_ctrl_eco``
+are V5 and above. What limits it is the gaining nets: the counter bits that
+the new cone reads already run on M4 or M5, and their branches leave from
+those wires.
+
+Status. In trial ``eco_t1`` sign-off's ``frozen`` and ``routing`` pass, but
+``equiv`` and ``rtl`` fail: ``error_status[11]`` finds no partner among the
+spare flops, and read data bit 11 and the interrupt register, which read
+it, differ (``runs/eco_1.5.rst``). The patterns do not reach the cases in
+which the matched nets and the copied cone part, so the stage's own check
+passes a patch that the proof refutes; the change is not signed off.
+
 ECO of release 1.3
 ------------------
 

@@ -25,6 +25,23 @@ the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
+Release 1.5 is in progress and not released: the metal-only change that adds
+`ERR_STATUS` bit 11 (`counter_saturated`), its enable and version 0x03 from
+the controller's spare cells (`eco/`, `make eco-layout`; plan section Design
+for ECO, subsection Metal-only change of release 1.5; `runs/eco_1.5.rst`).
+Its bench runs pass (`make eco-bench`, `make eco-unit-bench`, and
+`make eco-unit-bench-faults` fails the unit bench on a clear that wins), and
+in trial `eco_t1` the patched controller passes sign-off's `frozen` (every
+cell, filler and tap in place, layers from V5 up held) and `routing`, reads
+ID 0x4352_4503 (0x02 with bit 0 moved back) and shifts its chains. But
+sign-off's `equiv` and `rtl` refute the patch (pending rows of
+`cre_slot_ctrl_eco`): the stage's random-pattern matching takes nets that
+part from the new logic only in rare cases. Its routes also reach M4 and M5
+where the aim was M1 to M3. Until it is proved, the signed-off release is
+1.4, below; `signoff/cre_slot_ctrl.toml` and `signoff/afton_cre.toml` sign
+it off, and `make layout` and `make signoff` now also run the change and its
+two configurations (`cre_slot_ctrl_eco`, `afton_cre_eco`).
+
 This is release 1.4, commit `760fe06`: a new base that holds release 1.3's
 change in its sources and carries spare cells and a metal-programmable
 version at every level, laid out again and closed at every level.
