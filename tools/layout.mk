@@ -34,3 +34,8 @@ GRT_INPUTS = $(PROJECT_DIR)/tools/hold_repair.tcl
 # The metal-only change maps its new logic onto the kinds that free spares
 # hold with gatesyn (spare_map.sh), for area alone.
 ECO_MAP_SCRIPT = $(PROJECT_DIR)/tools/spare_map.sh
+
+# The spare mapping proves its cones (each leaf against the net it stands
+# for, each changed register input with the patch) with eqcheck
+# (cone_proof.sh), and takes its counterexamples as patterns.
+ECO_PROOF_SCRIPT = $(PROJECT_DIR)/tools/cone_proof.sh
