@@ -34,7 +34,7 @@ eco_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
 eco_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/$(ECO_VARIANT)
 ECO_STAGE_INPUTS = $(addprefix $(LAYOUT_DIR)/scripts/,eco_spare_stage.tcl eco_route_held.tcl eco_patch.py eco_spares.py \
-  eco_dump.tcl eco_splice.py) $(PROJECT_DIR)/eco/eco.mk $(ECO_MAP_SCRIPT)
+  eco_dump.tcl eco_splice.py eco_read_spliced.tcl) $(PROJECT_DIR)/eco/eco.mk $(ECO_MAP_SCRIPT) $(ECO_PROOF_SCRIPT)
 
 # The layers: new nets and nets routed again whole are guided onto M2 and M3
 # (pins on M1), and a mapped net or spare tie whose wiring reaches above M3
@@ -61,6 +61,7 @@ $(call eco_results,ctrl)/6_1_fill.odb: $(call pnr_results,ctrl)/6_final.def $(EC
 	  ECO_LIBERTY='$(ctrl_ECO_LIBERTY)' ECO_INSERTED_PORTS='$(ctrl_ECO_INSERTED)' ECO_PREFIX=eco15 \
 	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_MAP_SCRIPT=$(ECO_MAP_SCRIPT) \
 	  ECO_BASE_DEF=$(call pnr_results,ctrl)/6_final.def ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_BASE_SYNTH=$(SYN_DIR)/ctrl/cre_slot_ctrl.v ECO_PROOF_SCRIPT=$(ECO_PROOF_SCRIPT) \
 	  run > $(call eco_logs,ctrl)/6_eco.stdout 2>&1 \
 	  || { grep -E 'ERROR|Error|eco' $(call eco_logs,ctrl)/6_eco.stdout | tail -20; exit 1; }
 	grep -E '^eco' $(call eco_logs,ctrl)/6_eco.stdout

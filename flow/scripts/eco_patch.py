@@ -13,13 +13,14 @@ from collections import defaultdict
 PATTERN_BLOCK = 1024
 ONE_RATES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.04, 0.96, 0.015, 0.985, 0.005, 0.995)
 SMALL_VALUES = 64
+FEW_VALUES = 8
 # A pool of this many literals or fewer is searched from every first literal.
 SMALL_POOL = 64
 
 # Gates of a rectification, by their count of inputs
 AND_CELLS = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
 NAND_CELLS = {2: "NAND2x1_ASAP7_75t_R", 3: "NAND3x1_ASAP7_75t_R"}
-PATTERN_BITS = PATTERN_BLOCK * (len(ONE_RATES) + 2)
+PATTERN_BITS = PATTERN_BLOCK * (len(ONE_RATES) + 4)
 SCAN_HOLD = {"scan_en": 0}
 
 
@@ -433,10 +434,12 @@ def options_parser():
     parser.add_argument("--reserve", nargs="*", default=[], help="the reserve's cells, as CELL:COUNT")
     parser.add_argument("--suffix", default="ASAP7_75t_R", help="the spares' cell suffix")
     parser.add_argument("--reach", type=float, default=30.0, help="um from a gate's place to its spare")
+    parser.add_argument("--proof-script", help="proves two cone modules equal (tools/)")
     parser.add_argument("--map-script", help="maps a Verilog patch onto given cells (tools/)")
     parser.add_argument("--work", help="folder for the spare mapping's files")
     parser.add_argument("--slack", help="worst setup slack of each net of the routed block, in ps")
     parser.add_argument("--clock", default="clk", help="the clock of the new registers")
+    parser.add_argument("--base-synth", help="the routed block's synthesized netlist, for the structural match")
     parser.add_argument("--def", dest="def_file", help="the routed block's DEF, for the layers of each net's wiring")
     parser.add_argument("--top-layer", default="M3", help="the highest routing layer that the change may use")
     parser.add_argument("--renamed", help="a spare mapping's report: spare flops that carry new registers")
@@ -450,6 +453,9 @@ class Patch:
         self.base = read_dump(options.base)
         self.new = read_verilog(options.new, self.cells)
         self.mask = (1 << PATTERN_BITS) - 1
+        # Counterexamples of the cone proof, as patterns of their own:
+        # dicts of source name -> 0 or 1, each one bit after the drawn ones
+        self.extra_patterns = []
         self.base_by_name = {}
         self.added_cells = {}
         self.added_nets = {}
@@ -471,12 +477,24 @@ class Patch:
         generator = random.Random(seed)
         bus_words = {}
 
-        def bus_block(bus, index, inverted):
+        def bus_block(bus, index, inverted, values=SMALL_VALUES):
             # Words of a bus at small values, so that its decodes are reached
-            if (bus, inverted) not in bus_words:
-                bus_words[(bus, inverted)] = [generator.randrange(SMALL_VALUES) for _ in range(PATTERN_BLOCK)]
+            # Each word is small, or small and complemented, or drawn whole,
+            # each bus on its own, so that the buses' high bits do not move
+            # together.
+            if (bus, inverted, values) not in bus_words:
+                words = []
+                for _ in range(PATTERN_BLOCK):
+                    draw = generator.random()
+                    if draw < 0.45:
+                        words.append(generator.randrange(values))
+                    elif draw < 0.9:
+                        words.append(~generator.randrange(values))
+                    else:
+                        words.append(generator.getrandbits(64))
+                bus_words[(bus, inverted, values)] = words
             block = 0
-            for bit, word in enumerate(bus_words[(bus, inverted)]):
+            for bit, word in enumerate(bus_words[(bus, inverted, values)]):
                 if (word >> index) & 1:
                     block |= 1 << bit
             return block ^ (((1 << PATTERN_BLOCK) - 1) if inverted else 0)
@@ -494,12 +512,17 @@ class Patch:
                 # index), takes words of small values and their complements,
                 # so that a counter also reaches its top.
                 match = re.match(r"(.*)\[(\d+)\](.*)", key[1])
-                for inverted in (False, True):
+                for inverted, values in ((False, SMALL_VALUES), (True, SMALL_VALUES), (False, FEW_VALUES),
+                                         (True, FEW_VALUES)):
                     if match:
-                        block = bus_block(match.group(1) + match.group(3), int(match.group(2)), inverted)
+                        block = bus_block(match.group(1) + match.group(3), int(match.group(2)), inverted, values)
                     else:
                         block = generator.getrandbits(PATTERN_BLOCK)
                     value = (value << PATTERN_BLOCK) | block
+                name = source_name(key)
+                for pattern in self.extra_patterns:
+                    bit = pattern.get(name)
+                    value = (value << 1) | (generator.getrandbits(1) if bit is None else bit)
                 seeds[key] = value, 1 << len(seeds)
             return seeds[key]
 
@@ -508,6 +531,7 @@ class Patch:
     # STEP: signatures of both netlists, and the base nets that a new cone may use
     def signatures(self):
         options = self.options
+        self.mask = (1 << (PATTERN_BITS + len(self.extra_patterns))) - 1
         self.seeds, seed_values = self.patterns(options.seed)
         self.base_sig = Signatures(self.base, self.cells, seed_values, self.mask, SCAN_HOLD)
         base_sources = set(self.seeds)
@@ -525,9 +549,193 @@ class Patch:
                 continue
             self.reusable[self.base_sig.key(net)].append(net)
 
+    # STEP: structural matching
+    # A new net matches a base net where both are the same function of nets
+    # that match, from registers and ports of the same names; buffers pass
+    # their input through. The function is a truth table over the distinct
+    # inputs in a fixed order, so that pin order, size and flavour drop out.
+    def structure_key(self, netlist, name, pin, resolve):
+        # resolve(net) gives (root net, inverted) or None. The key is the
+        # function over the distinct roots, complemented where its first row
+        # is 1, and the flag of that complement.
+        tree = self.struct_trees.get((netlist.insts[name], pin))
+        if tree is None:
+            info = self.cells.get(netlist.insts[name])
+            function = info["pins"][pin]["function"] if info else None
+            tree = parse_function(function) if function else False
+            self.struct_trees[(netlist.insts[name], pin)] = tree
+        if tree is False:
+            return None
+        inputs = {}
+        for input_pin, net in netlist.pins[name].items():
+            if input_pin in netlist.outputs_of[name]:
+                continue
+            resolved = resolve(net)
+            if resolved is None:
+                return None
+            inputs[input_pin] = resolved
+        order = sorted({root for root, _ in inputs.values()})
+        if not order or len(order) > 10:
+            return None
+        rows = 1 << len(order)
+        mask = (1 << rows) - 1
+        columns = {}
+        for index, net in enumerate(order):
+            column = 0
+            for row in range(rows):
+                if (row >> index) & 1:
+                    column |= 1 << row
+            columns[net] = column
+        values = {input_pin: columns[root] ^ (mask if inverted else 0) for input_pin, (root, inverted) in inputs.items()}
+        try:
+            table = evaluate(tree, values, mask)
+        except KeyError:
+            return None
+        flip = bool(table & 1)
+        return (tuple(order), table ^ mask if flip else table), flip
+
+    def structural_map(self):
+        # The routed block's own netlist has repair's buffers, sizes and
+        # restructured gates; its synthesized netlist, from the same tool
+        # and nearly the same RTL as the new one, matches it gate for gate,
+        # and its nets keep their names on the driving side in the routed
+        # block. So the match runs against the synthesized netlist, and a
+        # matched net is taken by name in the routed block where its
+        # signature there agrees.
+        new, cells = self.new, self.cells
+        routed = self.base
+        base = read_verilog(self.options.base_synth, cells) if self.options.base_synth else routed
+        self.struct_trees = {}
+        alias = {}
+
+        def single_input(netlist, name, pin):
+            info = cells.get(netlist.insts[name])
+            function = (info["pins"][pin]["function"] or "") if info else ""
+            inputs = [net for input_pin, net in netlist.pins[name].items() if input_pin not in netlist.outputs_of[name]]
+            if len(inputs) != 1:
+                return None
+            text = function.replace(" ", "")
+            if text in ("A", "(A)"):
+                return inputs[0], False
+            if text in ("!A", "(!A)", "A'", "!(A)"):
+                return inputs[0], True
+            return None
+
+        def base_resolve(net):
+            inverted = False
+            for _ in range(64):
+                if net not in alias:
+                    break
+                net, flip = alias[net]
+                inverted ^= flip
+            return net, inverted
+        combinational = [name for name in base.insts if not is_register(base, cells, name)]
+        for name in combinational:
+            for pin in base.outputs_of[name]:
+                single = single_input(base, name, pin)
+                if single:
+                    alias[base.pins[name][pin]] = single
+        index = {}
+        for name in combinational:
+            for pin in base.outputs_of[name]:
+                output = base.pins[name][pin]
+                if output in alias:
+                    continue
+                found = self.structure_key(base, name, pin, base_resolve)
+                if found is not None:
+                    key, flip = found
+                    index.setdefault(key, (output, flip))
+        exact = {}
+        base_plain = {plain(name): name for name in base.insts}
+        for port, net in new.inputs.items():
+            if port in base.inputs:
+                exact[net] = base_resolve(base.inputs[port])
+        for name in new.insts:
+            if not is_register(new, cells, name):
+                continue
+            base_name = base_plain.get(name)
+            if base_name is None:
+                continue
+            for pin in new.outputs_of[name]:
+                if pin in base.pins[base_name]:
+                    exact[new.pins[name][pin]] = (base.pins[base_name][pin], False)
+        new_drivers = {}
+        for name in new.insts:
+            if is_register(new, cells, name):
+                continue
+            for pin in new.outputs_of[name]:
+                new_drivers[new.pins[name][pin]] = (name, pin)
+        done = set()
+
+        def visit(net, depth=0):
+            if net in exact or net in done or net not in new_drivers or depth > 2000:
+                return
+            done.add(net)
+            name, pin = new_drivers[net]
+            for input_pin, input_net in new.pins[name].items():
+                if input_pin not in new.outputs_of[name]:
+                    visit(input_net, depth + 1)
+            single = single_input(new, name, pin)
+            if single and single[0] in exact:
+                root, inverted = exact[single[0]]
+                exact[net] = (root, inverted ^ single[1])
+                return
+            found = self.structure_key(new, name, pin, lambda other: exact.get(other))
+            if found is not None and found[0] in index:
+                base_net, base_flip = index[found[0]]
+                exact[net] = (base_net, base_flip ^ found[1])
+        import sys as _sys
+        _sys.setrecursionlimit(20000)
+        for net in list(new_drivers):
+            visit(net)
+        if base is not routed:
+            # To the routed block's nets by name, where the signatures agree
+            routed_nets = {}
+            for name, pins in routed.pins.items():
+                for net in pins.values():
+                    routed_nets.setdefault(plain(net), net)
+            # Register outputs and ports go by the register's or port's name.
+            by_source = {}
+            routed_plain = {plain(name): name for name in routed.insts}
+            for name in base.insts:
+                if is_register(base, cells, name) and plain(name) in routed_plain:
+                    for pin in base.outputs_of[name]:
+                        net = routed.pins[routed_plain[plain(name)]].get(pin)
+                        if net:
+                            by_source[base.pins[name][pin]] = net
+            for port, net in base.inputs.items():
+                if port in routed.inputs:
+                    by_source[net] = routed.inputs[port]
+            routed_exact = {}
+            for net, (root, inverted) in exact.items():
+                target = by_source.get(root) or routed_nets.get(plain(root))
+                if target is None or target not in self.base_sig.values:
+                    continue
+                value = self.base_sig.values[target] ^ (self.mask if inverted else 0)
+                if value == self.new_sig.value(net):
+                    routed_exact[net] = (target, inverted)
+            # Every register of the routed block, the spare flops that carry
+            # new registers too, by its name
+            for name in new.insts:
+                if is_register(new, cells, name) and plain(name) in routed_plain:
+                    for pin in new.outputs_of[name]:
+                        net = routed.pins[routed_plain[plain(name)]].get(pin)
+                        if net:
+                            routed_exact[new.pins[name][pin]] = (net, False)
+            exact = routed_exact
+        # Only nets of the same polarity serve as matches; an inverted one
+        # is kept for the copy, which may read it through an inversion.
+        self.exact_inverted = {net: root for net, (root, inverted) in exact.items() if inverted}
+        self.exact = {net: root for net, (root, inverted) in exact.items() if not inverted}
+        self.refuted = defaultdict(set)
+        return len(self.exact), len(self.exact_inverted)
+
     # STEP: the register pins whose function changed, and the new registers
     def find_targets(self):
         new, base, cells = self.new, self.base, self.cells
+        self.targets = []
+        self.added_registers = []
+        exact = getattr(self, "exact", None)
         for name, cell in new.insts.items():
             if not is_register(new, cells, name):
                 continue
@@ -546,6 +754,10 @@ class Patch:
                     raise ValueError(f"{name}/{pin} is not connected in the routed block")
                 if self.new_sig.key(net) != self.base_sig.key(base_net):
                     self.targets.append((name, pin))
+                elif exact is not None and exact.get(net) != base_net and self.reads_changed(net):
+                    # equal on the patterns, but neither the same structure
+                    # nor free of the change: the proof judges it
+                    self.targets.append((name, pin))
         for name in new.insts:
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in self.options.registers) and name in self.base_by_name:
                 for pin in new.pins[name]:
@@ -562,6 +774,31 @@ class Patch:
         for name in self.added_registers:
             for pin in new.outputs_of[name]:
                 self.new_outputs[new.pins[name][pin]] = name
+
+    def reads_changed(self, net):
+        # Whether the new cone of a net reads a register that the routed
+        # block lacks or a net that matched nothing
+        if not hasattr(self, "_changed_cache"):
+            self._changed_cache = {}
+        stack, seen = [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.new_sig.drivers.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            if is_register(self.new, self.cells, driver[0]):
+                if plain(driver[0]) not in self.base_by_name or driver[0] in getattr(self, "new_registers", ()):
+                    return True
+                continue
+            if current in self.exact and current != net:
+                continue
+            for pin, input_net in self.new.pins[driver[0]].items():
+                if pin not in self.new.outputs_of[driver[0]]:
+                    stack.append(input_net)
+        return False
 
     # CONES
     # A cone is copied back from the changed pin until it meets a net that
@@ -597,6 +834,17 @@ class Patch:
         return min(nets, key=distance)
 
     def matching_nets(self, net):
+        if getattr(self, "exact", None) is not None:
+            # A net of the same structure first: the same function of nets
+            # that match in turn, back to registers and ports by name; else
+            # nets of equal signature that no proof has refuted for it
+            if net in self.exact:
+                return [self.exact[net]]
+            refuted = self.refuted.get(net, ())
+            if "*" in refuted:
+                return []
+            return [other for other in self.reusable.get(self.new_sig.key(net), ())
+                    if self.base_sig.support[other] & ~self.new_sig.support[net] == 0 and other not in refuted]
         # A net of equal signature is taken only if it reads nothing that the
         # new net does not read: patterns can miss a rare condition, such as a
         # register's clear by one address, but not a source.
@@ -981,6 +1229,13 @@ def rename_spare_registers(netlist, report):
                               netlist.outputs_of):
                     if spare in table:
                         table[name] = table.pop(spare)
+
+
+def source_name(key):
+    # A pattern source as the cone proof names its inputs
+    if key[0] == "port":
+        return "port__" + re.sub(r"\W", "_", plain(key[1]))
+    return "reg__" + re.sub(r"\W", "_", plain(key[1])) + "__" + key[2]
 
 
 def register_net(prefix, name, pin):

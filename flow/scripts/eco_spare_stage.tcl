@@ -32,6 +32,7 @@ exec $::env(ECO_PYTHON) $::env(LAYOUT_SCRIPTS_DIR)/eco_patch.py --spares --base 
   --reserve {*}$::env(SPARE_RESERVE) --suffix $::env(SPARE_SUFFIX) --reach $::env(ECO_SPARE_REACH) \
   --map-script $::env(ECO_MAP_SCRIPT) --work $results/eco_map --slack $results/eco_slack.tsv \
   --def $::env(ECO_BASE_DEF) --top-layer $::env(ECO_TOP_LAYER) \
+  --base-synth $::env(ECO_BASE_SYNTH) --proof-script $::env(ECO_PROOF_SCRIPT) \
   --tcl $results/eco_patch.tcl --report $results/eco_patch.tsv >@ stdout
 source $results/eco_patch.tcl
 
@@ -71,10 +72,6 @@ foreach item $touched {
   lassign $item name kind pins
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    if {[string match "spare*_low*" $name]} {
-      # a tie net that lost every load and was destroyed
-      continue
-    }
     error "eco: changed net $name is missing"
   }
   if {$kind eq "full" && [$net getWire] ne "NULL"} {

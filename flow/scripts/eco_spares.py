@@ -14,7 +14,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
-from eco_patch import block_at, braced, is_register, parse_function, plain, read_verilog
+from eco_patch import SCAN_HOLD, block_at, braced, is_register, parse_function, plain, read_verilog
 
 SPARE = re.compile(r"^spare(\d+)_")
 SPARE_TIE = re.compile(r"^spare\d+_low\d+$")
@@ -23,6 +23,8 @@ RECTIFY_LITERALS = 4
 RECTIFY_TRIES = 6
 RECTIFY_SEARCHES = 80
 RECTIFY_STEPS = 3
+PROOF_ROUNDS = 12
+RECTIFY_PROOF_TRIES = 5
 
 
 def kinds_of(entries, suffix):
@@ -91,6 +93,9 @@ class SpareMapping:
                           if layer and layer[1:].isdigit()]
                 self.net_layer[net] = max(layers) if layers else 0
         self.top_layer = int(self.options.top_layer.lstrip("M"))
+        self.force_copy = set()
+        self.refuted_tries = {}
+        self.refuted_signals = defaultdict(set)
         self.find_spares()
 
     def find_inst(self, name):
@@ -248,6 +253,10 @@ class SpareMapping:
         self.patch_outputs = []     # (output name, expression root, kind, details)
         self.assigns = []           # (wire, expression)
         self.leaves = {}            # base net -> identifier
+        self.leaf_pairs = {}        # base net -> (new net, inverted)
+        self.last_steps = {}
+        self._new_of_base = None
+        self.targets_done = []      # (name, pin, old net, new net)
         self.wire_of_new = {}
         self.cone_report = []
         drivers, loads = self.base.driver_map(self.cells)
@@ -260,11 +269,19 @@ class SpareMapping:
             new_net = job.new.pins[name][pin]
             base_name = job.base_by_name[name]
             old_net = self.base.pins[base_name][pin]
-            if job.new_sig.key(new_net) == job.base_sig.key(old_net):
-                continue
             self.near = self.base.places[base_name]
-            found = None if name in self.flop_of else self.rectify_inner(new_net, old_net, base_name, pin)
+            self.targets_done.append((name, pin, old_net, new_net))
+            if job.new_sig.key(new_net) == job.base_sig.key(old_net):
+                # Equal on every pattern: kept as it is, for the proof to judge
+                self.cone_report.append((f"{name}/{pin}", "kept, equal on the patterns"))
+                continue
+            self.target = (name, pin)
+            found = None if name in self.flop_of or (name, pin) in self.force_copy \
+                else self.rectify_inner(new_net, old_net, base_name, pin)
             if found:
+                self.last_steps[(name, pin)] = {(net, form, frozenset(self.job.nearest(item, self.near)
+                                                                       for (source, item), inverted in literals))
+                                                for net, form, literals in found}
                 parts = []
                 expressions = {}
                 for net, form, literals in found:
@@ -293,7 +310,17 @@ class SpareMapping:
         if source != "base":
             raise ValueError("a literal of the new netlist alone cannot be built from spares")
         net = self.job.nearest(item, self.near)
+        source = self.new_of_base().get(net)
+        if source is not None:
+            self.leaf_pairs.setdefault(net, (source, False))
         return ("~" if inverted else "") + self.leaf(net)
+
+    def new_of_base(self):
+        if getattr(self, "_new_of_base", None) is None:
+            self._new_of_base = {}
+            for new_net, base_net in getattr(self.job, "exact", {}).items():
+                self._new_of_base.setdefault(base_net, new_net)
+        return self._new_of_base
 
     def copy_cone(self, net, copied):
         job, new = self.job, self.job.new
@@ -306,6 +333,12 @@ class SpareMapping:
         if matches:
             chosen = sorted(matches, key=lambda other: self.driver_rank(other))[0]
             self.wire_of_new[net] = self.leaf(chosen)
+            self.leaf_pairs.setdefault(chosen, (net, False))
+            return self.wire_of_new[net]
+        inverted = getattr(job, "exact_inverted", {}).get(net)
+        if inverted is not None:
+            self.wire_of_new[net] = f"~{self.leaf(inverted)}"
+            self.leaf_pairs.setdefault(inverted, (net, True))
             return self.wire_of_new[net]
         if driver is None or driver[0] == "port" or is_register(new, self.cells, driver[0]):
             raise ValueError(f"net {net} of the new netlist has no match in the routed block")
@@ -522,6 +555,9 @@ class SpareMapping:
                     found = job.build_term(pool, gain, bad)
                     if found is None or found[0] & bad or len(found[1]) > RECTIFY_LITERALS:
                         continue
+                    signals = frozenset(job.nearest(item, self.near) for (source, item), inverted in found[1])
+                    if (net, form, signals) in self.refuted_signals[self.target]:
+                        continue
                     covered = (found[0] & gain).bit_count()
                     rank = (-covered, len(found[1]), index)
                     if best is None or rank < best[0]:
@@ -547,6 +583,141 @@ class SpareMapping:
         result = values.get(old_net, job.base_check.value(old_net))
         return set() if result == job.new_check.value(new_net) else used or {"-"}
 
+    # STEP: proof
+    # Each leaf against the new net that it stands for, and each changed
+    # register input with the patch against the new netlist's, as functions
+    # of registers and ports, proved by the equivalence checker. The
+    # signatures and the rectifications' second draw only choose; this
+    # decides.
+    def cone_module(self, netlist, outputs, overrides=None):
+        cells = self.cells
+        drivers = netlist.driver_map(cells)[0]
+        wires = {}
+        lines = []
+        inputs = set()
+        overrides = overrides or {}
+
+        def source_name(kind, name):
+            return f"{kind}__" + re.sub(r"\W", "_", plain(name))
+
+        def wire(net):
+            if net in ("1'b0", "1'b1"):
+                return net
+            if net in wires:
+                return wires[net]
+            driver = drivers.get(net)
+            if driver is None:
+                wires[net] = "1'b0"
+                return wires[net]
+            if driver[0] == "port":
+                if driver[1] in SCAN_HOLD:
+                    name = "1'b1" if SCAN_HOLD[driver[1]] else "1'b0"
+                else:
+                    name = source_name("port", driver[1])
+                    inputs.add(name)
+                wires[net] = name
+                return name
+            inst, pin = driver
+            if is_register(netlist, cells, inst):
+                name = source_name("reg", inst) + "__" + pin
+                inputs.add(name)
+                wires[net] = name
+                return name
+            name = f"n{len(wires)}"
+            wires[net] = name
+            tree = parse_function(cells[netlist.insts[inst]]["pins"][pin]["function"])
+            pins = {input_pin: wire(input_net) for input_pin, input_net in netlist.pins[inst].items()
+                    if input_pin not in netlist.outputs_of[inst]}
+            driven = expression_of(tree, pins)
+            if net in overrides:
+                lines.append(f"  wire {name}_old;")
+                lines.append(f"  assign {name}_old = {driven};")
+                driven = overrides[net]
+            lines.append(f"  wire {name};")
+            lines.append(f"  assign {name} = {driven};")
+            return name
+        body = [f"  assign {output} = {value(wire)};" for output, value in outputs]
+        return lines, body, inputs, wires
+
+    def prove(self, attempt):
+        job = self.job
+        folder = os.path.join(self.options.work, f"proof_{attempt}")
+        os.makedirs(folder, exist_ok=True)
+        golden_out, candidate_out = [], []
+        pairs = sorted(self.leaf_pairs.items())
+        for index, (base_net, (new_net, inverted)) in enumerate(pairs):
+            golden_out.append((f"leaf{index}", lambda wire, net=new_net: wire(net)))
+            candidate_out.append((f"leaf{index}", lambda wire, net=base_net, inv=inverted:
+                                  ("~" if inv else "") + wire(net)))
+        patch_lines = []
+        for wire_name, expression in self.assigns:
+            patch_lines += [f"  wire {wire_name};", f"  assign {wire_name} = {expression};"]
+        outputs = {}
+        for output, expression, kind, details in self.patch_outputs:
+            patch_lines += [f"  wire {output};", f"  assign {output} = {expression};"]
+            outputs[output] = (kind, details)
+        overrides = {details[0]: output for output, (kind, details) in outputs.items() if kind == "rectified"}
+        targets = []
+        for index, (name, pin, old_net, new_net) in enumerate(self.targets_done):
+            golden_out.append((f"target{index}", lambda wire, net=new_net: wire(net)))
+            copied = [output for output, (kind, details) in outputs.items()
+                      if kind == "copied" and details[1] == self.job.base_by_name[name] and details[2] == pin]
+            if copied:
+                candidate_out.append((f"target{index}", lambda wire, output=copied[0]: output))
+            else:
+                candidate_out.append((f"target{index}", lambda wire, net=old_net: wire(net)))
+            targets.append((name, pin))
+        g_lines, g_body, g_inputs, _ = self.cone_module(job.new, golden_out)
+        # The patch's leaves read the block's nets as they were; the
+        # rectified nets carry the patch's outputs.
+        leaf_ids = dict(self.leaves)
+        binds = [(f"bind_{identifier}", lambda wire, net=net: wire(net)) for net, identifier in leaf_ids.items()]
+        c_lines, c_body, c_inputs, c_wires = self.cone_module(self.base, candidate_out + binds, overrides)
+        bind_lines = []
+        for net, identifier in leaf_ids.items():
+            value = c_wires[net]
+            if net in overrides and not value.startswith(("reg__", "port__", "1'b")):
+                value += "_old"
+            bind_lines += [f"  wire {identifier};", f"  assign {identifier} = {value};"]
+        c_body = [line for line in c_body if not line.startswith("  assign bind_")]
+        inputs = sorted(g_inputs | c_inputs)
+        names = [output for output, _ in golden_out]
+
+        def module(name, lines, body):
+            text = [f"module {name} ({', '.join(inputs + names)});"]
+            text += [f"  input {item};" for item in inputs]
+            text += [f"  output {item};" for item in names]
+            # Every wire is declared ahead of the assignments.
+            declared = [line for line in lines + body if line.startswith("  wire ")]
+            assigned = [line for line in lines + body if not line.startswith("  wire ")]
+            return "\n".join(text + declared + assigned + ["endmodule", ""])
+        golden_path = os.path.join(folder, "golden.v")
+        candidate_path = os.path.join(folder, "candidate.v")
+        with open(golden_path, "w") as handle:
+            handle.write(module("golden", g_lines, g_body))
+        with open(candidate_path, "w") as handle:
+            handle.write(module("candidate", c_lines, bind_lines + patch_lines + c_body))
+        report = os.path.join(folder, "proof.json")
+        result = subprocess.run(["bash", self.options.proof_script, golden_path, candidate_path, report,
+                                 os.path.join(folder, "proof.log")], capture_output=True, text=True)
+        if result.returncode not in (0, 1):
+            raise ValueError(f"the cone proof gave no answer (exit {result.returncode}, {folder})")
+        if result.returncode == 0:
+            return [], [], []
+        import json
+        with open(report) as handle:
+            data = json.load(handle)
+        failing = {item["golden"] for item in data.get("diagnosis", {}).get("failing", [])}
+        failing |= {item["golden"] for item in data.get("comparison", {}).get("differences", [])}
+        if not failing:
+            raise ValueError(f"the cone proof failed without naming an output ({folder})")
+        bad_leaves = [pairs[int(item[4:])] for item in failing if item.startswith("leaf")]
+        bad_targets = [targets[int(item[6:])] for item in failing if item.startswith("target")]
+        witnesses = [{name: int(value) for name, value in item.get("witness", {}).items() if value in (0, 1)}
+                     for item in data.get("comparison", {}).get("differences", []) if item.get("witness")]
+        return bad_leaves, bad_targets, witnesses
+
+    # STEP: mapping onto the spares' kinds
     def spare_libraries(self, kinds):
         folder = self.options.work
         paths = []
@@ -741,8 +912,9 @@ class SpareMapping:
         self.used_spares = chosen
 
     def ties_left(self):
-        # A tie net whose every load moved is taken off its tie, which stays
-        # in place with its output open.
+        # A tie net whose every load moved keeps its tie, with no wire, as
+        # the version's open ties do: sign-off counts a tie that drives no
+        # net as a removed cell.
         base = self.base
         moved = {(spare, pin) for spare, _, _, _ in self.used_spares.values()
                  for pin, net in base.pins[spare].items() if net in self.tie_nets}
@@ -752,11 +924,8 @@ class SpareMapping:
             loads = {tuple(load) for load in self.base_loads.get(net, [])}
             if loads and loads <= moved:
                 driver = self.base_drivers.get(net)
-                self.edits.append(f"set net [$eco_block findNet {braced(net)}]")
-                self.edits.append("$net setDoNotTouch 0")
-                self.edits.append("foreach iterm [$net getITerms] {[$iterm getInst] setDoNotTouch 0; $iterm disconnect}")
-                self.edits.append("odb::dbNet_destroy $net")
-                self.notes.append(f"tie net {net} lost every load; its tie {driver[0] if driver else '-'} is left open")
+                self.notes.append(f"tie net {net} lost every load and stays on its tie "
+                                  f"{driver[0] if driver else '-'} with no wire")
                 self.emptied_ties.append(net)
                 self.full(net)
             elif loads & moved:
@@ -831,11 +1000,53 @@ def run(job):
     mapping = SpareMapping(job)
     mapping.version_ties()
     mapping.assign_flops()
+    job.new_registers = set(mapping.flop_of)
     job.signatures()
+    matched, inverted = job.structural_map()
+    print(f"eco_spares: {matched} nets of the new netlist match the routed block's by structure, "
+          f"{inverted} more as their complements")
     job.find_targets()
-    mapping.plan_changes()
+    for attempt in range(1, PROOF_ROUNDS + 1):
+        mapping.plan_changes()
+        bad_leaves, bad_targets, witnesses = mapping.prove(attempt)
+        print(f"eco_spares: proof {attempt}: {len(mapping.leaf_pairs)} leaves and {len(mapping.targets_done)} pins, "
+              f"{len(bad_leaves)} leaves and {len(bad_targets)} pins refuted")
+        for key, text in mapping.cone_report:
+            mapping.notes.append(f"proof {attempt}: {key}: {text}")
+        with open(os.path.join(job.options.work, "proof_notes.txt"), "w") as handle:
+            handle.write("\n".join(mapping.notes) + "\n")
+        if not bad_leaves and not bad_targets:
+            break
+        for base_net, (new_net, inverted) in bad_leaves:
+            job.exact.pop(new_net, None)
+            job.exact_inverted.pop(new_net, None)
+            # A refuted signature match sends the copy one cell deeper there.
+            job.refuted[new_net].update({base_net, "*"})
+            mapping.notes.append(f"proof {attempt} refuted {base_net} for {new_net}")
+        if not bad_leaves:
+            for target in bad_targets:
+                if target in mapping.force_copy:
+                    raise ValueError(f"the copy of {target[0]}/{target[1]} is refuted")
+                # Another rectification without the refuted one's steps, on
+                # patterns that hold the proof's counterexamples, twice; then a copy
+                tries = mapping.refuted_tries.get(target, 0) + 1
+                mapping.refuted_tries[target] = tries
+                if not witnesses:
+                    mapping.refuted_signals[target] |= mapping.last_steps.get(target, set())
+                if tries > RECTIFY_PROOF_TRIES:
+                    mapping.force_copy.add(target)
+                mapping.notes.append(f"proof {attempt} refuted {target[0]}/{target[1]} as mended or kept")
+            if witnesses:
+                job.extra_patterns.extend(witnesses)
+                job.signatures()
+                job.find_targets()
+                mapping.notes.append(f"proof {attempt} gave {len(witnesses)} counterexamples as patterns")
+    else:
+        raise ValueError(f"no patch proved in {PROOF_ROUNDS} rounds")
     for key, text in mapping.cone_report:
         print(f"eco_spares: {key}: {text}")
+    if os.environ.get("ECO_SPARES_DEBUG"):
+        print("\n".join(mapping.notes))
     # The kit's kinds first; the reserve's are added where a kind runs short
     # within reach, and a kind that has none within reach is dropped.
     kinds = list(mapping.kit)
