@@ -442,6 +442,7 @@ def options_parser():
     parser.add_argument("--base-synth", help="the routed block's synthesized netlist, for the structural match")
     parser.add_argument("--def", dest="def_file", help="the routed block's DEF, for the layers of each net's wiring")
     parser.add_argument("--top-layer", default="M3", help="the highest routing layer that the change may use")
+    parser.set_defaults(flop_near=None)
     parser.add_argument("--renamed", help="a spare mapping's report: spare flops that carry new registers")
     return parser
 
@@ -1174,8 +1175,18 @@ def main():
         verify(job.base, job.new, job.base_sig, job.new_sig, job.cells, options)
         return
     if options.spares:
+        # The new registers' flops beside the registers they are named like,
+        # then beside their inputs' latest leaves; the placing with the better
+        # estimated worst slack stands (it runs again if it came first).
         import eco_spares
-        eco_spares.run(job)
+        first, hints = eco_spares.run(job)
+        print(f"eco_patch: flops beside their named neighbours, estimated worst slack {first:.1f} ps")
+        options.flop_near = hints
+        second, _ = eco_spares.run(Patch(options))
+        print(f"eco_patch: flops beside their latest leaves, estimated worst slack {second:.1f} ps")
+        if first > second:
+            options.flop_near = None
+            eco_spares.run(Patch(options))
         return
     job.signatures()
     job.find_targets()

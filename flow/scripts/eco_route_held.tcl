@@ -75,7 +75,7 @@ puts "eco: $held nets held with $shapes shapes"
 # them and adds what joins the new pins.
 puts "eco: [dict size $gaining] nets keep their wires and gain pins"
 
-set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
+set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_DRT_TOP_LAYER)
 global_route -verbose
 detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_DRT_TOP_LAYER) \
   -output_drc $::env(ECO_ROUTE_DRC) -verbose 1

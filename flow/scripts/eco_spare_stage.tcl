@@ -11,12 +11,22 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
 # SLACK
-# The worst setup slack at each net's driver, by the flow's estimate of the
-# routed block, orders the mapped gates' choice of spares.
-estimate_parasitics -global_routing
+# The worst setup slack and the latest arrival at each net's driver, and
+# the clock's arrival at each spare flop, by the routed block's own
+# extraction at the slow corner: the mapping puts late signals late and
+# gives the gates on the least slack the nearest spares.
+if {[file exists $::env(ECO_BASE_SPEF)]} {
+  read_spef $::env(ECO_BASE_SPEF)
+} else {
+  error "eco: no extraction of the routed block ($::env(ECO_BASE_SPEF))"
+}
 set slack_file [open $results/eco_slack.tsv w]
+puts $slack_file "period\t[get_property [get_clocks clk] period]"
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-  puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]"
+  puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin arrival_max]"
+}
+foreach pin [get_pins -hierarchical */D] {
+  puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin arrival_max]"
 }
 close $slack_file
 

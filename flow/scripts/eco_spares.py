@@ -24,6 +24,22 @@ RECTIFY_TRIES = 6
 RECTIFY_SEARCHES = 80
 RECTIFY_STEPS = 3
 PROOF_ROUNDS = 12
+# A gate whose place lies between groups may take a spare this much farther
+# than the reach; it is listed.
+REACH_STRETCH = 1.25
+# The estimate that chooses spares by slack: a kit gate's delay and a wire's
+# delay per um, from trial eco_t5's path into error_status[11] (an OAI21x1
+# and an OR2x2 took 106 ps across 28 um of wire, against about 50 ps close)
+GATE_PS = 25.0
+WIRE_PS_PER_UM = 1.0
+LEAF_WIRE_PS_PER_UM = 1.0
+DRIVE_FACTOR = {"AND2x2": 0.6, "OR2x2": 0.6, "AO22x1": 0.8, "BUFx4": 0.4}
+REFINE_ROUNDS = 6
+# A second placing of the new registers beside their inputs' leaves that
+# arrive within this of the latest
+LATE_WINDOW_PS = 60.0
+# The outputs' lateness allowed in the mappings tried, in ps (None: no bound)
+MAPPING_SLACKS = (0.0, 50.0, 150.0, 400.0, None, (0.0, 150.0), (0.0, None), (50.0, None))
 RECTIFY_PROOF_TRIES = 5
 
 
@@ -66,16 +82,37 @@ class SpareMapping:
         self.kit = kinds_of(self.options.kit, self.options.suffix)
         self.reserve = kinds_of(self.options.reserve, self.options.suffix)
         self.slack = {}
+        self.arrival = {}
+        self.required = {}
+        self.sibling_of = {}
+        self.output_required = {}
+        self.period = None
         if self.options.slack:
-            # Worst setup slack at each driving pin, as INSTANCE/PIN, in ps
+            # Worst setup slack and latest arrival at each driving pin, as
+            # INSTANCE/PIN, and the clock's arrival at spare flops, in ps
             with open(self.options.slack) as handle:
                 for line in handle:
                     fields = line.rstrip("\n").split("\t")
-                    if len(fields) != 2:
+                    if fields[0] == "period" and len(fields) == 2:
+                        self.period = float(fields[1])
+                        continue
+                    if len(fields) != 3:
                         continue
                     inst, _, pin = fields[0].rpartition("/")
                     name = self.find_inst(inst)
                     if name is None:
+                        continue
+                    try:
+                        arrival = float(fields[2])
+                    except ValueError:
+                        arrival = None
+                    if pin == "D":
+                        # A register input's required time: arrival plus slack
+                        try:
+                            if arrival is not None and abs(float(fields[1])) < 1e6:
+                                self.required[name] = arrival + float(fields[1])
+                        except ValueError:
+                            pass
                         continue
                     net = self.base.pins[name].get(pin)
                     try:
@@ -84,6 +121,9 @@ class SpareMapping:
                         continue
                     if net and abs(value) < 1e6:
                         self.slack[net] = value
+                        if arrival is not None and abs(arrival) < 1e6:
+                            self.arrival[net] = arrival
+
         self.net_layer = {}
         if self.options.def_file:
             from eco_splice import nets_section, wiring
@@ -133,11 +173,10 @@ class SpareMapping:
                     self.tie_nets.add(pins[pin])
                 continue
             if "_flop" in name:
-                if SPARE_TIE.match(pins.get("D", "")) and not self.high(pins["D"]):
+                if SPARE_TIE.match(pins.get("D", "")):
                     self.free_flops.append(name)
                 continue
-            if inputs and all(SPARE_TIE.match(net) and not self.high(net) for net in inputs) \
-                    and not base.outputs_of[name]:
+            if inputs and all(SPARE_TIE.match(net) for net in inputs) and not base.outputs_of[name]:
                 self.free_gates[master].append(name)
         self.spares_before = {master: len(names) for master, names in self.free_gates.items()}
         self.flops_before = len(self.free_flops)
@@ -227,15 +266,24 @@ class SpareMapping:
                         and not SPARE.match(other)]
             sibling = max(siblings, key=lambda other: (common(other, name), other))
             near = base.places[base_plain[sibling]]
+            # A spare flop sits on the ungated clock, so the new register must
+            # too in the new netlist; one behind a clock gate would load on
+            # every cycle from a copy of its input.
+            if new.pins[name].get("CLK") != new.inputs.get(self.options.clock):
+                raise ValueError(f"new register {name} is not on the port {self.options.clock} in the new netlist")
             candidates = [flop for flop in self.free_flops if clock.search(base.pins[flop].get("CLK", ""))]
             if not candidates:
                 raise ValueError(f"no free spare flop on {self.options.clock} for {name}")
+            hint = (self.options.flop_near or {}).get(plain(name))
+            if hint is not None:
+                near = hint
             flop = min(candidates, key=lambda flop: (self.distance(base.places[flop], near), flop))
             self.free_flops.remove(flop)
             new_pins = set(new.pins[name])
             if not new_pins <= set(base.pins[flop]):
                 raise ValueError(f"{new.insts[name]} of {name} has pins that {base.insts[flop]} lacks")
             self.flop_of[name] = flop
+            self.sibling_of[name] = base_plain[sibling]
             for table in (base.insts, base.pins, base.places, base.status, base.kind, base.outputs_of):
                 table[name] = table.pop(flop)
             self.mapping.append(("register", name, base.insts[name], flop, f"{self.distance(base.places[name], near):.1f}",
@@ -301,15 +349,35 @@ class SpareMapping:
                 self.cone_report.append((f"{name}/{pin}", f"copied, {len(copied)} cells of the new netlist"))
 
     def leaf(self, net):
+        net = self.behind_port(net)
         if net not in self.leaves:
             self.leaves[net] = f"i{len(self.leaves)}"
         return self.leaves[net]
+
+    def behind_port(self, net):
+        # A port's net feeds only its buffer: a leaf on it takes the buffer's
+        # output instead, the one nearest to the target.
+        driver = self.base_drivers.get(net)
+        if driver is None or driver[0] != "port":
+            return net
+        buffers = []
+        for inst, pin in self.base_loads.get(net, []):
+            if inst == "port":
+                continue
+            info = self.cells.get(self.base.insts[inst])
+            outputs = list(self.base.outputs_of[inst])
+            if info and len(outputs) == 1 and (info["pins"][outputs[0]]["function"] or "").strip() in ("A", "(A)"):
+                buffers.append(self.base.pins[inst][outputs[0]])
+        if not buffers:
+            raise ValueError(f"port net {net} has no buffer to take a new load")
+        near = getattr(self, "near", None) or (0, 0)
+        return min(buffers, key=lambda other: self.distance(self.base.places[self.base_drivers[other][0]], near))
 
     def literal(self, literal):
         (source, item), inverted = literal
         if source != "base":
             raise ValueError("a literal of the new netlist alone cannot be built from spares")
-        net = self.job.nearest(item, self.near)
+        net = self.behind_port(self.job.nearest(item, self.near))
         source = self.new_of_base().get(net)
         if source is not None:
             self.leaf_pairs.setdefault(net, (source, False))
@@ -331,12 +399,13 @@ class SpareMapping:
         matches = job.matching_nets(net)
         driver = job.new_sig.drivers.get(net)
         if matches:
-            chosen = sorted(matches, key=lambda other: self.driver_rank(other))[0]
+            chosen = self.behind_port(sorted(matches, key=lambda other: self.driver_rank(other))[0])
             self.wire_of_new[net] = self.leaf(chosen)
             self.leaf_pairs.setdefault(chosen, (net, False))
             return self.wire_of_new[net]
         inverted = getattr(job, "exact_inverted", {}).get(net)
         if inverted is not None:
+            inverted = self.behind_port(inverted)
             self.wire_of_new[net] = f"~{self.leaf(inverted)}"
             self.leaf_pairs.setdefault(inverted, (net, True))
             return self.wire_of_new[net]
@@ -583,6 +652,37 @@ class SpareMapping:
         result = values.get(old_net, job.base_check.value(old_net))
         return set() if result == job.new_check.value(new_net) else used or {"-"}
 
+    # STEP: flops by their inputs' latest leaves
+    def flop_hints(self):
+        # For each new register, the mean place of the leaves of its input
+        # that arrive within LATE_WINDOW_PS of its latest
+        depends = {wire: set(re.findall(r"\b[iw]\d+\b", expression)) for wire, expression in self.assigns}
+        leaf_net = {identifier: net for net, identifier in self.leaves.items()}
+        hints = {}
+        for output, expression, kind, details in self.patch_outputs:
+            if kind != "copied" or details[1] not in self.flop_of:
+                continue
+            stack, seen, leaves = list(re.findall(r"\b[iw]\d+\b", expression)), set(), set()
+            while stack:
+                item = stack.pop()
+                if item in seen:
+                    continue
+                seen.add(item)
+                if item.startswith("i"):
+                    leaves.add(leaf_net[item])
+                else:
+                    stack += depends.get(item, ())
+            timed = [(self.arrival[net], net) for net in leaves if net in self.arrival]
+            if not timed:
+                continue
+            latest = max(arrival for arrival, _ in timed)
+            places = [self.base.places[self.base_drivers[net][0]] for arrival, net in timed
+                      if arrival >= latest - LATE_WINDOW_PS and self.base_drivers.get(net, ("port",))[0] != "port"]
+            if places:
+                hints[plain(details[1])] = (sum(x for x, _ in places) / len(places),
+                                            sum(y for _, y in places) / len(places))
+        return hints
+
     # STEP: proof
     # Each leaf against the new net that it stands for, and each changed
     # register input with the patch against the new netlist's, as functions
@@ -754,13 +854,44 @@ class SpareMapping:
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-    def map_cells(self, kinds, attempt):
+    def write_patch_constraints(self, path, slack=0.0):
+        # A virtual clock of the block's period: each leaf arrives when its
+        # net does in the routed block, and each output is due when the net
+        # it replaces is (its arrival plus its slack), or a new register's
+        # input when the register beside it is. The choice of spares uses the
+        # same times.
+        period = self.period or 888.8
+        lines = [f"create_clock -name eco_virtual -period {period:.1f}"]
+        for net, identifier in sorted(self.leaves.items(), key=lambda item: int(item[1][1:])):
+            lines.append(f"set_input_delay -clock eco_virtual {self.arrival.get(net, 0.0):.1f} [get_ports {identifier}]")
+        for output, expression, kind, details in self.patch_outputs:
+            if kind == "rectified":
+                net = details[0]
+                required = self.arrival.get(net, 0.0) + self.slack.get(net, period)
+            else:
+                # A new register is due when the register beside it is.
+                register = self.sibling_of.get(details[1], details[1])
+                required = self.required.get(register, period)
+            self.output_required[output] = required
+            # slack: one lateness for every output, or a pair of the new
+            # registers' inputs' and the other outputs'
+            late = slack
+            if isinstance(slack, tuple):
+                late = slack[0] if kind == "copied" else slack[1]
+            if late is not None:
+                lines.append(f"set_output_delay -clock eco_virtual {period - required - late:.1f} [get_ports {output}]")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def map_cells(self, kinds, attempt, slack=0.0):
         folder = self.options.work
         source = os.path.join(folder, "eco_patch.v")
         self.write_patch_module(source)
         mapped = os.path.join(folder, f"eco_patch_mapped_{attempt}.v")
         libraries = self.spare_libraries(set(kinds))
-        result = subprocess.run(["bash", self.options.map_script, source, mapped, "eco_patch"] + libraries,
+        constraints = os.path.join(folder, f"eco_patch_{attempt}.sdc")
+        self.write_patch_constraints(constraints, slack)
+        result = subprocess.run(["bash", self.options.map_script, source, mapped, "eco_patch", constraints] + libraries,
                                 capture_output=True, text=True)
         with open(os.path.join(folder, f"eco_patch_map_{attempt}.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
@@ -850,12 +981,180 @@ class SpareMapping:
                 continue
             spare = min(candidates, key=lambda name: (self.distance(base.places[name], place), name))
             gap = self.distance(base.places[spare], place)
-            if gap > self.options.reach:
+            if gap > self.options.reach * REACH_STRETCH:
                 beyond.append((cell, master, gap))
                 continue
+            if gap > self.options.reach:
+                self.notes.append(f"{cell} ({master}) takes {spare} {gap:.1f} um from its place, beyond the reach of "
+                                  f"{self.options.reach:.0f} um")
             candidates.remove(spare)
             chosen[cell] = (spare, gap, path_slack(cell), place)
         return chosen, beyond
+
+    # STEP: spares by the slack of the paths through them
+    # A plain estimate on the mapped gates at their spares' places: each
+    # gate adds GATE_PS and each wire WIRE_PS_PER_UM of its length (the
+    # Manhattan distance from driver to load), from the leaves' arrivals to
+    # the outputs' required times. Gates on the worst path try every free
+    # spare of their kind within reach, and keep the one that gives the best
+    # worst slack.
+    def estimate(self, netlist, aliases, chosen):
+        base = self.base
+        leaf_net = {identifier: net for net, identifier in self.leaves.items()}
+        drivers = {}
+        for cell in netlist.insts:
+            for pin in netlist.outputs_of[cell]:
+                drivers[aliases.get(netlist.pins[cell][pin], netlist.pins[cell][pin])] = cell
+        place = {cell: base.places[chosen[cell][0]] for cell in chosen}
+        arrival = {}
+
+        def manhattan(first, second):
+            return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / UM
+
+        def net_arrival(net, at):
+            net = aliases.get(net, net)
+            if net in leaf_net:
+                source = leaf_net[net]
+                driver = self.base_drivers.get(source)
+                start = base.places[driver[0]] if driver and driver[0] != "port" else at
+                # A branch on a leaf also slows the leaf's driver, which
+                # carries its old loads besides.
+                return self.arrival.get(source, 0.0) + LEAF_WIRE_PS_PER_UM * manhattan(start, at), None
+            cell = drivers.get(net)
+            if cell is None:
+                return 0.0, None
+            # A two-drive gate's wire counts for less than a one-drive's.
+            drive = DRIVE_FACTOR.get(re.sub(r"_ASAP7.*", "", netlist.insts[cell]), 1.0)
+            return cell_arrival(cell) + drive * WIRE_PS_PER_UM * manhattan(place[cell], at), cell
+
+        def cell_arrival(cell):
+            if cell not in arrival:
+                arrival[cell] = -1.0
+                worst = 0.0
+                for pin, net in netlist.pins[cell].items():
+                    if pin in netlist.outputs_of[cell]:
+                        continue
+                    worst = max(worst, net_arrival(net, place[cell])[0])
+                arrival[cell] = worst + GATE_PS
+            return arrival[cell]
+        worst = (float("inf"), None)
+        for output, expression, kind, details in self.patch_outputs:
+            ends = []
+            if kind == "rectified":
+                ends = [base.places[inst] for inst, _ in self.base_loads.get(details[0], []) if inst != "port"]
+            else:
+                ends = [base.places[details[1]]]
+            for end in ends or [None]:
+                value, cell = net_arrival(output, end) if end is not None else (0.0, None)
+                slack = self.output_required.get(output, float("inf")) - value
+                if slack < worst[0]:
+                    worst = (slack, output)
+        return worst, arrival, drivers
+
+    def critical_cells(self, netlist, aliases, chosen, output, drivers, arrival):
+        # The gates on the latest path into an output
+        path = []
+        net = aliases.get(output, output)
+        while net in drivers:
+            cell = drivers[net]
+            path.append(cell)
+            inputs = [aliases.get(value, value) for pin, value in netlist.pins[cell].items()
+                      if pin not in netlist.outputs_of[cell]]
+            inner = [value for value in inputs if value in drivers]
+            if not inner:
+                break
+            net = max(inner, key=lambda value: arrival.get(drivers[value], 0.0))
+        return path
+
+    def refine_spares(self, netlist, aliases, chosen, quiet=False):
+        base = self.base
+        used = {spare for spare, _, _, _ in chosen.values()}
+        (worst, output), arrival, drivers = self.estimate(netlist, aliases, chosen)
+        start = worst
+        for _ in range(REFINE_ROUNDS):
+            improved = False
+            for cell in self.critical_cells(netlist, aliases, chosen, output, drivers, arrival):
+                spare, gap, slack, spot = chosen[cell]
+                options = [name for name in self.free_gates.get(netlist.insts[cell], [])
+                           if name not in used and self.distance(base.places[name], spot) <= self.options.reach]
+                best = (worst, spare)
+                for option in options:
+                    chosen[cell] = (option, self.distance(base.places[option], spot), slack, spot)
+                    (value, _), _, _ = self.estimate(netlist, aliases, chosen)
+                    if value > best[0] + 0.5:
+                        best = (value, option)
+                chosen[cell] = (best[1], self.distance(base.places[best[1]], spot), slack, spot)
+                if best[1] != spare:
+                    used.discard(spare)
+                    used.add(best[1])
+                    improved = True
+                (worst, output), arrival, drivers = self.estimate(netlist, aliases, chosen)
+            if not improved:
+                break
+        if not quiet:
+            self.notes.append(f"estimated worst slack of the new paths {start:.1f} ps by distance alone, "
+                              f"{worst:.1f} ps after the spares' choice by slack (at {output})")
+        return worst
+
+    # STEP: flops by the slack of the paths through them
+    # A new register may take another free flop on its clock within reach
+    # of the register beside it, where the estimate gives a better worst
+    # slack: the flop's place ends its input's paths and starts its
+    # output's. Only names change: the register is the same.
+    def swap_flop(self, register, flop):
+        base = self.base
+        tables = (base.insts, base.pins, base.places, base.status, base.kind, base.outputs_of)
+        old = self.flop_of[register]
+        old_q = base.pins[register].get("QN")
+        old_d = base.pins[register].get("D")
+        for table in tables:
+            table[old] = table.pop(register)
+            table[register] = table.pop(flop)
+        self.free_flops.remove(flop)
+        self.free_flops.append(old)
+        self.flop_of[register] = flop
+        new_q = base.pins[register].get("QN")
+        new_d = base.pins[register].get("D")
+        if old_q in self.leaves:
+            self.leaves[new_q] = self.leaves.pop(old_q)
+        for index, (output, expression, kind, details) in enumerate(self.patch_outputs):
+            if kind == "copied" and details[1] == register:
+                self.patch_outputs[index] = (output, expression, kind, (new_d,) + tuple(details[1:]))
+        self.base_drivers, self.base_loads = base.driver_map(self.cells)
+
+    def refine_flops(self, netlist, aliases, chosen):
+        clock = re.compile(rf"_{re.escape(self.options.clock)}$")
+        for register in sorted(self.flop_of):
+            sibling = self.sibling_of.get(register)
+            if sibling is None:
+                continue
+            home = self.base.places[sibling]
+            (best, _), _, _ = self.estimate(netlist, aliases, chosen)
+            start, current = best, self.flop_of[register]
+            candidates = [flop for flop in self.free_flops if clock.search(self.base.pins[flop].get("CLK", ""))
+                          and self.distance(self.base.places[flop], home) <= self.options.reach]
+            # Each candidate with the gates' spares chosen again for it
+            kept = dict(chosen)
+            best_chosen = dict(chosen)
+            for flop in sorted(candidates):
+                previous = self.flop_of[register]
+                self.swap_flop(register, flop)
+                trial = dict(kept)
+                value = self.refine_spares(netlist, aliases, trial, quiet=True)
+                if value > best + 1.0:
+                    best, current, best_chosen = value, flop, trial
+                self.swap_flop(register, previous)
+            if current != self.flop_of[register]:
+                self.swap_flop(register, current)
+            chosen.clear()
+            chosen.update(best_chosen)
+            for index, row in enumerate(self.mapping):
+                if row[0] == "register" and row[1] == register:
+                    self.mapping[index] = (row[0], row[1], row[2], current,
+                                           f"{self.distance(self.base.places[register], home):.1f}", row[5])
+            if current != self.flop_of.get(register) or best > start:
+                self.notes.append(f"{register} takes {current}: estimated worst slack {start:.1f} ps, "
+                                  f"then {best:.1f} ps")
 
     # STEP: the edits
     def connect(self, inst, pin, net):
@@ -1043,29 +1342,57 @@ def run(job):
                 mapping.notes.append(f"proof {attempt} gave {len(witnesses)} counterexamples as patterns")
     else:
         raise ValueError(f"no patch proved in {PROOF_ROUNDS} rounds")
+
     for key, text in mapping.cone_report:
         print(f"eco_spares: {key}: {text}")
     if os.environ.get("ECO_SPARES_DEBUG"):
         print("\n".join(mapping.notes))
     # The kit's kinds first; the reserve's are added where a kind runs short
     # within reach, and a kind that has none within reach is dropped.
-    kinds = list(mapping.kit)
+    # The kit's kinds first. A kind that runs short within reach is dropped,
+    # so that others stand in for it (an OR of a NOR and an inverter, say);
+    # the reserve's kinds join only when the kit's alone do not serve.
+    short = set()
     attempts = []
-    for attempt in range(1, 6):
-        netlist, aliases = mapping.map_cells(kinds, attempt)
-        chosen, beyond = mapping.assign_spares(netlist, aliases)
-        attempts.append(f"{attempt}: {len(netlist.insts)} gates of {len(kinds)} kinds, {len(beyond)} beyond reach")
-        if not beyond:
+    best = None
+    count = 0
+    for attempt in range(1, 7):
+        pool = mapping.kit if attempt <= 3 else mapping.kit + [kind for kind in mapping.reserve if kind not in mapping.kit]
+        kinds = [kind for kind in pool if kind not in short]
+        # Each mapping is made with the outputs due as they are, later by
+        # some slack, or unbounded; the one whose gates on their spares give
+        # the best estimated worst slack stands.
+        fitting = []
+        short_now = set()
+        for slack in MAPPING_SLACKS:
+            count += 1
+            netlist, aliases = mapping.map_cells(kinds, count, slack)
+            chosen, beyond = mapping.assign_spares(netlist, aliases)
+            label = ("unbounded" if slack is None else f"{slack:.0f} ps late" if not isinstance(slack, tuple)
+                     else f"{slack[0]:.0f} ps late into new registers, others "
+                          + ("unbounded" if slack[1] is None else f"{slack[1]:.0f} ps late"))
+            attempts.append(f"{count}: outputs {label}, {len(netlist.insts)} gates of {len(kinds)} kinds, "
+                            f"{len(beyond)} beyond reach"
+                            + "".join(f" ({cell} {master} {'none' if gap is None else f'{gap:.1f} um'})"
+                                      for cell, master, gap in beyond[:3]))
+            if beyond:
+                short_now |= {master for _, master, _ in beyond}
+                continue
+            worst = mapping.refine_spares(netlist, aliases, chosen)
+            attempts[-1] += f", estimated worst slack {worst:.1f} ps"
+            fitting.append((worst, netlist, aliases, chosen))
+        if fitting:
+            best = max(fitting, key=lambda item: item[0])
             break
-        short = {master for _, master, _ in beyond}
-        added = [kind for kind in mapping.reserve if kind not in kinds]
-        kinds = [kind for kind in kinds if kind not in short] + added
-        if not kinds:
-            break
-    else:
+        short |= short_now
+        if attempt == 3:
+            short = set()
+    if best is None:
         raise ValueError("no mapping fits the spares within reach: " + "; ".join(attempts))
-    if beyond:
-        raise ValueError("no mapping fits the spares within reach: " + "; ".join(attempts))
+    estimate, netlist, aliases, chosen = best
+    mapping.refine_flops(netlist, aliases, chosen)
+    estimate = mapping.refine_spares(netlist, aliases, chosen)
     mapping.build_edits(netlist, aliases, chosen)
     mapping.ties_left()
-    mapping.write(netlist, chosen, "; ".join(attempts))
+    mapping.write(netlist, chosen, "; ".join(attempts) + f"; estimated worst slack {estimate:.1f} ps")
+    return estimate, mapping.flop_hints()
