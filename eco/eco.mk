@@ -62,6 +62,7 @@ $(call eco_results,ctrl)/6_1_fill.odb: $(call pnr_results,ctrl)/6_final.def $(EC
 	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_MAP_SCRIPT=$(ECO_MAP_SCRIPT) \
 	  ECO_BASE_DEF=$(call pnr_results,ctrl)/6_final.def ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	  ECO_BASE_SYNTH=$(SYN_DIR)/ctrl/cre_slot_ctrl.v ECO_PROOF_SCRIPT=$(ECO_PROOF_SCRIPT) \
+	  ECO_BASE_SPEF=$(call pnr_results,ctrl)/6_final.spef \
 	  run > $(call eco_logs,ctrl)/6_eco.stdout 2>&1 \
 	  || { grep -E 'ERROR|Error|eco' $(call eco_logs,ctrl)/6_eco.stdout | tail -20; exit 1; }
 	grep -E '^eco' $(call eco_logs,ctrl)/6_eco.stdout
@@ -89,6 +90,26 @@ $(call eco_results,ctrl)/6_final.def: $(call eco_results,ctrl)/6_1_fill.odb
 
 .PHONY: eco-layout-ctrl
 eco-layout-ctrl: $(call eco_results,ctrl)/6_final.def
+
+# PICTURE AND MASKS OF THE PATCHED CONTROLLER
+# The picture marks the spares that the change took and the wiring that it
+# added. The mask list compares every layer of the patched stream with the
+# release's, and fails if a base layer differs.
+ECO_PICTURE = $(PROJECT_DIR)/doc/images/cre_slot_ctrl_eco.png
+ECO_MASK_LIST = $(PROJECT_DIR)/runs/eco_1.5_masks.rst
+LAYER_MAP = $(addprefix $(FLOW_HOME)/platforms/asap7/KLayout/,asap7.lyp asap7.lyt)
+
+.PHONY: eco-picture eco-masks
+eco-picture: $(call eco_results,ctrl)/6_final.def $(LAYOUT_DIR)/scripts/eco_spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/eco_spare_picture.py \
+	  --gds $(call eco_results,ctrl)/6_final.gds --def $(call eco_results,ctrl)/6_final.def \
+	  --base-def $(call pnr_results,ctrl)/6_final.def --report $(call eco_results,ctrl)/eco_patch.tsv \
+	  --lef $(filter-out $(ABSTRACT_DIR)/%,$(PICTURE_LEFS)) --png $(ECO_PICTURE) --width 700
+
+eco-masks: $(call eco_results,ctrl)/6_final.def $(LAYOUT_DIR)/scripts/mask_list.py
+	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/mask_list.py --base $(call pnr_results,ctrl)/6_final.gds \
+	  --patched $(call eco_results,ctrl)/6_final.gds --base-name 'release 1.4' --layer-map $(LAYER_MAP) \
+	  --root $(PROJECT_DIR) --rst $(ECO_MASK_LIST)
 
 # VIEWS OF THE PATCHED CONTROLLER
 # Written as the release's are, into a folder of their own beside the lane's
@@ -151,6 +172,13 @@ eco-layout: $(ECO_ABSTRACT_DIR)/afton_cre.lef
 # The lane's are the release's; the controller's and the top's are patched.
 $(eval $(call level_views,ctrl,cre_slot_ctrl,$(call eco_results,ctrl),$(ECO_ABSTRACT_DIR),$(ECO_VARIANT)))
 $(eval $(call level_views,top,afton_cre,$(call eco_results,top),$(ECO_ABSTRACT_DIR),$(ECO_VARIANT)))
+
+# The change keeps the scan chains, and the spare list reads their record
+# beside the patched database.
+$(call eco_results,ctrl)/scan_chains.txt: $(call pnr_results,ctrl)/scan_chains.txt $(call eco_results,ctrl)/6_final.def
+	cp $< $@
+
+views-ctrl-$(ECO_VARIANT): $(call eco_results,ctrl)/scan_chains.txt
 
 .PHONY: views-eco
 views-eco: views-lane views-ctrl-$(ECO_VARIANT) views-top-$(ECO_VARIANT)

@@ -101,6 +101,12 @@ proc own_low {net group} {
   return [expr {$net ne "NULL" && [regexp "^spare${group}_low\\d+\$" [$net getName]]}]
 }
 
+# A pin that left the ties for a net of the design was taken by a metal-only
+# change. One on no net or on another group's tie is a fault.
+proc taken {net} {
+  return [expr {$net ne "NULL" && ![regexp {^spare\d\d_low\d+$} [$net getName]]}]
+}
+
 # CHAIN RECORD
 set recorded [dict create]
 set record_path $::env(RESULTS_DIR)/scan_chains.txt
@@ -136,6 +142,7 @@ foreach inst [$block getInsts] {
   set y [format %.3f [expr {[lindex $location 1] / double($units)}]]
   set clock -
   set chain -
+  set used -
 
   if {[regexp {^tie\d+$} $role]} {
     set net [pin_net $inst L]
@@ -156,10 +163,13 @@ foreach inst [$block getInsts] {
 
   } elseif {[regexp {^flop\d+$} $role]} {
     set net [pin_net $inst D]
-    if {![own_low $net $group]} {
+    set tie [net_name $net]
+    if {[taken $net]} {
+      set used yes
+      set tie -
+    } elseif {![own_low $net $group]} {
       spare_fault "$name/D is on [net_name $net], not a spare${group}_low net."
     }
-    set tie [net_name $net]
     if {[source_port [pin_net $inst SE]] ne "scan_en"} {
       spare_fault "$name/SE does not come from scan_en."
     }
@@ -178,10 +188,13 @@ foreach inst [$block getInsts] {
 
   } else {
     set tie ""
+    set outputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]
-        if {![own_low $net $group]} {
+        if {[taken $net]} {
+          set used yes
+        } elseif {![own_low $net $group]} {
           spare_fault "$name/[[$iterm getMTerm] getName] is on [net_name $net], not a spare${group}_low net."
         } elseif {$tie eq ""} {
           set tie [$net getName]
@@ -189,17 +202,27 @@ foreach inst [$block getInsts] {
           set tie "$tie,[$net getName]"
         }
       } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        lappend outputs $iterm
+      }
+    }
+    set loads 0
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        incr loads
+        if {$used eq "-"} {
           spare_fault "$name/[[$iterm getMTerm] getName] drives [$net getName]."
         }
       }
+    }
+    if {$used eq "yes" && !$loads} {
+      spare_fault "$name takes inputs from the design but drives nothing."
     }
     if {$tie eq ""} {
       set tie -
     }
   }
-  lappend rows [list $name $master $group $x $y $tie $clock $chain]
+  lappend rows [list $name $master $group $x $y $tie $clock $chain $used]
 }
 
 if {![llength $rows]} {
@@ -211,9 +234,13 @@ if {[llength $faults]} {
 
 # LIST
 set list [open $::env(SPARE_LIST) w]
-puts $list [join {instance cell group x_um y_um tie_net clock chain} "\t"]
+puts $list [join {instance cell group x_um y_um tie_net clock chain used} "\t"]
+set taken_count 0
 foreach row [lsort -index 0 $rows] {
   puts $list [join $row "\t"]
+  if {[lindex $row end] eq "yes"} {
+    incr taken_count
+  }
 }
 close $list
-utl::info FLW 924 "Spare list: [llength $rows] spare cells in $::env(SPARE_LIST)."
+utl::info FLW 924 "Spare list: [llength $rows] spare cells, $taken_count of them used, in $::env(SPARE_LIST)."
