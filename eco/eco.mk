@@ -180,8 +180,8 @@ $(call eco_results,ctrl)/scan_chains.txt: $(call pnr_results,ctrl)/scan_chains.t
 
 views-ctrl-$(ECO_VARIANT): $(call eco_results,ctrl)/scan_chains.txt
 
-.PHONY: views-eco
-views-eco: views-lane views-ctrl-$(ECO_VARIANT) views-top-$(ECO_VARIANT)
+.PHONY: views views-eco
+views views-eco: views-lane views-ctrl-$(ECO_VARIANT) views-top-$(ECO_VARIANT)
 
 # OWN CHECKS OF RELEASE 1.5
 # Flat timing with the patched controller's netlist and its sign-off
