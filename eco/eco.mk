@@ -114,14 +114,17 @@ eco-masks: $(call eco_results,ctrl)/6_final.def $(LAYOUT_DIR)/scripts/mask_list.
 # VIEWS OF THE PATCHED CONTROLLER
 # Written as the release's are, into a folder of their own beside the lane's
 # unchanged views. The change keeps the controller's pins and outline, so its
-# LEF must come out the same as the release's; its timing views are new.
+# LEF must come out the same as the release's, pin for pin (the database
+# read from the spliced DEF lists the supply pins first); its timing views
+# are new.
 ECO_ABSTRACT_DIR = $(PNR_DIR)/abstracts-eco
 ECO_LANE_VIEWS = cre_lane.lef cre_lane.gds $(foreach corner,$(ABSTRACT_CORNERS),cre_lane_$(corner).lib cre_lane_$(corner).clock) \
   $(foreach corner,$(BUDGET_CORNERS),cre_lane_budget_$(corner).lib)
 eco_flow = $(call pnr_flow,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ABSTRACT_DIR=$(ECO_ABSTRACT_DIR)
 
 $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef: $(call eco_results,ctrl)/6_final.def $(ABSTRACT_DIR)/cre_lane.lef \
-    $(ABSTRACT_DIR)/cre_slot_ctrl.lef $(LAYOUT_DIR)/scripts/abstract.tcl $(BUDGET_DIR)/cre_slot_ctrl.toml
+    $(ABSTRACT_DIR)/cre_slot_ctrl.lef $(LAYOUT_DIR)/scripts/abstract.tcl $(BUDGET_DIR)/cre_slot_ctrl.toml \
+    $(LAYOUT_DIR)/scripts/lef_compare.py
 	rm -rf $(ECO_ABSTRACT_DIR)
 	mkdir -p $(ECO_ABSTRACT_DIR)
 	cp $(addprefix $(ABSTRACT_DIR)/,$(ECO_LANE_VIEWS)) $(ECO_ABSTRACT_DIR)/
@@ -134,9 +137,7 @@ $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef: $(call eco_results,ctrl)/6_final.def $(AB
 	    --slack $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_$(corner).slack.tsv --budgets $(BUDGET_DIR)/cre_slot_ctrl.toml \
 	    --out $(ECO_ABSTRACT_DIR)/cre_slot_ctrl_budget_$(corner).lib && ) true
 	$(LAYOUT_PYTHON) $(LAYOUT_DIR)/scripts/handoff_gds.py $(call eco_results,ctrl)/6_final.gds $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.gds cre_slot_ctrl
-	grep -v '^#' $(ABSTRACT_DIR)/cre_slot_ctrl.lef > $(ECO_ABSTRACT_DIR)/release.lef.txt
-	grep -v '^#' $@ > $(ECO_ABSTRACT_DIR)/patched.lef.txt
-	cmp $(ECO_ABSTRACT_DIR)/release.lef.txt $(ECO_ABSTRACT_DIR)/patched.lef.txt \
+	$(PYTHON) $(LAYOUT_DIR)/scripts/lef_compare.py $(ABSTRACT_DIR)/cre_slot_ctrl.lef $@ \
 	  || { echo "the patched controller's LEF differs from the release's"; exit 1; }
 
 # TOP WITH THE PATCHED CONTROLLER
