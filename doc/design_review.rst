@@ -626,7 +626,7 @@ the plan, and worked later metal-only changes through the spares (a new
 sticky error bit with its enable and read-back, a one-term decode fix, a
 hold fix on a port path, a version change), the scan and tie arrangements,
 the share and reach arithmetic, and the register map after the fold. The
-reviewer read no RTL, script or run and ran nothing. Rows L1 to L6 were
+reviewer read no RTL, script or run and ran nothing. Rows M1 to M6 were
 marked serious by the reviewer.
 
 .. list-table::
@@ -638,7 +638,7 @@ marked serious by the reviewer.
      - Severity
      - Fix
      - Test or run
-   * - L1
+   * - M1
      - A patch's gates need not be of the kinds the spares hold: 26 of
        release 1.3's 37 gates were of seven kinds that only the controller's
        reserve has, so the same change in a lane or at the top would find no
@@ -647,14 +647,14 @@ marked serious by the reviewer.
      - The plan's procedure builds each new term again from the kit's kinds
        where no spare of its own kind is within reach.
      - none until the first metal-only change; open
-   * - L2
+   * - M2
      - No metal-only change is rehearsed, and the ECO stage of release 1.3
        adds, removes and refills cells, which a metal-only change may not.
      - serious
      - The plan says the stage needs a spare-mapping mode, the next ECO's
        work. A version change is simulated on the routed controller.
      - ``make version-ties`` for the version; none for a logic change; open
-   * - L3
+   * - M3
      - Synthesis or layout could keep the ties but fold the version into the
        read logic; equivalence and the bench read 0x02 either way, so a
        later tie swap would change nothing.
@@ -663,14 +663,14 @@ marked serious by the reviewer.
        controller's netlist and reads ``ID`` through the bus.
      - ``make version-ties`` (9 runs) and ``make version-ties-faults``
        (fails on a folded netlist), run ``release_1.4``
-   * - L4
+   * - M4
      - One tie per 16 cells put about 34 inputs on a tie, and 120 where
        ``OA332x1`` cells gather, on dont_touch nets that repair cannot mend.
      - serious
      - A tie holds at most 12 inputs (``SPARE_TIE_PINS``).
      - ``make check-spares`` (ties), sign-off ``electrical``, run
        ``release_1.4``
-   * - L5
+   * - M5
      - Spares raise the lane and the controller above the specification's
        utilization of 52% and 54%, and the plan did not say which figure the
        check holds to the target.
@@ -679,14 +679,14 @@ marked serious by the reviewer.
        included, to the target within 2 points; the README gives the routed
        figure with and without spares.
      - ``make check``, ``make cell-counts``, run ``release_1.4``
-   * - L6
+   * - M6
      - The requirements ask that every cell serve the function; spares and
        the open version ties do not serve the block's function.
      - serious
      - Kept: they serve later metal-only changes, which the release asks
        for. No limit is changed.
      - none; listed in the README
-   * - L7
+   * - M7
      - The mix's row for a new sticky bit counted two gates; a bit with its
        enable, interrupt and read-back takes two flops and about eleven gates
        and its read path, more than one kit.
@@ -694,13 +694,13 @@ marked serious by the reviewer.
      - The table gives both cases; the controller's reserve covers release
        1.3's change twice.
      - ``make check-spares`` (reserve)
-   * - L8
+   * - M8
      - The plan's counts disagreed: 14 against 15 gates in a kit, a tie per
        16 cells against a kit with its tie.
      - minor
      - Corrected.
      - document
-   * - L9
+   * - M9
      - Where the controller's reserve stands and which clock its flops take
        was not defined; flops by the bridge on ``hclk`` serve no ``clk``
        register.
@@ -708,20 +708,20 @@ marked serious by the reviewer.
      - The plan says the reserve is dealt among the groups in turn; every
        group's kits hold ``clk`` flops but the bridge's.
      - ``make check-spares``, spare list of run ``release_1.4``
-   * - L10
+   * - M10
      - Reach is measured to any spare, not to a flop of the register's clock
        or a gate of the needed kind; the plan's 28.3 um tile figure exceeded
        the reach it named.
      - minor
      - The plan says so under Capacity; the tile wording is corrected.
      - ``make check-spares`` (any spare)
-   * - L11
+   * - M11
      - The share arithmetic ignored cells added after placement, hold
        buffers above all.
      - minor
      - The share is measured on the final layout.
      - ``make check-spares`` (share), run ``release_1.4``
-   * - L12
+   * - M12
      - The plan gave release 1.3's reason as a refused flit, against the
        interface's flit sent with ``result_overflow``; the interface still
        named release 1.3 and gave software no rule to compare ``ID``.
@@ -729,13 +729,13 @@ marked serious by the reviewer.
      - Corrected; the interface says software tells the engine by bits 31 to
        8 and the register map by the version.
      - document
-   * - L13
+   * - M13
      - A group holds one or two buffers and delay cells, enough for a few
        paths, not for a bus whose hold is missed.
      - minor
      - The plan states the limit.
      - document
-   * - L14
+   * - M14
      - Spare flops at the top on ``clk`` in bands without other ungated
        registers may need clock heads of their own; spares near the lane's
        operand channels may crowd the routing.
@@ -743,7 +743,7 @@ marked serious by the reviewer.
      - The top's clock distribution takes every sink on ``clk`` into its
        groups by place; the lanes' global route is read in the release.
      - sign-off ``clocks`` and ``routing``, run ``release_1.4``
-   * - L15
+   * - M15
      - Tied D pins may leave unconstrained endpoints; extra flops may upset
        equivalence; the base layers were not defined; ``hclk`` spare flops
        must go on the ``hclk`` chain; the chain table predated release 1.4.
@@ -752,3 +752,116 @@ marked serious by the reviewer.
        base layers and gives the new chains.
      - sign-off ``constrained`` and ``equiv``, CI ``equivalence-lane``,
        ``make scan-shift``, run ``release_1.4``
+
+Release 1.5 makes ``ERR_STATUS`` bit 11, its enable and version 0x03 as a
+metal-only change on the controller's spares (plan, section Design for ECO,
+Metal-only change of release 1.5). One reviewer who had no part in the work
+was given the requirements, the interface document and the plan, after the
+trials that first closed the proof (``eco_t4``) and before the release run,
+and worked the bit's boundary cases, the mapping, the proofs, the layers,
+the bound and what a later change keeps through them. The reviewer read no
+code, script or run and ran nothing. Rows N1 to N6 and N9 were marked
+serious by the reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The frozen ``layers`` of the change, V5 and up, are empty in the
+       controller, which routes on M1 to M5 only, so that item cannot fail;
+       no base layer is named in it.
+     - serious
+     - The base is judged by sign-off's ``frozen`` ``base_layers`` (every
+       cell, filler and tap in place) and by ``make eco-masks``, which
+       compares every layer of the two streams and fails naming any base
+       layer that differs; the plan says what the layers item holds.
+     - ``make eco-masks`` (fails on a copy with one gate shape moved),
+       sign-off ``frozen``, run ``release_1.5``
+   * - N2
+     - The rule that passed over spares whose tie nets reach above M3
+       protected no layer once branches reach M5, yet left two free flops
+       and put ``irq_enable[11]`` 31 um from its logic.
+     - serious
+     - The rule is gone for spares and flops; flops are chosen by the
+       estimated slack of the paths through them.
+     - trial ``eco_t22``, run ``release_1.5`` (the flops' places in
+       ``runs/eco_1.5.rst``)
+   * - N3
+     - The flops used in trial ``eco_t4``, ``spare04_flop4`` and
+       ``spare02_flop4``, are reserve flops, against "no reserve cell".
+     - serious
+     - With N2 the change takes kit flops; the record names the flops and
+       kinds used, and the reserve's counts stay covered.
+     - ``make check-spares-eco`` (reserve), run ``release_1.5``
+   * - N4
+     - The plan does not say what a later change can still use.
+     - serious
+     - The plan and the record give the free spares by kind after the
+       change; the hand-off spare list marks the used ones; the spare
+       check judges the free ones.
+     - ``make check-spares-eco``, ``make views`` (column ``used``)
+   * - N5
+     - A new register put behind a clock gate in the new netlist would be
+       copied onto an ungated flop and load on every cycle, while a proof of
+       its input alone passes.
+     - serious
+     - The stage stops unless each new register is on the port ``clk`` in
+       the new netlist; sign-off's ``equiv`` and ``rtl`` judge the next state
+       of every register, the spare flops paired by behaviour.
+     - stage check, sign-off ``equiv`` and ``rtl`` of ``cre_slot_ctrl_eco``
+   * - N6
+     - No setup or hold figure for the changed endpoints after the route.
+     - serious
+     - The stage times its choices on the release's extraction; sign-off
+       times the patched controller at SS and FF in both modes, and flat
+       timing runs with its views.
+     - sign-off ``slack`` of ``cre_slot_ctrl_eco``, ``make flat-timing-eco``,
+       run ``release_1.5``
+   * - N7
+     - A leaf could be a port's net, ``rst_n`` say, before its buffer.
+     - minor
+     - A leaf on a port's net takes the port buffer's output; trial
+       ``eco_t4``'s layout had failed ``port_buffers`` on ``rst_n``.
+     - sign-off ``electrical`` (``port_buffers``)
+   * - N8
+     - The bound on ``nets_rerouted`` is the trial's own count, with no
+       margin, and the cell goals are not stated.
+     - minor
+     - The bound is the stage's count of changed nets, which a reroute may
+       not exceed; the goals hold cells added, removed, moved and resized
+       at 0.
+     - sign-off ``goals``
+   * - N9
+     - ``CNT_RESULTS`` and ``CNT_UPDATES`` count traffic and reach 0xFFFF in
+       about 58 us, so bit 11 sets in normal operation and comes back after
+       a clear while the counter stays at its top.
+     - serious
+     - The interface gives the rule: clear the saturated counter before the
+       bit. The bit's scope is the specification's (all ten counters).
+     - interface, section Registers; the sustained workload past 65,536
+       updates was not run
+   * - N10
+     - The interface gives no counter's largest increment, and does not say
+       that bit 11 reads set whatever its enable.
+     - minor
+     - Both added to the interface.
+     - the controller's own bench (``counter_saturated``: all ten counters,
+       0xFFFC + 4 on ``CNT_POISON``)
+   * - N11
+     - Release 1.5 at the top is not planned.
+     - minor
+     - The plan gives the top's reassembly: its database frozen in full, its
+       stream merged again, the controller's LEF unchanged, its views new.
+     - ``afton_cre_eco``, ``make flat-timing-eco``, run ``release_1.5``
+   * - N12
+     - Stale text: "no metal-only change has been made", no 1.5 row under
+       Changes after the freeze, tie names.
+     - minor
+     - Mended.
+     - document

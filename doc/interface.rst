@@ -431,6 +431,21 @@ and must clear bit 11 of ``ERR_STATUS`` to take ``irq_error`` down again.
      - ``CNT_UPDATES``
      - updates issued
 
+A counter adds every event of a cycle at once: ``CNT_CORRECTED``,
+``CNT_UNCORRECTABLE``, ``CNT_RESULTS`` and ``CNT_UPDATES`` at most one a
+cycle, ``CNT_DUPLICATE``, ``CNT_MASK``, ``CNT_LENGTH``, ``CNT_CLOSED`` and
+``CNT_MALFORMED`` at most two (one for each stream or operand), and
+``CNT_POISON`` as many failed checks as the lanes report in the cycle (a
+count of up to 15).
+From release 1.5 a cycle whose events would take a count past 0xFFFF sets
+``ERR_STATUS`` bit 11, whether or not ``IRQ_ENABLE`` bit 11 is set; the bit
+reads set until software clears it. ``CNT_RESULTS`` and ``CNT_UPDATES``
+count ordinary traffic and reach 0xFFFF after 65,535 results or updates,
+about 58 us at one a cycle, so bit 11 sets in normal operation unless
+software clears them. Software that enables bit 11 onto ``irq_error`` clears
+the counter that saturated (a write to its address) before it clears the
+bit; clearing the bit alone lets the next event at 0xFFFF set it again.
+
 ``INJECT`` fields: [1:0] lane, [2] target (0: predicted residue, 1: stored
 residues), [3] persist, [7:4] count. Writing a count above 0 corrupts the
 next ``count`` updates issued to that lane, whatever their drop flags or their

@@ -1351,9 +1351,8 @@ Using them
 A metal-only change starts from the release's routed database, as the ECO
 of release 1.3 did, and maps the new logic onto spares instead of new cells.
 The ECO stage of release 1.3 adds, places and removes cells and refills the
-gaps, so it needs a spare-mapping mode before it can make such a change;
-that is the next ECO's work, and no metal-only change has been made on
-release 1.4 yet.
+gaps; its spare-mapping mode, written for release 1.5 (below), makes such a
+change.
 
 * Synthesize the changed RTL and find the changed registers and their
   mended or copied terms, as ``eco_patch.py`` does.
@@ -1372,8 +1371,9 @@ release 1.4 yet.
   other tie's. ``make version-ties`` simulates each such move on the routed
   controller.
 * The base layers, the cells' own layers below the first routing layer's
-  wires, stay unchanged, which the ``[frozen]`` table of the change's
-  sign-off configuration proves.
+  wires, stay unchanged: sign-off's ``frozen`` ``base_layers`` judges every
+  cell, filler and tap in its place, and ``make eco-masks`` compares every
+  layer of the two streams and fails naming any base layer that differs.
 
 Capacity is limited. A group holds one or two kits, so a timing fix has one
 or two buffers and delay cells in reach: enough for a few paths, not for a
@@ -1389,57 +1389,81 @@ and version 0x03 (interface document, section Registers) by rewiring the
 spares of release 1.4's routed controller. ``eco/`` holds the RTL, model and
 bench patches; the sources of release 1.4 stay as they are. The stage is
 ``flow/scripts/eco_spare_stage.tcl`` with ``eco_patch.py --spares``
-(``eco_spares.py``), and ``eco_route_held.tcl`` and ``eco_splice.py`` route
-it. Its steps:
+(``eco_spares.py``); ``eco_route_held.tcl`` and ``eco_splice.py`` route it.
+Its steps:
 
 1. Version: each tie pair whose bit differs between the routed block and the
    synthesized patched RTL swaps its nets, so bit 0's net moves from
    ``u_bit0_lo`` to ``u_bit0_hi`` and the open net to the low tie.
-2. Registers: a new register takes the free spare scan flop on ungated
-   ``clk`` nearest to the register whose name it shares most of. The flop
-   keeps ``SI``, ``SE``, ``QN`` and its chain; only ``D`` leaves its tie.
-3. Matching: random-pattern signatures of both netlists (the stage's own, as
-   in release 1.3) find for each changed register pin the base nets that
-   already compute a term of the new logic. A register bus takes words near
-   0 and near all ones, so that counters reach 0xFFFF in the patterns. The
-   counters' carries out of 0xFFFF are not single nets of the routed block:
-   synthesis folded each into the counter's next-state logic, so the new
-   bit's cone meets partial ORs of the count bits, and its copy holds 12
-   cells of the new netlist.
+2. Registers: a new register must be on the port ``clk`` in the new netlist
+   (a copy of the input of a gated register onto an ungated flop would load
+   on every cycle); it takes the free spare scan flop on ``clk`` nearest to
+   the register whose name it shares most of, and in a second run nearest
+   to its input's latest leaves (step 7). The flop keeps ``SI``, ``SE``,
+   ``QN`` and its chain; only ``D`` leaves its tie.
+3. Matching, the stage's own: a net of the new netlist matches a net of the
+   routed block where it is the same function of nets that match in turn,
+   back to registers and ports by name, against release 1.4's synthesized
+   netlist (buffers and inverters passed through), and then by name in the
+   routed block where the signatures agree. About 8,340 nets match so, and
+   1,740 more as complements. The counters do not: the new output changed how
+   synthesis built them, so their carries out of 0xFFFF are no single nets
+   of the routed block. Where no structure matches, a net of equal
+   random-pattern signature stands in until a proof refutes it. A leaf on a
+   port's net takes the port buffer's output.
 4. Rectification: where the old cone of a pin can be mended, an inner net
    read by that cone alone is set or cleared by terms of at most four
-   signals each, taken first from the gates of the new cone that read a new
-   register, then from the whole new cone, and checked on a second draw of
-   patterns. Read data bit 11 is mended at the AND of the read
-   multiplexer's terms (``_07884_``), the interrupt register's input at
-   ``_13958_``. Where no rectification serves (the new registers' inputs),
-   the pin gets a copy of its new cone.
-5. Mapping: the new logic, as assignments over the matched base nets, is
-   synthesized onto the kinds that free spares hold, the kit's kinds first
-   (``tools/spare_map.sh``, for area). The reserve's kinds join only if a
-   kit kind runs short within reach (30 um from the gate's place, the mean
-   of its connections' places), and a short kind is dropped.
-6. Spares: each mapped gate takes the nearest free spare of its kind, the
-   gates on the least setup slack first (the worst slack at the driving
-   pins of its inputs, by the flow's estimate of the routed block). A spare
-   or flop whose tie net reaches above M3, and a mended net that does, is
-   passed over, since a net that loses pins is routed again whole.
-7. Edits: the chosen spares' inputs leave their tie nets for the mapped
-   nets, their outputs drive new nets, the mended nets' loads move to the
-   new outputs, and a tie net left with no load is taken off its tie, which
-   stands open. Nothing is added, removed, moved or resized; the stage fails
-   if any base cell changed its master, place or orientation. The stage's
-   own check compares every register input and output of the patched
-   connectivity with the new netlist on patterns of another seed.
-8. Routing, in a session of its own from the patched DEF: every net but the
+   signals each, the signals taken first from the gates of the new cone
+   that read a new register. Where none serves, the pin gets a copy of its
+   new cone, back to matched nets.
+5. Proof: every matched net that the patch reads (a leaf) is proved equal to
+   the new net it stands for, and every changed register input with the
+   patch to the new netlist's, as functions of registers and ports, by the
+   equivalence checker (``tools/cone_proof.sh``). A refuted leaf sends the
+   copy one cell deeper; a refuted pin gets the checker's counterexample as
+   a pattern of its own and is mended again, and after five refutations is
+   copied. The stage goes on only with everything proved.
+6. Mapping: the new logic, as assignments over the leaves, is synthesized
+   onto the kinds that free spares hold, the kit's kinds first
+   (``tools/spare_map.sh``), with each leaf arriving when its net does in
+   the routed block (the release's own extraction at SS) and the outputs
+   due at several latenesses: all as due, later by 50, 150 or 400 ps, or
+   free, and the new registers' inputs as due with the rest free. A kind
+   short within reach is dropped for others before the reserve's kinds join.
+7. Spares: each mapped gate takes the nearest free spare of its kind, then
+   the gates on the estimated worst path try every free spare of their kind
+   within reach, and each new register every free flop on ``clk`` within
+   reach of the register beside it, keeping what gives the best estimated
+   worst slack (a kit gate 25 ps, a wire 1 ps an um, less behind a two-drive
+   gate). The mapping with the best estimate stands. A gate whose place lies
+   between groups may take a spare up to 1.25 times the reach (30 um) away,
+   which the report lists.
+8. Edits: the chosen spares' inputs leave their tie nets for the leaves,
+   their outputs drive new nets, the mended nets' loads move to the new
+   outputs. A tie net that loses every load keeps its tie, with no wire
+   (sign-off counts a tie that drives no net as a removed cell). Nothing is
+   added, removed, moved or resized; the stage fails if any base cell
+   changed its master, place or orientation, and its own check compares
+   every register input and output with the new netlist on patterns of
+   another seed.
+9. Routing, in a session of its own from the patched DEF: every net but the
    changed ones becomes special, its wires special wires, so that the
    router can neither move nor rip them. New nets and nets that lose pins
-   are routed whole on M2 and M3; a net that only gains pins keeps its
-   wires, which the router loads and adds a branch to. The changed nets'
-   entries are spliced into the patched DEF, which must keep each net's
-   connections, and the spliced DEF is the variant's filled database.
+   are routed whole, and a net that only gains pins keeps its wires, which
+   the router loads and adds a branch to, all on M2 to M5 (pins on M1). The
+   changed nets' entries are spliced into the patched DEF, which must keep
+   each net's connections, and the spliced DEF is the variant's filled
+   database.
 
-Mapping of trial ``eco_t1`` (the stage's report ``eco_patch.tsv``):
+The top is reassembled as in release 1.3: its database, netlist, wires and
+extraction are release 1.4's and ``afton_cre_eco`` freezes all of them; its
+stream is merged again with the patched controller's, whose LEF must come
+out the same as release 1.4's; the controller's timing views and the top's
+are written again. Flat timing runs with the patched controller's netlist
+and extraction (``make flat-timing-eco``).
+
+The mapping as run ``release_1.5`` made it is in ``runs/eco_1.5.rst``. In
+trial ``eco_t22``, the same commit's stage on the same base:
 
 .. list-table::
    :header-rows: 1
@@ -1448,60 +1472,64 @@ Mapping of trial ``eco_t1`` (the stage's report ``eco_patch.tsv``):
      - How
      - Spares
    * - ``u_regs.error_status[11]`` D
-     - copy, 12 cells of the new netlist
-     - 20 gates in groups 00, 01, 04 and 05 (7 ``NOR2x1``, 5 ``AND2x2``, 3
-       ``OR2x2``, 2 ``AOI21x1``, ``AO22x1``, ``NAND2x1``, ``INVx1``); flop
-       ``spare04_flop4``, 5.7 um from ``error_status[1]``
+     - copy, 20 cells of the new netlist
+     - kit gates in groups 00, 01, 02, 05 and 08; flop ``spare01_flop3``,
+       beside the counters whose clears arrive last
    * - ``u_regs.irq_enable[11]`` D
      - copy, 4 cells
-     - 4 gates of group 04; flop ``spare02_flop4``, 31.0 um from
-       ``irq_enable[1]``, the nearest free flop whose tie net stays on M1
-       to M3
+     - kit gates of group 04; flop ``spare04_flop2``, 6.7 um from
+       ``irq_enable[1]``
    * - ``u_bridge_core.read_data[11]`` D
-     - ``_07884_`` cleared by two terms of two signals
-     - ``OAI21x1`` and ``INVx1`` of group 04, each twice with the
-       interrupt's
+     - ``_07884_``, the AND of the read multiplexer's terms, cleared by
+       ``ERR_STATUS``'s select with bit 11 and by ``IRQ_ENABLE``'s select
+       with its bit 11
+     - kit gates of group 04
    * - ``u_regs.irq`` D
-     - ``_13958_`` cleared by a term of two signals
-     - in group 04
+     - ``_13958_`` cleared by bit 11 and its enable
+     - a kit gate of group 04
    * - version bit 0
      - nets swapped between the pair's ties
      - none
 
-In all 30 gates of 8 kit kinds and 2 flops, no reserve cell; gates lie 0.3
-to 13.9 um from their places, and the least slack on a mapped gate's inputs
-is 26.1 ps (``spare01_nand2_3``) by the flow's estimate.
+36 kit gates of 8 kinds (11 ``OR2x2``, 6 ``NOR2x1``, 5 ``AND2x2``, 5
+``OAI21x1``, 4 ``INVx1``, 2 ``AO22x1``, 2 ``AOI21x1``, 1 ``NAND2x1``) and 2
+kit flops; no reserve cell, so the reserve stays whole (74 gates, 4 flops)
+and 38 free flops remain. Nets: 36 new, 38 that only gain pins (leaves and
+the new flops' ``QN``), 21 routed again whole (the two nets mended, the
+version's two, the tie nets that lose pins, of which one loses every load,
+and others whose pins move). The bound on ``nets_rerouted`` is that count,
+95, which no reroute may exceed; the goals hold cells added, removed, moved
+and resized at 0.
 
-Nets: 30 new (the spares' outputs), 32 that only gain pins (matched signals
-and the new flops' ``QN``) and 20 routed again whole (the nets mended, the
-version's two, the tie nets that lose pins, of which ``spare01_low1`` loses
-every load, and the flops' old ``D``). That bounds ``nets_rerouted`` at 82,
-the goal of ``cre_slot_ctrl_eco``.
+Timing. With the spares chosen by distance alone, trial ``eco_t4`` missed
+setup into ``error_status[11]`` by 138 ps: the counters' clear arrives
+about 0.96 ns after the edge, and the copy added six gates and 28 um of M2
+and M3 behind it. Choosing spares and mappings by the estimate, routing new
+nets up to M5 and placing the flop beside the counters closed it in trial
+``eco_t22``, where sign-off's ``slack`` passes (its figure in the record).
 
-Layers. The aim is M1 to M3 and their vias, with M4, M5 and their vias
+Layers. The aim was M1 to M3 and their vias, with M4, M5 and their vias
 held. Three attempts:
 
 1. Every changed net routed again whole on M2 and M3: 0 violations, but 25
-   of the 82 nets had wires on M4 or M5 in the base, which that takes away.
+   of 82 nets had wires on M4 or M5 in the base, which that takes away.
 2. Nets that only gain pins keep their wires, held as special wiring, and
    get a branch from their nearest old pin: the router finds no way into 2
-   to 32 pins that the held wires cover (DRT-0073) and stops.
-3. As the stage stands: nets that only gain pins keep their wires as their
-   own, new and rerouted nets are guided onto M2 and M3, and the router may
-   take branches up to M5. 0 violations.
+   to 32 pins that the held wires cover (DRT-0073), and stops.
+3. Nets that only gain pins keep their wires as their own, which the router
+   loads and adds to, with branches up to M5. 0 violations.
 
-So the change keeps every base layer, M6 to M9 and the vias from V5 up, and
-changes M1 to M5 and V1 to V4: the frozen ``layers`` of ``cre_slot_ctrl_eco``
-are V5 and above. What limits it is the gaining nets: the counter bits that
-the new cone reads already run on M4 or M5, and their branches leave from
-those wires.
+So the change keeps every base layer and changes M1 to M5 and V1 to V4. The
+controller has no wires above M5, so its frozen ``layers`` (V5 and up) hold
+empty layers and judge nothing; the base is judged by ``base_layers`` and by
+``make eco-masks``. What limits the layers is the gaining nets: the counter
+bits that the new cone reads already run on M4 or M5, and their branches
+leave from those wires. Once M4 and M5 change, new nets may use them too,
+which the timing needed.
 
-Status. In trial ``eco_t1`` sign-off's ``frozen`` and ``routing`` pass, but
-``equiv`` and ``rtl`` fail: ``error_status[11]`` finds no partner among the
-spare flops, and read data bit 11 and the interrupt register, which read
-it, differ (``runs/eco_1.5.rst``). The patterns do not reach the cases in
-which the matched nets and the copied cone part, so the stage's own check
-passes a patch that the proof refutes; the change is not signed off.
+What a later change keeps: every spare but the 36 gates and 2 flops, the
+reserve whole; the hand-off spare list marks the used spares, and ``make
+check-spares-eco`` judges the free ones (reach, share, reserve, ties).
 
 ECO of release 1.3
 ------------------
@@ -1675,3 +1703,12 @@ does is listed here with its reason.
      - The low byte of ``ID`` comes from the version wrapper
        ``cre_version`` (section Design for ECO); its value stays 0x02
      - A later metal-only change sets the version without new base layers
+   * - 1.5
+     - ``ERR_STATUS`` bit 11 (``counter_saturated``), its enable in
+       ``IRQ_ENABLE`` bit 11 and ``ID`` 0x4352_4503, made as a metal-only
+       change on the routed controller's spares (section Design for ECO,
+       Metal-only change of release 1.5); the sources stay release 1.4's,
+       and ``eco/`` holds the patches
+     - The interface document's change of release 1.5: software sees that an
+       event was lost at a counter's top; a change after tape-out must keep
+       the base masks

@@ -2,55 +2,117 @@ Release 1.5: metal-only change on the controller's spares
 =========================================================
 
 The change of release 1.5 (``ERR_STATUS`` bit 11, its enable, version 0x03)
-made from the spare cells of release 1.4's routed controller, by the stage of
+made from the spare cells of release 1.4's routed controller by the stage of
 the plan's section Design for ECO, subsection Metal-only change of release
-1.5. The trials ran on the routed controller of run ``release_1.4``, rebuilt
-by make at commit a5bb711, with the ECO stage invoked on it alone. Release
-1.5 is not closed: sign-off's ``equiv`` and ``rtl`` refute the patch.
+1.5. Trials ``eco_t1`` to ``eco_t4`` ran the stage alone on the routed
+controller of run ``release_1.4`` (commit a5bb711's build), each followed by
+``signoff run signoff/cre_slot_ctrl_eco.toml --only`` the checks named.
 
 Trials
 ------
 
-``eco_t1``: the stage as committed, but for the patterns (below)
+``eco_t1``: matching by random-pattern signatures alone
 
-* Mapping: 30 spare gates of 8 kit kinds and 2 spare flops, no reserve cell;
-  version bit 0 swapped between its ties. 82 nets changed: 30 new, 32 that
-  only gain pins, 20 routed again whole.
-* Routing (attempt 3 of the plan): the held-net session routed the changed
-  nets with 0 violations in about a minute; the splice took 81 nets.
-* ``signoff run signoff/cre_slot_ctrl_eco.toml --only frozen,routing,equiv,rtl``:
-  ``frozen`` PASS (16 of 16 items: ports, pins, pin order, outline, base
-  layers, clock tree and the layers from V5 up unchanged), ``routing`` PASS
-  (6 of 6). ``equiv`` and ``rtl`` FAIL: ``u_regs.error_status[11]`` has no
-  partner (its spare flop ``spare04_flop4`` neither), and
+* 30 spare gates of 8 kit kinds and 2 spare flops; version bit 0 swapped
+  between its ties; 82 nets changed. The held-net routing closed with 0
+  violations; the splice took 81 nets.
+* ``frozen`` PASS (16 of 16 items), ``routing`` PASS (6 of 6). ``equiv`` and
+  ``rtl`` FAIL: ``u_regs.error_status[11]`` has no partner, and
   ``u_bridge_core.read_data[11]`` and ``u_regs.irq``, which read it, are
-  unmatched. The stage's own check had passed it (5,100 register inputs and
-  outputs equal on patterns of seed 7).
-* Own checks on this layout: ``version-ties-eco`` reads ID 0x4352_4503, and
-  0x4352_4502 with bit 0 moved back (all nine copies pass); ``scan-shift-eco``
-  flushes the patched controller's chains (SCAN SHIFT PASS); the spare
-  check on it with the used spares left out passes (314 free gates, 38 free
-  flops, farthest register 23.5 um from a free spare, 1.69%, reserve
-  covered).
-
-Diagnosis: the patterns gave register outputs random values, so no counter
-reached 0xFFFF in them, and any net of the base that equals a partial OR of
-count bits on such patterns could stand for it.
+  unmatched. The stage's own check had passed the patch (5,100 register
+  inputs and outputs equal on patterns of seed 7).
+* ``version-ties-eco`` read 0x4352_4503, and 0x4352_4502 with bit 0 moved
+  back (all nine copies pass); ``scan-shift-eco`` passed; the spare check on
+  the free spares passed.
+* Cause: register outputs took random values in the patterns, so no counter
+  reached 0xFFFF and nets that part from the new logic only there matched.
 
 ``eco_t2``: register buses take words near 0 and near all ones
 
-* Mapping: 29 gates, 2 flops, 79 nets. Read data bit 11 was now mended by a
-  single term at ``_07884_``, which cannot give both the ``ERR_STATUS`` and
-  the ``IRQ_ENABLE`` read.
-* ``equiv`` and ``rtl`` FAIL: ``read_data[11]`` differs, ``u_regs.irq`` and
-  ``error_status[11]`` unmatched as before.
+* 29 gates, 79 nets. Read data bit 11 was mended by a single term, which
+  cannot give both reads. ``equiv`` and ``rtl`` FAIL (``read_data[11]``
+  differs; ``error_status[11]`` has no partner).
+* Cause: the signatures remain a guess for rare conditions, and the second
+  draw of patterns checks with the same weakness; with every bus held small
+  or complemented together, distinct registers' high bits moved as one, and
+  a group register stood for ``IRQ_ENABLE`` bit 11.
 
-Diagnosis: the signatures stay too weak for rare conditions (a read of one
-address with bit 11 set, a counter at its top), and the second draw of
-patterns checks with the same weakness. Sign-off's proof is the only judge
-that the stage meets. Left: a term or leaf must be proved before it is
-taken (an equivalence job on the patched cone), or the matching must take
-only nets whose functions the new netlist itself has.
+``eco_t3`` (no layout): structural matching and the cone proof
+
+* Nets match by structure against the release's synthesized netlist; the
+  equivalence checker proves each leaf and each changed register input, and
+  its counterexamples join the patterns. With exact matches alone the copies
+  grew to 211 cells (the counters' structure changed with the new output) and
+  did not fit the spares in reach; with signature matches standing in until
+  refuted, and buses drawn each on its own, the patch was proved in five
+  rounds: 12 leaves refuted, the read-data pin mended again twice on
+  counterexamples.
+
+``eco_t4``: the stage as committed
+
+* 37 gates (no reserve cell) and 2 flops; 95 nets changed: 37 new, 38 that
+  gain pins, 20 routed again whole. The router's last pass left 0
+  violations; the splice took 95 nets.
+* ``frozen`` PASS, ``equiv`` PASS, ``rtl`` PASS. ``goals``: cells added,
+  removed, moved and resized 0, ``nets_rerouted`` 94 (at most 95). A first
+  run of it counted one cell removed: a tie whose net the stage had
+  destroyed. The stage now keeps such a tie on its net with no wire.
+
+Setup into the new register (trials ``eco_t5`` to ``eco_t22``)
+--------------------------------------------------------------
+
+Each trial ran the stage and then ``signoff run signoff/cre_slot_ctrl_eco.toml
+--only frozen,equiv,rtl,goals,slack,electrical``; ``frozen``, ``equiv`` and
+``rtl`` passed in every one. Worst setup at SS (func), by sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Worst setup
+   * - ``eco_t4``
+     - spares by distance; ``rst_n``'s port net read directly
+     - -138.5 ps into ``error_status[11]``'s flop; ``port_buffers`` fails on
+       ``rst_n``; 12 ``u_groups`` inputs 3 to 13 ps short behind it
+   * - ``eco_t5``
+     - leaves on ports move behind the port buffer; mapping with the leaves'
+       arrivals; the tie-net rule dropped, so the flops sit 5.4 and 4.6 um
+       from their neighbours
+     - -16.9 ps; ``port_buffers`` passes
+   * - ``eco_t7``
+     - a spare ``BUFx4`` behind each one-drive gate with loads beyond 15 um
+     - -31.1 ps: the buffer took 52 ps on the 28 um wire, worse
+   * - ``eco_t8``
+     - the flops beside their inputs' latest leaves
+     - -117.7 ps, and 14 slew misses in group 08
+   * - ``eco_t10``
+     - outputs due as in the block (required times from the neighbours'
+       inputs)
+     - -174.5 ps: the mapping spread its gates
+   * - ``eco_t11``
+     - outputs free; spares by an estimate of the paths
+     - -87.1 ps: six gates behind the late clear
+   * - ``eco_t13``
+     - mappings at several latenesses, the best estimate kept
+     - -11.7 ps
+   * - ``eco_t14``
+     - new nets may route on M2 to M5
+     - -4.1 ps
+   * - ``eco_t18``
+     - a branch on a leaf costs twice
+     - -14.6 ps (reverted)
+   * - ``eco_t22``
+     - the new registers' inputs due and the rest free among the mappings;
+       each new register tries every free flop within reach, with the gates'
+       spares chosen again for it
+     - met: ``error_status[11]`` on ``spare01_flop3`` beside the counters
+
+Cause throughout: the counters' clear decode arrives about 0.96 ns after the
+edge at SS (a subtraction of the register index), and the new bit must take
+it in the same cycle, since a clear and an event together do not set it. The
+copy behind it, its wires between groups and the flop's place decide the
+last 150 ps.
 
 Routing attempts (the plan's layers)
 ------------------------------------
@@ -62,9 +124,3 @@ Routing attempts (the plan's layers)
    under their own held wires.
 3. Gaining nets keep their own wires, branches up to M5: 0 violations,
    ``frozen`` passes with the layers from V5 up held.
-
-Figures not yet measured
-------------------------
-
-Setup, hold and power of the patched controller, flat timing, the top's
-reassembly and every release run wait on a patch that sign-off proves.
