@@ -145,7 +145,8 @@ $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef: $(call eco_results,ctrl)/6_final.def $(AB
 # again from that database, its stream is merged again with the patched
 # controller's, and its own timing views are written again with the
 # controller's new views.
-ECO_TOP_COPIED = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 2_floorplan.def
+# The top's scan chain record goes along, since its spare list reads it.
+ECO_TOP_COPIED = 6_final.odb 6_final.v 6_final.sdc 6_final.spef 2_floorplan.def scan_chains.txt
 
 $(call eco_results,top)/6_final.gds: $(ECO_ABSTRACT_DIR)/cre_slot_ctrl.lef $(call pnr_results,top)/6_final.def
 	rm -rf $(call eco_results,top) $(call eco_logs,top)
