@@ -14,6 +14,44 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a metal-only change in the slot controller
+(plan, section Design for ECO, Metal-only change of release 1.5; the run
+records "Release 1.5" and "Release 1.5: metal-only change on the
+controller's spares"). For the die:
+
+* Register map. ``ERR_STATUS`` bit 11 (``counter_saturated``) is set when an
+  event would carry one of the ten event counters past 0xFFFF, and
+  ``IRQ_ENABLE`` bit 11 enables it onto ``irq_error``; ``IRQ_ENABLE`` still
+  resets to 0x0000_0006. ``ID`` reads 0x4352_4503. ``CNT_RESULTS`` and
+  ``CNT_UPDATES`` count traffic and reach their top in about 58 us, so
+  software that enables bit 11 clears the counter before the bit (interface
+  document, section Registers).
+* Masks. Every cell, filler and tap of the controller stays where it is;
+  the base layers are unchanged. M1 to M5 and V1 to V4 change in the
+  controller, so those masks, and nothing below them, are made again; M6 to
+  M9 and the top's own layers are release 1.4's (``runs/eco_1.5_masks.rst``,
+  written by ``make eco-masks``).
+* Views. The controller's abstract (LEF) is unchanged, pin for pin; its
+  Liberty views at the three corners and its budget views are new, since the
+  change adds logic behind ``irq_error``'s register and the read data. The
+  top's own database, netlist and wires are release 1.4's; its GDS merges
+  the patched controller, and its timing views are written again with the
+  controller's. The lane's views are release 1.4's.
+* Spares. The change took 36 kit gates and 2 kit flops of the controller;
+  the controller's spare list marks them (column ``used``), and the rest,
+  the reserve among them, stay for a later change.
+* Scan. The chains and their lengths are release 1.4's: the two flops that
+  took the new registers stood on them already.
+* Timing. The patched controller meets its budgets and flat timing of the
+  die passes (+1.4 ps of setup at SS, run ``release_1.5``), but its new path
+  into ``error_status[11]`` has 1.5 ps of setup slack, and its timing view
+  gives the clock pin a minimum period 16.2 ps over the clock, which the
+  top's sign-off fails (``signoff/pending``). A die that times the block by
+  its Liberty view sees that miss.
+
 Release 1.4
 -----------
 
@@ -790,7 +828,8 @@ Status). The top's views are these.
      - ``afton_cre_spares.tsv``
      - every spare cell of the level, written from its final database by
        ``flow/scripts/spare_list.tcl``: instance, cell, group, place (um),
-       tie net, and for a flop its clock and scan chain
+       tie net, for a flop its clock and scan chain, and ``used``: ``yes``
+       for a spare that a metal-only change took (release 1.5's controller)
 
 The lane and the controller have the same views in ``build/views/cre_lane``
 and ``build/views/cre_slot_ctrl``. A flat timing of the die needs them

@@ -1462,8 +1462,8 @@ out the same as release 1.4's; the controller's timing views and the top's
 are written again. Flat timing runs with the patched controller's netlist
 and extraction (``make flat-timing-eco``).
 
-The mapping as run ``release_1.5`` made it is in ``runs/eco_1.5.rst``. In
-trial ``eco_t22``, the same commit's stage on the same base:
+The mapping as run ``release_1.5`` made it, the same as trial ``eco_t22``
+(the stage is deterministic on the same base):
 
 .. list-table::
    :header-rows: 1
@@ -1473,8 +1473,8 @@ trial ``eco_t22``, the same commit's stage on the same base:
      - Spares
    * - ``u_regs.error_status[11]`` D
      - copy, 20 cells of the new netlist
-     - kit gates in groups 00, 01, 02, 05 and 08; flop ``spare01_flop3``,
-       beside the counters whose clears arrive last
+     - kit gates in groups 00, 01, 02, 04, 05 and 08; flop
+       ``spare01_flop3``, beside the counters whose clears arrive last
    * - ``u_regs.irq_enable[11]`` D
      - copy, 4 cells
      - kit gates of group 04; flop ``spare04_flop2``, 6.7 um from
@@ -1492,8 +1492,9 @@ trial ``eco_t22``, the same commit's stage on the same base:
      - none
 
 36 kit gates of 8 kinds (11 ``OR2x2``, 6 ``NOR2x1``, 5 ``AND2x2``, 5
-``OAI21x1``, 4 ``INVx1``, 2 ``AO22x1``, 2 ``AOI21x1``, 1 ``NAND2x1``) and 2
-kit flops; no reserve cell, so the reserve stays whole (74 gates, 4 flops)
+``OAI21x1``, 4 ``INVx1``, 2 ``AO22x1``, 2 ``AOI21x1``, 1 ``NAND2x1``; 14 in
+group 01, 13 in group 04, 4 in group 05, 3 in group 00, 1 each in groups
+02 and 08) and 2 kit flops; no reserve cell, so the reserve stays whole (74 gates, 4 flops)
 and 38 free flops remain. Nets: 36 new, 38 that only gain pins (leaves and
 the new flops' ``QN``), 21 routed again whole (the two nets mended, the
 version's two, the tie nets that lose pins, of which one loses every load,
@@ -1506,7 +1507,10 @@ setup into ``error_status[11]`` by 138 ps: the counters' clear arrives
 about 0.96 ns after the edge, and the copy added six gates and 28 um of M2
 and M3 behind it. Choosing spares and mappings by the estimate, routing new
 nets up to M5 and placing the flop beside the counters closed it in trial
-``eco_t22``, where sign-off's ``slack`` passes (its figure in the record).
+``eco_t22``: +1.5 ps by sign-off in run ``release_1.5``, +1.4 ps in flat
+timing of the die. The controller's timing view, written from the flow's
+own extraction, still gives its clock pin a minimum period 16.2 ps over the
+clock, which fails the top (``runs/release_1.5.rst``).
 
 Layers. The aim was M1 to M3 and their vias, with M4, M5 and their vias
 held. Three attempts:

@@ -106,7 +106,11 @@ Each trial ran the stage and then ``signoff run signoff/cre_slot_ctrl_eco.toml
      - the new registers' inputs due and the rest free among the mappings;
        each new register tries every free flop within reach, with the gates'
        spares chosen again for it
-     - met: ``error_status[11]`` on ``spare01_flop3`` beside the counters
+     - met: ``error_status[11]`` on ``spare01_flop3`` beside the counters;
+       +1.5 ps in the full sign-off (``eco_full2``)
+   * - ``eco_t23``
+     - matched nets that arrive late copied up to three cells deeper
+     - -44.5 ps (reverted)
 
 Cause throughout: the counters' clear decode arrives about 0.96 ns after the
 edge at SS (a subtraction of the register index), and the new bit must take
@@ -124,3 +128,60 @@ Routing attempts (the plan's layers)
    under their own held wires.
 3. Gaining nets keep their own wires, branches up to M5: 0 violations,
    ``frozen`` passes with the layers from V5 up held.
+
+Release run
+-----------
+
+Run ``release_1.5`` (commit ``f936837``, ``runs/release_1.5.rst``) made the
+same mapping as ``eco_t22``: 36 kit gates (11 ``OR2x2``, 6 ``NOR2x1``, 5
+``AND2x2``, 5 ``OAI21x1``, 4 ``INVx1``, 2 ``AO22x1``, 2 ``AOI21x1``, 1
+``NAND2x1``) and the kit flops ``spare01_flop3`` and ``spare04_flop2``, no
+reserve cell; 95 changed nets, 94 rerouted by sign-off's count.
+
+Figures before (release 1.4, run ``release_1.4``) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup at SS, hold at FF (sign-off)
+     - +39.3 ps, +5.7 ps
+     - +1.5 ps, +6.4 ps
+   * - Power, clock power
+     - 14.420 mW, 1.772 mW
+     - 14.422 mW, 1.773 mW
+   * - Cells placed (fill, taps and decaps aside), cell area
+     - 16,740, 2,976.2 um2
+     - 16,740, 2,976.2 um2
+   * - Free spare gates, free spare flops
+     - 344, 40
+     - 308, 38
+   * - Reserve (74 gates, 4 flops)
+     - covered
+     - covered, none of it used
+   * - Wire length
+     - 143,347 um
+     - 144,081 um
+   * - Nets rerouted
+     - 
+     - 94 (bound 95)
+
+Misses
+------
+
+* The top with the patched controller fails sign-off's ``min_period`` at
+  ``u_slot_ctrl/clk`` by 16.2 ps at SS: the controller's timing view comes
+  from the flow's extraction, in which the new path is slower than sign-off
+  and flat timing find it (+1.5 and +1.4 ps). The path has no margin for
+  that difference; the cause in the two extractions was not traced.
+* The layers are M1 to M5 with V1 to V4, not M1 to M3 (three attempts).
+* The new path into ``error_status[11]`` has 1.5 ps of setup slack; any
+  later change near the counters' clear decode starts from there.
+* Gates may take spares up to 1.25 times the reach from their places; the
+  mapping that the release kept needed none beyond the reach (the farthest,
+  28.9 um), but two of the mappings it weighed did (30.2 um).
+* The random-pattern signatures choose, and only the cone proof and
+  sign-off decide; the stage's own check of the patched connectivity uses
+  patterns too.

@@ -16,19 +16,19 @@ afton_cre,timed_endpoints,28240
 afton_cre,wire_length_um,163753
 afton_cre_eco,bench_accept_cycles,64
 afton_cre_eco,bench_reduce_cycles,101
-afton_cre_eco,cell_area_um2,3338.94
+afton_cre_eco,cell_area_um2,3407.73
 afton_cre_eco,core_area_um2,87119.6
 afton_cre_eco,die_area_um2,87797.3
 afton_cre_eco,excepted_endpoints,28
 afton_cre_eco,exceptions,6
-afton_cre_eco,hold_slack_ns,0.011215
+afton_cre_eco,hold_slack_ns,0.009777
 afton_cre_eco,max_delays_ns,3.3888
 afton_cre_eco,period_ns,0.8888
-afton_cre_eco,power_mw,258.69
-afton_cre_eco,setup_slack_ns,0.042005
-afton_cre_eco,synth_cells,13207
-afton_cre_eco,timed_endpoints,28136
-afton_cre_eco,wire_length_um,163030
+afton_cre_eco,power_mw,259.409
+afton_cre_eco,setup_slack_ns,0.044449
+afton_cre_eco,synth_cells,13183
+afton_cre_eco,timed_endpoints,28240
+afton_cre_eco,wire_length_um,163753
 cre_lane,bench_accept_cycles,64
 cre_lane,bench_reduce_cycles,101
 cre_lane,cell_area_um2,2033.98
@@ -60,16 +60,16 @@ cre_slot_ctrl,timed_endpoints,18846
 cre_slot_ctrl,wire_length_um,143347
 cre_slot_ctrl_eco,bench_accept_cycles,64
 cre_slot_ctrl_eco,bench_reduce_cycles,101
-cre_slot_ctrl_eco,cell_area_um2,2868.47
+cre_slot_ctrl_eco,cell_area_um2,2976.17
 cre_slot_ctrl_eco,core_area_um2,7748.05
 cre_slot_ctrl_eco,die_area_um2,7940.38
 cre_slot_ctrl_eco,excepted_endpoints,340
 cre_slot_ctrl_eco,exceptions,6
-cre_slot_ctrl_eco,hold_slack_ns,0.005946
+cre_slot_ctrl_eco,hold_slack_ns,0.006389
 cre_slot_ctrl_eco,max_delays_ns,0.8888
 cre_slot_ctrl_eco,period_ns,0.8888
-cre_slot_ctrl_eco,power_mw,14.3282
-cre_slot_ctrl_eco,setup_slack_ns,0.029643
-cre_slot_ctrl_eco,synth_cells,13971
-cre_slot_ctrl_eco,timed_endpoints,18762
-cre_slot_ctrl_eco,wire_length_um,139676
+cre_slot_ctrl_eco,power_mw,14.4217
+cre_slot_ctrl_eco,setup_slack_ns,0.001542
+cre_slot_ctrl_eco,synth_cells,14021
+cre_slot_ctrl_eco,timed_endpoints,18850
+cre_slot_ctrl_eco,wire_length_um,144081

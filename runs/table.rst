@@ -443,3 +443,57 @@ stock blocks do not break.
      -
      -
      - one port buffered (``contrib0_valid``)
+   * - ``eco_t1``
+     - controller, metal-only change (signatures alone)
+     - GDS; sign-off ``frozen``, ``routing``, ``equiv``, ``rtl``
+     -
+     -
+     -
+     -
+     - 0
+     - equiv and rtl FAIL: ``error_status[11]`` unpaired
+   * - ``eco_t4``
+     - controller, with the cone proof
+     - GDS; ``frozen``, ``equiv``, ``rtl`` PASS
+     - -138.5
+     -
+     -
+     -
+     - 0
+     - ``port_buffers`` FAIL on ``rst_n``
+   * - ``eco_t14``
+     - controller, spares by estimated slack, nets on M2 to M5
+     - GDS; ``slack``
+     - -4.1
+     - -5.0
+     -
+     -
+     - 0
+     -
+   * - ``eco_t22``
+     - controller, flops and mappings by estimated slack
+     - GDS; ``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical`` PASS
+     - +1.5
+     - 0
+     - +6.4
+     -
+     - 0
+     - 36 spare gates, 2 spare flops
+   * - ``release_1.5_candidate``
+     - all levels and the change
+     - ``make layout`` stopped: the patched LEF's pins in another order
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release_1.5``
+     - all levels and the change
+     - GDS; ``cre_slot_ctrl_eco`` PASS and release PASS; ``afton_cre_eco`` FAIL (``min_period`` -16.2 ps, ``M4.W.3`` tool row)
+     - +1.5 controller, +44.4 top
+     - 0
+     - +6.4, +9.8
+     -
+     - 0 (controller), 2,362 ``M4.W.3`` (top)
+     - controller 2,976.2 / 7,748

@@ -1,0 +1,103 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with the metal-only change of ``eco/`` on the
+routed controller (plan, section Design for ECO, Metal-only change of release
+1.5; the change's trials in ``runs/eco_1.5.rst``). Run ``release_1.5`` is a
+clean checkout of commit ``f936837`` with an empty ``build/``:
+
+1. ``make -j2 layout`` (5 min 32 s): release 1.4's three levels rebuilt, the
+   ECO stage on the routed controller, the controller's views, and the top
+   reassembled with it.
+2. ``make signoff SIGNOFF_FLAGS=--record`` (57 min): the five configurations,
+   then the own checks; exit 2, from ``afton_cre_eco`` alone (below).
+3. ``signoff run --release`` on ``cre_lane``, ``cre_slot_ctrl_eco`` and
+   ``afton_cre_eco``, each with its own ``--out``, each to its end.
+4. ``make views``: stopped on the top's spare list, which reads the top's
+   scan chain record that the reassembly had not copied (FLW-0922). In the
+   same build the record was copied by hand, as commit ``3be30fb`` now does
+   by rule, and ``make views`` passed. Then ``make eco-masks eco-picture``
+   and ``make own-faults`` (exit 0).
+
+A first candidate, ``release_1.5_candidate`` (commit ``f0fbc4b``), stopped in
+``make layout``: the patched controller's LEF differed from release 1.4's
+byte for byte only in the order of its pins, since the database read from
+the spliced DEF lists the supply pins first. Commit ``d495821`` compares the
+two pin for pin; a moved supply rectangle fails that comparison.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+   * - ``cre_lane``
+     - PASS (28 passed)
+     - PASS (29 passed)
+   * - ``cre_slot_ctrl`` (release 1.4)
+     - PASS (28 passed)
+     - not run
+   * - ``afton_cre`` (release 1.4)
+     - OPEN on ``drc`` (``M4.W.3``, tool row)
+     - not run
+   * - ``cre_slot_ctrl_eco``
+     - PASS (29 passed)
+     - PASS (30 passed)
+   * - ``afton_cre_eco``
+     - FAIL: ``slack`` ``min_period/func/SS`` at ``u_slot_ctrl/clk``,
+       -16.2 ps; ``drc`` open on the ``M4.W.3`` tool row
+     - FAIL (the same two)
+
+The top's miss is the controller's timing view: the minimum period of its
+clock pin misses the 888.8 ps clock by 16.2 ps at SS. The view is written
+from the flow's own extraction of the patched controller; sign-off's
+extraction times the new path into ``error_status[11]`` at +1.5 ps, and flat
+timing of the die at +1.4 ps, so the flow's extraction of that path is the
+likely cause; it was not traced. Flat timing of the die with the patched controller passes at
+both corners in both modes (below). The miss stands in ``signoff/pending``.
+
+Figures (release 1.4, run ``release_1.4``, in brackets)
+-------------------------------------------------------
+
+* Patched controller, sign-off: setup +1.5 ps at SS (+39.3), hold +6.4 ps at
+  FF (+5.7); power 14.422 mW (14.420), clock 1.773 mW (1.772); IR drop 0.10%;
+  cells added, removed, moved and resized 0; ``nets_rerouted`` 94, at most 95;
+  ``frozen``: ports, pins, pin order, outline, base layers, clock tree and
+  the layers from V5 up unchanged. ``equiv`` and ``rtl`` PASS against the
+  patched RTL. Wire length 144,081 um (143,347), +734 um: M2 +60, M3 +187, M4
+  +290, M5 +197 um.
+* The change: 36 kit gates and 2 kit flops (``error_status[11]`` on
+  ``spare01_flop3``, ``irq_enable[11]`` on ``spare04_flop2``), no reserve
+  cell; 95 changed nets, 36 new, 38 that gain pins, 21 routed whole; one tie
+  left open with no wire (``spare01_low2``).
+* Masks (``runs/eco_1.5_masks.rst``): 8 of 32 layers differ, M2, V1, V2, M3,
+  V3, M4, V4 and M5; every base layer, M1's mask and everything from V5 up
+  are the same.
+* Top with the patched controller: setup +44.4 ps (+44.5), hold +9.8 ps
+  (+9.8), power 259.4 mW (259.4), clock 1.504 mW; its own database, netlist
+  and wires are release 1.4's (``frozen`` of ``afton_cre_eco`` passes).
+* Flat timing, both modes, SS and FF: setup +1.4 ps (func, SS; +24.8), hold
+  +4.9 ps; no port bit over its budget. The controller alone: setup +1.4 ps,
+  hold +6.4 ps.
+* Own checks: ``version-ties-eco`` reads ``ID`` 0x4352_4503 from the patched
+  controller, and 0x4352_4502 with bit 0 moved back (all nine copies);
+  ``scan-shift-eco`` flushes its chains with the two used flops on them;
+  ``check-spares-eco`` passes on the free spares (reach 23.5 um, share
+  1.67%, reserve covered); ``check-nested-bars-eco``: all 2,362 markers
+  inside the nested memories; ``eco-unit-bench`` passes, and
+  ``eco-unit-bench-faults`` fails it on a clear that wins.
+* Mutants and coverage on the patched design: the controller's and the top's
+  ``mutants`` and ``coverage`` pass; the survivors lie outside the new logic.
+  Of hand-made mutants of the new logic, the top bench's run
+  ``counter_saturated`` fails on bit 11 never set, on ``ID`` left 0x02, on an
+  event in the clearing cycle counted as saturating and on bit 11 not
+  enabled onto ``irq_error``; it passes a clear that wins, which only the
+  controller's own bench sees (``eco-unit-bench-faults``).
+
+Hand-off views (``make views``): the lane's are release 1.4's; the
+controller's LEF is release 1.4's pin for pin, its Liberty and budget views
+are new; the controller's spare list marks the 38 used spares; the top's
+views are written again with the controller's.

@@ -25,24 +25,64 @@ the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
-Release 1.5 is in progress and not released: the metal-only change that adds
-`ERR_STATUS` bit 11 (`counter_saturated`), its enable and version 0x03 from
-the controller's spare cells (`eco/`, `make eco-layout`; plan section Design
-for ECO, subsection Metal-only change of release 1.5; `runs/eco_1.5.rst`).
-Its bench runs pass (`make eco-bench`, `make eco-unit-bench`, and
-`make eco-unit-bench-faults` fails the unit bench on a clear that wins), and
-in trial `eco_t1` the patched controller passes sign-off's `frozen` (every
-cell, filler and tap in place, layers from V5 up held) and `routing`, reads
-ID 0x4352_4503 (0x02 with bit 0 moved back) and shifts its chains. But
-sign-off's `equiv` and `rtl` refute the patch (pending rows of
-`cre_slot_ctrl_eco`): the stage's random-pattern matching takes nets that
-part from the new logic only in rare cases. Its routes also reach M4 and M5
-where the aim was M1 to M3. Until it is proved, the signed-off release is
-1.4, below; `signoff/cre_slot_ctrl.toml` and `signoff/afton_cre.toml` sign
-it off, and `make layout` and `make signoff` now also run the change and its
-two configurations (`cre_slot_ctrl_eco`, `afton_cre_eco`).
+Release 1.5 is commit `f936837` (run `release_1.5`, `runs/release_1.5.rst`,
+`runs/eco_1.5.rst`): release 1.4 with `ERR_STATUS` bit 11
+(`counter_saturated`), its enable in `IRQ_ENABLE` and `ID` 0x4352_4503, made
+as a metal-only change on the routed controller's spares (plan, section
+Design for ECO, Metal-only change of release 1.5; interface document,
+section Registers). The sources stay release 1.4's; `eco/` holds the RTL,
+model and bench patches, and `make layout` rebuilds release 1.4 and runs the
+change.
 
-This is release 1.4, commit `760fe06`: a new base that holds release 1.3's
+* Signed off: the patched controller, `cre_slot_ctrl_eco`, SIGNOFF PASS and
+  PASS under the release bars, `frozen` (every cell, filler and tap in
+  place; ports, pins, outline, base layers and clock tree unchanged), `equiv`
+  and `rtl` against the patched RTL included; no cell added, removed, moved
+  or resized, 94 nets rerouted against the bound of 95. `cre_lane` PASS.
+* Open: the top with the patched controller, `afton_cre_eco`, FAIL on
+  `slack`: the controller's timing view gives its clock pin a minimum
+  period 16.2 ps over the clock at SS, from the flow's extraction, while
+  sign-off times the controller's new path at +1.5 ps and flat timing of
+  the die passes (+1.4 ps); and OPEN on the `M4.W.3` tool row, as release
+  1.4's top. Both stand in `signoff/pending`.
+* The change took 36 kit gates and 2 kit flops, no reserve cell. Its masks
+  are M1 to M5 and V1 to V4 (`runs/eco_1.5_masks.rst`, `make eco-masks`);
+  the aim of M1 to M3 was not met: the counter bits that the new logic reads
+  run on M4 and M5, and their branches leave from there (three attempts,
+  `runs/eco_1.5.rst`). The controller's LEF is unchanged pin for pin; its
+  Liberty views are new.
+* The stage (`flow/scripts/eco_spare_stage.tcl`, `eco_patch.py --spares`)
+  matches nets by structure against release 1.4's synthesis, proves every
+  leaf and changed register input with eqcheck (`tools/cone_proof.sh`) and
+  takes its counterexamples as patterns, maps the new logic onto the free
+  spares' kinds by the leaves' arrival times, and chooses spares and flops
+  by the estimated slack of the paths through them. It routes the changed
+  nets in a session where every other net is held as special wiring.
+* Tests of the change: the top bench's run `counter_saturated` and the
+  controller's own bench (`make eco-bench`, `make eco-unit-bench`, both in
+  CI; `make eco-unit-bench-faults` fails the unit bench on a clear that
+  wins); `make version-ties-eco` reads 0x4352_4503 and 0x4352_4502 with bit
+  0 moved back; `make scan-shift-eco`, `make check-spares-eco`, `make
+  flat-timing-eco` and `make check-nested-bars-eco` pass.
+* Release 1.4 stays signed off by `signoff/cre_slot_ctrl.toml` and
+  `signoff/afton_cre.toml`, rebuilt in run `release_1.5`: `cre_slot_ctrl`
+  PASS, `afton_cre` OPEN on the `M4.W.3` tool row.
+
+Release 1.5's figures (run `release_1.5`; release 1.4 in brackets):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Patched controller: setup at SS, hold at FF | slack at least 0 | +1.5 ps (+39.3), +6.4 ps (+5.7) | `release_1.5` |
+| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 95 | 0, 0, 0, 0; 94 | `release_1.5` |
+| Base layers | unchanged | every base layer the same; 8 of 32 layers differ, M1 to M5 and V1 to V4 | `release_1.5` (`make eco-masks`) |
+| Layers of the change | aim M1 to M3 with their vias | M1 to M5 with V1 to V4, not met | `release_1.5`, `runs/eco_1.5.rst` |
+| `ID` | 0x4352_4503, set by metal | 0x4352_4503 from the routed controller; 0x4352_4502 with bit 0 moved back | `release_1.5` (`make version-ties-eco`) |
+| Flat timing with the patched controller, SS and FF, both modes | slack at least 0, every port copy within budget | setup +1.4 ps, hold +4.9 ps, no port bit over budget | `release_1.5`, `runs/flat_timing_1.5.rst` |
+| Top with the patched controller | SIGNOFF OPEN on the `M4.W.3` tool row alone | FAIL: `min_period` at `u_slot_ctrl/clk` -16.2 ps, and the tool row | `release_1.5` |
+| Spares left | reach and reserve kept | 36 gates and 2 flops used; free spares within 23.5 um of every register, 1.67%, reserve covered | `release_1.5` (`make check-spares-eco`) |
+| Power (controller, top) | (recorded) | 14.422 mW (14.420), 259.4 mW (259.4) | `release_1.5` |
+
+Release 1.4 is commit `760fe06`: a new base that holds release 1.3's
 change in its sources and carries spare cells and a metal-programmable
 version at every level, laid out again and closed at every level.
 
@@ -88,6 +128,12 @@ hand-off views.
 
 Earlier releases:
 
+* Release 1.4 is commit `760fe06` (run `release_1.4`, above). Its sources
+  are the current ones: `make layout` builds it before the change, `make
+  signoff` signs it off with `signoff/cre_lane.toml`,
+  `signoff/cre_slot_ctrl.toml` and `signoff/afton_cre.toml`, and `make
+  views-release-1.4` gathers its views.
+
 * Release 1.3 is commit `599934e` (run `release_1.3`,
   `runs/release_1.3.rst`, `runs/eco.rst`): release 1.2 with a functional ECO
   on the routed controller. Its ECO build path left the tree with release
@@ -101,7 +147,9 @@ Earlier releases:
 * Release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`).
 * Release 1.0 is commit `b14a462` (run `release_1.0`, `runs/release_1.0.rst`).
 
-Later commits change only documents and run records.
+After release 1.5's commit, `3be30fb` has the reassembled top take its scan
+chain record along (`make views` needs it, `runs/release_1.5.rst`); the
+other later commits change only documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. The changes that followed are listed
 in the plan's section Changes after the freeze: the controller's scan ports
@@ -130,7 +178,7 @@ Known misses and weaknesses of release 1.4:
 
 * No metal-only change has been made on the spares yet. The ECO stage of
   release 1.3 adds, places, removes and refills cells, and needs a
-  spare-mapping mode before it can make one (design review L1, L2). Only
+  spare-mapping mode before it can make one (design review M1, M2). Only
   the version change is exercised, by simulation (`make version-ties`).
 * Reach is measured to any spare cell, not to a flop of a register's own
   clock or a gate of a needed kind; only the controller's bridge group has
@@ -138,10 +186,10 @@ Known misses and weaknesses of release 1.4:
 * The spares raise the routed utilization to 52.6% in the lane (52.4%
   without them) and 57.0% in the controller (56.3%), against the
   specification's 52% and 54%; the placed-design check, which judges the
-  placed figure within 2 points, passes (design review L5).
+  placed figure within 2 points, passes (design review M5).
 * The requirements ask that every cell serve the function; the spares and
   the eight open version ties serve later metal-only changes (design review
-  L6).
+  M6).
 * The lane keeps a reach of 27 um, since at 25 um its tree came out
   balanced with the memories late and took 840 to 850 hold buffers; why the
   groups changed the tree builder's choice was not traced
