@@ -33,7 +33,7 @@ ECO_VARIANT = eco
 eco_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_logs = $(PNR_DIR)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
 eco_reports = $(PNR_DIR)/$(1)/reports/asap7/$(1)/$(ECO_VARIANT)
-ECO_STAGE_INPUTS = $(addprefix $(LAYOUT_DIR)/scripts/,eco_spare_stage.tcl eco_route_held.tcl eco_patch.py eco_spares.py \
+ECO_STAGE_INPUTS = $(addprefix $(LAYOUT_DIR)/scripts/,eco_spare_stage.tcl eco_route_held.tcl eco_patch.py eco_spares.py eco_delay.py \
   eco_dump.tcl eco_splice.py eco_read_spliced.tcl) $(PROJECT_DIR)/eco/eco.mk $(ECO_MAP_SCRIPT) $(ECO_PROOF_SCRIPT)
 
 # The layers: new nets and nets routed again whole are guided onto M2 and M3

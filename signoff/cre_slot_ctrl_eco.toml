@@ -116,4 +116,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 95
+max = 97

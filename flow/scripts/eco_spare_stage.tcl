@@ -22,8 +22,15 @@ if {[file exists $::env(ECO_BASE_SPEF)]} {
 }
 set slack_file [open $results/eco_slack.tsv w]
 puts $slack_file "period\t[get_property [get_clocks clk] period]"
+# Each driving pin also gives its transition and its net's load, from which
+# the mapping's estimate reckons what a new branch costs the driver.
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-  puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin arrival_max]"
+  set load ""
+  set net [get_property $pin net]
+  if {$net ne "" && $net ne "NULL"} {
+    set load [get_property $net capacitance]
+  }
+  puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin arrival_max]\t[get_property $pin slew_max]\t$load"
 }
 foreach pin [get_pins -hierarchical */D] {
   puts $slack_file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin arrival_max]"

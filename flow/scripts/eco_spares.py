@@ -14,6 +14,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from eco_delay import Delays
 from eco_patch import SCAN_HOLD, block_at, braced, is_register, parse_function, plain, read_verilog
 
 SPARE = re.compile(r"^spare(\d+)_")
@@ -27,19 +28,27 @@ PROOF_ROUNDS = 12
 # A gate whose place lies between groups may take a spare this much farther
 # than the reach; it is listed.
 REACH_STRETCH = 1.25
-# The estimate that chooses spares by slack: a kit gate's delay and a wire's
-# delay per um, from trial eco_t5's path into error_status[11] (an OAI21x1
-# and an OR2x2 took 106 ps across 28 um of wire, against about 50 ps close)
-GATE_PS = 25.0
-WIRE_PS_PER_UM = 1.0
-LEAF_WIRE_PS_PER_UM = 1.0
-DRIVE_FACTOR = {"AND2x2": 0.6, "OR2x2": 0.6, "AO22x1": 0.8, "BUFx4": 0.4}
+# The estimate that chooses spares by slack. Wire load in fF a um of half
+# perimeter, from the release 1.5 controller's extraction (the new nets that
+# ran 26 to 29 um between groups 01 and 04 carried 0.18 to 0.20 fF a um); a
+# driver's own input transition where none is known, in ps; the cost of a
+# mended net's slower transition at its old loads, in ps a ps; and a gate
+# whose tables are unknown, in ps at a load in fF.
+ESTIMATE_WIRE_FF = 0.19
+ESTIMATE_INPUT_SLEW = 30.0
+ESTIMATE_SLEW_COST = 0.3
+ESTIMATE_GATE_PS = 25.0
+ESTIMATE_GATE_LOAD = 2.0
 REFINE_ROUNDS = 6
 # A second placing of the new registers beside their inputs' leaves that
 # arrive within this of the latest
 LATE_WINDOW_PS = 60.0
-# The outputs' lateness allowed in the mappings tried, in ps (None: no bound)
-MAPPING_SLACKS = (0.0, 50.0, 150.0, 400.0, None, (0.0, 150.0), (0.0, None), (50.0, None))
+# The outputs' lateness allowed in the mappings tried, in ps (None: no bound;
+# a pair: the new registers' inputs', then the other outputs'). The mapping's
+# synthesis sees no wires, so the last ones ask for outputs early by the
+# delay that a wire across a group and a branch on a leaf add.
+MAPPING_SLACKS = (0.0, 50.0, 150.0, 400.0, None, (0.0, 150.0), (0.0, None), (50.0, None),
+                  (0.0, -40.0), (-40.0, -40.0), (None, -40.0))
 RECTIFY_PROOF_TRIES = 5
 
 
@@ -86,6 +95,9 @@ class SpareMapping:
         self.required = {}
         self.sibling_of = {}
         self.output_required = {}
+        self.net_slew = {}
+        self.net_load = {}
+        self.delays = Delays(self.options.liberty)
         self.period = None
         if self.options.slack:
             # Worst setup slack and latest arrival at each driving pin, as
@@ -96,7 +108,7 @@ class SpareMapping:
                     if fields[0] == "period" and len(fields) == 2:
                         self.period = float(fields[1])
                         continue
-                    if len(fields) != 3:
+                    if len(fields) not in (3, 5):
                         continue
                     inst, _, pin = fields[0].rpartition("/")
                     name = self.find_inst(inst)
@@ -123,6 +135,9 @@ class SpareMapping:
                         self.slack[net] = value
                         if arrival is not None and abs(arrival) < 1e6:
                             self.arrival[net] = arrival
+                    if net and len(fields) == 5 and fields[3] and fields[4]:
+                        self.net_slew[net] = float(fields[3])
+                        self.net_load[net] = float(fields[4])
 
         self.net_layer = {}
         if self.options.def_file:
@@ -628,7 +643,10 @@ class SpareMapping:
                     if (net, form, signals) in self.refuted_signals[self.target]:
                         continue
                     covered = (found[0] & gain).bit_count()
-                    rank = (-covered, len(found[1]), index)
+                    # Of nets that a term mends alike (the inputs of an AND
+                    # that a clear reaches, say), the one with the most
+                    # slack in the routed block takes it, off the latest path.
+                    rank = (-covered, len(found[1]), -round(self.slack.get(net, 0.0)), index)
                     if best is None or rank < best[0]:
                         best = (rank, net, form, found)
             if best is None:
@@ -992,67 +1010,127 @@ class SpareMapping:
         return chosen, beyond
 
     # STEP: spares by the slack of the paths through them
-    # A plain estimate on the mapped gates at their spares' places: each
-    # gate adds GATE_PS and each wire WIRE_PS_PER_UM of its length (the
-    # Manhattan distance from driver to load), from the leaves' arrivals to
-    # the outputs' required times. Gates on the worst path try every free
-    # spare of their kind within reach, and keep the one that gives the best
-    # worst slack.
+    # An estimate on the mapped gates at their spares' places. Each gate's
+    # delay and output transition come from its Liberty tables at its input
+    # transition and its load: the input pins it drives and ESTIMATE_WIRE_FF
+    # a um of the half perimeter round its pins. A leaf arrives when its net
+    # does in the routed block, later by what the new branches' load costs its
+    # driver, which also slows the leaf's old paths: each leaf's old slack,
+    # less that cost, counts as a path of its own. An output that mends a net
+    # is due when the net was, and a transition slower than the net's costs
+    # ESTIMATE_SLEW_COST of it at the old loads. Gates on the worst path try
+    # every free spare of their kind within reach, and trade spares with the
+    # other gates of their kind, keeping what gives the best worst slack.
     def estimate(self, netlist, aliases, chosen):
-        base = self.base
+        base, delays = self.base, self.delays
         leaf_net = {identifier: net for net, identifier in self.leaves.items()}
-        drivers = {}
+        drivers, driver_pin = {}, {}
+        loads = defaultdict(list)
         for cell in netlist.insts:
-            for pin in netlist.outputs_of[cell]:
-                drivers[aliases.get(netlist.pins[cell][pin], netlist.pins[cell][pin])] = cell
+            for pin, net in netlist.pins[cell].items():
+                net = aliases.get(net, net)
+                if pin in netlist.outputs_of[cell]:
+                    drivers[net] = cell
+                    driver_pin[cell] = pin
+                else:
+                    loads[net].append((cell, pin))
         place = {cell: base.places[chosen[cell][0]] for cell in chosen}
-        arrival = {}
+        ends = defaultdict(list)
+        for output, expression, kind, details in self.patch_outputs:
+            net = aliases.get(output, output)
+            if kind == "rectified":
+                ends[net] += [(base.places[inst], delays.pin_cap(base.insts[inst], pin))
+                              for inst, pin in self.base_loads.get(details[0], []) if inst != "port"]
+            else:
+                ends[net].append((base.places[details[1]], delays.pin_cap(base.insts[details[1]], "D")))
 
         def manhattan(first, second):
             return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / UM
 
-        def net_arrival(net, at):
-            net = aliases.get(net, net)
+        def load_of(net, source):
+            points = [source] + [place[cell] for cell, _ in loads.get(net, [])] + [at for at, _ in ends.get(net, [])]
+            xs, ys = [point[0] for point in points], [point[1] for point in points]
+            wire = ESTIMATE_WIRE_FF * ((max(xs) - min(xs)) + (max(ys) - min(ys))) / UM
+            pins = sum(delays.pin_cap(netlist.insts[cell], pin) for cell, pin in loads.get(net, []))
+            return wire + pins + sum(cap for _, cap in ends.get(net, []))
+
+        leaf_timing = {}
+
+        def leaf(net):
+            # (arrival, transition, cost to the driver) of a leaf
+            if net in leaf_timing:
+                return leaf_timing[net]
+            source = leaf_net[net]
+            arrival = self.arrival.get(source, 0.0)
+            driver = self.base_drivers.get(source)
+            cost, slew = 0.0, self.net_slew.get(source, ESTIMATE_INPUT_SLEW)
+            if driver and driver[0] != "port":
+                old = [base.places[driver[0]]] + [base.places[inst] for inst, _ in self.base_loads.get(source, [])
+                                                  if inst != "port"]
+                added = sum(delays.pin_cap(netlist.insts[cell], pin) + ESTIMATE_WIRE_FF
+                            * min(manhattan(place[cell], point) for point in old) for cell, pin in loads.get(net, []))
+                before = self.net_load.get(source, 1.0)
+                master = base.insts[driver[0]]
+                first = delays.worst_arc(master, driver[1], ESTIMATE_INPUT_SLEW, before)
+                second = delays.worst_arc(master, driver[1], ESTIMATE_INPUT_SLEW, before + added)
+                if first and second:
+                    cost = second[0] - first[0]
+                    slew += second[1] - first[1]
+                else:
+                    cost = ESTIMATE_GATE_PS * added / ESTIMATE_GATE_LOAD
+            leaf_timing[net] = (arrival + cost, slew, cost)
+            return leaf_timing[net]
+
+        timing = {}
+
+        def net_timing(net):
             if net in leaf_net:
-                source = leaf_net[net]
-                driver = self.base_drivers.get(source)
-                start = base.places[driver[0]] if driver and driver[0] != "port" else at
-                # A branch on a leaf also slows the leaf's driver, which
-                # carries its old loads besides.
-                return self.arrival.get(source, 0.0) + LEAF_WIRE_PS_PER_UM * manhattan(start, at), None
+                return leaf(net)[:2]
             cell = drivers.get(net)
             if cell is None:
-                return 0.0, None
-            # A two-drive gate's wire counts for less than a one-drive's.
-            drive = DRIVE_FACTOR.get(re.sub(r"_ASAP7.*", "", netlist.insts[cell]), 1.0)
-            return cell_arrival(cell) + drive * WIRE_PS_PER_UM * manhattan(place[cell], at), cell
-
-        def cell_arrival(cell):
-            if cell not in arrival:
-                arrival[cell] = -1.0
-                worst = 0.0
-                for pin, net in netlist.pins[cell].items():
+                return 0.0, ESTIMATE_INPUT_SLEW
+            if cell not in timing:
+                timing[cell] = (0.0, ESTIMATE_INPUT_SLEW)
+                master = netlist.insts[cell]
+                output = driver_pin[cell]
+                load = load_of(net, place[cell])
+                arrival, slew = 0.0, 0.0
+                for pin, input_net in netlist.pins[cell].items():
                     if pin in netlist.outputs_of[cell]:
                         continue
-                    worst = max(worst, net_arrival(net, place[cell])[0])
-                arrival[cell] = worst + GATE_PS
-            return arrival[cell]
+                    at, transition = net_timing(aliases.get(input_net, input_net))
+                    arc = delays.arc(master, output, pin, transition, load)
+                    if arc is None:
+                        arc = (ESTIMATE_GATE_PS * (1 + load / ESTIMATE_GATE_LOAD), ESTIMATE_INPUT_SLEW)
+                    arrival = max(arrival, at + arc[0])
+                    slew = max(slew, arc[1])
+                timing[cell] = (arrival, slew)
+            return timing[cell]
+
         worst = (float("inf"), None)
         for output, expression, kind, details in self.patch_outputs:
-            ends = []
+            net = aliases.get(output, output)
+            arrival, slew = net_timing(net)
+            slack = self.output_required.get(output, float("inf")) - arrival
             if kind == "rectified":
-                ends = [base.places[inst] for inst, _ in self.base_loads.get(details[0], []) if inst != "port"]
-            else:
-                ends = [base.places[details[1]]]
-            for end in ends or [None]:
-                value, cell = net_arrival(output, end) if end is not None else (0.0, None)
-                slack = self.output_required.get(output, float("inf")) - value
+                slack -= ESTIMATE_SLEW_COST * max(0.0, slew - self.net_slew.get(details[0], slew))
+            if slack < worst[0]:
+                worst = (slack, output)
+        for net in leaf_net:
+            source = leaf_net[net]
+            if source in self.slack and loads.get(net):
+                slack = self.slack[source] - leaf(net)[2]
                 if slack < worst[0]:
-                    worst = (slack, output)
+                    worst = (slack, net)
+        arrival = {cell: value[0] for cell, value in timing.items()}
         return worst, arrival, drivers
 
     def critical_cells(self, netlist, aliases, chosen, output, drivers, arrival):
-        # The gates on the latest path into an output
+        # The gates on the latest path into an output, or the gates that load
+        # a leaf whose old paths came out worst
+        if output in {identifier for identifier in self.leaves.values()}:
+            return sorted(cell for cell in netlist.insts for pin, net in netlist.pins[cell].items()
+                          if pin not in netlist.outputs_of[cell] and aliases.get(net, net) == output)
         path = []
         net = aliases.get(output, output)
         while net in drivers:
@@ -1068,25 +1146,41 @@ class SpareMapping:
 
     def refine_spares(self, netlist, aliases, chosen, quiet=False):
         base = self.base
-        used = {spare for spare, _, _, _ in chosen.values()}
+        reach = self.options.reach
         (worst, output), arrival, drivers = self.estimate(netlist, aliases, chosen)
         start = worst
         for _ in range(REFINE_ROUNDS):
             improved = False
             for cell in self.critical_cells(netlist, aliases, chosen, output, drivers, arrival):
                 spare, gap, slack, spot = chosen[cell]
-                options = [name for name in self.free_gates.get(netlist.insts[cell], [])
-                           if name not in used and self.distance(base.places[name], spot) <= self.options.reach]
-                best = (worst, spare)
-                for option in options:
+                master = netlist.insts[cell]
+                used = {item[0]: other for other, item in chosen.items()}
+                # A free spare of the kind, or one that another gate of the
+                # kind holds, which then takes this gate's spare if that lies
+                # within its own reach
+                options = [(name, None) for name in self.free_gates.get(master, [])
+                           if name not in used and self.distance(base.places[name], spot) <= reach]
+                options += [(item[0], other) for other, item in chosen.items()
+                            if other != cell and netlist.insts[other] == master
+                            and self.distance(base.places[item[0]], spot) <= reach
+                            and self.distance(base.places[spare], item[3]) <= reach * REACH_STRETCH]
+                best = (worst, spare, None)
+                for option, other in options:
+                    kept = chosen.get(other)
                     chosen[cell] = (option, self.distance(base.places[option], spot), slack, spot)
+                    if other is not None:
+                        chosen[other] = (spare, self.distance(base.places[spare], kept[3]), kept[2], kept[3])
                     (value, _), _, _ = self.estimate(netlist, aliases, chosen)
                     if value > best[0] + 0.5:
-                        best = (value, option)
-                chosen[cell] = (best[1], self.distance(base.places[best[1]], spot), slack, spot)
-                if best[1] != spare:
-                    used.discard(spare)
-                    used.add(best[1])
+                        best = (value, option, other)
+                    if other is not None:
+                        chosen[other] = kept
+                _, option, other = best
+                chosen[cell] = (option, self.distance(base.places[option], spot), slack, spot)
+                if other is not None:
+                    kept = chosen[other]
+                    chosen[other] = (spare, self.distance(base.places[spare], kept[3]), kept[2], kept[3])
+                if option != spare:
                     improved = True
                 (worst, output), arrival, drivers = self.estimate(netlist, aliases, chosen)
             if not improved:
@@ -1368,9 +1462,10 @@ def run(job):
             count += 1
             netlist, aliases = mapping.map_cells(kinds, count, slack)
             chosen, beyond = mapping.assign_spares(netlist, aliases)
-            label = ("unbounded" if slack is None else f"{slack:.0f} ps late" if not isinstance(slack, tuple)
-                     else f"{slack[0]:.0f} ps late into new registers, others "
-                          + ("unbounded" if slack[1] is None else f"{slack[1]:.0f} ps late"))
+            def lateness(value):
+                return "unbounded" if value is None else f"{value:.0f} ps late"
+            label = (lateness(slack) if not isinstance(slack, tuple)
+                     else f"{lateness(slack[0])} into new registers, others {lateness(slack[1])}")
             attempts.append(f"{count}: outputs {label}, {len(netlist.insts)} gates of {len(kinds)} kinds, "
                             f"{len(beyond)} beyond reach"
                             + "".join(f" ({cell} {master} {'none' if gap is None else f'{gap:.1f} um'})"
