@@ -65,11 +65,11 @@ cre_slot_ctrl_eco,core_area_um2,7748.05
 cre_slot_ctrl_eco,die_area_um2,7940.38
 cre_slot_ctrl_eco,excepted_endpoints,340
 cre_slot_ctrl_eco,exceptions,6
-cre_slot_ctrl_eco,hold_slack_ns,0.006389
+cre_slot_ctrl_eco,hold_slack_ns,0.00506
 cre_slot_ctrl_eco,max_delays_ns,0.8888
 cre_slot_ctrl_eco,period_ns,0.8888
 cre_slot_ctrl_eco,power_mw,14.4217
-cre_slot_ctrl_eco,setup_slack_ns,0.001542
+cre_slot_ctrl_eco,setup_slack_ns,0.036685
 cre_slot_ctrl_eco,synth_cells,14021
 cre_slot_ctrl_eco,timed_endpoints,18850
-cre_slot_ctrl_eco,wire_length_um,144081
+cre_slot_ctrl_eco,wire_length_um,144107

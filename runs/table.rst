@@ -497,3 +497,21 @@ stock blocks do not break.
      -
      - 0 (controller), 2,362 ``M4.W.3`` (top)
      - controller 2,976.2 / 7,748
+   * - ``eco_t24``
+     - controller, estimate from the cells' tables, terms off the latest path
+     - GDS; ``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical`` PASS; ``goals`` FAIL on the old bound (96 nets, at most 95)
+     - +36.7
+     - 0
+     - +5.1
+     -
+     - 0
+     - view's minimum period 864.6 ps; flow's extraction +43.5 ps on the new paths
+   * - ``release_1.5_2``
+     - all levels and the change
+     - GDS; ``cre_slot_ctrl_eco`` PASS and release PASS; ``afton_cre_eco`` OPEN on the ``M4.W.3`` tool row alone (release FAIL on it alone); ``flat-timing-eco`` FAIL on one port bit (``ctl_drain_clear``, 2.2 ps)
+     - +36.7 controller, +44.4 top
+     - 0
+     - +5.1, +9.8
+     -
+     - 0 (controller), 2,362 ``M4.W.3`` (top)
+     - controller 2,976.2 / 7,748
