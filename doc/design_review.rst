@@ -761,7 +761,9 @@ trials that first closed the proof (``eco_t4``) and before the release run,
 and worked the bit's boundary cases, the mapping, the proofs, the layers,
 the bound and what a later change keeps through them. The reviewer read no
 code, script or run and ran nothing. Rows N1 to N6 and N9 were marked
-serious by the reviewer.
+serious by the reviewer. Rows N13 and N14 come from the release runs, not
+from the reviewer: N13 from the top's failure in run ``release_1.5``, N14
+from the flat timing of run ``release_1.5_2``.
 
 .. list-table::
    :header-rows: 1
@@ -865,3 +867,26 @@ serious by the reviewer.
      - minor
      - Mended.
      - document
+   * - N13
+     - The estimate that chose the spares costed a gate at 25 ps whatever it
+       drove and a branch on a leaf at 1 ps an um whatever the leaf's
+       driver, and a mending term took the AND's output on the latest path;
+       the first release run's controller view missed the clock by 16.2 ps
+       at the top.
+     - serious
+     - The estimate reads the cells' Liberty tables at their loads and
+       charges a leaf's driver from its own load and transition; gates trade
+       spares; a term goes to the net with the most slack among those it
+       mends alike.
+     - trial ``eco_t24``; run ``release_1.5_2`` (``afton_cre_eco`` ``slack``
+       passes)
+   * - N14
+     - The per-port margin of flat timing compares the partition's own slack,
+       which credits the clock tree it shares with the budgets' reference
+       register, with a flat slack that has no such common path; a change
+       that moves the reference register moves the margin.
+     - minor
+     - Listed: ``ctl_drain_clear`` 2.2 ps over its hold budget at SS in run
+       ``release_1.5_2``, with 81.2 ps of flat hold slack; the check stays
+       as it is.
+     - ``make flat-timing-eco``, run ``release_1.5_2``

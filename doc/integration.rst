@@ -45,12 +45,15 @@ controller's spares"). For the die:
   the reserve among them, stay for a later change.
 * Scan. The chains and their lengths are release 1.4's: the two flops that
   took the new registers stood on them already.
-* Timing. The patched controller meets its budgets and flat timing of the
-  die passes (+1.4 ps of setup at SS, run ``release_1.5``), but its new path
-  into ``error_status[11]`` has 1.5 ps of setup slack, and its timing view
-  gives the clock pin a minimum period 16.2 ps over the clock, which the
-  top's sign-off fails (``signoff/pending``). A die that times the block by
-  its Liberty view sees that miss.
+* Timing. The patched controller meets its budgets, with +36.7 ps of setup
+  at SS by sign-off, and its timing view gives the clock pin a minimum period
+  of 864.6 ps against the 888.8 ps clock (run ``release_1.5_2``). Flat timing
+  of the die passes at both corners in both modes (setup +24.8 ps, hold +4.9
+  ps); its per-port table puts ``ctl_drain_clear`` 2.2 ps over its hold
+  budget at SS, a shift of the budgets' reference register inside the
+  controller, with 81.2 ps of hold slack at the die (``runs/release_1.5.rst``).
+  Release 1.5's first run (``release_1.5``) had views that missed the clock by
+  16.2 ps; use the views of ``release_1.5_2``.
 
 Release 1.4
 -----------

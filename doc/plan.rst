@@ -1414,8 +1414,11 @@ Its steps:
 4. Rectification: where the old cone of a pin can be mended, an inner net
    read by that cone alone is set or cleared by terms of at most four
    signals each, the signals taken first from the gates of the new cone
-   that read a new register. Where none serves, the pin gets a copy of its
-   new cone, back to matched nets.
+   that read a new register. Of the nets that a term mends alike (each
+   input of an AND that a clear reaches, say), the one with the most slack
+   in the routed block takes it, so that the new gates stand off the
+   latest path. Where none serves, the pin gets a copy of its new cone,
+   back to matched nets.
 5. Proof: every matched net that the patch reads (a leaf) is proved equal to
    the new net it stands for, and every changed register input with the
    patch to the new netlist's, as functions of registers and ports, by the
@@ -1428,14 +1431,24 @@ Its steps:
    (``tools/spare_map.sh``), with each leaf arriving when its net does in
    the routed block (the release's own extraction at SS) and the outputs
    due at several latenesses: all as due, later by 50, 150 or 400 ps, or
-   free, and the new registers' inputs as due with the rest free. A kind
-   short within reach is dropped for others before the reserve's kinds join.
+   free; the new registers' inputs as due with the rest free; and outputs
+   40 ps early, since the mapping's synthesis sees no wires. A kind short
+   within reach is dropped for others before the reserve's kinds join.
 7. Spares: each mapped gate takes the nearest free spare of its kind, then
    the gates on the estimated worst path try every free spare of their kind
-   within reach, and each new register every free flop on ``clk`` within
-   reach of the register beside it, keeping what gives the best estimated
-   worst slack (a kit gate 25 ps, a wire 1 ps an um, less behind a two-drive
-   gate). The mapping with the best estimate stands. A gate whose place lies
+   within reach and trade spares with the other gates of their kind, and
+   each new register tries every free flop on ``clk`` within reach of the
+   register beside it, keeping what gives the best estimated worst slack.
+   The estimate (``eco_delay.py``) takes each gate's delay and transition
+   from its Liberty tables at its input transition and its load: the pins
+   it drives and 0.19 fF an um of the half perimeter round them, the wire
+   load that the new nets of trial ``eco_t22`` showed in the extraction. A
+   leaf arrives when its net does in the routed block, later by what the
+   new branches' load costs its driver at the driver's own load and
+   transition, and that cost also comes off the leaf's old paths, which
+   count as paths of their own. A mended net is due when it was, and a
+   slower transition than its old one costs 0.3 ps a ps at its old loads.
+   The mapping with the best estimate stands. A gate whose place lies
    between groups may take a spare up to 1.25 times the reach (30 um) away,
    which the report lists.
 8. Edits: the chosen spares' inputs leave their tie nets for the leaves,
@@ -1462,8 +1475,8 @@ out the same as release 1.4's; the controller's timing views and the top's
 are written again. Flat timing runs with the patched controller's netlist
 and extraction (``make flat-timing-eco``).
 
-The mapping as run ``release_1.5`` made it, the same as trial ``eco_t22``
-(the stage is deterministic on the same base):
+The mapping as run ``release_1.5_2`` made it, the same as trial
+``eco_t24`` (the stage is deterministic on the same base):
 
 .. list-table::
    :header-rows: 1
@@ -1480,12 +1493,13 @@ The mapping as run ``release_1.5`` made it, the same as trial ``eco_t22``
      - kit gates of group 04; flop ``spare04_flop2``, 6.7 um from
        ``irq_enable[1]``
    * - ``u_bridge_core.read_data[11]`` D
-     - ``_07884_``, the AND of the read multiplexer's terms, cleared by
-       ``ERR_STATUS``'s select with bit 11 and by ``IRQ_ENABLE``'s select
-       with its bit 11
-     - kit gates of group 04
+     - ``_07874_``, one of the read multiplexer's terms (an input of the
+       AND of the terms, off its latest path), cleared by ``ERR_STATUS``'s
+       select with bit 11 and by ``IRQ_ENABLE``'s select with its bit 11
+     - kit gates of group 00, beside the term's gate
    * - ``u_regs.irq`` D
-     - ``_13958_`` cleared by bit 11 and its enable
+     - ``_13960_``, an input of the interrupt's AND term, cleared by bit
+       11 and its enable
      - a kit gate of group 04
    * - version bit 0
      - nets swapped between the pair's ties
@@ -1493,24 +1507,32 @@ The mapping as run ``release_1.5`` made it, the same as trial ``eco_t22``
 
 36 kit gates of 8 kinds (11 ``OR2x2``, 6 ``NOR2x1``, 5 ``AND2x2``, 5
 ``OAI21x1``, 4 ``INVx1``, 2 ``AO22x1``, 2 ``AOI21x1``, 1 ``NAND2x1``; 14 in
-group 01, 13 in group 04, 4 in group 05, 3 in group 00, 1 each in groups
-02 and 08) and 2 kit flops; no reserve cell, so the reserve stays whole (74 gates, 4 flops)
-and 38 free flops remain. Nets: 36 new, 38 that only gain pins (leaves and
-the new flops' ``QN``), 21 routed again whole (the two nets mended, the
-version's two, the tie nets that lose pins, of which one loses every load,
-and others whose pins move). The bound on ``nets_rerouted`` is that count,
-95, which no reroute may exceed; the goals hold cells added, removed, moved
-and resized at 0.
+group 01, 10 in group 04, 6 in group 00, 4 in group 05, 1 each in groups
+02 and 08) and 2 kit flops; no reserve cell, so the reserve stays whole (74
+gates, 4 flops) and 38 free flops remain. Nets: 36 new, 38 that only gain
+pins (leaves and the new flops' ``QN``), 23 routed again whole (the two nets
+mended, the version's two, the tie nets that lose pins, of which one loses
+every load, and others whose pins move). The bound on ``nets_rerouted`` is
+that count, 97, which no reroute may exceed; the goals hold cells added,
+removed, moved and resized at 0. The mapping of release 1.5's first run
+(``release_1.5``) mended the AND's output itself and changed 95 nets, and
+the bound was 95 then.
 
 Timing. With the spares chosen by distance alone, trial ``eco_t4`` missed
 setup into ``error_status[11]`` by 138 ps: the counters' clear arrives
 about 0.96 ns after the edge, and the copy added six gates and 28 um of M2
-and M3 behind it. Choosing spares and mappings by the estimate, routing new
-nets up to M5 and placing the flop beside the counters closed it in trial
-``eco_t22``: +1.5 ps by sign-off in run ``release_1.5``, +1.4 ps in flat
-timing of the die. The controller's timing view, written from the flow's
-own extraction, still gives its clock pin a minimum period 16.2 ps over the
-clock, which fails the top (``runs/release_1.5.rst``).
+and M3 behind it. Choosing spares and mappings by an estimate, routing new
+nets up to M5 and placing the flop beside the counters closed it by
+sign-off in trial ``eco_t22`` (+1.5 ps), but the first release run
+(``release_1.5``) failed the top: the controller's timing view, written from
+the flow's own extraction, gave its clock pin a minimum period 16.2 ps over
+the clock, with ``read_data[11]`` at -16.2 ps and ``error_status[11]`` at
+-9.8 ps there. The estimate had costed a gate at 25 ps whatever it drove
+and a branch on a weak leaf driver at 1 ps an um. With the estimate from
+the cells' tables, the trades of spares and the terms off the latest path
+(steps 4, 6 and 7 above), trial ``eco_t24`` and run ``release_1.5_2`` give
+the controller +36.7 ps by sign-off, no negative slack in the flow's
+extraction and a view's minimum period of 864.6 ps (``runs/eco_1.5.rst``).
 
 Layers. The aim was M1 to M3 and their vias, with M4, M5 and their vias
 held. Three attempts:

@@ -25,26 +25,34 @@ the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
-Release 1.5 is commit `f936837` (run `release_1.5`, `runs/release_1.5.rst`,
+Release 1.5 is commit `d241085` (run `release_1.5_2`, `runs/release_1.5.rst`,
 `runs/eco_1.5.rst`): release 1.4 with `ERR_STATUS` bit 11
 (`counter_saturated`), its enable in `IRQ_ENABLE` and `ID` 0x4352_4503, made
 as a metal-only change on the routed controller's spares (plan, section
 Design for ECO, Metal-only change of release 1.5; interface document,
 section Registers). The sources stay release 1.4's; `eco/` holds the RTL,
 model and bench patches, and `make layout` rebuilds release 1.4 and runs the
-change.
+change. A first run of the release at `f936837` (run `release_1.5`) failed
+the top on the controller's timing view; the stage's estimate was mended
+(trial `eco_t24`) and the release run again.
 
 * Signed off: the patched controller, `cre_slot_ctrl_eco`, SIGNOFF PASS and
   PASS under the release bars, `frozen` (every cell, filler and tap in
   place; ports, pins, outline, base layers and clock tree unchanged), `equiv`
   and `rtl` against the patched RTL included; no cell added, removed, moved
-  or resized, 94 nets rerouted against the bound of 95. `cre_lane` PASS.
-* Open: the top with the patched controller, `afton_cre_eco`, FAIL on
-  `slack`: the controller's timing view gives its clock pin a minimum
-  period 16.2 ps over the clock at SS, from the flow's extraction, while
-  sign-off times the controller's new path at +1.5 ps and flat timing of
-  the die passes (+1.4 ps); and OPEN on the `M4.W.3` tool row, as release
-  1.4's top. Both stand in `signoff/pending`.
+  or resized, 96 nets rerouted against the plan's bound of 97. `cre_lane`
+  PASS.
+* Open: the top with the patched controller, `afton_cre_eco`, SIGNOFF OPEN
+  on the `M4.W.3` tool row alone, as release 1.4's top (tried again with
+  signoff 1.6d; `make check-nested-bars-eco` stands in); under the release
+  bars it fails on that row alone (30 passed).
+* Miss: `make flat-timing-eco` fails on one port bit. Flat timing of the die
+  passes at SS and FF in both modes (setup +24.8 ps, hold +4.9 ps), but the
+  per-port table puts `ctl_drain_clear` 2.2 ps over its hold budget at SS,
+  because the change moved the controller's clock arrivals enough that the
+  budgets' reference register changed to one that shares more of its tree
+  with the port's register; the port's flat hold slack is 81.2 ps in both
+  runs (`runs/release_1.5.rst`). The check stays as it is.
 * The change took 36 kit gates and 2 kit flops, no reserve cell. Its masks
   are M1 to M5 and V1 to V4 (`runs/eco_1.5_masks.rst`, `make eco-masks`);
   the aim of M1 to M3 was not met: the counter bits that the new logic reads
@@ -54,33 +62,35 @@ change.
 * The stage (`flow/scripts/eco_spare_stage.tcl`, `eco_patch.py --spares`)
   matches nets by structure against release 1.4's synthesis, proves every
   leaf and changed register input with eqcheck (`tools/cone_proof.sh`) and
-  takes its counterexamples as patterns, maps the new logic onto the free
-  spares' kinds by the leaves' arrival times, and chooses spares and flops
-  by the estimated slack of the paths through them. It routes the changed
-  nets in a session where every other net is held as special wiring.
+  takes its counterexamples as patterns, puts each mending term on the net
+  with the most slack, maps the new logic onto the free spares' kinds by the
+  leaves' arrival times, and chooses spares and flops by an estimate of the
+  paths from the cells' Liberty tables (`eco_delay.py`). It routes the
+  changed nets in a session where every other net is held as special
+  wiring.
 * Tests of the change: the top bench's run `counter_saturated` and the
   controller's own bench (`make eco-bench`, `make eco-unit-bench`, both in
   CI; `make eco-unit-bench-faults` fails the unit bench on a clear that
   wins); `make version-ties-eco` reads 0x4352_4503 and 0x4352_4502 with bit
-  0 moved back; `make scan-shift-eco`, `make check-spares-eco`, `make
-  flat-timing-eco` and `make check-nested-bars-eco` pass.
+  0 moved back; `make scan-shift-eco`, `make check-spares-eco` and `make
+  check-nested-bars-eco` pass.
 * Release 1.4 stays signed off by `signoff/cre_slot_ctrl.toml` and
-  `signoff/afton_cre.toml`, rebuilt in run `release_1.5`: `cre_slot_ctrl`
+  `signoff/afton_cre.toml`, rebuilt in run `release_1.5_2`: `cre_slot_ctrl`
   PASS, `afton_cre` OPEN on the `M4.W.3` tool row.
 
-Release 1.5's figures (run `release_1.5`; release 1.4 in brackets):
+Release 1.5's figures (run `release_1.5_2`; release 1.4 in brackets):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Patched controller: setup at SS, hold at FF | slack at least 0 | +1.5 ps (+39.3), +6.4 ps (+5.7) | `release_1.5` |
-| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 95 | 0, 0, 0, 0; 94 | `release_1.5` |
-| Base layers | unchanged | every base layer the same; 8 of 32 layers differ, M1 to M5 and V1 to V4 | `release_1.5` (`make eco-masks`) |
-| Layers of the change | aim M1 to M3 with their vias | M1 to M5 with V1 to V4, not met | `release_1.5`, `runs/eco_1.5.rst` |
-| `ID` | 0x4352_4503, set by metal | 0x4352_4503 from the routed controller; 0x4352_4502 with bit 0 moved back | `release_1.5` (`make version-ties-eco`) |
-| Flat timing with the patched controller, SS and FF, both modes | slack at least 0, every port copy within budget | setup +1.4 ps, hold +4.9 ps, no port bit over budget | `release_1.5`, `runs/flat_timing_1.5.rst` |
-| Top with the patched controller | SIGNOFF OPEN on the `M4.W.3` tool row alone | FAIL: `min_period` at `u_slot_ctrl/clk` -16.2 ps, and the tool row | `release_1.5` |
-| Spares left | reach and reserve kept | 36 gates and 2 flops used; free spares within 23.5 um of every register, 1.67%, reserve covered | `release_1.5` (`make check-spares-eco`) |
-| Power (controller, top) | (recorded) | 14.422 mW (14.420), 259.4 mW (259.4) | `release_1.5` |
+| Patched controller: setup at SS, hold at FF | slack at least 0 | +36.7 ps (+39.3), +5.1 ps (+5.7) | `release_1.5_2` |
+| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 97 | 0, 0, 0, 0; 96 | `release_1.5_2` |
+| Base layers | unchanged | every base layer the same; 8 of 32 layers differ, M1 to M5 and V1 to V4 | `release_1.5_2` (`make eco-masks`) |
+| Layers of the change | aim M1 to M3 with their vias | M1 to M5 with V1 to V4, not met | `release_1.5_2`, `runs/eco_1.5.rst` |
+| `ID` | 0x4352_4503, set by metal | 0x4352_4503 from the routed controller; 0x4352_4502 with bit 0 moved back | `release_1.5_2` (`make version-ties-eco`) |
+| Flat timing with the patched controller, SS and FF, both modes | slack at least 0, every port copy within budget | setup +24.8 ps, hold +4.9 ps; `ctl_drain_clear` 2.2 ps over its hold budget at SS, not met | `release_1.5_2`, `runs/flat_timing_1.5.rst` |
+| Top with the patched controller | SIGNOFF OPEN on the `M4.W.3` tool row alone | OPEN on the tool row alone | `release_1.5_2` |
+| Spares left | reach and reserve kept | 36 gates and 2 flops used; free spares within 23.5 um of every register, 1.67%, reserve covered | `release_1.5_2` (`make check-spares-eco`) |
+| Power (controller, top) | (recorded) | 14.422 mW (14.420), 259.4 mW (259.4) | `release_1.5_2` |
 
 Release 1.4 is commit `760fe06`: a new base that holds release 1.3's
 change in its sources and carries spare cells and a metal-programmable
@@ -147,9 +157,7 @@ Earlier releases:
 * Release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`).
 * Release 1.0 is commit `b14a462` (run `release_1.0`, `runs/release_1.0.rst`).
 
-After release 1.5's commit, `3be30fb` has the reassembled top take its scan
-chain record along (`make views` needs it, `runs/release_1.5.rst`); the
-other later commits change only documents and run records.
+The commits after release 1.5's commit change only documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. The changes that followed are listed
 in the plan's section Changes after the freeze: the controller's scan ports
