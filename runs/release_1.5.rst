@@ -48,7 +48,13 @@ Verdicts
 
 The ``M4.W.3`` rows were tried again with signoff 1.6d: 2,362 markers at each
 top, all inside the nested memories (``make check-nested-bars`` and ``make
-check-nested-bars-eco`` pass).
+check-nested-bars-eco`` pass). They were tried once more on the layouts of
+this run, with the same signoff 1.6d, after the run (``signoff run --only
+drc``, runs ``drc_retry_top`` on ``afton_cre`` and ``drc_retry_eco`` on
+``afton_cre_eco``, 1,506 s and 1,507 s): OPEN again on ``M4.W.3`` alone,
+2,362 markers at each top, and the nested-bars check on these markers
+passes (2,362 of 2,362 inside the 38 nested memories, no ``M4.S.2``
+marker).
 
 Own checks: all pass but ``make flat-timing-eco``. Flat timing itself passes
 at both corners in both modes (setup +24.8 ps, hold +4.9 ps), but the
@@ -110,7 +116,11 @@ Figures (release 1.4, run ``release_1.4``, in brackets)
 Hand-off views (``make views``): the lane's are release 1.4's; the
 controller's LEF is release 1.4's pin for pin, its Liberty and budget views
 are new; the controller's spare list marks the 38 used spares; the top's
-views are written again with the controller's.
+views are written again with the controller's. Each of the controller's
+timing views is written in a session with its corner alone loaded, so that
+the fast view does not take the slow corner's delays: read from the views of
+this run, the first rising clock-to-output table entry of ``ahb_hrdata`` is
+214.0 ps in the slow view and 107.3 ps in the fast one.
 
 First run: ``release_1.5``
 --------------------------
@@ -210,4 +220,8 @@ Its figures (release 1.4 in brackets):
 Hand-off views (``make views``): the lane's are release 1.4's; the
 controller's LEF is release 1.4's pin for pin, its Liberty and budget views
 are new; the controller's spare list marks the 38 used spares; the top's
-views are written again with the controller's.
+views are written again with the controller's. Each of the controller's
+timing views is written in a session with its corner alone loaded, so that
+the fast view does not take the slow corner's delays: read from the views of
+this run, the first rising clock-to-output table entry of ``ahb_hrdata`` is
+214.0 ps in the slow view and 107.3 ps in the fast one.

@@ -44,7 +44,9 @@ the top on the controller's timing view; the stage's estimate was mended
   PASS.
 * Open: the top with the patched controller, `afton_cre_eco`, SIGNOFF OPEN
   on the `M4.W.3` tool row alone, as release 1.4's top (tried again with
-  signoff 1.6d; `make check-nested-bars-eco` stands in); under the release
+  signoff 1.6d in run `release_1.5_2` and once more after it, runs
+  `drc_retry_top` and `drc_retry_eco`: 2,362 markers each;
+  `make check-nested-bars-eco` stands in); under the release
   bars it fails on that row alone (30 passed).
 * Miss: `make flat-timing-eco` fails on one port bit. Flat timing of the die
   passes at SS and FF in both modes (setup +24.8 ps, hold +4.9 ps), but the
