@@ -888,5 +888,7 @@ from the flat timing of run ``release_1.5_2``.
      - minor
      - Listed: ``ctl_drain_clear`` 2.2 ps over its hold budget at SS in run
        ``release_1.5_2``, with 81.2 ps of flat hold slack; the check stays
-       as it is.
+       as it is. The nearest registers to the mean arrival lie 0.0024 and
+       0.0044 ps from it (``runs/release_1.5.rst``), so the margin can move
+       by some 24 ps with no change to the port's paths.
      - ``make flat-timing-eco``, run ``release_1.5_2``

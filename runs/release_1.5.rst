@@ -74,6 +74,24 @@ weaker than it reads: it compares a slack that includes the common path to
 the budget's reference register with one that does not. The check stays as
 it is, and the miss is listed in the README.
 
+How near the choice is was read afterwards by a probe: the controller
+alone, with its committed constraints in mode func and sign-off's SS
+extraction of each layout, the registers ranked by their distance from the
+mean arrival as ``at_mean_arrival`` ranks them. Release 1.4's controller
+has its mean at 260.674 ps and ``u_bridge_core.state[1]`` 0.0009 ps from
+it (hold slack at ``ctl_drain_clear`` 59.13 ps, 10.98 ps of pessimism
+removed); the patched controller has its mean at 260.888 ps, 0.21 ps later,
+and ``u_groups.last_seq[72]`` 0.0024 ps from it, with the next two,
+``spare03_flop3`` and ``g_group[19].mask_high[9]``, 0.0044 ps away (hold
+slack 83.47 ps, 34.48 ps removed). The reference thus turns on a few
+thousandths of a picosecond among 4,398 registers, and any change of wiring
+that couples to the clock nets can move it: in the two SS extractions, 252
+of the 509 nets named as clock nets (``clk``, ``hclk`` and the tree's
+``clknet_*``) differ in capacitance, by up to 0.62 fF.
+No choice of spares aims at such a difference, so no further layout was run
+for this item; the top, whose path to the lanes sets the flat slack, is
+frozen in full for this release.
+
 Figures (release 1.4, run ``release_1.4``, in brackets)
 -------------------------------------------------------
 
