@@ -6,7 +6,6 @@ SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff
 .DEFAULT_GOAL := help
 
 include $(PROJECT_DIR)/flow/flow.mk
-include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/tools/synthesis.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/tools/simulation.mk
@@ -97,7 +96,7 @@ mutants:
 # every level. The controller's own bench runs beside the top's, since only it sees a set and a
 # clear of one error bit meet. Every step runs, and CI fails if any of them
 # failed.
-CI_STEPS := bench unit-bench eco-bench eco-unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
+CI_STEPS := bench unit-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift check-spares-placed
 
 # The spares on the placed layouts, as CI builds them
@@ -158,7 +157,7 @@ ci:
 # Both partitions go to GDS first, since the top is assembled from their
 # routed views.
 .PHONY: layout
-layout: layout-lane layout-ctrl abstracts layout-top eco-layout
+layout: layout-lane layout-ctrl abstracts layout-top
 
 # SIGN-OFF
 # The layout builds every level to GDS first. Each level then gets a whole
@@ -167,21 +166,14 @@ layout: layout-lane layout-ctrl abstracts layout-top eco-layout
 # routed netlists. Flat timing comes last, since it reads the sign-off runs'
 # extraction.
 OWN_CHECKS := fourstate scan-shift latency check check-slvt check-channels check-nested-bars flat-timing \
-  check-clock-arrival check-spares version-ties unit-bench eco-unit-bench check-nested-bars-eco flat-timing-eco \
-  version-ties-eco scan-shift-eco check-spares-eco
-
-# Release 1.5 is the metal-only change on release 1.4: its patched
-# controller and the top reassembled with it have configurations of their
-# own.
-ECO_CONFIGS := cre_slot_ctrl_eco afton_cre_eco
+  check-clock-arrival check-spares version-ties unit-bench
 
 # Each own check is shown to fail on a bad input of its own.
 .PHONY: own-faults
 own-faults:
 	status=0; \
 	for target in check-placed-faults check-slvt-faults check-nested-bars-faults scan-shift-faults latency-faults \
-	    flat-timing-faults check-clock-arrival-faults check-spares-faults version-ties-faults unit-bench-faults \
-	    eco-unit-bench-faults; do \
+	    flat-timing-faults check-clock-arrival-faults check-spares-faults version-ties-faults unit-bench-faults; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "own-faults: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -189,7 +181,7 @@ own-faults:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 signoff: layout
 	status=0; \
-	$(foreach level,$(LEVELS) $(ECO_CONFIGS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(level) \
 	  || status=1; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final || { status=1; echo "signoff: $$check failed"; }; \
@@ -198,28 +190,35 @@ signoff: layout
 
 # CONTROLLER'S OWN BENCH
 # Only the controller's own bench sees the cycle in which a set and a clear
-# of ERR_STATUS bit 10 meet. It must fail on a copy of the RTL where the
-# clear wins.
+# of ERR_STATUS bit 10 or bit 11 meet. It must fail on a copy of the RTL
+# where the clear of either bit wins, each in the test of its bit.
 UNIT_THREADS ?= 4
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_FAULT_DIR = $(UNIT_DIR)/fault
+unit_wrappers = $(addprefix $(1)/,rtl/cre_sram_256x64.sv rtl/cre_sync.sv rtl/cre_clock_gate.sv rtl/cre_version.sv \
+  tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tests/models/tie_cells.v)
+UNIT_FAULTS := clear_wins:result_overflow clear_wins_bit11:counter_saturated
 
 .PHONY: unit-bench unit-bench-faults
 unit-bench:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR)/tb/ctrl run BUILD=$(UNIT_DIR)/run THREADS=$(UNIT_THREADS) \
-	  WRAPPERS="$(addprefix $(PROJECT_DIR)/,rtl/cre_sram_256x64.sv rtl/cre_sync.sv rtl/cre_clock_gate.sv rtl/cre_version.sv \
-	  tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tests/models/tie_cells.v)"
+	  WRAPPERS="$(call unit_wrappers,$(PROJECT_DIR))"
+
+# $(1) is the fault patch in tests/ctrl/faults, $(2) the test that must fail.
+define unit_fault
+	rm -rf $(UNIT_FAULT_DIR)/$(1)
+	mkdir -p $(UNIT_FAULT_DIR)/$(1)/src
+	cd $(PROJECT_DIR) && cp -r rtl tb tests $(UNIT_FAULT_DIR)/$(1)/src/
+	patch -p1 -s -d $(UNIT_FAULT_DIR)/$(1)/src < $(PROJECT_DIR)/tests/ctrl/faults/$(1).patch
+	! $(MAKE) --no-print-directory -C $(UNIT_FAULT_DIR)/$(1)/src/tb/ctrl run BUILD=$(UNIT_FAULT_DIR)/$(1)/run \
+	  THREADS=$(UNIT_THREADS) TESTS=$(2) SEEDS= WRAPPERS="$(call unit_wrappers,$(UNIT_FAULT_DIR)/$(1)/src)" \
+	  > $(UNIT_FAULT_DIR)/$(1)/unit.log 2>&1
+	grep 'FAILED $(2)' $(UNIT_FAULT_DIR)/$(1)/unit.log
+
+endef
 
 unit-bench-faults:
-	rm -rf $(UNIT_FAULT_DIR)
-	mkdir -p $(UNIT_FAULT_DIR)/src
-	cd $(PROJECT_DIR) && cp -r rtl tb tests $(UNIT_FAULT_DIR)/src/
-	patch -p1 -s -d $(UNIT_FAULT_DIR)/src < $(PROJECT_DIR)/tests/ctrl/faults/clear_wins.patch
-	! $(MAKE) --no-print-directory -C $(UNIT_FAULT_DIR)/src/tb/ctrl run BUILD=$(UNIT_FAULT_DIR)/run THREADS=$(UNIT_THREADS) \
-	  TESTS=result_overflow SEEDS= \
-	  WRAPPERS="$(addprefix $(UNIT_FAULT_DIR)/src/,rtl/cre_sram_256x64.sv rtl/cre_sync.sv rtl/cre_clock_gate.sv rtl/cre_version.sv \
-	  tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v tests/models/tie_cells.v)" > $(UNIT_FAULT_DIR)/unit.log 2>&1
-	grep 'FAILED result_overflow' $(UNIT_FAULT_DIR)/unit.log
+	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
 
 # README PICTURE
 # The small layout picture at the head of the README, drawn from the top's

@@ -71,7 +71,8 @@
       "+test=random",
       "+test=registers",
       "+test=replay",
-      "+test=result_overflow"
+      "+test=result_overflow",
+      "+test=counter_saturated"
     ]
   },
   "spec": [

@@ -82,7 +82,8 @@
       "+test=random",
       "+test=registers",
       "+test=replay",
-      "+test=result_overflow"
+      "+test=result_overflow",
+      "+test=counter_saturated"
     ]
   },
   "spec": [

@@ -1,3 +1,9 @@
+# RELEASE 1.5
+# The metal-only change of release 1.5 on release 1.4's routed controller.
+# The sources hold the change now, so the Makefile no longer includes this
+# file; with the patched controller's synthesis (now tools/eco_synthesis.mk)
+# it builds release 1.5 at that release's commit, d241085.
+
 # PATCHED SOURCES
 # The released sources stay as they are. The change is a set of patches to
 # the RTL, the reference model and the testbench, applied in this order to a

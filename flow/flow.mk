@@ -254,9 +254,8 @@ $(eval $(call level_views,lane,cre_lane))
 $(eval $(call level_views,ctrl,cre_slot_ctrl))
 $(eval $(call level_views,top,afton_cre))
 
-# Release 1.4's views; make views gives release 1.5's (eco/eco.mk).
-.PHONY: views-release-1.4
-views-release-1.4: views-lane views-ctrl views-top
+.PHONY: views
+views: views-lane views-ctrl views-top
 
 .PHONY: abstracts place FORCE
 FORCE:

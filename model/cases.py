@@ -30,6 +30,7 @@ FIGURES = 0x0A
 LABEL = 0x0B
 TEST_MODE = 0x0C
 FAULT = 0x0D
+REPEAT = 0x0E
 HEADER = 0x7F
 
 RESPONSES = {"okay": 0, "error": 1, "either": 2}
@@ -79,6 +80,7 @@ class Case:
         self.cycles = 0
         self.phase_beats = 0
         self.triggers = False                          # name each result flit's triggering beat
+        self.last_beat = None
         self.record(CRESET, 4, 32, depth, 1)
         self.cycles += 40
         self.poll_ready()
@@ -119,12 +121,25 @@ class Case:
                         flit.group | (flit.child << 8) | (flit.word << 16), window, flit.data)
         issued = len(self.engine.outputs)
         self.engine.beat(flit0, flit1, gap, after=after, before=before)
+        self.last_beat = None if timing else (flit0, flit1, gap)
         if self.triggers:
             # The flits drained by this beat are issued after it was taken.
             for entry in self.engine.outputs[issued:]:
                 entry["trigger"] = len(self.records)
         self.cycles += gap + 2
         self.phase_beats += 1
+
+    def repeat(self, count):
+        # The last beat is offered again, count times. It must drain nothing,
+        # since every copy names the record of the first.
+        assert self.last_beat is not None, "only an untimed beat is repeated"
+        self.record(REPEAT, count)
+        issued = len(self.engine.outputs)
+        for _ in range(count):
+            self.engine.beat(*self.last_beat)
+        assert len(self.engine.outputs) == issued, "a repeated beat drained a group"
+        self.cycles += count * (self.last_beat[2] + 2)
+        self.phase_beats += count
 
     def sync(self, settle=40):
         expected = self.engine.sync()
@@ -149,10 +164,13 @@ class Case:
     def ahb(self, address, write, value=0, size=2, response="okay", check="none",
             expected=0, mask=0xFFFFFFFF, alternative=0, nonblocking=False, at_release=False,
             deselected=False, reset_after=0, reset_length=0, burst=None, prot=None, pipelined=False,
-            decides=False, live=False, at_core_release=False):
+            decides=False, live=False, at_core_release=False, show=False, keep=False, follows=None):
         # A live read of ERR_STATUS also holds bit 10 to the result flits seen
         # around it. An access at the core release starts in the first bus
-        # cycle after the next core reset ends.
+        # cycle after the next core reset ends. The bench prints the value of
+        # a shown read and keeps that of a kept one. A read that follows the
+        # kept value must find bit 11 set exactly when that value is at most
+        # the number given.
         if burst is None:
             burst = self.random.choice([0, 0, 0, 1, 3])
         if prot is None:
@@ -161,7 +179,9 @@ class Case:
         fields |= (RESPONSES[response] << 24) | (CHECKS[check] << 26) | (nonblocking << 28)
         fields |= (at_release << 29) | (deselected << 30) | (pipelined << 31)
         data = (alternative & 0xFFFFFFFF) | (reset_after << 32) | (reset_length << 64) | (decides << 96)
-        data |= (live << 97) | (at_core_release << 98)
+        data |= (live << 97) | (at_core_release << 98) | (show << 99) | (keep << 100)
+        if follows is not None:
+            data |= (1 << 101) | (follows << 128)
         self.record(AHB, fields, value, expected, mask, data)
         if not nonblocking:
             self.engine.accesses_ended()
@@ -1719,6 +1739,191 @@ def result_overflow():
     return case
 
 
+# COUNTER SATURATION IN ERR_STATUS
+# Bit 11 of ERR_STATUS is set in the cycle in which an event would carry a
+# counter past 0xFFFF. Flits whose word or group index is out of range reach
+# CNT_MALFORMED two a cycle and touch no group, so a pair of them repeated
+# 32,768 times carries the counter from 0.
+
+SATURATED_BIT = 1 << ERR_BITS["counter_saturated"]
+MALFORMED_BIT = 1 << ERR_BITS["malformed"]
+CNT_MALFORMED = 0x03C
+CARRY_PAIRS = 0x8000
+# The pairs that run past the carry start CLEAR_PHASE cycles after a sync,
+# and a clear of the counter is queued CLEAR_WAIT cycles after them. On the
+# RTL of release 1.5 the clear then lands with the pair that carries the
+# count, which reads 2 * CLEAR_EXTRA + 2 afterwards. Any other count is held
+# to the same rule, only without that cycle.
+CLEAR_PHASE = 1
+CLEAR_WAIT = 32759
+CLEAR_EXTRA = 64
+
+
+def malformed_pair(case):
+    # With WORDS at 64 the word field has no room above the range, so the
+    # group index goes above GROUPS instead.
+    return [bad_word(0, offset, case.random) or bad_group(offset, case.random) for offset in (1, 2)]
+
+
+def malformed_events(case, pairs, single=False):
+    first, second = malformed_pair(case)
+    case.sync()
+    if single:
+        case.beat(first)
+    if pairs:
+        case.beat(first, second)
+        case.repeat(pairs - 1)
+    case.sync()
+
+
+def counter_saturated():
+    case = Case("counter_saturated", seed=121)
+    engine = case.engine
+    case.label("identifier and the enable of bit 11")
+    case.read(ID)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, SATURATED_BIT)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0x006)
+    case.registers(groups=[])
+
+    # A single event and then pairs bring the count to 0xFFFF exactly, which
+    # loses no event.
+    case.label("CNT_MALFORMED reaches 0xFFFF by a pair")
+    malformed_events(case, CARRY_PAIRS - 1, single=True)
+    case.read(CNT_MALFORMED)
+    case.read(ERR_STATUS)
+    case.irq()
+
+    case.label("a single event at 0xFFFF sets bit 11")
+    malformed_events(case, 0, single=True)
+    case.read(CNT_MALFORMED)
+    case.read(ERR_STATUS)
+    case.irq()
+    case.write(ERR_STATUS, MALFORMED_BIT)
+    case.read(ERR_STATUS)
+
+    case.label("interrupt with and without the enable of bit 11")
+    case.write(IRQ_ENABLE, SATURATED_BIT)
+    case.read(IRQ_ENABLE)
+    case.irq()
+    case.write(IRQ_ENABLE, ERR_ALL & ~SATURATED_BIT)
+    case.irq()
+    case.write(IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(IRQ_ENABLE)
+    case.irq()
+
+    case.label("bit 11 is sticky and cleared by writing 1")
+    case.write(ERR_STATUS, 0)
+    case.read(ERR_STATUS)
+    case.write(ERR_STATUS, ERR_ALL & ~SATURATED_BIT)
+    case.read(ERR_STATUS)
+    case.irq()
+    case.write(ERR_STATUS, SATURATED_BIT)
+    case.read(ERR_STATUS)
+    case.irq()
+    malformed_events(case, 1)
+    case.read(CNT_MALFORMED)
+    case.read(ERR_STATUS)
+    case.irq()
+    case.write(IRQ_ENABLE, 0x006)
+    case.irq()
+    case.write(ERR_STATUS, ERR_ALL)
+
+    # The counter stays at 0xFFFF, so one malformed flit sets bit 11 again.
+    # It is offered before or after a clear of bit 11 by a cycle more at each
+    # step, and the read after each step is shown. Somewhere between the two
+    # values the set and the clear meet in one cycle, where either value is
+    # accepted here, since the bench cannot tell that cycle from its
+    # neighbours. The controller's own bench holds that cycle.
+    case.label("a clear of bit 11 against a saturating event")
+    first = malformed_pair(case)[0]
+    for offset in range(-8, 16):
+        case.sync()
+        if offset < 0:
+            case.beat(first)
+            case.wait(-offset)
+            case.clear_in_traffic(SATURATED_BIT, nonblocking=True)
+        else:
+            case.clear_in_traffic(SATURATED_BIT, nonblocking=True)
+            case.wait(offset)
+            case.beat(first)
+        case.ahb_wait()
+        case.sync()
+        case.read(ERR_STATUS, show=True)
+        case.write(ERR_STATUS, SATURATED_BIT | MALFORMED_BIT)
+
+    # An access in the first bus cycle after the bus reset is taken.
+    case.label("bus reset leaves bit 11 and its enable")
+    malformed_events(case, 1)
+    case.write(IRQ_ENABLE, SATURATED_BIT | 0x006)
+    case.irq()
+    case.ahb(ID, 0, response="either", check="eq", expected=ID_VALUE, nonblocking=True,
+             reset_after=3, reset_length=6)
+    case.read(ERR_STATUS, at_release=True)
+    case.read(IRQ_ENABLE)
+    case.read(CNT_MALFORMED)
+    case.irq()
+    case.write(ERR_STATUS, SATURATED_BIT)
+    case.irq()
+    case.bus_reset(IRQ_ENABLE, SATURATED_BIT, 2, 5, IRQ_ENABLE)
+    malformed_events(case, 1)
+    case.irq()
+
+    case.label("core reset clears bit 11, its enable and the counters")
+    case.write(IRQ_ENABLE, SATURATED_BIT)
+    case.irq()
+    case.core_reset(20, 8, 8)
+    case.read(ERR_STATUS)
+    case.read(IRQ_ENABLE)
+    case.read(CNT_MALFORMED)
+    case.irq()
+
+    case.label("a pair from 0xFFFE carries past 0xFFFF")
+    malformed_events(case, CARRY_PAIRS - 1)
+    case.read(CNT_MALFORMED)
+    case.read(ERR_STATUS)
+    malformed_events(case, 1)
+    case.read(CNT_MALFORMED)
+    case.read(ERR_STATUS)
+    case.irq()
+    case.write(IRQ_ENABLE, SATURATED_BIT)
+    case.irq()
+    case.write(IRQ_ENABLE, 0x006)
+    case.write(ERR_STATUS, ERR_ALL)
+    case.write(CNT_MALFORMED, 0)
+
+    # The pairs run from 0 and a clear of the counter lands among them. The
+    # events of the clearing cycle are kept, so the count read afterwards
+    # tells how many pairs came at or after the clear. Bit 11 must then be
+    # set exactly when the pairs before the clear carried the count, that is
+    # when at most 2 * CLEAR_EXTRA events came after it. The pair that
+    # carries is the one in the clearing cycle when the count reads
+    # 2 * CLEAR_EXTRA + 2.
+    case.label("a clear of CNT_MALFORMED against the carrying pair")
+    pairs = CARRY_PAIRS + CLEAR_EXTRA
+    first, second = malformed_pair(case)
+    case.sync()
+    case.wait(CLEAR_PHASE)
+    case.beat(first, second)
+    case.repeat(pairs - 1)
+    case.wait(CLEAR_WAIT)
+    case.ahb(CNT_MALFORMED, 1, 0, nonblocking=True)
+    case.ahb_wait()
+    case.sync()
+    engine.counters["malformed"] = [0, 0xFFFF]
+    engine.err &= ~SATURATED_BIT
+    engine.err_unknown |= SATURATED_BIT
+    case.read(CNT_MALFORMED, keep=True, show=True)
+    case.read(ERR_STATUS, follows=2 * pairs - 0x10000, show=True)
+    case.write(CNT_MALFORMED, 0)
+    case.write(ERR_STATUS, ERR_ALL)
+    case.registers()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "admission": admission,
@@ -1731,6 +1936,7 @@ RUNS = {
     "bus_reset": bus_reset,
     "random": mixed,
     "result_overflow": result_overflow,
+    "counter_saturated": counter_saturated,
 }
 
 

@@ -54,7 +54,7 @@ MASK_LO = 0x0
 MASK_HI = 0x4
 CTRL = 0x8
 GSTATUS = 0xC
-ID_VALUE = 0x43524502
+ID_VALUE = 0x43524503
 IRQ_ENABLE_RESET = 0x006
 
 # ERROR STATUS BITS
@@ -70,6 +70,7 @@ ERR_BITS = {
     "refused": 8,
     "credit_overflow": 9,
     "result_overflow": 10,
+    "counter_saturated": 11,
 }
 ERR_ALL = (1 << len(ERR_BITS)) - 1                 # the implemented bits of ERR_STATUS and IRQ_ENABLE
 
@@ -290,6 +291,11 @@ class Engine:
         if high is None:
             high = low
         entry = self.counters[name]
+        # An event that would carry the count past 0xFFFF is lost.
+        if entry[0] + low > 0xFFFF:
+            self.set_error("counter_saturated")
+        elif entry[1] + high > 0xFFFF:
+            self.maybe_error("counter_saturated")
         entry[0] = min(entry[0] + low, 0xFFFF)
         entry[1] = min(entry[1] + high, 0xFFFF)
 

@@ -328,10 +328,9 @@ class ResultOverflow(unittest.TestCase):
     def test_identifier_and_widths(self):
         self.assertEqual(ERR_BITS["result_overflow"], 10)
         self.assertEqual(self.engine.read(ID).value, ID_VALUE)
-        self.assertEqual(ID_VALUE, 0x43524502)
         self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
         self.engine.write(IRQ_ENABLE, FULL)
-        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x7FF)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value & self.BIT, self.BIT)
 
     def test_only_an_overflow_flit_sets_the_bit(self):
         alone(self.engine, Flit(1, 0, 0, 0), Flit(1, 1, 0, 0))
@@ -390,6 +389,98 @@ class ResultOverflow(unittest.TestCase):
         start()
         self.engine.clear_in_traffic(self.BIT, ordered=False)
         finish()
+        self.engine.accesses_ended()
+        self.engine.sync()
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)
+
+
+class CounterSaturated(unittest.TestCase):
+    BIT = 1 << 11
+    MALFORMED = 0x03C
+
+    def setUp(self):
+        self.engine = Engine()
+
+    def malformed(self, count):
+        # Flits on words above the range, two to a beat.
+        flits = [Flit(0, 1, WORDS + 1, 0), Flit(0, 2, WORDS + 2, 0)]
+        self.engine.sync()
+        for _ in range(count // 2):
+            self.engine.beat(*flits)
+        if count % 2:
+            self.engine.beat(flits[0])
+        self.engine.sync()
+
+    def count(self):
+        return self.engine.read(self.MALFORMED).value
+
+    def bit(self):
+        return self.engine.read(ERR_STATUS).value & self.BIT
+
+    def test_identifier_and_widths(self):
+        self.assertEqual(ERR_BITS["counter_saturated"], 11)
+        self.assertEqual(ID_VALUE, 0x43524503)
+        self.assertEqual(self.engine.read(ID).value, ID_VALUE)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
+        self.engine.write(IRQ_ENABLE, FULL)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0xFFF)
+        self.engine.write(IRQ_ENABLE, self.BIT)
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, self.BIT)
+
+    def test_reaching_the_top_loses_nothing(self):
+        self.malformed(0xFFFF)
+        self.assertEqual((self.count(), self.bit()), (0xFFFF, 0))
+        self.malformed(1)
+        self.assertEqual((self.count(), self.bit()), (0xFFFF, self.BIT))
+
+    def test_a_pair_from_below_the_top_carries(self):
+        self.engine.counters["malformed"] = [0xFFFD, 0xFFFD]
+        self.malformed(2)
+        self.assertEqual((self.count(), self.bit()), (0xFFFF, 0))
+        self.engine.counters["malformed"] = [0xFFFE, 0xFFFE]
+        self.malformed(2)
+        self.assertEqual((self.count(), self.bit()), (0xFFFF, self.BIT))
+
+    def test_a_carry_within_a_range_leaves_the_bit_unknown(self):
+        self.engine.counters["corrected"] = [0xFFFE, 0xFFFF]
+        self.engine.count("corrected", 0, 1)
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)
+        self.engine.count("corrected")
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)
+        self.engine.count("corrected")
+        expect = self.engine.read(ERR_STATUS)
+        self.assertEqual((expect.value & self.BIT, expect.mask & self.BIT), (self.BIT, self.BIT))
+
+    def test_sticky_write_one_to_clear_and_interrupt(self):
+        self.engine.counters["malformed"] = [0xFFFF, 0xFFFF]
+        self.malformed(1)
+        self.engine.write(ERR_STATUS, 0x7FF)
+        self.assertEqual(self.bit(), self.BIT)
+        self.assertEqual(self.engine.irq_level(), 0)
+        self.engine.write(IRQ_ENABLE, self.BIT)
+        self.assertEqual(self.engine.irq_level(), 1)
+        self.engine.write(ERR_STATUS, self.BIT)
+        self.assertEqual((self.count(), self.bit(), self.engine.irq_level()), (0xFFFF, 0, 0))
+        self.malformed(1)
+        self.assertEqual((self.bit(), self.engine.irq_level()), (self.BIT, 1))
+        self.engine.write(self.MALFORMED, 0)
+        self.malformed(2)
+        self.assertEqual((self.count(), self.bit()), (2, self.BIT))
+
+    def test_core_reset_clears_the_bit_its_enable_and_the_counters(self):
+        self.engine.counters["malformed"] = [0xFFFF, 0xFFFF]
+        self.malformed(1)
+        self.engine.write(IRQ_ENABLE, self.BIT)
+        self.engine.core_reset(8)
+        self.assertEqual((self.count(), self.bit()), (0, 0))
+        self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
+
+    def test_clear_in_traffic(self):
+        # a saturating event behind a clear still on its way may land on either side of it
+        self.engine.counters["malformed"] = [0xFFFF, 0xFFFF]
+        self.engine.sync()
+        self.engine.clear_in_traffic(self.BIT, ordered=False)
+        self.engine.beat(Flit(0, 1, WORDS + 1, 0))
         self.engine.accesses_ended()
         self.engine.sync()
         self.assertEqual(self.engine.read(ERR_STATUS).mask & self.BIT, 0)

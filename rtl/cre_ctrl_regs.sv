@@ -53,7 +53,7 @@ module cre_ctrl_regs
 );
 
   localparam logic [23:0] ENGINE = 24'h43_5245;
-  localparam int ERRORS = 11;
+  localparam int ERRORS = 12;
   localparam int COUNTERS = 10;
 
   // WORD INDEX OF THE LOW REGISTERS
@@ -170,7 +170,7 @@ module cre_ctrl_regs
 
   always_ff @(posedge clk)
     if (!rst_n)
-      irq_enable <= ERRORS'(11'h006);
+      irq_enable <= ERRORS'(12'h006);
     else if (write_irq_enable)
       irq_enable <= execute_write_data[ERRORS-1:0];
 
@@ -219,7 +219,8 @@ module cre_ctrl_regs
   logic [ERRORS-1:0] error_set;
   logic [ERRORS-1:0] error_clear;
 
-  assign error_set = {event_result_overflow,
+  assign error_set = {|counter_saturated,
+                      event_result_overflow,
                       credit_overflow,
                       access_refused,
                       malformed_count != 2'd0,
@@ -246,6 +247,7 @@ module cre_ctrl_regs
 
   // COUNTERS
   logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_saturated;
 
   always_comb
     for (int i = 0; i < COUNTERS; i++)
@@ -256,7 +258,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[0]),
     .increment (event_squash),
-    .count     (counter_value[0])
+    .count     (counter_value[0]),
+    .saturated (counter_saturated[0])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(1)) u_count_uncorrectable (
@@ -264,7 +267,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[1]),
     .increment (event_uncorrectable),
-    .count     (counter_value[1])
+    .count     (counter_value[1]),
+    .saturated (counter_saturated[1])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(4)) u_count_poison (
@@ -272,7 +276,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[2]),
     .increment (event_poison_count),
-    .count     (counter_value[2])
+    .count     (counter_value[2]),
+    .saturated (counter_saturated[2])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(2)) u_count_duplicate (
@@ -280,7 +285,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[3]),
     .increment (drop_duplicate_count),
-    .count     (counter_value[3])
+    .count     (counter_value[3]),
+    .saturated (counter_saturated[3])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(2)) u_count_mask (
@@ -288,7 +294,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[4]),
     .increment (drop_mask_count),
-    .count     (counter_value[4])
+    .count     (counter_value[4]),
+    .saturated (counter_saturated[4])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(2)) u_count_length (
@@ -296,7 +303,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[5]),
     .increment (drop_length_count),
-    .count     (counter_value[5])
+    .count     (counter_value[5]),
+    .saturated (counter_saturated[5])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(2)) u_count_closed (
@@ -304,7 +312,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[6]),
     .increment (drop_closed_count),
-    .count     (counter_value[6])
+    .count     (counter_value[6]),
+    .saturated (counter_saturated[6])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(2)) u_count_malformed (
@@ -312,7 +321,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[7]),
     .increment (malformed_count),
-    .count     (counter_value[7])
+    .count     (counter_value[7]),
+    .saturated (counter_saturated[7])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(1)) u_count_results (
@@ -320,7 +330,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[8]),
     .increment (event_result),
-    .count     (counter_value[8])
+    .count     (counter_value[8]),
+    .saturated (counter_saturated[8])
   );
 
   cre_ctrl_counter #(.INCREMENT_BITS(1)) u_count_updates (
@@ -328,7 +339,8 @@ module cre_ctrl_regs
     .rst_n     (rst_n),
     .clear     (counter_clear[9]),
     .increment (update),
-    .count     (counter_value[9])
+    .count     (counter_value[9]),
+    .saturated (counter_saturated[9])
   );
 
 endmodule

@@ -22,6 +22,7 @@ module afton_cre_tb;
   localparam logic [7:0] CODE_LABEL = 8'h0B;
   localparam logic [7:0] CODE_TEST_MODE = 8'h0C;
   localparam logic [7:0] CODE_FAULT = 8'h0D;
+  localparam logic [7:0] CODE_REPEAT = 8'h0E;
   localparam logic [7:0] CODE_HEADER = 8'h7F;
 
   // TIMING OF THE CHECKS
@@ -35,9 +36,10 @@ module afton_cre_tb;
   localparam int MAX_ERRORS = 10;
   localparam int FAULT_REACH = 2;                  // clock edges for a memory to take a flip of its stored word
 
-  // ERR_STATUS BIT 10, RESULT OVERFLOW
+  // ERR_STATUS BITS 10 AND 11, RESULT OVERFLOW AND COUNTER SATURATION
   localparam logic [11:0] ADDRESS_ERR_STATUS = 12'h010;
   localparam int BIT_RESULT_OVERFLOW = 10;
+  localparam int BIT_COUNTER_SATURATED = 11;
 
   // RESPONSES, CHECKS AND ARBITER MODES
   localparam logic [1:0] EXPECT_OKAY = 2'd0;
@@ -87,6 +89,10 @@ module afton_cre_tb;
     logic live;                                    // bit 10 of ERR_STATUS is held to the result flits seen
     logic at_core_release;                         // starts in the first bus cycle after the next core reset
     logic due;                                     // bit 10 must read set, as the access began
+    logic show;                                    // the value read is printed
+    logic keep;                                    // the value read is kept for a later read
+    logic follows;                                 // bit 11 is set exactly when the kept value is at most limit
+    logic [31:0] limit;
     logic [31:0] release_mark;                     // core resets ended when the access was queued
     logic [31:0] wdata;
     logic [31:0] expected;
@@ -689,6 +695,7 @@ module afton_cre_tb;
   logic last_error;
   logic last_abandoned;
   logic [31:0] last_rdata;
+  logic [31:0] kept_rdata;
   logic bus_release;
 
   function automatic bit value_matches(access_t request, logic [31:0] data);
@@ -870,6 +877,18 @@ module afton_cre_tb;
       if (request.live && !abandoned && !response && !request.write && request.address == ADDRESS_ERR_STATUS) begin
         live_check(request, data);
       end
+      if (!abandoned && !response && !request.write) begin
+        if (request.show) begin
+          $display("NOTE %s: %h", describe(request), data);
+        end
+        if (request.keep) begin
+          kept_rdata = data;
+        end
+        if (request.follows && data[BIT_COUNTER_SATURATED] != (kept_rdata <= request.limit)) begin
+          fail($sformatf("%s: bit 11 reads %0d after a count of %0d, and must be set exactly at a count of %0d or less",
+                         describe(request), data[BIT_COUNTER_SATURATED], kept_rdata, request.limit));
+        end
+      end
     end
     accesses_done = accesses_done + 1;
 
@@ -900,6 +919,7 @@ module afton_cre_tb;
     last_error = 1'b0;
     last_abandoned = 1'b0;
     last_rdata = '0;
+    kept_rdata = '0;
     bus_release = 1'b0;
     while (!bus_release) begin
       @(posedge hclk);
@@ -939,6 +959,10 @@ module afton_cre_tb;
     request.live = record[97];
     request.at_core_release = record[98];
     request.due = 1'b0;
+    request.show = record[99];
+    request.keep = record[100];
+    request.follows = record[101];
+    request.limit = record[159:128];
     request.release_mark = 32'(core_releases);
     request.wdata = record[607:576];
     request.expected = record[575:544];
@@ -1079,9 +1103,11 @@ module afton_cre_tb;
 
   initial begin
     beat_t pending;
+    beat_t last_beat;
     logic [RECORD_BITS-1:0] record;
     logic [7:0] code;
     pending = '0;
+    last_beat = '0;
     if (load_cases()) begin
       fork
         begin
@@ -1114,9 +1140,11 @@ module afton_cre_tb;
             pending.record = 32'(index);
             if (record[609]) begin
               beats.push_back(pending);
+              last_beat = pending;
               pending = '0;
             end
           end
+          CODE_REPEAT: repeat (int'(record[639:608])) beats.push_back(last_beat);
           CODE_SYNC: sync(int'(record[639:608]), int'(record[607:576]), int'(record[575:544]));
           CODE_WAIT: repeat (int'(record[639:608])) @(posedge clk);
           CODE_AHB: begin

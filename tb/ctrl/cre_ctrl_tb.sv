@@ -42,8 +42,9 @@ module cre_ctrl_tb;
   localparam int BIT_REFUSED = 8;
   localparam int BIT_CREDIT_OVERFLOW = 9;
   localparam int BIT_RESULT_OVERFLOW = 10;
-  localparam int ERRORS = 11;
-  localparam logic [31:0] ERRORS_ALL = 32'h0000_07FF;
+  localparam int BIT_COUNTER_SATURATED = 11;
+  localparam int ERRORS = 12;
+  localparam logic [31:0] ERRORS_ALL = 32'h0000_0FFF;
 
   function automatic logic [11:0] group_address(int group, int register_index);
     return 12'(32'h100 + 16 * group + 4 * register_index);
@@ -204,9 +205,9 @@ module cre_ctrl_tb;
   } group_model_t;
 
   typedef struct {
-    bit [1:0] overflow;
-    bit [1:0] poison;
-    bit [1:0] uncorrectable;
+    bit [3:0] overflow;
+    bit [3:0] poison;
+    bit [3:0] uncorrectable;
   } report_plan_t;
 
   typedef struct {
@@ -324,8 +325,10 @@ module cre_ctrl_tb;
     if (amount == 0)
       return;
     model_count[counter] = model_count[counter] + amount;
-    if (model_count[counter] > 65535)
+    if (model_count[counter] > 65535) begin
       model_count[counter] = 65535;
+      model_error_status[BIT_COUNTER_SATURATED] = 1'b1;
+    end
     if (error_bit >= 0)
       model_error_status[error_bit] = 1'b1;
   endfunction
@@ -396,9 +399,9 @@ module cre_ctrl_tb;
     report.due = current + 10;
     report.seq = seq;
     report.group = g;
-    report.overflow = {2'b00, plan.overflow};
-    report.poison = {2'b00, plan.poison};
-    report.uncorrectable = {2'b00, plan.uncorrectable};
+    report.overflow = plan.overflow;
+    report.poison = plan.poison;
+    report.uncorrectable = plan.uncorrectable;
     report_queue.push_back(report);
   endfunction
 
@@ -552,6 +555,37 @@ module cre_ctrl_tb;
   int       clear_after_set = 0;           // clears of bit 10 applied in the cycle after such a header
   bit       result_overflow_last;
 
+  // DIRECT EVENTS
+  // The counter test drives squashes and malformed flits from the cycle
+  // model, which then owns ctl_squash and hdr_malformed. The controller
+  // counts an event driven at one falling edge at the second rising edge
+  // after it, and the model counts it at the falling edge just before that
+  // one, after the register write of the cycle. A clear of its counter then
+  // keeps it, and a clear of bit 11 does not win over it. A trigger drives
+  // its events a given number of cycles after the EXECUTE cycle of the next
+  // register access, from -1 (the cycle before) on, so that they land in
+  // its APPLY cycle at offset 0.
+  typedef struct {
+    int due;
+    int counter;
+    int amount;
+    int error_bit;
+  } direct_event_t;
+
+  bit              direct_drive = 1'b0;
+  int              squash_cycles = 0;        // cycles with a squash still to drive
+  int              malformed_flits = 0;      // malformed flits still to drive, two a cycle
+  direct_event_t   direct_events[$];
+  bit              trigger_armed = 1'b0;
+  bit              trigger_started = 1'b0;
+  int              trigger_offset;
+  int              trigger_wait;
+  bit              trigger_squash;
+  int              trigger_malformed;
+  bit              request_before = 1'b0;
+  int              saturation_meets_clear = 0;      // saturating events in the APPLY cycle of a clear of bit 11
+  int              clear_meets_saturation = 0;      // saturating events in the APPLY cycle of a clear of their counter
+
   always @(negedge clk) begin
     edge_count++;
     if (!rst_n) begin
@@ -565,15 +599,19 @@ module cre_ctrl_tb;
       sts_drain_poison <= '0;
       sts_drain_valid <= 1'b0;
       issued_plans.delete();
+      direct_events.delete();
     end
     else begin
       result_overflow_now = 1'b0;
       sample_outputs();
       observe_requests();
       drive_aligner();
+      watch_direct_events();
       apply_register_write();
       apply_result_overflow();
+      apply_direct_events();
       drive_lanes();
+      drive_direct_events();
       watch_sequencer();
     end
     drive_credits();
@@ -641,6 +679,66 @@ module cre_ctrl_tb;
     if (result_overflow_now)
       model_error_status[BIT_RESULT_OVERFLOW] = 1'b1;
     result_overflow_last = result_overflow_now;
+  endtask
+
+  // Saturating events that land with a clear of bit 11 or of their counter.
+  task automatic watch_direct_events();
+    logic [11:0] address;
+    bit          writing;
+    bit          saturating;
+
+    address = {dut.u_bridge_core.execute_address, 2'b00};
+    writing = dut.u_bridge_core.apply && dut.u_bridge_core.execute_write;
+    foreach (direct_events[i])
+      if (direct_events[i].due == edge_count) begin
+        saturating = model_count[direct_events[i].counter] + direct_events[i].amount > 65535;
+        if (saturating && writing && address == ADDRESS_ERR_STATUS
+            && dut.u_bridge_core.execute_write_data[BIT_COUNTER_SATURATED])
+          saturation_meets_clear++;
+        if (saturating && writing && address == ADDRESS_COUNTER + 12'(4 * direct_events[i].counter))
+          clear_meets_saturation++;
+      end
+  endtask
+
+  task automatic apply_direct_events();
+    while (direct_events.size() > 0 && direct_events[0].due == edge_count) begin
+      count_event(direct_events[0].counter, direct_events[0].amount, direct_events[0].error_bit);
+      void'(direct_events.pop_front());
+    end
+  endtask
+
+  task automatic drive_direct_events();
+    bit squash;
+    int malformed;
+
+    if (!direct_drive)
+      return;
+    // The synchronized request rises in the cycle before EXECUTE.
+    if (trigger_armed && !trigger_started && dut.u_bridge_core.request && !request_before) begin
+      trigger_started = 1'b1;
+      trigger_wait = 1 + trigger_offset;
+    end
+    request_before = dut.u_bridge_core.request;
+    squash = squash_cycles > 0;
+    malformed = malformed_flits > 1 ? 2 : malformed_flits;
+    if (trigger_started && trigger_wait == 0) begin
+      squash = squash || trigger_squash;
+      malformed = malformed + trigger_malformed;
+      trigger_armed = 1'b0;
+      trigger_started = 1'b0;
+    end
+    else if (trigger_started) begin
+      trigger_wait--;
+    end
+    if (squash_cycles > 0)
+      squash_cycles--;
+    malformed_flits = malformed_flits - (malformed_flits > 1 ? 2 : malformed_flits);
+    ctl_squash <= squash;
+    hdr_malformed <= malformed == 2 ? 2'b11 : malformed == 1 ? 2'b01 : 2'b00;
+    if (squash)
+      direct_events.push_back('{due: edge_count + 1, counter: COUNT_CORRECTED, amount: 1, error_bit: BIT_CORRECTED});
+    if (malformed > 0)
+      direct_events.push_back('{due: edge_count + 1, counter: COUNT_MALFORMED, amount: malformed, error_bit: BIT_MALFORMED});
   endtask
 
   // A sequence start shows as a new request for word 0.
@@ -964,7 +1062,7 @@ module cre_ctrl_tb;
     send_plan(g, word, use_bits, child0, child1, '{default: '0});
   endtask
 
-  // An update whose write report carries the planned flags (lanes 0 and 1).
+  // An update whose write report carries the planned flags, a bit for each lane.
   // Both flits take the group's epoch now, as the top does at the pins. Two
   // flits of one child are never paired: stream 0 goes first, then stream 1.
   task automatic send_plan(int g, int word, int use_bits, int child0, int child1, report_plan_t plan);
@@ -1004,7 +1102,8 @@ module cre_ctrl_tb;
     while (quiet < 40) begin
       core_cycles(1);
       if (update_queue.size() > 0 || report_queue.size() > 0 || flag_queue.size() > 0 ||
-          header_queue.size() > 0 || drained_words.size() > 0 || sequence_group >= 0 || ctl_drain_valid || hdr_valid)
+          header_queue.size() > 0 || drained_words.size() > 0 || sequence_group >= 0 || ctl_drain_valid || hdr_valid ||
+          squash_cycles > 0 || malformed_flits > 0 || direct_events.size() > 0 || trigger_armed)
         quiet = 0;
       else
         quiet++;

@@ -3,7 +3,7 @@
   // REGISTER RESET VALUES
   task automatic test_reset_values();
     $display("test reset_values");
-    ahb_expect(ADDRESS_ID, 32'h4352_4502, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
     ahb_expect(ADDRESS_CONFIG, {12'd0, 4'(RW_DISTANCE), 1'b0, 7'(WORDS), 2'd0, 6'(GROUPS)}, '1);
     ahb_expect(ADDRESS_STATUS, 32'h0000_0001, '1);
     ahb_expect(ADDRESS_ERR_STATUS, 32'h0, '1);
@@ -212,7 +212,7 @@
     ahb_write(ADDRESS_CONFIG, 32'h0, 1'b1);
     ahb_write(ADDRESS_STATUS, 32'h0, 1'b1);
     ahb_write(12'h00C, 32'h0, 1'b1);
-    ahb_expect(ADDRESS_ID, 32'h4352_4502, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_F155, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0155, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h6, 1'b0);
@@ -408,7 +408,7 @@
       end
     join
     ahb_read(ADDRESS_ID, data, 1'b0);
-    check(data == 32'h4352_4502, "first access after the sweep");
+    check(data == 32'h4352_4503, "first access after the sweep");
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h6, '1);
     ahb_expect(ADDRESS_STATUS, {16'd0, 8'd2, 8'd1}, '1);
     ahb_expect(group_address(0, 3), 32'h0, '1);
@@ -814,6 +814,275 @@
     check_counters();
   endtask
 
+  // COUNTER SATURATION IN ERR_STATUS
+  // Bit 11 is set in the cycle in which an event would carry a counter past
+  // 0xFFFF. Squashes and malformed flits come straight from the cycle model,
+  // drops, stored-word failures and uncorrectable updates from updates and
+  // their write reports, and results from drains.
+  localparam logic [31:0] SATURATED = 32'h0000_0800;
+
+  task automatic expect_bit11(bit expected, string what);
+    logic [31:0] data;
+
+    ahb_read(ADDRESS_ERR_STATUS, data, 1'b0);
+    check(data[ERRORS-1:0] == error_status_at_read,
+          $sformatf("ERR_STATUS 0x%03x, model 0x%03x, %s", data[ERRORS-1:0], error_status_at_read, what));
+    check(data[BIT_COUNTER_SATURATED] == expected,
+          $sformatf("ERR_STATUS bit 11 reads %0d, expected %0d, %s", data[BIT_COUNTER_SATURATED], expected, what));
+    check(data[31:ERRORS] == '0, $sformatf("ERR_STATUS reads 0x%08x above bit 11", data));
+  endtask
+
+  task automatic expect_count(int counter, int expected, string what);
+    logic [31:0] data;
+
+    ahb_read(ADDRESS_COUNTER + 12'(4 * counter), data, 1'b0);
+    check(int'(data) == model_count[counter], $sformatf("counter %0d reads %0d, model %0d, %s", counter, data,
+                                                        model_count[counter], what));
+    check(int'(data) == expected, $sformatf("counter %0d reads %0d, expected %0d, %s", counter, data, expected, what));
+  endtask
+
+  // The step before must have carried the counter, and bit 11 is cleared after.
+  task automatic expect_saturated(int counter, string what);
+    wait_idle();
+    expect_count(counter, 65535, what);
+    expect_bit11(1'b1, what);
+    ahb_write(ADDRESS_ERR_STATUS, SATURATED, 1'b0);
+    expect_bit11(1'b0, {what, ", then cleared"});
+  endtask
+
+  // Queued updates and direct events run far longer than wait_idle allows.
+  task automatic wait_fill();
+    int waited;
+
+    waited = 0;
+    while ((update_queue.size() > 0 || squash_cycles > 0 || malformed_flits > 0) && waited < 200000) begin
+      core_cycles(1);
+      waited++;
+    end
+    check(waited < 200000, "the counters never fill");
+    wait_idle();
+  endtask
+
+  // The next register access gets a squash or malformed flits at an offset
+  // from its EXECUTE cycle.
+  task automatic arm_trigger(int offset, bit squash, int malformed);
+    trigger_offset = offset;
+    trigger_squash = squash;
+    trigger_malformed = malformed;
+    trigger_started = 1'b0;
+    trigger_armed = 1'b1;
+  endtask
+
+  // Two one-child groups of 15 words take turns, so that one drains while
+  // the other collects its next round.
+  task automatic result_rounds(int rounds);
+    int  left;
+    bit  queued;
+
+    left = rounds;
+    while (left > 0) begin
+      for (int g = 6; g < 8 && left > 0; g++) begin
+        queued = 1'b0;
+        foreach (update_queue[i])
+          queued = queued || update_queue[i].group == g;
+        if (model_group[g].state == STATE_OPEN && model_group[g].complete == 0 && !queued) begin
+          for (int word = 0; word < 15; word++)
+            send(g, word, 1, 0, 0);
+          left--;
+        end
+      end
+      if (credits_to_give == 0 && model_credits < 32)
+        credits_to_give = 32;
+      core_cycles(1);
+    end
+    credits_to_give = 64;
+    wait_fill();
+  endtask
+
+  task automatic test_counter_saturated();
+    report_plan_t plan;
+    int           uncorrectable;
+    int           met;
+
+    $display("test counter_saturated");
+    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0006, '1);
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
+    ahb_expect(ADDRESS_IRQ_ENABLE, ERRORS_ALL, '1);
+    ahb_write(ADDRESS_IRQ_ENABLE, SATURATED, 1'b0);
+    ahb_expect(ADDRESS_IRQ_ENABLE, SATURATED, '1);
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0006, 1'b0);
+    direct_drive = 1'b1;
+
+    // Group 0 has children 0 to 2, and 0 and 1 have added into both words,
+    // so a pair of them is two duplicates and a pair of children 3 and 4 two
+    // drops outside the mask. The reports are uncorrectable in lane 0 until
+    // CNT_UNCORRECTABLE reaches 0xFFFF, and a third of them add stored-word
+    // failures in lanes 1 to 3. The updates counter is cleared halfway so
+    // that it stays below 0xFFFF.
+    open_group(0, 64'h7, 2, 0);
+    plan = '{overflow: 4'b0000, poison: 4'b0000, uncorrectable: 4'b0001};
+    send_plan(0, 0, 3, 0, 1, plan);
+    send_plan(0, 1, 3, 0, 1, plan);
+    wait_idle();
+    squash_cycles = 65535;
+    malformed_flits = 65534;
+    uncorrectable = 65535 - model_count[COUNT_UNCORRECTABLE];
+    for (int i = 0; i < 65534; i++) begin
+      plan.uncorrectable = i < uncorrectable ? 4'b0001 : 4'b0000;
+      plan.poison = i < 21844 ? 4'b1110 : 4'b0000;
+      if (i < 32767)
+        send_plan(0, i % 2, 3, 3, 4, plan);
+      else
+        send_plan(0, i % 2, 3, 0, 1, plan);
+      if (i == 32767) begin
+        wait_traffic();
+        ahb_write(ADDRESS_COUNTER + 12'(4 * COUNT_UPDATES), 32'h0, 1'b0);
+      end
+    end
+    wait_fill();
+    check_counters();
+    expect_count(COUNT_CORRECTED, 65535, "reached by single events");
+    expect_count(COUNT_UNCORRECTABLE, 65535, "reached by single events");
+    expect_count(COUNT_POISON, 65532, "after failures in three lanes");
+    expect_count(COUNT_DUPLICATE, 65534, "after pairs");
+    expect_count(COUNT_MASK, 65534, "after pairs");
+    expect_count(COUNT_MALFORMED, 65534, "after pairs");
+    expect_bit11(1'b0, "with counters filled to 0xFFFF and below");
+
+    // one event past 0xFFFF in each counter
+    squash_cycles = 1;
+    expect_saturated(COUNT_CORRECTED, "after a squash at 0xFFFF");
+    send_plan(5, 0, 1, 0, 0, '{overflow: 4'b0000, poison: 4'b0000, uncorrectable: 4'b0001});
+    expect_saturated(COUNT_UNCORRECTABLE, "after an uncorrectable update at 0xFFFF");
+    send_plan(5, 0, 1, 0, 0, '{overflow: 4'b0000, poison: 4'b1111, uncorrectable: 4'b0000});
+    expect_saturated(COUNT_POISON, "after failures in four lanes at 0xFFFC");
+    send(0, 0, 3, 3, 4);
+    expect_saturated(COUNT_MASK, "after two drops outside the mask at 0xFFFE");
+    send(0, 1, 3, 0, 1);
+    expect_saturated(COUNT_DUPLICATE, "after two duplicates at 0xFFFE");
+    check_counters();
+
+    // CNT_CORRECTED stays at 0xFFFF, so every squash sets bit 11. A squash
+    // lands a cycle before a clear of bit 11, with it, and after it, and
+    // where the set and the clear meet, the bit stays set.
+    met = saturation_meets_clear;
+    for (int offset = -1; offset <= 2; offset++) begin
+      arm_trigger(offset, 1'b1, 0);
+      ahb_write(ADDRESS_ERR_STATUS, SATURATED, 1'b0);
+      wait_idle();
+      expect_bit11(offset >= 0, $sformatf("after a squash at offset %0d from the clear of bit 11", offset));
+      ahb_write(ADDRESS_ERR_STATUS, SATURATED, 1'b0);
+    end
+    check(saturation_meets_clear == met + 1,
+          $sformatf("%0d saturating squashes met the clear of bit 11, expected 1", saturation_meets_clear - met));
+
+    // The squash that would carry CNT_CORRECTED comes in its clearing cycle,
+    // so it is counted from 0 and sets nothing. The pair that carries
+    // CNT_MALFORMED from 0xFFFE comes a cycle before its clear.
+    met = clear_meets_saturation;
+    arm_trigger(0, 1'b1, 0);
+    ahb_write(ADDRESS_COUNTER + 12'(4 * COUNT_CORRECTED), 32'h0, 1'b0);
+    wait_idle();
+    check(clear_meets_saturation == met + 1, "the saturating squash missed the clear of its counter");
+    expect_count(COUNT_CORRECTED, 1, "after a squash in its clearing cycle");
+    expect_bit11(1'b0, "after a squash in the clearing cycle of its counter at 0xFFFF");
+    arm_trigger(-1, 1'b0, 2);
+    ahb_write(ADDRESS_COUNTER + 12'(4 * COUNT_MALFORMED), 32'h0, 1'b0);
+    wait_idle();
+    expect_count(COUNT_MALFORMED, 0, "after a carrying pair a cycle before the clear");
+    expect_bit11(1'b1, "after a carrying pair of malformed flits a cycle before the clear");
+    check_counters();
+
+    // the interrupt with and without the enable; CNT_MASK stays at 0xFFFF,
+    // so a drop outside the mask sets bits 4 and 11
+    ahb_write(ADDRESS_ERR_STATUS, ERRORS_ALL, 1'b0);
+    send(0, 0, 1, 5, 0);
+    wait_idle();
+    ahb_write(ADDRESS_ERR_STATUS, 32'h0000_0010, 1'b0);
+    expect_bit11(1'b1, "after a drop at 0xFFFF");
+    expect_irq(1'b0, "with bit 11 set and the reset enables");
+    ahb_write(ADDRESS_IRQ_ENABLE, SATURATED, 1'b0);
+    expect_irq(1'b1, "with bit 11 set and enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, ERRORS_ALL & ~SATURATED, 1'b0);
+    expect_irq(1'b0, "with bit 11 set and every other bit enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
+    expect_irq(1'b1, "with every bit enabled");
+    ahb_write(ADDRESS_ERR_STATUS, 32'h0, 1'b0);
+    ahb_write(ADDRESS_ERR_STATUS, ERRORS_ALL & ~SATURATED, 1'b0);
+    expect_bit11(1'b1, "after writes of 0 to bit 11");
+    ahb_write(ADDRESS_ERR_STATUS, SATURATED, 1'b0);
+    expect_irq(1'b0, "after bit 11 is cleared");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0806, 1'b0);
+    send(0, 1, 1, 5, 0);
+    wait_idle();
+    expect_irq(1'b1, "after bit 11 is set while enabled");
+
+    // A bus reset leaves bit 11 and its enable. An access in the first bus
+    // cycle after it is taken.
+    hresetn = 1'b0;
+    bus_cycles(1);
+    check(irq_error == 1'b0, "irq_error during the bus reset");
+    bus_cycles(3);
+    bus_edge();
+    hresetn = 1'b1;
+    expect_bit11(1'b1, "after the bus reset");
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0806, '1);
+    expect_irq(1'b1, "after the bus reset");
+
+    // a core reset clears bit 11, its enable and the counters
+    set_core_reset(1'b0);
+    core_cycles(6);
+    set_core_reset(1'b1);
+    wait_ready();
+    ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0006, '1);
+    expect_bit11(1'b0, "after the core reset");
+    expect_irq(1'b0, "after the core reset");
+    check_counters();
+
+    // Pairs to the closed group 5 and pairs on words 2 and 3 of group 0,
+    // whose length is 2: 65,535 updates in all, and CNT_CLOSED reaches
+    // 0xFFFF by a pair.
+    open_group(0, 64'h7, 2, 0);
+    send(5, 0, 1, 0, 0);
+    for (int i = 0; i < 32767; i++)
+      send(5, i % 2, 3, 0, 1);
+    for (int i = 0; i < 32767; i++)
+      send(0, 2 + i % 2, 3, 0, 1);
+    wait_fill();
+    check_counters();
+    expect_count(COUNT_UPDATES, 65535, "reached by single events");
+    expect_count(COUNT_CLOSED, 65535, "reached by a pair");
+    expect_count(COUNT_LENGTH, 65534, "after pairs");
+    expect_bit11(1'b0, "with counters filled to 0xFFFF and below after the core reset");
+    send(0, 0, 1, 0, 0);
+    expect_saturated(COUNT_UPDATES, "after an admitted update at 0xFFFF");
+    ahb_write(ADDRESS_COUNTER + 12'(4 * COUNT_UPDATES), 32'h0, 1'b0);
+    send(0, 2, 3, 0, 1);
+    expect_saturated(COUNT_LENGTH, "after two drops at the length at 0xFFFE");
+    send(5, 0, 1, 0, 0);
+    expect_saturated(COUNT_CLOSED, "after a drop of a closed group at 0xFFFF");
+
+    // 4,369 rounds of 15 words give 0xFFFF results and as many updates, and
+    // the updates counter is cleared before the next round.
+    clear_status();
+    open_group(6, 64'h1, 15, 0);
+    open_group(7, 64'h1, 15, 0);
+    result_rounds(4369);
+    check_counters();
+    expect_count(COUNT_RESULTS, 65535, "reached by single events");
+    expect_bit11(1'b0, "with 0xFFFF results");
+    ahb_write(ADDRESS_COUNTER + 12'(4 * COUNT_UPDATES), 32'h0, 1'b0);
+    result_rounds(1);
+    expect_saturated(COUNT_RESULTS, "after a result at 0xFFFF");
+    check_counters();
+    $display("  %0d saturating events met a clear of bit 11, %0d a clear of their counter",
+             saturation_meets_clear, clear_meets_saturation);
+    direct_drive = 1'b0;
+    ctl_squash = 1'b0;
+    hdr_malformed = 2'b00;
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random(int seed);
     int          rounds;
@@ -948,6 +1217,10 @@
       restart();
       test_result_overflow();
     end
+    if (test == "all" || test == "counter_saturated") begin
+      restart();
+      test_counter_saturated();
+    end
     if (test == "all" || test == "random") begin
       restart();
       test_random(seed);
@@ -956,6 +1229,7 @@
 
   task automatic restart();
     wait_idle();
+    direct_drive = 1'b0;
     updates_held = 1'b0;
     words_held = 1'b0;
     word_delay_limit = 0;
