@@ -120,7 +120,7 @@ class Case:
             self.record(FLIT, stream | (last << 1) | (measured << 2) | timing, gap,
                         flit.group | (flit.child << 8) | (flit.word << 16), window, flit.data)
         issued = len(self.engine.outputs)
-        self.engine.beat(flit0, flit1, gap, after=after, before=before)
+        self.engine.beat(flit0, flit1, gap, after=after, before=before, together=prompt)
         self.last_beat = None if timing else (flit0, flit1, gap)
         if self.triggers:
             # The flits drained by this beat are issued after it was taken.
@@ -535,6 +535,8 @@ def admission():
         case.beat(case.flit(0, child, word))
     case.sync()
     case.registers(groups=[0])
+
+    pairing_order(case, 0, 7)
     return case
 
 
@@ -991,6 +993,8 @@ def poison():
             case.beat(flit)
     case.sync()
     case.registers()
+
+    closed_flags(case, 4)
     return case
 
 
@@ -1172,6 +1176,8 @@ def credits():
     for wait in range(13):
         close_against_drain(case, 2, wait)
     case.registers()
+
+    dropped_traffic(case)
     return case
 
 
@@ -1922,6 +1928,194 @@ def counter_saturated():
     case.write(ERR_STATUS, ERR_ALL)
     case.registers()
     return case
+
+
+# DROPPED TRAFFIC
+# Traffic that a complete or closing group drops holds back neither its
+# drain nor its close, however often it comes.
+
+# Core cycles within which a close write, from its queueing after a wait, has
+# landed in the core; about four times the bridge's crossing.
+CLOSE_LANDING = 150
+
+
+def drain_under_traffic(case, group, neighbour, period, span):
+    # Child 1 leads, child 0 completes the group 20 cycles later, and from 4
+    # cycles after that a flit for the group outside its mask or length comes
+    # every `period` cycles on stream 1. The neighbour completes halfway
+    # through, and its flit must follow the group's. Every drain takes an
+    # issue slot, so a flit every cycle is not always taken at once.
+    case.sync()
+    case.beat(case.flit(group, 1, 0), prompt=True)
+    case.beat(case.flit(group, 0, 0), gap=19, prompt=True)
+    count = span // period
+    for index in range(count):
+        traffic = case.flit(group, 7, 0) if index % 2 == 0 else case.flit(group, 0, 1)
+        gap = 3 if index == 0 else period - 1
+        lead = case.flit(neighbour, case.children(neighbour)[0], 0) if index == count // 2 else None
+        case.beat(lead, traffic, gap=gap, prompt=period > 1)
+    case.drains_after(neighbour, group)
+    case.sync()
+
+
+def close_under_retries(case, group, period, span, wait=60, limit=6):
+    # The first child's flit for word 0 comes again every `period` cycles on
+    # stream 0, and the close write is queued `wait` cycles after the first.
+    # Copies taken by then are duplicates, and those taken once the write has
+    # landed are dropped as closed; either count holds the copies between.
+    # The group must read CLOSED within `limit` reads, while the copies go on.
+    engine = case.engine
+    state = engine.groups[group]
+    children = case.children(group)
+    length = state.length
+    element_type = state.element_type
+    control = state.ctrl & ~(1 << 12)
+    first = case.flit(group, children[0], 0)
+    count = span // period
+    before = (wait - 2) // period + 1
+    after = (wait + CLOSE_LANDING - 2) // period + 1
+    case.sync()
+    for index in range(count):
+        if index == before:
+            engine.close(group)
+        case.beat(Flit(group, first.child, 0, first.data), gap=0 if index == 0 else period - 1, prompt=True)
+    between = after - before
+    engine.counters["closed"][0] -= between
+    engine.counters["duplicate"][1] += between
+    case.wait(wait)
+    case.ahb(group_address(group, CTRL), 1, control)
+    case.poll(group_address(group, GSTATUS), 0, 0x3, alternative=3, limit=limit)
+    case.sync()
+    case.configure(group, children, length, element_type)
+    for flit in case.round_flits(group):
+        case.beat(flit)
+    case.sync()
+
+
+def reconfigure(case, group, children, length, element_type):
+    if case.engine.groups[group].state == OPEN:
+        case.close(group)
+    case.configure(group, children, length, element_type)
+
+
+def dropped_traffic(case):
+    group = 6
+    neighbour = 5
+    reconfigure(case, group, [0, 1], 1, INT32)
+    reconfigure(case, neighbour, [20], 1, INT32)
+    for period in (12, 4, 1):
+        case.label(f"a drain under dropped flits every {period} cycles")
+        drain_under_traffic(case, group, neighbour, period, span=600)
+    case.registers(groups=[group, neighbour])
+
+    case.label("a close under retries every 8 cycles")
+    reconfigure(case, 3, [1, 2], 1, INT32)
+    close_under_retries(case, 3, period=8, span=1500)
+    case.registers(groups=[3])
+
+
+# PAIRING ORDER
+# Two heads pair only while no flit waiting behind either is older than the
+# other head, so a child's older flit is always admitted before its copy.
+
+def older_copy_first(case, group, closed, fillers, delay):
+    # Flits of a closed group on even words fill the even bank's issue slots,
+    # so child 9's flit for word 0 waits at the head of stream 0. Child 5's
+    # flit follows it on stream 0, and a copy with other data comes on stream
+    # 1 `delay` cycles later. The word takes the first of child 5's flits.
+    case.sync()
+    for index in range(fillers):
+        case.beat(case.flit(closed, 3, 2 * (index % (WORDS // 2))), prompt=True)
+    case.beat(case.flit(group, 9, 0), prompt=True)
+    older = case.flit(group, 5, 0)
+    younger = case.flit(group, 5, 0)
+    if delay == 0:
+        case.beat(older, younger, prompt=True)
+    else:
+        case.beat(older, prompt=True)
+        case.beat(None, younger, gap=delay - 1, prompt=True)
+    case.beat(case.flit(group, 5, 1), case.flit(group, 9, 1))
+    case.sync()
+
+
+def pairing_order(case, group, closed):
+    # With nine fillers, stream 0 is full while its head waits, and the
+    # older flit is no longer taken in the cycle it is offered.
+    reconfigure(case, group, [5, 9], 2, INT32)
+    for fillers in range(5, 9):
+        case.label(f"{fillers} fillers ahead of the waiting head")
+        for delay in range(9):
+            older_copy_first(case, group, closed, fillers, delay)
+    case.registers(groups=[group, closed])
+
+
+# FLAGS OF NO ROUND
+# An update whose operands are all dropped as closed belongs to no round, so
+# its double mismatch is counted but flags neither the round that drains nor
+# the next one.
+
+PERSIST_ONCE = 0 | (1 << 3) | (1 << 4)             # lane 0, predicted residue, persist, count 1
+
+
+def closed_flags(case, group):
+    children = [1, 2]
+    mask = children_mask(children)
+    if case.engine.groups[group].state == OPEN:
+        case.close(group)
+
+    for wait in (0, 4, 8):
+        case.label(f"a flit of a closed group, its open {wait} cycles later")
+        case.write(group_address(group, MASK_LO), mask)
+        case.write(group_address(group, MASK_HI), 0)
+        case.write(INJECT, PERSIST_ONCE)
+        case.sync()
+        case.beat(case.flit(group, 40, 0), prompt=True)
+        case.wait(wait)
+        response = case.write(group_address(group, CTRL), 1 | (INT32 << 8) | (1 << 12), settled=False)
+        assert response == "okay", "the open write is refused"
+        case.sync()
+        case.read(group_address(group, GSTATUS))
+        for child in children:
+            case.beat(case.flit(group, child, 0))
+        case.sync()
+        case.read(group_address(group, GSTATUS))
+        case.close(group)
+    case.registers(groups=[group])
+
+    # One credit: the group's first word drains, and the second waits for
+    # the credit that the arbiter gives back on release.
+    case.label("a retry taken while its group drains")
+    case.core_reset(10, 8, 1)
+    case.configure(group, children, 2, INT32)
+    case.arbiter("hold")
+    for flit in case.round_flits(group):
+        case.beat(flit)
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    case.write(INJECT, PERSIST_ONCE)
+    case.arbiter("consume")
+    reopened = case.engine.groups[group].reopened_at
+    case.beat(case.flit(group, 1, 0), prompt=True, after=reopened - 1, before=reopened)
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    for flit in case.round_flits(group):
+        case.beat(flit)
+    case.sync()
+    case.registers(groups=[group])
+
+    case.label("a retry written before the last word drains")
+    case.arbiter("hold")
+    for flit in case.round_flits(group):
+        case.beat(flit)
+    case.sync()
+    case.write(INJECT, PERSIST_ONCE)
+    case.forced(case.flit(group, 2, 0))
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    case.arbiter("consume")
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    case.registers(groups=[group])
 
 
 RUNS = {

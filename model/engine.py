@@ -54,7 +54,7 @@ MASK_LO = 0x0
 MASK_HI = 0x4
 CTRL = 0x8
 GSTATUS = 0xC
-ID_VALUE = 0x43524503
+ID_VALUE = 0x43524504
 IRQ_ENABLE_RESET = 0x006
 
 # ERROR STATUS BITS
@@ -361,9 +361,10 @@ class Engine:
 
     # ISSUE
 
-    def beat(self, flit0=None, flit1=None, gap=0, after=None, before=None):
+    def beat(self, flit0=None, flit1=None, gap=0, after=None, before=None, together=False):
         # The bench presents a beat once `after` result flits have been seen, and
         # checks that it was taken before result flit number `before` was on the pins.
+        # A beat taken together had both its flits accepted in one cycle.
         self.clock += gap + 1
         self.beats += 1
         for flit in (flit0, flit1):
@@ -403,6 +404,9 @@ class Engine:
         orders = [[[first], [second]], [[second], [first]]]
         if first.pairs_with(second):
             orders.insert(0, [[first, second]])
+        elif together and first.slot() == second.slot():
+            # One child's two flits accepted in one cycle: stream 0's is the older.
+            orders = orders[:1]
         outcomes = []
         for order in orders:
             trial = self.clone()
@@ -465,6 +469,20 @@ class Engine:
                 self.err, self.err_unknown, inject, outputs,
                 self.eligible, self.draining, self.held)
 
+    def dropped_in_every_round(self, group, flit):
+        return group.state == OPEN and (flit.word >= group.length or not group.mask >> flit.child & 1)
+
+    def drop_across_drain(self, operands):
+        # An operand outside the mask or the length that meets a drain is
+        # dropped as closed or for its own reason, as the drain's timing falls.
+        if self.inject_count:
+            raise Ambiguous("an injection falls on traffic that meets a drain")
+        for flit in operands:
+            reason = "length" if flit.word >= self.groups[flit.group].length else "mask"
+            for name in (reason, "closed"):
+                self.count(name, 0, 1)
+                self.maybe_error(name)
+
     def admission(self, group, flit, bitmap):
         if group.state != OPEN or flit.epoch != group.epoch:
             return "closed"
@@ -481,7 +499,10 @@ class Engine:
         group = self.groups[group_index]
         slot = operands[0].slot()
         if group.settling and not all(flit.stale for flit in operands):
-            raise Ambiguous(f"traffic for group {group_index} meets its drain")
+            if not all(self.dropped_in_every_round(group, flit) for flit in operands):
+                raise Ambiguous(f"traffic for group {group_index} meets its drain")
+            self.drop_across_drain(operands)
+            return
         if len(operands) == 2 and not operands[0].pairs_with(operands[1]):
             raise ValueError("two flits of one child are never paired")
 
@@ -489,8 +510,10 @@ class Engine:
         old_bitmap = self.bitmaps[slot]
         bitmap = old_bitmap
         admitted = []
+        in_round = False                               # an operand not dropped as closed
         for flit in operands:
             reason = self.admission(group, flit, bitmap)
+            in_round = in_round or reason != "closed"
             if reason is None:
                 admitted.append(flit)
                 bitmap |= 1 << flit.child
@@ -520,7 +543,7 @@ class Engine:
                 self.set_error("uncorrectable")
                 self.count("poison", 0, 1)
                 self.maybe_error("poison")
-                group.poison = True
+                group.poison = group.poison or in_round
             else:
                 spaced = self.last_injection is None or self.clock - self.last_injection >= REPLAY_SPACING
                 if spaced and certain:
@@ -555,7 +578,7 @@ class Engine:
                 lanes = bin(self.corrupt[slot]).count("1")
                 self.count("poison", lanes)
                 self.set_error("poison")
-                group.poison = True
+                group.poison = group.poison or in_round
 
         # ADD
         element_type = group.element_type
@@ -791,6 +814,8 @@ class Engine:
     # REGISTER WRITES
 
     def write(self, address, value, size=2, settled=True):
+        # An unsettled write follows beats that were all taken before the
+        # access began, without a sync between.
         value &= FULL
         if size != 2 or address % 4:
             return "error"
@@ -825,7 +850,8 @@ class Engine:
         if offset == GSTATUS:
             self.maybe_error("refused")
             return "error"
-        self.require_settled("writing a group register")
+        if settled:
+            self.require_settled("writing a group register")
         group = self.groups[group_index]
         if group.state == CLOSED:
             if offset == MASK_LO:

@@ -202,11 +202,14 @@ var
   incoming : array [stream_t] of flit_t;
   before : boolean;
   after : boolean;
+  counted : boolean;
 begin
   incoming[0] := a;
   incoming[1] := b;
   g := (a.valid ? a.group : b.group);
   w := (a.valid ? a.word : b.word);
+  -- Only an update to an open group that is not yet complete holds its drain or close.
+  counted := groups[g].state = OPEN & groups[g].complete < LENGTH;
 
   undefine op;
   op.kind := UPDATE;
@@ -214,7 +217,7 @@ begin
   op.word := w;
   op.done := false;
   op.replay := false;
-  op.latest := true;
+  op.latest := counted;
   op.admitted := false;
   op.first := forall c : child_t do !groups[g].arrived[w][c] end;
   for c : child_t do
@@ -241,12 +244,14 @@ begin
     groups[g].complete := groups[g].complete + 1;
   end;
 
-  for i : entry_t do
-    if i < flight & pipe[i].kind = UPDATE & pipe[i].group = g then
-      pipe[i].latest := false;
+  if counted then
+    for i : entry_t do
+      if i < flight & pipe[i].kind = UPDATE & pipe[i].group = g then
+        pipe[i].latest := false;
+      end;
     end;
+    groups[g].pending := true;
   end;
-  groups[g].pending := true;
   push_operation(op);
 end;
 

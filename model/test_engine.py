@@ -124,6 +124,14 @@ class Admission(unittest.TestCase):
         with self.assertRaises(Ambiguous):
             self.engine.beat(Flit(1, 1, 0, first_element(1)), Flit(1, 1, 0, first_element(2)))
 
+    def test_one_child_taken_together_keeps_stream_zero(self):
+        alone(self.engine, Flit(1, 0, 1, 0))
+        self.engine.beat(Flit(1, 2, 0, first_element(3)))
+        self.engine.beat(Flit(1, 1, 0, first_element(1)), Flit(1, 1, 0, first_element(2)), together=True)
+        self.engine.sync()
+        self.assertEqual(split(self.engine.slots[1 * WORDS], INT32)[0], 4)
+        self.assertEqual(self.counters("duplicate"), (1,))
+
 
 class Groups(unittest.TestCase):
     def test_stale_arrival_bit_after_reopen(self):
@@ -193,6 +201,20 @@ class Reopening(unittest.TestCase):
         self.assertEqual(self.engine.counters["closed"], [0, 0])
         self.assertEqual(self.engine.bitmaps[4 * WORDS], 1 << 1)
 
+    def test_traffic_outside_the_round_meets_the_drain(self):
+        self.engine.beat(Flit(4, 7, 0, 0))
+        self.engine.beat(None, Flit(4, 0, 3, 0))
+        self.engine.sync()
+        counters = self.engine.counters
+        self.assertEqual((counters["mask"], counters["length"], counters["closed"]), ([0, 1], [0, 1], [0, 2]))
+        self.assertEqual(self.engine.read(ERR_STATUS).mask & (1 << ERR_BITS["closed"]), 0)
+        self.assertEqual(self.engine.bitmaps[4 * WORDS], 0)
+
+    def test_traffic_of_the_round_still_meets_the_drain(self):
+        self.engine.beat(Flit(4, 7, 0, 0))
+        with self.assertRaises(Ambiguous):
+            self.engine.beat(Flit(4, 0, 1, 0))
+
     def test_status_keeps_count_and_flags_while_draining(self):
         engine = Engine(depth=1)
         configure(engine, 2, [0, 1], 2)
@@ -235,6 +257,51 @@ class Injection(unittest.TestCase):
         self.assertEqual(self.engine.counters["uncorrectable"], [1, 1])
         self.assertEqual(self.engine.counters["corrected"], [1, 1])
         self.assertEqual(self.engine.irq_level(), 1)
+
+    def test_persistent_mismatch_of_a_closed_flit_flags_no_round(self):
+        engine = Engine()
+        engine.write(group_address(5, MASK_LO), 0x6)
+        engine.write(INJECT, 1 | (1 << 3) | (1 << 4))
+        alone(engine, Flit(5, 40, 0, 0))
+        with self.assertRaises(Ambiguous):
+            engine.write(group_address(5, CTRL), 1 | (1 << 12))
+        self.assertEqual(engine.write(group_address(5, CTRL), 1 | (1 << 12), settled=False), "okay")
+        engine.beat(Flit(5, 1, 0, first_element(2)))
+        engine.beat(Flit(5, 2, 0, first_element(3)))
+        engine.sync()
+        result = engine.outputs[-1]
+        self.assertEqual((split(result["data"], INT32)[0], result["poison"]), (5, 0))
+        self.assertEqual((engine.counters["closed"], engine.counters["uncorrectable"]), ([1, 1], [1, 1]))
+
+    def test_retry_dropped_as_closed_leaves_the_next_round_clean(self):
+        engine = Engine(depth=1)
+        configure(engine, 3, [1, 2], 2)
+        engine.sync()
+        engine.hold()
+        for child in (1, 2):
+            for word in (0, 1):
+                engine.beat(Flit(3, child, word, 0))
+        engine.sync()
+        engine.write(INJECT, 1 | (1 << 3) | (1 << 4))
+        engine.release()
+        engine.beat(Flit(3, 1, 0, 0), after=1, before=2)
+        engine.sync()
+        self.assertEqual(engine.read(group_address(3, GSTATUS)).value, 1)
+        for child in (1, 2):
+            for word in (0, 1):
+                engine.beat(Flit(3, child, word, 0))
+        engine.sync()
+        self.assertEqual([entry["poison"] for entry in engine.outputs], [0, 0, 0, 0])
+        self.assertEqual(engine.counters["uncorrectable"], [1, 1])
+
+    def test_bad_stored_word_under_a_closed_update_flags_no_round(self):
+        self.engine.write(INJECT, 0 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 0, 0, 0))
+        self.engine.sync()
+        stale = Flit(2, 1, 0, 0).accepted(self.engine.groups[2].epoch ^ 1, True)
+        self.engine.issue([stale], forced=True)
+        self.assertEqual((self.engine.counters["poison"], self.engine.counters["closed"]), ([1, 1], [1, 1]))
+        self.assertFalse(self.engine.groups[2].poison)
 
     def test_stored_injection_outside_a_forced_beat_is_refused(self):
         alone(self.engine, Flit(2, 0, 0, 0))
@@ -419,7 +486,7 @@ class CounterSaturated(unittest.TestCase):
 
     def test_identifier_and_widths(self):
         self.assertEqual(ERR_BITS["counter_saturated"], 11)
-        self.assertEqual(ID_VALUE, 0x43524503)
+        self.assertEqual(ID_VALUE, 0x43524504)
         self.assertEqual(self.engine.read(ID).value, ID_VALUE)
         self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
         self.engine.write(IRQ_ENABLE, FULL)

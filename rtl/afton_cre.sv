@@ -122,6 +122,7 @@ module afton_cre
   logic                  head0_valid;
   logic                  head0_bad;
   logic                  head0_first;
+  logic                  head0_near;
   logic [FLIT_BITS-1:0]  head0_data;
   logic [CHILD_BITS-1:0] head0_child;
   logic                  head0_epoch;
@@ -132,6 +133,7 @@ module afton_cre
   logic [CHILD_BITS-1:0] head0_second_child;
   logic                  head1_valid;
   logic                  head1_bad;
+  logic                  head1_near;
   logic [FLIT_BITS-1:0]  head1_data;
   logic [CHILD_BITS-1:0] head1_child;
   logic                  head1_epoch;
@@ -164,6 +166,7 @@ module afton_cre
     .head_valid      (head0_valid),
     .head_bad        (head0_bad),
     .head_first      (head0_first),
+    .head_near       (head0_near),
     .head_data       (head0_data),
     .head_child      (head0_child),
     .head_epoch      (head0_epoch),
@@ -198,6 +201,7 @@ module afton_cre
     .head_valid      (head1_valid),
     .head_bad        (head1_bad),
     .head_first      (),
+    .head_near       (head1_near),
     .head_data       (head1_data),
     .head_child      (head1_child),
     .head_epoch      (head1_epoch),
@@ -244,6 +248,7 @@ module afton_cre
     .head0_valid        (head0_valid),
     .head0_bad          (head0_bad),
     .head0_first        (head0_first),
+    .head0_near         (head0_near),
     .head0_data         (head0_data),
     .head0_child        (head0_child),
     .head0_epoch        (head0_epoch),
@@ -255,6 +260,7 @@ module afton_cre
     .pop0               (pop0),
     .head1_valid        (head1_valid),
     .head1_bad          (head1_bad),
+    .head1_near         (head1_near),
     .head1_data         (head1_data),
     .head1_child        (head1_child),
     .head1_epoch        (head1_epoch),

@@ -9,7 +9,6 @@ module cre_ctrl_drain
   input  logic                   hdr_valid,
   input  logic                   hdr_drain,
   input  logic                   hdr_clear,
-  input  logic [GROUP_BITS-1:0]  hdr_group,
 
   // GROUP TABLE
   input  logic [GROUPS-1:0]      drain_ready,
@@ -93,7 +92,9 @@ module cre_ctrl_drain
 
   // SELECT
   // The lowest group index wins. A drain starts only with a credit in hand,
-  // so that a clear is never held behind a drain that waits for credits.
+  // so that a clear never waits behind a drain that has not started. Once a
+  // drain has started, every clear waits until its last word has issued,
+  // also while it waits for credits.
   logic [GROUPS-1:0]     candidate;
   logic [INDEX_BITS-1:0] chosen;
   logic                  found;
@@ -126,10 +127,11 @@ module cre_ctrl_drain
   end
 
   // START
-  // The choice is a cycle old, so an update issued to the group since then
-  // holds the start back. Credits and completion cannot fall meanwhile, and a
-  // register write that could change the group holds the choice itself.
-  assign busy = group_pending[selected_group] | (hdr_valid & ~hdr_drain & ~hdr_clear & hdr_group[INDEX_BITS-1:0] == selected_group);
+  // The choice is a cycle old. No update joins the chosen group's round
+  // meanwhile, since the group is full or closing, and credits and completion
+  // cannot fall. A register write that could change the group holds the
+  // choice itself.
+  assign busy = group_pending[selected_group];
   assign sequence_start = selected & ~active & ~hold & ~busy;
   assign start_group = GROUP_BITS'(selected_group);
   assign start_drain = selected_drain;

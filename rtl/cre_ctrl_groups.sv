@@ -24,6 +24,8 @@ module cre_ctrl_groups
   input  logic                            header_update,
   input  logic [SEQ_BITS-1:0]             header_seq,
   input  logic [GROUP_BITS-1:0]           header_group,
+  input  logic                            header_member,
+  input  logic                            header_epoch,
   input  logic                            complete_valid,
   input  logic [GROUP_BITS-1:0]           complete_group,
 
@@ -84,9 +86,11 @@ module cre_ctrl_groups
   logic [GROUPS-1:0]                  poison;
   logic [GROUPS-1:0]                  overflow;
   logic [GROUPS-1:0]                  epoch;           // toggles at every opening
-  logic [GROUPS-1:0]                  pending;         // an issued update is not yet written
+  logic [GROUPS-1:0]                  pending;         // an update issued to the open round is not yet written
   logic [GROUPS-1:0][SEQ_BITS-1:0]    last_seq;
   logic [SEQUENCES-1:0][INDEX_BITS-1:0] seq_group;     // group of each sequence number
+  logic [SEQUENCES-1:0]               seq_member;      // the update belongs to its group's round
+  logic [SEQUENCES-1:0]               seq_epoch;       // epoch of that round
 
   // LOOKUP
   logic [INDEX_BITS-1:0] lookup_index;
@@ -198,6 +202,8 @@ module cre_ctrl_groups
   logic [LANES-1:0]      report_drain;
   logic                  squash;
   logic [INDEX_BITS-1:0] report_index;
+  logic                  report_member;
+  logic                  report_epoch;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -223,6 +229,8 @@ module cre_ctrl_groups
     report_seq <= sts_wseq[SEQ_BITS-1:0];
 
   assign report_index = seq_group[report_seq];
+  assign report_member = seq_member[report_seq];
+  assign report_epoch = seq_epoch[report_seq];
   assign event_squash = squash;
   assign event_uncorrectable = |report_uncorrectable;
 
@@ -253,10 +261,12 @@ module cre_ctrl_groups
     if (squash)
       replay_seq <= youngest_seq;
 
-  // SEQUENCE TO GROUP
+  // SEQUENCE TO GROUP AND ROUND
   for (genvar s = 0; s < SEQUENCES; s++) begin : g_sequence
     logic                  sequence_clock;
     logic [INDEX_BITS-1:0] entry;
+    logic                  member;
+    logic                  member_epoch;
 
     cre_clock_gate u_gate (
       .clk         (clk),
@@ -265,10 +275,15 @@ module cre_ctrl_groups
       .gated_clk   (sequence_clock)
     );
 
-    always_ff @(posedge sequence_clock)
+    always_ff @(posedge sequence_clock) begin
       entry <= header_group[INDEX_BITS-1:0];
+      member <= header_member;
+      member_epoch <= header_epoch;
+    end
 
     assign seq_group[s] = entry;
+    assign seq_member[s] = member;
+    assign seq_epoch[s] = member_epoch;
   end
 
   // PER GROUP
@@ -286,6 +301,9 @@ module cre_ctrl_groups
     logic [31:0] mask_high;
     logic [6:0]  group_words;
     logic [1:0]  group_type;
+    logic        full;
+    logic        round_issue;
+    logic        round_report;
 
     assign target = commit_index == INDEX_BITS'(g);
     assign write_mask_low = commit_mask_low & target;
@@ -356,6 +374,13 @@ module cre_ctrl_groups
         epoch[g] <= ~epoch[g];
 
     // COUNT AND FLAGS
+    // A report sets the flags only for an update of the round still running.
+    // Updates dropped as closed belong to no round, and one issued to a full
+    // group may be written after the group has drained or closed.
+    assign full = complete_count[g] == length[g];
+    assign round_report = report_valid && report_index == INDEX_BITS'(g) && report_member
+                          && report_epoch == epoch[g] && state[g] != STATE_CLOSED;
+
     always_ff @(posedge clk)
       if (!rst_n || reopen[g] || (finish && !finish_drain) || (commit_open && target)) begin
         complete_count[g] <= '0;
@@ -365,25 +390,29 @@ module cre_ctrl_groups
       else begin
         if (complete_valid && complete_group[INDEX_BITS-1:0] == INDEX_BITS'(g))
           complete_count[g] <= complete_count[g] + 7'd1;
-        if (report_valid && report_poison && report_index == INDEX_BITS'(g))
+        if (round_report && report_poison)
           poison[g] <= 1'b1;
-        if (report_valid && report_overflow && report_index == INDEX_BITS'(g))
+        if (round_report && report_overflow)
           overflow[g] <= 1'b1;
       end
 
     // PENDING WRITES
-    // Lanes write in issue order and fewer than 64 updates are in flight, so a
-    // report of the last sequence number closes the group's writes.
+    // Only updates issued while the group is open and not yet full count. Every
+    // later update is dropped, so a stream of them cannot hold a drain or a
+    // close. Lanes write in issue order and fewer than 64 updates are in
+    // flight, so a report of the last sequence number closes the writes.
+    assign round_issue = issue_update[g] && state[g] == STATE_OPEN && !full;
+
     always_ff @(posedge clk)
       if (!rst_n)
         pending[g] <= 1'b0;
-      else if (issue_update[g])
+      else if (round_issue)
         pending[g] <= 1'b1;
       else if (report_valid && report_seq == last_seq[g])
         pending[g] <= 1'b0;
 
     always_ff @(posedge clk)
-      if (issue_update[g])
+      if (round_issue)
         last_seq[g] <= hdr_seq;
 
     // SEQUENCER REQUESTS

@@ -86,6 +86,8 @@ module cre_slot_ctrl
   logic                      header_update;
   logic [SEQ_BITS-1:0]       header_seq;
   logic [GROUP_BITS-1:0]     header_group;
+  logic                      header_member;
+  logic                      header_epoch;
   logic                      complete_valid;
   logic [GROUP_BITS-1:0]     complete_group;
   logic [1:0]                drop_closed_count;
@@ -166,6 +168,8 @@ module cre_slot_ctrl
     .header_update        (header_update),
     .header_seq           (header_seq),
     .header_group         (header_group),
+    .header_member        (header_member),
+    .header_epoch         (header_epoch),
     .complete_valid       (complete_valid),
     .complete_group       (complete_group),
     .drop_closed_count    (drop_closed_count),
@@ -201,6 +205,8 @@ module cre_slot_ctrl
     .header_update       (header_update),
     .header_seq          (header_seq),
     .header_group        (header_group),
+    .header_member       (header_member),
+    .header_epoch        (header_epoch),
     .complete_valid      (complete_valid),
     .complete_group      (complete_group),
     .ctl_squash          (ctl_squash),
@@ -245,7 +251,6 @@ module cre_slot_ctrl
     .hdr_valid             (hdr_valid),
     .hdr_drain             (hdr_drain),
     .hdr_clear             (hdr_clear),
-    .hdr_group             (hdr_group),
     .drain_ready           (drain_ready),
     .clear_ready           (clear_ready),
     .group_pending         (group_pending),

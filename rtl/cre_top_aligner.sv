@@ -18,6 +18,7 @@ module cre_top_aligner
   input  logic                  head0_valid,
   input  logic                  head0_bad,
   input  logic                  head0_first,
+  input  logic                  head0_near,
   input  logic [FLIT_BITS-1:0]  head0_data,
   input  logic [CHILD_BITS-1:0] head0_child,
   input  logic                  head0_epoch,
@@ -29,6 +30,7 @@ module cre_top_aligner
   output logic                  pop0,
   input  logic                  head1_valid,
   input  logic                  head1_bad,
+  input  logic                  head1_near,
   input  logic [FLIT_BITS-1:0]  head1_data,
   input  logic [CHILD_BITS-1:0] head1_child,
   input  logic                  head1_epoch,
@@ -76,7 +78,9 @@ module cre_top_aligner
   // Whether the two heads can pair is worked out a cycle ahead for each pair
   // of candidates, and the pops pick the answer at the edge. Two flits of one
   // child never pair, so that a flit of the next round cannot stand in for
-  // the one of this round that waits on the other stream.
+  // the one of this round that waits on the other stream. Nor do two heads
+  // pair while a flit behind either one is older than the other head, since
+  // that flit may be the other head's child, which must go first.
   logic                 head0_good;
   logic                 head1_good;
   logic [SLOT_BITS-1:0] slot0;
@@ -136,7 +140,7 @@ module cre_top_aligner
   // Stream 0 goes first when it is alone or holds the older head. A pair has
   // one bank, so the bank check need not wait for the slot compare.
   assign first0 = head0_good && (!head1_good || head0_first);
-  assign pair = head0_good && head1_good && pairable;
+  assign pair = head0_good && head1_good && pairable && head0_near && head1_near;
   assign take0 = first0 || pair;
   assign take1 = head1_good && (!first0 || pair);
   assign update_bank = first0 ? slot0[0] : slot1[0];

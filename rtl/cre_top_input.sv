@@ -30,6 +30,7 @@ module cre_top_input
   output logic                  head_valid,
   output logic                  head_bad,      // group or word out of range
   output logic                  head_first,    // no older flit waits in the other stream
+  output logic                  head_near,     // at most the other stream's head is older
   output logic [FLIT_BITS-1:0]  head_data,
   output logic [CHILD_BITS-1:0] head_child,
   output logic                  head_epoch,
@@ -238,6 +239,7 @@ module cre_top_input
   assign head_epoch = head_header.epoch;
   assign head_slot = slot_of(head_header);
   assign head_first = head_older == 2'd0;
+  assign head_near = !head_older[1];
 
   // DATA
   // One clock gate per lane slice and register keeps the enables off the

@@ -6,12 +6,12 @@ module cre_version (
   // TIE CELL PAIRS
   // Each bit has a tie cell of the other polarity beside it with its output
   // open. A new version moves the bit's net to that cell in metal alone.
-  TIELOx1_ASAP7_75t_R u_bit0_lo (.L ());
-  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H (version[0]));
-  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H (version[1]));
-  TIELOx1_ASAP7_75t_R u_bit1_lo (.L ());
-  TIELOx1_ASAP7_75t_R u_bit2_lo (.L (version[2]));
-  TIEHIx1_ASAP7_75t_R u_bit2_hi (.H ());
+  TIELOx1_ASAP7_75t_R u_bit0_lo (.L (version[0]));
+  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H ());
+  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H ());
+  TIELOx1_ASAP7_75t_R u_bit1_lo (.L (version[1]));
+  TIELOx1_ASAP7_75t_R u_bit2_lo (.L ());
+  TIEHIx1_ASAP7_75t_R u_bit2_hi (.H (version[2]));
   TIELOx1_ASAP7_75t_R u_bit3_lo (.L (version[3]));
   TIEHIx1_ASAP7_75t_R u_bit3_hi (.H ());
   TIELOx1_ASAP7_75t_R u_bit4_lo (.L (version[4]));

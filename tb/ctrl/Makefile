@@ -18,7 +18,7 @@ RTL := $(ROOT)/rtl/cre_pkg.sv \
        $(ROOT)/rtl/cre_slot_ctrl.sv
 
 TESTS := reset_values admission forwarding drain close bus inject errors core_reset sweep bus_reset start_race epoch \
-         result_overflow counter_saturated
+         result_overflow counter_saturated dropped_traffic closed_flags
 
 .PHONY: all run elaborate clean
 

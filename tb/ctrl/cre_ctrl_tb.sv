@@ -200,7 +200,7 @@ module cre_ctrl_tb;
     bit          poison;
     bit          overflow;
     bit          epoch;           // toggles at every opening
-    int          unreported;      // issued updates not yet reported written
+    int          unreported;      // updates issued while OPEN and not complete, not yet written
     int          eligible_cycles; // cycles the group has waited for its sequence
   } group_model_t;
 
@@ -233,6 +233,9 @@ module cre_ctrl_tb;
     int       due;
     int       seq;
     int       group;
+    bit       awaited;        // counted in the group's unreported updates
+    bit       in_round;       // an operand was not dropped as closed
+    bit       epoch;          // the round's epoch at issue
     bit [3:0] overflow;
     bit [3:0] poison;
     bit [3:0] uncorrectable;
@@ -353,6 +356,9 @@ module cre_ctrl_tb;
     word = slot % WORDS;
     old_bitmap = model_bitmap[slot];
     new_bitmap = old_bitmap;
+    report.awaited = model_group[g].state == STATE_OPEN && !group_complete(g);
+    report.in_round = 1'b0;
+    report.epoch = model_group[g].epoch;
     expect_flags.due = current + 3;
     expect_flags.seq = seq;
     expect_flags.first = old_bitmap == '0;
@@ -365,8 +371,10 @@ module cre_ctrl_tb;
         count_event(COUNT_CLOSED, 1, BIT_CLOSED);
         if (model_group[g].state == STATE_OPEN)
           epoch_drops++;
+        continue;
       end
-      else if (word >= model_group[g].length)
+      report.in_round = 1'b1;
+      if (word >= model_group[g].length)
         count_event(COUNT_LENGTH, 1, BIT_LENGTH);
       else if (!model_group[g].mask[child])
         count_event(COUNT_MASK, 1, BIT_MASK);
@@ -393,7 +401,8 @@ module cre_ctrl_tb;
     end
     flag_queue.push_back(expect_flags);
     count_event(COUNT_UPDATES, 1, -1);
-    model_group[g].unreported++;
+    if (report.awaited)
+      model_group[g].unreported++;
 
     plan = issued_plans.pop_front();
     report.due = current + 10;
@@ -798,11 +807,16 @@ module cre_ctrl_tb;
       sts_overflow <= report.overflow;
       sts_poison <= report.poison | report.uncorrectable;
       sts_uncorrectable <= report.uncorrectable;
-      model_group[report.group].unreported--;
-      if (|report.overflow)
-        model_group[report.group].overflow = 1'b1;
-      if (|(report.poison | report.uncorrectable))
-        model_group[report.group].poison = 1'b1;
+      if (report.awaited)
+        model_group[report.group].unreported--;
+      // Only an update of the round still running flags the group.
+      if (report.in_round && model_group[report.group].state != STATE_CLOSED
+          && model_group[report.group].epoch == report.epoch) begin
+        if (|report.overflow)
+          model_group[report.group].overflow = 1'b1;
+        if (|(report.poison | report.uncorrectable))
+          model_group[report.group].poison = 1'b1;
+      end
       count_event(COUNT_UNCORRECTABLE, int'(|report.uncorrectable), BIT_UNCORRECTABLE);
       count_event(COUNT_POISON, $countones(report.poison & ~report.uncorrectable), BIT_POISON);
     end

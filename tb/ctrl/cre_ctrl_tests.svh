@@ -3,7 +3,7 @@
   // REGISTER RESET VALUES
   task automatic test_reset_values();
     $display("test reset_values");
-    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
     ahb_expect(ADDRESS_CONFIG, {12'd0, 4'(RW_DISTANCE), 1'b0, 7'(WORDS), 2'd0, 6'(GROUPS)}, '1);
     ahb_expect(ADDRESS_STATUS, 32'h0000_0001, '1);
     ahb_expect(ADDRESS_ERR_STATUS, 32'h0, '1);
@@ -212,7 +212,7 @@
     ahb_write(ADDRESS_CONFIG, 32'h0, 1'b1);
     ahb_write(ADDRESS_STATUS, 32'h0, 1'b1);
     ahb_write(12'h00C, 32'h0, 1'b1);
-    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_F155, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0155, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h6, 1'b0);
@@ -408,7 +408,7 @@
       end
     join
     ahb_read(ADDRESS_ID, data, 1'b0);
-    check(data == 32'h4352_4503, "first access after the sweep");
+    check(data == 32'h4352_4504, "first access after the sweep");
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h6, '1);
     ahb_expect(ADDRESS_STATUS, {16'd0, 8'd2, 8'd1}, '1);
     ahb_expect(group_address(0, 3), 32'h0, '1);
@@ -905,7 +905,7 @@
     int           met;
 
     $display("test counter_saturated");
-    ahb_expect(ADDRESS_ID, 32'h4352_4503, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0006, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, ERRORS_ALL, '1);
@@ -1083,6 +1083,172 @@
     hdr_malformed = 2'b00;
   endtask
 
+  // DROPPED TRAFFIC
+  // A complete or closing group drops its traffic, and that traffic holds
+  // back neither the drain nor the clears, however often it comes.
+  localparam int DRAIN_BOUND = 40;         // cycles from the completing update to the drain
+  localparam int CLOSE_BOUND = 60;         // cycles from the close write's end to CLOSED
+
+  // One update every `period` cycles for `span` cycles, each outside the
+  // group's mask or length. The words alternate between the banks.
+  task automatic send_dropped(int g, int period, int span);
+    for (int index = 0; index < span / period; index++) begin
+      if (index % 2 == 0)
+        send(g, 0, 1, 7, 0);
+      else
+        send(g, 1, 2, 0, 0);
+      core_cycles(period);
+    end
+  endtask
+
+  task automatic send_copies(int g, int child, int period, int span);
+    for (int index = 0; index < span / period; index++) begin
+      send(g, 0, 1, child, 0);
+      core_cycles(period);
+    end
+  endtask
+
+  task automatic test_dropped_traffic();
+    int periods [4] = '{12, 8, 4, 1};
+    int flits_before;
+    int waited;
+
+    $display("test dropped_traffic");
+    credits_to_give = 255;
+    open_group(1, 64'h3, 1, 0);
+    foreach (periods[i]) begin
+      send(1, 0, 1, 1, 0);
+      core_cycles(20);
+      flits_before = drained_flits.size();
+      send(1, 0, 1, 0, 0);
+      fork
+        begin
+          core_cycles(4);
+          send_dropped(1, periods[i], 400);
+        end
+        begin
+          waited = 0;
+          while (drained_flits.size() == flits_before && waited < 800) begin
+            core_cycles(1);
+            waited++;
+          end
+        end
+      join
+      $display("  a dropped update every %0d cycles: drain %0d cycles after the completing update", periods[i], waited);
+      check(waited <= DRAIN_BOUND, $sformatf("group 1 drained %0d cycles after its completing update, under a dropped update every %0d cycles",
+                                             waited, periods[i]));
+      wait_idle();
+      ahb_expect(group_address(1, 3), 32'h0000_0001, '1);
+    end
+    check_counters();
+
+    // close under copies of child 1's flit
+    open_group(2, 64'h6, 1, 0);
+    for (int period = 4; period <= 8; period += 4) begin
+      send(2, 0, 1, 1, 0);
+      fork
+        send_copies(2, 1, period, 1200);
+        begin
+          core_cycles(60);
+          ahb_write(group_address(2, 2), 32'h0000_0001, 1'b0);
+          waited = 0;
+          while (model_group[2].state != STATE_CLOSED && waited < 1500) begin
+            core_cycles(1);
+            waited++;
+          end
+          $display("  a copy every %0d cycles: CLOSED %0d cycles after the close write", period, waited);
+          check(waited <= CLOSE_BOUND, $sformatf("group 2 reads CLOSED %0d cycles after its close, under a copy every %0d cycles",
+                                                 waited, period));
+          ahb_expect(group_address(2, 3), 32'h0000_0000, 32'h3);
+        end
+      join
+      wait_idle();
+      open_group(2, 64'h6, 1, 0);
+      ahb_expect(group_address(2, 3), 32'h0000_0001, '1);
+    end
+    complete_group(2, 64'h6, 1);
+    wait_idle();
+    check(drained_flits[$] == 2 * 256, "group 2 drains after it reopens");
+    check_counters();
+  endtask
+
+  // FLAGS OF NO ROUND
+  // An update whose operands are all dropped as closed belongs to no round.
+  // Its uncorrectable, overflowing write is counted, and flags neither the
+  // group's next round nor the round that is draining.
+  localparam logic [31:0] PERSIST_ONCE = 32'h0000_0018;   // lane 0, predicted residue, persist, count 1
+
+  task automatic test_closed_flags();
+    report_plan_t bad;
+
+    $display("test closed_flags");
+    bad = '{overflow: 4'b0001, poison: 4'b0000, uncorrectable: 4'b0001};
+
+    // taken while CLOSED, issued after the open
+    ahb_write(group_address(3, 0), 32'h0000_0006, 1'b0);
+    ahb_write(ADDRESS_INJECT, PERSIST_ONCE, 1'b0);
+    updates_held = 1'b1;
+    send_plan(3, 0, 1, 40, 0, bad);
+    ahb_write(group_address(3, 2), 32'h0000_1001, 1'b0);
+    updates_held = 1'b0;
+    wait_idle();
+    ahb_expect(group_address(3, 3), 32'h0000_0001, '1);
+    complete_group(3, 64'h6, 1);
+    credits_to_give = 1;
+    wait_idle();
+    check(drained_flits.size() == 1, "group 3 drained once");
+
+    // issued while CLOSED, written after the open; the held reports stand
+    // for the replay that delays the write
+    ahb_write(group_address(3, 2), 32'h0000_0001, 1'b0);
+    wait_state(3, 0);
+    ahb_write(ADDRESS_INJECT, PERSIST_ONCE, 1'b0);
+    send_plan(3, 0, 1, 40, 0, bad);
+    core_cycles(4);
+    aligner_hold = 1'b1;
+    ahb_write(group_address(3, 2), 32'h0000_1001, 1'b0);
+    aligner_hold = 1'b0;
+    wait_idle();
+    ahb_expect(group_address(3, 3), 32'h0000_0001, '1);
+    complete_group(3, 64'h6, 1);
+    credits_to_give = 1;
+    wait_idle();
+
+    // a retry issued while the group drains, written after it reopens
+    open_group(4, 64'h6, 1, 0);
+    complete_group(4, 64'h6, 1);
+    wait_traffic();
+    ahb_write(ADDRESS_INJECT, PERSIST_ONCE, 1'b0);
+    words_held = 1'b1;
+    credits_to_give = 1;
+    while (model_group[4].state != STATE_DRAINING)
+      core_cycles(1);
+    send_plan(4, 0, 1, 1, 0, bad);
+    core_cycles(3);
+    words_held = 1'b0;
+    wait_idle();
+    ahb_expect(group_address(4, 3), 32'h0000_0001, '1);
+    complete_group(4, 64'h6, 1);
+    credits_to_give = 1;
+    wait_idle();
+
+    // a retry written while the group waits for its last word's credit
+    open_group(5, 64'h6, 2, 0);
+    complete_group(5, 64'h6, 2);
+    wait_traffic();
+    credits_to_give = 1;
+    while (model_group[5].state != STATE_DRAINING)
+      core_cycles(1);
+    ahb_write(ADDRESS_INJECT, PERSIST_ONCE, 1'b0);
+    send_plan(5, 0, 1, 2, 0, bad);
+    wait_traffic();
+    ahb_expect(group_address(5, 3), 32'h0000_0202, '1);
+    credits_to_give = 1;
+    wait_idle();
+    ahb_expect(group_address(5, 3), 32'h0000_0001, '1);
+    check_counters();
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random(int seed);
     int          rounds;
@@ -1220,6 +1386,14 @@
     if (test == "all" || test == "counter_saturated") begin
       restart();
       test_counter_saturated();
+    end
+    if (test == "all" || test == "dropped_traffic") begin
+      restart();
+      test_dropped_traffic();
+    end
+    if (test == "all" || test == "closed_flags") begin
+      restart();
+      test_closed_flags();
     end
     if (test == "all" || test == "random") begin
       restart();
