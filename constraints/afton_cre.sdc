@@ -93,7 +93,8 @@ if {$constraint_mode eq "flow"} {
     set_input_delay {*}$bus -min 0 -add_delay $test_inputs
     # Scan enable and test mode change only between shift and capture, at the
     # 10 ns shift period, so the flow bounds them to that period and keeps
-    # their hold checks for repair. Sign-off times them in mode shift.
+    # their hold checks for repair. Both sign-off modes hold them constant by
+    # case analysis, so this bound is the only timing they get.
     set_max_delay 10000 -from $test_inputs
 }
 

@@ -461,7 +461,8 @@ released. Either reset can be asserted alone, and the other domain goes on
      - Pipelines, the group table, the registers, the error counters and the
        credit count clear, and every group is CLOSED. The scoreboard sweep
        then takes 256 cycles, during which ``contrib0_ready`` and
-       ``contrib1_ready`` stay low and AHB accesses end with ERROR.
+       ``contrib1_ready`` stay low and AHB accesses end with ERROR or, near
+       its end, wait (the interface document, section AHB-Lite).
    * - ``hresetn``
      - east, M4, y 191.436
      - 4 ``hclk`` cycles
@@ -497,12 +498,20 @@ Test mode
 ~~~~~~~~~
 
 ``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode`` bypasses
-both reset synchronizers, so each reset pin reaches its domain directly, and
+the two synchronizer flops of each reset, which then reaches its domain
+through the plain flops after them, two or three clock edges after the pin.
 ``scan_en`` drives the test enable of every clock gate. Mode ``shift`` sets
 both to 1 with both clocks at 10 ns, and the tester holds ``rst_n`` and
 ``hresetn`` still while it shifts. Sign-off has the two modes ``func`` and
 ``shift``. A capture cycle with ``test_mode`` high and ``scan_en`` low is not
 timed as a mode of its own.
+
+Sign-off does not time the scan-enable and test-mode networks. Both of its
+modes hold ``scan_en`` and ``test_mode`` constant by case analysis (0 in
+``func``, 1 in ``shift``), so no path from either pin is timed at any level.
+Only the layout flow bounds them, to the 10 ns shift period, and repairs
+their hold. The die must deliver both pins settled well before the first
+capture or shift edge that follows a change.
 
 Port timing
 -----------

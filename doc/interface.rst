@@ -154,7 +154,9 @@ A flit is transferred in a cycle in which ``contribN_valid`` and
 ``contribN_ready`` are both high. ``contribN_ready`` comes from a register and
 may fall without a transfer. It is low while the core is in reset and during
 the scoreboard sweep that follows (256 cycles after the synchronized reset
-ends). Each stream accepts one flit per cycle while the engine keeps up.
+ends). The reset reaches the core through its synchronizer and two flops, so
+a flit can still be taken up to the third ``clk`` edge after ``rst_n`` falls;
+it is lost with the reset. Each stream accepts one flit per cycle while the engine keeps up.
 
 A flit adds its elements into slot word ``group * WORDS + word`` of the
 group's buffer, where ``WORDS = 512 / GROUPS``. Each of its operands is
@@ -194,9 +196,10 @@ Pairing and overflow
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine pairs the heads of the two streams when they carry the same slot
-word, and adds the pair in one write-back. Otherwise the older flit goes
-alone (stream 0 first when both were accepted in the same cycle), and the
-other waits. The sum is the same for every pairing, since it wraps. The
+word from two children and no flit waiting behind either head is older than
+the other head. It adds the pair in one write-back. Otherwise the older flit
+goes alone (stream 0 first when both were accepted in the same cycle), and
+the other waits. The sum is the same for every pairing, since it wraps. The
 overflow flag is set when the exact sum of one write-back (the stored partial
 plus the operands added with it) lies outside the signed range of the element,
 so it can depend on the pairing. For example, with INT32 elements, a partial
@@ -216,7 +219,8 @@ word order 0 to length-1 with nothing of another group between them, and
 this round. ``result_poison`` is set on every flit from the first one whose
 word, or any earlier write-back of the group in this round, failed a check,
 so the poison on the last flit covers the whole group. A poisoned group's data
-must not be used.
+must not be used. A flit dropped as closed belongs to no round, and no check
+of its update sets a group's flags.
 
 The egress arbiter is reset with ``rst_n``, which also empties its result
 buffer. From the eighth cycle after ``rst_n`` is released it pulses
@@ -227,7 +231,9 @@ sweep are counted. The count saturates at 255, and
 a pulse beyond it is ignored and sets ``credit_overflow``.
 
 A group is drained once it is OPEN, all words below its length are complete,
-and every update issued to it has been written. It is OPEN again once its
+and every update issued to it before it was complete has been written.
+Traffic that reaches a complete group is dropped and does not delay the
+drain. The group is OPEN again once its
 last flit is on the result pins, with its flags cleared. A flit accepted
 before that cycle belongs to the finished round: if it is issued later, it is
 dropped as closed.
@@ -240,7 +246,9 @@ The slave decodes a 12-bit address and supports single 32-bit transfers
 a burst is taken as single transfers. An access is completed with an ERROR
 response (two cycles, ``HREADYOUT`` low then high) when:
 
-* the core is in reset or its scoreboard sweep is running;
+* the core is in reset or its scoreboard sweep is running (an access taken in
+  the last 16 ``clk`` cycles of the sweep can instead wait and complete after
+  it);
 * ``HSIZE`` is not 2 or the address is not aligned;
 * the address maps to no register, or to a group at or above ``GROUPS``;
 * a write is refused by a group's state, as the group registers say.
@@ -316,12 +324,14 @@ driven by a tie cell with a tie cell of the other polarity beside it, so a
 metal-only change can give any version. The version changes with every
 release that changes what software sees. It was 0x01 in releases 1.0 to 1.2,
 0x02 in releases 1.3 and 1.4 (release 1.3 added ``ERR_STATUS`` bit 10, and
-release 1.4 changed nothing that software sees), and is 0x03 from release
-1.5, which added ``ERR_STATUS`` bit 11. Software tells the engine by bits 31
-to 8 (0x43_5245) and its register map by the version: a version of 0x02 or
-more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``, and one of 0x03 or more
-has bit 11 too. Software that compares the whole of ``ID`` with 0x4352_4501
-or 0x4352_4502 does not recognize the releases after.
+release 1.4 changed nothing that software sees), 0x03 in release 1.5, which
+added ``ERR_STATUS`` bit 11, and is 0x04 from release 1.6, which changed when
+a group drains and closes under dropped traffic, which flit of one child is
+admitted, and which updates set a group's flags. Software tells the engine by
+bits 31 to 8 (0x43_5245) and its register map by the version: a version of
+0x02 or more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``, and one of 0x03
+or more has bit 11 too. Software that compares the whole of ``ID`` with an
+earlier value does not recognize the releases after it.
 
 ``irq_error`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set, a
 few ``hclk`` cycles after the bit is set or cleared.
@@ -386,7 +396,8 @@ and must clear bit 11 of ``ERR_STATUS`` to take ``irq_error`` down again.
      - a group write was refused by the group's state or values
    * - 9
      - ``credit_overflow``
-     - a credit pulse arrived at a count of 255
+     - a credit pulse arrived at a count of 255 in a cycle in which no credit
+       was spent
    * - 10
      - ``result_overflow``
      - a result flit was sent with ``result_overflow`` set (from release 1.3)
@@ -484,7 +495,8 @@ Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
      - ``CTRL``
      - RW
      - 0
-     - [6:0] length in words, [9:8] element type, [12] open
+     - [6:0] length in words, [9:8] element type, [12] open (reads 1 while
+       OPEN or DRAINING, 0 while CLOSED or CLOSING)
    * - 0xC
      - ``GSTATUS``
      - RO
@@ -494,7 +506,8 @@ Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
 
 * While the group is CLOSED, ``MASK_LO``, ``MASK_HI`` and ``CTRL`` can be
   written. A ``CTRL`` write with open = 0 stores length and type unchecked. A
-  ``CTRL`` write with open = 1 opens the group with its mask, length and type;
+  ``CTRL`` write with open = 1 opens the group with its mask registers and the
+  length and type of this write;
   it is refused when the mask is zero, the length is 0 or above ``WORDS``, or
   the type is 3.
 * While the group is OPEN, a ``CTRL`` write with open = 0 closes the group
@@ -502,7 +515,9 @@ Group ``g`` (0 to ``GROUPS``-1) has four registers at ``0x100 + 16 * g``.
 * While the group is DRAINING or CLOSING, every write is refused.
 * A refused write changes nothing, sets ``refused`` and ends with ERROR.
 * Closing drops the group's traffic at once, waits until every update issued
-  to it has been written, clears its arrival bitmaps and then reads CLOSED. Any
+  to it while it was OPEN and not complete has been written, clears its
+  arrival bitmaps and then reads CLOSED. The clears wait for a drain that is
+  under way, also while it waits for credits. Any
   partial results are discarded, and no flit is sent for them. Clear
   operations read and check nothing in the lanes. ``CTRL`` then reads its
   length and type as last written, with open = 0.
@@ -522,7 +537,8 @@ Where requests meet
    * - both streams on different words
      - the older flit goes first and the other waits; stream 0 first on a tie
    * - one word back to back
-     - every update sees the previous update's sum (forwarded); no bubble
+     - every update sees the previous update's sum (forwarded); at most seven
+       updates to one bank issue in a row, then the bank rule inserts bubbles
    * - a duplicate child
      - dropped, ``drop_duplicate``
    * - the same child on both streams
@@ -551,7 +567,7 @@ Where requests meet
    * - an AHB write to an OPEN group
      - refused, except the close write
    * - an AHB access during the core reset or sweep
-     - ERROR
+     - ERROR, or wait states near the sweep's end (section AHB-Lite)
    * - an AHB access during ``hresetn``
      - not taken; the master is in reset too
    * - the first AHB access after either reset

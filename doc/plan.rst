@@ -197,11 +197,15 @@ pin register when the skid buffer is empty).
   address is formed. It is reported to the controller (``hdr_malformed``) and
   counted.
 * When both heads carry the same slot address and different children, both
-  are issued together as one update (an aligned pair). Two flits of one child
-  are never paired: the older goes alone, and the younger then finds the
-  child's bit set and is dropped as a duplicate. Pairing them would let a
-  next-round flit on stream 0 be admitted in place of the current round's flit
-  on stream 1.
+  are issued together as one update (an aligned pair), provided no flit
+  behind either head is older than the other head. Each flit carries the
+  number of the other stream's older flits still waiting, and a head may pair
+  only while that number is at most one. Two flits of one child are never
+  paired: the older goes alone, and the younger then finds the child's bit
+  set and is dropped as a duplicate. Pairing them, or pairing a head with the
+  other stream's head while an older flit of that head's child waits behind
+  it, would let a next-round flit be admitted in place of the current round's
+  flit.
 * Otherwise the older head is issued alone, and the other waits. Age is the
   cycle in which the flit was accepted at the pins. When both were accepted in
   the same cycle, stream 0 goes first.
@@ -240,8 +244,19 @@ the controller at t+3 with the sequence number and are stored by the lanes.
 The bitmap is written at t+8. A drain or clear writes a zero bitmap.
 
 The controller records, for each group, the sequence number of the last update
-issued to it and a pending bit. The pending bit clears when lane 0 reports the
-checked write of that sequence number (``sts_wvalid``, ``sts_wseq``).
+issued to it while it was open and not yet complete, and a pending bit set by
+that update. The pending bit clears when lane 0 reports the checked write of
+that sequence number (``sts_wvalid``, ``sts_wseq``). Every update issued to a
+complete, draining or closing group is dropped, so such updates leave the
+pending bit alone and cannot hold a drain or a close.
+
+For each sequence number the controller also keeps the group, whether the
+update belongs to the group's open round (the group was open and an operand
+carried its epoch) and that round's epoch. A write report sets the group's
+poison or overflow flag only for an update of the round still running: one of
+that round, with the group not CLOSED and its epoch unchanged. An update
+dropped as closed belongs to no round, and one issued to a complete group can
+be written after the group has drained or closed.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -398,7 +413,9 @@ Closing a group
 Software closes a group by writing ``open`` = 0. The group turns CLOSING,
 and updates to it are dropped. When its pending bit is clear, the controller
 issues one clear operation per word up to its length, through the aligner like
-drains but without credits, and each writes a zero bitmap. The group then
+drains but without credits, and each writes a zero bitmap. Clears and drains
+share one sequencer, so the clears wait for a drain that is under way, also
+while it waits for credits. The group then
 turns CLOSED and its sticky flags and count clear. Mask, length and type can
 only be written, and the group only opened, while it is CLOSED; other writes
 end with an ERROR response and change nothing. This keeps arrival bits of an
@@ -479,8 +496,8 @@ Lane ``cre_lane``
 ``ctl_inject_predict`` corrupts the predicted residue of this update, so its
 check fails; ``ctl_inject_store`` corrupts the residues written with it, so
 the stored word fails its next check. Without ``ctl_inject_persist`` the
-predicted residue is corrupted on the first pass only; with it, on the replay
-too, which gives a second mismatch.
+predicted residue is corrupted until the update has mismatched once; with it,
+on the replay too, which gives a second mismatch.
 
 Slot controller ``cre_slot_ctrl``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,12 +722,17 @@ Core reset alone
   credit count are cleared. Every group is CLOSED.
 * The controller sweeps both scoreboard banks to zero, one word of each bank
   a cycle (256 cycles). ``ctl_ready`` rises when the sweep ends.
-* ``contrib0_ready`` and ``contrib1_ready`` stay low until then. No result
-  flit is sent, and ``result_credit`` pulses are ignored while ``rst_n`` is
-  asserted. They are counted from the first cycle after the synchronized
-  reset ends, sweep included.
+* ``contrib0_ready`` and ``contrib1_ready`` stay low until then. The reset
+  reaches the core through its synchronizer and two flops, so a flit can
+  still be taken up to the third ``clk`` edge after ``rst_n`` falls and a
+  result flit sent up to the fourth; both are lost with the reset, and the
+  egress arbiter is in reset too. After that no result flit is sent, and
+  ``result_credit`` pulses are ignored while ``rst_n`` is asserted. They are
+  counted from the first cycle after the synchronized reset ends, sweep
+  included.
 * AHB accesses during the core reset or the sweep complete with an ERROR
-  response.
+  response, or wait near the sweep's end, as the interface document gives in
+  its section AHB-Lite.
 * The slot SRAMs are not cleared. A word is always written first by an update
   flagged first, which ignores the stored partial.
 
@@ -1733,8 +1755,20 @@ does is listed here with its reason.
      - ``ERR_STATUS`` bit 11 (``counter_saturated``), its enable in
        ``IRQ_ENABLE`` bit 11 and ``ID`` 0x4352_4503, made as a metal-only
        change on the routed controller's spares (section Design for ECO,
-       Metal-only change of release 1.5); the sources stay release 1.4's,
-       and ``eco/`` holds the patches
+       Metal-only change of release 1.5), with the patches in ``eco/``
      - The interface document's change of release 1.5: software sees that an
        event was lost at a counter's top; a change after tape-out must keep
        the base masks
+   * - 1.6
+     - The change of release 1.5 is in the RTL, the reference model and the
+       testbench
+     - A full-layer release carries no patch outside the sources
+   * - 1.6
+     - The pending bit counts only updates issued while the group is open and
+       not complete; a write report sets a group's flags only for an update
+       of the round still running; two stream heads pair only while no flit
+       behind either is older than the other head; ``ID`` 0x4352_4504
+     - Faults against the interface document: dropped traffic held a drain
+       or a close for as long as it came, a child's younger flit could be
+       admitted ahead of its older one, and a flit dropped as closed could
+       poison the group's next round
