@@ -804,7 +804,33 @@ def replay():
         case.close(group)
     drain_behind_replay(case, 6, 7)
     case.registers(groups=[6, 7])
+
+    case.label("a replay among clears")
+    replay_among_clears(case, (8, 9), 10)
+    case.registers(groups=[8, 9, 10])
     return case
+
+
+def replay_among_clears(case, closing, other):
+    # Two closes of 16 words keep the aligner issuing clears for some 60
+    # cycles, and one corrupted update goes out among them. The replay ends
+    # once that update is written, though the clears issued after it are
+    # younger and never written.
+    for group in closing + (other,):
+        if case.engine.groups[group].state == OPEN:
+            case.close(group)
+    for group in closing:
+        case.configure(group, range(2), WORDS, INT32)
+    case.configure(other, range(2), 1, INT32)
+    case.sync()
+    case.write(INJECT, 0 | (1 << 4))
+    for group in closing:
+        case.write(group_address(group, CTRL), 0)
+    case.beat(case.flit(other, 0, 0))
+    for group in closing:
+        case.poll(group_address(group, GSTATUS), 0, 0x3, alternative=3)
+    case.beat(case.flit(other, 1, 0))
+    case.sync()
 
 
 def drain_behind_replay(case, group, other):
@@ -2012,6 +2038,14 @@ def dropped_traffic(case):
     reconfigure(case, 3, [1, 2], 1, INT32)
     close_under_retries(case, 3, period=8, span=1500)
     case.registers(groups=[3])
+
+    # Each group keeps its own pending bit, so every group is closed once
+    # under retries.
+    case.label("every group closed under retries")
+    for group in range(GROUPS):
+        reconfigure(case, group, [1, 2], 1, INT32)
+        close_under_retries(case, group, period=8, span=600)
+    case.registers()
 
 
 # PAIRING ORDER
