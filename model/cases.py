@@ -805,17 +805,23 @@ def replay():
     drain_behind_replay(case, 6, 7)
     case.registers(groups=[6, 7])
 
-    case.label("a replay among clears")
-    replay_among_clears(case, (8, 9), 10)
-    case.registers(groups=[8, 9, 10])
+    # Each group's clears are counted apart, so every group's clears meet a
+    # replay once.
+    case.label("a replay among the clears of every group")
+    for group in range(GROUPS):
+        lead = (group + 1) % GROUPS
+        other = (group + 2) % GROUPS
+        replay_among_clears(case, (lead, group), other)
+    case.registers()
     return case
 
 
 def replay_among_clears(case, closing, other):
     # Two closes of 16 words keep the aligner issuing clears for some 60
-    # cycles, and one corrupted update goes out among them. The replay ends
-    # once that update is written, though the clears issued after it are
-    # younger and never written.
+    # cycles, and one corrupted update goes out among the second group's. The
+    # replay ends once that update is written, though the clears issued after
+    # it are younger and never written. STATUS is read before 64 more
+    # operations could reuse a clear's sequence number.
     for group in closing + (other,):
         if case.engine.groups[group].state == OPEN:
             case.close(group)
@@ -831,6 +837,7 @@ def replay_among_clears(case, closing, other):
         case.poll(group_address(group, GSTATUS), 0, 0x3, alternative=3)
     case.beat(case.flit(other, 1, 0))
     case.sync()
+    case.read(STATUS)
 
 
 def drain_behind_replay(case, group, other):
