@@ -17,6 +17,8 @@ module cre_ctrl_drain
   input  logic [GROUPS-1:0][6:0] group_length,
   input  logic [GROUPS-1:0]      group_poison,
   input  logic [GROUPS-1:0]      group_overflow,
+  input  logic                   settle_needed,
+  input  logic                   settled,
   input  logic                   hold,                 // a register write is in progress
   output logic                   sequence_start,
   output logic [GROUP_BITS-1:0]  start_group,
@@ -160,16 +162,17 @@ module cre_ctrl_drain
 
   // REQUEST
   // A request stays up until it is issued. Credits only rise while a drain
-  // waits, so a raised drain request never falls before its issue.
+  // waits, so a raised drain request never falls before its issue. The first
+  // request waits until the updates issued before the start are written.
   always_ff @(posedge clk)
     if (!rst_n)
       ctl_drain_valid <= 1'b0;
     else if (sequence_start)
-      ctl_drain_valid <= 1'b1;
+      ctl_drain_valid <= ~settle_needed;
     else if (sequence_finish)
       ctl_drain_valid <= 1'b0;
     else if (active && (issued || !ctl_drain_valid))
-      ctl_drain_valid <= clear_mode || credit_next != 8'd0;
+      ctl_drain_valid <= settled && (clear_mode || credit_next != 8'd0);
 
   always_ff @(posedge clk)
     if (!rst_n) begin

@@ -25,7 +25,6 @@ module cre_ctrl_groups
   input  logic [SEQ_BITS-1:0]             header_seq,
   input  logic [GROUP_BITS-1:0]           header_group,
   input  logic                            header_member,
-  input  logic                            header_epoch,
   input  logic                            complete_valid,
   input  logic [GROUP_BITS-1:0]           complete_group,
 
@@ -49,6 +48,8 @@ module cre_ctrl_groups
   output logic [GROUPS-1:0][6:0]          group_length,
   output logic [GROUPS-1:0]               group_poison,
   output logic [GROUPS-1:0]               group_overflow,
+  output logic                            settle_needed,   // a sequence starting now must wait for writes
+  output logic                            settled,         // the started sequence may issue
   input  logic                            sequence_start,
   input  logic [GROUP_BITS-1:0]           start_group,
   input  logic                            start_drain,
@@ -89,8 +90,7 @@ module cre_ctrl_groups
   logic [GROUPS-1:0]                  pending;         // an update issued to the open round is not yet written
   logic [GROUPS-1:0][SEQ_BITS-1:0]    last_seq;
   logic [SEQUENCES-1:0][INDEX_BITS-1:0] seq_group;     // group of each sequence number
-  logic [SEQUENCES-1:0]               seq_member;      // the update belongs to its group's round
-  logic [SEQUENCES-1:0]               seq_epoch;       // epoch of that round
+  logic [SEQUENCES-1:0]               seq_member;      // the update belongs to its group's open round
 
   // LOOKUP
   logic [INDEX_BITS-1:0] lookup_index;
@@ -203,7 +203,6 @@ module cre_ctrl_groups
   logic                  squash;
   logic [INDEX_BITS-1:0] report_index;
   logic                  report_member;
-  logic                  report_epoch;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -230,7 +229,6 @@ module cre_ctrl_groups
 
   assign report_index = seq_group[report_seq];
   assign report_member = seq_member[report_seq];
-  assign report_epoch = seq_epoch[report_seq];
   assign event_squash = squash;
   assign event_uncorrectable = |report_uncorrectable;
 
@@ -261,12 +259,49 @@ module cre_ctrl_groups
     if (squash)
       replay_seq <= youngest_seq;
 
+  // SETTLING
+  // A drain or clear sequence issues its first operation only once every
+  // update issued before its start has been written. The flags of its round
+  // are then complete, and no update of that round is written after the
+  // round ends. Updates issued once it has started are dropped as closed.
+  logic                any_issue;
+  logic                outstanding;
+  logic                youngest_written;
+  logic                settling;
+  logic [SEQ_BITS-1:0] settle_seq;
+
+  assign any_issue = |issue_update;
+  assign youngest_written = report_valid && report_seq == youngest_seq;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      outstanding <= 1'b0;
+    else if (any_issue)
+      outstanding <= 1'b1;
+    else if (youngest_written)
+      outstanding <= 1'b0;
+
+  assign settle_needed = any_issue || (outstanding && !youngest_written);
+
+  always_ff @(posedge clk)
+    if (sequence_start)
+      settle_seq <= any_issue ? hdr_seq : youngest_seq;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      settling <= 1'b0;
+    else if (sequence_start)
+      settling <= settle_needed;
+    else if (report_valid && report_seq == settle_seq)
+      settling <= 1'b0;
+
+  assign settled = !settling || (report_valid && report_seq == settle_seq);
+
   // SEQUENCE TO GROUP AND ROUND
   for (genvar s = 0; s < SEQUENCES; s++) begin : g_sequence
     logic                  sequence_clock;
     logic [INDEX_BITS-1:0] entry;
     logic                  member;
-    logic                  member_epoch;
 
     cre_clock_gate u_gate (
       .clk         (clk),
@@ -278,12 +313,10 @@ module cre_ctrl_groups
     always_ff @(posedge sequence_clock) begin
       entry <= header_group[INDEX_BITS-1:0];
       member <= header_member;
-      member_epoch <= header_epoch;
     end
 
     assign seq_group[s] = entry;
     assign seq_member[s] = member;
-    assign seq_epoch[s] = member_epoch;
   end
 
   // PER GROUP
@@ -374,12 +407,10 @@ module cre_ctrl_groups
         epoch[g] <= ~epoch[g];
 
     // COUNT AND FLAGS
-    // A report sets the flags only for an update of the round still running.
-    // Updates dropped as closed belong to no round, and one issued to a full
-    // group may be written after the group has drained or closed.
+    // Updates dropped as closed belong to no round and set no flag. Every
+    // other update is written before its round's drain or clear issues.
     assign full = complete_count[g] == length[g];
-    assign round_report = report_valid && report_index == INDEX_BITS'(g) && report_member
-                          && report_epoch == epoch[g] && state[g] != STATE_CLOSED;
+    assign round_report = report_valid && report_index == INDEX_BITS'(g) && report_member;
 
     always_ff @(posedge clk)
       if (!rst_n || reopen[g] || (finish && !finish_drain) || (commit_open && target)) begin

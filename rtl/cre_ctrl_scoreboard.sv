@@ -34,7 +34,6 @@ module cre_ctrl_scoreboard
   output logic [SEQ_BITS-1:0]   header_seq,
   output logic [GROUP_BITS-1:0] header_group,
   output logic                  header_member,           // an operand belongs to the open round
-  output logic                  header_epoch,
 
   // ADMISSION RESULTS
   output logic                  complete_valid,
@@ -144,7 +143,6 @@ module cre_ctrl_scoreboard
     header_slot <= hdr_slot;
     header_group <= hdr_group;
     header_member <= |(present & round_open);
-    header_epoch <= lookup_epoch;
     header_child0 <= hdr_child0;
     header_child1 <= hdr_child1;
     header_base <= present & round_open & {2{lookup_length_ok}};

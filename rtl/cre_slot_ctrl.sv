@@ -87,7 +87,8 @@ module cre_slot_ctrl
   logic [SEQ_BITS-1:0]       header_seq;
   logic [GROUP_BITS-1:0]     header_group;
   logic                      header_member;
-  logic                      header_epoch;
+  logic                      settle_needed;
+  logic                      settled;
   logic                      complete_valid;
   logic [GROUP_BITS-1:0]     complete_group;
   logic [1:0]                drop_closed_count;
@@ -169,7 +170,6 @@ module cre_slot_ctrl
     .header_seq           (header_seq),
     .header_group         (header_group),
     .header_member        (header_member),
-    .header_epoch         (header_epoch),
     .complete_valid       (complete_valid),
     .complete_group       (complete_group),
     .drop_closed_count    (drop_closed_count),
@@ -206,7 +206,6 @@ module cre_slot_ctrl
     .header_seq          (header_seq),
     .header_group        (header_group),
     .header_member       (header_member),
-    .header_epoch        (header_epoch),
     .complete_valid      (complete_valid),
     .complete_group      (complete_group),
     .ctl_squash          (ctl_squash),
@@ -226,6 +225,8 @@ module cre_slot_ctrl
     .group_length        (group_length),
     .group_poison        (group_poison),
     .group_overflow      (group_overflow),
+    .settle_needed       (settle_needed),
+    .settled             (settled),
     .sequence_start      (sequence_start),
     .start_group         (start_group),
     .start_drain         (start_drain),
@@ -257,6 +258,8 @@ module cre_slot_ctrl
     .group_length          (group_length),
     .group_poison          (group_poison),
     .group_overflow        (group_overflow),
+    .settle_needed         (settle_needed),
+    .settled               (settled),
     .hold                  ((execute | apply) & execute_write),
     .sequence_start        (sequence_start),
     .start_group           (start_group),

@@ -272,6 +272,10 @@ module cre_ctrl_tb;
   bit             sequence_clear;
   int             sequence_word;
   bit             request_seen;
+  bit             first_request;   // the started sequence has not yet requested
+  int             issued_updates;
+  int             reported_updates;
+  int             settle_target;   // updates issued up to the sequence's start
   int             drained_flits[$];   // group * 256 + word of each drain, in issue order
   int             cleared_words[$];
 
@@ -318,6 +322,9 @@ module cre_ctrl_tb;
     model_credits = 0;
     sequence_group = -1;
     request_seen = 1'b0;
+    first_request = 1'b0;
+    issued_updates = 0;
+    reported_updates = 0;
     flag_queue.delete();
     header_queue.delete();
     report_queue.delete();
@@ -412,6 +419,7 @@ module cre_ctrl_tb;
     report.poison = plan.poison;
     report.uncorrectable = plan.uncorrectable;
     report_queue.push_back(report);
+    issued_updates++;
   endfunction
 
   function automatic void model_drain(int slot, bit clear, int current);
@@ -615,6 +623,7 @@ module cre_ctrl_tb;
       sample_outputs();
       observe_requests();
       drive_aligner();
+      observe_start();
       watch_direct_events();
       apply_register_write();
       apply_result_overflow();
@@ -750,14 +759,16 @@ module cre_ctrl_tb;
       direct_events.push_back('{due: edge_count + 1, counter: COUNT_MALFORMED, amount: malformed, error_bit: BIT_MALFORMED});
   endtask
 
-  // A sequence start shows as a new request for word 0.
-  task automatic observe_requests();
+  // A sequence starts at the edge after the sequencer's start is seen here,
+  // and the updates issued up to that edge see the group as it was. Its first
+  // request waits until all of them have been written.
+  task automatic observe_start();
     int g;
 
-    if (ctl_drain_valid && sequence_group < 0 && !request_seen) begin
-      g = int'(ctl_drain_slot) / WORDS;
-      check(int'(ctl_drain_slot) % WORDS == 0, "a sequence starts at a word other than 0");
-      if (ctl_drain_clear) begin
+    if (dut.sequence_start) begin
+      g = int'(dut.start_group);
+      check(sequence_group < 0, "a sequence starts while another runs");
+      if (!dut.start_drain) begin
         check(model_group[g].state == STATE_CLOSING, $sformatf("clear of group %0d which is not CLOSING", g));
       end
       else begin
@@ -769,8 +780,20 @@ module cre_ctrl_tb;
       for (int lower = 0; lower < g; lower++)
         check(model_group[lower].eligible_cycles < 4, $sformatf("group %0d started while lower group %0d waited", g, lower));
       sequence_group = g;
-      sequence_clear = ctl_drain_clear;
+      sequence_clear = !dut.start_drain;
       sequence_word = 0;
+      settle_target = issued_updates;
+      first_request = 1'b1;
+    end
+  endtask
+
+  task automatic observe_requests();
+    if (ctl_drain_valid && first_request) begin
+      check(int'(ctl_drain_slot) % WORDS == 0, "a sequence starts at a word other than 0");
+      check(ctl_drain_clear == sequence_clear, "the first request differs from the sequence's kind");
+      check(reported_updates >= settle_target,
+            $sformatf("group %0d requests before the updates issued ahead of its start were written", sequence_group));
+      first_request = 1'b0;
     end
     request_seen = ctl_drain_valid;
     if (ctl_drain_valid) begin
@@ -807,9 +830,14 @@ module cre_ctrl_tb;
       sts_overflow <= report.overflow;
       sts_poison <= report.poison | report.uncorrectable;
       sts_uncorrectable <= report.uncorrectable;
+      reported_updates++;
       if (report.awaited)
         model_group[report.group].unreported--;
-      // Only an update of the round still running flags the group.
+      // An update of a round is written before the round's drain or clear
+      // issues, and only such an update flags its group.
+      if (report.in_round)
+        check(model_group[report.group].state != STATE_CLOSED && model_group[report.group].epoch == report.epoch,
+              $sformatf("update %0d of group %0d written after its round ended", report.seq, report.group));
       if (report.in_round && model_group[report.group].state != STATE_CLOSED
           && model_group[report.group].epoch == report.epoch) begin
         if (|report.overflow)
