@@ -232,8 +232,9 @@ a pulse beyond it is ignored and sets ``credit_overflow``.
 
 A group is drained once it is OPEN, all words below its length are complete,
 and every update issued to it before it was complete has been written.
-Traffic that reaches a complete group is dropped and does not delay the
-drain. The group is OPEN again once its
+Traffic that reaches a complete group is dropped, and the drain waits only
+for the writes of updates issued before it starts (about ten cycles). The
+group is OPEN again once its
 last flit is on the result pins, with its flags cleared. A flit accepted
 before that cycle belongs to the finished round: if it is issued later, it is
 dropped as closed.

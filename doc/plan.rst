@@ -250,13 +250,10 @@ that sequence number (``sts_wvalid``, ``sts_wseq``). Every update issued to a
 complete, draining or closing group is dropped, so such updates leave the
 pending bit alone and cannot hold a drain or a close.
 
-For each sequence number the controller also keeps the group, whether the
+For each sequence number the controller also keeps the group and whether the
 update belongs to the group's open round (the group was open and an operand
-carried its epoch) and that round's epoch. A write report sets the group's
-poison or overflow flag only for an update of the round still running: one of
-that round, with the group not CLOSED and its epoch unchanged. An update
-dropped as closed belongs to no round, and one issued to a complete group can
-be written after the group has drained or closed.
+carried its epoch). A write report sets the group's poison or overflow flag
+only for such an update. An update dropped as closed belongs to no round.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -377,7 +374,13 @@ Completion and drain
 
 A group is drained when it is open, every word up to its length is complete,
 its pending bit is clear and a credit is available. The controller drains one
-group at a time, its words in order. For each word it requests a drain slot
+group at a time, its words in order. A drain or clear sequence issues its
+first operation only once every update issued before its start has been
+written (the youngest one's report). The round's flags are then complete
+when its first flit's header is formed, and no update of the round is written
+after the round ends. The wait is one update's write at most, about ten
+cycles, since every update issued to the group after the start is dropped as
+closed. For each word it requests a drain slot
 from the aligner (``ctl_drain_valid``, ``ctl_drain_slot``), which issues a
 drain operation and returns it on ``hdr_``. Each drain takes one credit. While
 a group drains, updates to it are dropped as to a closed group. The drain
@@ -1765,9 +1768,11 @@ does is listed here with its reason.
      - A full-layer release carries no patch outside the sources
    * - 1.6
      - The pending bit counts only updates issued while the group is open and
-       not complete; a write report sets a group's flags only for an update
-       of the round still running; two stream heads pair only while no flit
-       behind either is older than the other head; ``ID`` 0x4352_4504
+       not complete; a drain or clear issues its first operation once the
+       updates issued before its start are written; a write report sets a
+       group's flags only for an update of its open round; two stream heads
+       pair only while no flit behind either is older than the other head;
+       ``ID`` 0x4352_4504
      - Faults against the interface document: dropped traffic held a drain
        or a close for as long as it came, a child's younger flit could be
        admitted ahead of its older one, and a flit dropped as closed could
