@@ -1,19 +1,19 @@
 name,figure,value
 afton_cre,bench_accept_cycles,64
 afton_cre,bench_reduce_cycles,101
-afton_cre,cell_area_um2,3407.73
+afton_cre,cell_area_um2,3421.63
 afton_cre,core_area_um2,87119.6
 afton_cre,die_area_um2,87797.3
 afton_cre,excepted_endpoints,28
 afton_cre,exceptions,6
-afton_cre,hold_slack_ns,0.009777
+afton_cre,hold_slack_ns,0.01132
 afton_cre,max_delays_ns,3.3888
 afton_cre,period_ns,0.8888
-afton_cre,power_mw,259.407
-afton_cre,setup_slack_ns,0.044449
-afton_cre,synth_cells,13183
-afton_cre,timed_endpoints,28240
-afton_cre,wire_length_um,163753
+afton_cre,power_mw,259.197
+afton_cre,setup_slack_ns,0.040827
+afton_cre,synth_cells,13233
+afton_cre,timed_endpoints,28272
+afton_cre,wire_length_um,163167
 afton_cre_eco,bench_accept_cycles,64
 afton_cre_eco,bench_reduce_cycles,101
 afton_cre_eco,cell_area_um2,3407.73
@@ -38,26 +38,26 @@ cre_lane,excepted_endpoints,0
 cre_lane,exceptions,2
 cre_lane,hold_slack_ns,0.004921
 cre_lane,period_ns,0.8888
-cre_lane,power_mw,60.2684
+cre_lane,power_mw,60.262
 cre_lane,setup_slack_ns,0.024777
 cre_lane,synth_cells,9804
 cre_lane,timed_endpoints,12520
 cre_lane,wire_length_um,150509
 cre_slot_ctrl,bench_accept_cycles,64
 cre_slot_ctrl,bench_reduce_cycles,101
-cre_slot_ctrl,cell_area_um2,2976.17
+cre_slot_ctrl,cell_area_um2,2974.31
 cre_slot_ctrl,core_area_um2,7748.05
 cre_slot_ctrl,die_area_um2,7940.38
 cre_slot_ctrl,excepted_endpoints,340
 cre_slot_ctrl,exceptions,6
-cre_slot_ctrl,hold_slack_ns,0.005712
+cre_slot_ctrl,hold_slack_ns,0.00887
 cre_slot_ctrl,max_delays_ns,0.8888
 cre_slot_ctrl,period_ns,0.8888
-cre_slot_ctrl,power_mw,14.4204
-cre_slot_ctrl,setup_slack_ns,0.039266
-cre_slot_ctrl,synth_cells,14020
-cre_slot_ctrl,timed_endpoints,18846
-cre_slot_ctrl,wire_length_um,143347
+cre_slot_ctrl,power_mw,14.2513
+cre_slot_ctrl,setup_slack_ns,0.028891
+cre_slot_ctrl,synth_cells,14228
+cre_slot_ctrl,timed_endpoints,19146
+cre_slot_ctrl,wire_length_um,135924
 cre_slot_ctrl_eco,bench_accept_cycles,64
 cre_slot_ctrl_eco,bench_reduce_cycles,101
 cre_slot_ctrl_eco,cell_area_um2,2976.17

@@ -515,3 +515,21 @@ stock blocks do not break.
      -
      - 0 (controller), 2,362 ``M4.W.3`` (top)
      - controller 2,976.2 / 7,748
+   * - ``release_1.6_candidate``
+     - all levels, commit ``37df69e``
+     - placed; CI FAIL on the placed-design check (controller 56.05% placed against 54% +/- 2), run stopped in ``make signoff``
+     -
+     -
+     -
+     -
+     -
+     - controller placed at 56.05% of its core
+   * - ``release_1.6``
+     - all levels
+     - GDS; ``cre_lane`` and ``cre_slot_ctrl`` PASS and release PASS; ``afton_cre`` OPEN on the ``M4.W.3`` tool row alone (release FAIL on it alone)
+     - +24.8 lane, +28.9 controller, +40.8 top
+     - 0
+     - +4.9, +8.9, +11.3
+     - 8 tracks (lane), 0 (controller), 3 tracks on one M4 edge (top)
+     - 0, 0, 2,284 ``M4.W.3`` (top)
+     - lane 2,034.0 / 12,871, controller 2,974.3 / 7,748, top 3,421.6 / 87,120
