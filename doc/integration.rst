@@ -14,6 +14,32 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.6
+-----------
+
+Release 1.6 is a new base: release 1.5's change is in the sources, three
+faults seen at the ports are mended, and every level is laid out again (the
+run record "Release 1.6"). For the die:
+
+* Register map. It is release 1.5's, and ``ID`` reads 0x4352_4504.
+* Behaviour. A complete group drains, and a closing group reads CLOSED,
+  within a few tens of cycles whatever dropped traffic keeps arriving. The
+  older of one child's two flits on the two streams is admitted, and a flit
+  dropped as closed poisons no round (interface document, sections Result
+  stream, Group registers and Pairing and overflow).
+* Masks and views. Every level is laid out again, so every mask and every
+  view is new. The outlines and pins are release 1.4's: against a rebuild of
+  release 1.4's layout at its commit, the partitions' LEF files compare
+  equal pin for pin (445 and 346 pins) and the top's 1,722 pins are the
+  same in its DEF.
+* Timing. In run ``release_1.6`` sign-off gives setup +24.8, +28.9 and
+  +40.8 ps at SS and hold +4.9, +8.9 and +11.3 ps at FF for the lane, the
+  controller and the top. Flat timing of the die passes at both corners in
+  both modes (setup +24.8 ps, hold +4.9 ps), and every partition port is
+  within its budget; the least margins are 15.2 ps of hold at
+  ``u_slot_ctrl/scan_out[3]`` and 70.2 ps of setup at ``u_lane0/sts_hold``.
+* Spares. The spare lists are new, and no spare is used.
+
 Release 1.5
 -----------
 
@@ -683,8 +709,8 @@ own ``clk`` flops near that lane. The controller's ``clk`` flops form three
 chains on top chains 0, 1 and 14 (its scan ports 0 to 2). Its ``hclk`` chain
 (port 3) runs on top chain 15 and continues through the top's own ``hclk``
 flops. The longest chain is to stay within 1.25 times the mean length. The
-counts are those of run ``release_1.4``, spare flops included: 1,464 at
-most, 1.10 times the mean of 1,335.8.
+counts are those of run ``release_1.6``, spare flops included: 1,488 at
+most, 1.11 times the mean of 1,340.9.
 
 .. list-table::
    :header-rows: 1
@@ -695,19 +721,19 @@ most, 1.10 times the mean of 1,335.8.
      - Flops
    * - 0
      - ``clk``
-     - controller port 0 (1,464)
+     - controller port 0 (1,488)
      - 1,464
    * - 1
      - ``clk``
-     - controller port 1 (1,464)
+     - controller port 1 (1,488)
      - 1,464
    * - 2
      - ``clk``
-     - lane 0 port 0 (898), then top (509)
+     - lane 0 port 0 (898), then top (510)
      - 1,407
    * - 3
      - ``clk``
-     - lane 0 port 1 (898), then top (509)
+     - lane 0 port 1 (898), then top (510)
      - 1,407
    * - 4
      - ``clk``
@@ -715,11 +741,11 @@ most, 1.10 times the mean of 1,335.8.
      - 1,408
    * - 5
      - ``clk``
-     - lane 1 port 0 (898), then top (509)
+     - lane 1 port 0 (898), then top (510)
      - 1,407
    * - 6
      - ``clk``
-     - lane 1 port 1 (898), then top (509)
+     - lane 1 port 1 (898), then top (510)
      - 1,407
    * - 7
      - ``clk``
@@ -727,11 +753,11 @@ most, 1.10 times the mean of 1,335.8.
      - 1,408
    * - 8
      - ``clk``
-     - lane 2 port 0 (898), then top (509)
+     - lane 2 port 0 (898), then top (510)
      - 1,407
    * - 9
      - ``clk``
-     - lane 2 port 1 (898), then top (509)
+     - lane 2 port 1 (898), then top (510)
      - 1,407
    * - 10
      - ``clk``
@@ -739,7 +765,7 @@ most, 1.10 times the mean of 1,335.8.
      - 1,408
    * - 11
      - ``clk``
-     - lane 3 port 0 (898), then top (509)
+     - lane 3 port 0 (898), then top (510)
      - 1,407
    * - 12
      - ``clk``
@@ -747,15 +773,15 @@ most, 1.10 times the mean of 1,335.8.
      - 1,408
    * - 13
      - ``clk``
-     - lane 3 port 2 (898), then top (510)
+     - lane 3 port 2 (898), then top (511)
      - 1,408
    * - 14
      - ``clk``
-     - controller port 2 (1,464)
+     - controller port 2 (1,488)
      - 1,464
    * - 15
      - ``hclk``
-     - controller port 3 (89), then top (2)
+     - controller port 3 (92), then top (2)
      - 91
 
 .. list-table::

@@ -15,7 +15,7 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `release_1.4` with its M6 and M7 shown,
+The picture is the routed top of run `release_1.6` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`),
 the top's clock trees in `doc/images/afton_cre_clock.png`
@@ -25,193 +25,154 @@ the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
-Release 1.5 is commit `d241085` (run `release_1.5_2`, `runs/release_1.5.rst`,
-`runs/eco_1.5.rst`): release 1.4 with `ERR_STATUS` bit 11
-(`counter_saturated`), its enable in `IRQ_ENABLE` and `ID` 0x4352_4503, made
-as a metal-only change on the routed controller's spares (plan, section
-Design for ECO, Metal-only change of release 1.5; interface document,
-section Registers). The sources stay release 1.4's; `eco/` holds the RTL,
-model and bench patches, and `make layout` rebuilds release 1.4 and runs the
-change. A first run of the release at `f936837` (run `release_1.5`) failed
-the top on the controller's timing view; the stage's estimate was mended
-(trial `eco_t24`) and the release run again.
+Release 1.6 is commit `27b406e` (run `release_1.6`, `runs/release_1.6.rst`):
+a new base that holds release 1.5's change in its sources, mends three
+faults seen at the ports, and is laid out again at every level. `ID` reads
+0x4352_4504.
 
-* Signed off: the patched controller, `cre_slot_ctrl_eco`, SIGNOFF PASS and
-  PASS under the release bars, `frozen` (every cell, filler and tap in
-  place; ports, pins, outline, base layers and clock tree unchanged), `equiv`
-  and `rtl` against the patched RTL included; no cell added, removed, moved
-  or resized, 96 nets rerouted against the plan's bound of 97. `cre_lane`
-  PASS.
-* Open: the top with the patched controller, `afton_cre_eco`, SIGNOFF OPEN
-  on the `M4.W.3` tool row alone, as release 1.4's top (tried again with
-  signoff 1.6d in run `release_1.5_2` and once more after it, runs
-  `drc_retry_top` and `drc_retry_eco`: 2,362 markers each;
-  `make check-nested-bars-eco` stands in); under the release
-  bars it fails on that row alone (30 passed).
-* Miss: `make flat-timing-eco` fails on one port bit. Flat timing of the die
-  passes at SS and FF in both modes (setup +24.8 ps, hold +4.9 ps), but the
-  per-port table puts `ctl_drain_clear` 2.2 ps over its hold budget at SS,
-  because the change moved the controller's clock arrivals enough that the
-  budgets' reference register changed to one that shares more of its tree
-  with the port's register; the port's flat hold slack is 81.2 ps in both
-  runs (`runs/release_1.5.rst`). The check stays as it is.
-* The change took 36 kit gates and 2 kit flops, no reserve cell. Its masks
-  are M1 to M5 and V1 to V4 (`runs/eco_1.5_masks.rst`, `make eco-masks`);
-  the aim of M1 to M3 was not met: the counter bits that the new logic reads
-  run on M4 and M5, and their branches leave from there (three attempts,
-  `runs/eco_1.5.rst`). The controller's LEF is unchanged pin for pin; its
-  Liberty views are new.
-* The stage (`flow/scripts/eco_spare_stage.tcl`, `eco_patch.py --spares`)
-  matches nets by structure against release 1.4's synthesis, proves every
-  leaf and changed register input with eqcheck (`tools/cone_proof.sh`) and
-  takes its counterexamples as patterns, puts each mending term on the net
-  with the most slack, maps the new logic onto the free spares' kinds by the
-  leaves' arrival times, and chooses spares and flops by an estimate of the
-  paths from the cells' Liberty tables (`eco_delay.py`). It routes the
-  changed nets in a session where every other net is held as special
-  wiring.
-* Tests of the change: the top bench's run `counter_saturated` and the
-  controller's own bench (`make eco-bench`, `make eco-unit-bench`, both in
-  CI; `make eco-unit-bench-faults` fails the unit bench on a clear that
-  wins); `make version-ties-eco` reads 0x4352_4503 and 0x4352_4502 with bit
-  0 moved back; `make scan-shift-eco`, `make check-spares-eco` and `make
-  check-nested-bars-eco` pass.
-* Release 1.4 stays signed off by `signoff/cre_slot_ctrl.toml` and
-  `signoff/afton_cre.toml`, rebuilt in run `release_1.5_2`: `cre_slot_ctrl`
-  PASS, `afton_cre` OPEN on the `M4.W.3` tool row.
+* Release 1.5's change (`ERR_STATUS` bit 11, `counter_saturated`, and its
+  enable in `IRQ_ENABLE`) is in the RTL, the reference model and both
+  benches (plan, section Changes after the freeze).
+* Drain and close under dropped traffic. A group's pending bit now follows
+  only the updates issued while the group is OPEN and not complete. Traffic
+  that reaches a complete or closing group (retries, next-round flits,
+  children outside the mask, words beyond the length) is dropped and no
+  longer holds the drain or the clears (interface document, sections Result
+  stream and Group registers).
+* Pairing. Two stream heads pair only while no flit behind either is older
+  than the other head, so a child's older flit is admitted before its copy
+  on the other stream (interface document, section Pairing and overflow).
+* Flags. A lane's write report sets a group's poison or overflow only for an
+  update of the group's open round, so a flit dropped as closed poisons no
+  round. A drain or clear issues its first operation only once every update
+  issued before its start has been written, so the round's flags are
+  complete before its first flit and no update of the round is written after
+  it ends (interface document, section Result stream; plan, section
+  Completion and drain).
+* Tests of the mend, each seen failing on the RTL before it: the top bench's
+  runs `admission` (pairing behind a waiting head), `credits` (a drain under
+  dropped flits every 12, 4 and 1 cycles, a close under retries, every group
+  closed under retries), `poison` (flits dropped as closed around an open
+  and a reopening) and `replay` (a replay among the clears of every group),
+  and the controller's own bench, tests `dropped_traffic` and
+  `closed_flags` (`runs/release_1.6.rst`).
+* Sign-off does not time the scan-enable and test-mode networks. Both of its
+  modes hold `scan_en` and `test_mode` constant by case analysis (0 in
+  `func`, 1 in `shift`), so no path from either pin is timed at any level;
+  only the layout flow bounds them, to the 10 ns shift period (integration
+  notes, section Test mode).
 
-Release 1.5's figures (run `release_1.5_2`; release 1.4 in brackets):
+Run `release_1.6` built commit `27b406e` from a clean clone with an empty
+`build/`: `make -j2 layout`, `make signoff SIGNOFF_FLAGS=--record` (exit 0)
+and `signoff run signoff/NAME.toml --release` at each level, each with its
+own `--out`, then `make views`, `make cell-counts`, the pictures and `make
+own-faults` (exit 0).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Patched controller: setup at SS, hold at FF | slack at least 0 | +36.7 ps (+39.3), +5.1 ps (+5.7) | `release_1.5_2` |
-| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 97 | 0, 0, 0, 0; 96 | `release_1.5_2` |
-| Base layers | unchanged | every base layer the same; 8 of 32 layers differ, M1 to M5 and V1 to V4 | `release_1.5_2` (`make eco-masks`) |
-| Layers of the change | aim M1 to M3 with their vias | M1 to M5 with V1 to V4, not met | `release_1.5_2`, `runs/eco_1.5.rst` |
-| `ID` | 0x4352_4503, set by metal | 0x4352_4503 from the routed controller; 0x4352_4502 with bit 0 moved back | `release_1.5_2` (`make version-ties-eco`) |
-| Flat timing with the patched controller, SS and FF, both modes | slack at least 0, every port copy within budget | setup +24.8 ps, hold +4.9 ps; `ctl_drain_clear` 2.2 ps over its hold budget at SS, not met | `release_1.5_2`, `runs/flat_timing_1.5.rst` |
-| Top with the patched controller | SIGNOFF OPEN on the `M4.W.3` tool row alone | OPEN on the tool row alone | `release_1.5_2` |
-| Spares left | reach and reserve kept | 36 gates and 2 flops used; free spares within 23.5 um of every register, 1.67%, reserve covered | `release_1.5_2` (`make check-spares-eco`) |
-| Power (controller, top) | (recorded) | 14.422 mW (14.420), 259.4 mW (259.4) | `release_1.5_2` |
-
-Release 1.4 is commit `760fe06`: a new base that holds release 1.3's
-change in its sources and carries spare cells and a metal-programmable
-version at every level, laid out again and closed at every level.
-
-* Release 1.3's change (`ERR_STATUS` bit 10 `result_overflow`, its enable
-  in `IRQ_ENABLE` and `ID` 0x4352_4502) is in the RTL, the reference model
-  and the testbench; `tb/` and `tests/cases` equal the locked bench. Its
-  reason, the interface's change of release 1.3, stands in the plan's
-  section Changes after the freeze. The two registers of bit 10 are scan
-  flops on the controller's chains (`u_regs.error_status[10]` and
-  `u_regs.irq_enable[10]` in `scan_chains.txt` of run `release_1.4`), and
-  read data bit 10 is synthesized with the rest.
-* The low byte of `ID`, the version, comes from `rtl/cre_version.sv`: each
-  bit is driven by its own tie cell with a tie cell of the other polarity
-  beside it, both kept through synthesis and layout. `make version-ties`
-  moves each bit's net to its other tie in the routed controller and reads
-  the new `ID` over the bus (interface document, section Registers).
-* Spare gates and scan flops stand in groups within 30 um of every
-  register at every level (plan, section Design for ECO): a kit of 15 gates
-  and 2 flops for the changes a block usually sees, and in the controller a
-  reserve that builds release 1.3's change twice over (74 gates, 4 flops).
-  Inputs and D pins are tied low, gates are dont_touch, and the flops take
-  the ungated clock (`hclk` by the bridge) and stand on the scan chains.
-  `make check-spares` measures them, `make views` lists them, and
-  `make spare-pictures` draws them.
-* The balance's fallback takes out the new chain cell, and `make
-  check-clock-arrival` judges the partitions' mean arrival against the top's
-  at SS and FF (`runs/clock.rst`).
-* Each hop from a partition's `scan_out` pin to the top's first flop of its
-  chain passes a delay cell: a first candidate (commit `f098d8f`, run
-  `release_1.4_candidate`) failed flat timing on the hold budget of
-  `u_lane1/scan_out[2]` at SS by 6.1 ps, with +138.1 ps of flat slack. A
-  second (commit `f1f943b`, run `release_1.4_candidate2`) failed the top's
-  sign-off on `contrib0_valid`, which global placement's kept repairs had
-  left meeting logic with no buffer; the top now buffers such a port before
-  detailed placement (`runs/release_1.4.rst`).
-
-The figures below come from run `release_1.4` (`runs/release_1.4.rst`,
-`runs/spares.rst`): a clean checkout with an empty `build/`, built by
-`make -j2 layout` and `make signoff SIGNOFF_FLAGS=--record`, judged by
-`signoff run signoff/NAME.toml --release` for `cre_lane`, `cre_slot_ctrl`
-and `afton_cre`, each with its own `--out`, with `make views` for the
-hand-off views.
+* Signed off: the lane `cre_lane` and the controller `cre_slot_ctrl`, each
+  SIGNOFF PASS in `make signoff` and under the release bars. The lane's
+  routed layout is byte for byte release 1.4's.
+* Not signed off: the top `afton_cre`. `make signoff` gives SIGNOFF OPEN,
+  with every check passed but `drc`, and the release bars give SIGNOFF FAIL
+  on that open item alone, as in releases 1.0 to 1.5. Its DRC finds 2,284
+  `M4.W.3` markers, all on the M4 supply bars of the memories nested in the
+  partitions, which sign-off excuses where the memories are placed but not
+  one level down. The item stands in `signoff/pending` as a fault of the
+  command. Until the command is mended, `make check-nested-bars` stands in
+  for it: it fails unless every marker lies inside a nested memory, and it
+  passes on run `release_1.6`.
+* Every own check passes: the placed-design check, SLVT, channels, the
+  nested-memory check, the four-state bench, scan shift through every chain
+  of the routed netlists, latency, flat timing with every partition port
+  within budget, the clock arrival check, the spares' check, the version
+  ties and the controller's own bench.
+* Misses of this run: the top's global route ends with 3 tracks over on one
+  M4 edge (none in release 1.4), though detailed routing left no violation;
+  sign-off's top mutant 14 survives (below); the top's clock power and the
+  lane's logic power stay above their targets (section Targets).
 
 Earlier releases:
 
-* Release 1.4 is commit `760fe06` (run `release_1.4`, above). Its sources
-  are the current ones: `make layout` builds it before the change, `make
-  signoff` signs it off with `signoff/cre_lane.toml`,
-  `signoff/cre_slot_ctrl.toml` and `signoff/afton_cre.toml`, and `make
-  views-release-1.4` gathers its views.
-
+* Release 1.5 is commit `d241085` (run `release_1.5_2`,
+  `runs/release_1.5.rst`, `runs/eco_1.5.rst`): release 1.4 with `ERR_STATUS`
+  bit 11 made as a metal-only change on the routed controller's spares. The
+  patched controller was signed off; the top with it stood OPEN on the
+  `M4.W.3` tool row alone. It missed the per-port table of flat timing
+  (`ctl_drain_clear` 2.2 ps over its hold budget at SS) and the aim of
+  changing M1 to M3 alone. Its build path stays in the tree, outside the
+  build and CI: `eco/` (the RTL, model and bench patches, `eco.mk` and the
+  two sign-off configurations in `eco/signoff/`), `tools/eco_synthesis.mk`,
+  `tools/spare_map.sh`, `tools/cone_proof.sh` and the stage scripts
+  `flow/scripts/eco_*`. They run at `d241085`: check it out into a clean
+  folder with an empty `build/`, then `make -j2 layout` rebuilds release 1.4
+  and runs the change, `make signoff` signs off both, `signoff run` with
+  `--release` judges `cre_lane`, `cre_slot_ctrl_eco` and `afton_cre_eco`,
+  and `make views` gathers its views.
+* Release 1.4 is commit `760fe06` (run `release_1.4`,
+  `runs/release_1.4.rst`, `runs/spares.rst`): release 1.3's change in the
+  sources, spare cells and a metal-programmable version at every level.
 * Release 1.3 is commit `599934e` (run `release_1.3`,
   `runs/release_1.3.rst`, `runs/eco.rst`): release 1.2 with a functional ECO
-  on the routed controller. Its ECO build path left the tree with release
-  1.4. It builds at its commit: check out `599934e` into a clean folder with
-  an empty `build/`, then `make -j2 layout` rebuilds release 1.2 and runs
-  the ECO, `make signoff` signs off both, and `signoff run` with
-  `--release` judges `cre_lane`, `cre_slot_ctrl_eco` and `afton_cre_eco`;
-  `make views` gathers its views.
+  on the routed controller. It builds at its commit: check out `599934e`
+  into a clean folder with an empty `build/`, then `make -j2 layout`
+  rebuilds release 1.2 and runs the ECO, `make signoff` signs off both, and
+  `signoff run` with `--release` judges `cre_lane`, `cre_slot_ctrl_eco` and
+  `afton_cre_eco`; `make views` gathers its views.
 * Release 1.2 is commit `6ec8dce` (run `release_1.2`,
   `runs/release_1.2.rst`; the top's clock distribution, `runs/clock.rst`).
 * Release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`).
 * Release 1.0 is commit `b14a462` (run `release_1.0`, `runs/release_1.0.rst`).
 
-The commits after release 1.5's commit change only documents and run records.
+The commits after release 1.6's commit change only documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. The changes that followed are listed
 in the plan's section Changes after the freeze: the controller's scan ports
-widen from two to four (commit `9a5e27a`), release 1.3's change, and the
-version wrapper of release 1.4.
+widen from two to four (commit `9a5e27a`), release 1.3's change, the version
+wrapper of release 1.4, release 1.5's change and the mend of release 1.6.
 
-Signed off: the lane `cre_lane` and the controller `cre_slot_ctrl` each give
-SIGNOFF PASS in `make signoff` and under the release bars. Every own check
-passes: the placed-design check, SLVT, channels, the nested-memory check,
-the four-state bench, scan shift through every chain of the routed
-netlists, latency, flat timing with every partition port within budget, the
-clock arrival check, the spares' check, the version ties and the
-controller's own bench.
+Known misses and weaknesses of release 1.6:
 
-Not signed off: the top `afton_cre`. `make signoff` gives SIGNOFF OPEN, with
-every check passed but `drc`, and the release bars give SIGNOFF FAIL on
-that open item alone, as in releases 1.0 to 1.3. Its DRC finds 2,362
-`M4.W.3` markers, all on the M4 supply bars of the memories nested in the
-partitions, which sign-off excuses where the memories are placed but not
-one level down. The item stands in `signoff/pending` as a fault of the
-command, tried again with signoff 1.6d. Until the command is mended,
-`make check-nested-bars` stands in for it: it fails unless every marker
-lies inside a nested memory, and it passes on run `release_1.4`.
-
-Known misses and weaknesses of release 1.4:
-
-* No metal-only change has been made on the spares yet. The ECO stage of
-  release 1.3 adds, places, removes and refills cells, and needs a
-  spare-mapping mode before it can make one (design review M1, M2). Only
-  the version change is exercised, by simulation (`make version-ties`).
+* An update dropped as closed while its group drains (a retry, say) still
+  reads and writes back its word. Where the word's stored check fails, the
+  write-back gives the word a fresh code, and its poison report flags no
+  round, since such a flit belongs to none. The word's flit can then carry
+  the corrupted sum unpoisoned, and only `ERR_STATUS` bit 2 (`poison`) and
+  `CNT_POISON` record the event. A stored word fails its check only after a
+  memory fault or an injection into the stored residues. This was found by
+  reasoning about the mend; no test shows it.
+* A drain or clear waits after its start for the writes of the updates
+  issued before it, up to about ten cycles while traffic flows.
+* The pairing rule asks that at most the other head be older than a head,
+  which also keeps apart two heads that could pair safely when a flit of
+  another child waits behind one of them. No figure of the workload changed
+  (sixteen contributions accepted in 64 cycles, the reduction done in 101,
+  as before).
+* The metal-only stage of release 1.5 ran on release 1.4's layout. This base
+  keeps spares and version ties the same way, but no metal-only change has
+  been tried on it.
 * Reach is measured to any spare cell, not to a flop of a register's own
   clock or a gate of a needed kind; only the controller's bridge group has
   `hclk` flops, and a group holds one or two buffers and delay cells.
 * The spares raise the routed utilization to 52.6% in the lane (52.4%
-  without them) and 57.0% in the controller (56.3%), against the
+  without them) and 56.9% in the controller (56.2%), against the
   specification's 52% and 54%; the placed-design check, which judges the
-  placed figure within 2 points, passes (design review M5).
+  placed figure within 2 points, passes (design review M5). The controller
+  places at 55.4%; the first form of the flag mend, with two bits for each
+  sequence number, placed at 56.05% and failed the check
+  (`runs/release_1.6.rst`).
 * The requirements ask that every cell serve the function; the spares and
-  the eight open version ties serve later metal-only changes (design review
-  M6).
+  the open version ties serve later metal-only changes (design review M6).
 * The lane keeps a reach of 27 um, since at 25 um its tree came out
   balanced with the memories late and took 840 to 850 hold buffers; why the
   groups changed the tree builder's choice was not traced
-  (`runs/spares.rst`). Its farthest register is 27.4 um from a group.
+  (`runs/spares.rst`).
 * Repair resizes some spare flops, since flops are not dont_touch.
-* The cycle in which a set and a clear of bit 10 meet is checked by the
-  controller's own bench (`make unit-bench`, in CI and `make signoff`), not
-  by the top bench that sign-off runs.
-
-Release 1.3's misses that this base closes: the two registers of bit 10
-are on the scan chains (review K3), and read data bit 10 is no longer a
-copied cone; both are seen in run `release_1.4`.
+* The cycles in which a set and a clear of bit 10 or of bit 11 meet are
+  checked by the controller's own bench (`make unit-bench`, in CI and `make
+  signoff`), not by the top bench that sign-off runs.
+* The dropped-traffic tests of the top bench hold a flit every cycle to the
+  order of the result flits only, since drains take issue slots, and some
+  drop counts of the close under retries are ranges, since the cycle in
+  which the close lands is not fixed (`runs/release_1.6.rst`).
 
 Known misses of release 1.2 that remain, each with its reason in
 `runs/clock.rst`:
@@ -223,8 +184,8 @@ Known misses of release 1.2 that remain, each with its reason in
   after the top at FF, and was dropped.
 * The balance reads the slow corner alone. At FF lane 3's registers came
   37.1 ps after the top's, inside the 40 ps allowed; from release 1.4
-  `make check-clock-arrival` judges that figure (lane 3 at +31.9 ps in run
-  `release_1.4`).
+  `make check-clock-arrival` judges that figure (lane 3 at +37.0 ps in run
+  `release_1.6`, 3.0 ps inside the bound).
 * The derates' cost on the partition crossings fell by a third only between
   the controller and the top's registers and on hold between the lanes and
   the top's registers. The controller and lanes 2 and 3 part at the `clk`
@@ -233,9 +194,10 @@ Known misses of release 1.2 that remain, each with its reason in
   in the trunk.
 * The delay behind a clock gate is 110.8 to 136.4 ps at SS, against about
   110 ps planned.
-* The lane's and the controller's logic power, 3.248 and 4.483 mW in
-  release 1.4, are not lower than release 1.0's 3.241 and 4.386 mW; the
-  spare flops' clock pins add to both (`runs/release_1.4.rst`).
+* The lane's logic power, 3.242 mW in run `release_1.6`, is not lower than
+  release 1.0's 3.241 mW; the spare flops' clock pins add to it
+  (`runs/release_1.4.rst`). The controller's, 4.313 mW, is lower than
+  release 1.0's 4.386 mW again.
 
 Known weaknesses of the testbench, found by mutants that survive:
 
@@ -247,7 +209,7 @@ Known weaknesses of the testbench, found by mutants that survive:
   the bit toggles while it is held and is read only in the cycle in which
   the write is applied, when it is right again. An equivalence proof against
   the frozen RTL stayed undecided;
-* controller 26, bit 5 of the completion count: a group holds at most 16
+* controller 27, bit 5 of the completion count: a group holds at most 16
   words, each completed once a round, so no count reaches it;
 * controller 99, the bridge's `alive` stuck at 1: it only removes wait
   states from the first access after a bus reset, and no document fixes
@@ -259,12 +221,19 @@ Known weaknesses of the testbench, found by mutants that survive:
 * top 100, the load enable of the last replay queue entry stuck at 1: the
   entry reloads every cycle, but it is read only at the edge after a squash,
   when it holds the same value in both designs, since only a squash sets its
-  valid bit.
+  valid bit;
+* top 14, the clock of lane 0's result gate inverted: the wrong capture
+  shows only when two drain words reach lane 0 in consecutive cycles, which
+  needs a lane hold that begins right after a drain word issues. The replay
+  case reached it until release 1.5. Since a drain now waits for the writes
+  of the updates issued before its start, their replays end before its
+  first word. Trials with the other group's corrupted update 4 to 47 cycles
+  later on words 0 to 3, with replays in the traffic around the drain, and
+  with a credit stall did not reach two drain words in consecutive cycles,
+  or were refused by the reference model as timing-dependent. No better test
+  was found; this is a miss (`runs/release_1.6.rst`).
 
-No equivalence proof is committed for any survivor. The replay case that
-kills top mutant 14 (the clock of lane 0's result gate inverted) reaches two
-drains in consecutive cycles only through the exact cycle timing of a lane
-hold, so a later timing change can let it pass without reaching that case.
+No equivalence proof is committed for any survivor.
 
 The four-state bench rests on the simulator's X propagation, which is
 optimistic at `if` and `case`, so an unknown control output can be missed
@@ -275,36 +244,37 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +24.8 ps lane, +39.3 ps controller, +44.5 ps top (release 1.3: +25.1, +29.6, +42.0) | `release_1.4` |
-| Hold at FF | slack at least 0 | +4.9 ps lane, +5.7 ps controller, +9.8 ps top (+4.1, +5.9, +11.2) | `release_1.4` |
-| Spare cells at every level: reach, share, the controller's reserve | no placed register farther than 30 um from a spare group; 1% to 3% of the placed cell area; release 1.3's change twice over (74 gates of its kinds, 4 flops) | farthest 27.4 um lane, 23.5 um controller, 25.7 um top; 1.82%, 1.80%, 1.77%; reserve covered | `release_1.4` (`make check-spares`) |
-| Version byte set by metal | each bit's net moves to the other tie of its pair | each of the 8 moves reads `ID` with exactly that bit changed in the routed controller; the check fails on a folded netlist | `release_1.4` (`make version-ties`) |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +24.8 ps lane, +28.9 ps controller, +40.8 ps top (release 1.4: +24.8, +39.3, +44.5) | `release_1.6` |
+| Hold at FF | slack at least 0 | +4.9 ps lane, +8.9 ps controller, +11.3 ps top (+4.9, +5.7, +9.8) | `release_1.6` |
+| Spare cells at every level: reach, share, the controller's reserve | no placed register farther than 30 um from a spare group; 1% to 3% of the placed cell area; release 1.3's change twice over (74 gates of its kinds, 4 flops) | farthest 27.4 um lane, 23.7 um controller, 25.0 um top; 1.82%, 1.80%, 1.76%; reserve covered | `release_1.6` (`make check-spares`) |
+| Version byte set by metal | each bit's net moves to the other tie of its pair | each of the 8 moves reads `ID` with exactly that bit changed in the routed controller (0x4352_4504 unmoved); the check fails on a folded netlist | `release_1.6` (`make version-ties`) |
+| Metal-only change of release 1.5: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 97 | 0, 0, 0, 0; 96 | `release_1.5_2`, `runs/eco_1.5.rst` |
 | ECO of release 1.3: cells moved, cells added, nets rerouted | at most 0, 100 and 300 | 0, 39 (28 removed), 298 | `release_1.3`, `runs/eco.rst` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +24.8 ps, hold +4.9 ps, no port bit over budget; least margins 10.7 ps hold at `u_slot_ctrl/ctl_drain_clear`, 62.6 ps setup at `u_lane2/scan_in[2]` (release 1.3: +23.1 ps, +4.7 ps) | `release_1.4`, `runs/flat_timing_1.4.rst` |
-| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 3,003 (2,760 port or partition D, 99 SI hop, 144 other), 247, 139; release 1.3: 2,887 (2,472), 162, 139 | `release_1.4` (`make cell-counts`) |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +24.8 ps, hold +4.9 ps, no port bit over budget; least margins 15.2 ps hold at `u_slot_ctrl/scan_out[3]`, 70.2 ps setup at `u_lane0/sts_hold` (release 1.4: 10.7 ps at `u_slot_ctrl/ctl_drain_clear`) | `release_1.6`, `runs/flat_timing_1.6.rst` |
+| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 2,973 (2,557 port or partition D, 87 SI hop, 329 other), 247, 170; release 1.4: 3,003 (2,760), 247, 139 | `release_1.6` (`make cell-counts`) |
 | Top's `clk` built by the project's script above the taps | the tree builder's own tree over the whole net not used | trunk, taps and heads by `flow/scripts/top_clock.tcl`; the tree builder builds only below the heads | `release_1.2` |
-| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 403.6 ps at SS, 225.8 ps at FF | `release_1.4` (`make check-clock-arrival`) |
-| Partitions against the top, port registers against the mean | each partition within 40 ps at SS and FF, port registers within 30 ps | lanes -8.3 to +28.3 ps at SS and +1.3 to +31.9 ps at FF, controller +6.0 and +4.3 ps; port registers within 22.3 ps by sign-off | `release_1.4` (`make check-clock-arrival`) |
+| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 405.1 ps at SS, 226.8 ps at FF | `release_1.6` (`make check-clock-arrival`) |
+| Partitions against the top, port registers against the mean | each partition within 40 ps at SS and FF, port registers within 30 ps | lanes -13.3 to +34.2 ps at SS and -2.8 to +37.0 ps at FF, controller +3.5 and +1.6 ps; port registers within 23.9 ps by sign-off | `release_1.6` (`make check-clock-arrival`) |
 | Derates' cost on the partition crossings | at least a third lower at both corners, by class | met between the controller and the top's registers (setup 40.5 to 25.4 ps of clock share) and on hold between the lanes and the top's registers (23.4 to 15.9); not met on setup into and out of the lanes, nor between the controller and the lanes | `release_1.2`, `runs/clock.rst` |
-| Top's clock power under the workload | below 1.254 mW | 1.504 mW, not met (1.410 in releases 1.2 and 1.3) | `release_1.4` |
-| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.913 mW (1.504, 1.889, 0.521; 4.016 in release 1.0), lane 3.248 mW (0.978, 1.415, 0.855; 3.241, not lower), controller 4.483 mW (1.772, 2.532, 0.179; 4.386, not lower) | `release_1.4` |
+| Top's clock power under the workload | below 1.254 mW | 1.483 mW, not met (1.504 in release 1.4, 1.410 in releases 1.2 and 1.3) | `release_1.6` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.897 mW (1.483, 1.896, 0.518; 4.016 in release 1.0), lane 3.242 mW (0.977, 1.412, 0.853; 3.241, not lower), controller 4.313 mW (1.596, 2.529, 0.189; 4.386) | `release_1.6` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 52.6% routed with spares, 52.4% without | `release_1.4` |
-| Controller utilization | 54% | 57.0% routed with spares, 56.3% without | `release_1.4` |
-| SLVT share (lane, controller, top) | at most 25% | 1.07%, 0.02%, 0.05% routed | `release_1.4` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,212, 12,259, 16,261, 85,509 placed without spares, and 520, 320, 479 spare cells (2,279 over all levels); 13,183, 9,804, 14,020, 66,419 at synthesis | `release_1.4` (`make cell-counts`) |
+| Lane utilization | 52% | 52.6% routed with spares, 52.4% without | `release_1.6` |
+| Controller utilization | 54% | 56.9% routed with spares, 56.2% without; 55.4% placed | `release_1.6` |
+| SLVT share (lane, controller, top) | at most 25% | 1.07%, 0.13%, 0.06% routed | `release_1.6` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,201, 12,259, 16,266, 85,503 placed without spares, and 520, 320, 478 spare cells (2,278 over all levels); 13,233, 9,804, 14,228, 66,677 at synthesis | `release_1.6` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.4` |
-| Global-route overflow before detailed routing | none | by the global route's last report: 8 tracks over the adjusted capacity on 8 edges in the lane, none in the controller or at the top (0 violations after detailed routing at every level) | `release_1.4` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.49% lane, 0.10% controller (estimates) | `release_1.4` |
-| Power, workload activity | (recorded) | 259.4 mW top, 60.3 mW a lane, 14.4 mW controller (estimates) | `release_1.4` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.6` |
+| Global-route overflow before detailed routing | none | by the global route's final congestion report: 8 tracks over in the lane (as in release 1.4), none in the controller, 3 on one M4 edge at the top (116.3, 60.4 um), not met (none in release 1.4); 0 violations after detailed routing at every level | `release_1.6` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.49% lane, 0.10% controller (estimates) | `release_1.6` |
+| Power, workload activity | (recorded) | 259.2 mW top, 60.3 mW a lane, 14.3 mW controller (estimates) | `release_1.6` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 29/30 and 19/20, 28/30 and 19/20, 30/30 and 19/20 on the folded design | `release_1.4` |
-| Coverage of the RTL | 90% of lines and branches | 99.6% of lines, 99.2% of branches (top bench over every level) | `release_1.4` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,464 flops, 1.10 times the mean, spare flops and bit 10's registers included | `release_1.4`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 (one more proved equivalent) and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.6` |
+| Coverage of the RTL | 90% of lines and branches | 99.8% of lines, 99.5% of branches (top bench over every level) | `release_1.6` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,488 flops, 1.11 times the mean, spare flops included | `release_1.6`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
@@ -326,9 +296,10 @@ only.
 | `rtl/` | SystemVerilog, one module per file; `cre_pkg.sv` holds the shared sizes |
 | `tb/` | the self-checking top testbench, unit testbenches of the lane and controller, and the SRAM simulation models |
 | `model/` | the Python reference model and its case generator, and the Murphi models |
-| `tests/` | generated cases, the SRAM wrapper, latency, four-state, scan-shift and version-tie benches, the controller's fault patch, the tie cell models of the own simulations, and the own checks |
+| `tests/` | generated cases, the SRAM wrapper, latency, four-state, scan-shift and version-tie benches, the controller's fault patches, the tie cell models of the own simulations, and the own checks |
 | `constraints/` | SDC for each level, with a file for each sign-off mode, and the partitions' port budgets in `budgets/` |
-| `flow/` | floorplan, power grid, scan, spare cells, timing ECO, functional ECO (release 1.3's stage), abstract, spare list and picture scripts, the placed-design check and flat timing |
+| `flow/` | floorplan, power grid, scan, spare cells, timing ECO, functional ECO (release 1.3's stage), the metal-only stage of release 1.5 (`scripts/eco_*`, outside the build), abstract, spare list and picture scripts, the placed-design check and flat timing |
+| `eco/` | release 1.5's patches, make include and sign-off configurations, outside the build and CI; they run at commit `d241085` |
 | `signoff/` | sign-off configuration of each level with the locked limits, the pending list and the feed points of the top |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | the plan (specification), the interface, the design review and the layout pictures |
@@ -360,8 +331,8 @@ A release is rebuilt from a clean checkout of its commit with an empty
 `signoff run signoff/NAME.toml --release --out build/signoff/release/NAME`
 for `cre_lane`, `cre_slot_ctrl` and `afton_cre`, then `make views` for the
 hand-off views. The routed DEFs repeat exactly, since every stage runs on a
-fixed number of threads. Release 1.3 is rebuilt at its own commit (section
-Status).
+fixed number of threads. Releases 1.3 and 1.5 are rebuilt at their own
+commits (section Status).
 
 `make signoff` builds every level to GDS (`make layout`), runs the whole
 sign-off of each level and then the project's own checks, flat timing and
@@ -375,8 +346,9 @@ parasitics for flat timing, a partition's arrival moved and flat timing's
 summaries missing or cut for the clock arrival check, spare layouts with a
 group moved, an input untied, the reserve short, a flop off its chain, a
 line cut or the layout missing, a controller netlist whose version is
-folded into the read logic, and a controller whose clear of bit 10 wins
-over a set (`tests/ctrl/faults/clear_wins.patch`).
+folded into the read logic, and a controller whose clear of bit 10 or of
+bit 11 wins over a set (`tests/ctrl/faults/clear_wins.patch` and
+`clear_wins_bit11.patch`).
 `make views` gathers each level's GDS, LEF, Liberty at three corners, routed
 netlist, SPEF for each corner, SDC for each mode and the list of its spare
 cells in `build/views` (`doc/integration.rst` lists them). `make
