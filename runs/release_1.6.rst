@@ -88,8 +88,7 @@ The mend and its tests
 
 Tests at the top's ports showed three faults of the RTL against the
 interface document. Each has a test in the project's own benches, written
-from the documents by a helper that had no part in the RTL, and each was
-run first on the RTL before the mend (release 1.5's change folded in,
+from the documents and not from the RTL, and each was run first on the RTL before the mend (release 1.5's change folded in,
 commit ``4ec092e``) and then on the mended RTL.
 
 .. list-table::
