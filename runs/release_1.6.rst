@@ -267,7 +267,13 @@ Misses
   of replays of the traffic around the drain, and of a credit stall (refused
   by the reference model: "releasing credits needs a sync after the last
   beat") reached no two drain words in consecutive cycles, seen through a
-  copy of the lane that prints them. No better test was found.
+  copy of the lane that prints them. A copy of the aligner that prints its
+  issues by cycle shows why: a corrupted update issued in a drain's free
+  cycle meets the bank rule seven slots later (the drain word seven slots
+  before it had the other bank, so the one seven after has its own), the
+  drain word there slips to the eighth cycle after the update, and the
+  replay's hold starts after the ninth, one cycle too late to hold a word
+  in the issue register. No better test was found.
 * The lane's logic power (3.242 mW) is not below release 1.0's 3.241 mW;
   the top's clock power (1.483 mW) is above the 1.254 mW target, as in
   releases 1.2 to 1.5.

@@ -227,11 +227,16 @@ Known weaknesses of the testbench, found by mutants that survive:
   needs a lane hold that begins right after a drain word issues. The replay
   case reached it until release 1.5. Since a drain now waits for the writes
   of the updates issued before its start, their replays end before its
-  first word. Trials with the other group's corrupted update 4 to 47 cycles
-  later on words 0 to 3, with replays in the traffic around the drain, and
-  with a credit stall did not reach two drain words in consecutive cycles,
-  or were refused by the reference model as timing-dependent. No better test
-  was found; this is a miss (`runs/release_1.6.rst`).
+  first word. A corrupted update that goes out in a drain's free cycle meets
+  the bank rule seven slots later, so the drain word there slips by a cycle
+  and the replay's hold starts two cycles after a drain word, not one; a hold
+  right after a drain word needs an update issued outside the drain's free
+  cycles, which the wait keeps ahead of the first word. Trials with the
+  other group's corrupted update 4 to 47 cycles later on words 0 to 3, with
+  replays in the traffic around the drain, and with a credit stall did not
+  reach two drain words in consecutive cycles, or were refused by the
+  reference model as timing-dependent. No better test was found; this is a
+  miss (`runs/release_1.6.rst`).
 
 No equivalence proof is committed for any survivor.
 
