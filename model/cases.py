@@ -40,6 +40,7 @@ MODES = {"consume": 0, "hold": 1, "slow": 2}
 # Core cycles that one AHB access is allowed in the estimate of a run's length.
 AHB_CYCLES = 60
 CNT_CORRECTED = 0x020
+CNT_POISON = 0x028
 NO_BIT = 0xFFFFFFFF
 
 
@@ -1028,6 +1029,7 @@ def poison():
     case.registers()
 
     closed_flags(case, 4)
+    bad_words_written_back(case, 5)
     return case
 
 
@@ -2156,6 +2158,78 @@ def closed_flags(case, group):
     case.arbiter("consume")
     case.sync()
     case.read(group_address(group, GSTATUS))
+    case.registers(groups=[group])
+
+
+# BAD WORDS WRITTEN BACK
+# An update that finds its word bad, or takes a bad word's sum forwarded,
+# must write it back bad. With one credit, a group's first word drains and
+# the rest wait, while retries of a bad word are dropped as closed; the
+# word's flit must still be poisoned at the drain.
+
+STORE_ONCE = (1 << 2) | (1 << 4)                   # stored residues, count 1, lane in bits 1:0
+
+
+def bad_words_written_back(case, group):
+    case.core_reset(10, 8, 1)
+    case.configure(group, [1, 2], 8, INT32)
+
+    case.label("a closed retry keeps a bad word bad")
+    case.arbiter("hold")
+    flits = case.round_flits(group)
+    last = flits.pop()
+    for flit in flits:
+        case.beat(flit)
+    case.sync()
+    case.write(INJECT, 2 | STORE_ONCE)
+    case.forced(last)
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    case.forced(case.flit(group, 1, last.word))
+    case.sync()
+    case.registers(groups=[group])
+    case.arbiter("consume")
+    case.sync()
+    case.registers(groups=[group])
+
+    # Words 1 to 6 are bad, and the second retry of word n is issued n cycles
+    # after the first, so it takes the first one's sum from each forwarding
+    # source in turn.
+    case.label("closed retries forwarded from a bad word")
+    case.arbiter("hold")
+    for flit in case.round_flits(group):
+        if flit.child == 1 or flit.word in (0, 7):
+            case.beat(flit)
+    for word in range(1, 7):
+        case.sync()
+        case.write(INJECT, word % 4 | STORE_ONCE)
+        case.forced(case.flit(group, 2, word))
+    case.sync()
+    case.read(group_address(group, GSTATUS))
+    for word in range(1, 7):
+        case.beat(case.flit(group, 1, word))
+        case.beat(case.flit(group, 1, word), gap=word - 1)
+        case.sync()
+        case.read(CNT_POISON)
+    case.registers(groups=[group])
+    case.arbiter("consume")
+    case.sync()
+    case.registers(groups=[group])
+
+    # The first update of word n is injected, and the second follows it n
+    # cycles later, so it takes the injected sum from each forwarding source
+    # in turn and must find it bad.
+    case.label("updates forwarded from an injected word")
+    for word in range(1, 7):
+        case.sync()
+        case.write(INJECT, word % 4 | STORE_ONCE)
+        case.forced(case.flit(group, 1, word))
+        case.beat(case.flit(group, 2, word), gap=word - 1)
+        case.sync()
+        case.read(CNT_POISON)
+    for word in (0, 7):
+        case.beat(case.flit(group, 1, word), case.flit(group, 2, word))
+    case.sync()
     case.registers(groups=[group])
 
 

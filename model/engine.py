@@ -562,6 +562,10 @@ class Engine:
             raise ValueError("a bad retain entry is read only when its update is replayed once")
 
         # PARTIAL AND STORED-WORD CHECK
+        # A bad lane, found or injected, writes its sum back with bad residues,
+        # and an update that takes that sum in flight finds it bad too, so the
+        # word stays bad until a first update.
+        found = 0
         if first:
             partial = 0
             bound = 0
@@ -570,12 +574,9 @@ class Engine:
             bound = self.bound[slot]
             if partial is None:
                 raise Ambiguous(f"slot {slot} holds a value lost at a reset")
-            if self.corrupt[slot]:
-                if self.written_phase[slot] == self.phase:
-                    raise Ambiguous(f"slot {slot} may be forwarded past its stored-word check")
-                if group.state != OPEN:
-                    raise Ambiguous(f"group {group_index} finds a bad stored word while not open")
-                lanes = bin(self.corrupt[slot]).count("1")
+            found = self.corrupt[slot]
+            if found:
+                lanes = bin(found).count("1")
                 self.count("poison", lanes)
                 self.set_error("poison")
                 group.poison = group.poison or in_round
@@ -592,7 +593,7 @@ class Engine:
             group.overflow = True
         self.slots[slot] = join(sums, element_type)
         self.bound[slot] = bound + largest
-        self.corrupt[slot] = store_lanes
+        self.corrupt[slot] = found | store_lanes
         self.written_phase[slot] = self.phase
         if not forced and admitted:
             limit = (1 << (element_width(element_type) - 1)) - 1

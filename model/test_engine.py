@@ -303,13 +303,95 @@ class Injection(unittest.TestCase):
         self.assertEqual((self.engine.counters["poison"], self.engine.counters["closed"]), ([1, 1], [1, 1]))
         self.assertFalse(self.engine.groups[2].poison)
 
-    def test_stored_injection_outside_a_forced_beat_is_refused(self):
+    def test_word_found_bad_stays_bad_until_a_first_update(self):
+        self.engine.write(INJECT, 3 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 0, 1, 0))
+        alone(self.engine, Flit(2, 1, 1, 0))
+        slot = 2 * WORDS + 1
+        self.assertEqual(self.engine.corrupt[slot], 1 << 3)
+        for word in (0, 2, 3):
+            alone(self.engine, Flit(2, 0, word, 0), Flit(2, 1, word, 0))
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs], [1, 1, 1, 1])
+        self.assertEqual(self.engine.counters["poison"], [2, 2])
+        alone(self.engine, Flit(2, 1, 1, 0))
+        self.assertEqual(self.engine.corrupt[slot], 0)
+        for word in range(4):
+            alone(self.engine, Flit(2, 0, word, 0))
+            if word != 1:
+                alone(self.engine, Flit(2, 1, word, 0))
+        self.assertEqual([entry["poison"] for entry in self.engine.outputs[4:]], [0, 0, 0, 0])
+        self.assertEqual(self.engine.counters["poison"], [2, 2])
+
+    def held_group_with_a_bad_last_word(self):
+        # One credit: word 0 drains and word 1 waits, injected in lane 2.
+        engine = Engine(depth=1)
+        configure(engine, 3, [1, 2], 2)
+        engine.sync()
+        engine.hold()
+        engine.beat(Flit(3, 1, 0, 0))
+        engine.beat(Flit(3, 2, 0, 0))
+        engine.beat(Flit(3, 1, 1, first_element(5)))
+        engine.sync()
+        engine.write(INJECT, 2 | (1 << 2) | (1 << 4))
+        alone(engine, Flit(3, 2, 1, first_element(7)))
+        engine.sync()
+        self.assertEqual(len(engine.outputs), 1)
+        return engine
+
+    def test_retry_dropped_as_closed_keeps_the_word_bad(self):
+        engine = self.held_group_with_a_bad_last_word()
+        alone(engine, Flit(3, 1, 1, first_element(40)))
+        engine.sync()
+        expect = engine.read(group_address(3, GSTATUS))
+        self.assertEqual((expect.value, expect.mask), (DRAINING | (2 << 8), FULL))
+        self.assertEqual((engine.counters["closed"], engine.counters["poison"]), ([1, 1], [1, 1]))
+        engine.release()
+        engine.sync()
+        self.assertEqual([entry["poison"] for entry in engine.outputs], [0, 1])
+        self.assertEqual(split(engine.outputs[1]["data"], INT32)[0], 12)
+        self.assertEqual(engine.counters["poison"], [2, 2])
+
+    def test_retry_forwarded_from_a_failed_check_fails_too(self):
+        engine = self.held_group_with_a_bad_last_word()
+        engine.beat(Flit(3, 1, 1, first_element(40)))
+        engine.beat(Flit(3, 1, 1, first_element(50)))
+        engine.sync()
+        self.assertEqual((engine.counters["closed"], engine.counters["poison"]), ([2, 2], [2, 2]))
+        engine.release()
+        engine.sync()
+        self.assertEqual([entry["poison"] for entry in engine.outputs], [0, 1])
+        self.assertEqual(engine.counters["poison"], [3, 3])
+
+    def test_injection_into_a_lane_found_bad_is_not_left_to_timing(self):
+        self.engine.write(INJECT, 1 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 0, 0, 0))
+        self.engine.sync()
+        self.engine.write(INJECT, 1 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 1, 0, 0))
+        self.engine.beat(Flit(2, 0, 0, 0))
+        self.assertEqual(self.engine.counters["poison"], [2, 2])
+        self.assertEqual(self.engine.counters["duplicate"], [1, 1])
+        self.assertTrue(self.engine.groups[2].poison)
+
+    def test_injection_into_another_lane_is_caught_in_flight(self):
+        self.engine.write(INJECT, 1 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 0, 0, 0))
+        self.engine.sync()
+        self.engine.write(INJECT, 0 | (1 << 2) | (1 << 4))
+        alone(self.engine, Flit(2, 1, 0, 0))
+        self.assertEqual(self.engine.corrupt[2 * WORDS], 0x3)
+        self.engine.beat(Flit(2, 0, 0, 0))
+        self.assertEqual(self.engine.counters["poison"], [3, 3])
+        self.assertEqual(self.engine.corrupt[2 * WORDS], 0x3)
+
+    def test_stored_injection_is_found_by_the_next_beat(self):
         alone(self.engine, Flit(2, 0, 0, 0))
         self.engine.sync()
         self.engine.write(INJECT, 1 | (1 << 2) | (1 << 4))
         self.engine.beat(Flit(2, 0, 1, 0))
-        with self.assertRaises(Ambiguous):
-            self.engine.beat(Flit(2, 1, 1, 0))
+        self.engine.beat(Flit(2, 1, 1, 0))
+        self.assertEqual(self.engine.counters["poison"], [1, 1])
+        self.assertTrue(self.engine.groups[2].poison)
 
 
 class StoredFaults(unittest.TestCase):
@@ -355,7 +437,7 @@ class StoredFaults(unittest.TestCase):
         result = [entry for entry in self.engine.outputs if entry["word"] == 1][0]
         self.assertEqual(split(result["data"], INT32)[0], (100 ^ 8) + 1)
         self.assertEqual([entry["poison"] for entry in self.engine.outputs], [1, 1, 1, 1])
-        self.assertEqual(self.engine.counters["poison"], [1, 1])
+        self.assertEqual(self.engine.counters["poison"], [2, 2])
         self.assertEqual(self.engine.irq_level(), 1)
 
     def test_flip_of_a_word_written_since_the_sync_is_refused(self):

@@ -389,6 +389,17 @@ module cre_lane
     end
   end
 
+  // A sum that will be written as a bad word is bad when forwarded too. One
+  // taken from P5 to P7 says so here. One taken from P2 to P4 says so when
+  // this update reaches P4, since only then is the other update's check
+  // registered.
+  logic p5_bad_word;
+  logic p6_bad_word;
+  logic p7_bad_word;
+  logic far_bad_word;
+
+  assign far_bad_word = hit_far[5] ? p5_bad_word : hit_far[6] ? p6_bad_word : hit_far[7] & p7_bad_word;
+
   // P2 REGISTERS
   // Selects of the 128-bit muxes of P3 are kept once for each chunk, to
   // limit their fanout in the loop.
@@ -413,6 +424,8 @@ module cre_lane
   logic                 p2_from_near;
   logic                 p2_from_far;
   logic                 p2_from_bank;
+  logic                 p2_from_far4;
+  logic                 p2_far_bad_word;
   logic                 p2_predict;
   logic                 p2_store;
   logic                 p2_mismatched;
@@ -460,6 +473,8 @@ module cre_lane
     p2_from_near <= ~flag_first & ~hit_loop & hit_near;
     p2_from_far <= ~flag_first & ~hit_loop & ~hit_near & (|hit_far);
     p2_from_bank <= ~flag_first & ~hit_loop & ~hit_other;
+    p2_from_far4 <= ~flag_first & ~hit_loop & ~hit_near & hit_far[4];
+    p2_far_bad_word <= ~flag_first & ~hit_loop & ~hit_near & ~hit_far[4] & far_bad_word;
     p2_predict <= flag_predict & (flag_persist | ~mismatched);
     p2_store <= flag_store;
     p2_mismatched <= mismatched;
@@ -545,6 +560,9 @@ module cre_lane
   logic [23:0]          p3_operand_residue;
   logic [23:0]          p3_partial_residue;
   logic                 p3_from_loop;
+  logic                 p3_from_near;
+  logic                 p3_from_far4;
+  logic                 p3_far_bad_word;
   logic                 p3_bank_fail;
   logic                 p3_predict;
   logic                 p3_store;
@@ -581,6 +599,9 @@ module cre_lane
     p3_operand_residue <= operand_residue;
     p3_partial_residue <= partial_residue;
     p3_from_loop <= p2_from_loop[0];
+    p3_from_near <= p2_from_near;
+    p3_from_far4 <= p2_from_far4;
+    p3_far_bad_word <= p2_far_bad_word;
     p3_bank_fail <= p2_from_bank & bank_fail;
     p3_predict <= p2_predict;
     p3_store <= p2_store;
@@ -671,6 +692,10 @@ module cre_lane
   logic [23:0]          p4_predict;
   logic                 p4_overflow;
   logic                 p4_bank_fail;
+  logic                 p4_from_loop;
+  logic                 p4_from_near;
+  logic                 p4_from_far4;
+  logic                 p4_far_bad_word;
   logic                 p4_store;
   logic                 p4_mismatched;
   logic                 p4_bad;
@@ -704,6 +729,10 @@ module cre_lane
     p4_predict <= predict;
     p4_overflow <= |element_overflow;
     p4_bank_fail <= p3_bank_fail;
+    p4_from_loop <= p3_from_loop;
+    p4_from_near <= p3_from_near;
+    p4_from_far4 <= p3_from_far4;
+    p4_far_bad_word <= p3_far_bad_word;
     p4_store <= p3_store;
     p4_mismatched <= p3_mismatched;
     p4_bad <= p3_bad;
@@ -746,13 +775,20 @@ module cre_lane
   assign first_mismatch = mismatch & p4_update & ~squash & ~p4_mismatched;
   assign second_mismatch = mismatch & p4_mismatched;
 
+  // FAILED CHECK
+  // The word this update read failed its check at the bank, or it took the
+  // sum of an update that writes a bad word.
+  logic failed;
+
+  assign failed = p4_bank_fail | p4_far_bad_word | (p4_from_loop & p5_bad_word) | (p4_from_near & p6_bad_word)
+                | (p4_from_far4 & p7_bad_word);
+
   // P5 REGISTERS
   logic                 p5_replay;
   logic [SEQ_BITS-1:0]  p5_seq;
   logic                 p5_overflow;
   logic                 p5_poison;
   logic                 p5_uncorrectable;
-  logic                 p5_store;
   logic                 p5_clk;
 
   cre_clock_gate u_p5_gate (
@@ -790,9 +826,9 @@ module cre_lane
     p5_sum <= p4_sum;
     p5_code <= sum_code;
     p5_overflow <= p4_overflow;
-    p5_poison <= p4_bank_fail | second_mismatch;
+    p5_bad_word <= failed | p4_store;
+    p5_poison <= failed | second_mismatch;
     p5_uncorrectable <= second_mismatch | p4_bad;
-    p5_store <= p4_store;
   end
 
   // P6 WAIT FOR THE LANES' MISMATCH OR
@@ -801,7 +837,6 @@ module cre_lane
   logic                 p6_overflow;
   logic                 p6_poison;
   logic                 p6_uncorrectable;
-  logic                 p6_store;
   logic                 p6_clk;
 
   cre_clock_gate u_p6_gate (
@@ -828,9 +863,9 @@ module cre_lane
     p6_sum <= p5_sum;
     p6_code <= p5_code;
     p6_overflow <= p5_overflow;
+    p6_bad_word <= p5_bad_word;
     p6_poison <= p5_poison;
     p6_uncorrectable <= p5_uncorrectable;
-    p6_store <= p5_store;
   end
 
   // P7 VERDICT
@@ -839,7 +874,6 @@ module cre_lane
   logic                 p7_overflow;
   logic                 p7_poison;
   logic                 p7_uncorrectable;
-  logic                 p7_store;
   logic                 p7_clk;
 
   cre_clock_gate u_p7_gate (
@@ -869,9 +903,9 @@ module cre_lane
     p7_sum <= p6_sum;
     p7_code <= p6_code;
     p7_overflow <= p6_overflow;
+    p7_bad_word <= p6_bad_word;
     p7_poison <= p6_poison;
     p7_uncorrectable <= p6_uncorrectable;
-    p7_store <= p6_store;
   end
 
   // A verdict counts only for an update still in P7. One that arrives for an
@@ -903,7 +937,9 @@ module cre_lane
   assign bank_write[1] = write_enable & p7_slot[0];
   assign write_address = p7_slot[8:1];
   assign write_data = p7_sum;
-  assign write_code = p7_store ? (p7_code ^ STORE_FAULT) : p7_code;
+  // A bad word, found or injected, is written with the injection's fault, so
+  // that it fails its next check.
+  assign write_code = p7_bad_word ? (p7_code ^ STORE_FAULT) : p7_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
