@@ -219,8 +219,13 @@ word order 0 to length-1 with nothing of another group between them, and
 this round. ``result_poison`` is set on every flit from the first one whose
 word, or any earlier write-back of the group in this round, failed a check,
 so the poison on the last flit covers the whole group. A poisoned group's data
-must not be used. A flit dropped as closed belongs to no round, and no check
-of its update sets a group's flags.
+must not be used. A word that fails its check stays bad until an update
+that finds no arrival recorded for the word, such as the first after a drain
+or a close, writes it afresh. Every other update writes a bad word back with
+corrupted residues, so its later updates and its drain fail the check again.
+A flit dropped as closed belongs to no round, and no check of its update sets
+a group's flags, but a word that its update finds bad fails again at its
+drain, which poisons that flit and the later ones.
 
 The egress arbiter is reset with ``rst_n``, which also empties its result
 buffer. From the eighth cycle after ``rst_n`` is released it pulses

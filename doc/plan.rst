@@ -276,7 +276,9 @@ Lane pipeline
   operand and partial residues less the wrap count of both adds.
 * P5 compares them and registers a mismatch.
 * P7 registers the verdict from ``ctl_squash``. P8 writes data and residues,
-  or drops the write if squashed.
+  or drops the write if squashed. An update whose word is bad, because its
+  check failed or ``ctl_inject_store`` is set, writes residues with the
+  injection's fault, so the word fails again at its next update or drain.
 
 Some choices inside the lane follow from its timing:
 
@@ -289,6 +291,10 @@ Some choices inside the lane follow from its timing:
 * A forwarded sum brings its own residues into the prediction, and the SRAM
   word brings the residues recomputed by the stored-word check. A bad stored
   word therefore poisons the group and causes no mismatch or replay.
+* A forwarded sum that will be written as a bad word makes the update that
+  takes it fail too, as the SRAM word would. A sum taken from P5 to P7 says
+  so at P2. One taken from P2 to P4 says so three cycles later, when this
+  update is in P4 and the other update's check is registered at P5 to P7.
 * INT32 and Q16.16 compare the residues of each 32-bit chunk; INT64 compares
   the sum of its two chunk residues. A wrap is an unsigned carry out of an
   element, and each of the two adds can contribute one.
@@ -1777,3 +1783,12 @@ does is listed here with its reason.
        or a close for as long as it came, a child's younger flit could be
        admitted ahead of its older one, and a flit dropped as closed could
        poison the group's next round
+   * - 1.7
+     - A lane writes a bad word back bad: an update whose check failed, or
+       whose partial is a forwarded sum that will be written bad, stores the
+       injection's residue fault, as an injected update does. The lane alone
+       changes, and ``ID`` stays 0x4352_4504
+     - Fault against the interface document: an update dropped as closed
+       while its group drained found a bad word and wrote it back with good
+       residues, so the word's flit left unpoisoned; an injected word taken
+       forwarded by the next update escaped its check the same way
