@@ -175,3 +175,39 @@ version-ties-faults: $(SCAN_DIR)/cells.v $(VERSION_NETLIST)
 	for bit in 0 1 2 3 4 5 6 7; do \
 	  grep -q '^VERSION TIES FAIL: ID 0x$(VERSION_ID), expected' $(VERSION_FAULT_DIR)/bit$$bit.log || exit 1; \
 	done
+
+# LANE'S OWN BENCH
+# The lane alone meets every forwarding distance with bad and injected words,
+# at random and in directed cases, which the top bench reaches only a few
+# times. It must fail on a copy of the RTL whose forwarded sums do not carry
+# a bad word.
+LANE_BENCH_DIR = $(SIM_DIR)/lane
+LANE_SEEDS ?= 1 2 3
+LANE_COUNT ?= 20000
+LANE_BENCH_FILES = rtl/cre_pkg.sv $(sort $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/cre_lane*.sv))) \
+  rtl/cre_sram_256x128.sv rtl/cre_sram_256x32.sv rtl/cre_sram_64x64.sv rtl/cre_clock_gate.sv \
+  tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models/fakeregfile_64x64.v \
+  tb/models/ICGx1_ASAP7_75t_R.v tb/lane/cre_lane_tb.sv
+
+# $(1) is the source tree and $(2) the run folder.
+define lane_bench
+mkdir -p $(2) && printf '$(1)/%s\n' $(LANE_BENCH_FILES) > $(2)/files.f && \
+for seed in $(LANE_SEEDS); do \
+  $(SIM_RUN) -f $(2)/files.f --top cre_lane_tb +seed=$$seed +count=$(LANE_COUNT) > $(2)/seed$$seed.log 2>&1 \
+    && grep -qx PASS $(2)/seed$$seed.log \
+    || { grep -m 5 -E 'ERROR|FAIL' $(2)/seed$$seed.log; echo "FAILED seed $$seed"; exit 1; }; \
+  echo "lane bench seed $$seed: PASS"; \
+done
+endef
+
+.PHONY: lane-bench lane-bench-faults
+lane-bench:
+	$(call lane_bench,$(PROJECT_DIR),$(LANE_BENCH_DIR)/run)
+
+lane-bench-faults:
+	rm -rf $(LANE_BENCH_DIR)/fault
+	mkdir -p $(LANE_BENCH_DIR)/fault/src
+	cd $(PROJECT_DIR) && cp -r rtl tb $(LANE_BENCH_DIR)/fault/src/
+	patch -p1 -s -d $(LANE_BENCH_DIR)/fault/src < $(PROJECT_DIR)/tests/lane/faults/unchecked_forward.patch
+	! ( $(call lane_bench,$(LANE_BENCH_DIR)/fault/src,$(LANE_BENCH_DIR)/fault/run) ) > $(LANE_BENCH_DIR)/fault/bench.log 2>&1
+	grep 'FAILED seed' $(LANE_BENCH_DIR)/fault/bench.log
