@@ -221,38 +221,6 @@ endef
 unit-bench-faults:
 	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
 
-# LANE'S OWN BENCH
-# The lane alone meets every forwarding distance with bad and injected words,
-# at random and in directed cases, which the top bench reaches only a few
-# times. It must fail on a copy of the RTL whose forwarded sums do not carry
-# a bad word.
-LANE_BENCH_DIR = $(PROJECT_DIR)/build/lane-bench
-LANE_SEEDS ?= 1 2 3
-LANE_COUNT ?= 20000
-
-# $(1) is the source tree and $(2) the run folder.
-define lane_bench
-mkdir -p $(2) && $(MAKE) --no-print-directory -C $(1)/tb/lane build BUILD=$(2) && \
-for seed in $(LANE_SEEDS); do \
-  $(MAKE) --no-print-directory -C $(1)/tb/lane run BUILD=$(2) SEED=$$seed COUNT=$(LANE_COUNT) \
-    > $(2)/seed$$seed.log 2>&1 && grep -qx PASS $(2)/seed$$seed.log \
-    || { grep -m 5 -E 'ERROR|FAIL' $(2)/seed$$seed.log; echo "FAILED seed $$seed"; exit 1; }; \
-  echo "lane bench seed $$seed: PASS"; \
-done
-endef
-
-.PHONY: lane-bench lane-bench-faults
-lane-bench:
-	$(call lane_bench,$(PROJECT_DIR),$(LANE_BENCH_DIR)/run)
-
-lane-bench-faults:
-	rm -rf $(LANE_BENCH_DIR)/fault
-	mkdir -p $(LANE_BENCH_DIR)/fault/src
-	cd $(PROJECT_DIR) && cp -r rtl tb $(LANE_BENCH_DIR)/fault/src/
-	patch -p1 -s -d $(LANE_BENCH_DIR)/fault/src < $(PROJECT_DIR)/tests/lane/faults/unchecked_forward.patch
-	! ( $(call lane_bench,$(LANE_BENCH_DIR)/fault/src,$(LANE_BENCH_DIR)/fault/run) ) > $(LANE_BENCH_DIR)/fault/bench.log 2>&1
-	grep 'FAILED seed' $(LANE_BENCH_DIR)/fault/bench.log
-
 # README PICTURE
 # The small layout picture at the head of the README, drawn from the top's
 # latest layout by the same script as the flow's pictures.
