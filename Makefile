@@ -93,9 +93,10 @@ mutants:
 # The lane is the main partition: CI carries it through global placement and
 # proves that netlist equal to the RTL. The other levels are placed after it,
 # so that the early checks, the placed-design check and the spares' check see
-# every level. The controller's own bench runs beside the top's, since only it sees a set and a
-# clear of one error bit meet. Every step runs, and CI fails if any of them
-# failed.
+# every level. The controller's and the lane's own benches run beside the
+# top's, since only the first sees a set and a clear of one error bit meet,
+# and the second drives every forwarding distance with bad words. Every step
+# runs, and CI fails if any of them failed.
 CI_STEPS := bench unit-bench lane-bench sram-test latency groups coverage mutants fourstate place-lane equivalence-lane place-ctrl \
   place-top early check check-slvt scan-shift check-spares-placed
 
