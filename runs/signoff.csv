@@ -1,19 +1,19 @@
 name,figure,value
 afton_cre,bench_accept_cycles,64
 afton_cre,bench_reduce_cycles,101
-afton_cre,cell_area_um2,3421.63
+afton_cre,cell_area_um2,3387.91
 afton_cre,core_area_um2,87119.6
 afton_cre,die_area_um2,87797.3
 afton_cre,excepted_endpoints,28
 afton_cre,exceptions,6
-afton_cre,hold_slack_ns,0.01132
+afton_cre,hold_slack_ns,0.011004
 afton_cre,max_delays_ns,3.3888
 afton_cre,period_ns,0.8888
-afton_cre,power_mw,259.197
-afton_cre,setup_slack_ns,0.040827
-afton_cre,synth_cells,13233
-afton_cre,timed_endpoints,28272
-afton_cre,wire_length_um,163167
+afton_cre,power_mw,258.896
+afton_cre,setup_slack_ns,0.039177
+afton_cre,synth_cells,13244
+afton_cre,timed_endpoints,28264
+afton_cre,wire_length_um,162266
 afton_cre_eco,bench_accept_cycles,64
 afton_cre_eco,bench_reduce_cycles,101
 afton_cre_eco,cell_area_um2,3407.73
@@ -31,18 +31,18 @@ afton_cre_eco,timed_endpoints,28240
 afton_cre_eco,wire_length_um,163753
 cre_lane,bench_accept_cycles,64
 cre_lane,bench_reduce_cycles,101
-cre_lane,cell_area_um2,2033.98
+cre_lane,cell_area_um2,2008.93
 cre_lane,core_area_um2,12871.5
 cre_lane,die_area_um2,13134.6
 cre_lane,excepted_endpoints,0
 cre_lane,exceptions,2
-cre_lane,hold_slack_ns,0.004921
+cre_lane,hold_slack_ns,0.005016
 cre_lane,period_ns,0.8888
-cre_lane,power_mw,60.262
-cre_lane,setup_slack_ns,0.024777
-cre_lane,synth_cells,9804
-cre_lane,timed_endpoints,12520
-cre_lane,wire_length_um,150509
+cre_lane,power_mw,60.2075
+cre_lane,setup_slack_ns,0.021749
+cre_lane,synth_cells,9796
+cre_lane,timed_endpoints,12556
+cre_lane,wire_length_um,148561
 cre_slot_ctrl,bench_accept_cycles,64
 cre_slot_ctrl,bench_reduce_cycles,101
 cre_slot_ctrl,cell_area_um2,2974.31

@@ -533,3 +533,30 @@ stock blocks do not break.
      - 8 tracks (lane), 0 (controller), 3 tracks on one M4 edge (top)
      - 0, 0, 2,284 ``M4.W.3`` (top)
      - lane 2,034.0 / 12,871, controller 2,974.3 / 7,748, top 3,421.6 / 87,120
+   * - ``release_1.7_first``
+     - all levels, commit ``2e87b5c``
+     - GDS; ``cre_lane`` and ``cre_slot_ctrl`` PASS and release PASS; ``afton_cre`` OPEN on the ``M4.W.3`` tool row alone; cut off during the top's release run when its machine stopped
+     - +21.7 lane, +28.9 controller, +39.2 top
+     - 0
+     - +5.0, +8.9, +11.0
+     - 2 tracks on M3 (lane), 0 (controller), 0 (top)
+     - 0, 0, 2,362 ``M4.W.3`` (top)
+     - lane 2,008.9 / 12,871, controller 2,974.3 / 7,748, top 3,387.9 / 87,120
+   * - ``release_1.7_lock``
+     - all levels, commit ``bf6e6ce``
+     - GDS; lock FAIL at every level (the lane's bench, a locked file, had changed); stopped in ``make signoff``
+     - +21.7 lane, +28.9 controller
+     - 0
+     - +5.0, +8.9
+     - 2 tracks on M3 (lane), 0 (controller), 0 (top)
+     -
+     - lane 2,008.9 / 12,871, controller 2,974.3 / 7,748
+   * - ``release_1.7``
+     - all levels
+     - GDS; ``cre_lane`` and ``cre_slot_ctrl`` PASS and release PASS; ``afton_cre`` OPEN on the ``M4.W.3`` tool row alone (release FAIL on it alone)
+     - +21.7 lane, +28.9 controller, +39.2 top
+     - 0
+     - +5.0, +8.9, +11.0
+     - 2 tracks on M3 (lane), 0 (controller), 0 (top)
+     - 0, 0, 2,362 ``M4.W.3`` (top)
+     - lane 2,008.9 / 12,871, controller 2,974.3 / 7,748, top 3,387.9 / 87,120
