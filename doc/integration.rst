@@ -14,6 +14,35 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with one mend in the lane, laid out again at
+every level (the run record "Release 1.7"). For the die:
+
+* Register map. It is release 1.6's, and ``ID`` still reads 0x4352_4504, so
+  software can't tell the two releases apart by their registers.
+* Behaviour. A word whose stored check fails stays bad: every later update
+  of it and its drain fail their check, until an update that finds no
+  arrival for it writes it afresh, so its result flit carries
+  ``result_poison`` also when an update dropped as closed found it while its
+  group drained. ``CNT_POISON`` and ``ERR_STATUS`` bit 2 count each update
+  and drain of a bad word, one for each bad lane (interface document,
+  section Result stream).
+* Masks and views. Every level is laid out again. The controller's routed
+  layout is release 1.6's (its DEF byte for byte, its GDS equal by a layout
+  compare), the partitions' LEF files are release 1.6's, and the top's 1,722
+  pins are the same; the lane's layout and the top's are new, and so are
+  their masks and views.
+* Timing. In run ``release_1.7`` sign-off gives setup +21.7, +28.9 and
+  +39.2 ps at SS and hold +5.0, +8.9 and +11.0 ps at FF for the lane, the
+  controller and the top. Flat timing of the die passes at both corners in
+  both modes (setup +21.4 ps, hold +5.0 ps), and every partition port is
+  within its budget; the least margins are 4.2 ps of hold at
+  ``u_lane1/scan_out[2]`` and 75.4 ps of setup at
+  ``u_slot_ctrl/sts_poison[3]``.
+* Spares. The spare lists are new, and no spare is used.
+
 Release 1.6
 -----------
 
@@ -709,8 +738,8 @@ own ``clk`` flops near that lane. The controller's ``clk`` flops form three
 chains on top chains 0, 1 and 14 (its scan ports 0 to 2). Its ``hclk`` chain
 (port 3) runs on top chain 15 and continues through the top's own ``hclk``
 flops. The longest chain is to stay within 1.25 times the mean length. The
-counts are those of run ``release_1.6``, spare flops included: 1,488 at
-most, 1.11 times the mean of 1,340.9.
+counts are those of run ``release_1.7``, spare flops included: 1,488 at
+most, 1.11 times the mean of 1,342.9.
 
 .. list-table::
    :header-rows: 1
@@ -722,67 +751,67 @@ most, 1.11 times the mean of 1,340.9.
    * - 0
      - ``clk``
      - controller port 0 (1,488)
-     - 1,464
+     - 1,488
    * - 1
      - ``clk``
      - controller port 1 (1,488)
-     - 1,464
+     - 1,488
    * - 2
      - ``clk``
-     - lane 0 port 0 (898), then top (510)
-     - 1,407
+     - lane 0 port 0 (901), then top (509)
+     - 1,410
    * - 3
      - ``clk``
-     - lane 0 port 1 (898), then top (510)
-     - 1,407
+     - lane 0 port 1 (901), then top (510)
+     - 1,411
    * - 4
      - ``clk``
-     - lane 0 port 2 (898), then top (510)
-     - 1,408
+     - lane 0 port 2 (901), then top (510)
+     - 1,411
    * - 5
      - ``clk``
-     - lane 1 port 0 (898), then top (510)
-     - 1,407
+     - lane 1 port 0 (901), then top (509)
+     - 1,410
    * - 6
      - ``clk``
-     - lane 1 port 1 (898), then top (510)
-     - 1,407
+     - lane 1 port 1 (901), then top (510)
+     - 1,411
    * - 7
      - ``clk``
-     - lane 1 port 2 (898), then top (510)
-     - 1,408
+     - lane 1 port 2 (901), then top (510)
+     - 1,411
    * - 8
      - ``clk``
-     - lane 2 port 0 (898), then top (510)
-     - 1,407
+     - lane 2 port 0 (901), then top (509)
+     - 1,410
    * - 9
      - ``clk``
-     - lane 2 port 1 (898), then top (510)
-     - 1,407
+     - lane 2 port 1 (901), then top (510)
+     - 1,411
    * - 10
      - ``clk``
-     - lane 2 port 2 (898), then top (510)
-     - 1,408
+     - lane 2 port 2 (901), then top (510)
+     - 1,411
    * - 11
      - ``clk``
-     - lane 3 port 0 (898), then top (510)
-     - 1,407
+     - lane 3 port 0 (901), then top (510)
+     - 1,411
    * - 12
      - ``clk``
-     - lane 3 port 1 (898), then top (510)
-     - 1,408
+     - lane 3 port 1 (901), then top (510)
+     - 1,411
    * - 13
      - ``clk``
-     - lane 3 port 2 (898), then top (511)
-     - 1,408
+     - lane 3 port 2 (901), then top (510)
+     - 1,411
    * - 14
      - ``clk``
      - controller port 2 (1,488)
-     - 1,464
+     - 1,488
    * - 15
      - ``hclk``
      - controller port 3 (92), then top (2)
-     - 91
+     - 94
 
 .. list-table::
    :header-rows: 1
