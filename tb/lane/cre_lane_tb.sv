@@ -69,6 +69,11 @@ module cre_lane_tb;
     bit         pass_fault;
     bit         second;
     bit         bank_fail;
+    bit         failed;            // check failed at the bank or on a bad forwarded sum
+    bit         bad_word;          // written with the injection's residue fault
+    int         source;            // distance of the forwarded partial, 0 for the bank or a first update
+    bit         source_store;      // the forwarded partial is bad by its injection alone
+    bit         first_over_bad;
     bit         retain_bad;
     bit         read_fail;
     bit [127:0] read_value;
@@ -86,6 +91,7 @@ module cre_lane_tb;
   bit         plan_known [512];
   bit [127:0] mem_value [512];     // what the bank holds
   bit         mem_corrupt [512];
+  bit         mem_kept_bad [512];  // bad because a check failed, not by injection alone
   int         outstanding [512];
 
   int  dist_id = -1;
@@ -131,6 +137,17 @@ module cre_lane_tb;
   int count_adder_fault = 0;
   int count_reset_in_replay = 0;
 
+  // Counts of the kept bad words, for the directed scenarios (0) and the
+  // random traffic (1).
+  int phase = 0;
+  string part_name [2] = '{"directed", "random"};
+  int count_found_forward [2][1:6];
+  int count_injected_forward [2][1:6];
+  int count_bank_kept_bad [2];
+  int count_dropped_bad [2];
+  int count_first_over_bad [2];
+  int count_drain_kept_bad [2];
+
   initial begin
     for (int index = 1; index <= 7; index++) begin
       stage[index] = -1;
@@ -148,9 +165,20 @@ module cre_lane_tb;
       model_known[slot] = 1'b0;
       plan_known[slot] = 1'b0;
       mem_corrupt[slot] = 1'b0;
+      mem_kept_bad[slot] = 1'b0;
     end
     for (int index = 1; index <= 6; index++) begin
       count_forward[index] = 0;
+    end
+    for (int part = 0; part < 2; part++) begin
+      for (int index = 1; index <= 6; index++) begin
+        count_found_forward[part][index] = 0;
+        count_injected_forward[part][index] = 0;
+      end
+      count_bank_kept_bad[part] = 0;
+      count_dropped_bad[part] = 0;
+      count_first_over_bad[part] = 0;
+      count_drain_kept_bad[part] = 0;
     end
   end
 
@@ -297,7 +325,7 @@ module cre_lane_tb;
       op = ops[expect_write_id];
       if (sts_wseq !== op.seq) fail($sformatf("sts_wseq %0d, expected %0d", sts_wseq, op.seq));
       if (sts_overflow !== op.overflow) fail($sformatf("sts_overflow %b, expected %b (op %0d)", sts_overflow, op.overflow, expect_write_id));
-      if (sts_poison !== (op.bank_fail | op.second)) fail($sformatf("sts_poison %b, expected %b (op %0d)", sts_poison, op.bank_fail | op.second, expect_write_id));
+      if (sts_poison !== (op.failed | op.second)) fail($sformatf("sts_poison %b, expected %b (op %0d)", sts_poison, op.failed | op.second, expect_write_id));
       if (sts_uncorrectable !== (op.second | op.retain_bad)) fail($sformatf("sts_uncorrectable %b, expected %b", sts_uncorrectable, op.second | op.retain_bad));
       // Without a hold in flight the write report is at t+10, nine edges after the ports.
       if (!op.held && cycle != op.presented + 10) fail($sformatf("write report at %0d edges after the ports", cycle - op.presented - 1));
@@ -362,6 +390,26 @@ module cre_lane_tb;
       if (op.first) count_first++;
       ops[id].bank_fail = !op.first && !forwarded
                         && (mem_corrupt[op.slot] || (!replay && (op.flip_data != 0 || op.flip_code != 0)));
+
+      // BAD WORD
+      // A partial forwarded from an update that will write a bad word is bad
+      // as well, and the failure stays with the word until a first update.
+      ops[id].source = (!op.first && forwarded) ? distance : 0;
+      ops[id].source_store = 1'b0;
+      if (op.first) begin
+        ops[id].failed = 1'b0;
+        ops[id].first_over_bad = forwarded ? ops[stage[distance]].bad_word : mem_corrupt[op.slot];
+      end
+      else if (forwarded) begin
+        ops[id].failed = ops[stage[distance]].bad_word;
+        ops[id].source_store = ops[stage[distance]].store && !ops[stage[distance]].failed;
+        ops[id].first_over_bad = 1'b0;
+      end
+      else begin
+        ops[id].failed = ops[id].bank_fail;
+        ops[id].first_over_bad = 1'b0;
+      end
+      ops[id].bad_word = ops[id].failed | op.store;
       if ((op.flip_data != 0 || op.flip_code != 0) && !replay && (op.first || forwarded)) begin
         fail("plan: forced read of a partial that is not used");
       end
@@ -410,7 +458,7 @@ module cre_lane_tb;
       operation_t op;
       bit [31:0] code;
       op = ops[stage[7]];
-      code = code_of(op.result) ^ (op.store ? 32'h0505_0505 : 32'h0);
+      code = code_of(op.result) ^ (op.bad_word ? 32'h0505_0505 : 32'h0);
       if (dut.write_enable !== 1'b1) fail("no write at P8");
       if (dut.bank_write !== (2'b01 << (op.slot & 1))) fail("write to the wrong bank");
       if (dut.write_address !== 8'(op.slot >> 1)) fail("write to the wrong address");
@@ -418,8 +466,10 @@ module cre_lane_tb;
       if (dut.write_code !== code) fail($sformatf("written residues %h, expected %h", dut.write_code, code));
       expect_wvalid = 1'b1;
       expect_write_id = stage[7];
+      if (op.failed && op.source == 0 && mem_kept_bad[op.slot]) count_bank_kept_bad[phase]++;
       mem_value[op.slot] = op.result;
-      mem_corrupt[op.slot] = op.store;
+      mem_corrupt[op.slot] = op.bad_word;
+      mem_kept_bad[op.slot] = op.failed;
       outstanding[op.slot]--;
       ops[stage[7]].written = 1'b1;
       count_writes++;
@@ -427,6 +477,10 @@ module cre_lane_tb;
       if (op.second) count_second++;
       if (op.bank_fail) count_bank_fail++;
       if (op.retain_bad) count_retain_bad++;
+      if (op.failed && op.source != 0 && !op.source_store) count_found_forward[phase][op.source]++;
+      if (op.failed && op.source != 0 && op.source_store) count_injected_forward[phase][op.source]++;
+      if (op.failed && op.drop == 2'b11) count_dropped_bad[phase]++;
+      if (op.first_over_bad) count_first_over_bad[phase]++;
     end
     else if (dut.write_enable !== 1'b0) begin
       fail("unexpected write at P8");
@@ -454,6 +508,7 @@ module cre_lane_tb;
       expect_res_id = stage[2];
       count_drains++;
       if (ops[stage[2]].read_fail) count_drain_fail++;
+      if (mem_kept_bad[ops[stage[2]].slot]) count_drain_kept_bad[phase]++;
     end
 
     // SHIFT AND SQUASH
@@ -676,6 +731,7 @@ module cre_lane_tb;
       model_known[slot] = 1'b0;
       plan_known[slot] = 1'b0;
       mem_corrupt[slot] = 1'b0;
+      mem_kept_bad[slot] = 1'b0;
     end
     upd_valid <= 1'($urandom);
     upd_drain <= 1'($urandom);
@@ -978,7 +1034,8 @@ module cre_lane_tb;
     idle(12);
     add_plan(new_drain(142));
     idle(4);
-    // corrupt words are not checked by a first update or a forwarded one
+    // a first update does not check a corrupt word, and one that takes an
+    // injected sum forwarded fails with it
     id = new_update(144, TYPE_INT32, 2'b11, 1'b1, random_word(), random_word());
     ops[id].store = 1'b1;
     add_plan(id);
@@ -1011,6 +1068,159 @@ module cre_lane_tb;
     drain_all();
   endtask
 
+  // BAD WORDS KEPT BAD
+  // Each operation planned here also names the verdict it was written for,
+  // a failed check for an update or a poisoned word for a drain. The
+  // model's verdicts are compared with them at the end, so a model that
+  // loses a bad word cannot pass the scenario with the lane.
+  int intended_id [$];
+  bit intended_bad [$];
+  string verdict_name [2] = '{"good", "bad"};
+
+  task automatic add_intended(int id, bit bad);
+    intended_id.push_back(id);
+    intended_bad.push_back(bad);
+    add_plan(id);
+  endtask
+
+  function automatic int closed_update(int slot, bit [1:0] kind, bit [1:0] use_bits);
+    int id;
+    id = new_update(slot, kind, use_bits, 1'b0, random_word(), random_word());
+    ops[id].drop = 2'b11;
+    return id;
+  endfunction
+
+  function automatic int injected_update(int slot, bit [1:0] kind, bit [1:0] use_bits, bit first);
+    int id;
+    id = new_update(slot, kind, use_bits, first, random_word(), random_word());
+    ops[id].store = 1'b1;
+    return id;
+  endfunction
+
+  task automatic scenario_kept_bad();
+    int id;
+    int slot;
+    int gap;
+    bit [1:0] kind;
+    $display("scenario: bad words written back bad, forwarded and cleared");
+
+    // Updates dropped as closed find a bad word, once found by a flipped
+    // residue bit of a good word and once injected, and keep it bad for the
+    // next ones, from the bank and forwarded, and for its drain.
+    for (int round = 0; round < 2; round++) begin
+      slot = 400 + round;
+      id = new_update(slot, TYPE_INT32, 2'b11, 1'b1, random_word(), random_word());
+      ops[id].store = (round == 1);
+      add_intended(id, 1'b0);
+      idle(12);
+      id = closed_update(slot, TYPE_INT32, 2'b11);
+      if (round == 0) ops[id].flip_code = 32'h0010_0000;
+      add_intended(id, 1'b1);
+      idle(12);
+      for (int count = 0; count < 2; count++) begin
+        add_intended(closed_update(slot, TYPE_INT32, 2'b01), 1'b1);
+        idle(12);
+      end
+      for (int count = 0; count < 4; count++) begin
+        add_intended(closed_update(slot, TYPE_INT32, 2'b11), 1'b1);
+      end
+      idle(12);
+      add_intended(new_drain(slot), 1'b1);
+      idle(4);
+    end
+    settle();
+
+    // Forwarding chains at every distance: from an update that found the
+    // word bad, and from an injected first and a later injected update. The
+    // last update of each chain takes a sum that is bad only by forwarding.
+    for (int distance = 1; distance <= 6; distance++) begin
+      kind = (distance % 2 == 0) ? TYPE_INT64 : TYPE_INT32;
+
+      slot = 410 + 4 * distance;
+      add_intended(injected_update(slot, kind, 2'b11, 1'b1), 1'b0);
+      idle(12);
+      add_intended(new_update(slot, kind, 2'b10, 1'b0, random_word(), random_word()), 1'b1);
+      idle(distance - 1);
+      add_intended(closed_update(slot, kind, 2'b11), 1'b1);
+      idle(distance - 1);
+      add_intended(new_update(slot, kind, 2'b01, 1'b0, random_word(), random_word()), 1'b1);
+      idle(12);
+      add_intended(new_drain(slot), 1'b1);
+      idle(4);
+
+      slot = 411 + 4 * distance;
+      add_intended(injected_update(slot, kind, 2'b11, 1'b1), 1'b0);
+      idle(distance - 1);
+      add_intended(new_update(slot, kind, 2'b11, 1'b0, random_word(), random_word()), 1'b1);
+      idle(12);
+      add_intended(new_drain(slot), 1'b1);
+      idle(4);
+
+      slot = 412 + 4 * distance;
+      add_intended(new_update(slot, kind, 2'b11, 1'b1, random_word(), random_word()), 1'b0);
+      idle(12);
+      add_intended(injected_update(slot, kind, 2'b01, 1'b0), 1'b0);
+      idle(distance - 1);
+      add_intended(closed_update(slot, kind, 2'b11), 1'b1);
+      idle(distance - 1);
+      add_intended(new_update(slot, kind, 2'b10, 1'b0, random_word(), random_word()), 1'b1);
+      idle(12);
+      add_intended(new_drain(slot), 1'b1);
+      idle(4);
+    end
+    settle();
+
+    // A first update over a bad word, forwarded at every distance and from
+    // the bank, writes it afresh, so the next updates and the drain pass.
+    for (int round = 0; round < 7; round++) begin
+      slot = 440 + 2 * round;
+      gap = (round < 6) ? round + 1 : 13;
+      add_intended(injected_update(slot, TYPE_Q16, 2'b11, 1'b1), 1'b0);
+      idle(12);
+      add_intended(closed_update(slot, TYPE_Q16, 2'b11), 1'b1);
+      idle(gap - 1);
+      add_intended(new_update(slot, TYPE_Q16, 2'b11, 1'b1, random_word(), random_word()), 1'b0);
+      idle(gap - 1);
+      add_intended(new_update(slot, TYPE_Q16, 2'b01, 1'b0, random_word(), random_word()), 1'b0);
+      idle(12);
+      add_intended(closed_update(slot, TYPE_Q16, 2'b11), 1'b0);
+      idle(12);
+      add_intended(new_drain(slot), 1'b0);
+      idle(4);
+    end
+    settle();
+
+    // A second mismatch poisons its write but leaves the word good, for the
+    // update that takes its sum forwarded, the next one from the bank and
+    // the drain.
+    slot = 460;
+    add_intended(new_update(slot, TYPE_INT32, 2'b11, 1'b1, random_word(), random_word()), 1'b0);
+    idle(12);
+    id = new_update(slot, TYPE_INT32, 2'b11, 1'b0, random_word(), random_word());
+    ops[id].predict = 1'b1;
+    ops[id].persist = 1'b1;
+    add_intended(id, 1'b0);
+    add_intended(closed_update(slot, TYPE_INT32, 2'b11), 1'b0);
+    idle(12);
+    add_intended(new_update(slot, TYPE_INT32, 2'b01, 1'b0, random_word(), random_word()), 1'b0);
+    idle(12);
+    add_intended(new_drain(slot), 1'b0);
+    settle();
+    if (!ops[id].second) fail("plan: no second mismatch on the persistent fault");
+
+    // INTENDED VERDICTS
+    foreach (intended_id[index]) begin
+      operation_t op;
+      op = ops[intended_id[index]];
+      if (!op.drain && !op.written) fail($sformatf("model: op %0d never written", intended_id[index]));
+      if ((op.drain ? op.read_fail : op.failed) != intended_bad[index]) begin
+        fail($sformatf("model: op %0d of slot %0d is %s, written for %s", intended_id[index], op.slot,
+                       verdict_name[op.drain ? op.read_fail : op.failed], verdict_name[intended_bad[index]]));
+      end
+    end
+    drain_all();
+  endtask
+
   // RESET IN MID-TRAFFIC
   // Each round stops a busy stream, once in a replay, and issues a first
   // update in the first cycle after the reset.
@@ -1040,7 +1250,7 @@ module cre_lane_tb;
   endtask
 
   // RANDOM TRAFFIC
-  task automatic scenario_random(int count, int slots, int fault_rate);
+  task automatic scenario_random(int count, int slots, int fault_rate, int first_rate = 40);
     int base;
     $display("scenario: %0d random operations on %0d words", count, slots);
     base = 200;
@@ -1054,7 +1264,7 @@ module cre_lane_tb;
         add_plan(new_drain(slot));
         continue;
       end
-      first = !plan_known[slot] || ($urandom % 25 == 0);
+      first = !plan_known[slot] || ($urandom % 1000 < first_rate);
       kind = first ? 2'($urandom % 3) : plan_kind[slot];
       id = new_update(slot, kind, 2'($urandom % 3 + 1), first,
                       ($urandom % 2) ? edgy_word(kind) : random_word(),
@@ -1095,9 +1305,12 @@ module cre_lane_tb;
     scenario_overflow();
     scenario_replay();
     scenario_stored();
+    scenario_kept_bad();
     scenario_reset();
+    phase = 1;
     scenario_random(random_count, 12, 20);
     scenario_random(random_count / 4, 3, 60);
+    scenario_random(random_count / 4, 6, 60, 150);
 
     $display("writes %0d, drains %0d, first %0d, bank partials %0d", count_writes, count_drains, count_first, count_bank);
     $display("forwarded at distance 1..6: %0d %0d %0d %0d %0d %0d", count_forward[1], count_forward[2],
@@ -1107,6 +1320,18 @@ module cre_lane_tb;
     $display("overflows %0d, stored faults at update %0d, at drain %0d, bad retain entries %0d, adder faults %0d",
              count_overflow, count_bank_fail, count_drain_fail, count_retain_bad, count_adder_fault);
     $display("resets during a replay %0d", count_reset_in_replay);
+    for (int part = 0; part < 2; part++) begin
+      $display("%s:", part_name[part]);
+      $display("  bad partials forwarded at distance 1..6: %0d %0d %0d %0d %0d %0d", count_found_forward[part][1],
+               count_found_forward[part][2], count_found_forward[part][3], count_found_forward[part][4],
+               count_found_forward[part][5], count_found_forward[part][6]);
+      $display("  injected partials forwarded at distance 1..6: %0d %0d %0d %0d %0d %0d",
+               count_injected_forward[part][1], count_injected_forward[part][2], count_injected_forward[part][3],
+               count_injected_forward[part][4], count_injected_forward[part][5], count_injected_forward[part][6]);
+      $display("  kept bad words read from the bank %0d, drained %0d; bad words found with both operands dropped %0d",
+               count_bank_kept_bad[part], count_drain_kept_bad[part], count_dropped_bad[part]);
+      $display("  first updates over a bad word %0d", count_first_over_bad[part]);
+    end
     if (count_squash == 0 || count_restart == 0 || count_second == 0 || count_overflow == 0
         || count_bank_fail == 0 || count_drain_fail == 0 || count_retain_bad == 0 || count_adder_fault == 0
         || count_reset_in_replay == 0) begin
@@ -1114,6 +1339,17 @@ module cre_lane_tb;
     end
     for (int index = 1; index <= 6; index++) begin
       if (count_forward[index] == 0) fail($sformatf("no forwarding at distance %0d", index));
+    end
+    for (int part = 0; part < 2; part++) begin
+      if (count_bank_kept_bad[part] == 0 || count_drain_kept_bad[part] == 0 || count_dropped_bad[part] == 0
+          || count_first_over_bad[part] == 0) begin
+        fail($sformatf("a kept bad word case was never reached in the %s part", part_name[part]));
+      end
+      for (int index = 1; index <= 6; index++) begin
+        if (count_found_forward[part][index] == 0 || count_injected_forward[part][index] == 0) begin
+          fail($sformatf("no bad partial forwarded at distance %0d in the %s part", index, part_name[part]));
+        end
+      end
     end
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
