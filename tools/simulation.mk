@@ -179,10 +179,9 @@ version-ties-faults: $(SCAN_DIR)/cells.v $(VERSION_NETLIST)
 # LANE'S OWN BENCH
 # The lane alone meets every forwarding distance with bad and injected words,
 # at random and in directed cases, which the top bench reaches only a few
-# times. The bench is the locked tb/lane/cre_lane_tb.sv with the patch
-# tests/lane/kept_bad.patch applied to a copy in the run folder, since the
-# locked model writes a word whose check failed back good. It must fail on a
-# copy of the RTL whose forwarded sums do not carry a bad word.
+# times. Its model keeps a bad word bad until a first update writes it
+# afresh. It must fail on a copy of the RTL whose forwarded sums do not carry
+# a bad word.
 LANE_BENCH_DIR = $(SIM_DIR)/lane
 LANE_SEEDS ?= 1 2 3
 LANE_COUNT ?= 20000
@@ -193,9 +192,8 @@ LANE_BENCH_FILES = rtl/cre_pkg.sv $(sort $(patsubst $(PROJECT_DIR)/%,%,$(wildcar
 
 # $(1) is the source tree and $(2) the run folder.
 define lane_bench
-mkdir -p $(2)/tb && cp $(1)/tb/lane/cre_lane_tb.sv $(2)/tb/ && \
-patch -s -d $(2)/tb cre_lane_tb.sv < $(PROJECT_DIR)/tests/lane/kept_bad.patch && \
-{ printf '$(1)/%s\n' $(LANE_BENCH_FILES); echo $(2)/tb/cre_lane_tb.sv; } > $(2)/files.f && \
+mkdir -p $(2) && \
+printf '$(1)/%s\n' $(LANE_BENCH_FILES) tb/lane/cre_lane_tb.sv > $(2)/files.f && \
 for seed in $(LANE_SEEDS); do \
   $(SIM_RUN) -f $(2)/files.f --top cre_lane_tb +seed=$$seed +count=$(LANE_COUNT) > $(2)/seed$$seed.log 2>&1 \
     && grep -qx PASS $(2)/seed$$seed.log \
