@@ -1030,6 +1030,7 @@ def poison():
 
     closed_flags(case, 4)
     bad_words_written_back(case, 5)
+    version_after_kept_bad(case, 6, 3)
     return case
 
 
@@ -2230,6 +2231,28 @@ def bad_words_written_back(case, group):
     for word in (0, 7):
         case.beat(case.flit(group, 1, word), case.flit(group, 2, word))
     case.sync()
+    case.registers(groups=[group])
+
+
+# Release 0x05 counts a bad word at every update and drain that finds it, so
+# ID tells it from release 0x04, which counted the word once.
+def version_after_kept_bad(case, group, word):
+    case.label("ID of the release that keeps a bad word bad")
+    case.sync()
+    case.read(ID)
+    case.configure(group, range(3), 5, INT32)
+    for flit in case.round_flits(group):
+        if flit.child == 0 or flit.word != word:
+            case.beat(flit)
+    case.sync()
+    case.read(CNT_POISON)
+    case.write(INJECT, 0 | STORE_ONCE)
+    case.forced(case.flit(group, 1, word))
+    case.sync()
+    case.forced(case.flit(group, 2, word))
+    case.sync()
+    case.read(CNT_POISON)
+    case.read(ID)
     case.registers(groups=[group])
 
 

@@ -568,7 +568,7 @@ class CounterSaturated(unittest.TestCase):
 
     def test_identifier_and_widths(self):
         self.assertEqual(ERR_BITS["counter_saturated"], 11)
-        self.assertEqual(ID_VALUE, 0x43524504)
+        self.assertEqual(ID_VALUE, 0x43524505)
         self.assertEqual(self.engine.read(ID).value, ID_VALUE)
         self.assertEqual(self.engine.read(IRQ_ENABLE).value, 0x006)
         self.engine.write(IRQ_ENABLE, FULL)

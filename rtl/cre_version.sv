@@ -6,8 +6,8 @@ module cre_version (
   // TIE CELL PAIRS
   // Each bit has a tie cell of the other polarity beside it with its output
   // open. A new version moves the bit's net to that cell in metal alone.
-  TIELOx1_ASAP7_75t_R u_bit0_lo (.L (version[0]));
-  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H ());
+  TIELOx1_ASAP7_75t_R u_bit0_lo (.L ());
+  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H (version[0]));
   TIEHIx1_ASAP7_75t_R u_bit1_hi (.H ());
   TIELOx1_ASAP7_75t_R u_bit1_lo (.L (version[1]));
   TIELOx1_ASAP7_75t_R u_bit2_lo (.L ());

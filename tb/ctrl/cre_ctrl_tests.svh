@@ -3,7 +3,7 @@
   // REGISTER RESET VALUES
   task automatic test_reset_values();
     $display("test reset_values");
-    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4505, '1);
     ahb_expect(ADDRESS_CONFIG, {12'd0, 4'(RW_DISTANCE), 1'b0, 7'(WORDS), 2'd0, 6'(GROUPS)}, '1);
     ahb_expect(ADDRESS_STATUS, 32'h0000_0001, '1);
     ahb_expect(ADDRESS_ERR_STATUS, 32'h0, '1);
@@ -212,7 +212,7 @@
     ahb_write(ADDRESS_CONFIG, 32'h0, 1'b1);
     ahb_write(ADDRESS_STATUS, 32'h0, 1'b1);
     ahb_write(12'h00C, 32'h0, 1'b1);
-    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4505, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_F155, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0155, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h6, 1'b0);
@@ -408,7 +408,7 @@
       end
     join
     ahb_read(ADDRESS_ID, data, 1'b0);
-    check(data == 32'h4352_4504, "first access after the sweep");
+    check(data == 32'h4352_4505, "first access after the sweep");
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h6, '1);
     ahb_expect(ADDRESS_STATUS, {16'd0, 8'd2, 8'd1}, '1);
     ahb_expect(group_address(0, 3), 32'h0, '1);
@@ -905,7 +905,7 @@
     int           met;
 
     $display("test counter_saturated");
-    ahb_expect(ADDRESS_ID, 32'h4352_4504, '1);
+    ahb_expect(ADDRESS_ID, 32'h4352_4505, '1);
     ahb_expect(ADDRESS_IRQ_ENABLE, 32'h0000_0006, '1);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
     ahb_expect(ADDRESS_IRQ_ENABLE, ERRORS_ALL, '1);
