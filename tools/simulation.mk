@@ -130,7 +130,7 @@ scan-shift:
 # version that synthesis or layout folded into the read logic reads the same
 # from all of them.
 VERSION_DIR ?= $(SIM_DIR)/version
-VERSION_ID ?= 43524504
+VERSION_ID ?= 43524505
 VERSION_NETLIST = $(VERSION_DIR)/ctrl_6_final.v
 VERSION_COPIES = base $(foreach bit,0 1 2 3 4 5 6 7,bit$(bit))
 
