@@ -292,7 +292,7 @@ interrupt's last synchronizer, which ``hresetn`` also clears.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_4503
+     - 0x4352_4505
      - [31:8] engine identifier 0x43_5245, [7:0] version (below)
    * - 0x004
      - ``CONFIG``
@@ -331,9 +331,14 @@ metal-only change can give any version. The version changes with every
 release that changes what software sees. It was 0x01 in releases 1.0 to 1.2,
 0x02 in releases 1.3 and 1.4 (release 1.3 added ``ERR_STATUS`` bit 10, and
 release 1.4 changed nothing that software sees), 0x03 in release 1.5, which
-added ``ERR_STATUS`` bit 11, and is 0x04 from release 1.6, which changed when
-a group drains and closes under dropped traffic, which flit of one child is
-admitted, and which updates set a group's flags. Software tells the engine by
+added ``ERR_STATUS`` bit 11, 0x04 in releases 1.6 and 1.7, and is 0x05 from
+release 1.8. Release 1.6 changed when a group drains and closes under dropped
+traffic, which flit of one child is admitted, and which updates set a group's
+flags. Release 1.7 keeps a bad word bad until a first update writes it afresh
+(section Result stream), so ``CNT_POISON`` and ``ERR_STATUS`` bit 2 count
+every update and drain that finds the word, and its flit is poisoned at every
+timing; release 1.8 gives that behaviour its own version, 0x05, and release
+1.7 cannot be told from release 1.6 by ``ID``. Software tells the engine by
 bits 31 to 8 (0x43_5245) and its register map by the version: a version of
 0x02 or more has bit 10 of ``ERR_STATUS`` and ``IRQ_ENABLE``, and one of 0x03
 or more has bit 11 too. Software that compares the whole of ``ID`` with an

@@ -1787,8 +1787,14 @@ does is listed here with its reason.
      - A lane writes a bad word back bad: an update whose check failed, or
        whose partial is a forwarded sum that will be written bad, stores the
        injection's residue fault, as an injected update does. The lane alone
-       changes, and ``ID`` stays 0x4352_4504
+       changes
      - Fault against the interface document: an update dropped as closed
        while its group drained found a bad word and wrote it back with good
        residues, so the word's flit left unpoisoned; an injected word taken
        forwarded by the next update escaped its check the same way
+   * - 1.8
+     - ``ID`` 0x4352_4505: bit 0 of the version is driven by the high tie of
+       its pair in the RTL, and the controller is laid out again
+     - The interface document's rule that the version changes with every
+       release that changes what software sees: the change of release 1.7
+       counts and poisons a bad word at every update and drain that finds it
