@@ -16,7 +16,7 @@ module fourstate_tb;
   localparam int RESULT_TIMEOUT = 200;
   localparam int MAX_REPORTS = 10;
   localparam int REDUCTIONS = 4;                   // groups reduced, one result flit each
-  localparam logic [31:0] ENGINE_ID = 32'h4352_4504;
+  localparam logic [31:0] ENGINE_ID = 32'h4352_4505;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_GROUP0 = 12'h100;
