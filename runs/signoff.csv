@@ -1,19 +1,19 @@
 name,figure,value
 afton_cre,bench_accept_cycles,64
 afton_cre,bench_reduce_cycles,101
-afton_cre,cell_area_um2,3387.91
+afton_cre,cell_area_um2,3403.73
 afton_cre,core_area_um2,87119.6
 afton_cre,die_area_um2,87797.3
 afton_cre,excepted_endpoints,28
 afton_cre,exceptions,6
-afton_cre,hold_slack_ns,0.011004
+afton_cre,hold_slack_ns,0.011039
 afton_cre,max_delays_ns,3.3888
 afton_cre,period_ns,0.8888
-afton_cre,power_mw,258.896
-afton_cre,setup_slack_ns,0.039177
-afton_cre,synth_cells,13244
-afton_cre,timed_endpoints,28264
-afton_cre,wire_length_um,162266
+afton_cre,power_mw,259.017
+afton_cre,setup_slack_ns,0.035363
+afton_cre,synth_cells,13243
+afton_cre,timed_endpoints,28276
+afton_cre,wire_length_um,163530
 afton_cre_eco,bench_accept_cycles,64
 afton_cre_eco,bench_reduce_cycles,101
 afton_cre_eco,cell_area_um2,3407.73
@@ -45,19 +45,19 @@ cre_lane,timed_endpoints,12556
 cre_lane,wire_length_um,148561
 cre_slot_ctrl,bench_accept_cycles,64
 cre_slot_ctrl,bench_reduce_cycles,101
-cre_slot_ctrl,cell_area_um2,2974.31
+cre_slot_ctrl,cell_area_um2,2991.58
 cre_slot_ctrl,core_area_um2,7748.05
 cre_slot_ctrl,die_area_um2,7940.38
 cre_slot_ctrl,excepted_endpoints,340
 cre_slot_ctrl,exceptions,6
-cre_slot_ctrl,hold_slack_ns,0.00887
+cre_slot_ctrl,hold_slack_ns,0.007826
 cre_slot_ctrl,max_delays_ns,0.8888
 cre_slot_ctrl,period_ns,0.8888
-cre_slot_ctrl,power_mw,14.2513
-cre_slot_ctrl,setup_slack_ns,0.028891
-cre_slot_ctrl,synth_cells,14228
+cre_slot_ctrl,power_mw,14.3177
+cre_slot_ctrl,setup_slack_ns,0.038828
+cre_slot_ctrl,synth_cells,14278
 cre_slot_ctrl,timed_endpoints,19146
-cre_slot_ctrl,wire_length_um,135924
+cre_slot_ctrl,wire_length_um,137695
 cre_slot_ctrl_eco,bench_accept_cycles,64
 cre_slot_ctrl_eco,bench_reduce_cycles,101
 cre_slot_ctrl_eco,cell_area_um2,2976.17

@@ -560,3 +560,21 @@ stock blocks do not break.
      - 2 tracks on M3 (lane), 0 (controller), 0 (top)
      - 0, 0, 2,362 ``M4.W.3`` (top)
      - lane 2,008.9 / 12,871, controller 2,974.3 / 7,748, top 3,387.9 / 87,120
+   * - ``release_1.8_first``
+     - all levels, commit ``38e52a5``
+     - GDS; ``cre_lane`` and ``cre_slot_ctrl`` PASS, ``afton_cre`` OPEN on the ``M4.W.3`` tool row alone; ``make signoff`` exit 2 (the four-state bench still expected ``ID`` 0x4352_4504); stopped at the start of the release runs
+     - +21.7 lane, +38.8 controller, +35.4 top
+     - 0
+     - +5.0, +7.8, +11.0
+     - 2 tracks on M3 (lane), 9 (controller), 0 (top)
+     - 0, 0, 2,362 ``M4.W.3`` (top)
+     - lane 2,008.9 / 12,871, controller 2,991.6 / 7,748, top 3,403.7 / 87,120
+   * - ``release_1.8``
+     - all levels
+     - GDS; ``cre_lane`` and ``cre_slot_ctrl`` PASS and release PASS; ``afton_cre`` OPEN on the ``M4.W.3`` tool row alone (release FAIL on it alone)
+     - +21.7 lane, +38.8 controller, +35.4 top
+     - 0
+     - +5.0, +7.8, +11.0
+     - 2 tracks on M3 (lane), 9 on M2, M4 and M5 (controller), 0 (top)
+     - 0, 0, 2,362 ``M4.W.3`` (top)
+     - lane 2,008.9 / 12,871, controller 2,991.6 / 7,748, top 3,403.7 / 87,120
