@@ -14,14 +14,38 @@ Positions and figures are those of run ``release_1.2`` (the run record
 the outline, the pins, the grid and the keep-out of release 1.0 (runs
 ``closure`` and ``release_1.0``).
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with its own version, ``ID`` 0x4352_4505, and
+the controller laid out again (the run record "Release 1.8"). For the die:
+
+* Register map. It is release 1.7's, and ``ID`` reads 0x4352_4505, so
+  software tells the behaviour that keeps a bad word bad (below, Release
+  1.7) by the version: 0x05 or more has it.
+* Behaviour. As release 1.7.
+* Masks and views. The lane's routed layout is release 1.7's (its DEF byte
+  for byte). The controller and the top are laid out again, so their masks
+  and views are new; the partitions' LEF files are release 1.7's, and the
+  top's 1,722 pins are the same.
+* Timing. In run ``release_1.8`` sign-off gives setup +21.7, +38.8 and
+  +35.4 ps at SS and hold +5.0, +7.8 and +11.0 ps at FF for the lane, the
+  controller and the top. Flat timing of the die passes at both corners in
+  both modes (setup +21.4 ps, hold +5.0 ps), and every partition port is
+  within its budget; the least margins are 8.6 ps of hold at
+  ``u_slot_ctrl/ctl_drain_clear`` and 55.5 ps of setup at
+  ``u_slot_ctrl/ctl_drain_valid``. The port registers stand within 28.1 ps
+  of the mean clock arrival (limit 30 ps).
+* Spares. The spare lists are new, and no spare is used.
+
 Release 1.7
 -----------
 
 Release 1.7 is release 1.6 with one mend in the lane, laid out again at
 every level (the run record "Release 1.7"). For the die:
 
-* Register map. It is release 1.6's, and ``ID`` still reads 0x4352_4504, so
-  software can't tell the two releases apart by their registers.
+* Register map. It is release 1.6's, and ``ID`` reads 0x4352_4504, as in
+  release 1.6.
 * Behaviour. A word whose stored check fails stays bad: every later update
   of it and its drain fail their check, until an update that finds no
   arrival for it writes it afresh, so its result flit carries
@@ -738,8 +762,8 @@ own ``clk`` flops near that lane. The controller's ``clk`` flops form three
 chains on top chains 0, 1 and 14 (its scan ports 0 to 2). Its ``hclk`` chain
 (port 3) runs on top chain 15 and continues through the top's own ``hclk``
 flops. The longest chain is to stay within 1.25 times the mean length. The
-counts are those of run ``release_1.7``, spare flops included: 1,488 at
-most, 1.11 times the mean of 1,342.9.
+counts are those of run ``release_1.8``, spare flops included: 1,489 at
+most, 1.11 times the mean of 1,343.3.
 
 .. list-table::
    :header-rows: 1
@@ -750,16 +774,16 @@ most, 1.11 times the mean of 1,342.9.
      - Flops
    * - 0
      - ``clk``
-     - controller port 0 (1,488)
-     - 1,488
+     - controller port 0 (1,489)
+     - 1,489
    * - 1
      - ``clk``
-     - controller port 1 (1,488)
-     - 1,488
+     - controller port 1 (1,489)
+     - 1,489
    * - 2
      - ``clk``
-     - lane 0 port 0 (901), then top (509)
-     - 1,410
+     - lane 0 port 0 (901), then top (510)
+     - 1,411
    * - 3
      - ``clk``
      - lane 0 port 1 (901), then top (510)
@@ -770,20 +794,20 @@ most, 1.11 times the mean of 1,342.9.
      - 1,411
    * - 5
      - ``clk``
-     - lane 1 port 0 (901), then top (509)
-     - 1,410
+     - lane 1 port 0 (901), then top (510)
+     - 1,411
    * - 6
      - ``clk``
      - lane 1 port 1 (901), then top (510)
      - 1,411
    * - 7
      - ``clk``
-     - lane 1 port 2 (901), then top (510)
-     - 1,411
+     - lane 1 port 2 (901), then top (511)
+     - 1,412
    * - 8
      - ``clk``
-     - lane 2 port 0 (901), then top (509)
-     - 1,410
+     - lane 2 port 0 (901), then top (510)
+     - 1,411
    * - 9
      - ``clk``
      - lane 2 port 1 (901), then top (510)
@@ -802,16 +826,16 @@ most, 1.11 times the mean of 1,342.9.
      - 1,411
    * - 13
      - ``clk``
-     - lane 3 port 2 (901), then top (510)
-     - 1,411
+     - lane 3 port 2 (901), then top (511)
+     - 1,412
    * - 14
      - ``clk``
-     - controller port 2 (1,488)
-     - 1,488
+     - controller port 2 (1,489)
+     - 1,489
    * - 15
      - ``hclk``
-     - controller port 3 (92), then top (2)
-     - 94
+     - controller port 3 (89), then top (2)
+     - 91
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ controller `cre_slot_ctrl`. It holds 38 SRAM macros.
 
 ![Routed top level: four lanes in a row, the controller above the monitor keep-out, with the top's M6 and M7](doc/images/afton_cre.png)
 
-The picture is the routed top of run `release_1.7` with its M6 and M7 shown,
+The picture is the routed top of run `release_1.8` with its M6 and M7 shown,
 drawn by `make readme-picture`. The lane and the controller are in
 `doc/images/cre_lane.png` and `doc/images/cre_slot_ctrl.png` (`make picture`),
 the top's clock trees in `doc/images/afton_cre_clock.png`
@@ -25,64 +25,68 @@ the top's clock trees in `doc/images/afton_cre_clock.png`
 
 ## Status
 
-Release 1.7 is commit `f075733` (run `release_1.7`, `runs/release_1.7.rst`):
-release 1.6 with one mend in the lane, laid out again at every level. The
-controller and the register map are release 1.6's, so `ID` still reads
-0x4352_4504.
+Release 1.8 is commit `9a0d42d` (run `release_1.8`, `runs/release_1.8.rst`):
+release 1.7 with `ID` 0x4352_4505. The controller is laid out again; the
+lane's layout is release 1.7's.
 
-* Bad words stay bad. An update that finds its stored word bad, or takes
-  the sum of such an update or of an injected one forwarded in the lane's
-  pipeline, writes the word back with the injection's residue fault. The
-  word then fails at every later update and at its drain, until an update
-  that finds no arrival for it writes it afresh. A word that an update
-  dropped as closed finds bad while its group drains now poisons its own
-  flit (interface document, section Result stream).
-* `CNT_POISON` and `ERR_STATUS` bit 2 therefore count every update of a bad
-  word and its drain, one for each bad lane, where release 1.6 counted the
-  first that found it.
-* Tests of the mend, each seen failing on release 1.6's lane: three cases of
-  the top bench's run `poison` (a closed retry of a bad word while its group
-  drains, two closed retries of a bad word one to six cycles apart, and an
-  injected update followed one to six cycles later by the word's next), and
-  the lane's own bench, now in CI, `make signoff` and `make own-faults`
-  (`make lane-bench`, `make lane-bench-faults`). The lane's bench
-  `tb/lane/cre_lane_tb.sv` is a locked file; these targets run a copy of
-  it with `tests/lane/kept_bad.patch` applied, which keeps bad words bad in
-  its model and adds the directed cases.
+* `ID` reads 0x4352_4505. The version changes with every release that
+  changes what software sees, and release 1.7 did: a word that fails its
+  check stays bad until an update that finds no arrival for it writes it
+  afresh, so `CNT_POISON` and `ERR_STATUS` bit 2 count every update and
+  drain that finds it, one for each bad lane, and its flit is poisoned at
+  every timing (interface document, sections Registers and Result stream).
+* Test: the top bench's run `poison` has the case "ID of the release that
+  keeps a bad word bad" (an injected word between two children's updates:
+  `CNT_POISON` rises by 2 and `ID` reads 0x4352_4505). With the version of
+  0x04 it fails on `ID`, as does the run `registers`. The controller's own
+  bench, the four-state bench and `make version-ties` read the new value.
+* The lane's own bench is `tb/lane/cre_lane_tb.sv` as it stands: its model
+  keeps a bad word bad until a first update, and its directed scenario
+  `kept_bad` covers updates that drop both operands over a bad word,
+  forwarding chains from a found-bad and from an injected word at every
+  distance, and first updates over a bad word. `make lane-bench` runs it at
+  three seeds in CI, `make signoff` and `make own-faults`; `make
+  lane-bench-faults` fails it on a copy of the lane whose forwarded sums do
+  not carry a bad word. It fails on release 1.6's lane at cycle 1193.
 
-Run `release_1.7` built commit `f075733` from a clean clone with an empty
+Run `release_1.8` built commit `9a0d42d` from a clean clone with an empty
 `build/`: `make -j2 layout`, `make signoff SIGNOFF_FLAGS=--record` (exit 0)
 and `signoff run signoff/NAME.toml --release` at each level, each with its
 own `--out`, then `make views`, `make cell-counts`, the pictures and `make
 own-faults` (exit 0).
 
 * Signed off: the lane `cre_lane` and the controller `cre_slot_ctrl`, each
-  SIGNOFF PASS in `make signoff` and under the release bars. The
-  controller's routed layout is release 1.6's, and both partitions' LEF
-  files and the top's 1,722 pins are release 1.6's.
+  SIGNOFF PASS in `make signoff` and under the release bars. The lane's
+  routed layout is release 1.7's (its DEF byte for byte), and both
+  partitions' LEF files and the top's 1,722 pins are release 1.7's.
 * Not signed off: the top `afton_cre`. `make signoff` gives SIGNOFF OPEN,
   with every check passed but `drc`, and the release bars give SIGNOFF FAIL
-  on that open item alone, as in releases 1.0 to 1.6. Its DRC finds 2,362
+  on that open item alone, as in releases 1.0 to 1.7. Its DRC finds 2,362
   `M4.W.3` markers, all on the M4 supply bars of the memories nested in the
   partitions, which sign-off excuses where the memories are placed but not
   one level down. The item stands in `signoff/pending` as a fault of the
   command. Until the command is mended, `make check-nested-bars` stands in
   for it: it fails unless every marker lies inside a nested memory, and it
-  passes on run `release_1.7`.
+  passes on run `release_1.8`.
 * Every own check passes: the placed-design check, SLVT, channels, the
   nested-memory check, the four-state bench, scan shift through every chain
   of the routed netlists, latency, flat timing with every partition port
   within budget, the clock arrival check, the spares' check, the version
   ties, the controller's own bench and the lane's own bench.
 * Misses of this run: sign-off's top mutant 14 survives (below); the top's
-  clock power, 1.407 mW, stays above its 1.254 mW target; the lane's global
-  route ends with 2 tracks over on M3 (8 in release 1.6), though detailed
-  routing left no violation; the locked lane bench fails (below). The
-  lane's logic power, 3.188 mW, is now below release 1.0's 3.241 mW, and
-  the top's global route ends with no overflow (3 tracks in release 1.6).
+  clock power, 1.448 mW, stays above its 1.254 mW target; the global route
+  ends with 2 tracks over on M3 in the lane and now 9 in the controller (on
+  M2, M4 and M5; none in release 1.7), though detailed routing left no
+  violation at any level.
 
 Earlier releases:
 
+* Release 1.7 is commit `f075733` (run `release_1.7`,
+  `runs/release_1.7.rst`): release 1.6 with bad words kept bad in the lane;
+  `ID` 0x4352_4504, so it can't be told from release 1.6 by its registers,
+  and its lane bench ran as a patched copy of an earlier locked bench. The
+  lane and the controller were signed off; the top stood OPEN on the
+  `M4.W.3` tool row alone.
 * Release 1.6 is commit `27b406e` (run `release_1.6`,
   `runs/release_1.6.rst`): a new base that holds release 1.5's change in its
   sources and mends three faults seen at the ports (drain and close under
@@ -119,27 +123,16 @@ Earlier releases:
 * Release 1.1 is commit `7aaa111` (run `release_1.1`, `runs/release_1.1.rst`).
 * Release 1.0 is commit `b14a462` (run `release_1.0`, `runs/release_1.0.rst`).
 
-The commits after release 1.7's commit change only documents and run records.
+The commits after release 1.8's commit change only documents and run records.
 
 The RTL was frozen at commit `4ffb7ab`. The changes that followed are listed
 in the plan's section Changes after the freeze: the controller's scan ports
 widen from two to four (commit `9a5e27a`), release 1.3's change, the version
-wrapper of release 1.4, release 1.5's change and the mends of releases 1.6
-and 1.7.
+wrapper of release 1.4, release 1.5's change, the mends of releases 1.6
+and 1.7 and the version of release 1.8.
 
-Known misses and weaknesses of release 1.7:
+Known misses and weaknesses of release 1.8:
 
-* The locked lane bench `tb/lane/cre_lane_tb.sv`, run as it is, fails on
-  release 1.7's lane (seed 1: at cycle 1193 in the simulator, at cycle 1628
-  under `make -C tb/lane run` with Verilator): its model writes a word
-  whose stored check failed back with fresh residues and expects the word's
-  next update to pass, against the requirements (a bad stored word poisons
-  its slot) and the interface document's `INJECT` rule. It passes on
-  release 1.6's lane. The file is locked, so it stays as it is, with a row
-  in `signoff/pending`; the patched copy above is the lane's bench that
-  runs.
-* `ID` is release 1.6's, so software can't tell releases 1.6 and 1.7 apart
-  by their registers.
 * `CNT_POISON` counts every update and drain that finds a bad word, so one
   corrupted word read by several retries counts several times.
 * A drain or clear waits after its start for the writes of the updates
@@ -187,8 +180,8 @@ Known misses of release 1.2 that remain, each with its reason in
   after the top at FF, and was dropped.
 * The balance reads the slow corner alone. At FF lane 3's registers came
   37.1 ps after the top's, inside the 40 ps allowed; from release 1.4
-  `make check-clock-arrival` judges that figure (lane 3 at +34.3 ps in run
-  `release_1.7`, 5.7 ps inside the bound).
+  `make check-clock-arrival` judges that figure (lane 3 at +35.7 ps in run
+  `release_1.8`, 4.3 ps inside the bound).
 * The derates' cost on the partition crossings fell by a third only between
   the controller and the top's registers and on hold between the lanes and
   the top's registers. The controller and lanes 2 and 3 part at the `clk`
@@ -248,37 +241,37 @@ layout, so DRC and LVS never saw inside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +21.7 ps lane, +28.9 ps controller, +39.2 ps top (release 1.6: +24.8, +28.9, +40.8) | `release_1.7` |
-| Hold at FF | slack at least 0 | +5.0 ps lane, +8.9 ps controller, +11.0 ps top (+4.9, +8.9, +11.3) | `release_1.7` |
-| Spare cells at every level: reach, share, the controller's reserve | no placed register farther than 30 um from a spare group; 1% to 3% of the placed cell area; release 1.3's change twice over (74 gates of its kinds, 4 flops) | farthest 22.0 um lane, 23.7 um controller, 21.7 um top; 1.85%, 1.80%, 1.65%; reserve covered | `release_1.7` (`make check-spares`) |
-| Version byte set by metal | each bit's net moves to the other tie of its pair | each of the 8 moves reads `ID` with exactly that bit changed in the routed controller (0x4352_4504 unmoved); the check fails on a folded netlist | `release_1.7` (`make version-ties`) |
+| Core clock, setup at SS with extracted parasitics | 888.8 ps, slack at least 0 | +21.7 ps lane, +38.8 ps controller, +35.4 ps top (release 1.7: +21.7, +28.9, +39.2) | `release_1.8` |
+| Hold at FF | slack at least 0 | +5.0 ps lane, +7.8 ps controller, +11.0 ps top (+5.0, +8.9, +11.0) | `release_1.8` |
+| Spare cells at every level: reach, share, the controller's reserve | no placed register farther than 30 um from a spare group; 1% to 3% of the placed cell area; release 1.3's change twice over (74 gates of its kinds, 4 flops) | farthest 22.0 um lane, 22.8 um controller, 24.7 um top; 1.85%, 1.79%, 1.84%; reserve covered | `release_1.8` (`make check-spares`) |
+| Version byte set by metal | each bit's net moves to the other tie of its pair | each of the 8 moves reads `ID` with exactly that bit changed in the routed controller (0x4352_4505 unmoved); the check fails on a folded netlist | `release_1.8` (`make version-ties`) |
 | Metal-only change of release 1.5: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most the plan's bound, 97 | 0, 0, 0, 0; 96 | `release_1.5_2`, `runs/eco_1.5.rst` |
 | ECO of release 1.3: cells moved, cells added, nets rerouted | at most 0, 100 and 300 | 0, 39 (28 removed), 298 | `release_1.3`, `runs/eco.rst` |
-| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +21.4 ps, hold +5.0 ps, no port bit over budget; least margins 4.2 ps hold at `u_lane1/scan_out[2]` (FF), 75.4 ps setup at `u_slot_ctrl/sts_poison[3]` (release 1.6: 15.2 ps at `u_slot_ctrl/scan_out[3]`) | `release_1.7`, `runs/flat_timing_1.7.rst` |
-| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 2,687 (2,363 port or partition D, 86 SI hop, 238 other), 202, 170; release 1.6: 2,973 (2,557), 247, 170 | `release_1.7` (`make cell-counts`) |
+| Flat timing, both levels, SS and FF, both modes | slack at least 0, every port copy within budget | setup +21.4 ps, hold +5.0 ps, no port bit over budget; least margins 8.6 ps hold at `u_slot_ctrl/ctl_drain_clear` (FF), 55.5 ps setup at `u_slot_ctrl/ctl_drain_valid` (SS) (release 1.7: 4.2 ps hold at `u_lane1/scan_out[2]`) | `release_1.8`, `runs/flat_timing_1.8.rst` |
+| Hold buffers (top, lane, controller) | top at most 6,548, port-or-partition D class below 3,410 | 2,748 (2,314 port or partition D, 90 SI hop, 344 other), 202, 143; release 1.7: 2,687 (2,363), 202, 170 | `release_1.8` (`make cell-counts`) |
 | Top's `clk` built by the project's script above the taps | the tree builder's own tree over the whole net not used | trunk, taps and heads by `flow/scripts/top_clock.tcl`; the tree builder builds only below the heads | `release_1.2` |
-| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 386.9 ps at SS, 218.5 ps at FF | `release_1.7` (`make check-clock-arrival`) |
-| Partitions against the top, port registers against the mean | each partition within 40 ps at SS and FF, port registers within 30 ps | lanes -10.7 to +26.1 ps at SS and +3.7 to +34.3 ps at FF, controller +3.0 and +2.9 ps; port registers within 19.6 ps by sign-off | `release_1.7` (`make check-clock-arrival`) |
+| Top's mean `clk` arrival at SS | at most 420 ps by flat timing (521.8 ps in release 1.1) | 384.8 ps at SS, 216.9 ps at FF | `release_1.8` (`make check-clock-arrival`) |
+| Partitions against the top, port registers against the mean | each partition within 40 ps at SS and FF, port registers within 30 ps | lanes -12.4 to +28.0 ps at SS and +2.1 to +35.7 ps at FF, controller +5.0 and +3.8 ps; port registers within 28.1 ps by sign-off (19.6 ps in release 1.7) | `release_1.8` (`make check-clock-arrival`) |
 | Derates' cost on the partition crossings | at least a third lower at both corners, by class | met between the controller and the top's registers (setup 40.5 to 25.4 ps of clock share) and on hold between the lanes and the top's registers (23.4 to 15.9); not met on setup into and out of the lanes, nor between the controller and the lanes | `release_1.2`, `runs/clock.rst` |
-| Top's clock power under the workload | below 1.254 mW | 1.407 mW, not met (1.483 in release 1.6, 1.410 in releases 1.2 and 1.3) | `release_1.7` |
-| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.814 mW (1.407, 1.894, 0.513; 4.016 in release 1.0), lane 3.188 mW (0.955, 1.385, 0.848; 3.241), controller 4.314 mW (1.596, 2.529, 0.189; 4.386) | `release_1.7` |
+| Top's clock power under the workload | below 1.254 mW | 1.448 mW, not met (1.407 in release 1.7, 1.483 in release 1.6, 1.410 in releases 1.2 and 1.3) | `release_1.8` |
+| Logic power under the workload (clock, sequential, combinational) | lower than release 1.0 at every level | top 3.869 mW (1.448, 1.902, 0.520; 4.016 in release 1.0), lane 3.188 mW (0.955, 1.385, 0.848; 3.241), controller 4.382 mW (1.654, 2.536, 0.192; 4.386) | `release_1.8` |
 | Sixteen aligned 512-byte contributions accepted | at most 64 cycles | 64 cycles | bench `test=workload` |
 | Reduction of that group, to the last result flit | (recorded) | 101 cycles | bench `test=workload` |
-| Lane utilization | 52% | 52.4% routed with spares, 52.2% without | `release_1.7` |
-| Controller utilization | 54% | 56.9% routed with spares, 56.2% without; 55.4% placed | `release_1.7` |
-| SLVT share (lane, controller, top) | at most 25% | 1.49%, 0.13%, 0.07% routed | `release_1.7` |
-| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 20,073, 12,110, 16,266, 84,779 placed without spares, and 480, 320, 478 spare cells (2,238 over all levels); 13,244, 9,796, 14,228, 66,656 at synthesis | `release_1.7` (`make cell-counts`) |
+| Lane utilization | 52% | 52.4% routed with spares, 52.2% without | `release_1.8` |
+| Controller utilization | 54% | 57.2% routed with spares, 56.5% without; 55.6% placed | `release_1.8` |
+| SLVT share (lane, controller, top) | at most 25% | 1.49%, 0.12%, 0.08% routed | `release_1.8` |
+| Cells (top own, lane, controller, total) | about 14,000, 21,000, 18,000, 116,000 placed | 19,944, 12,110, 16,298, 84,682 placed without spares, and 540, 320, 479 spare cells (2,299 over all levels); 13,243, 9,796, 14,278, 66,705 at synthesis | `release_1.8` (`make cell-counts`) |
 | `GROUPS` | 8 to 32, controller nearest 18,000 cells | 32 | `first_synthesis` |
-| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.7` |
-| Global-route overflow before detailed routing | none | by the global route's final congestion report: 2 tracks over on M3 in the lane (8 in release 1.6), not met; none in the controller; none at the top (3 in release 1.6); 0 violations after detailed routing at every level | `release_1.7` |
-| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.49% lane, 0.10% controller (estimates) | `release_1.7` |
-| Power, workload activity | (recorded) | 258.9 mW top, 60.2 mW a lane, 14.3 mW controller (estimates) | `release_1.7` |
+| Outlines | die twice as wide as high | top 419.04 x 209.52 um, lane 79.488 x 165.24 um, controller 80.352 x 98.82 um | `release_1.8` |
+| Global-route overflow before detailed routing | none | by the global route's final congestion report: 2 tracks over on M3 in the lane, not met; 9 in the controller (2 on M2, 6 on M4, 1 on M5; none in release 1.7), not met; none at the top; 0 violations after detailed routing at every level | `release_1.8` |
+| Static IR drop | 1.5% top, 1.0% partitions | 1.29% top, 0.49% lane, 0.14% controller (estimates) | `release_1.8` |
+| Power, workload activity | (recorded) | 259.0 mW top, 60.2 mW a lane, 14.3 mW controller (estimates) | `release_1.8` |
 | South pins to lane ports | at most 3 cycles | 3 cycles | `make latency` |
 | Lane `res_` register to north pins | at most 3 cycles | 1 cycle | `make latency` |
 | Lane port to checked write, without replay | at most 9 cycles | 8 cycles | `make latency` |
-| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 (one more proved equivalent) and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.7` |
-| Coverage of the RTL | 90% of lines and branches | 99.8% of lines, 99.5% of branches (top bench over every level) | `release_1.7` |
-| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,488 flops, 1.11 times the mean, spare flops included | `release_1.7`, `make scan-shift` |
+| Mutants caught (top, controller, lane) | 85% of all, 70% of control | 28/30 (one more proved equivalent) and 19/20, 28/30 and 19/20, 30/30 and 19/20 | `release_1.8` |
+| Coverage of the RTL | 90% of lines and branches | 99.8% of lines, 99.5% of branches (top bench over every level) | `release_1.8` |
+| Scan chains | 16 at the top, one clock and level each, longest within 1.25 times the mean | 16, every chain shifts through the routed netlists, longest 1,489 flops, 1.11 times the mean, spare flops included | `release_1.8`, `make scan-shift` |
 
 Outline areas: top 87,797 um2, lane 13,135 um2, controller 7,940 um2. The
 plan's cell estimates are placed counts. The placed counts above leave out
@@ -300,7 +293,7 @@ only.
 | `rtl/` | SystemVerilog, one module per file; `cre_pkg.sv` holds the shared sizes |
 | `tb/` | the self-checking top testbench, unit testbenches of the lane and controller, and the SRAM simulation models |
 | `model/` | the Python reference model and its case generator, and the Murphi models |
-| `tests/` | generated cases, the SRAM wrapper, latency, four-state, scan-shift and version-tie benches, the patch that makes the lane's own bench from its locked form, the controller's and the lane's fault patches, the tie cell models of the own simulations, and the own checks |
+| `tests/` | generated cases, the SRAM wrapper, latency, four-state, scan-shift and version-tie benches, the controller's and the lane's fault patches, the tie cell models of the own simulations, and the own checks |
 | `constraints/` | SDC for each level, with a file for each sign-off mode, and the partitions' port budgets in `budgets/` |
 | `flow/` | floorplan, power grid, scan, spare cells, timing ECO, functional ECO (release 1.3's stage), the metal-only stage of release 1.5 (`scripts/eco_*`, outside the build), abstract, spare list and picture scripts, the placed-design check and flat timing |
 | `eco/` | release 1.5's patches, make include and sign-off configurations, outside the build and CI; they run at commit `d241085` |
